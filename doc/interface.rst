@@ -1,0 +1,306 @@
+Quokka-EOC interface
+====================
+
+This document lists what you can observe at the ports of both levels and in the
+ring registers, fully enough to verify the design from. The behaviour behind it
+is in the Specification. All main-domain ports are sampled or driven on the
+rising edge of ``clk``, and all ring ports on the rising edge of ``ring_clk``.
+
+Top ports
+---------
+
+.. list-table:: ``quokka_eoc`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``col_data``
+     - in
+     - 2304
+     - top
+     - Column bus. Column ``c`` uses bits ``48c`` to ``48c+47`` and belongs to
+       partition ``c/12``. Input delay 0.0 to 5.6 ns.
+   * - ``col_valid``
+     - in
+     - 48
+     - top
+     - Beat 0 of a record on column ``c``. Input delay 0.0 to 5.6 ns.
+   * - ``col_ready``
+     - out
+     - 48
+     - top
+     - Column ``c`` accepts a beat 0 in this cycle. Registered.
+   * - ``cmd_trigger``
+     - in
+     - 1
+     - bottom, left of the macro
+     - Level-1 trigger, sampled every cycle. Input delay 0.0 to 4.4 ns.
+   * - ``cmd_valid``, ``cmd_code``
+     - in
+     - 1, 4
+     - bottom, left of the macro
+     - Fast command. Input delay 0.0 to 4.4 ns.
+   * - ``ring_clk``
+     - in
+     - 1
+     - bottom, right of the macro
+     - Ring clock, 10 MHz, asynchronous to ``clk``.
+   * - ``ring_in``, ``ring_load``
+     - in
+     - 1 each
+     - bottom, right of the macro
+     - Ring data and load. Input delay 0.0 to 40 ns against ``ring_clk``.
+   * - ``ring_out``
+     - out
+     - 1
+     - bottom, right of the macro
+     - Ring data out. Output delay 0.0 to 40 ns against ``ring_clk``.
+   * - ``rst_n``, ``rst_ring_n``
+     - in
+     - 1 each
+     - bottom
+     - Asynchronous resets, active low.
+   * - ``test_clk``, ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - bottom
+     - Scan clock (20 MHz), test mode and scan enable.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10, 10
+     - bottom
+     - Scan chains 0 to 9.
+   * - ``ref_clk``
+     - in
+     - 1
+     - bottom, under the macro
+     - 80.16 MHz reference to the macro only.
+   * - ``link_p``, ``link_n``
+     - out
+     - 4, 4
+     - bottom, under the macro
+     - Serial lanes from the macro only.
+
+The supplies ``VPWR`` and ``VGND`` enter on the bottom edge. ``avdd`` and
+``avss`` go from the macro's bottom edge to their own pins and never touch the
+digital grid. They are not RTL ports.
+
+Partition ports
+---------------
+
+.. list-table:: ``colgroup`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``col_data``
+     - in
+     - 576
+     - top
+     - Column bus of its 12 columns, column ``j`` in bits ``48j`` to ``48j+47``.
+   * - ``col_valid``, ``col_ready``
+     - in, out
+     - 12 each
+     - top
+     - As at the top.
+   * - ``word_data``
+     - out
+     - 32
+     - bottom
+     - Record word. Registered.
+   * - ``word_valid``, ``word_first``
+     - out
+     - 1 each
+     - bottom
+     - Word present; header word. Registered.
+   * - ``word_hold``
+     - in
+     - 1
+     - bottom
+     - Stop granting records. Registered inside.
+   * - ``bunch_count``, ``bunch_locked``
+     - in
+     - 9, 1
+     - bottom
+     - Bunch tag now and counter aligned, from top registers. Registered inside.
+   * - ``clk``, ``ring_clk``
+     - in
+     - 1 each
+     - bottom
+     - Muxed clocks from the top.
+   * - ``rst_n``, ``rst_ring_n``
+     - in
+     - 1 each
+     - bottom
+     - The top's reset ports, synchronized inside.
+   * - ``ring_in``, ``ring_load``, ``ring_out``
+     - in, in, out
+     - 1 each
+     - bottom
+     - Ring chain and load.
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - bottom
+     - Test controls.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - bottom
+     - The partition's two chains.
+
+Serializer macro
+----------------
+
+.. list-table:: ``eoc_serializer`` pins
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Place
+     - Description
+   * - ``lane_data[31:0]``
+     - in
+     - left edge, met5
+     - Lanes 0 and 1, captured on ``clk_out`` with 2.0 ns setup and 0.5 ns hold
+   * - ``lane_data[63:32]``
+     - in
+     - right edge, met5
+     - Lanes 2 and 3, same capture
+   * - ``clk_out``
+     - out
+     - top edge middle, met5
+     - Main clock, in phase with ``ref_clk``
+   * - ``ref_clk``
+     - in
+     - bottom edge
+     - Reference clock
+   * - ``link_p[3:0]``, ``link_n[3:0]``
+     - out
+     - bottom edge
+     - Serial lanes
+   * - ``avdd``, ``avss``
+     - supply
+     - bottom edge
+     - 1.8 V analog supply
+
+The macro's model sends each captured frame on the link one ``clk_out`` cycle
+after capture. Lane ``k`` carries its 16 bits on ``link_p[k]``, most significant
+bit first, each bit for 1/16 of the period, the first starting at the rising
+edge of ``clk_out``. ``link_n`` is the complement of ``link_p``. The model
+reports an error if ``lane_data`` changes at any time other than a rising edge
+of ``clk_out``.
+
+Ring registers
+--------------
+
+The chain is the top's segment (bits 159 to 128 of a 160-bit frame shifted in,
+the last bits shifted) followed by partitions 0 to 3. Bit 0 of partition 3 is
+``ring_out``. The first bit shifted in ends in bit 0 of partition 3.
+
+.. list-table:: Top configuration word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Default
+     - Use
+   * - [7:0]
+     - ``trigger_latency`` ``L``
+     - 64
+     - Clamped to 16 to 240 BX
+   * - [15:8]
+     - ``closing_delay`` ``C``
+     - 128
+     - Clamped to 64 to 240 BX, then raised to ``L``
+   * - [23:16]
+     - ``sync_interval``
+     - 16
+     - Sync frame every 16 x value frames, 0 for none
+   * - [31:24]
+     - reserved
+     - 0
+     - Stored, no effect
+
+.. list-table:: Top status word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - late records, saturating at 65535
+   * - [23:16]
+     - lost triggers, saturating at 255
+   * - [31:24]
+     - event counter bits [7:0]
+
+.. list-table:: Partition configuration word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Default
+     - Use
+   * - [11:0]
+     - ``column_enable``
+     - 12'hFFF
+     - A column whose bit is 0 keeps ``col_ready`` low
+   * - [31:12]
+     - reserved
+     - 0
+     - Stored, no effect
+
+.. list-table:: Partition status word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - records granted since the main reset, modulo 65536
+   * - [31:16]
+     - zero
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two columns hold records of the same oldest age
+     - The first column after the last granted one, in increasing index, wins.
+   * - Two slots of one column hold the same oldest age
+     - The order is free.
+   * - ``word_hold`` rises while a record is in flight
+     - Records already granted (at most three, 12 words) are sent whole. No
+       record is granted while the registered ``word_hold`` is high.
+   * - A trigger and a closing in one cycle
+     - Cannot meet on one bunch (``L`` at most ``C``). For other bunches both
+       take effect.
+   * - A trigger selects a bunch already closed, or 512 or more bunches ahead of
+       the close pointer
+     - The trigger is lost and counted, and the next trailer has its overflow
+       flag.
+   * - Two triggers select the same bunch
+     - One event.
+   * - ``ring_load`` while a configuration transfer runs
+     - Ignored: no copy, no status load, the ring keeps shifting afterwards.
+   * - ``rst_ring_n`` during a configuration transfer
+     - The transfer is aborted. When the reset ends the segment requests it again
+       with the unchanged shadow register.
+   * - ``rst_n`` during a configuration transfer or a status capture
+     - The main side restarts. The configuration transfer is completed after the
+       reset. A status capture is repeated with the reset counters.
+   * - Event queues full while the merge copies
+     - The merge waits. Nothing is dropped.
+   * - BCR while locked
+     - Ignored.
+   * - A record reaches its bunch's closing outside the window
+     - It is released as late when a later bunch closes, and counted.

@@ -1,0 +1,534 @@
+Quokka-EOC specification
+========================
+
+Quokka-EOC is the end-of-column strip of the pixel tracking chip. It takes
+region records from the 48 region-columns of the pixel matrix, compresses them,
+holds them for the trigger latency and sends the triggered bunches over four
+16-bit lanes to the serializer macro. It is built in sky130hd at 80.16 MHz
+(12.475 ns) as two levels: the top ``quokka_eoc`` and four copies of the
+hardened partition ``colgroup`` (``u_colgroup_0`` to ``u_colgroup_3``, left to
+right). Every port and register that you can observe is listed in the
+Interface document. This document gives the behaviour, the formats, the
+pipeline and the physical plan.
+
+A bunch crossing (BX) lasts two ``clk`` cycles. Bit numbering is little-endian
+throughout, and a field ``[a:b]`` of a word has its least significant bit at
+``b``.
+
+Data flow
+---------
+
+1. A region record crosses the column bus in two beats of 48 bits. The column
+   receiver of its partition samples both beats.
+2. The record waits in its column queue (``QUEUE_DEPTH`` slots).
+3. The column arbiter grants one record every four cycles, the oldest one held
+   in any slot of the partition.
+4. The tree encoder turns the hit map into a binary-tree code and compacts the
+   ToT values of the hit pixels.
+5. The record packer assembles the whole record as 2 to 4 words, and the word
+   sender sends them one per cycle to the top.
+6. At the top, the hit-buffer writer of the partition stamps the partition
+   index and the extended bunch number into the header and writes every word
+   into the partition's own 512x32 hit buffer.
+7. The merge unit closes each bunch a fixed delay after it. A triggered bunch
+   becomes one event, copied one word per cycle into the two event queues. The
+   records of a bunch that was not triggered are released.
+8. The lane framer reads both event queues in step and sends one 64-bit frame
+   per cycle on the four lanes to the serializer macro.
+
+Region record
+-------------
+
+A region is 4x4 pixels. Pixel ``p`` (0 to 15) has hit-map bit ``p`` and ToT
+value ``tot[p]`` (4 bits). The column bus carries a record in two beats:
+
+.. list-table:: Column-bus beats
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - [8:0]
+     - bunch tag
+   * - 0
+     - [15:9]
+     - row address (0 to 127)
+   * - 0
+     - [31:16]
+     - hit map
+   * - 0
+     - [47:32]
+     - ``tot[0]`` to ``tot[3]``, ``tot[p]`` in bits ``[35+4p:32+4p]``
+   * - 1
+     - [47:0]
+     - ``tot[4]`` to ``tot[15]``, ``tot[p]`` in bits ``[4p-13:4p-16]``
+
+``col_valid[c]`` is high in the cycle of beat 0 only. Beat 1 follows in the
+next cycle without a handshake, and ``col_valid[c]`` in that cycle is ignored.
+Beat 0 is accepted only in a cycle in which ``col_ready[c]`` is high. The
+earliest next beat 0 of the same column is two cycles after the previous one.
+A record with an empty hit map is accepted and discarded. ToT values of pixels
+without a hit are ignored.
+
+Word format
+-----------
+
+The packer writes each record as whole 32-bit words: a header word, then the
+payload. The payload is the tree code followed directly by the ToT values of the
+hit pixels in increasing pixel order, each 4 bits, packed from bit 0 of the
+first payload word upwards with no gap. The last payload word is padded with
+zeros. A record therefore has ``1 + ceil((T + 4H) / 32)`` words, where ``T`` is
+the tree-code length and ``H`` the number of hits. It has 2 to 4 words.
+
+.. list-table:: Record header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Written by
+   * - [8:0]
+     - bunch tag
+     - partition
+   * - [15:9]
+     - row address
+     - partition
+   * - [19:16]
+     - region-column within the partition (0 to 11)
+     - partition
+   * - [21:20]
+     - partition index (0 to 3); zero as the partition sends it
+     - hit-buffer writer
+   * - [23:22]
+     - word count less one (1 to 3)
+     - partition
+   * - [31:24]
+     - bunch extension, bits [16:9] of the extended bunch number; zero as the
+       partition sends it
+     - hit-buffer writer
+
+Tree code
+~~~~~~~~~
+
+The hit map is split into halves recursively: the root covers pixels 0 to 15,
+level 1 has the nodes 0-7 and 8-15, level 2 the nodes of four pixels and level 3
+the pixel pairs. Every non-empty node emits two bits, the first for its lower
+half and the second for its upper half, each 1 when that half holds a hit. The
+code lists the root, then the non-empty level-1 nodes, then the non-empty
+level-2 nodes, then the non-empty level-3 nodes, each level in increasing pixel
+order. The code is 8 bits for one hit and 30 bits for a full region. Its first
+bit is bit 0 of the payload.
+
+For example, a record with hits at pixels 0 and 5 has the root ``1,0``, node
+0-7 ``1,1``, node 0-3 ``1,0``, node 4-7 ``0,1``, pair 0-1 ``1,0`` and pair 4-5
+``0,1``: a 12-bit code, then ``tot[0]`` and ``tot[5]``, 20 payload bits and two
+words in all.
+
+Bunch counter and commands
+--------------------------
+
+The command decoder keeps the 17-bit extended bunch number ``bunch_number``
+and the bunch phase. The low 9 bits are the bunch tag that the matrix stamps.
+The counter runs only once it is aligned (``bunch_locked``).
+
+.. list-table:: Commands (``cmd_valid`` high, ``cmd_code``)
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Action
+   * - 1
+     - BCR
+     - If not locked: ``bunch_number`` is 0 with phase 0 in the next cycle,
+       and ``bunch_locked`` rises. Ignored while locked.
+   * - 2
+     - ECR
+     - The event counter returns to 0.
+   * - 3
+     - SYNC
+     - The framer sends a sync frame at its next gap.
+   * - others
+     - none
+     - Ignored.
+
+The matrix takes the same BCR and starts its tag at 0 in the same bunch, so
+the tags and the counter agree. A main reset alone clears ``bunch_locked``. Until
+the next BCR, every ``col_ready`` stays low and triggers are ignored.
+
+The top drives ``bunch_count`` (bits [8:0] of ``bunch_number``) and
+``bunch_locked`` to every partition from registers. A partition registers them
+again, so its count lags the top's by two cycles.
+
+``cmd_trigger`` is sampled in every cycle while locked. A trigger in bunch ``b``
+selects bunch ``b - L``. A second trigger that selects the same bunch is
+ignored.
+
+Partition
+---------
+
+Column receiver and queue
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each region-column has a receiver (two beat registers) and a queue of
+``QUEUE_DEPTH`` slots. A record is written into a free slot two edges after its
+beat 0 was sampled. ``col_ready[c]`` is registered. It is high in a cycle only
+when the slots that are free, less the one claimed by a record in the receiver
+or accepted in the cycle before, leave one slot for a new record. It is low
+while the column is masked in the ring configuration, while the main domain is
+in reset and while ``bunch_locked`` is low.
+
+Column arbiter
+~~~~~~~~~~~~~~
+
+The arbiter grants at most one record every four cycles, and none while the
+registered ``word_hold`` is high. A record can be granted from the cycle after
+its beat 1 was sampled (edge 1 of the pipeline). It picks the oldest record held
+in any slot or receiver of the partition. Age is ``(bunch_count + 8 - tag) mod
+512`` against the partition's registered ``bunch_count``, and a larger value is
+older. The offset of 8 keeps a tag up to 8 bunches ahead of the lagging count
+from wrapping. Between columns with the same oldest age, the first column after
+the last granted one wins (round robin, in increasing column index). Between
+slots of one column with the same age, the order is free.
+
+Because every slot competes, a record that waits behind younger records of its
+own column is still granted first. Records leave a partition in age order of the
+records present, so disorder in a hit buffer comes only from the order in which
+the matrix delivers them.
+
+Tree encoder and record packer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The encoder computes the tree code, its length, the compacted ToT values and the
+hit count in one cycle. The packer assembles the header and the whole payload
+in one cycle. A record is complete in the packer, so there is no recurrence from
+one record to the next. The word sender then sends the words on consecutive
+cycles with ``word_valid`` high and ``word_first`` high on the header.
+
+Flow control
+~~~~~~~~~~~~
+
+``word_hold`` stops grants. Records already granted are still sent: at most
+three records and 12 words leave a partition after the edge at which it samples
+``word_hold`` high. The hit-buffer writer raises ``word_hold`` while fewer than
+16 words are free, which covers these words and the two register stages of
+``word_hold``.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+A record without contention reaches its hit buffer within 12 cycles, counted
+from the edge that samples beat 0 to the SRAM write edge of its last word.
+
+.. list-table:: Record pipeline without contention
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0, 1
+     - Beats 0 and 1 sampled by the column receiver
+   * - 2
+     - Record in its queue slot, grant registered
+   * - 3
+     - Granted record selected into the encoder register
+   * - 4
+     - Tree code and ToT compaction registered
+   * - 5
+     - Packer register holds the whole record
+   * - 6 to 9
+     - Word sender output register holds words 0 to 3
+   * - 7 to 10
+     - Hit-buffer writer register
+   * - 8 to 11
+     - SRAM write edge
+
+A 4-word record's last word is written at edge 11, so one cycle of the 12 is
+spare.
+
+Top
+---
+
+Hit-buffer writer
+~~~~~~~~~~~~~~~~~
+
+Each partition has a hit-buffer writer and a 512x32 hit buffer used as a ring.
+The writer registers the partition's words and writes each into the next free
+address. On a header word it writes the partition index into bits [21:20] and
+the bunch extension into bits [31:24]. The extension is the upper part of the
+record's extended bunch number ``e``, the most recent number with ``e mod 512
+= tag`` that is not more than 8 bunches ahead of ``bunch_number``. A record is
+therefore taken as at most 503 bunches old, and the specification requires every
+record to reach its hit buffer within that age.
+
+The writer publishes a committed pointer, the address after the last word of
+the last complete record. The merge reads nothing beyond it. ``word_hold`` is
+registered and high while fewer than 16 words are free between the write
+pointer and the merge's head pointer of that buffer, and while the main domain
+is in reset.
+
+Merge unit
+~~~~~~~~~~
+
+The merge has a head engine for each hit buffer and a central closing control.
+All bunch comparisons in the merge use 17-bit extended bunch numbers modulo
+2^17, with ``x`` older than ``y`` when ``(y - x) mod 2^17`` is between 1 and
+65535.
+
+Head engine. It keeps a window of 16 slots, each with the header of one record
+(extended bunch number, start address, word count) and a live bit. The window
+always covers consecutive records from the buffer's head. It fetches the next
+header from its scan address while it has a free slot and the scan address is
+not the committed pointer. A header read takes two cycles, because its read data
+arrives half a cycle after the edge and the next address depends on its word
+count. An engine is settled when its window is full or its scan address equals
+the committed pointer with no read in flight. The head advances over slots that
+are no longer live, one slot per cycle, and the hit buffer's space up to the
+head is free again.
+
+Closing. Bunch ``m`` is closed when ``bunch_number - m`` is more than ``C``,
+all four engines are settled and no copy is running. The close pointer then
+moves on by one. At closing, in every window:
+
+* a live slot of bunch ``m`` is copied if ``m`` was triggered and released if
+  not;
+* a live slot of a bunch older than ``m`` is released and counted as late.
+
+The close pointer starts at ``bunch_number`` when ``bunch_locked`` rises. When
+a copy runs, closing stops, so the close pointer can fall behind the counter.
+Extended numbers keep the comparisons right while it is behind by less than
+65536 bunches.
+
+Triggers. The trigger store has one bit for each of 512 bunches, indexed by the
+9-bit tag. A trigger for bunch ``t`` sets its bit if ``t`` is not older than
+the close pointer and is less than 512 bunches ahead of it. Otherwise the
+trigger is lost: the lost-trigger counter counts it, and the next event's
+trailer has its overflow flag set. The bit is read and cleared when ``t``
+closes. A trigger and the closing of its own bunch can never fall in one cycle,
+because ``L`` is at most ``C`` and a bunch closes only after its age exceeds
+``C``.
+
+Events. A triggered bunch gives exactly one event, also when it has no record.
+The copy writes the event header, then the matched records of engine 0, 1, 2 and
+3, each engine's in buffer order, then the trailer, then one pad word (zero) if
+the count so far is odd. Words go alternately to event queue 0 and event queue
+1, starting with queue 0, at the same address, so both queues hold the same
+number of words. The merge writes a word only when the event queues have space,
+and otherwise waits. The event queues' committed pointer moves past an event
+when its last pair is written.
+
+.. list-table:: Event header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [16:0]
+     - extended bunch number
+   * - [23:17]
+     - record count (0 to 64)
+   * - [31:24]
+     - event counter, bits [7:0]; it counts events since the last ECR or main
+       reset
+
+.. list-table:: Event trailer word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [11:0]
+     - word count from the header to the trailer, both included, without pad
+   * - [12]
+     - late flag: a record was released as late since the previous trailer
+   * - [13]
+     - overflow flag: a trigger was lost since the previous trailer
+   * - [23:14]
+     - zero
+   * - [31:24]
+     - 8'hEE
+
+Rates. The four engines release in parallel, so a closing takes one cycle and
+releases up to 64 records. Header fetches give each engine one record every two
+cycles, two records per cycle in all, against one record per cycle from four
+saturated partitions. A copy costs one cycle per word. At saturation a bunch
+brings two records (one per two cycles in each partition), four words each at
+full occupancy, so a triggered bunch costs 1 + 10 cycles against the 2 cycles
+that the bunch lasts. The merge keeps up when ``1 + 10f`` is at most 2, with
+``f`` the fraction of triggered bunches: the sustained trigger fraction at
+saturation with full regions is one bunch in ten. With two-word records it is
+one in six. Above it, the close pointer falls behind, the hit buffers fill and
+``word_hold`` throttles the partitions.
+
+Window and disorder. A record of bunch ``m`` is found when its bunch closes if
+fewer than 16 records of later bunches lie between the head and it in its
+buffer. Records leave a partition in age order of the records present
+(arbiter rule), so this holds whenever the matrix delivers each record within
+32 BX of the earliest record of a later bunch in the same partition: in 32 BX
+(64 cycles) a partition grants at most 16 records.
+
+Closing delay
+~~~~~~~~~~~~~
+
+``L`` (16 to 240 BX) and ``C`` (64 to 240 BX) come from the ring. The main
+domain takes ``L`` and ``C`` clamped to their ranges, and ``C`` raised to ``L``
+if it is smaller. The least ``C`` must cover a record that waits behind full
+queues: with 12 columns of ``QUEUE_DEPTH`` slots and one grant every four
+cycles, a record waits at most ``(12 x QUEUE_DEPTH + 1) x 4`` cycles in its
+partition, 100 cycles or 50 BX at depth 2 (196 cycles, 98 BX at depth 4), plus
+the 12-cycle pipeline and the matrix's own delivery time. ``C`` = 64 covers
+depth 2 with 8 BX left for the matrix. At depth 3 or 4 the least usable ``C``
+is 82 or 106 BX, as stated in the Interface document's configuration table.
+
+Lane framer
+~~~~~~~~~~~
+
+The framer sends one 64-bit frame in every cycle. Lane ``k`` carries bits
+``[16k+15:16k]``. A data frame carries word ``2i`` of the event stream (event
+queue 0) in bits [31:0] and word ``2i+1`` (event queue 1) in bits [63:32].
+
+.. list-table:: Frames
+   :header-rows: 1
+
+   * - Frame
+     - Value
+   * - idle
+     - 64'h3C3C_3C3C_3C3C_3C3C
+   * - sync
+     - 64'hA5A3_A5A2_A5A1_A5A0 (each lane carries its own index)
+   * - block header
+     - [63:48] 16'hB10C, [47:32] block sequence number, [31:16] zero, [15:0]
+       number of data frames that follow (1 to 256)
+   * - data
+     - one word pair
+
+Between blocks, the framer sends a sync frame when one is due, else a block
+header when the event queues hold committed pairs, else an idle frame. A block
+carries the committed pairs present when its header is sent, at most 256, and
+its data frames follow the header without a gap. A sync frame is due when the
+frames sent since the last sync reach 16 times the configured sync interval
+(interval 0 sends none), and after a SYNC command. The block sequence number
+counts blocks from the main reset.
+
+The lane registers change only on a ``clk`` edge. Their reset is synchronous
+and loads the idle frame, because an asynchronous reset would switch
+``lane_data`` inside the macro's capture window. While ``test_mode`` is high the
+lanes are held at zero.
+
+Configuration ring
+------------------
+
+The ring is a chain of 32-bit shift registers clocked by ``ring_clk``: the
+top's segment, then ``u_colgroup_0`` to ``u_colgroup_3``. ``ring_in`` enters the
+top's segment at bit 31, each segment shifts towards bit 0, and bit 0 of one
+segment feeds bit 31 of the next. ``ring_out`` is bit 0 of partition 3. The
+chain is 160 bits long. At every ``ring_clk`` edge with ``ring_load`` low, every
+segment shifts by one bit.
+
+At a ``ring_clk`` edge with ``ring_load`` high, each segment copies its shift
+register into its shadow register and loads its status word into its shift
+register, and the new configuration is transferred to the main domain. The
+transfer is a four-phase request and acknowledge: the ring side raises its
+request, the main side synchronizes it, copies the whole shadow register in one
+edge and raises its acknowledge, and both return to zero in turn. The shadow
+register does not change while a transfer runs, so the main domain always takes
+a whole, stable word. A ``ring_load`` while a transfer runs is ignored: no
+segment copies or loads, and the ring keeps its contents.
+
+Status words go the other way in the same manner. The ring side requests a
+snapshot without end. The main side copies its counters into a holding register
+and acknowledges, and the ring side then copies the holding register into its
+status register. A status word is at most about 10 ``ring_clk`` cycles old.
+
+The configuration and status fields are listed in the Interface document.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+   * - ``clk``
+     - ``u_serializer/clk_out``
+     - 12.475 ns
+     - every functional register of both levels but the ring's
+   * - ``ring_clk``
+     - port ``ring_clk``
+     - 100 ns
+     - the ring segments' shift, shadow and status registers, both levels
+   * - ``test_clk``
+     - port ``test_clk``
+     - 50 ns
+     - every register in scan shift, through the clock muxes at the top
+
+``clk`` and ``ring_clk`` are asynchronous. The macro takes ``ref_clk`` and
+returns ``clk_out`` in phase with it. The top's two clock muxes select
+``test_clk`` while ``test_mode`` is high, and the partitions get the muxed
+clocks at their ``clk`` and ``ring_clk`` ports. Setup uncertainty is 0.35 ns
+and hold uncertainty 50 ps on every clock.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk``, ``ring_clk``
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``ring``
+     - ``clk``, ``ring_clk``
+     - ``test_mode`` 0, ``scan_en`` 0, column and command inputs idle
+   * - ``shift``
+     - ``test_clk``
+     - ``test_mode`` 1, ``scan_en`` 1
+
+Resets
+~~~~~~
+
+``rst_n`` resets the main domain and ``rst_ring_n`` the ring domain. Both are
+asynchronous, active low, and are synchronized at each level (assertion at once,
+release after two edges of the domain's clock).
+
+.. list-table:: What each reset does
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Clears every main-domain register but the configuration: queues, hit
+       buffer and event-queue pointers, windows, trigger store, counters,
+       ``bunch_locked``. While it is asserted ``col_ready`` is low, ``word_hold``
+       is high, ``word_valid`` and the command bus are ignored and the lanes send
+       idle frames. The main configuration keeps its value, and a transfer that
+       the reset cut is repeated when it ends, since the ring side still
+       requests it.
+   * - ``rst_ring_n`` alone
+     - Clears the ring's shift registers and the ring side of both handshakes,
+       which aborts a transfer. The shadow registers and the main configuration
+       keep their values. When the reset ends, each segment requests a transfer
+       of its shadow register again, so that both domains agree.
+   * - both together
+     - Everything above, and the shadow registers and the main configuration
+       return to their defaults.
+
+Minimum lengths: ``rst_n`` low for at least 16 ``clk`` cycles (200 ns), which
+clears the two-stage synchronizers and the handshakes' main side.
+``rst_ring_n`` low for at least 4 ``ring_clk`` cycles (400 ns). For both
+together, the two are low at the same time for at least 400 ns. The first
+record can be offered in the cycle after ``col_ready`` rises, which is after the
+first BCR that follows the main reset.
+
+Scan
+~~~~
+
+Every register is a scan flop. There are ten chains: chains 0 and 1 in the top,
+chains ``2 + 2p`` and ``3 + 2p`` in partition ``p``. In shift mode the chains are
+clocked by ``test_clk`` through the clock muxes. Clock gates are inserted by
+synthesis as sky130_fd_sc_hd__sdlclkp cells, whose test enable is ``scan_en``.
+
+Physical plan
+-------------
+
+The physical plan (outline, floorplan, power grid, IR split and clock tree) is
+in the Floorplan document.
