@@ -151,8 +151,11 @@ The counter runs only once it is aligned (``bunch_locked``).
      - none
      - Ignored.
 
-The matrix takes the same BCR and starts its tag at 0 in the same bunch, so
-the tags and the counter agree. A main reset alone clears ``bunch_locked``. Until
+At the ports, a BCR presented in cycle ``n`` makes cycles ``n+1`` and ``n+2``
+bunch 0, cycles ``n+3`` and ``n+4`` bunch 1, and so on. A trigger presented in
+cycle ``x`` belongs to the bunch that cycle ``x`` lies in. The matrix takes the
+same BCR and starts its tag at 0 in the same bunch, so the tags and the counter
+agree. A main reset alone clears ``bunch_locked``. Until
 the next BCR, every ``col_ready`` stays low and triggers are ignored.
 
 The top drives ``bunch_count`` (bits [8:0] of ``bunch_number``) and
