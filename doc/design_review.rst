@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete cases
+through it. Each row is a fault that a case showed, the fix now in the
+Specification, and the test or run that covers it. Testbench runs are named by
+their ``+test=`` argument.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A record leaves the matrix after its longest ToT ends, so a bunch-100
+       record can arrive after a bunch-101 record, in another column or in its
+       own. A merge that reads only the buffer's head stops at 101 when closing
+       100 and drops the 100 record as late.
+     - serious
+     - Each hit buffer has a head engine with a 16-slot window of headers;
+       closing a bunch takes every slot of that bunch.
+     - ``disorder`` (101 ahead of 100 across columns and within one, window
+       overflow counted late); Murphi model ``merge_order``
+   * - At saturation a merge that skips records by reading their headers one
+       buffer at a time retires 0.5 records per cycle, below the one record per
+       cycle that four partitions write, so ``word_hold`` throttles the
+       partitions to one record in eight cycles.
+     - serious
+     - Four head engines release from flop windows in parallel (up to two
+       records per cycle); copies are serial at one word per cycle; the
+       sustained trigger fraction is stated (one bunch in ten at full regions).
+     - ``workload`` (``FIGURE cycles_per_record``, peak hit-buffer occupancy)
+   * - With a latency range up to 480 BX, a 9-bit tag difference is ambiguous
+       past 255, and a record 6 BX after its bunch at ``L`` = 400 reads as late.
+     - serious
+     - ``L`` is 16 to 240 and ``C`` 64 to 240 BX; every comparison uses 17-bit
+       extended bunch numbers.
+     - ``wrap`` (``L`` = ``C`` = 240, a record after 300 BX of silence, tag
+       wrap)
+   * - At ``L`` = 16 a bunch closes 32 cycles after it, before eight records of
+       one bunch have passed the arbiter.
+     - serious
+     - Closing is decoupled from the trigger: bunch ``m`` closes after
+       ``m + C``; the least ``C`` is derived from ``QUEUE_DEPTH``.
+     - ``least_c`` (full queues at the least ``C``, no late record)
+   * - Partition 1 placed away from its columns needs 600 column nets to run
+       sideways through an 8 um band.
+     - serious
+     - The partitions form a row along the top edge, each under its own
+       quarter of the columns.
+     - Floorplan check in CI (each partition inside its column quarter)
+   * - A 30 um channel and a die too short for the partitions and the
+       column-port buffers.
+     - serious
+     - The floorplan generator sets the pitch to the outline plus 20 um and
+       keeps a 30 um band above the partitions.
+     - Floorplan check in CI (channels, band); ``signoff run --early`` on the
+       top
+   * - A ring reset before the main domain takes the shadow registers resets
+       them, so the main domain takes defaults or a torn word; a toggle request
+       looks new after an odd number of loads.
+     - serious
+     - A ring reset alone never changes the shadow or the main configuration;
+       the transfer is a four-phase handshake.
+     - ``ring_resets`` (``rst_ring_n`` in each cycle of a transfer, ``rst_n``
+       in each cycle of a status capture); Murphi model ``ring_handshake``
+   * - An asynchronous reset of the lane registers switches ``lane_data``
+       inside the macro's capture window.
+     - moderate
+     - The lane registers reset synchronously and change only on a ``clk``
+       edge.
+     - The serializer model's check that ``lane_data`` changes only at
+       ``clk_out`` edges, through a mid-frame reset in ``main_reset``
+   * - At ``QUEUE_DEPTH`` 1 a column refills in 5 cycles against the 4-cycle
+       grant interval, so two records of one column are split by another
+       column's later record.
+     - moderate
+     - Covered by the window; the arbiter now ranks every slot, so a column's
+       older record is never held behind its younger one.
+     - ``disorder`` at the chosen depth
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - With ``QUEUE_DEPTH`` 2 and ``C`` = 100, column 0 queues bunch 114 then
+       101 while 11 columns hold 22 records of bunches 102 to 113. An arbiter
+       that compares queue heads only sends the 101 record 24th, outside the
+       window, and it is dropped as late although it arrived in time.
+     - serious
+     - The arbiter ranks every slot and every complete record in a receiver,
+       so the 101 record leaves first. The displacement that remains comes from
+       the matrix's delivery order and is bounded in the Specification.
+     - ``disorder`` (this exact case)
+   * - A long copy lets the close pointer fall over 256 bunches behind; the
+       9-bit age of a waiting record wraps and it is dropped as late. Closing
+       on time instead would drop records outside the window.
+     - serious
+     - The hit-buffer writer stores a 17-bit extended bunch number in the
+       header's spare bits; the merge compares extended numbers; the trigger
+       store refuses and counts a trigger 512 or more bunches ahead of the
+       close pointer.
+     - ``backlog`` (trigger burst, several hundred bunches behind, no record
+       wrongly late)
+   * - No port or command gives the bunch phase or count, so after a main
+       reset alone the counter restarts out of step with the matrix's tags, and
+       the partition has no counter to rank tags against.
+     - serious
+     - BCR command aligns the counter and phase; before it, no record or
+       trigger is accepted; ``bunch_count`` and ``bunch_locked`` go to each
+       partition.
+     - ``main_reset`` (records and triggers refused before BCR, BCR while
+       locked ignored)
+   * - Column inputs may change 0.0 ns after the clock at ``clk_out`` while
+       their capture flops are clocked about 5 ns later, so each input needs
+       about 5 ns of hold delay.
+     - open
+     - The port budgets count from the mean clock arrival at the port
+       registers, so the matrix's launch clock is the strip's clock at the
+       column-port band. This is an integration requirement, stated in the
+       Integration notes; the hold check at the routed top will show it.
+     - Hold in ``signoff run`` on the routed top (not run yet)
+   * - A ring reset during a load leaves a shadow value that the main domain
+       never took, and a later main reset alone applies it.
+     - serious
+     - After a ring reset, each segment requests the transfer of its shadow
+       register again, so the two domains agree once the reset ends.
+     - ``ring_resets``; Murphi model ``ring_handshake``

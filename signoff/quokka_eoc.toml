@@ -1,0 +1,56 @@
+# Quokka-EOC top-level sign-off
+
+include = "signoff/quokka_eoc.limits.toml"
+design = "designs/quokka_eoc.json"
+patience = 4
+
+[files]
+synth = "build/quokka_eoc/synth/quokka_eoc.v"
+odb = "build/quokka_eoc/final/quokka_eoc.odb"
+gds = "build/quokka_eoc/final/quokka_eoc.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/quokka_eoc/func.sdc"]
+
+[[mode]]
+name = "ring"
+sdc = ["constraints/quokka_eoc/ring.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/quokka_eoc/shift.sdc"]
+
+# Hit buffers and event queues
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# Serializer, abstract views only
+[[macro]]
+name = "eoc_serializer"
+lef = "views/eoc_serializer/eoc_serializer.lef"
+lib = { slow = "views/eoc_serializer/eoc_serializer_ss_100C_1v60.lib", typical = "views/eoc_serializer/eoc_serializer_tt_025C_1v80.lib", fast = "views/eoc_serializer/eoc_serializer_ff_n40C_1v95.lib" }
+model = ["views/eoc_serializer/eoc_serializer_model.sv"]
+
+# Hardened partition
+[[macro]]
+name = "colgroup"
+lef = "build/colgroup/views/colgroup.lef"
+gds = "build/colgroup/final/colgroup.gds"
+lib = { slow = "build/colgroup/views/colgroup_ss_100C_1v60.lib", fast = "build/colgroup/views/colgroup_ff_n40C_1v95.lib" }
+
+# Scan added by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ring_n"]
+modes = ["func", "ring"]
+reason = "asynchronous resets of both domains, synchronized at each level"
