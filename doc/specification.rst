@@ -266,7 +266,9 @@ The writer publishes a committed pointer, the address after the last word of
 the last complete record. The merge reads nothing beyond it. ``word_hold`` is
 registered and high while fewer than 16 words are free between the write
 pointer and the merge's head pointer of that buffer, and while the main domain
-is in reset.
+is in reset. One address is always left empty, so a buffer holds at most 511
+words. The committed pointer moves at the SRAM write edge of a record's last
+word.
 
 Merge unit
 ~~~~~~~~~~
@@ -282,8 +284,13 @@ always covers consecutive records from the buffer's head. It fetches the next
 header from its scan address while it has a free slot and the scan address is
 not the committed pointer. A header read takes two cycles, because its read data
 arrives half a cycle after the edge and the next address depends on its word
-count. An engine is settled when its window is full or its scan address equals
-the committed pointer with no read in flight. The head advances over slots that
+count. An engine is settled when its window counts as full or its scan
+address equals the committed pointer. A header read in flight counts as a
+filled slot, released slots in front of the first live slot do not count, and
+the window counts as full from 14 slots. Waiting for a completely full window
+would cost three to four cycles of refill after every release, and at one
+triggered bunch in eleven the close pointer then fell 466 bunches behind in
+the merge's unit simulation. The head advances over slots that
 are no longer live, one slot per cycle, and the hit buffer's space up to the
 head is free again.
 
@@ -328,8 +335,9 @@ when its last pair is written.
    * - [23:17]
      - record count (0 to 64)
    * - [31:24]
-     - event counter, bits [7:0]; it counts events since the last ECR or main
-       reset
+     - event counter, bits [7:0]: the number of events sent since the last ECR
+       or main reset before this one, so the first event after either carries
+       0
 
 .. list-table:: Event trailer word
    :header-rows: 1
@@ -360,11 +368,13 @@ one in six. Above it, the close pointer falls behind, the hit buffers fill and
 ``word_hold`` throttles the partitions.
 
 Window and disorder. A record of bunch ``m`` is found when its bunch closes if
-fewer than 16 records of later bunches lie between the head and it in its
-buffer. Records leave a partition in age order of the records present
+fewer than 12 records, of any bunch, lie between the first live record of its
+buffer and it. Records leave a partition in age order of the records present
 (arbiter rule), so this holds whenever the matrix delivers each record within
-32 BX of the earliest record of a later bunch in the same partition: in 32 BX
-(64 cycles) a partition grants at most 16 records.
+24 BX of the earliest record of a later bunch in the same partition (in 24 BX,
+48 cycles, a partition grants at most 12 records), and a bunch has fewer than
+12 records in one partition. Records beyond these bounds are released as late
+when a later bunch closes, and counted.
 
 Closing delay
 ~~~~~~~~~~~~~

@@ -1,0 +1,110 @@
+# Quokka-EOC build
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+export FLOW_HOME PYTHON_EXE
+override NUM_CORES := 4
+export NUM_CORES
+QUEUE_DEPTH ?= 2
+
+.DEFAULT_GOAL := colgroup-place
+.PHONY: ci colgroup-ci colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-picture colgroup-early colgroup-counts colgroup-clean
+
+# run_stage: stamp file, input files, settings, command
+# A stage runs again only when the hash of its inputs changes or its result is gone.
+define run_stage
+	@mkdir -p $(dir $(1))
+	@hash=$$( { echo "$(3)"; cat $(2); } | sha256sum | cut -c1-32 ); \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(1) 2>/dev/null)" ]; then \
+	  echo "$(notdir $(1)): inputs unchanged, kept $(notdir $(4))"; \
+	else \
+	  rm -f $(1) && $(5) && echo $$hash > $(1); \
+	fi
+endef
+
+# Colgroup partition
+COLGROUP_WORK = $(CURDIR)/build/colgroup
+COLGROUP_VARIANT ?= base
+COLGROUP_RESULTS = $(COLGROUP_WORK)/results/sky130hd/colgroup/$(COLGROUP_VARIANT)
+COLGROUP_STAMPS = $(COLGROUP_WORK)/stamps/$(COLGROUP_VARIANT)
+COLGROUP_FLOORPLAN = $(COLGROUP_WORK)/floorplan/colgroup.json
+COLGROUP_RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/colgroup.json"))["files"]))' 2>/dev/null)
+COLGROUP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/colgroup/config.mk WORK_HOME=$(COLGROUP_WORK) \
+  FLOW_VARIANT=$(COLGROUP_VARIANT) QUEUE_DEPTH=$(QUEUE_DEPTH) NUM_CORES=$(NUM_CORES) \
+  COLGROUP_RTL="$(abspath $(COLGROUP_RTL))"
+COLGROUP_SDC = constraints/colgroup/main.sdc
+COLGROUP_SYNTH_INPUTS = $(COLGROUP_RTL) $(COLGROUP_SDC) flow/colgroup/config.mk flow/common/synth.tcl
+COLGROUP_FLOORPLAN_INPUTS = $(COLGROUP_STAMPS)/synth flow/common/floorplan.py flow/colgroup/pins.tcl \
+  flow/colgroup/pdn.tcl flow/common/scan_replace.tcl
+COLGROUP_GLOBAL_PLACE_INPUTS = $(COLGROUP_STAMPS)/floorplan flow/common/scan_stitch.tcl
+COLGROUP_PLACE_INPUTS = $(COLGROUP_STAMPS)/global_place flow/common/place_repair.tcl flow/common/padding.tcl \
+  flow/common/report_timing.tcl
+
+colgroup-synth:
+	@test -n "$(COLGROUP_RTL)" || { echo "colgroup: no RTL listed in designs/colgroup.json"; exit 1; }
+	$(call run_stage,$(COLGROUP_STAMPS)/synth,$(COLGROUP_SYNTH_INPUTS),QUEUE_DEPTH=$(QUEUE_DEPTH),$(COLGROUP_RESULTS)/1_synth.odb,\
+	  $(COLGROUP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	@mkdir -p $(COLGROUP_WORK)/synth
+	cp $(COLGROUP_RESULTS)/1_2_yosys.v $(COLGROUP_WORK)/synth/colgroup.v
+
+$(COLGROUP_FLOORPLAN): colgroup-synth
+	$(PYTHON_EXE) flow/common/floorplan.py generate $(COLGROUP_WORK)/reports/sky130hd/colgroup/$(COLGROUP_VARIANT)/synth_stat.json $(COLGROUP_WORK)/floorplan
+
+colgroup-floorplan: $(COLGROUP_FLOORPLAN)
+	$(call run_stage,$(COLGROUP_STAMPS)/floorplan,$(COLGROUP_FLOORPLAN_INPUTS) $(COLGROUP_FLOORPLAN),,$(COLGROUP_RESULTS)/2_floorplan.odb,\
+	  $(COLGROUP_ORFS) do-floorplan)
+
+colgroup-global-place: colgroup-floorplan
+	$(call run_stage,$(COLGROUP_STAMPS)/global_place,$(COLGROUP_GLOBAL_PLACE_INPUTS),,$(COLGROUP_RESULTS)/3_3_place_gp.odb,\
+	  $(COLGROUP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+colgroup-place: colgroup-global-place
+	$(call run_stage,$(COLGROUP_STAMPS)/place,$(COLGROUP_PLACE_INPUTS),,$(COLGROUP_RESULTS)/3_place.odb,\
+	  $(COLGROUP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+colgroup-cts: colgroup-place
+	$(call run_stage,$(COLGROUP_STAMPS)/cts,$(COLGROUP_STAMPS)/place flow/common/cts_post.tcl flow/common/padding.tcl,,$(COLGROUP_RESULTS)/4_cts.odb,\
+	  $(COLGROUP_ORFS) do-cts)
+
+colgroup-picture: colgroup-place
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(COLGROUP_RESULTS)/3_place.odb PICTURE_PNG=runs/colgroup/placed.png \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl
+
+colgroup-early: colgroup-place
+	signoff run signoff/colgroup.toml --early $(COLGROUP_RESULTS)/3_place.odb
+
+# Continuous integration, which other levels join through CI_TARGETS
+ci:
+	$(MAKE) --no-print-directory colgroup-ci $(CI_TARGETS)
+
+colgroup-ci:
+	signoff run signoff/colgroup.toml --only lock,design,bench
+	$(MAKE) --no-print-directory colgroup-global-place
+	signoff run signoff/colgroup.toml --early $(COLGROUP_RESULTS)/3_3_place_gp.odb
+
+# Cell counts at each queue depth
+colgroup-counts:
+	for depth in 1 2 3 4; do \
+	  $(MAKE) --no-print-directory colgroup-synth QUEUE_DEPTH=$$depth COLGROUP_VARIANT=depth$$depth || exit 1; \
+	done
+	$(PYTHON_EXE) flow/common/cell_counts.py $(foreach depth,1 2 3 4,$(COLGROUP_WORK)/reports/sky130hd/colgroup/depth$(depth)/synth_stat.json)
+
+colgroup-clean:
+	rm -rf $(COLGROUP_WORK)
+
+# Top level
+ifneq ($(wildcard flow/quokka_eoc/quokka_eoc.mk),)
+include flow/quokka_eoc/quokka_eoc.mk
+else
+quokka_eoc quokka_eoc-%:
+	@echo "flow/quokka_eoc/quokka_eoc.mk is missing"; exit 1
+endif
+
+# Protocol models
+ifneq ($(wildcard model/murphi/murphi.mk),)
+include model/murphi/murphi.mk
+else
+model model-%:
+	@echo "model/murphi/murphi.mk is missing"; exit 1
+endif

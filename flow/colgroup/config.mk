@@ -1,0 +1,62 @@
+# Colgroup partition settings
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PROJECT_ROOT
+
+export PLATFORM = sky130hd
+export DESIGN_NAME = colgroup
+export DESIGN_NICKNAME = colgroup
+
+# Sources
+QUEUE_DEPTH ?= 2
+COLGROUP_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/colgroup.json"))["files"]))' 2>/dev/null))
+export VERILOG_FILES = $(COLGROUP_RTL)
+export VERILOG_TOP_PARAMS = QUEUE_DEPTH $(QUEUE_DEPTH)
+export PROJECT_SDC = $(PROJECT_ROOT)/constraints/colgroup/main.sdc
+export SDC_FILE = $(PROJECT_SDC)
+
+# Corners
+LIBERTY_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIBERTY_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES = $(LIBERTY_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 12475
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_GATE_MIN_FLOPS = 4
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# Floorplan
+FLOORPLAN_JSON = $(WORK_HOME)/floorplan/colgroup.json
+FLOORPLAN_GET = $(PYTHON_EXE) $(PROJECT_ROOT)/flow/common/floorplan.py get $(FLOORPLAN_JSON)
+export DIE_AREA := $(shell $(FLOORPLAN_GET) partition.die_area 2>/dev/null)
+export CORE_AREA := $(shell $(FLOORPLAN_GET) partition.core_area 2>/dev/null)
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/colgroup/pins.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/colgroup/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
+export MAX_ROUTING_LAYER = met4
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/report_timing.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/colgroup/route_pre.tcl

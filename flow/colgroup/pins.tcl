@@ -1,0 +1,41 @@
+# Colgroup pin placement
+
+puts "pins: placing the partition's ports"
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set middle [expr {$width / 2}]
+set columns 12
+set column_width [expr {$width / $columns}]
+
+# Column ports on the top edge, each column over its own twelfth
+for {set column 0} {$column < $columns} {incr column} {
+    set names [list "col_valid\[$column\]" "col_ready\[$column\]"]
+    for {set bit [expr {48 * $column}]} {$bit < 48 * ($column + 1)} {incr bit} {
+        lappend names "col_data\[$bit\]"
+    }
+    set left [expr {$column * $column_width + 2}]
+    set right [expr {($column + 1) * $column_width - 2}]
+    set_io_pin_constraint -pin_names [get_ports $names] -region top:$left-$right
+}
+
+# Clocks at the middle of the bottom edge, under the top's clock trunk
+set clock_pitch 10
+place_pin -pin_name clk -layer met2 -location [list [expr {$middle - $clock_pitch}] 0] -pin_size {0.28 2.0}
+place_pin -pin_name ring_clk -layer met2 -location [list [expr {$middle + $clock_pitch}] 0] -pin_size {0.28 2.0}
+
+# Word bus and its controls around the middle of the bottom edge
+set word_ports [get_ports {word_data[*] word_valid word_first word_hold bunch_count[*] bunch_locked}]
+set_io_pin_constraint -pin_names $word_ports -region bottom:[expr {$middle - 150}]-[expr {$middle + 150}]
+
+# Scan chains at the quarters, one for each half
+set_io_pin_constraint -pin_names [get_ports {scan_in[0] scan_out[0]}] -region bottom:[expr {$width / 4 - 20}]-[expr {$width / 4 + 20}]
+set_io_pin_constraint -pin_names [get_ports {scan_in[1] scan_out[1]}] -region bottom:[expr {3 * $width / 4 - 20}]-[expr {3 * $width / 4 + 20}]
+
+# Resets, ring and test controls right of the clocks
+set control_ports [get_ports {rst_n rst_ring_n ring_in ring_load ring_out test_mode scan_en}]
+set_io_pin_constraint -pin_names $control_ports -region bottom:[expr {$middle + 160}]-[expr {$middle + 260}]
+
+place_pins -hor_layers met3 -ver_layers met2
+
+puts "pins: [llength [$block getBTerms]] ports placed"

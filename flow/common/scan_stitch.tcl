@@ -1,0 +1,185 @@
+# Scan chain stitching
+
+puts "scan: stitching two chains by location"
+set block [ord::get_db_block]
+set db [ord::get_db]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+
+# Clock port behind a clock pin, through gates and buffers
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Output net of a flop, made if unused
+proc output_net {inst} {
+    set output [$inst findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+        set net [odb::dbNet_create [$inst getBlock] "scan_[$inst getName]"]
+        $output connect $net
+    }
+    return [$output getNet]
+}
+
+# Synchronizer first stage: data from a port, a tie or another clock
+proc first_stage {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {$master eq "sky130_fd_sc_hd__conb_1"} {
+            return 1
+        }
+        if {[string match sky130_fd_sc_hd__sdf* $master] && [clock_root [$driver findITerm CLK]] ne [clock_root [$inst findITerm CLK]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Order along stripes of 20 um, up and down in turn
+proc serpentine {insts} {
+    set stripe [ord::microns_to_dbu 20]
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $stripe}]
+        set height [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $height $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# Keep a synchronizer's first stage off the chain's end
+proc settle_end {chain} {
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $chain $index]
+        if {![first_stage $inst]} {
+            return [concat [lreplace $chain $index $index] [list $inst]]
+        }
+    }
+    return $chain
+}
+
+# Buffer between a chain and its port
+proc port_buffer {name input output location} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Group the scan flops
+set left {}
+set right {}
+set ring {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root eq "ring_clk"} {
+        lappend ring $inst
+    } elseif {$root ne "clk"} {
+        error "scan: [$inst getName] has no clock port behind it"
+    } elseif {[lindex [$inst getLocation] 0] < $middle} {
+        lappend left $inst
+    } else {
+        lappend right $inst
+    }
+}
+puts "scan: [llength $left] clk flops left, [llength $right] right, [llength $ring] ring_clk flops"
+
+# Chain 0 on the left, chain 1 on the right with the ring flops last
+set chains [list [settle_end [serpentine $left]] [concat [serpentine $right] [settle_end [serpentine $ring]]]]
+
+set lockups 0
+for {set chain 0} {$chain < 2} {incr chain} {
+    set flops [lindex $chains $chain]
+
+    # Input port to the first flop
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set pin [[lindex [$scan_in getBPins] 0] getBBox]
+    set start [odb::dbNet_create $block "scan_chain${chain}_start"]
+    port_buffer "scan_in_buffer_$chain" [$scan_in getNet] $start [list [$pin xMin] [$core yMin]]
+    set previous $start
+    set previous_clock ""
+
+    foreach inst $flops {
+        set clock [clock_root [$inst findITerm CLK]]
+
+        # Lockup latch between clocks
+        # In shift both ports carry test_clk through separate trees, so a latch
+        # open on the low phase holds the bit for the later tree.
+        if {$previous_clock ne "" && $clock ne $previous_clock} {
+            set latch [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__dlxtn_1] "scan_lockup_$chain"]
+            set held [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+            [$latch findITerm D] connect $previous
+            [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+            [$latch findITerm Q] connect $held
+            $latch setLocation {*}[$inst getLocation]
+            $latch setPlacementStatus PLACED
+            set previous $held
+            incr lockups
+        }
+
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $inst]
+        set previous_inst $inst
+        set previous_clock $clock
+    }
+
+    # Last flop to the output port, replacing the tie
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$scan_out getNet]
+    foreach iterm [$port_net getITerms] {
+        set driver [$iterm getInst]
+        $iterm disconnect
+        if {[[$driver getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+            odb::dbInst_destroy $driver
+        }
+    }
+    set pin [[lindex [$scan_out getBPins] 0] getBBox]
+    port_buffer "scan_out_buffer_$chain" $previous $port_net [list [$pin xMin] [$core yMin]]
+    puts "scan: chain $chain has [llength $flops] flops, ends at [$previous_inst getName]"
+}
+puts "scan: $lockups lockup latches"

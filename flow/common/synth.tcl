@@ -1,0 +1,49 @@
+# Synthesis with clock gates
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Keep every module, so cells carry their module's name
+set synth_args [list {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -run :fine
+keep_hierarchy
+synth -flatten -run coarse:fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+
+# Drop what the netlist can't hold
+chformal -remove
+delete t:\$print
+opt -purge
+
+# Gate clocks of enabled registers
+# The test enable is tied low here and moved to scan_en with the scan flops,
+# because the port isn't visible inside the kept modules.
+clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# Map latches and flip-flops
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# Map logic
+log_cmd abc {*}$abc_args
+
+# Name registers after their outputs
+# Tcl's own rename hides the Yosys command, hence the prefix.
+splitnets
+opt_clean -purge
+yosys rename -wire -suffix _reg t:*__df* t:*__dl*
+
+# Insert tie cells and pass-through buffers
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Report and check
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args -top $::env(DESIGN_NAME)
+tee -q -o $::env(REPORTS_DIR)/synth_stat.json stat -json {*}$lib_args -top $::env(DESIGN_NAME)
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

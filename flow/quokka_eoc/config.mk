@@ -1,0 +1,74 @@
+# Quokka-EOC top-level settings
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PROJECT_ROOT
+
+export PLATFORM = sky130hd
+export DESIGN_NAME = quokka_eoc
+export DESIGN_NICKNAME = quokka_eoc
+
+# Sources
+# The partitions, SRAMs and serializer come in as black boxes from their views.
+export VERILOG_FILES = $(QUOKKA_RTL)
+export PROJECT_SDC = $(PROJECT_ROOT)/constraints/quokka_eoc/main.sdc
+export SDC_FILE = $(PROJECT_SDC)
+
+# Macro views
+# The SRAM views are run-time copies: the Liberty without its 0.04 ns pin slew
+# limit, the LEF with antenna gate area on every input.
+MACRO_VIEWS ?= $(WORK_HOME)/macros
+COLGROUP_VIEWS ?= $(PROJECT_ROOT)/build/colgroup/views
+SERIALIZER_VIEWS = $(PROJECT_ROOT)/views/eoc_serializer
+SRAM_LIB = $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS = $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $(SERIALIZER_VIEWS)/eoc_serializer.lef $(COLGROUP_VIEWS)/colgroup.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(SERIALIZER_VIEWS)/eoc_serializer_tt_025C_1v80.lib \
+  $(COLGROUP_VIEWS)/colgroup_ss_100C_1v60.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+# Corners
+# The SRAM has a typical view only, so both corners read it, the fast one from a
+# copy under another library name.
+LIBERTY_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIBERTY_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB) \
+  $(SERIALIZER_VIEWS)/eoc_serializer_ss_100C_1v60.lib $(COLGROUP_VIEWS)/colgroup_ss_100C_1v60.lib
+export FAST_LIB_FILES = $(LIBERTY_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_fast.lib \
+  $(SERIALIZER_VIEWS)/eoc_serializer_ff_n40C_1v95.lib $(COLGROUP_VIEWS)/colgroup_ff_n40C_1v95.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 12475
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_GATE_MIN_FLOPS = 4
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# Floorplan
+FLOORPLAN_JSON = $(WORK_HOME)/floorplan/quokka_eoc.json
+FLOORPLAN_GET = $(PYTHON_EXE) $(PROJECT_ROOT)/flow/quokka_eoc/outline.py get $(FLOORPLAN_JSON)
+export DIE_AREA := $(shell $(FLOORPLAN_GET) die_area 2>/dev/null)
+export CORE_AREA := $(shell $(FLOORPLAN_GET) core_area 2>/dev/null)
+export TOP_FLOORPLAN_TCL = $(WORK_HOME)/floorplan/quokka_eoc.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/floorplan.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0
+
+# Placement
+export PLACE_DENSITY = 0.55
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/place_report.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.05

@@ -1,0 +1,97 @@
+# Quokka-EOC top level
+
+.PHONY: quokka_eoc quokka_eoc-synth quokka_eoc-floorplan quokka_eoc-place quokka_eoc-early \
+  quokka_eoc-picture quokka_eoc-clean
+
+QUOKKA_WORK = $(CURDIR)/build/quokka_eoc
+QUOKKA_VARIANT ?= base
+QUOKKA_RESULTS = $(QUOKKA_WORK)/results/sky130hd/quokka_eoc/$(QUOKKA_VARIANT)
+QUOKKA_REPORTS = $(QUOKKA_WORK)/reports/sky130hd/quokka_eoc/$(QUOKKA_VARIANT)
+QUOKKA_STAMPS = $(QUOKKA_WORK)/stamps/$(QUOKKA_VARIANT)
+QUOKKA_FLOORPLAN = $(QUOKKA_WORK)/floorplan/quokka_eoc.json
+QUOKKA_PLACED = $(QUOKKA_WORK)/place/quokka_eoc.odb
+
+# Top sources
+QUOKKA_MODULES = quokka_eoc clock_mux reset_sync sync_bits ring_segment ring_controller \
+  command_decoder hb_writer hit_buffer sram_512x32 merge_unit head_engine trigger_store \
+  event_queue lane_framer
+QUOKKA_RTL = $(foreach module,$(QUOKKA_MODULES),$(CURDIR)/rtl/$(module).sv)
+QUOKKA_SDC = $(wildcard constraints/quokka_eoc/*.sdc)
+
+# Partition abstract from its own flow
+QUOKKA_COLGROUP_VIEWS ?= $(CURDIR)/build/colgroup/views
+QUOKKA_PARTITION_PLAN = $(CURDIR)/build/colgroup/floorplan/colgroup.json
+QUOKKA_COLGROUP_FILES = $(addprefix $(QUOKKA_COLGROUP_VIEWS)/,colgroup.lef colgroup_ss_100C_1v60.lib colgroup_ff_n40C_1v95.lib)
+
+# Run-time SRAM views
+QUOKKA_MACROS = $(QUOKKA_WORK)/macros
+QUOKKA_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+QUOKKA_SRAM_VIEWS = $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_fast.lib
+
+QUOKKA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/quokka_eoc/config.mk WORK_HOME=$(QUOKKA_WORK) \
+  FLOW_VARIANT=$(QUOKKA_VARIANT) NUM_CORES=$(NUM_CORES) QUOKKA_RTL="$(QUOKKA_RTL)" \
+  MACRO_VIEWS=$(QUOKKA_MACROS) COLGROUP_VIEWS=$(QUOKKA_COLGROUP_VIEWS)
+
+QUOKKA_VIEWS = $(QUOKKA_SRAM_VIEWS) $(QUOKKA_COLGROUP_FILES) $(wildcard views/eoc_serializer/eoc_serializer*)
+QUOKKA_SYNTH_INPUTS = $(QUOKKA_RTL) constraints/quokka_eoc/main.sdc $(QUOKKA_VIEWS) \
+  flow/quokka_eoc/config.mk flow/common/synth.tcl
+QUOKKA_FLOORPLAN_INPUTS = $(QUOKKA_STAMPS)/synth $(QUOKKA_FLOORPLAN) flow/quokka_eoc/floorplan.tcl \
+  flow/quokka_eoc/pdn.tcl flow/common/scan_replace.tcl
+QUOKKA_PLACE_INPUTS = $(QUOKKA_STAMPS)/floorplan flow/common/padding.tcl flow/quokka_eoc/place_report.tcl
+
+quokka_eoc: quokka_eoc-place
+
+# SRAM Liberty without the pin slew limit
+$(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib: $(QUOKKA_SRAM)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# The same view for the fast corner, under its own library name
+# OpenSTA skips a second library of one name, which would leave the fast corner without it.
+$(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_fast.lib: $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+	sed '1s/_lib *(/_fast_lib (/; 1s/_lib){/_fast_lib){/' $< > $@
+
+# SRAM LEF with antenna gate area on its inputs
+$(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef: $(QUOKKA_SRAM)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+	@mkdir -p $(dir $@)
+	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(QUOKKA_COLGROUP_FILES):
+	@echo "quokka_eoc: the partition abstract $@ is missing; build it in the colgroup flow first"
+	@exit 1
+
+quokka_eoc-synth: $(QUOKKA_SRAM_VIEWS) $(QUOKKA_COLGROUP_FILES)
+	$(call run_stage,$(QUOKKA_STAMPS)/synth,$(QUOKKA_SYNTH_INPUTS),,$(QUOKKA_RESULTS)/1_synth.odb,\
+	  $(QUOKKA_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	@mkdir -p $(QUOKKA_WORK)/synth
+	cp $(QUOKKA_RESULTS)/1_2_yosys.v $(QUOKKA_WORK)/synth/quokka_eoc.v
+
+# Outline from the top's synthesis and the partition's floorplan
+$(QUOKKA_FLOORPLAN): quokka_eoc-synth flow/quokka_eoc/outline.py
+	@test -f $(QUOKKA_PARTITION_PLAN) || { echo "quokka_eoc: $(QUOKKA_PARTITION_PLAN) is missing; run the colgroup floorplan first"; exit 1; }
+	$(PYTHON_EXE) flow/quokka_eoc/outline.py generate $(QUOKKA_REPORTS)/synth_stat.json $(QUOKKA_PARTITION_PLAN) \
+	  $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef views/eoc_serializer/eoc_serializer.lef $(dir $@)
+
+quokka_eoc-floorplan: $(QUOKKA_FLOORPLAN)
+	$(call run_stage,$(QUOKKA_STAMPS)/floorplan,$(QUOKKA_FLOORPLAN_INPUTS),,$(QUOKKA_RESULTS)/2_floorplan.odb,\
+	  $(QUOKKA_ORFS) do-floorplan)
+
+quokka_eoc-place: quokka_eoc-floorplan
+	$(call run_stage,$(QUOKKA_STAMPS)/place,$(QUOKKA_PLACE_INPUTS),,$(QUOKKA_RESULTS)/3_place.odb,\
+	  $(QUOKKA_ORFS) do-place)
+	@mkdir -p $(dir $(QUOKKA_PLACED))
+	cp $(QUOKKA_RESULTS)/3_place.odb $(QUOKKA_PLACED)
+
+quokka_eoc-early: quokka_eoc-place
+	signoff run signoff/quokka_eoc.toml --early $(QUOKKA_PLACED)
+
+# Layout picture of the placed top
+quokka_eoc-picture: quokka_eoc-place
+	$(PYTHON_EXE) flow/common/picture.py $(QUOKKA_PLACED) runs/quokka_eoc/placed.png --width 1600
+
+quokka_eoc-clean:
+	rm -rf $(QUOKKA_WORK)/results $(QUOKKA_WORK)/logs $(QUOKKA_WORK)/reports $(QUOKKA_WORK)/objects \
+	  $(QUOKKA_WORK)/stamps $(QUOKKA_WORK)/floorplan $(QUOKKA_WORK)/synth $(QUOKKA_WORK)/place

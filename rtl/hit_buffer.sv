@@ -1,0 +1,36 @@
+// Hit buffer
+
+module hit_buffer (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [8:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [8:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] macro_data;
+  logic        read_pending;
+
+  sram_512x32 u_sram (
+    .clk(clk),
+    .write_enable(write_enable),
+    .write_address(write_address),
+    .write_data(write_data),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(macro_data)
+  );
+
+  // Capture read data
+  // The macro drives its output after the falling edge, so this register
+  // is placed beside the macro and gets half a cycle.
+  always_ff @(posedge clk) begin
+    read_pending <= read_enable;
+    if (read_pending) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
