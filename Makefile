@@ -8,7 +8,7 @@ export NUM_CORES
 QUEUE_DEPTH ?= 2
 
 .DEFAULT_GOAL := colgroup-place
-.PHONY: ci colgroup-ci colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-picture colgroup-early colgroup-counts colgroup-clean
+.PHONY: ci colgroup-ci colgroup-checks colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-picture colgroup-early colgroup-counts colgroup-clean
 
 # run_stage: stamp file, input files, settings, command
 # A stage runs again only when the hash of its inputs changes or its result is gone.
@@ -79,9 +79,16 @@ ci:
 	$(MAKE) --no-print-directory colgroup-ci $(CI_TARGETS)
 
 colgroup-ci:
-	signoff run signoff/colgroup.toml --only lock,design,bench
+	signoff run signoff/colgroup.toml --only lock,design,bench --out build/signoff/colgroup.function
 	$(MAKE) --no-print-directory colgroup-global-place
+	$(MAKE) --no-print-directory colgroup-checks COLGROUP_CHECKED=$(COLGROUP_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/colgroup.toml --early $(COLGROUP_RESULTS)/3_3_place_gp.odb
+
+# Floorplan, scan and supply targets of a placed partition
+COLGROUP_CHECKED ?= $(COLGROUP_RESULTS)/3_place.odb
+colgroup-checks:
+	openroad -python -exit checks/floorplan_check.py colgroup $(COLGROUP_CHECKED) $(COLGROUP_FLOORPLAN) flow/colgroup/config.mk
+	CHECK_DATABASE=$(COLGROUP_CHECKED) openroad -no_init -exit checks/supply_check.tcl
 
 # Cell counts at each queue depth
 colgroup-counts:

@@ -120,7 +120,7 @@ order. The code is 8 bits for one hit and 30 bits for a full region. Its first
 bit is bit 0 of the payload.
 
 For example, a record with hits at pixels 0 and 5 has the root ``1,0``, node
-0-7 ``1,1``, node 0-3 ``1,0``, node 4-7 ``0,1``, pair 0-1 ``1,0`` and pair 4-5
+0-7 ``1,1``, node 0-3 ``1,0``, node 4-7 ``1,0``, pair 0-1 ``1,0`` and pair 4-5
 ``0,1``: a 12-bit code, then ``tot[0]`` and ``tot[5]``, 20 payload bits and two
 words in all.
 
@@ -284,13 +284,12 @@ always covers consecutive records from the buffer's head. It fetches the next
 header from its scan address while it has a free slot and the scan address is
 not the committed pointer. A header read takes two cycles, because its read data
 arrives half a cycle after the edge and the next address depends on its word
-count. An engine is settled when its window counts as full or its scan
-address equals the committed pointer. A header read in flight counts as a
-filled slot, released slots in front of the first live slot do not count, and
-the window counts as full from 14 slots. Waiting for a completely full window
-would cost three to four cycles of refill after every release, and at one
-triggered bunch in eleven the close pointer then fell 466 bunches behind in
-the merge's unit simulation. The head advances over slots that
+count. An engine is settled when at least 13 landed headers lie in its window
+from the first live slot on, or when every record committed four cycles ago or
+earlier has its header in a slot. A header in flight is not seen by a closing,
+so it never counts. The window keeps three slots above the 13 as slack: a
+closing that releases up to three records leaves the engine settled while the
+refill runs, so the close pointer keeps up at saturation. The head advances over slots that
 are no longer live, one slot per cycle, and the hit buffer's space up to the
 head is free again.
 
@@ -368,12 +367,13 @@ one in six. Above it, the close pointer falls behind, the hit buffers fill and
 ``word_hold`` throttles the partitions.
 
 Window and disorder. A record of bunch ``m`` is found when its bunch closes if
-fewer than 12 records, of any bunch, lie between the first live record of its
-buffer and it. Records leave a partition in age order of the records present
+fewer than 13 records, live or released, lie between the first live record of
+its buffer and it, and its last word was written at least four cycles before
+the closing. Records leave a partition in age order of the records present
 (arbiter rule), so this holds whenever the matrix delivers each record within
-24 BX of the earliest record of a later bunch in the same partition (in 24 BX,
-48 cycles, a partition grants at most 12 records), and a bunch has fewer than
-12 records in one partition. Records beyond these bounds are released as late
+26 BX of the earliest record of a later bunch in the same partition (in 26 BX,
+52 cycles, a partition grants at most 13 records), and a bunch has at most 13
+records in one partition. Records beyond these bounds are released as late
 when a later bunch closes, and counted.
 
 Closing delay

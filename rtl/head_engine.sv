@@ -60,6 +60,11 @@ module head_engine (
   logic        landing_following;
   logic        landing_after;
   logic [15:0] marked_rotated;
+  localparam int WINDOW_SETTLED = 13;
+  logic [8:0]  landed_address;
+  logic [8:0]  commit_delay [4];
+  logic [8:0]  unlanded;
+  logic [8:0]  recent;
   logic [3:0]  marked_offset;
 
   // Count set bits
@@ -113,21 +118,45 @@ module head_engine (
   assign advance = (occupied != 5'd0) && !live[front];
 
   // Report a settled window
-  // Headers in flight count as filled slots and released slots at the
-  // front do not. The window counts as full from 14 slots, because waiting
-  // for every refill to land stalls the close pointer at saturation.
-  assign filled = {1'b0, occupied} + {5'd0, fetch_wait} + {5'd0, fetch_ready} + {5'd0, landing};
+  // Only landed headers count, because a closing cannot see a header in
+  // flight. Three of the 16 slots are slack above the settled count, so a
+  // closing that releases up to three records does not wait for the refill.
+  assign filled = {1'b0, occupied};
 
   always_comb begin
     window_full = 1'b0;
     for (int i = 0; i < 5; i++) begin
-      if (live[4'(front + 4'(i))] && (filled >= 6'(14 + i))) begin
+      if (live[4'(front + 4'(i))] && (filled >= 6'(WINDOW_SETTLED + i))) begin
         window_full = 1'b1;
       end
     end
   end
 
-  assign settled = window_full || (!fetch_wait && !fetch_ready && !landing && (scan_address == commit_pointer));
+  // Track what has landed and what was committed four cycles ago
+  // A header takes three cycles from its fetch to its slot, so every record
+  // committed four cycles before a closing is in the window when the engine
+  // is free to fetch. Waiting for the newest record too would keep the four
+  // engines from being settled together at saturation.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      landed_address <= '0;
+      for (int i = 0; i < 4; i++) begin
+        commit_delay[i] <= '0;
+      end
+    end else begin
+      if (landing) begin
+        landed_address <= scan_address;
+      end
+      commit_delay[0] <= commit_pointer;
+      for (int i = 1; i < 4; i++) begin
+        commit_delay[i] <= commit_delay[i - 1];
+      end
+    end
+  end
+
+  assign unlanded = commit_pointer - landed_address;
+  assign recent = commit_pointer - commit_delay[3];
+  assign settled = window_full || (unlanded <= recent);
 
   // Compare the landing header with the close pointer
   assign landing_age = close_pointer - landing_bunch;

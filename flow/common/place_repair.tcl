@@ -6,3 +6,6 @@ puts "place: repairing setup on placed wires"
 estimate_parasitics -placement
 repair_timing_helper -setup
 report_worst_slack -max -digits 3
+
+# Supplies of the repair buffers
+global_connect

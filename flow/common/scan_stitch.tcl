@@ -183,3 +183,6 @@ for {set chain 0} {$chain < 2} {incr chain} {
     puts "scan: chain $chain has [llength $flops] flops, ends at [$previous_inst getName]"
 }
 puts "scan: $lockups lockup latches"
+
+# Supplies of the new buffers
+global_connect

@@ -56,6 +56,7 @@ export CORE_AREA := $(shell $(FLOORPLAN_GET) core_area 2>/dev/null)
 export TOP_FLOORPLAN_TCL = $(WORK_HOME)/floorplan/quokka_eoc.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/floorplan.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/pdn_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5

@@ -41,6 +41,7 @@ lassign [macros_of eoc_serializer] name serializer
 set serializer_x $::floorplan(serializer_x_um)
 set serializer_y $::floorplan(serializer_y_um)
 place_fixed $serializer $serializer_x $serializer_y R0
+set serializer_x [ord::dbu_to_microns [[$serializer getBBox] xMin]]
 set serializer_width [ord::dbu_to_microns [[$serializer getMaster] getWidth]]
 set serializer_height [ord::dbu_to_microns [[$serializer getMaster] getHeight]]
 
@@ -75,11 +76,12 @@ foreach name [lsort [array names srams]] {
 # Serializer keep-out
 # No cells within 40 um, and no routing below met5, so only the met5 lanes and
 # clk_out cross it.
+set serializer_box [$serializer getBBox]
 set keepout_box [list \
-    [ord::microns_to_dbu [expr {$serializer_x - $keepout}]] \
+    [expr {[$serializer_box xMin] - [ord::microns_to_dbu $keepout]}] \
     0 \
-    [ord::microns_to_dbu [expr {$serializer_x + $serializer_width + $keepout}]] \
-    [ord::microns_to_dbu [expr {$serializer_y + $serializer_height + $keepout}]]]
+    [expr {[$serializer_box xMax] + [ord::microns_to_dbu $keepout]}] \
+    [expr {[$serializer_box yMax] + [ord::microns_to_dbu $keepout]}]]
 odb::dbBlockage_create $block {*}$keepout_box
 foreach layer {met1 met2 met3 met4} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
@@ -124,13 +126,14 @@ foreach {name inst} [macros_of colgroup] {
 }
 
 # Reference clock and links on met5 under the serializer's own pins
-foreach port {ref_clk link_p[*] link_n[*]} {
-    foreach pin [get_ports $port] {
-        set name [get_full_name $pin]
-        set box [[$serializer findITerm $name] getBBox]
-        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        place_pin -pin_name $name -layer met5 -location [list $x 0] -pin_size {1.6 3.2} -force_to_die_boundary
-    }
+# They drop straight down through the keep-out on met5, so each pin is drawn
+# directly below its macro pin, where the pin placer would not put a met5 pin.
+foreach port [get_ports {ref_clk link_p[*] link_n[*]}] {
+    set name [get_full_name $port]
+    set macro_pin [[$serializer findITerm $name] getBBox]
+    set bpin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer met5] [$macro_pin xMin] 0 [$macro_pin xMax] [$macro_pin dy]
+    $bpin setPlacementStatus FIRM
 }
 
 puts "floorplan: placing the other ports"

@@ -39,7 +39,7 @@ QUOKKA_VIEWS = $(QUOKKA_SRAM_VIEWS) $(QUOKKA_COLGROUP_FILES) $(wildcard views/eo
 QUOKKA_SYNTH_INPUTS = $(QUOKKA_RTL) constraints/quokka_eoc/main.sdc $(QUOKKA_VIEWS) \
   flow/quokka_eoc/config.mk flow/common/synth.tcl
 QUOKKA_FLOORPLAN_INPUTS = $(QUOKKA_STAMPS)/synth $(QUOKKA_FLOORPLAN) flow/quokka_eoc/floorplan.tcl \
-  flow/quokka_eoc/pdn.tcl flow/common/scan_replace.tcl
+  flow/quokka_eoc/pdn.tcl flow/quokka_eoc/pdn_pins.tcl flow/common/scan_replace.tcl
 QUOKKA_PLACE_INPUTS = $(QUOKKA_STAMPS)/floorplan flow/common/padding.tcl flow/quokka_eoc/place_report.tcl
 
 quokka_eoc: quokka_eoc-place

@@ -1,0 +1,279 @@
+# Floorplan and scan targets
+
+import json
+import re
+import sys
+
+from openroad import Design, Tech
+
+PARTITION_UTILIZATION = 0.50
+TOP_UTILIZATION = 0.45
+UTILIZATION_TOLERANCE = 0.02
+CHANNEL_MAX = 20.0
+PORT_BAND_MIN = 30.0
+KEEP_OUT = 40.0
+REGION_COLUMNS = 48
+PARTITIONS = 4
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+SERIALIZER = "eoc_serializer"
+
+failures = []
+sessions = []
+
+
+def check(condition, text):
+    print(("pass  " if condition else "FAIL  ") + text)
+    if not condition:
+        failures.append(text)
+
+
+def microns(value):
+    return value / 1000.0
+
+
+def flow_setting(config, name):
+    with open(config) as stream:
+        for line in stream:
+            found = re.match(rf"\s*export\s+{name}\s*:?=\s*(\S+)", line)
+            if found:
+                return found.group(1)
+    return None
+
+
+def load(path):
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(path)
+    sessions.append((tech, design))
+    return design.getBlock()
+
+
+def pin_box(bterm):
+    boxes = [bpin.getBBox() for bpin in bterm.getBPins()]
+    if not boxes:
+        return None
+    return boxes[0]
+
+
+def pin_edge(box, die):
+    if box.yMax() >= die.yMax():
+        return "top"
+    if box.yMin() <= die.yMin():
+        return "bottom"
+    if box.xMin() <= die.xMin():
+        return "left"
+    if box.xMax() >= die.xMax():
+        return "right"
+    return "inside"
+
+
+def column_of(name, per_column_bits):
+    found = re.match(r"col_data\[(\d+)\]", name)
+    if found:
+        return int(found.group(1)) // per_column_bits
+    found = re.match(r"col_(valid|ready)\[(\d+)\]", name)
+    if found:
+        return int(found.group(2))
+    return None
+
+
+def pin_layers(block):
+    layers = set()
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layers.add(box.getTechLayer().getName())
+    return layers
+
+
+# Column ports on the top edge over their own columns, the rest on the bottom
+def check_pins(block, columns, supply_nets):
+    die = block.getDieArea()
+    width = die.dx() / columns
+    misplaced = []
+    unplaced = []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if name in supply_nets:
+            continue
+        box = pin_box(bterm)
+        if box is None:
+            unplaced.append(name)
+            continue
+        edge = pin_edge(box, die)
+        column = column_of(name, 48)
+        if column is not None:
+            centre = (box.xMin() + box.xMax()) / 2 - die.xMin()
+            inside = column * width <= centre <= (column + 1) * width
+            if edge != "top" or not inside:
+                misplaced.append(f"{name} on {edge}")
+        elif edge != "bottom":
+            misplaced.append(f"{name} on {edge}")
+    check(not unplaced, f"every port has a pin ({len(unplaced)} without: {unplaced[:5]})")
+    check(not misplaced, f"pins on their edges and over their columns ({len(misplaced)} wrong: {misplaced[:5]})")
+
+
+# Scan chains from each scan_in to its scan_out
+def trace_chains(block, chains):
+    visited = set()
+    for chain in range(chains):
+        scan_in = block.findBTerm(f"scan_in[{chain}]")
+        scan_out = block.findBTerm(f"scan_out[{chain}]")
+        if scan_in is None or scan_out is None:
+            check(False, f"chain {chain} has its ports")
+            continue
+        net = scan_in.getNet()
+        flops = 0
+        ended = False
+        for _ in range(200000):
+            if net is None:
+                break
+            if scan_out.getNet() is not None and net.getName() == scan_out.getNet().getName():
+                ended = True
+                break
+            successor = None
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                master = iterm.getInst().getMaster().getName()
+                pin = iterm.getMTerm().getName()
+                if pin == "SCD" or (pin == "A" and "buf" in master) or (pin == "D" and "dlxtn" in master):
+                    successor = iterm.getInst()
+                    break
+            if successor is None:
+                if any(bterm.getName() == scan_out.getName() for bterm in net.getBTerms()):
+                    ended = True
+                break
+            if successor.getName() in visited:
+                break
+            visited.add(successor.getName())
+            if "__sdf" in successor.getMaster().getName():
+                flops += 1
+            outputs = [iterm for iterm in successor.getITerms() if iterm.isOutputSignal()]
+            net = outputs[0].getNet() if outputs else None
+        check(ended and flops > 0, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {flops} scan flops")
+    registers = [inst for inst in block.getInsts() if re.search(r"__(s?df|s?edf|dfr|dfx)", inst.getMaster().getName())]
+    plain = [inst.getName() for inst in registers if "__sdf" not in inst.getMaster().getName()]
+    missing = [inst.getName() for inst in registers if "__sdf" in inst.getMaster().getName() and inst.getName() not in visited]
+    check(not plain, f"every flip-flop is a scan flop ({len(plain)} plain: {plain[:3]})")
+    check(not missing, f"every scan flop is on a chain ({len(missing)} off: {missing[:3]})")
+
+
+def core_utilization(block, skip_masters):
+    core = block.getCoreArea()
+    area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName() in skip_masters or master.isBlock():
+            continue
+        if master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or "tapvpwrvgnd" in master.getName():
+            continue
+        area += master.getWidth() * master.getHeight()
+    return area / (core.dx() * core.dy())
+
+
+def check_partition(odb_path, plan_path, config):
+    block = load(odb_path)
+    with open(plan_path) as stream:
+        plan = json.load(stream)
+    partition = plan["partition"]
+    strip = plan["strip"]
+    die = block.getDieArea()
+    print(f"colgroup: {odb_path}")
+
+    # Outline, channel and utilization
+    check(abs(microns(die.dx()) - partition["width_um"]) < 0.01, f"outline width {microns(die.dx()):.2f} um as planned")
+    check(strip["channel_um"] <= CHANNEL_MAX, f"channel {strip['channel_um']} um at most {CHANNEL_MAX} um")
+    core = block.getCoreArea()
+    start = (partition["cell_area_um2"] + partition["scan_growth_um2"]) / (microns(core.dx()) * microns(core.dy()))
+    check(abs(start - PARTITION_UTILIZATION) <= UTILIZATION_TOLERANCE, f"starting utilization {start:.3f} against {PARTITION_UTILIZATION}")
+    placed = core_utilization(block, set())
+    print(f"info  placed utilization {placed:.3f}")
+
+    # Pins, layers and chains
+    check_pins(block, 12, {"VPWR", "VGND"})
+    layers = pin_layers(block)
+    check(not (layers & {"met5"}), f"no pin above met4 (pin layers {sorted(layers)})")
+    check(flow_setting(config, "MAX_ROUTING_LAYER") == "met4", "flow routes on met1 to met4")
+    supply_layers = {box.getTechLayer().getName() for name in ("VPWR", "VGND") if block.findBTerm(name)
+                     for bpin in block.findBTerm(name).getBPins() for box in bpin.getBoxes()}
+    check(supply_layers == {"met4"}, f"power pins on met4 (found {sorted(supply_layers)})")
+    trace_chains(block, 2)
+
+
+def check_top(odb_path, plan_path, config):
+    block = load(odb_path)
+    with open(plan_path) as stream:
+        plan = json.load(stream)
+    strip = plan["strip"]
+    die = block.getDieArea()
+    print(f"quokka_eoc: {odb_path}")
+    pitch = microns(die.dx()) / PARTITIONS
+
+    # Partitions in a row, each over its own quarter
+    partitions = sorted([inst for inst in block.getInsts() if inst.getMaster().getName() == "colgroup"],
+                        key=lambda inst: inst.getName())
+    check(len(partitions) == PARTITIONS, f"{len(partitions)} partitions placed")
+    boxes = [inst.getBBox() for inst in partitions]
+    for index, box in enumerate(boxes):
+        left = microns(box.xMin() - die.xMin())
+        right = microns(box.xMax() - die.xMin())
+        inside = index * pitch - 0.01 <= left and right <= (index + 1) * pitch + 0.01
+        check(inside, f"u_colgroup_{index} spans {left:.1f} to {right:.1f} um, inside its quarter")
+        check(partitions[index].getOrient() == "R0", f"u_colgroup_{index} is N")
+    for index in range(len(boxes) - 1):
+        channel = microns(boxes[index + 1].xMin() - boxes[index].xMax())
+        check(channel <= CHANNEL_MAX, f"channel {index} is {channel:.2f} um, at most {CHANNEL_MAX}")
+    if boxes:
+        band = microns(die.yMax() - max(box.yMax() for box in boxes))
+        check(band >= PORT_BAND_MIN, f"column-port band {band:.1f} um, at least {PORT_BAND_MIN}")
+
+    # Memories face up with their write ports
+    srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM]
+    check(len(srams) == 6, f"{len(srams)} SRAMs placed")
+    for inst in srams:
+        check(inst.getOrient() == "MX", f"{inst.getName()} is FS")
+
+    # Serializer at the bottom centre with its keep-out
+    macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == SERIALIZER]
+    check(len(macros) == 1, "serializer placed")
+    if macros:
+        box = macros[0].getBBox()
+        centre = microns((box.xMin() + box.xMax()) / 2 - die.xMin())
+        check(abs(centre - microns(die.dx()) / 2) < 50, f"serializer centred ({centre:.1f} um)")
+        check(macros[0].getOrient() == "R0", "serializer is N")
+        grown = [box.xMin() - int(KEEP_OUT * 1000), box.yMin(), box.xMax() + int(KEEP_OUT * 1000), box.yMax() + int(KEEP_OUT * 1000)]
+        placement = [blockage.getBBox() for blockage in block.getBlockages()]
+        covered = any(b.xMin() <= grown[0] and b.xMax() >= grown[2] and b.yMax() >= grown[3] for b in placement)
+        check(covered, "placement blockage covers the serializer's 40 um keep-out")
+        routing = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
+                   if obstruction.getBBox().xMin() <= grown[0] and obstruction.getBBox().xMax() >= grown[2]}
+        check({"met1", "met2", "met3", "met4"} <= routing, f"routing blockages below met5 over the keep-out ({sorted(routing)})")
+
+    # Pins and layers
+    check_pins(block, REGION_COLUMNS, {"VPWR", "VGND", "avdd", "avss"})
+    check(flow_setting(config, "MAX_ROUTING_LAYER") == "met5", "flow routes on met1 to met5")
+    start = strip.get("top_utilization")
+    if start is not None:
+        check(abs(start - TOP_UTILIZATION) <= UTILIZATION_TOLERANCE, f"top starting utilization {start:.3f} against {TOP_UTILIZATION}")
+    else:
+        check(False, "floorplan figures give the top's starting utilization")
+    trace_chains(block, 2)
+
+
+def main():
+    if len(sys.argv) != 5 or sys.argv[1] not in ("colgroup", "quokka_eoc"):
+        print("usage: openroad -python checks/floorplan_check.py colgroup|quokka_eoc DATABASE PLAN_JSON CONFIG_MK")
+        sys.exit(2)
+    level, odb_path, plan_path, config = sys.argv[1:]
+    if level == "colgroup":
+        check_partition(odb_path, plan_path, config)
+    else:
+        check_top(odb_path, plan_path, config)
+    if failures:
+        print(f"FLOORPLAN CHECK FAIL: {len(failures)} failed")
+        sys.exit(1)
+    print("FLOORPLAN CHECK PASS")
+
+
+main()

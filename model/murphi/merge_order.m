@@ -1,0 +1,435 @@
+-- Merge ordering rules
+
+const
+  ENGINES : 2;
+  SLOTS : 2;
+  CAPACITY : 3;
+  BUNCHES : 3;
+  RECORDS : 4;
+  CLOSING_DELAY : 1;
+  LATENCY : 1;
+  COUNTER_LAST : BUNCHES + CLOSING_DELAY;
+  COPY_ENTRIES : ENGINES * SLOTS;
+
+  -- Readings of the specification that the model takes. Setting one to
+  -- false gives the other reading, and the check then fails with a trace.
+  KEEP_COPIED_LIVE : true;
+  SETTLED_NEEDS_LIVE_HEAD : true;
+
+  -- The Merge unit's window sentence counts only records of later bunches.
+  -- Setting this to true checks that wording, which released records break.
+  CHECK_LATER_ONLY_WORDING : false;
+
+type
+  Engine : 0..ENGINES-1;
+  Slot : 0..SLOTS-1;
+  Address : 0..CAPACITY-1;
+  Bunch : 0..BUNCHES-1;
+  RecordId : scalarset(RECORDS);
+
+  RecordState : enum { UNUSED, STORED, RELEASED, LATE, COPIED };
+
+  RecordInfo : record
+    state : RecordState;
+    bunch : Bunch;
+    engine : Engine;
+    seen : boolean;
+    missed : boolean;
+    after_close : boolean;
+    copies : 0..2;
+  end;
+
+  WindowSlot : record
+    id : RecordId;
+    bunch : Bunch;
+    live : boolean;
+  end;
+
+  HeadEngine : record
+    buffer : array [Address] of RecordId;
+    head : Address;
+    stored : 0..CAPACITY;
+    fetched : 0..SLOTS;
+    window : array [Slot] of WindowSlot;
+    reading : Address;
+  end;
+
+  CopyEntry : record
+    engine : Engine;
+    address : Address;
+    id : RecordId;
+  end;
+
+var
+  counter : 0..COUNTER_LAST;
+  close_pointer : 0..BUNCHES;
+  triggered : array [Bunch] of boolean;
+  engines : array [Engine] of HeadEngine;
+  records : array [RecordId] of RecordInfo;
+  copy_list : array [0..COPY_ENTRIES-1] of CopyEntry;
+  copy_count : 0..COPY_ENTRIES;
+  copy_bunch : Bunch;
+  next_event : 0..BUNCHES;
+
+function address_of(e : Engine; position : 0..CAPACITY) : Address;
+begin
+  return (engines[e].head + position) % CAPACITY;
+end;
+
+function settled(e : Engine) : boolean;
+var
+  filled : boolean;
+begin
+  filled := engines[e].fetched = SLOTS
+            | (engines[e].fetched = engines[e].stored
+               & isundefined(engines[e].reading));
+
+  if SETTLED_NEEDS_LIVE_HEAD & engines[e].fetched > 0 then
+    if !engines[e].window[0].live then
+      return false;
+    end;
+  end;
+
+  return filled;
+end;
+
+function copy_running() : boolean;
+begin
+  return !isundefined(copy_bunch);
+end;
+
+-- check the window rule for the closing bunch
+procedure check_window_rule(e : Engine; m : Bunch);
+var
+  first_held : 0..CAPACITY;
+  later : 0..CAPACITY;
+  id : RecordId;
+begin
+  first_held := engines[e].stored;
+  for p : 0..CAPACITY-1 do
+    if p < engines[e].stored & first_held = engines[e].stored then
+      if records[engines[e].buffer[address_of(e, p)]].state = STORED then
+        first_held := p;
+      end;
+    end;
+  end;
+
+  later := 0;
+  for p : 0..CAPACITY-1 do
+    if p < engines[e].stored then
+      id := engines[e].buffer[address_of(e, p)];
+      if records[id].bunch = m & records[id].state = STORED
+         & p >= engines[e].fetched then
+        assert p - first_held >= SLOTS
+          "record of the closing bunch within the window size of the oldest held record is outside the window";
+        if CHECK_LATER_ONLY_WORDING then
+          assert later >= SLOTS
+            "record of the closing bunch behind fewer later-bunch records than the window size is outside the window";
+        end;
+      end;
+      if records[id].bunch > m then
+        later := later + 1;
+      end;
+    end;
+  end;
+end;
+
+startstate "reset"
+begin
+  counter := 0;
+  close_pointer := 0;
+  next_event := 0;
+  copy_count := 0;
+  undefine copy_bunch;
+  undefine copy_list;
+
+  for b : Bunch do
+    triggered[b] := false;
+  end;
+
+  for e : Engine do
+    undefine engines[e];
+    engines[e].head := 0;
+    engines[e].stored := 0;
+    engines[e].fetched := 0;
+  end;
+
+  for r : RecordId do
+    undefine records[r];
+    records[r].state := UNUSED;
+  end;
+end;
+
+-- bunch counter and triggers
+ruleset trigger : boolean do
+  rule "bunch counter moves on"
+    counter < COUNTER_LAST
+    & (!trigger | counter + 1 >= LATENCY)
+  ==>
+  var
+    selected : 0..COUNTER_LAST;
+  begin
+    counter := counter + 1;
+
+    if trigger then
+      selected := counter - LATENCY;
+      if selected < BUNCHES then
+        if selected < close_pointer then
+          error "trigger for a bunch that is already closed";
+        end;
+        triggered[selected] := true;
+      end;
+    end;
+  end;
+end;
+
+-- record written into a hit buffer
+ruleset e : Engine; b : Bunch; r : RecordId do
+  rule "record arrives"
+    records[r].state = UNUSED
+    & counter >= b
+    & engines[e].stored < CAPACITY
+  ==>
+  begin
+    engines[e].buffer[address_of(e, engines[e].stored)] := r;
+    engines[e].stored := engines[e].stored + 1;
+
+    records[r].state := STORED;
+    records[r].bunch := b;
+    records[r].engine := e;
+    records[r].seen := false;
+    records[r].missed := false;
+    records[r].after_close := b < close_pointer;
+    records[r].copies := 0;
+  end;
+end;
+
+-- header fetch request
+ruleset e : Engine do
+  rule "header read issued"
+    isundefined(engines[e].reading)
+    & engines[e].fetched < SLOTS
+    & engines[e].fetched < engines[e].stored
+  ==>
+  begin
+    engines[e].reading := address_of(e, engines[e].fetched);
+  end;
+end;
+
+-- header fetch response
+ruleset e : Engine do
+  rule "header read returns"
+    !isundefined(engines[e].reading)
+  ==>
+  var
+    id : RecordId;
+    index : Slot;
+  begin
+    if engines[e].fetched = SLOTS then
+      error "header returns without a free slot";
+    end;
+    if engines[e].reading != address_of(e, engines[e].fetched) then
+      error "header returns for an address that is not the scan address";
+    end;
+    if isundefined(engines[e].buffer[engines[e].reading]) then
+      error "header read from a free address";
+    end;
+
+    id := engines[e].buffer[engines[e].reading];
+    index := engines[e].fetched;
+    engines[e].window[index].id := id;
+    engines[e].window[index].bunch := records[id].bunch;
+    engines[e].window[index].live := true;
+    engines[e].fetched := engines[e].fetched + 1;
+    undefine engines[e].reading;
+  end;
+end;
+
+-- head passes a released slot
+ruleset e : Engine do
+  rule "head advances"
+    engines[e].fetched > 0
+    & !engines[e].window[0].live
+  ==>
+  begin
+    undefine engines[e].buffer[engines[e].head];
+    engines[e].head := address_of(e, 1);
+    engines[e].stored := engines[e].stored - 1;
+    engines[e].fetched := engines[e].fetched - 1;
+
+    for i : 0..SLOTS-2 do
+      engines[e].window[i] := engines[e].window[i + 1];
+    end;
+    undefine engines[e].window[SLOTS - 1];
+  end;
+end;
+
+-- close the bunch at the close pointer
+rule "bunch closes"
+  close_pointer < BUNCHES
+  & counter - close_pointer > CLOSING_DELAY
+  & !copy_running()
+  & (forall e : Engine do settled(e) end)
+==>
+var
+  m : Bunch;
+  id : RecordId;
+begin
+  m := close_pointer;
+
+  for e : Engine do
+    check_window_rule(e, m);
+  end;
+
+  -- mark records outside the window
+  for r : RecordId do
+    if records[r].state = STORED then
+      if records[r].bunch = m then
+        records[r].missed := true;
+      end;
+    end;
+  end;
+
+  -- copy, release or count late
+  for e : Engine do
+    for i : Slot do
+      if i < engines[e].fetched then
+        if engines[e].window[i].live then
+          id := engines[e].window[i].id;
+          if engines[e].window[i].bunch = m then
+            records[id].seen := true;
+            records[id].missed := false;
+            if triggered[m] then
+              copy_list[copy_count].engine := e;
+              copy_list[copy_count].address := address_of(e, i);
+              copy_list[copy_count].id := id;
+              copy_count := copy_count + 1;
+              if !KEEP_COPIED_LIVE then
+                engines[e].window[i].live := false;
+              end;
+            else
+              engines[e].window[i].live := false;
+              records[id].state := RELEASED;
+            end;
+          elsif engines[e].window[i].bunch < m then
+            assert !records[id].seen "record released late after it was found at its closing";
+            assert records[id].after_close | records[id].missed
+              "record released late although it was in the window at its closing";
+            engines[e].window[i].live := false;
+            records[id].state := LATE;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- start the event
+  if triggered[m] then
+    assert m >= next_event "event out of bunch order";
+    copy_bunch := m;
+    triggered[m] := false;
+  end;
+
+  close_pointer := close_pointer + 1;
+end;
+
+-- copy one matched record into the event
+rule "record copied"
+  copy_running() & copy_count > 0
+==>
+var
+  e : Engine;
+  address : Address;
+  id : RecordId;
+  found : boolean;
+begin
+  e := copy_list[0].engine;
+  address := copy_list[0].address;
+  id := copy_list[0].id;
+
+  if isundefined(engines[e].buffer[address]) then
+    error "copy reads a free hit-buffer address";
+  end;
+  if engines[e].buffer[address] != id then
+    error "copy reads a record that was overwritten";
+  end;
+  if records[id].bunch != copy_bunch then
+    error "record copied into the event of another bunch";
+  end;
+  if records[id].copies != 0 then
+    error "record copied twice";
+  end;
+  records[id].copies := 1;
+  records[id].state := COPIED;
+
+  -- release the copied slot
+  found := false;
+  for i : Slot do
+    if i < engines[e].fetched then
+      if address_of(e, i) = address then
+        if engines[e].window[i].id != id then
+          error "copied slot holds another record";
+        end;
+        engines[e].window[i].live := false;
+        found := true;
+      end;
+    end;
+  end;
+  if KEEP_COPIED_LIVE & !found then
+    error "copied record left the window during its copy";
+  end;
+
+  for k : 0..COPY_ENTRIES-2 do
+    copy_list[k] := copy_list[k + 1];
+  end;
+  undefine copy_list[COPY_ENTRIES - 1];
+  copy_count := copy_count - 1;
+end;
+
+-- trailer ends the event
+rule "event ends"
+  copy_running() & copy_count = 0
+==>
+begin
+  for r : RecordId do
+    if records[r].state != UNUSED then
+      if records[r].bunch = copy_bunch & records[r].seen then
+        assert records[r].copies = 1 "record found at closing is not copied exactly once";
+      end;
+    end;
+  end;
+
+  next_event := copy_bunch + 1;
+  undefine copy_bunch;
+end;
+
+-- every bunch closed
+rule "all closed"
+  close_pointer = BUNCHES & counter = COUNTER_LAST & !copy_running()
+==>
+begin
+end;
+
+-- right header in each slot
+invariant "window holds the records from the head"
+  forall e : Engine do
+    forall i : Slot do
+      (i < engines[e].fetched
+        -> !isundefined(engines[e].buffer[address_of(e, i)])
+           & engines[e].window[i].id = engines[e].buffer[address_of(e, i)])
+      & (i >= engines[e].fetched -> isundefined(engines[e].window[i].id))
+    end
+  end;
+
+invariant "no record is copied twice"
+  forall r : RecordId do
+    records[r].state != UNUSED -> records[r].copies <= 1
+  end;
+
+invariant "only a triggered bunch's record is copied"
+  forall r : RecordId do
+    records[r].state = COPIED -> records[r].seen
+  end;
+
+liveness "every bunch can close"
+  close_pointer = BUNCHES & !copy_running();

@@ -1,0 +1,93 @@
+# Protocol models
+
+MODEL_SOURCE := model/murphi
+MODEL_BUILD := build/model
+MODEL_THREADS := 2
+MODEL_TIMEOUT := 300
+MODEL_CFLAGS := -O2 -mcx16
+MODEL_NAMES := merge_order merge_pipeline ring_handshake
+
+.PHONY: model model-checks model-mutations model-always
+.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier $(MODEL_BUILD)/mutation/%.m $(MODEL_BUILD)/mutation/%.c $(MODEL_BUILD)/mutation/%.verifier $(MODEL_BUILD)/variant/%.m $(MODEL_BUILD)/variant/%.c $(MODEL_BUILD)/variant/%.verifier
+
+model: model-checks model-mutations
+
+model-checks: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass)
+
+# generate and compile a verifier
+$(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
+	@mkdir -p $(@D)
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck $< --output $@
+
+$(MODEL_BUILD)/mutation/%.c: $(MODEL_BUILD)/mutation/%.m
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck $< --output $@
+
+$(MODEL_BUILD)/variant/%.c: $(MODEL_BUILD)/variant/%.m
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck $< --output $@
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	cc $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# run a model, which must finish clean within the time limit
+$(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier model-always
+	@echo "model $*: running"
+	@rm -f $@
+	@if timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; then \
+	  grep -A3 "State Space Explored" $(MODEL_BUILD)/$*.log | grep states; \
+	  touch $@; \
+	else \
+	  echo "model $*: FAILED, see $(MODEL_BUILD)/$*.log"; \
+	  grep -A4 "error trace for the error" $(MODEL_BUILD)/$*.log; \
+	  exit 1; \
+	fi
+
+# A variant changes a size of a model and must still pass.
+# Arguments: name, model, sed expression.
+define model_variant
+$(MODEL_BUILD)/variant/$(1).m: $(MODEL_SOURCE)/$(2).m
+	@mkdir -p $$(@D)
+	sed '$(3)' $$< > $$@
+	@if cmp -s $$< $$@; then echo "variant $(1): did not apply"; exit 1; fi
+
+model-checks: $(MODEL_BUILD)/variant/$(1).pass
+endef
+
+$(eval $(call model_variant,merge_order_three_slots,merge_order,s/^  SLOTS : 2;/  SLOTS : 3;/;s/^  CAPACITY : 3;/  CAPACITY : 4;/))
+
+# Each mutation changes one line of a model and must make it fail with the
+# expected message. Arguments: name, model, sed expression, message.
+define model_mutation
+$(MODEL_BUILD)/mutation/$(1).m: $(MODEL_SOURCE)/$(2).m
+	@mkdir -p $$(@D)
+	sed '$(3)' $$< > $$@
+	@if cmp -s $$< $$@; then echo "mutation $(1): did not apply"; exit 1; fi
+
+$(MODEL_BUILD)/mutation/$(1).pass: $(MODEL_BUILD)/mutation/$(1).verifier model-always
+	@echo "mutation $(1): running"
+	@rm -f $$@
+	@if timeout $(MODEL_TIMEOUT) $$< > $(MODEL_BUILD)/mutation/$(1).log 2>&1; then \
+	  echo "mutation $(1): FAILED, the model did not find it"; \
+	  exit 1; \
+	elif grep -q "$(4)" $(MODEL_BUILD)/mutation/$(1).log; then \
+	  echo "mutation $(1): found ($(4))"; \
+	  touch $$@; \
+	else \
+	  echo "mutation $(1): FAILED, see $(MODEL_BUILD)/mutation/$(1).log"; \
+	  exit 1; \
+	fi
+
+model-mutations: $(MODEL_BUILD)/mutation/$(1).pass
+endef
+
+$(eval $(call model_mutation,order_copied_released,merge_order,s/KEEP_COPIED_LIVE : true/KEEP_COPIED_LIVE : false/,copy reads a free hit-buffer address))
+$(eval $(call model_mutation,order_dead_head_settled,merge_order,s/SETTLED_NEEDS_LIVE_HEAD : true/SETTLED_NEEDS_LIVE_HEAD : false/,outside the window))
+$(eval $(call model_mutation,order_window_wording,merge_order,s/CHECK_LATER_ONLY_WORDING : false/CHECK_LATER_ONLY_WORDING : true/,fewer later-bunch records))
+$(eval $(call model_mutation,pipeline_copied_released,merge_pipeline,s/KEEP_COPIED_LIVE : true/KEEP_COPIED_LIVE : false/,copy reads a free hit-buffer address))
+$(eval $(call model_mutation,pipeline_dead_head_settled,merge_pipeline,s/SETTLED_NEEDS_LIVE_HEAD : true/SETTLED_NEEDS_LIVE_HEAD : false/,outside the window))
+$(eval $(call model_mutation,pipeline_scan_by_one,merge_pipeline,s/scan + records\[word.id\].words;/scan + 1;/,header read returns a payload word))
+$(eval $(call model_mutation,pipeline_short_hold,merge_pipeline,s/HOLD_WORDS : 3;/HOLD_WORDS : 1;/,writer overwrites a held word))
+$(eval $(call model_mutation,pipeline_settled_needs_all,merge_pipeline,s/filled := engines\[e\].fetched = SLOTS/filled := false/,liveness property))
+$(eval $(call model_mutation,ring_no_request_after_reset,ring_handshake,s/REQUEST_AFTER_RING_RESET : true/REQUEST_AFTER_RING_RESET : false/,main configuration equals the shadow))
+$(eval $(call model_mutation,ring_request_before_ack_low,ring_handshake,s/REQUEST_WAITS_FOR_ACK_LOW : true/REQUEST_WAITS_FOR_ACK_LOW : false/,main configuration equals the shadow))
+$(eval $(call model_mutation,ring_short_ring_reset,ring_handshake,s/RING_RESET_COVERS_MAIN : true/RING_RESET_COVERS_MAIN : false/,shadow register changes))
+$(eval $(call model_mutation,ring_short_main_reset,ring_handshake,s/MAIN_RESET_COVERS_RING : true/MAIN_RESET_COVERS_RING : false/,shadow register changes))
