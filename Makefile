@@ -46,7 +46,7 @@ colgroup-synth:
 	$(call run_stage,$(COLGROUP_STAMPS)/synth,$(COLGROUP_SYNTH_INPUTS),QUEUE_DEPTH=$(QUEUE_DEPTH),$(COLGROUP_RESULTS)/1_synth.odb,\
 	  $(COLGROUP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 	@mkdir -p $(COLGROUP_WORK)/synth
-	cp $(COLGROUP_RESULTS)/1_2_yosys.v $(COLGROUP_WORK)/synth/colgroup.v
+	if [ "$(COLGROUP_VARIANT)" = base ]; then cp $(COLGROUP_RESULTS)/1_2_yosys.v $(COLGROUP_WORK)/synth/colgroup.v; fi
 
 $(COLGROUP_FLOORPLAN): colgroup-synth
 	$(PYTHON_EXE) flow/common/floorplan.py generate $(COLGROUP_WORK)/reports/sky130hd/colgroup/$(COLGROUP_VARIANT)/synth_stat.json $(COLGROUP_WORK)/floorplan

@@ -304,3 +304,7 @@ Outcomes where requests meet
      - Ignored.
    * - A record reaches its bunch's closing outside the window
      - It is released as late when a later bunch closes, and counted.
+   * - A record just beyond the window bound (for example the 14th of one
+       bunch in one partition) at its bunch's closing
+     - Found or counted late, depending on the cycle in which its header
+       lands. Either outcome is correct.

@@ -525,8 +525,12 @@ release after two edges of the domain's clock).
      - Everything above, and the shadow registers and the main configuration
        return to their defaults.
 
-Minimum lengths: ``rst_n`` low for at least 16 ``clk`` cycles (200 ns), which
-clears the two-stage synchronizers and the handshakes' main side.
+Minimum lengths: ``rst_n`` low for at least 400 ns (33 ``clk`` cycles). The
+main side of a handshake clears its acknowledge at once, and the ring side needs
+up to three ``ring_clk`` cycles to see it low. A shorter main reset could end
+before the ring side has seen the cleared acknowledge, and the ring side would
+then take a stale acknowledge as the end of the transfer and accept a new
+``ring_load`` while the main side is still about to copy.
 ``rst_ring_n`` low for at least 4 ``ring_clk`` cycles (400 ns). For both
 together, the two are low at the same time for at least 400 ns. The first
 record can be offered in the cycle after ``col_ready`` rises, which is after the

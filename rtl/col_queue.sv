@@ -16,6 +16,7 @@ module col_queue #(
   output logic [QUEUE_DEPTH:0]         candidate_valid,
   output logic [(QUEUE_DEPTH+1)*9-1:0] candidate_tag,
   output logic [QUEUE_DEPTH-1:0]       receiver_slot,
+  output logic [QUEUE_DEPTH-1:0]       commit_slot,
   output logic [95:0]                  granted_record
 );
 
@@ -42,7 +43,7 @@ module col_queue #(
   end
 
   // Set on write, clear on grant
-  // A slot granted at this edge is still valid for one cycle, while the encoder reads it.
+  // The registered grant clears the slot at the edge at which the encoder takes its record.
   assign slot_valid_next = (slot_valid & ~grant) | (receiver_slot & {QUEUE_DEPTH{record_valid}});
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -73,17 +74,16 @@ module col_queue #(
   end
 
   // Offer slots and receiver as they are after this edge
-  always_comb begin
-    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      candidate_valid[slot] = slot_valid_next[slot];
-      candidate_tag[slot*9 +: 9] = slot_record[slot][8:0];
-      if (record_valid && receiver_slot[slot]) begin
-        candidate_tag[slot*9 +: 9] = record[8:0];
-      end
-    end
-    candidate_valid[QUEUE_DEPTH] = record_arriving;
-    candidate_tag[QUEUE_DEPTH*9 +: 9] = record[8:0];
+  // A record written at this edge is offered as the receiver's, with the slot it goes to.
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_candidate
+    assign candidate_valid[slot] = slot_valid[slot] && !grant[slot];
+    assign candidate_tag[slot*9 +: 9] = slot_record[slot][8:0];
   end
+
+  assign candidate_valid[QUEUE_DEPTH] = record_valid || record_arriving;
+  assign candidate_tag[QUEUE_DEPTH*9 +: 9] = record[8:0];
+
+  assign commit_slot = receiver_slot & {QUEUE_DEPTH{record_valid}};
 
   // Select granted slot
   always_comb begin

@@ -57,6 +57,7 @@ module colgroup #(
   logic [COLUMNS*(QUEUE_DEPTH+1)-1:0] candidate_valid;
   logic [COLUMNS*(QUEUE_DEPTH+1)*9-1:0] candidate_tag;
   logic [COLUMNS*QUEUE_DEPTH-1:0]     receiver_slot;
+  logic [COLUMNS*QUEUE_DEPTH-1:0]     commit_slot;
   logic [COLUMNS*QUEUE_DEPTH-1:0]     grant;
   logic [95:0]                        granted_record [COLUMNS];
   logic [95:0]                        select_chain [COLUMNS];
@@ -151,6 +152,7 @@ module colgroup #(
       .candidate_valid(candidate_valid[column*(QUEUE_DEPTH+1) +: QUEUE_DEPTH+1]),
       .candidate_tag(candidate_tag[column*(QUEUE_DEPTH+1)*9 +: (QUEUE_DEPTH+1)*9]),
       .receiver_slot(receiver_slot[column*QUEUE_DEPTH +: QUEUE_DEPTH]),
+      .commit_slot(commit_slot[column*QUEUE_DEPTH +: QUEUE_DEPTH]),
       .granted_record(granted_record[column])
     );
 
@@ -174,6 +176,7 @@ module colgroup #(
     .candidate_valid(candidate_valid),
     .candidate_tag(candidate_tag),
     .receiver_slot(receiver_slot),
+    .commit_slot(commit_slot),
     .grant(grant),
     .grant_valid(grant_valid),
     .grant_column(grant_column)

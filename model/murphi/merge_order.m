@@ -2,23 +2,21 @@
 
 const
   ENGINES : 2;
-  SLOTS : 2;
+  SLOTS : 3;
+  SETTLED_SLOTS : 2;
   CAPACITY : 3;
-  BUNCHES : 3;
+  BUNCHES : 2;
   RECORDS : 4;
   CLOSING_DELAY : 1;
   LATENCY : 1;
   COUNTER_LAST : BUNCHES + CLOSING_DELAY;
   COPY_ENTRIES : ENGINES * SLOTS;
 
-  -- Readings of the specification that the model takes. Setting one to
-  -- false gives the other reading, and the check then fails with a trace.
+  -- Readings of the specification that the model takes. Changing one
+  -- gives the other reading, and the check then fails with a trace.
   KEEP_COPIED_LIVE : true;
-  SETTLED_NEEDS_LIVE_HEAD : true;
-
-  -- The Merge unit's window sentence counts only records of later bunches.
-  -- Setting this to true checks that wording, which released records break.
-  CHECK_LATER_ONLY_WORDING : false;
+  COUNT_FROM_FIRST_LIVE : true;
+  COUNT_IN_FLIGHT : false;
 
 type
   Engine : 0..ENGINES-1;
@@ -27,12 +25,11 @@ type
   Bunch : 0..BUNCHES-1;
   RecordId : scalarset(RECORDS);
 
-  RecordState : enum { UNUSED, STORED, RELEASED, LATE, COPIED };
+  RecordState : enum { UNUSED, STORED, RELEASED, LATE, COPIED, GONE };
 
   RecordInfo : record
     state : RecordState;
     bunch : Bunch;
-    engine : Engine;
     seen : boolean;
     missed : boolean;
     after_close : boolean;
@@ -49,6 +46,8 @@ type
     buffer : array [Address] of RecordId;
     head : Address;
     stored : 0..CAPACITY;
+    recent : 0..CAPACITY;
+    recent_before : 0..CAPACITY;
     fetched : 0..SLOTS;
     window : array [Slot] of WindowSlot;
     reading : Address;
@@ -78,19 +77,31 @@ end;
 
 function settled(e : Engine) : boolean;
 var
-  filled : boolean;
+  landed : 0..SLOTS + 1;
+  first_live : 0..SLOTS;
 begin
-  filled := engines[e].fetched = SLOTS
-            | (engines[e].fetched = engines[e].stored
-               & isundefined(engines[e].reading));
+  landed := engines[e].fetched;
+  if COUNT_IN_FLIGHT & !isundefined(engines[e].reading) then
+    landed := landed + 1;
+  end;
 
-  if SETTLED_NEEDS_LIVE_HEAD & engines[e].fetched > 0 then
-    if !engines[e].window[0].live then
-      return false;
+  -- landed headers from the first live slot on
+  first_live := SLOTS;
+  for i : Slot do
+    if i < engines[e].fetched & first_live = SLOTS then
+      if engines[e].window[i].live | !COUNT_FROM_FIRST_LIVE then
+        first_live := i;
+      end;
+    end;
+  end;
+  if first_live < SLOTS then
+    if landed - first_live >= SETTLED_SLOTS then
+      return true;
     end;
   end;
 
-  return filled;
+  -- every record that is not recent has landed
+  return engines[e].stored - engines[e].recent - engines[e].recent_before <= landed;
 end;
 
 function copy_running() : boolean;
@@ -98,11 +109,19 @@ begin
   return !isundefined(copy_bunch);
 end;
 
+-- drop what a released record no longer needs
+procedure forget(id : RecordId);
+begin
+  undefine records[id].seen;
+  undefine records[id].missed;
+  undefine records[id].after_close;
+  undefine records[id].copies;
+end;
+
 -- check the window rule for the closing bunch
 procedure check_window_rule(e : Engine; m : Bunch);
 var
   first_held : 0..CAPACITY;
-  later : 0..CAPACITY;
   id : RecordId;
 begin
   first_held := engines[e].stored;
@@ -114,21 +133,14 @@ begin
     end;
   end;
 
-  later := 0;
   for p : 0..CAPACITY-1 do
-    if p < engines[e].stored then
+    if p < engines[e].stored - engines[e].recent - engines[e].recent_before then
       id := engines[e].buffer[address_of(e, p)];
-      if records[id].bunch = m & records[id].state = STORED
-         & p >= engines[e].fetched then
-        assert p - first_held >= SLOTS
-          "record of the closing bunch within the window size of the oldest held record is outside the window";
-        if CHECK_LATER_ONLY_WORDING then
-          assert later >= SLOTS
-            "record of the closing bunch behind fewer later-bunch records than the window size is outside the window";
+      if records[id].state = STORED & p >= engines[e].fetched then
+        if records[id].bunch = m then
+          assert p - first_held >= SETTLED_SLOTS
+            "record of the closing bunch near the first live record is outside the window";
         end;
-      end;
-      if records[id].bunch > m then
-        later := later + 1;
       end;
     end;
   end;
@@ -151,6 +163,8 @@ begin
     undefine engines[e];
     engines[e].head := 0;
     engines[e].stored := 0;
+    engines[e].recent := 0;
+    engines[e].recent_before := 0;
     engines[e].fetched := 0;
   end;
 
@@ -170,6 +184,12 @@ ruleset trigger : boolean do
     selected : 0..COUNTER_LAST;
   begin
     counter := counter + 1;
+
+    -- records older than two bunches are no longer recent
+    for e : Engine do
+      engines[e].recent_before := engines[e].recent;
+      engines[e].recent := 0;
+    end;
 
     if trigger then
       selected := counter - LATENCY;
@@ -193,10 +213,10 @@ ruleset e : Engine; b : Bunch; r : RecordId do
   begin
     engines[e].buffer[address_of(e, engines[e].stored)] := r;
     engines[e].stored := engines[e].stored + 1;
+    engines[e].recent := engines[e].recent + 1;
 
     records[r].state := STORED;
     records[r].bunch := b;
-    records[r].engine := e;
     records[r].seen := false;
     records[r].missed := false;
     records[r].after_close := b < close_pointer;
@@ -251,10 +271,22 @@ ruleset e : Engine do
     engines[e].fetched > 0
     & !engines[e].window[0].live
   ==>
+  var
+    id : RecordId;
   begin
+    id := engines[e].window[0].id;
+    undefine records[id];
+    records[id].state := GONE;
+
     undefine engines[e].buffer[engines[e].head];
     engines[e].head := address_of(e, 1);
     engines[e].stored := engines[e].stored - 1;
+    if engines[e].recent + engines[e].recent_before > engines[e].stored then
+      if engines[e].recent > engines[e].stored then
+        engines[e].recent := engines[e].stored;
+      end;
+      engines[e].recent_before := engines[e].stored - engines[e].recent;
+    end;
     engines[e].fetched := engines[e].fetched - 1;
 
     for i : 0..SLOTS-2 do
@@ -310,6 +342,7 @@ begin
             else
               engines[e].window[i].live := false;
               records[id].state := RELEASED;
+              forget(id);
             end;
           elsif engines[e].window[i].bunch < m then
             assert !records[id].seen "record released late after it was found at its closing";
@@ -317,6 +350,7 @@ begin
               "record released late although it was in the window at its closing";
             engines[e].window[i].live := false;
             records[id].state := LATE;
+            forget(id);
           end;
         end;
       end;
@@ -361,6 +395,8 @@ begin
   end;
   records[id].copies := 1;
   records[id].state := COPIED;
+  undefine records[id].missed;
+  undefine records[id].after_close;
 
   -- release the copied slot
   found := false;
@@ -392,7 +428,7 @@ rule "event ends"
 ==>
 begin
   for r : RecordId do
-    if records[r].state != UNUSED then
+    if records[r].state = STORED | records[r].state = COPIED then
       if records[r].bunch = copy_bunch & records[r].seen then
         assert records[r].copies = 1 "record found at closing is not copied exactly once";
       end;
@@ -423,7 +459,7 @@ invariant "window holds the records from the head"
 
 invariant "no record is copied twice"
   forall r : RecordId do
-    records[r].state != UNUSED -> records[r].copies <= 1
+    (records[r].state = STORED | records[r].state = COPIED) -> records[r].copies <= 1
   end;
 
 invariant "only a triggered bunch's record is copied"

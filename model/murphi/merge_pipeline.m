@@ -3,6 +3,7 @@
 const
   ENGINES : 2;
   SLOTS : 2;
+  SETTLED_SLOTS : 1;
   WORDS : 5;
   MAX_WORDS : 2;
   HOLD_WORDS : 3;
@@ -18,10 +19,16 @@ const
   -- lets a record arrive after its bunch closed.
   LATE_ARRIVAL : CLOSING_DELAY + 2;
 
-  -- Readings of the specification that the model takes. Setting one to
-  -- false gives the other reading, and the check then fails with a trace.
+  -- A partition starts a record at most every four cycles, and a record
+  -- committed in the last three cycles is recent.
+  START_CYCLES : 4;
+  RECENT_CYCLES : 4;
+
+  -- Readings of the specification that the model takes. Changing one
+  -- gives the other reading, and the check then fails with a trace.
   KEEP_COPIED_LIVE : true;
-  SETTLED_NEEDS_LIVE_HEAD : true;
+  COUNT_FROM_FIRST_LIVE : true;
+  COUNT_IN_FLIGHT : false;
 
 type
   Engine : 0..ENGINES-1;
@@ -73,6 +80,8 @@ type
     reading : Address;
     writer : Writer;
     word_hold : boolean;
+    start_wait : 0..START_CYCLES-1;
+    recent_wait : 0..RECENT_CYCLES-1;
   end;
 
   CopyEntry : record
@@ -104,21 +113,60 @@ begin
   return (head + offset) % WORDS;
 end;
 
+-- records from the head to the committed pointer
+function committed_records(e : Engine) : 0..WORDS;
+var
+  offset : Offset;
+  count : 0..WORDS;
+  word : BufferWord;
+begin
+  offset := 0;
+  count := 0;
+  while offset < engines[e].committed do
+    word := engines[e].buffer[address_of(engines[e].head, offset)];
+    assert word.index = 0 "record walk lost the header";
+    offset := offset + records[word.id].words;
+    count := count + 1;
+  end;
+  return count;
+end;
+
+-- committed records that are not recent
+function old_records(e : Engine) : 0..WORDS;
+begin
+  if engines[e].recent_wait > 0 then
+    return committed_records(e) - 1;
+  end;
+  return committed_records(e);
+end;
+
 function settled(e : Engine) : boolean;
 var
-  filled : boolean;
+  landed : 0..SLOTS + 1;
+  first_live : 0..SLOTS;
 begin
-  filled := engines[e].fetched = SLOTS
-            | (engines[e].scan = engines[e].committed
-               & isundefined(engines[e].reading));
+  landed := engines[e].fetched;
+  if COUNT_IN_FLIGHT & !isundefined(engines[e].reading) then
+    landed := landed + 1;
+  end;
 
-  if SETTLED_NEEDS_LIVE_HEAD & engines[e].fetched > 0 then
-    if !engines[e].window[0].live then
-      return false;
+  -- landed headers from the first live slot on
+  first_live := SLOTS;
+  for i : Slot do
+    if i < engines[e].fetched & first_live = SLOTS then
+      if engines[e].window[i].live | !COUNT_FROM_FIRST_LIVE then
+        first_live := i;
+      end;
+    end;
+  end;
+  if first_live < SLOTS then
+    if landed - first_live >= SETTLED_SLOTS then
+      return true;
     end;
   end;
 
-  return filled;
+  -- every record that is not recent has landed
+  return old_records(e) <= landed;
 end;
 
 function copy_running() : boolean;
@@ -132,6 +180,7 @@ begin
     return true;
   end;
   return used < RECORDS
+         & engines[e].start_wait = 0
          & isundefined(engines[e].writer.id)
          & !engines[e].word_hold
          & (choice - 1) / MAX_WORDS <= counter
@@ -144,22 +193,24 @@ var
   offset : Offset;
   position : 0..WORDS;
   first_held : 0..WORDS;
+  old_count : 0..WORDS;
   word : BufferWord;
 begin
   offset := 0;
   position := 0;
   first_held := WORDS;
-  while offset < engines[e].committed do
+  old_count := old_records(e);
+  while position < old_count do
     word := engines[e].buffer[address_of(engines[e].head, offset)];
-    assert word.index = 0 "record walk lost the header";
 
     if records[word.id].state = STORED & first_held = WORDS then
       first_held := position;
     end;
-    if records[word.id].bunch = m & records[word.id].state = STORED
-       & position >= engines[e].fetched then
-      assert position - first_held >= SLOTS
-        "record of the closing bunch within the window size of the oldest held record is outside the window";
+    if records[word.id].state = STORED & position >= engines[e].fetched then
+      if records[word.id].bunch = m then
+        assert position - first_held >= SETTLED_SLOTS
+          "record of the closing bunch near the first live record is outside the window";
+      end;
     end;
 
     offset := offset + records[word.id].words;
@@ -435,6 +486,18 @@ begin
 
   -- registered word_hold
   engines[e].word_hold := WORDS - old.written < HOLD_WORDS;
+
+  -- start and commit timers
+  if choice > 0 & isundefined(old.writer.id) then
+    engines[e].start_wait := START_CYCLES - 1;
+  elsif old.start_wait > 0 then
+    engines[e].start_wait := old.start_wait - 1;
+  end;
+  if engines[e].committed > old.committed - shift then
+    engines[e].recent_wait := RECENT_CYCLES - 1;
+  elsif old.recent_wait > 0 then
+    engines[e].recent_wait := old.recent_wait - 1;
+  end;
 end;
 
 startstate "reset"
@@ -464,6 +527,8 @@ begin
     engines[e].written := 0;
     engines[e].fetched := 0;
     engines[e].word_hold := false;
+    engines[e].start_wait := 0;
+    engines[e].recent_wait := 0;
   end;
 
   undefine records;

@@ -52,7 +52,8 @@ $(MODEL_BUILD)/variant/$(1).m: $(MODEL_SOURCE)/$(2).m
 model-checks: $(MODEL_BUILD)/variant/$(1).pass
 endef
 
-$(eval $(call model_variant,merge_order_three_slots,merge_order,s/^  SLOTS : 2;/  SLOTS : 3;/;s/^  CAPACITY : 3;/  CAPACITY : 4;/))
+$(eval $(call model_variant,merge_order_two_slots,merge_order,s/^  SLOTS : 3;/  SLOTS : 2;/;s/^  SETTLED_SLOTS : 2;/  SETTLED_SLOTS : 1;/;s/^  CAPACITY : 3;/  CAPACITY : 2;/;s/^  BUNCHES : 2;/  BUNCHES : 3;/;s/^  RECORDS : 4;/  RECORDS : 3;/))
+$(eval $(call model_variant,merge_order_three_bunches,merge_order,s/^  BUNCHES : 2;/  BUNCHES : 3;/;s/^  RECORDS : 4;/  RECORDS : 3;/))
 
 # Each mutation changes one line of a model and must make it fail with the
 # expected message. Arguments: name, model, sed expression, message.
@@ -80,13 +81,14 @@ model-mutations: $(MODEL_BUILD)/mutation/$(1).pass
 endef
 
 $(eval $(call model_mutation,order_copied_released,merge_order,s/KEEP_COPIED_LIVE : true/KEEP_COPIED_LIVE : false/,copy reads a free hit-buffer address))
-$(eval $(call model_mutation,order_dead_head_settled,merge_order,s/SETTLED_NEEDS_LIVE_HEAD : true/SETTLED_NEEDS_LIVE_HEAD : false/,outside the window))
-$(eval $(call model_mutation,order_window_wording,merge_order,s/CHECK_LATER_ONLY_WORDING : false/CHECK_LATER_ONLY_WORDING : true/,fewer later-bunch records))
+$(eval $(call model_mutation,order_count_from_head,merge_order,s/COUNT_FROM_FIRST_LIVE : true/COUNT_FROM_FIRST_LIVE : false/,near the first live record is outside the window))
+$(eval $(call model_mutation,order_count_in_flight,merge_order,s/COUNT_IN_FLIGHT : false/COUNT_IN_FLIGHT : true/,near the first live record is outside the window))
 $(eval $(call model_mutation,pipeline_copied_released,merge_pipeline,s/KEEP_COPIED_LIVE : true/KEEP_COPIED_LIVE : false/,copy reads a free hit-buffer address))
-$(eval $(call model_mutation,pipeline_dead_head_settled,merge_pipeline,s/SETTLED_NEEDS_LIVE_HEAD : true/SETTLED_NEEDS_LIVE_HEAD : false/,outside the window))
-$(eval $(call model_mutation,pipeline_scan_by_one,merge_pipeline,s/scan + records\[word.id\].words;/scan + 1;/,header read returns a payload word))
+$(eval $(call model_mutation,pipeline_count_from_head,merge_pipeline,s/COUNT_FROM_FIRST_LIVE : true/COUNT_FROM_FIRST_LIVE : false/,near the first live record is outside the window))
+$(eval $(call model_mutation,pipeline_count_in_flight,merge_pipeline,s/COUNT_IN_FLIGHT : false/COUNT_IN_FLIGHT : true/,near the first live record is outside the window))
+$(eval $(call model_mutation,pipeline_slot_start,merge_pipeline,s/    engines\[e\].window\[index\].start := old.reading;/    engines[e].window[index].start := old.head;/,window holds consecutive records))
 $(eval $(call model_mutation,pipeline_short_hold,merge_pipeline,s/HOLD_WORDS : 3;/HOLD_WORDS : 1;/,writer overwrites a held word))
-$(eval $(call model_mutation,pipeline_settled_needs_all,merge_pipeline,s/filled := engines\[e\].fetched = SLOTS/filled := false/,liveness property))
+$(eval $(call model_mutation,pipeline_settled_only_full,merge_pipeline,s/  return old_records(e) <= landed;/  return false;/,liveness property))
 $(eval $(call model_mutation,ring_no_request_after_reset,ring_handshake,s/REQUEST_AFTER_RING_RESET : true/REQUEST_AFTER_RING_RESET : false/,main configuration equals the shadow))
 $(eval $(call model_mutation,ring_request_before_ack_low,ring_handshake,s/REQUEST_WAITS_FOR_ACK_LOW : true/REQUEST_WAITS_FOR_ACK_LOW : false/,main configuration equals the shadow))
 $(eval $(call model_mutation,ring_short_ring_reset,ring_handshake,s/RING_RESET_COVERS_MAIN : true/RING_RESET_COVERS_MAIN : false/,shadow register changes))
