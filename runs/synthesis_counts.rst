@@ -1,12 +1,17 @@
 Partition cell counts by queue depth
 ====================================
 
-These are the cell counts of ``colgroup`` at its first synthesis, for each
-accepted ``QUEUE_DEPTH``. They come from the working tree of 2026-12-23 15:37
-UTC (last RTL change 15:24, on top of commit a88c3c3), synthesized by
-``make colgroup-counts`` with the partition's flow settings (Yosys with
-read_slang, kept hierarchy, clock gates, area script, sky130hd typical
-Liberty). Flip-flops are counted before the scan flops are swapped in.
+These are the cell counts of ``colgroup`` at synthesis, for each accepted
+``QUEUE_DEPTH``, made by ``make colgroup-counts`` with the partition's flow
+settings (Yosys with read_slang, kept hierarchy, clock gates, area script,
+sky130hd typical Liberty). Flip-flops are counted before the scan flops are
+swapped in.
+
+First synthesis
+---------------
+
+The first table came from the working tree of 2026-12-23 15:37 UTC (the
+balanced-tree arbiter, on top of commit a88c3c3).
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +52,67 @@ Liberty). Flip-flops are counted before the scan flops are swapped in.
      - 83
      - 236,322
 
-Logic includes inverters and tie cells. Buffers are the buffers and delay
-cells that ABC and Yosys insert. Depth 1 is nearest the planned 16,000 cells
-and depth 2, the planned depth, is 10% above it.
+Finished partition RTL
+----------------------
 
-You can repeat the table with ``make colgroup-counts``, which prints the same
-columns from each depth's ``synth_stat.json``.
+The second table came from the working tree of 2026-12-23 17:02 UTC, whose
+partition RTL was then committed unchanged in 6c1f23a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - QUEUE_DEPTH
+     - Cells
+     - Logic
+     - Buffers
+     - Flip-flops
+     - Clock gates
+     - Area (um2)
+   * - 1
+     - 15,950
+     - 11,813
+     - 896
+     - 3,194
+     - 47
+     - 122,584
+   * - 2
+     - 18,510
+     - 12,856
+     - 1,201
+     - 4,394
+     - 59
+     - 160,458
+   * - 3
+     - 26,839
+     - 19,656
+     - 1,518
+     - 5,594
+     - 71
+     - 208,305
+   * - 4
+     - 33,144
+     - 24,499
+     - 1,768
+     - 6,794
+     - 83
+     - 254,553
+
+Choice of depth
+---------------
+
+Depth 1 is nearest the 16,000-cell estimate, so it was tried first. At depth 1
+the testbench's ``disorder`` run failed on the second review's first case.
+Column 36 holds the bunch-114 record in its only slot, and the bunch-101 record
+waits in the matrix because ``col_ready`` is low. The oldest-first arbiter
+grants the 114 record after all 22 records of bunches 102 to 113, so the 101
+record lands 23rd in its hit buffer, outside the merge window, and is counted
+late::
+
+   ERROR [cycle 3153] event 101 misses the record of column 36 row 81, written to its hit buffer at cycle 3060
+
+A limit on how often a column can be passed over did not help in this case,
+because every waiting column reaches the limit together. At depth 2 the column
+holds both records, the arbiter ranks every slot, and the 101 record leaves
+first. Every run passes at depth 2, so ``QUEUE_DEPTH`` is 2 (18,510 cells, 16%
+over the estimate). The cell count is an estimate in the requirements and
+nothing was added to reach it.
