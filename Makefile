@@ -8,7 +8,7 @@ export NUM_CORES
 QUEUE_DEPTH ?= 2
 
 .DEFAULT_GOAL := colgroup-place
-.PHONY: ci colgroup-ci colgroup-checks colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-picture colgroup-early colgroup-counts colgroup-clean
+.PHONY: ci quokka_eoc-ci colgroup-ci colgroup-checks colgroup-views colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-picture colgroup-early colgroup-counts colgroup-clean
 
 # run_stage: stamp file, input files, settings, command
 # A stage runs again only when the hash of its inputs changes or its result is gone.
@@ -67,6 +67,18 @@ colgroup-cts: colgroup-place
 	$(call run_stage,$(COLGROUP_STAMPS)/cts,$(COLGROUP_STAMPS)/place flow/common/cts_post.tcl flow/common/padding.tcl,,$(COLGROUP_RESULTS)/4_cts.odb,\
 	  $(COLGROUP_ORFS) do-cts)
 
+# Partition abstract for the top, one corner per session
+# With both corners loaded, the fast view would get the slow clock-to-output.
+COLGROUP_VIEWS = $(COLGROUP_WORK)/views
+COLGROUP_ABSTRACT_SOURCE ?= 3_place
+colgroup-views: colgroup-place
+	@mkdir -p $(COLGROUP_VIEWS)
+	$(COLGROUP_ORFS) ABSTRACT_SOURCE=$(COLGROUP_ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract
+	sed '1s/library *( *[A-Za-z0-9_]* *)/library (colgroup_ss_100C_1v60)/' $(COLGROUP_RESULTS)/colgroup_slow.lib > $(COLGROUP_VIEWS)/colgroup_ss_100C_1v60.lib
+	$(COLGROUP_ORFS) ABSTRACT_SOURCE=$(COLGROUP_ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract
+	sed '1s/library *( *[A-Za-z0-9_]* *)/library (colgroup_ff_n40C_1v95)/' $(COLGROUP_RESULTS)/colgroup_fast.lib > $(COLGROUP_VIEWS)/colgroup_ff_n40C_1v95.lib
+	cp $(COLGROUP_RESULTS)/colgroup.lef $(COLGROUP_VIEWS)/colgroup.lef
+
 colgroup-picture: colgroup-place
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(COLGROUP_RESULTS)/3_place.odb PICTURE_PNG=runs/colgroup/placed.png \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
@@ -74,12 +86,20 @@ colgroup-picture: colgroup-place
 colgroup-early: colgroup-place
 	signoff run signoff/colgroup.toml --early $(COLGROUP_RESULTS)/3_place.odb
 
-# Continuous integration, which other levels join through CI_TARGETS
+# Continuous integration
 ci:
-	$(MAKE) --no-print-directory colgroup-ci $(CI_TARGETS)
+	$(MAKE) --no-print-directory colgroup-ci
+	$(MAKE) --no-print-directory quokka_eoc-ci
+
+# Top in CI: function with mutants, then early sign-off on the synthesized netlist
+quokka_eoc-ci:
+	signoff run signoff/quokka_eoc.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/quokka_eoc.function
+	$(MAKE) --no-print-directory colgroup-views
+	$(MAKE) --no-print-directory quokka_eoc-synth
+	signoff run signoff/quokka_eoc.toml --early build/quokka_eoc/synth/quokka_eoc.v
 
 colgroup-ci:
-	signoff run signoff/colgroup.toml --only lock,design,bench --out build/signoff/colgroup.function
+	signoff run signoff/colgroup.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/colgroup.function
 	$(MAKE) --no-print-directory colgroup-global-place
 	$(MAKE) --no-print-directory colgroup-checks COLGROUP_CHECKED=$(COLGROUP_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/colgroup.toml --early $(COLGROUP_RESULTS)/3_3_place_gp.odb

@@ -113,6 +113,30 @@ def check_pins(block, columns, supply_nets):
     check(not misplaced, f"pins on their edges and over their columns ({len(misplaced)} wrong: {misplaced[:5]})")
 
 
+# Next scan stage behind a net, through repair buffers
+def next_stage(net, scan_out, depth=0):
+    if net is None or depth > 8:
+        return None, False
+    if any(bterm.getName() == scan_out for bterm in net.getBTerms()):
+        return None, True
+    buffers = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        master = iterm.getInst().getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        if pin == "SCD" or (pin == "D" and "dlxtn" in master):
+            return iterm.getInst(), False
+        if pin == "A" and re.search(r"__(buf|clkbuf|dlygate)", master):
+            buffers.append(iterm.getInst())
+    for buffer in buffers:
+        outputs = [iterm for iterm in buffer.getITerms() if iterm.isOutputSignal()]
+        stage, ended = next_stage(outputs[0].getNet() if outputs else None, scan_out, depth + 1)
+        if stage is not None or ended:
+            return stage, ended
+    return None, False
+
+
 # Scan chains from each scan_in to its scan_out
 def trace_chains(block, chains):
     visited = set()
@@ -126,30 +150,13 @@ def trace_chains(block, chains):
         flops = 0
         ended = False
         for _ in range(200000):
-            if net is None:
+            stage, ended = next_stage(net, scan_out.getName())
+            if stage is None or stage.getName() in visited:
                 break
-            if scan_out.getNet() is not None and net.getName() == scan_out.getNet().getName():
-                ended = True
-                break
-            successor = None
-            for iterm in net.getITerms():
-                if not iterm.isInputSignal():
-                    continue
-                master = iterm.getInst().getMaster().getName()
-                pin = iterm.getMTerm().getName()
-                if pin == "SCD" or (pin == "A" and "buf" in master) or (pin == "D" and "dlxtn" in master):
-                    successor = iterm.getInst()
-                    break
-            if successor is None:
-                if any(bterm.getName() == scan_out.getName() for bterm in net.getBTerms()):
-                    ended = True
-                break
-            if successor.getName() in visited:
-                break
-            visited.add(successor.getName())
-            if "__sdf" in successor.getMaster().getName():
+            visited.add(stage.getName())
+            if "__sdf" in stage.getMaster().getName():
                 flops += 1
-            outputs = [iterm for iterm in successor.getITerms() if iterm.isOutputSignal()]
+            outputs = [iterm for iterm in stage.getITerms() if iterm.isOutputSignal()]
             net = outputs[0].getNet() if outputs else None
         check(ended and flops > 0, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {flops} scan flops")
     registers = [inst for inst in block.getInsts() if re.search(r"__(s?df|s?edf|dfr|dfx)", inst.getMaster().getName())]

@@ -54,3 +54,35 @@ scheme = "reset"
 from = ["rst_n", "rst_ring_n"]
 modes = ["func", "ring"]
 reason = "asynchronous resets of both domains, synchronized at each level"
+
+# Reference clock into the macro
+[[timing.clock]]
+name = "ref_clk"
+period_ns = 12.475
+uncertainty_ns = [0.05, 0.35]
+
+# The project's own port budgets
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["col_ready"]
+modes = ["func", "ring"]
+output_ns = [0.0, 5.6]
+
+# Serial lanes from the macro straight to their pins
+[[timing.analog_port]]
+name = ["link_p", "link_n"]
+reason = "the serializer drives its link pins directly; the pads below the strip take them"

@@ -4,6 +4,8 @@ source /opt/signoff/sdc.tcl
 
 # Clocks
 # The main clock starts at the serializer's output pin, in phase with ref_clk.
+# The reference clock reaches only the serializer, which starts clk afresh.
+create_clock -name ref_clk -period 12.475 [get_ports ref_clk]
 create_clock -name clk -period 12.475 [get_pins u_serializer/clk_out]
 create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.35 [all_clocks]

@@ -5,9 +5,11 @@ source /opt/signoff/sdc.tcl
 # Scan shift with the reset bypass on.
 set_case_analysis 1 [get_ports {test_mode scan_en}]
 
-# Clock
+# Clocks
 # Both clock muxes send test_clk to every register of both levels in shift.
+# The reference clock still runs the serializer, whose clk_out the muxes leave.
 create_clock -name test_clk -period 50.0 [get_ports test_clk]
+create_clock -name ref_clk -period 12.475 [get_ports ref_clk]
 set_clock_uncertainty -setup 0.35 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

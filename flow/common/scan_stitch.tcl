@@ -7,31 +7,46 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 
-# Clock port behind a clock pin, through gates and buffers
-proc clock_root {iterm} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
+# Clock behind a clock pin, through gates, buffers and clock muxes
+# A cell with a CLK pin is followed through it alone. Other cells are followed
+# through each input in turn, and the test clock is passed over, so a clock mux
+# leads to its functional clock. At the top, clk starts at the serializer.
+proc clock_root {iterm {depth 0}} {
+    if {$depth > 16} {
+        return ""
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in {clk ring_clk}} {
             return [$bterm getName]
         }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
         }
-        if {$driver eq ""} {
-            return ""
+    }
+    if {$driver eq ""} {
+        return ""
+    }
+    if {[[$driver getMaster] getName] eq "eoc_serializer"} {
+        return clk
+    }
+    set clock_pin [$driver findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+        return [clock_root $clock_pin [expr {$depth + 1}]]
+    }
+    foreach input [$driver getITerms] {
+        if {![$input isInputSignal]} {
+            continue
         }
-        set iterm [$driver findITerm CLK]
-        if {$iterm eq "NULL"} {
-            set iterm [$driver findITerm A]
-        }
-        if {$iterm eq "NULL"} {
-            return ""
+        set root [clock_root $input [expr {$depth + 1}]]
+        if {$root ne ""} {
+            return $root
         }
     }
     return ""

@@ -10,7 +10,7 @@ export DESIGN_NICKNAME = quokka_eoc
 # Sources
 # The partitions, SRAMs and serializer come in as black boxes from their views.
 export VERILOG_FILES = $(QUOKKA_RTL)
-export PROJECT_SDC = $(PROJECT_ROOT)/constraints/quokka_eoc/main.sdc
+export PROJECT_SDC = $(PROJECT_ROOT)/constraints/quokka_eoc/flow.sdc
 export SDC_FILE = $(PROJECT_SDC)
 
 # Macro views
@@ -51,8 +51,8 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 # Floorplan
 FLOORPLAN_JSON = $(WORK_HOME)/floorplan/quokka_eoc.json
 FLOORPLAN_GET = $(PYTHON_EXE) $(PROJECT_ROOT)/flow/quokka_eoc/outline.py get $(FLOORPLAN_JSON)
-export DIE_AREA := $(shell $(FLOORPLAN_GET) die_area 2>/dev/null)
-export CORE_AREA := $(shell $(FLOORPLAN_GET) core_area 2>/dev/null)
+export DIE_AREA := $(shell $(FLOORPLAN_GET) top.die_area 2>/dev/null)
+export CORE_AREA := $(shell $(FLOORPLAN_GET) top.core_area 2>/dev/null)
 export TOP_FLOORPLAN_TCL = $(WORK_HOME)/floorplan/quokka_eoc.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/floorplan.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/pdn.tcl
@@ -65,7 +65,8 @@ export GND_NETS_VOLTAGES = VGND 0.0
 
 # Placement
 export PLACE_DENSITY = 0.55
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/place_report.tcl
 
 # Clock tree

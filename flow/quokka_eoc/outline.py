@@ -48,10 +48,12 @@ def generate(arguments):
         counts = json.load(stat_file)["design"]["num_cells_by_type"]
     with open(arguments.partition) as partition_file:
         partition_plan = json.load(partition_file)
-    partition = partition_plan["partition"]
     strip = partition_plan["strip"]
     sram_width, sram_height = macro_size(arguments.sram_lef)
     serializer_width, serializer_height = macro_size(arguments.serializer_lef)
+
+    # Partition size from the abstract that is placed, which can lag its plan
+    partition_width, partition_height = macro_size(arguments.partition_lef)
 
     # Own cells with their scan twins
     areas = cell_areas(LIBERTY)
@@ -76,7 +78,7 @@ def generate(arguments):
     # Height from the top's area and the partitions' footprints
     die_width = strip["width_um"]
     core_width = die_width - 2 * CORE_MARGIN_X
-    footprints = 4 * partition["width_um"] * partition["height_um"]
+    footprints = 4 * partition_width * partition_height
     rows = math.ceil((top_area + footprints) / core_width / ROW_HEIGHT)
     core_height = rows * ROW_HEIGHT
     die_height = snap(core_height + 2 * CORE_MARGIN_Y)
@@ -84,7 +86,7 @@ def generate(arguments):
 
     # Partitions under the column-port band, on the site grid
     partition_top = core[3] - strip["column_port_band_um"]
-    partition_y = row_snap_down(partition_top - partition["height_um"], core[1])
+    partition_y = row_snap_down(partition_top - partition_height, core[1])
     partition_x = [site_snap(x) for x in strip["partition_x_um"]]
 
     # SRAM row midway between the core's bottom and the partitions
@@ -102,26 +104,28 @@ def generate(arguments):
     serializer_y = SERIALIZER_KEEPOUT
 
     top_core = (core[2] - core[0]) * (core[3] - core[1]) - footprints
+    utilization = round((cell_area + scan_growth + macro_area) / top_core, 3)
     plan = {
-        "die_area": [0.0, 0.0, die_width, die_height],
-        "core_area": core,
-        "cells": cells,
-        "cell_area_um2": round(cell_area, 1),
-        "scan_growth_um2": round(scan_growth, 1),
-        "macro_area_um2": round(macro_area, 1),
-        "utilization": round((cell_area + scan_growth + macro_area) / top_core, 3),
-        "partition_x_um": partition_x,
-        "partition_y_um": partition_y,
-        "partition_size_um": [partition["width_um"], partition["height_um"]],
-        "sram_y_um": sram_y,
-        "sram_gap_um": SRAM_GAP,
-        "lower_band_um": lower_band,
-        "upper_band_um": upper_band,
-        "serializer_x_um": serializer_x,
-        "serializer_y_um": serializer_y,
-        "serializer_keepout_um": SERIALIZER_KEEPOUT,
-        "column_port_band_um": strip["column_port_band_um"],
-        "region_columns": strip["region_columns"],
+        "top": {
+            "die_area": [0.0, 0.0, die_width, die_height],
+            "core_area": core,
+            "cells": cells,
+            "cell_area_um2": round(cell_area, 1),
+            "scan_growth_um2": round(scan_growth, 1),
+            "macro_area_um2": round(macro_area, 1),
+            "utilization": utilization,
+            "partition_x_um": partition_x,
+            "partition_y_um": partition_y,
+            "partition_size_um": [partition_width, partition_height],
+            "sram_y_um": sram_y,
+            "sram_gap_um": SRAM_GAP,
+            "lower_band_um": lower_band,
+            "upper_band_um": upper_band,
+            "serializer_x_um": serializer_x,
+            "serializer_y_um": serializer_y,
+            "serializer_keepout_um": SERIALIZER_KEEPOUT,
+        },
+        "strip": dict(strip, top_utilization=utilization),
     }
 
     os.makedirs(arguments.output, exist_ok=True)
@@ -132,19 +136,22 @@ def generate(arguments):
     tcl_path = os.path.join(arguments.output, "quokka_eoc.tcl")
     with open(tcl_path, "w") as tcl_file:
         tcl_file.write("# Quokka-EOC floorplan figures\n")
-        for key, value in plan.items():
-            text = " ".join(str(item) for item in value) if isinstance(value, list) else str(value)
-            tcl_file.write(f"set ::floorplan({key}) {{{text}}}\n")
+        for section in ("top", "strip"):
+            for key, value in plan[section].items():
+                text = " ".join(str(item) for item in value) if isinstance(value, list) else str(value)
+                tcl_file.write(f"set ::floorplan({section}.{key}) {{{text}}}\n")
 
     print(f"outline: {cells} cells, {cell_area:.0f} um2, scan growth {scan_growth:.0f} um2, macros {macro_area:.0f} um2")
-    print(f"outline: die {die_width} x {die_height} um, top utilization {plan['utilization']}")
+    print(f"outline: die {die_width} x {die_height} um, top utilization {utilization}")
     print(f"outline: partitions at y {partition_y}, SRAMs at y {sram_y} to {sram_top}, bands {lower_band} and {upper_band} um")
     print(f"outline: wrote {json_path} and {tcl_path}")
 
 
 def get(json_path, key):
     with open(json_path) as json_file:
-        value = json.load(json_file)[key]
+        value = json.load(json_file)
+    for part in key.split("."):
+        value = value[part]
     print(" ".join(str(item) for item in value) if isinstance(value, list) else value)
 
 
@@ -156,10 +163,11 @@ def main():
     generate_command.add_argument("partition", help="partition floorplan JSON")
     generate_command.add_argument("sram_lef")
     generate_command.add_argument("serializer_lef")
+    generate_command.add_argument("partition_lef")
     generate_command.add_argument("output", help="folder for quokka_eoc.json and quokka_eoc.tcl")
     get_command = commands.add_parser("get")
     get_command.add_argument("json")
-    get_command.add_argument("key", help="for example die_area")
+    get_command.add_argument("key", help="for example top.die_area")
     arguments = parser.parse_args()
 
     if arguments.command == "generate":

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set met5 [$tech findLayer met5]
 
-# Supply nets
+# Connect the supplies
 # Cells, SRAMs and partitions join VPWR and VGND. The serializer's analog
 # supply stays on its own nets.
 puts "pdn: connecting supplies"
@@ -25,7 +25,7 @@ foreach obstruction [$block getObstructions] {
     }
 }
 
-# Core grid
+# Define the core grid
 # met1 rails, met4 straps every 27.2 um in pairs, met5 straps every 27.2 um.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
@@ -34,13 +34,13 @@ add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# SRAM rings
+# Join the SRAM rings
 # Their vccd1 and vssd1 rings are on met4, joined from the met5 straps above.
 define_pdn_grid -name sram -macro -cells sky130_sram_2kbyte_1rw1r_32x512_8 -voltage_domains CORE \
     -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
-# Partitions
+# Join the partitions
 # Their power pins are full-height met4 straps, joined from met5.
 define_pdn_grid -name partition -macro -cells colgroup -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partition -layers {met4 met5}

@@ -11,7 +11,7 @@ foreach obstruction [$block getObstructions] {
     }
 }
 
-# Digital supply pins on the bottom edge
+# Add digital supply pins on the bottom edge
 # Each met4 strap that reaches the bottom edge gets a pin there.
 puts "pdn: supply pins on the bottom edge"
 set pin_height [ord::microns_to_dbu 2.0]
@@ -38,7 +38,7 @@ foreach net_name {VPWR VGND} {
     puts "pdn: $net_name has $pins pins on the bottom edge"
 }
 
-# Analog supply from the serializer straight down to its own pins
+# Run the analog supply straight down to its own pins
 foreach net_name {avdd avss} {
     set net [$block findNet $net_name]
     $net setSpecial

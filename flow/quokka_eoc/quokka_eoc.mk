@@ -36,11 +36,12 @@ QUOKKA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   MACRO_VIEWS=$(QUOKKA_MACROS) COLGROUP_VIEWS=$(QUOKKA_COLGROUP_VIEWS)
 
 QUOKKA_VIEWS = $(QUOKKA_SRAM_VIEWS) $(QUOKKA_COLGROUP_FILES) $(wildcard views/eoc_serializer/eoc_serializer*)
-QUOKKA_SYNTH_INPUTS = $(QUOKKA_RTL) constraints/quokka_eoc/main.sdc $(QUOKKA_VIEWS) \
+QUOKKA_SYNTH_INPUTS = $(QUOKKA_RTL) constraints/quokka_eoc/flow.sdc constraints/quokka_eoc/main.sdc $(QUOKKA_VIEWS) \
   flow/quokka_eoc/config.mk flow/common/synth.tcl
 QUOKKA_FLOORPLAN_INPUTS = $(QUOKKA_STAMPS)/synth $(QUOKKA_FLOORPLAN) flow/quokka_eoc/floorplan.tcl \
   flow/quokka_eoc/pdn.tcl flow/quokka_eoc/pdn_pins.tcl flow/common/scan_replace.tcl
-QUOKKA_PLACE_INPUTS = $(QUOKKA_STAMPS)/floorplan flow/common/padding.tcl flow/quokka_eoc/place_report.tcl
+QUOKKA_PLACE_INPUTS = $(QUOKKA_STAMPS)/floorplan flow/common/scan_stitch.tcl flow/quokka_eoc/detail_place_pre.tcl flow/common/padding.tcl \
+  flow/common/place_repair.tcl flow/quokka_eoc/place_report.tcl flow/common/report_timing.tcl
 
 quokka_eoc: quokka_eoc-place
 
@@ -73,7 +74,8 @@ quokka_eoc-synth: $(QUOKKA_SRAM_VIEWS) $(QUOKKA_COLGROUP_FILES)
 $(QUOKKA_FLOORPLAN): quokka_eoc-synth flow/quokka_eoc/outline.py
 	@test -f $(QUOKKA_PARTITION_PLAN) || { echo "quokka_eoc: $(QUOKKA_PARTITION_PLAN) is missing; run the colgroup floorplan first"; exit 1; }
 	$(PYTHON_EXE) flow/quokka_eoc/outline.py generate $(QUOKKA_REPORTS)/synth_stat.json $(QUOKKA_PARTITION_PLAN) \
-	  $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef views/eoc_serializer/eoc_serializer.lef $(dir $@)
+	  $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef views/eoc_serializer/eoc_serializer.lef \
+	  $(QUOKKA_COLGROUP_VIEWS)/colgroup.lef $(dir $@)
 
 quokka_eoc-floorplan: $(QUOKKA_FLOORPLAN)
 	$(call run_stage,$(QUOKKA_STAMPS)/floorplan,$(QUOKKA_FLOORPLAN_INPUTS),,$(QUOKKA_RESULTS)/2_floorplan.odb,\
@@ -90,7 +92,8 @@ quokka_eoc-early: quokka_eoc-place
 
 # Layout picture of the placed top
 quokka_eoc-picture: quokka_eoc-place
-	$(PYTHON_EXE) flow/common/picture.py $(QUOKKA_PLACED) runs/quokka_eoc/placed.png --width 1600
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(QUOKKA_PLACED) PICTURE_PNG=runs/quokka_eoc/placed.png \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl
 
 quokka_eoc-clean:
 	rm -rf $(QUOKKA_WORK)/results $(QUOKKA_WORK)/logs $(QUOKKA_WORK)/reports $(QUOKKA_WORK)/objects \

@@ -94,6 +94,9 @@ abstract from its clock-tree database.
      - +0.066
      - 0.0
 
+Run 8, with the outline taken from the same abstract, gave the same figures
+(+0.197 ns after repair, +0.066 ns after legalization, TNS 0).
+
 In run 5 the misses were port-budget sums on the budget abstract: the
 partitions' ``scan_in`` (-0.69 ns, a 4.0 ns input budget at both levels) and
 ``col_ready`` (-0.46 ns), and ``u_hb_writer_1/write_data`` (-0.55 ns) behind the
@@ -141,3 +144,23 @@ Run times
 A full run from synthesis took 8 min 3 s with 4 threads: synthesis 25 s,
 floorplan 30 s, global placement 4 min 37 s, resizing 1 min 0 s, repair and
 detailed placement 1 min 19 s.
+
+Run 7: partition abstract from its placement
+--------------------------------------------
+
+``make colgroup-views`` now writes the partition's LEF and Liberty from its
+placed database, one corner per session, and the top reads them from
+``build/colgroup/views``. The partition grew to 1565.38 x 247.52 um with the
+finished partition RTL, so the die became 6340 x 960.16 um. With the RTL of
+commit 6c1f23a the placed top gave::
+
+   tns max -0.53
+   wns max -0.08
+   u_merge_unit/u_trigger_store/bits[129]_reg/D (sky130_fd_sc_hd__sdfrtp_1)   11.75   11.83   -0.08 (VIOLATED)
+   u_merge_unit/g_engine[0].u_head_engine/following[7]_reg/D (sky130_fd_sc_hd__sdfxtp_1)   11.82   11.84   -0.02 (VIOLATED)
+
+The misses are the merge's closing path of run 6, from a head engine's window
+through the closing decision into the trigger store's read and clear. They are
+within the placement target, but the clock tree and routed wires will add to
+them, so this path is the first RTL change to make (register the closing
+decision a cycle ahead, since the merge's latency is free).

@@ -1,0 +1,108 @@
+Quokka-EOC floorplan
+====================
+
+The strip is one row of four partitions along the top edge, under the 48
+region-columns of the matrix, with the SRAMs and the serializer macro in a row
+below them. This document derives the main sizes and margins. The figures are
+written by ``flow/common/floorplan.py`` and ``flow/quokka_eoc/outline.py`` from
+each level's synthesized area, so they move with the RTL. The numbers below
+come from the runs recorded under ``runs/`` at ``QUEUE_DEPTH`` 2.
+
+Partition outline
+-----------------
+
+The strip width is taken as 6340 um, so a region-column is 132.1 um wide and
+each partition serves a quarter of 1585 um. The partition is as wide as its
+quarter less the channel, rounded down to the placement site (0.46 um):
+1565.38 um, which leaves a 19.62 um channel, within the 20 um limit.
+
+The height follows from the cell area at 50% utilization. Synthesis gives
+160,458 um2 of cells. The scan flops that replace the plain flops after
+floorplan are larger, so the generator adds their growth (about 27,000 um2)
+before it divides by 0.50 and by the core width. That gives 89 rows of 2.72 um
+and an outline of 1565.38 x 247.52 um.
+
+Top outline
+-----------
+
+The top's core holds its own cells, the six SRAMs and the serializer, and the
+partitions' footprints are not counted as core. At 45% the top needs its own
+cells (187,753 um2 with scan growth) plus 1,807,231 um2 of macros over 0.45,
+about 4.4 mm2. Across the 6340 um strip that is 700 um of height below the
+partitions. Above them lies a 30 um band for the buffers of the 2,400 column
+ports, so the die is 6340 x 952 um, 6.7:1.
+
+.. list-table:: Placement of the top's objects
+   :header-rows: 1
+
+   * - Object
+     - Lower left (um)
+     - Orientation
+   * - ``u_colgroup_0`` to ``u_colgroup_3``
+     - x 9.66, 1594.82, 3179.98, 4764.68; y 677.28
+     - N
+   * - Hit buffers and event queues
+     - y 129.36, 60 um apart, hit buffer ``p`` under partition ``p``, the
+       event queues either side of the serializer
+     - FS (write port up, read port down)
+   * - ``u_serializer``
+     - x 2970, y 40, with a 40 um keep-out
+     - N
+
+Each hit buffer lies under its own partition, so the word buses, which carry
+the fixed 12-cycle latency, drop straight from the partition's bottom edge to
+the hit buffer's write port. The merge's head engines sit in the band under the
+read ports and the central merge in the pocket above the serializer. The long
+wires from the outer head engines to the centre are on the merge's side, whose
+latency is free.
+
+Keep-out of the serializer
+--------------------------
+
+A placement blockage covers the macro and 40 um around it, and routing
+blockages cover the same area on met1 to met4. The rows that cross it are cut,
+so no tap cell falls inside. ``ref_clk``, ``link_p`` and ``link_n`` run from
+their bottom-edge pins straight into the macro, so the flow buffers none of
+them. The lanes and ``clk_out`` cross the keep-out on met5.
+
+Pins
+----
+
+Every column port lies on the top edge above its own column. In the partition,
+the ports of region-column ``j`` lie within its twelfth of the width. The
+partition's other ports lie on its bottom edge: the word bus and the bunch count
+near the middle, the clocks at the middle where the top's clock trunk arrives,
+and the scan ports at the quarters. At the top, the command ports lie on the
+bottom edge left of the macro and the ring ports right of it.
+
+Power grid and IR drop
+----------------------
+
+Both levels have met1 rails under the rows and met4 straps 1.6 um wide every
+27.2 um. The partition's met4 straps run its full height and are its power
+pins. The top adds met5 straps at the same pitch, which join the partitions'
+met4 and the SRAMs' met4 rings (``vccd1`` and ``vssd1``). The digital supply
+enters on the bottom edge. The serializer's ``avdd`` and ``avss`` pins are its
+own and never join ``VPWR`` or ``VGND``.
+
+The static drop limit of 3% per rail is shared between the levels because
+their drops add: 2% at the top and 1% in each partition, with 6 mW taken for
+each SRAM. At 1.60 V that is 32 mV at the top and 16 mV in a partition. No drop
+has been computed yet.
+
+Clock structure
+---------------
+
+``clk`` leaves the serializer's top edge, passes the top's clock mux in the
+pocket above the macro and runs through the band between the SRAMs and the
+partitions to each partition's clock pin at the middle of its bottom edge. The
+insertion limit is 5.5 ns to any flop, planned as 3.0 ns at the top and 2.0 ns
+in the partition. A trial clock tree of the partition gave 2.75 ns, so the
+split must move towards the partition, or the top's trunk must be faster. The
+clock trees have not been built at the top yet.
+
+Routing layers
+--------------
+
+The partitions route on met1 to met4, so met5 stays free at the top for its
+straps and the long crossings. The top routes on met1 to met5.
