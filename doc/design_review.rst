@@ -101,9 +101,13 @@ Second review of the plan
        window, and it is dropped as late although it arrived in time.
      - serious
      - The arbiter ranks every slot and every complete record in a receiver,
-       so the 101 record leaves first. The displacement that remains comes from
-       the matrix's delivery order and is bounded in the Specification.
-     - ``disorder`` (this exact case)
+       so the 101 record leaves first, at ``QUEUE_DEPTH`` 2. At depth 1 the
+       case still failed, because the 101 record waits in the matrix behind
+       the young 114 record, so the depth stays 2. Open in general: a column
+       whose slots all hold younger records still holds an older record back
+       in the matrix, and no pass-over limit with a window sized to it exists
+       yet.
+     - ``disorder`` (this exact case, passes at depth 2, failed at depth 1)
    * - A long copy lets the close pointer fall over 256 bunches behind; the
        9-bit age of a waiting record wraps and it is dropped as late. Closing
        on time instead would drop records outside the window.

@@ -387,7 +387,7 @@ cycles, a record waits at most ``(12 x QUEUE_DEPTH + 1) x 4`` cycles in its
 partition, 100 cycles or 50 BX at depth 2 (196 cycles, 98 BX at depth 4), plus
 the 12-cycle pipeline and the matrix's own delivery time. ``C`` = 64 covers
 depth 2 with 8 BX left for the matrix. At depth 3 or 4 the least usable ``C``
-is 82 or 106 BX, as stated in the Interface document's configuration table.
+would be 82 or 106 BX. The design is built at depth 2.
 
 Lane framer
 ~~~~~~~~~~~

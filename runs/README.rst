@@ -100,3 +100,13 @@ tool's lines, the cause and the fix.
      -
      - 187,753 (synthesis)
      - ``quokka_eoc/placement_timing.rst``
+   * - quokka_eoc
+     - 8 (6c1f23a, chains stitched)
+     - placement
+     - -0.00
+     - -0.00
+     -
+     -
+     -
+     - 187,753 (synthesis)
+     - ``quokka_eoc/placement_timing.rst``

@@ -70,3 +70,16 @@ synthesis with four threads.
 
 ``placed.png`` beside this record shows run 2's placed partition, with the
 column ports on the top edge and the other ports on the bottom edge.
+
+Run 3: finished partition RTL
+-----------------------------
+
+The partition RTL of commit 6c1f23a (two-step arbiter, ``QUEUE_DEPTH`` 2) was
+placed with the same flow on an outline of 1565.38 x 247.52 um::
+
+   detailed place report_worst_slack
+   worst slack max 2.39
+   clk period_min = 10.09 fmax = 99.15
+
+Placed utilization was 50.8%, and ``signoff run --early`` on the placed
+database passed placement, exceptions, constrained and sdc in every mode.

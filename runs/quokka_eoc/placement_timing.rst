@@ -164,3 +164,19 @@ through the closing decision into the trigger store's read and clear. They are
 within the placement target, but the clock tree and routed wires will add to
 them, so this path is the first RTL change to make (register the closing
 decision a cycle ahead, since the merge's latency is free).
+
+Run 8: stitched chains
+----------------------
+
+The top's two chains are now stitched after global placement by the common
+hook, whose clock tracing follows the serializer's ``clk_out`` and the clock
+muxes. Chain 0 holds 2,141 flops and chain 1 2,219, with one lockup latch. The
+placed top then gave::
+
+   worst slack max -0.00
+   u_merge_unit/u_trigger_store/bits[257]_reg/D (sky130_fd_sc_hd__sdfrtp_1)   11.76   11.76    0.00 (VIOLATED)
+   u_colgroup_0/col_valid[7] (colgroup)    5.85    5.84    0.01 (MET)
+
+The merge's closing path is still the worst, and the column inputs now follow
+it with 0.01 ns: the top's port buffers and the band's wires take the partition's
+0.5 ns share of the column budget.

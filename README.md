@@ -17,7 +17,7 @@ work. The open items are listed in `signoff/pending`.
 ## Targets
 
 Figures come from the runs recorded under `runs/`, on the RTL of commit
-`6c1f23a` (the flow files of the commit that carries this README). Figures
+`6c1f23a` and the flow of commit `60dc5f6`. Figures
 marked *estimate* rest on placement parasitics, ideal clocks or the SRAMs'
 typical-only model.
 
@@ -28,7 +28,7 @@ typical-only model.
 | Partition cells (planned 16,000) | 32,000 (x1.5 synthesized) | 18,510 | `runs/synthesis_counts.rst` | met |
 | Top own cells (planned 13,000) | 26,000 (x1.5 synthesized) | 22,528 | `runs/quokka_eoc/placement_timing.rst` | met |
 | Partition setup WNS at placement, ss_100C_1v60 | -0.62 ns | +2.39 ns (estimate) | `runs/colgroup/placement_timing.rst` | met |
-| Top setup WNS at placement, ss_100C_1v60 | -0.62 ns | -0.08 ns (estimate) | `runs/quokka_eoc/placement_timing.rst` | met |
+| Top setup WNS at placement, ss_100C_1v60 | -0.62 ns | -0.00 ns (estimate) | `runs/quokka_eoc/placement_timing.rst` | met |
 | Partition starting utilization | 50% | 49.7% | floorplan check | met |
 | Top starting utilization | 45% | 44.9% | floorplan check | met |
 | Channels between partitions | 20 um | 19.32 to 19.78 um | floorplan check | met |
