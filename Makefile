@@ -77,6 +77,8 @@ colgroup-views: colgroup-place
 	sed '1s/library *( *[A-Za-z0-9_]* *)/library (colgroup_ss_100C_1v60)/' $(COLGROUP_RESULTS)/colgroup_slow.lib > $(COLGROUP_VIEWS)/colgroup_ss_100C_1v60.lib
 	$(COLGROUP_ORFS) ABSTRACT_SOURCE=$(COLGROUP_ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract
 	sed '1s/library *( *[A-Za-z0-9_]* *)/library (colgroup_ff_n40C_1v95)/' $(COLGROUP_RESULTS)/colgroup_fast.lib > $(COLGROUP_VIEWS)/colgroup_ff_n40C_1v95.lib
+	$(COLGROUP_ORFS) ABSTRACT_SOURCE=$(COLGROUP_ABSTRACT_SOURCE) CORNERS=typical do-generate_abstract
+	sed '1s/library *( *[A-Za-z0-9_]* *)/library (colgroup_tt_025C_1v80)/' $(COLGROUP_RESULTS)/colgroup_typical.lib > $(COLGROUP_VIEWS)/colgroup_tt_025C_1v80.lib
 	cp $(COLGROUP_RESULTS)/colgroup.lef $(COLGROUP_VIEWS)/colgroup.lef
 
 colgroup-picture: colgroup-place

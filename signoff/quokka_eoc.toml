@@ -39,7 +39,7 @@ model = ["views/eoc_serializer/eoc_serializer_model.sv"]
 name = "colgroup"
 lef = "build/colgroup/views/colgroup.lef"
 gds = "build/colgroup/final/colgroup.gds"
-lib = { slow = "build/colgroup/views/colgroup_ss_100C_1v60.lib", fast = "build/colgroup/views/colgroup_ff_n40C_1v95.lib" }
+lib = { slow = "build/colgroup/views/colgroup_ss_100C_1v60.lib", typical = "build/colgroup/views/colgroup_tt_025C_1v80.lib", fast = "build/colgroup/views/colgroup_ff_n40C_1v95.lib" }
 
 # Scan added by the flow
 [[inserted]]

@@ -20,6 +20,8 @@ LIBERTY_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(LIBERTY_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB_FILES = $(LIBERTY_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+# Typical corner, read only for the abstract's typical view
+export TYPICAL_LIB_FILES = $(LIBERTY_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
