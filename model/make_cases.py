@@ -213,10 +213,30 @@ def disorder_case(generator):
         offers.append((2 * bunch + 2 * (index % 2), make_record(generator, rows, column, bunch, 16)))
     offers.append((500, make_record(generator, rows, 24, 199)))
 
+    # a full window of 240 in partition 0, then R of 241 behind it
+    # The copy of 239 from partition 1 holds the closings back, so 241 is due as soon as 240 closes
+    # and R has to land first. These records draw from their own generator.
+    refill = random.Random(2027)
+    refill_rows = RowSource(refill)
+    for index in range(16):
+        offers.append((480 + 2 * (index // 12), make_record(refill, refill_rows, index % 12, 240, 16)))
+    behind = make_record(refill, refill_rows, 5, 241, 16)
+    offers.append((486, behind))
+    for index in range(2):
+        offers.append((478, make_record(refill, refill_rows, 12 + 3 * index, 239, 1)))
+
+    # four released slots at the head of buffer 1, then thirteen of 253
+    for index in range(4):
+        offers.append((504, make_record(refill, refill_rows, 12 + index, 252, 16)))
+    for index in range(13):
+        offers.append((506 + 2 * (index // 8), make_record(refill, refill_rows, 16 + index % 8, 253, 16)))
+    for index in range(2):
+        offers.append((502, make_record(refill, refill_rows, 2 + 5 * index, 251, 1)))
+
     offers.sort(key=lambda offer: offer[0])
-    bunches = [101, 113, 114, 140, 141, 160, 161, 199, 215]
+    bunches = [101, 113, 114, 140, 141, 160, 161, 199, 215, 239, 241, 251, 253]
     triggers = [2 * (bunch + latency) + (bunch % 2) for bunch in bunches]
-    lines, result = scenario_lines((latency, 100, 16), offers, triggers, 1000)
+    lines, result = scenario_lines((latency, 100, 16), offers, triggers, 1100)
 
     # check the review's outcomes
     late = result.late_records
@@ -227,7 +247,10 @@ def disorder_case(generator):
     assert len(events[160][1]) == 20 and len(events[161][1]) == 52
     assert trailer(events[199][2]) >> 12 & 1 == 0
     assert trailer(events[215][2]) >> 12 & 1 == 1
-    write_hex("disorder.hex", "scenario: bunch disorder, queue overtaking and window overflow", lines, 32)
+    assert any(record is behind for record in events[241][1])
+    assert len(events[241][1]) == 1 and len(events[253][1]) == 13
+    assert trailer(events[241][2]) >> 12 & 1 == 0 and trailer(events[253][2]) >> 12 & 1 == 0
+    write_hex("disorder.hex", "scenario: bunch disorder, queue overtaking, window overflow and refill", lines, 32)
     return result
 
 
