@@ -169,9 +169,10 @@ model fail with the case named.
        (case 7).
    * - A main reset lasts until the ring side's acknowledge synchronizer shows
        the cleared acknowledge.
-     - This takes up to 3 ``ring_clk`` cycles, longer than the specification's
-       16 ``clk`` cycles. Without it, the main side can copy a shadow register
-       that is changing (case 4).
+     - This takes up to 3 ``ring_clk`` cycles, longer than the 16 ``clk``
+       cycles that the specification first gave, so its minimum is now 400 ns.
+       Without it, the main side can copy a shadow register that is changing
+       (case 4).
    * - After a ring reset alone, the ring side requests the transfer again.
      - Without it, a transfer aborted before the copy leaves the main
        configuration stale (case 5).
@@ -213,7 +214,7 @@ give different traces of the same kind, and the edges given are from one run.
    side drops its request, the main side sees the request high again, the ring
    side drops it, sees the cleared acknowledge and accepts the next
    ``ring_load`` while the main side is about to copy. At full size, assert
-   ``rst_n`` for 16 ``clk`` cycles starting at each ``clk`` cycle from the main
+   ``rst_n`` for its 400 ns minimum starting at each ``clk`` cycle from the main
    side's acknowledge to 400 ns after it, then load a different word at the
    first ``ring_clk`` edge that accepts ``ring_load``. A testbench assertion
    must hold that the shadow register never changes while the main side's
