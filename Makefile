@@ -73,14 +73,14 @@ colgroup-grt: colgroup-cts
 	  $(COLGROUP_ORFS) do-5_1_grt)
 
 # Detailed routing takes most of the run, so it gets more threads, pinned as well.
-# The partition's router converges slowly (runs/colgroup/detailed_route.rst), so
-# its iterations are capped, antennas are repaired only after global routing,
-# and the markers left are listed.
+# The partition's router needs many iterations (runs/colgroup/detailed_route.rst).
+# One round of antenna repair follows, since each round routes again.
 ROUTE_CORES = 12
-COLGROUP_ROUTE_ITERATIONS = 6
+COLGROUP_ROUTE_ITERATIONS = 30
+COLGROUP_ANTENNA_ROUNDS = 1
 colgroup-route: colgroup-grt
-	$(call run_stage,$(COLGROUP_STAMPS)/route,$(COLGROUP_STAMPS)/grt,ROUTE_CORES=$(ROUTE_CORES) ITER=$(COLGROUP_ROUTE_ITERATIONS),$(COLGROUP_RESULTS)/5_route.odb,\
-	  $(COLGROUP_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(COLGROUP_ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	$(call run_stage,$(COLGROUP_STAMPS)/route,$(COLGROUP_STAMPS)/grt,ROUTE_CORES=$(ROUTE_CORES) ITER=$(COLGROUP_ROUTE_ITERATIONS) ANTENNA=$(COLGROUP_ANTENNA_ROUNDS),$(COLGROUP_RESULTS)/5_route.odb,\
+	  $(COLGROUP_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(COLGROUP_ROUTE_ITERATIONS) MAX_REPAIR_ANTENNAS_ITER_DRT=$(COLGROUP_ANTENNA_ROUNDS) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final database, GDS and netlist where sign-off reads them
@@ -208,9 +208,17 @@ own-checks: scan-check four-state-check flat-timing ir-total
 
 # Both levels to GDS, their sign-off runs and the own checks
 # Every step runs, and the target fails at the end if any of them failed.
+# The partition's sign-off runs beside the top's flow, which reads only its views.
 signoff:
 	@failed=""; \
-	for step in colgroup-views "run colgroup" quokka_eoc-final "run quokka_eoc" scan-check four-state-check flat-timing ir-total; do \
+	$(MAKE) --no-print-directory colgroup-views || failed=" colgroup-views"; \
+	mkdir -p build; \
+	echo "make signoff: partition sign-off beside the top's flow, log in build/signoff-colgroup.log"; \
+	signoff run signoff/colgroup.toml -j $(NUM_CORES) > build/signoff-colgroup.log 2>&1 & partition=$$!; \
+	$(MAKE) --no-print-directory quokka_eoc-final || failed="$$failed quokka_eoc-final"; \
+	wait $$partition || failed="$$failed run-colgroup"; \
+	tail -3 build/signoff-colgroup.log; \
+	for step in "run quokka_eoc" scan-check four-state-check flat-timing ir-total; do \
 	  case "$$step" in \
 	    run*) set -- $$step; signoff run signoff/$$2.toml -j $(NUM_CORES) || failed="$$failed $$step" ;; \
 	    *) $(MAKE) --no-print-directory $$step || failed="$$failed $$step" ;; \

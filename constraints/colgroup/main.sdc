@@ -111,3 +111,17 @@ set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The handshake holds the data, so no hold check applies towards ring_clk.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Shift clock for the flow's repair
+# In shift the top sends test_clk to both clock ports, so the crossing paths get a
+# hold check there that the two functional clocks never see. The flow adds it on
+# the built tree only (two clocks on one port would stop the tree builder), and
+# sign-off times shift mode from its own constraints.
+if {[info exists ::env(FLOW_SHIFT_CLOCK)] && [info exists ::clock_tree_built] && $::clock_tree_built
+    && !([info exists ::timing_view] && $::timing_view)} {
+    create_clock -name test_clk -period 50.0 -add [get_ports {clk ring_clk}]
+    set_propagated_clock [get_clocks test_clk]
+    set_clock_uncertainty -setup 0.35 [get_clocks test_clk]
+    set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
+    set_clock_groups -physically_exclusive -group [get_clocks test_clk] -group [get_clocks {clk ring_clk}]
+}

@@ -60,6 +60,8 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Lets the SDC add the shift clock after the tree, for hold repair across domains
+export FLOW_SHIFT_CLOCK = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/colgroup/route_pre.tcl
