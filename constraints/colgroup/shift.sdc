@@ -51,7 +51,7 @@ set_output_delay {*}$test -min 0.0 $data_outputs
 # Asynchronous resets
 # Both count from the pin.
 set reset_inputs [get_ports {rst_n rst_ring_n}]
-set_input_delay {*}$test 0.0 $reset_inputs
+set_input_delay -clock test_clk 0.0 $reset_inputs
 
 # The reset bypass sends both resets straight to the registers, which a tester
 # releases well away from a shift edge, so only their spread needs a bound.

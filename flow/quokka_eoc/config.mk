@@ -81,6 +81,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# The merge's closing path missed by 0.12 ns after routing, so repair aims higher
+export SETUP_SLACK_MARGIN = 0.2
+# Lets the SDC add the shift clock after the tree, for hold repair between trees
+export FLOW_SHIFT_CLOCK = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/route_pre.tcl
