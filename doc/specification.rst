@@ -571,6 +571,10 @@ chains ``2 + 2p`` and ``3 + 2p`` in partition ``p``. In shift mode the chains ar
 clocked by ``test_clk`` through the clock muxes. Clock gates are inserted by
 synthesis as sky130_fd_sc_hd__sdlclkp cells, whose test enable is ``scan_en``.
 
+Shift mode overwrites every register, so no state is kept through it. After
+shift mode you must apply both resets together before functional use, and the
+outputs have no defined value until they are asserted.
+
 Physical plan
 -------------
 
