@@ -71,7 +71,14 @@ The new checks were seen to fail on bad inputs. With the top's mutant draw
 that the ``shift`` run had caught is still caught. The status read-back after
 both resets now catches mutants 7, 15, 21, 93, 105, 106 and 112 (for example
 ``partition 3 status 00000fff, expected 00000001``), the ``col_ready`` check
-catches 12, and the checks in test mode catch 14, 91 and 104 as before. Mutant 4 (``first_beat[16]`` of one
-column stuck at 1) no longer fails ``shift``, because the records of that run
-now fall on other columns, and it is caught by ``workload``, ``least_c``,
-``ring_resets``, ``ring`` and ``framing``.
+catches 12, and the checks in test mode catch 14, 91 and 104 as before.
+Mutant 4 (``first_beat[16]`` of one column stuck at 1) no longer fails
+``shift``. It is caught by ``workload``, ``least_c``, ``ring_resets``,
+``ring`` and ``framing``.
+
+The whole draw of the top (``signoff run signoff/quokka_eoc.toml --only
+mutants``) with this testbench catches 29 of 30 and 20 of 20 control mutants,
+as before, with the same survivor (``u_merge_unit.late_pending`` never reset).
+The partition's draw catches 30 of 30 and 19 of 20, also as before, and its
+survivor is still the configuration request's second synchronizer stage never
+reset.

@@ -43,6 +43,14 @@ noted. CI runs both levels.
      - 29 (97%)
      - 20 (100%)
      - 1
+   * - quokka_eoc, commit 025ebd8 (``shift`` run resets after shift mode)
+     - 29 (97%)
+     - 20 (100%)
+     - 1
+   * - colgroup, commit 025ebd8
+     - 30 (100%)
+     - 19 (95%)
+     - 1
 
 Top survivor
 ------------
@@ -54,8 +62,8 @@ survivor is ``rtl/merge_unit.sv:259``, ``u_merge_unit.late_pending`` never
 reset. It loads ``close`` at every edge, and the main reset holds ``close`` low
 for at least two edges, so it is low again before the reset ends, while the
 counters it feeds are held at zero. No output can show it, but the proof did
-not finish within its time, so it stays a survivor. The top has not been drawn
-again with the testbench of commit 0252e69.
+not finish within its time, so it stays a survivor. With the testbench of
+commit 025ebd8 the draw leaves the same survivor.
 
 Partition survivors
 -------------------
