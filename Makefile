@@ -38,7 +38,7 @@ COLGROUP_SYNTH_INPUTS = $(COLGROUP_RTL) $(COLGROUP_SDC) flow/colgroup/config.mk 
 COLGROUP_FLOORPLAN_INPUTS = $(COLGROUP_STAMPS)/synth flow/common/floorplan.py flow/colgroup/pins.tcl \
   flow/colgroup/pdn.tcl flow/common/scan_replace.tcl
 COLGROUP_GLOBAL_PLACE_INPUTS = $(COLGROUP_STAMPS)/floorplan flow/common/scan_stitch.tcl
-COLGROUP_PLACE_INPUTS = $(COLGROUP_STAMPS)/global_place flow/common/place_repair.tcl flow/common/padding.tcl \
+COLGROUP_PLACE_INPUTS = $(COLGROUP_STAMPS)/global_place flow/colgroup/port_buffers.tcl flow/common/place_repair.tcl flow/common/padding.tcl \
   flow/common/report_timing.tcl
 
 colgroup-synth:

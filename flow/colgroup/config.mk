@@ -51,7 +51,7 @@ export GND_NETS_VOLTAGES = VGND 0.0
 # Spread the cells over the whole strip, since its buses congest the middle
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
-export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/colgroup/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/report_timing.tcl
 

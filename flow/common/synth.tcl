@@ -4,6 +4,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map register arrays to flops before synth can widen them
+# A widened array names its flops by word, so column_choice[0][5] would hold the
+# RTL's column_choice[1][2], and the RTL comparison pairs registers by name.
+# Tcl's own proc hides the Yosys command, hence the prefix.
+yosys proc
+memory -nowiden
+
 # Keep every module, so cells carry their module's name
 set synth_args [list {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -run :fine
