@@ -100,9 +100,16 @@ Clock structure
 pocket above the macro and runs through the band between the SRAMs and the
 partitions to each partition's clock pin at the middle of its bottom edge. The
 insertion limit is 5.5 ns to any flop, planned as 3.0 ns at the top and 2.0 ns
-in the partition. A trial clock tree of the partition gave 2.75 ns, so the
-split must move towards the partition, or the top's trunk must be faster. The
-clock trees have not been built at the top yet.
+in the partition. The routed partition's own tree takes 2.36 to 3.05 ns from
+its pin at ss_100C_1v60, so the trunk must reach the pins within about 2.4 ns.
+
+Each partition pin gets its own line of three ``clkbuf_16`` from the mux: a
+root beside it, a repeater halfway and a leaf just below the pin. The top's
+tree serves only its own registers and SRAMs, so that the partitions' flops,
+which are about 2.7 ns behind their pins, arrive close to the top's. With
+placement parasitics the pins see 1.7 ns (inner partitions) and 2.3 ns (outer),
+and the top's flops 3.6 to 5.6 ns. ``ring_clk`` follows the same plan from its
+own mux beside the main one.
 
 Routing layers
 --------------

@@ -190,3 +190,13 @@ tool's lines, the cause and the fix.
      - 5 router
      - 343,110
      - ``quokka_eoc/route.rst``
+   * - quokka_eoc
+     - 16 (81e836a, routed partition views, clock trunks)
+     - global routing
+     - -0.040
+     - -0.040
+     - +0.050
+     - 65 (allowed)
+     -
+     - 330,957 (with taps)
+     - ``quokka_eoc/clock_trunk.rst``

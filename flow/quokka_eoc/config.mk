@@ -72,14 +72,18 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/detail_place_pre.t
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/place_report.tcl
 
 # Clock tree
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
-# No delay buffers ahead of the partitions' clock pins
-# The partitions' timing views carry their own insertion, and the builder's
-# balancing of macro against register trees crashed on this top (signal 11 in
-# the latency balancer).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+# The hooks build the top's trees for its own registers and SRAMs, and separate
+# trunks from the clock muxes to the partitions' clock pins.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/cts_pre.tcl
+# Tree builder settings
+# The builder's balancing of macro against register trees crashes on this top
+# (signal 11 in the latency balancer), since clk starts at a macro pin. Leaf
+# clusters of 20 sinks within 50 um gave the top's flops 1.9 ns of spread at
+# ss_100C_1v60, against 2.7 ns with the builder's own choice.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 50
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_post.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing

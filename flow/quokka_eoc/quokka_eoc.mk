@@ -102,7 +102,8 @@ quokka_eoc-place: quokka_eoc-floorplan
 	cp $(QUOKKA_RESULTS)/3_place.odb $(QUOKKA_PLACED)
 
 quokka_eoc-cts: quokka_eoc-place
-	$(call run_stage,$(QUOKKA_STAMPS)/cts,$(QUOKKA_STAMPS)/place flow/common/cts_post.tcl flow/common/padding.tcl,,$(QUOKKA_RESULTS)/4_cts.odb,\
+	$(call run_stage,$(QUOKKA_STAMPS)/cts,$(QUOKKA_STAMPS)/place flow/quokka_eoc/cts_pre.tcl flow/quokka_eoc/cts_post.tcl \
+	  flow/common/cts_post.tcl flow/common/padding.tcl flow/common/report_timing.tcl,,$(QUOKKA_RESULTS)/4_cts.odb,\
 	  $(QUOKKA_ORFS) do-cts)
 
 quokka_eoc-grt: quokka_eoc-cts
