@@ -83,7 +83,7 @@ are given as the pin's arrival plus the view's internal insertion.
      - 3.64, 4.72, 5.59 ns
    * - Top flops over 5.5 ns
      - 115
-     - 25 (``u_hb_writer_3``)
+     - 25
    * - ``clk`` at the partitions' pins
      - 3.62 to 4.11 ns
      - 1.67 to 2.31 ns
