@@ -311,6 +311,132 @@ foreach group $groups {
 report_checks -path_group $groups -path_delay max -fields {slew capacitance fanout} -digits 3 > $out/crossings_setup.rpt
 report_checks -path_group $groups -path_delay min -fields {slew capacitance fanout} -digits 3 > $out/crossings_hold.rpt
 
+# Measure the external delays at the partitions' main-clock ports
+# A delay counts from the mean clock arrival at the registers that the ports
+# reach, as the partition's budgets do, so the two compare directly.
+proc mean_arrival {clock_pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $clock_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e6} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+# The registers behind or ahead of the ports, as the worst path to each endpoint finds them
+proc register_clock_pins {pins property} {
+    set clock_pins {}
+    foreach end [find_timing_paths -through $pins -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+        set pin [get_property $end $property]
+        if {$pin eq ""} continue
+        regsub {/[^/]+$} [get_full_name $pin] /CLK name
+        set clock_pin [get_pins -quiet $name]
+        if {$clock_pin ne ""} {
+            lappend clock_pins $clock_pin
+        }
+    }
+    return [lsort -unique $clock_pins]
+}
+
+# The leaf pins inside a partition on its port nets
+# A partition's own pins are hierarchical and carry no arrival.
+proc leaf_pins {instance pins direction} {
+    set leaves {}
+    foreach pin $pins {
+        set net [get_nets -quiet [get_full_name $pin]]
+        foreach leaf [get_pins -quiet -of_objects $net] {
+            if {[get_property $leaf direction] eq $direction && ![get_property $leaf is_hierarchical]
+                && [string match $instance/* [get_full_name $leaf]]} {
+                lappend leaves $leaf
+            }
+        }
+    }
+    return $leaves
+}
+
+proc pin_times {pins property} {
+    set times {}
+    foreach pin $pins {
+        foreach edge {rise fall} {
+            set time [get_property $pin ${property}_$edge]
+            if {$time ne "" && abs($time) < 1e6} {
+                lappend times $time
+            }
+        }
+    }
+    return $times
+}
+
+set period [get_property [lindex [get_clocks -quiet clk] 0] period]
+set interfaces {
+    column in {col_data col_valid}
+    word_hold in {word_hold}
+    bunch in {bunch_count bunch_locked}
+    col_ready out {col_ready}
+    word out {word_data word_valid word_first}
+}
+if {$mode eq "func" && $period ne ""} {
+    step "external delays at the partitions' ports"
+    set stream [open $out/port_delays.tsv w]
+    puts $stream "partition\tinterface\tdirection\tpins\tregister_mean_ns\tmax_ns\tmin_ns"
+    foreach instance $partitions {
+        foreach {interface way patterns} $interfaces {
+            set pins {}
+            foreach pin [get_pins $instance/*] {
+                regexp {^[^/]+/([^\[]+)} [get_full_name $pin] -> port
+                if {$port in $patterns} {
+                    lappend pins $pin
+                }
+            }
+            if {$way eq "in"} {
+                set mean [mean_arrival [register_clock_pins $pins endpoint_clock_pin]]
+                set leaves [leaf_pins $instance $pins input]
+                set high [pin_times $leaves arrival_max]
+                set low [pin_times $leaves arrival_min]
+                if {$mean eq "" || ![llength $high] || ![llength $low]} {
+                    fail "no timed register behind $instance $interface"
+                    continue
+                }
+                set late [expr {[tcl::mathfunc::max {*}$high] - $mean}]
+                set early [expr {[tcl::mathfunc::min {*}$low] - $mean}]
+            } else {
+                set mean [mean_arrival [register_clock_pins $pins startpoint]]
+                set late_required {}
+                set early_required {}
+                foreach pin [leaf_pins $instance $pins output] {
+                    foreach edge {rise fall} {
+                        set arrival [get_property $pin arrival_max_$edge]
+                        set slack [get_property $pin slack_max_$edge]
+                        if {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
+                            lappend late_required [expr {$arrival + $slack}]
+                        }
+                        set arrival [get_property $pin arrival_min_$edge]
+                        set slack [get_property $pin slack_min_$edge]
+                        if {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
+                            lappend early_required [expr {$arrival - $slack}]
+                        }
+                    }
+                }
+                if {$mean eq "" || ![llength $late_required] || ![llength $early_required]} {
+                    fail "no timed register ahead of $instance $interface"
+                    continue
+                }
+                # The output delay that the top leaves is the next edge at the
+                # registers' mean arrival, less the latest required time.
+                set late [expr {$period + $mean - [tcl::mathfunc::min {*}$late_required]}]
+                set early [expr {$mean - [tcl::mathfunc::max {*}$early_required]}]
+            }
+            puts $stream [format "%s\t%s\t%s\t%d\t%.3f\t%.3f\t%.3f" $instance $interface $way \
+                [llength $pins] $mean $late $early]
+            result port_delay_${instance}_$interface [format "%.3f %.3f" $late $early]
+        }
+    }
+    close $stream
+}
+
 # Measure the main clock insertion
 # Latency runs from the clock's source to each flop's active edge, early and late.
 proc active_edge {vertex} {
