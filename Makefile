@@ -73,14 +73,14 @@ colgroup-grt: colgroup-cts
 	  $(COLGROUP_ORFS) do-5_1_grt)
 
 # Detailed routing takes most of the run, so it gets more threads, pinned as well.
-# The partition's router needs many iterations (runs/colgroup/detailed_route.rst).
-# One round of antenna repair follows, since each round routes again.
+# The partition's router converges slowly (runs/colgroup/detailed_route.rst), so
+# its iterations are capped, antennas are repaired only after global routing,
+# and the markers left are listed.
 ROUTE_CORES = 12
-COLGROUP_ROUTE_ITERATIONS = 30
-COLGROUP_ANTENNA_ROUNDS = 1
+COLGROUP_ROUTE_ITERATIONS = 10
 colgroup-route: colgroup-grt
-	$(call run_stage,$(COLGROUP_STAMPS)/route,$(COLGROUP_STAMPS)/grt,ROUTE_CORES=$(ROUTE_CORES) ITER=$(COLGROUP_ROUTE_ITERATIONS) ANTENNA=$(COLGROUP_ANTENNA_ROUNDS),$(COLGROUP_RESULTS)/5_route.odb,\
-	  $(COLGROUP_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(COLGROUP_ROUTE_ITERATIONS) MAX_REPAIR_ANTENNAS_ITER_DRT=$(COLGROUP_ANTENNA_ROUNDS) \
+	$(call run_stage,$(COLGROUP_STAMPS)/route,$(COLGROUP_STAMPS)/grt,ROUTE_CORES=$(ROUTE_CORES) ITER=$(COLGROUP_ROUTE_ITERATIONS),$(COLGROUP_RESULTS)/5_route.odb,\
+	  $(COLGROUP_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(COLGROUP_ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final database, GDS and netlist where sign-off reads them

@@ -150,6 +150,36 @@ tool's lines, the cause and the fix.
      - 1,116 router, 300 KLayout
      - 217,306
      - ``colgroup/detailed_route.rst``
+   * - colgroup
+     - port runs A and B (09b8427 synthesis, column regions)
+     - global routing, stopped
+     -
+     -
+     -
+     - not converged
+     -
+     -
+     - ``colgroup/port_nets.rst``
+   * - colgroup
+     - port run C (port buffers at their pins, met1 0.15)
+     - global routing failed
+     -
+     -
+     -
+     - 12
+     -
+     -
+     - ``colgroup/port_nets.rst``
+   * - colgroup
+     - port run D (met1 0.10)
+     - global routing
+     - +0.248
+     - 0
+     - +0.041
+     - 0
+     -
+     -
+     - ``colgroup/port_nets.rst``
    * - quokka_eoc
      - 9 (fa859cd, trial partition views)
      - clock tree, crashed (CTS balancing)
