@@ -4,6 +4,7 @@
 import argparse
 import os
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -134,6 +135,18 @@ def summary(runs):
         for check in ("setup", "hold"):
             for way in ("in", "out"):
                 lines.append(f"{mode} {corner} {check} {way}: {crossing(results, check, way)}")
+    lines += ["", "External delays at the partitions' ports, worst of the four partitions (ns from the registers' mean clock)", ""]
+    rows = []
+    for (mode, corner), (_, results, _) in runs.items():
+        delays = {}
+        for name, value in results.items():
+            match = re.match(r"port_delay_u_colgroup_\d_(\w+)$", name)
+            if match and value:
+                late, early = (float(number) for number in value.split())
+                latest, earliest = delays.get(match.group(1), (late, early))
+                delays[match.group(1)] = (max(latest, late), min(earliest, early))
+        rows += [[mode, corner, interface, f"{late:.3f}", f"{early:.3f}"] for interface, (late, early) in delays.items()]
+    lines += table(["mode", "corner", "interface", "latest", "earliest"], rows) if rows else ["none"]
     lines += ["", "Failures", ""]
     failed = [f"{mode} {corner}: {text}" for (mode, corner), (_, _, failures) in runs.items() for text in failures]
     lines += failed or ["none"]

@@ -67,3 +67,24 @@ the cores for the top's routing, so that question is still open.
 Antenna repair after detailed routing is off in these runs
 (``SKIP_ANTENNA_REPAIR_POST_DRT``), because each of its rounds routes again.
 The 316 diodes from global routing stay.
+
+Run 5, on the smaller netlist
+-----------------------------
+
+Run 5 started from port run D of ``runs/colgroup/port_nets.rst`` (90 rows,
+met1 adjustment 0.10, no overflow), with 30 iterations allowed and one antenna
+round after them, in a ``make signoff`` from an empty build folder::
+
+   Markers after each iteration: 41,351  31,016  29,529  12,232  6,828  4,728  3,756  3,172  2,590
+   Iteration 3: elapsed 13 min 10 s, cpu 1 h 27 min
+   Iteration 7: elapsed 6 min 13 s, cpu 18 min
+
+The markers fell by about 18% an iteration from the sixth on, against 68% in
+run 3's sixth iteration, and the later iterations kept only three of the twelve
+threads busy. At that rate thirty iterations would not have ended in the
+session, so run 5 was stopped after nine. The lower met1 reserve (0.10 in
+place of 0.15) gives global routing the capacity that the lost row took, but it
+leaves the detailed router less room on met1.
+
+Run 6 is the same flow capped at ten iterations, again without an antenna
+round, from an empty build folder.
