@@ -56,10 +56,10 @@ reason = "the held status word stays still while its request passes the synchron
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_segment.shift_register[30]_reg"]
+from = ["u_ring_segment.shift_register[*]_reg"]
 to = ["scan_out"]
 modes = ["func", "ring"]
-reason = "the last flop of a scan chain drives scan_out, which a tester reads only in shift mode"
+reason = "the last flop of a scan chain drives scan_out, which a tester reads only in shift mode. Stitching by location decides which ring flop ends the chain"
 
 # Lockup latches between the clk and ring_clk parts of a chain
 [[allow]]

@@ -88,3 +88,17 @@ leaves the detailed router less room on met1.
 
 Run 6 is the same flow capped at ten iterations, again without an antenna
 round, from an empty build folder.
+
+Run 6 (``make signoff`` from an empty build folder, commit 6131b7f) took the
+same path and stopped after its eleventh pass (iterations 0 to 10)::
+
+   Markers after each iteration: 41,351  31,016  29,529  12,232  6,828  4,728  3,756  3,172  2,590  2,377  1,446
+   Viol/Layer        mcon   met1    via   met2   met3
+   Cut Spacing          3      0      1      0      0
+   Metal Spacing        0    332      0     70      2
+   Short                0    901      0    137      0
+   Total wire length = 1140107 um.
+
+Detailed routing took 72 min at 12 threads. The 1,446 markers are listed in
+the sign-off run, as in run 3. The router's slow tail is the partition's main
+physical problem: met1 carries 75% of its global capacity (``runs/colgroup/port_nets.rst``).
