@@ -15,12 +15,12 @@ set_max_delay 40.0 -from [get_ports scan_en]
 # Shift clock on the built tree
 # test_mode is held off here, so test_clk never reaches the registers. In shift
 # it runs both trees from the two muxes, and paths between the trees then get a
-# hold check that clk and ring_clk never see. The clock is added at the mux
-# outputs once the tree is built, for repair only.
+# hold check that clk and ring_clk never see. The clock is added on the sources
+# of clk and ring_clk once the tree is built, for repair only. A clock created
+# at the mux outputs instead would stop clk and ring_clk there.
 if {[info exists ::env(FLOW_SHIFT_CLOCK)] && [info exists ::clock_tree_built] && $::clock_tree_built
     && !([info exists ::timing_view] && $::timing_view)} {
-    set mux_outputs [get_pins -of_objects [get_nets {clk ring_clock}] -filter "direction == output"]
-    create_clock -name test_clk -period 50.0 -add $mux_outputs
+    create_clock -name test_clk -period 50.0 -add [list [get_pins u_serializer/clk_out] [get_ports ring_clk]]
     set_propagated_clock [get_clocks test_clk]
     set_clock_uncertainty -setup 0.35 [get_clocks test_clk]
     set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
