@@ -122,6 +122,11 @@ name = ["col_ready"]
 modes = ["func", "ring"]
 output_ns = [0.0, 5.6]
 
+# SRAM address pins
+[[timing.macro_pin]]
+name = ["u_hit_buffer_*/u_sram/u_macro/addr0*", "u_hit_buffer_*/u_sram/u_macro/addr1*", "u_event_queue_*/u_sram/u_macro/addr0*", "u_event_queue_*/u_sram/u_macro/addr1*"]
+reason = "the SRAM view limits its address pins to 0.04 ns of slew, which no driver of the kit reaches at any load, so they are held to the SDC's 1.5 ns"
+
 # Serial lanes from the macro straight to their pins
 [[timing.analog_port]]
 name = ["link_p", "link_n"]
