@@ -180,6 +180,26 @@ tool's lines, the cause and the fix.
      -
      -
      - ``colgroup/port_nets.rst``
+   * - colgroup
+     - 5 (port run D, 30 iterations allowed)
+     - detailed routing, stopped after nine
+     - +0.248 (global routing)
+     - 0
+     - +0.041
+     - 0
+     - 2,590 router
+     -
+     - ``colgroup/detailed_route.rst``
+   * - colgroup
+     - 6 (e3a7926, ``make signoff`` from an empty build), sign-off
+     - GDS, full ``signoff run`` (FAIL)
+     - +0.785 (ss, func)
+     - 0
+     - +0.037 (shift, ff)
+     - 0
+     - 1,446 router, 295 KLayout
+     - 222,043
+     - ``make_signoff.rst``
    * - quokka_eoc
      - 9 (fa859cd, trial partition views)
      - clock tree, crashed (CTS balancing)
@@ -230,3 +250,23 @@ tool's lines, the cause and the fix.
      -
      - 330,957 (with taps)
      - ``quokka_eoc/clock_trunk.rst``
+   * - quokka_eoc
+     - 17 (e3a7926, ``make signoff`` from an empty build), sign-off
+     - GDS, full ``signoff run`` (OPEN)
+     - -1.392 (ss, func)
+     - -37.35
+     - -0.377 (shift output)
+     - 60 (allowed)
+     - 3 router
+     -
+     - ``make_signoff.rst``
+   * - quokka_eoc
+     - 18 (427e812, flow SDC fixed), sign-off
+     - GDS, full ``signoff run`` (OPEN)
+     - +0.008 (ss, func)
+     - 0
+     - +0.043 (func); -0.361 (shift output)
+     - 60 (allowed)
+     - 1 router
+     -
+     - ``quokka_eoc/route.rst``

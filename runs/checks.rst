@@ -130,6 +130,73 @@ with the routed partition netlist and on the routed netlists of both levels
 Flat timing across both levels
 ------------------------------
 
+On the top of run 18 (``runs/quokka_eoc/route.rst``) and the partition of
+``make signoff`` from an empty build (both levels' ``layout/final.v`` and
+``parasitics/CORNER.spef`` of their sign-off runs of 2026-12-24)::
+
+   mode   corner        parasitics  setup ns  hold ns  setup TNS  hold TNS  clock  latency min  latency max  skew   verdict
+   func   ss_100C_1v60  extracted   0.008     0.258    0.000      0.000     clk    3.432        6.665        2.851  FAIL
+   func   ff_n40C_1v95  extracted   4.560     0.032    0.000      0.000     clk    1.258        2.457        1.052  PASS
+   ring   ss_100C_1v60  extracted   0.008     0.258    0.000      0.000     clk    3.432        6.665        2.851  FAIL
+   ring   ff_n40C_1v95  extracted   4.592     0.032    0.000      0.000     clk    1.258        2.457        1.052  PASS
+   shift  ss_100C_1v60  extracted   1.550     -0.144   0.000      -0.144    -      -            -            -      FAIL
+   shift  ff_n40C_1v95  extracted   7.136     -0.211   0.000      -0.490    -      -            -            -      FAIL
+
+The func and ring sessions at ss_100C_1v60 fail only on the insertion limit
+(6.665 ns at ``u_hb_writer_3/write_data[4]_reg``, behind a clock gate; the
+partitions' flops reach at most 5.313 ns). The same run on the top of ``make
+signoff`` (run 17, whose repair saw no functional path) failed setup by 1.392
+ns in every func and ring session at ss_100C_1v60.
+
+Each func session now also writes ``port_delays.tsv``: the latest and earliest
+external delay at each partition interface, counted from the mean clock
+arrival at the registers that the interface reaches, as the partition's
+budgets are. The session fails when an interface finds no timed register; it
+did so on its first runs, while it read the partition's hierarchical pins,
+which carry no arrival. The worst of the four partitions at ss_100C_1v60:
+
+.. list-table:: External delays at the partitions' ports (ns)
+   :header-rows: 1
+
+   * - Interface
+     - Latest
+     - Earliest
+     - Budget before
+     - Budget after
+   * - ``col_data``, ``col_valid`` in
+     - 6.492
+     - -0.437
+     - 6.1 / 0.0
+     - 6.8 / -0.5
+   * - ``col_ready`` out
+     - 6.756
+     - 0.606
+     - 6.1 / 0.0
+     - 7.1 / 0.0
+   * - ``word_*`` out
+     - 6.244
+     - -0.873
+     - 4.0 / 0.0
+     - 6.6 / -1.0
+   * - ``word_hold`` in
+     - 1.044
+     - -0.372
+     - 3.0 / 0.0
+     - 3.0 / -0.5
+   * - ``bunch_*`` in
+     - 1.804
+     - -0.530
+     - 4.0 / 0.0
+     - 4.0 / -0.6
+
+The partition's SDC was rebudgeted from this table with about 0.3 ns of margin
+on the latest and 0.1 ns on the earliest delay, where the flat figure was
+beyond the budget. Budgets that were already wider were kept. The routed
+partition of these runs predates the new budgets.
+
+Earlier run
+~~~~~~~~~~~
+
 On the sign-off runs' outputs (``make flat-timing``: both levels'
 ``layout/final.v`` and ``parasitics/CORNER.spef`` of 2026-12-23 and 2026-12-24)
 every session failed::

@@ -78,13 +78,23 @@ load_ff = 10
 [[timing.port]]
 name = ["col_data", "col_valid", "col_ready"]
 modes = ["func", "ring"]
-input_ns = [0.0, 6.1]
-output_ns = [0.0, 6.1]
+input_ns = [-0.5, 6.8]
+output_ns = [0.0, 7.1]
+
+[[timing.port]]
+name = ["word_data", "word_valid", "word_first"]
+modes = ["func", "ring"]
+output_ns = [-1.0, 6.6]
+
+[[timing.port]]
+name = ["word_hold"]
+modes = ["func", "ring"]
+input_ns = [-0.5, 3.0]
 
 [[timing.port]]
 name = ["bunch_count", "bunch_locked"]
 modes = ["func", "ring"]
-input_ns = [0.0, 4.0]
+input_ns = [-0.6, 4.0]
 
 [[timing.port]]
 name = ["ring_in", "ring_load", "ring_out"]

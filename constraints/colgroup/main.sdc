@@ -33,39 +33,39 @@ set_max_transition 1.5 [current_design]
 set main [at_mean_arrival clk]
 
 # Column bus from the matrix
-# The top's input delay is 5.6 ns. Its port buffer adds about 0.35 ns at the slow
-# corner and the 30 um band plus up to one column pitch of wire about 0.15 ns.
+# Rebudgeted from flat timing: the top's 5.6 ns, its port buffer and wire reached
+# 6.49 ns at the latest and -0.44 ns at the earliest at ss_100C_1v60.
 set column_inputs [get_ports {col_data[*] col_valid[*]}]
-set_input_delay {*}$main -max 6.1 $column_inputs
-set_input_delay {*}$main -min 0.0 $column_inputs
+set_input_delay {*}$main -max 6.8 $column_inputs
+set_input_delay {*}$main -min -0.5 $column_inputs
 
 # Column ready to the matrix
-# It crosses the same column lines as the bus, so the top needs the 5.6 ns of the
-# bus plus its own buffer and wire.
-set_output_delay {*}$main -max 6.1 [get_ports {col_ready[*]}]
+# It crosses the same column lines as the bus. Flat timing gave the top 6.76 ns
+# at the latest.
+set_output_delay {*}$main -max 7.1 [get_ports {col_ready[*]}]
 set_output_delay {*}$main -min 0.0 [get_ports {col_ready[*]}]
 
 # Word bus to the hit-buffer writer
-# The top needs about 1.3 ns: a buffer at the pin (0.35 ns), about 0.6 mm of
-# repeated wire down to the writer (0.6 ns) and the writer's setup (0.3 ns).
-# The budget gives the top 4.0 ns and leaves the partition over 8 ns for its
-# output register and buffer.
+# Rebudgeted from flat timing: the writers' registers sit late on the top's tree,
+# so the top takes 6.24 ns at the latest and needs the word held 0.87 ns past
+# the mean clock. The partition keeps over 5 ns for its output register.
 set word_outputs [get_ports {word_data[*] word_valid word_first}]
-set_output_delay {*}$main -max 4.0 $word_outputs
-set_output_delay {*}$main -min 0.0 $word_outputs
+set_output_delay {*}$main -max 6.6 $word_outputs
+set_output_delay {*}$main -min -1.0 $word_outputs
 
 # Hold from the hit-buffer writer
-# A top register beside the partition's hit buffer: clock to output 0.45 ns and
-# about 1 ns of buffered wire. Registered at once inside.
+# A top register beside the partition's hit buffer, registered at once inside.
+# Flat timing gave 1.04 ns at the latest and -0.37 ns at the earliest.
 set_input_delay {*}$main -max 3.0 [get_ports word_hold]
-set_input_delay {*}$main -min 0.0 [get_ports word_hold]
+set_input_delay {*}$main -min -0.5 [get_ports word_hold]
 
 # Bunch count from the top
 # Top registers in the centre, up to 2.4 mm of repeated wire from the outer
 # partitions: clock to output 0.45 ns and about 2 ns of wire. Registered at once.
+# Flat timing gave 1.80 ns at the latest and -0.53 ns at the earliest.
 set bunch_inputs [get_ports {bunch_count[*] bunch_locked}]
 set_input_delay {*}$main -max 4.0 $bunch_inputs
-set_input_delay {*}$main -min 0.0 $bunch_inputs
+set_input_delay {*}$main -min -0.6 $bunch_inputs
 
 # Test controls and scan ports
 # Static in functional use and held by case analysis in each mode.

@@ -109,3 +109,63 @@ holds ``test_mode`` by case analysis, and the repair leaves such nets
 unbuffered. The ``macros`` check found the partition's routed LEF 0.39 um wider
 in its obstructions than the global-routing abstract that the top was built
 on.
+
+Runs 17 and 18, on the routed partition
+---------------------------------------
+
+Both runs place and route the top from synthesis on the views of the
+partition's run 6 (``runs/colgroup/detailed_route.rst``), with the clock
+trunks of ``runs/quokka_eoc/clock_trunk.rst``. Run 17 is the top part of
+``make signoff`` from an empty build folder (commit e3a7926). Its flow SDC
+stopped ``clk`` and ``ring_clk`` at the clock muxes after the tree
+(``runs/make_signoff.rst``), so no functional path was repaired after the tree.
+Run 18 is the same flow with that fixed (commit 427e812)::
+
+   run 18, clock tree:      worst slack max 0.219, worst slack min 0.050
+   run 18, global routing:  worst slack max 0.176, worst slack min 0.051, Total Overflow 60
+   run 18, detailed route:  18631 6870 5951 1092 146 27 4 4 2 2 2 2 markers
+
+.. list-table:: Sign-off of runs 17 and 18
+   :header-rows: 1
+
+   * - Figure
+     - Run 17
+     - Run 18
+   * - Setup, func and ring, ss_100C_1v60
+     - -1.392 ns, 87 endpoints
+     - +0.008 ns
+   * - Hold, func and ring, worst corner
+     - met
+     - +0.043 ns (ff_n40C_1v95)
+   * - Shift mode
+     - output hold -0.377 ns at ``scan_out[1]``
+     - output hold -0.361 ns at ``scan_out[1]``; hold -0.221 ns (tt) and -0.150 ns (ff) into a ring synchronizer
+   * - Router markers
+     - 3
+     - 1
+   * - Antenna nets
+     - 639
+     - 635
+   * - Port skew at the clk port registers, ss
+     -
+     - 0.804 ns
+   * - Clock-pin slew, tt
+     -
+     - 541.6 ps on 416 pins, behind the hit-buffer writers' clock gates
+   * - Static IR drop, VPWR
+     -
+     - 0.807%
+   * - Power
+     -
+     - 137 mW
+   * - Delay cells added for hold
+     - 511
+     - 498
+
+Run 18's shift-mode hold misses come from the flow's stand-in for ``test_clk``:
+the clock is added on the sources of ``clk`` and ``ring_clk`` rather than at the
+``test_clk`` port, so the repair sees a slightly different skew between the
+trees than sign-off does, and it never sees ``scan_out`` as a timed output of
+``test_clk``. The SRAM address pins failed their 0.04 ns slew limit at every
+corner until the pins were listed under ``[[timing.macro_pin]]``, after which an
+electrical-only run left 83 pins over at ss_100C_1v60 and none at tt or ff.

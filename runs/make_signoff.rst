@@ -1,0 +1,71 @@
+make signoff from an empty build
+================================
+
+``make signoff`` was run in a fresh clone with an empty ``build/`` folder on
+2026-12-24, started at 04:40 UTC on commit 26ef9bb at 12 threads for detailed
+routing and 4 for every other step. While it ran, only files that its later
+steps read were brought forward in the clone (the flat-timing script, the
+crossing entries and ``signoff/pending``), so the run stands for commit
+e3a7926. The commits after it that change the flow are listed below.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+     - Result
+   * - Partition synthesis to global routing
+     - 04:50
+     - no overflow, setup +0.248 ns, hold +0.041 ns (``runs/colgroup/port_nets.rst``, run D)
+   * - Partition detailed routing, eleven passes
+     - 06:06
+     - 1,446 markers (``runs/colgroup/detailed_route.rst``, run 6)
+   * - Partition GDS and views
+     - 06:08
+     - one corner a session
+   * - Partition ``signoff run``, beside the top's flow
+     - 06:24
+     - FAIL: rtl and slack pass but their pending rows were still in place, one unlisted scan crossing (fixed in the configuration and checked alone); routing, antenna, DRC, LVS, clocks and electrical open
+   * - Top synthesis to global routing
+     - 06:19
+     - 60 overflows (allowed), no functional path repaired (see below)
+   * - Top detailed routing, twelve passes, and GDS
+     - 06:35
+     - 3 router markers
+   * - Top ``signoff run``
+     - 07:14
+     - OPEN (every miss listed): setup -1.392 ns at ss_100C_1v60 in func and ring, shift-mode output hold -0.377 ns
+   * - Own checks
+     - 07:23
+     - scan shift (ten chains) and four-state pass, IR total passes, flat timing fails in all six sessions (setup -1.392 ns, clk insertion 6.609 ns)
+
+Fault found in the top's flow SDC
+---------------------------------
+
+The top's repair after the clock tree reported only the path-delay, ``test_clk``
+and asynchronous groups (``timing_cts.rpt``, worst setup +4.79 ns). The flow SDC
+had added ``test_clk`` at the two clock mux outputs for hold repair between the
+trees, and a clock created on an internal pin stops the clocks that reach it
+there, so ``clk`` and ``ring_clk`` timed no register. With ``test_clk`` added on
+the sources of ``clk`` and ``ring_clk`` instead (commit 427e812), the clean
+run's global-route database reads setup -0.55 ns and hold -0.07 ns with
+placement estimates, before any repair. The partition adds the same clock on
+its clock ports, where both clocks share a port, and its repair saw all three.
+
+The top was therefore built again from synthesis at commit 427e812 in the main
+build, on the partition outputs of the clean run (``runs/quokka_eoc/route.rst``).
+
+The run took 2 h 43 min (``Elapsed (wall clock) time 2:42:40``) and ended with
+``make signoff: failed: run-colgroup flat-timing``. The top's ``signoff run``
+returned OPEN, which the target counts as run.
+
+Top built again
+---------------
+
+At commit 427e812, on the clean run's partition, the top reached setup +0.008
+ns and hold +0.043 ns in func and ring at every corner, and flat timing passes
+setup and hold in func and ring (``runs/quokka_eoc/route.rst``, run 18;
+``runs/checks.rst``). These are the top's figures in the README.

@@ -10,53 +10,59 @@ and the serializer macro, and four copies of the hardened partition `colgroup`.
 
 ![Routed top: four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit `fa859cd`. Both levels
-have been taken to GDS once, in a first full pass, and both full `signoff run`s
-end in FAIL with every miss listed in `signoff/pending`. Setup and hold pass in
-the functional and ring modes at every corner in the partition; the top misses
-setup by 0.124 ns on one endpoint. The partition's detailed routing was capped
-at six iterations and left 1,116 router markers, which carry its routing, DRC,
-LVS and antenna misses. Shift mode misses hold at both levels, clock insertion
-is 7.8 ns flat against 5.5 ns, and the top was placed and routed on the
-partition's abstract from its global-routing database, not yet on its routed
-views.
+**Status: not signed off.** The RTL is frozen at commit `fa859cd`. `make
+signoff` has run once from an empty build folder (commit `e3a7926`), and the
+top was then built again at commit `427e812` after that run showed a fault in
+the top's flow constraints (`runs/make_signoff.rst`). Both `signoff run`s end
+in FAIL with every miss listed in `signoff/pending`. Setup and hold now pass in
+the functional and ring modes at every corner at both levels, and the partition
+passes shift mode too. The partition's detailed routing is capped at ten
+iterations and leaves 1,446 router markers, which carry its routing, DRC, LVS
+and antenna misses. Flat across both levels, setup and hold pass at
+ss_100C_1v60 and ff_n40C_1v95, but the main clock reaches the top's gated
+hit-buffer writers 6.67 ns after its source, against 5.5 ns.
 
 ## Targets
 
-Figures come from the runs recorded under `runs/`, on the RTL of commit
-`fa859cd` and the flow of commit `4b553f1` with the GDS step of the following
-commit: the partition's full `signoff run` of 2026-12-23 on run 3 of
-`runs/colgroup/detailed_route.rst`, the top's of 2026-12-24 on run 15 of
-`runs/quokka_eoc/route.rst`, and the own checks on those runs' outputs. The
-top's timing rests on the SRAMs' typical-only model and the partition's
-Liberty views, so its figures are estimates in that sense.
+The partition's figures come from its `signoff run` in `make signoff` from an
+empty build folder on 2026-12-24 (commit `e3a7926`, run 6 of
+`runs/colgroup/detailed_route.rst`). The top's come from its `signoff run` of
+the same day on the top built again at commit `427e812` on that run's
+partition (`runs/quokka_eoc/route.rst`, run 18), with the SRAM pin entry of
+commit `55710a8`, and the own checks ran on those outputs. The top's timing
+rests on the SRAMs' typical-only model and the partition's Liberty views, so
+its figures are estimates in that sense. The partition's port budgets were
+rebudgeted from the flat timing afterwards; the routed partition predates
+that (see the last row).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput per partition | 4.0 cycles per record | 4.000 | testbench `workload` | met |
 | Record to hit buffer, no contention | 12 cycles | 11 | testbench `latency` | met |
-| Partition cells (planned 16,000) | 32,000 (x1.5 synthesized) | 18,477 synthesized | partition sign-off, `size` | met |
-| Top own cells (planned 13,000) | 26,000 (x1.5 synthesized) | 22,817 synthesized | top sign-off, `size` | met |
-| Partition starting utilization | 50% | 49.7% (59.2% routed, taps and repair included) | floorplan check; partition sign-off | met |
+| Partition cells (planned 16,000) | 32,000 (x1.5 synthesized) | 16,622 synthesized, buffers and ties aside | partition sign-off, `size` | met |
+| Top own cells (planned 13,000) | 26,000 (x1.5 synthesized) | 21,887 synthesized, buffers and ties aside | top sign-off, `size` | met |
+| Partition starting utilization | 50% | 49.6% (59% routed, taps and repair included) | floorplan check; partition flow | met |
 | Top starting utilization | 45% | 44.9% | floorplan check | met |
 | Channels between partitions | 20 um | 19.32 to 19.78 um | floorplan check | met |
 | Column-port band above the partitions | 30 um | 35.4 um in the partition's plan, 70 um at the top | floorplan check, `runs/quokka_eoc/clock_tree.rst` | met |
-| Setup, func and ring, ss, extracted | 0 ns | partition +0.022 ns, top -0.124 ns (one endpoint) | both sign-off runs | open |
-| Hold, func and ring, every corner, extracted | 0 ns | partition +0.036 ns, top +0.034 ns | both sign-off runs | met |
-| Shift mode, extracted | 0 ns | partition hold -0.479 ns; top hold -1.43 ns, recovery -4.66 ns | both sign-off runs | open |
-| Port skew at the port registers | 0.3 ns (0.5 ns with macros) | partition 0.335 ns, top 1.00 ns | both sign-off runs | open |
-| Routing markers | 0 | partition 1,116, top 5 | both sign-off runs | open |
-| Antennas | clean | partition 68 nets, top 608 nets | both sign-off runs | open |
-| LVS | clean | partition 94 shorts, top 1 short | both sign-off runs | open |
-| DRC | clean | partition 300 markers; the top breaks no rule outside the partition's cell | both sign-off runs | open |
-| Main-clock insertion to any flop, flat | 5.5 ns | 7.836 ns (ss, extracted) | `make flat-timing`, `runs/checks.rst` | open |
-| Flat timing across both levels, func, extracted | 0 ns | setup -1.849 ns (ss), hold -0.723 ns (ss) | `make flat-timing` | open |
-| Static IR drop, both levels added | 3% (2% top, 1% partition) | 0.716% (top 0.707%, partition 0.009%) | `make ir-total` | met |
-| Power, workload, top with four partitions | | 146 mW | top sign-off | |
+| Setup, func and ring, ss, extracted | 0 ns | partition +0.785 ns, top +0.008 ns | both sign-off runs | met |
+| Hold, func and ring, every corner, extracted | 0 ns | partition +0.039 ns, top +0.043 ns | both sign-off runs | met |
+| Shift mode, extracted | 0 ns | partition met (hold +0.037 ns); top output hold -0.361 ns at `scan_out[1]`, hold -0.221 ns (tt) into a ring synchronizer | both sign-off runs | open |
+| Port skew at the port registers | 0.3 ns (0.5 ns with macros) | partition 0.347 ns, top 0.804 ns | both sign-off runs | open |
+| Clock-pin slew, tt | 150 ps | partition 153.9 ps (11 pins), top 541.6 ps (416 pins) | both sign-off runs | open |
+| Routing markers | 0 | partition 1,446 (router), top 1 | both sign-off runs | open |
+| Antennas | clean | partition 92 nets, top 635 nets | both sign-off runs | open |
+| LVS | clean | partition 71 shorts; top 1 short and 1 open on one net | both sign-off runs | open |
+| DRC | clean | partition 295 markers; the top breaks no rule outside the partition's cell | both sign-off runs | open |
+| Main-clock insertion to any flop, flat | 5.5 ns | 6.665 ns at a top flop (partitions 5.313 ns) | `make flat-timing`, `runs/checks.rst` | open |
+| Flat timing across both levels, func, extracted | 0 ns | setup +0.008 ns (ss), hold +0.032 ns (ff) | `make flat-timing` | met |
+| Static IR drop, both levels added | 3% (2% top, 1% partition) | 0.819% (top 0.807%, partition 0.012%) | `make ir-total` | met |
+| Power, workload, top with four partitions | | 137 mW | top sign-off | |
 | Scan shift through all ten chains | pass | pass | `make scan-check` | met |
 | No unknown control output after reset | pass | pass | `make four-state-check` | met |
 | Mutants, all / control | | partition 100% / 95%, top 96.7% / 100% | both sign-off runs | met |
 | Coverage, lines / branches | 90% | partition 100% / 100%, top 100% / 98.3% | both sign-off runs | met |
+| Partition port budgets rebudgeted from flat timing | once | done in the SDC; not yet built | `runs/checks.rst` | open |
 
 ## What is here
 
@@ -110,5 +116,8 @@ empty HOME it passed in 22 min 59 s at commit `1c94cc5`.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make scan-check`, `make four-state-check`, `make flat-timing`, `make ir-total` | The project's own checks on the final data |
 
-`make signoff` has not yet been run from a clean checkout; this pass ran its
-steps one by one (see `runs/README.rst`).
+`make signoff` ran from an empty build folder in 2 h 43 min on 2026-12-24
+(`runs/make_signoff.rst`): 10 min to the partition's global routing, 76 min of
+detailed routing at 12 threads, then the top's flow beside the partition's
+sign-off, the top's sign-off and the own checks. It ends in FAIL, as listed in
+`signoff/pending`.
