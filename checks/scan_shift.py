@@ -19,6 +19,7 @@ CHAINS = {"colgroup": 2, "quokka_eoc": 10}
 PERIOD_NS = 50
 PATTERN_CYCLES = 200
 RUN_LONGEST = 16
+CHAIN_SPREAD = 0.10
 TRACE_DEPTH = 16
 
 TOKEN = re.compile(r"""
@@ -461,6 +462,18 @@ def main():
         else:
             say(f"chain {chain} broken after {result['flops']} scan flops: {result['stop']}")
             failures.append(f"chain {chain} not traced ({result['stop']})")
+
+    # Compare chain lengths
+    # Every pattern shifts for as many cycles as the longest chain has flops.
+    # The longest may exceed the shortest by at most CHAIN_SPREAD.
+    if all(result["ok"] for result in results):
+        longest = max(result["flops"] for result in results)
+        shortest = min(result["flops"] for result in results)
+        spread = (longest - shortest) / shortest if shortest else float("inf")
+        say(f"chains of {shortest} to {longest} scan flops, the longest {100 * spread:.1f}% over the shortest")
+        if spread > CHAIN_SPREAD:
+            failures.append(f"longest chain {longest} scan flops, {100 * spread:.1f}% over the shortest ({shortest}), "
+                            f"allowed {100 * CHAIN_SPREAD:.0f}%")
 
     # Scan flops left off the chains
     for module in modules.values():

@@ -118,6 +118,105 @@ in 118 s at the top::
 
 Chains 4 to 9 repeat chains 2 and 3 in the other partitions.
 
+Balanced chains
+~~~~~~~~~~~~~~~
+
+Every pattern shifts for as many cycles as the longest chain has flops. The
+stitching split each level's clk flops at the middle of the die, and the
+partition's left half holds more of them, so its chains differed by 42%::
+
+   scan: 2556 clk flops left, 1711 right, 87 ring_clk flops
+
+Every pattern at the top then shifted 2,556 cycles for 21,773 scan flops in
+ten chains, where 2,178 would do. ``flow/common/scan_stitch.tcl`` now orders
+all clk flops of a level along one serpentine and gives chain 0 the first half
+of the flops. Chain 1 takes the rest, with the ring_clk flops last behind
+their one lockup latch. As before, neither chain ends on a synchronizer's first
+stage. ``checks/scan_shift.py`` now fails when the longest chain of a level is
+more than 10% longer than the shortest.
+
+The partition was run again from synthesis through global placement in a
+scratch build, since the partition's constraints had changed since the main
+build. The top was placed again in a scratch build against the partition's
+routed abstract. Both used two threads. The flow's own lines::
+
+   scan: 4267 clk flops, 87 ring_clk flops
+   scan: chain 0 has 2177 flops, ends at g_column\[4\].u_col_receiver/record\[69\]_reg
+   scan: chain 1 has 2177 flops, ends at u_ring_segment/shift_register\[21\]_reg
+   scan: 1 lockup latches
+
+   scan: 4258 clk flops, 99 ring_clk flops
+   scan: chain 0 has 2179 flops, ends at u_merge_unit/u_trigger_store/bits\[259\]_reg
+   scan: chain 1 has 2178 flops, ends at u_ring_controller/u_ring_segment/shift_register\[31\]_reg
+   scan: 1 lockup latches
+
+The shift simulation ran on netlists written from the partition's
+``3_3_place_gp.odb`` and the top's ``3_place.odb`` (``read_db``,
+``write_verilog``), before and after the change. The netlists before are those
+of the main build of 2026-12-24.
+
+.. list-table:: Chain lengths in scan flops
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - After
+   * - colgroup, chains 0 and 1
+     - 2556, 1798
+     - 2177, 2177
+   * - quokka_eoc, chains 0 and 1
+     - 2114, 2243
+     - 2179, 2178
+   * - quokka_eoc, longest of ten
+     - 2556
+     - 2179
+   * - Cycles a pattern shifts
+     - 2556
+     - 2179
+   * - Stitch length of the partition, sum of hops
+     - 45,815 um
+     - 44,242 um
+   * - Stitch length of the top, sum of hops
+     - 84,202 um
+     - 84,272 um
+
+A hop is the Manhattan distance from a scan stage's driver to the next scan
+input, summed by a short odb script that is not kept. Note that the
+partition's placements before and after differ, since its synthesis ran
+again. After the change all ten chains passed at the top, in 65 s::
+
+   scan: chains of 2177 to 2179 scan flops, the longest 0.1% over the shortest
+   chain  traced latches first out compared wrong unknown  result
+       0    2179       0      2179      200     0       0  pass
+       1    2178       1      2178      201     0       0  pass
+       2    2177       0      2177      202     0       0  pass
+       3    2177       1      2177      202     0       0  pass
+   SCAN SHIFT PASS: 10 chains of quokka_eoc
+
+The partition alone passed both chains in 6 s. On the new
+``3_3_place_gp.odb`` the floorplan and supply checks passed, and ``signoff run
+--early`` ended in ``SIGNOFF PARTIAL`` with its four checks passed. The
+netlists from before fail the new length rule at both levels, although every
+chain shifts correctly::
+
+   FAIL  longest chain 2556 scan flops, 42.2% over the shortest (1798), allowed 10%
+   SCAN SHIFT FAIL: 1 failed
+
+With the scan input of ``g_column[1].u_col_queue/slot_record[1][22]_reg`` tied
+to 0 in the new partition netlist, the check still stops at the cut::
+
+   scan: chain 0 broken after 1007 scan flops: nothing behind g_column[2].u_col_queue/slot_record[1][68]_reg
+   FAIL  chain 0 not traced (nothing behind g_column[2].u_col_queue/slot_record[1][68]_reg)
+   FAIL  colgroup: 1170 scan flops off the chains, first g_column[0].u_col_queue/col_ready_reg
+   SCAN SHIFT FAIL: 2 failed
+
+Both failing runs exited with status 1. The routed netlists under
+``build/*/final`` were stitched the old way, so ``make scan-check`` fails on
+them until both levels are built again. Shift-mode timing, the crossings check
+on the new chain ends, and placed timing of the partition after its
+legalization were not run on the new stitching. The top's placed setup slack
+was 0.519 ns after the change, against 0.434 ns before, with ideal clocks.
+
 Four-state reset check
 ----------------------
 

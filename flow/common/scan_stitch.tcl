@@ -3,9 +3,7 @@
 puts "scan: stitching two chains by location"
 set block [ord::get_db_block]
 set db [ord::get_db]
-set die [$block getDieArea]
 set core [$block getCoreArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 
 # Clock behind a clock pin, through gates, buffers and clock muxes
 # A cell with a CLK pin is followed through it alone. Other cells are followed
@@ -123,9 +121,8 @@ proc port_buffer {name input output location} {
     return $buffer
 }
 
-# Group the scan flops
-set left {}
-set right {}
+# Group the scan flops by clock
+set main {}
 set ring {}
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
@@ -136,16 +133,20 @@ foreach inst [$block getInsts] {
         lappend ring $inst
     } elseif {$root ne "clk"} {
         error "scan: [$inst getName] has no clock port behind it"
-    } elseif {[lindex [$inst getLocation] 0] < $middle} {
-        lappend left $inst
     } else {
-        lappend right $inst
+        lappend main $inst
     }
 }
-puts "scan: [llength $left] clk flops left, [llength $right] right, [llength $ring] ring_clk flops"
+puts "scan: [llength $main] clk flops, [llength $ring] ring_clk flops"
 
-# Chain 0 on the left, chain 1 on the right with the ring flops last
-set chains [list [settle_end [serpentine $left]] [concat [serpentine $right] [settle_end [serpentine $ring]]]]
+# Split one serpentine into equal halves
+# Chain 0 takes half of all flops from the left, and chain 1 the other clk
+# flops with the ring flops last. Every pattern shifts for the longest chain.
+set ordered [serpentine $main]
+set half [expr {min(([llength $main] + [llength $ring] + 1) / 2, [llength $main])}]
+set first [lrange $ordered 0 [expr {$half - 1}]]
+set second [concat [lrange $ordered $half end] [serpentine $ring]]
+set chains [list [settle_end $first] [settle_end $second]]
 
 set lockups 0
 for {set chain 0} {$chain < 2} {incr chain} {
