@@ -25,15 +25,15 @@ module column_arbiter #(
   logic [QUEUE_DEPTH-1:0] column_commit [COLUMNS];
   logic [QUEUE_DEPTH-1:0] receiver_target [COLUMNS];
 
-  // Pairwise column ranking
-  logic [COLUMNS-1:0] column_pair [COLUMNS];
-  logic [COLUMNS-1:0] column_beats [COLUMNS];
+  // Column ranking tree
+  localparam int LEAVES = 2 ** $clog2(COLUMNS);
+  logic [11:0]        node_key [2*LEAVES-1];
+  logic [3:0]         node_column [2*LEAVES-1];
   logic [COLUMNS-1:0] column_wins;
   logic [COLUMNS-1:0] column_valid;
   logic [COLUMNS-1:0] after_last;
   logic [COLUMNS-1:0] after_winner;
   logic [COLUMNS-1:0] column_chosen;
-  logic [3:0]         column_number [COLUMNS+1];
 
   logic [COLUMNS*QUEUE_DEPTH-1:0] grant_next;
   logic [1:0]                     wait_count;
@@ -130,23 +130,31 @@ module column_arbiter #(
     assign column_valid[column] = column_key[column][10];
   end
 
-  // Compare every pair of columns
-  // On equal keys the first column after the last grant wins, else the lower index.
-  for (genvar column = 0; column < COLUMNS; column++) begin : g_rank
-    for (genvar other = 0; other < COLUMNS; other++) begin : g_other
-      if (other > column) begin : g_compare
-        assign column_pair[column][other] = first_older({column_key[column], after_last[column]}, {column_key[other], after_last[other]});
-        assign column_beats[column][other] = column_pair[column][other];
-      end else if (other < column) begin : g_mirror
-        assign column_pair[column][other] = 1'b0;
-        assign column_beats[column][other] = !column_pair[other][column];
-      end else begin : g_self
-        assign column_pair[column][other] = 1'b0;
-        assign column_beats[column][other] = 1'b1;
-      end
+  // Rank the columns in a tree
+  // Each node passes on the older of its two keys, and on equal keys the lower
+  // column. This picks the same column as comparing every pair, with 11
+  // comparators in place of 66, and each comparator of the first levels reads
+  // only neighbouring columns.
+  for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
+    if (leaf < COLUMNS) begin : g_column
+      assign node_key[LEAVES-1+leaf] = {column_key[leaf], after_last[leaf]};
+    end else begin : g_empty
+      assign node_key[LEAVES-1+leaf] = '0;
     end
 
-    assign column_wins[column] = &column_beats[column];
+    assign node_column[LEAVES-1+leaf] = 4'(leaf);
+  end
+
+  for (genvar node = 0; node < LEAVES - 1; node++) begin : g_node
+    logic left_wins;
+
+    assign left_wins = first_older(node_key[2*node+1], node_key[2*node+2]);
+    assign node_key[node] = left_wins ? node_key[2*node+1] : node_key[2*node+2];
+    assign node_column[node] = left_wins ? node_column[2*node+1] : node_column[2*node+2];
+  end
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_rank
+    assign column_wins[column] = node_column[0] == 4'(column);
   end
 
   // Grant when idle, no hold
@@ -160,12 +168,7 @@ module column_arbiter #(
     for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
       assign grant_next[column*QUEUE_DEPTH+slot] = column_chosen[column] && (column_choice[column][slot] || (column_choice[column][QUEUE_DEPTH] && receiver_target[column][slot]));
     end
-
-    // Encode winning column
-    assign column_number[column+1] = column_number[column] | (column_wins[column] ? 4'(column) : 4'd0);
   end
-
-  assign column_number[0] = 4'd0;
 
   // Columns after the winner
   assign after_winner[0] = 1'b0;
@@ -189,7 +192,7 @@ module column_arbiter #(
     if (!rst_n) begin
       grant_column <= '0;
     end else if (grant_enable) begin
-      grant_column <= column_number[COLUMNS];
+      grant_column <= node_column[0];
     end
   end
 
