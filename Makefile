@@ -228,29 +228,46 @@ signoff:
 	echo "make signoff: every step passed"
 
 # Top views for the hand-off, one corner per session
+# They are written again only when the routed top, the script or a view they
+# read is newer, because each session extracts the whole top.
+HANDOFF_CORNERS = ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+VIEW_THREADS ?= $(NUM_CORES)
 QUOKKA_VIEWS_DIR = build/quokka_eoc/views
-QUOKKA_VIEW_ENV = VIEW_DESIGN=quokka_eoc VIEW_ODB=build/quokka_eoc/final/quokka_eoc.odb VIEW_DIR=$(QUOKKA_VIEWS_DIR) \
+QUOKKA_VIEW_ODB = build/quokka_eoc/final/quokka_eoc.odb
+QUOKKA_VIEW_ENV = VIEW_DESIGN=quokka_eoc VIEW_ODB=$(QUOKKA_VIEW_ODB) VIEW_DIR=$(QUOKKA_VIEWS_DIR) \
   VIEW_SDC=constraints/quokka_eoc/func.sdc
 SRAM_VIEW = build/quokka_eoc/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C
 define top_view_corner
 	$(QUOKKA_VIEW_ENV) VIEW_CORNER=$(1) VIEW_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib \
 	  VIEW_MACRO_LIBS="$(2) views/eoc_serializer/eoc_serializer_$(1).lib $(COLGROUP_VIEWS)/colgroup_$(1).lib" \
 	  VIEW_RC_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(3).calibre VIEW_LEF=$(4) \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/common/abstract.tcl > $(QUOKKA_VIEWS_DIR)/$(1).log 2>&1 \
+	  openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit flow/common/abstract.tcl > $(QUOKKA_VIEWS_DIR)/$(1).log 2>&1 \
 	  || { tail -20 $(QUOKKA_VIEWS_DIR)/$(1).log; exit 1; }
 endef
-quokka_eoc-views:
+QUOKKA_VIEW_FILES = $(QUOKKA_VIEWS_DIR)/quokka_eoc.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(QUOKKA_VIEWS_DIR)/quokka_eoc_$(corner).lib $(QUOKKA_VIEWS_DIR)/quokka_eoc_$(corner).spef)
+QUOKKA_VIEW_INPUTS = $(QUOKKA_VIEW_ODB) flow/common/abstract.tcl constraints/quokka_eoc/func.sdc constraints/quokka_eoc/main.sdc \
+  $(SRAM_VIEW).lib $(SRAM_VIEW)_fast.lib \
+  $(foreach corner,$(HANDOFF_CORNERS),views/eoc_serializer/eoc_serializer_$(corner).lib $(COLGROUP_VIEWS)/colgroup_$(corner).lib)
+
+$(QUOKKA_VIEW_ODB) $(COLGROUP_VIEWS)/colgroup_tt_025C_1v80.lib:
+	@echo "handoff: $@ is missing; run make signoff first"
+	@exit 1
+
+$(QUOKKA_VIEW_FILES) &: $(QUOKKA_VIEW_INPUTS)
 	@mkdir -p $(QUOKKA_VIEWS_DIR)
+	@echo "views: quokka_eoc at $(HANDOFF_CORNERS), logs in $(QUOKKA_VIEWS_DIR)"
 	$(call top_view_corner,ss_100C_1v60,$(SRAM_VIEW).lib,max,1)
 	$(call top_view_corner,ff_n40C_1v95,$(SRAM_VIEW)_fast.lib,min,0)
 	$(call top_view_corner,tt_025C_1v80,$(SRAM_VIEW).lib,nom,0)
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+quokka_eoc-views: $(QUOKKA_VIEW_FILES)
+
+# Hand-off of both levels into build/handoff
+# Only the top's views are written here. Every other file is taken as the last
+# make signoff left it, so the partition's abstract is the one that the top was
+# built and signed off on, and the script fails on any file that is missing or
+# differs from what the sign-off runs read.
 HANDOFF = build/handoff
-handoff: colgroup-views quokka_eoc-views
-	@mkdir -p $(HANDOFF)/colgroup $(HANDOFF)/quokka_eoc
-	cp build/colgroup/final/colgroup.gds build/colgroup/final/colgroup.v $(COLGROUP_VIEWS)/colgroup.lef \
-	  $(COLGROUP_VIEWS)/colgroup_*.lib $(COLGROUP_VIEWS)/colgroup_*.spef constraints/colgroup/*.sdc $(HANDOFF)/colgroup/
-	cp build/quokka_eoc/final/quokka_eoc.gds build/quokka_eoc/final/quokka_eoc.v $(QUOKKA_VIEWS_DIR)/quokka_eoc.lef \
-	  $(QUOKKA_VIEWS_DIR)/quokka_eoc_*.lib $(QUOKKA_VIEWS_DIR)/quokka_eoc_*.spef constraints/quokka_eoc/*.sdc $(HANDOFF)/quokka_eoc/
-	@echo "handoff: views of both levels in $(HANDOFF)"
+handoff: $(QUOKKA_VIEW_FILES)
+	$(PYTHON_EXE) flow/common/handoff.py $(HANDOFF)
