@@ -5,21 +5,47 @@ These notes tell you what the chip around Quokka-EOC must do for the strip to
 work as the Specification states. The ports themselves are listed in the
 Interface document.
 
+The strip is a hard block of 6340 x 957.44 um. Its column ports lie on the top
+edge under the pixel matrix, and its command, ring, scan, clock and supply pins
+on the bottom edge above the pad periphery. The serializer macro sits at the
+centre of the bottom edge, and its reference clock, link and analog supply pins
+go straight down to the pads below the strip.
+
 Start-up sequence
 -----------------
 
-1. Hold ``rst_n`` and ``rst_ring_n`` low together for at least 400 ns with
-   ``ref_clk`` and ``ring_clk`` running. The configuration returns to its
-   defaults.
-2. Release both resets. ``col_ready`` stays low.
-3. Program the ring (below) if the defaults do not suit you.
-4. Send BCR on the command bus in the bunch in which the matrix restarts its
+1. Start ``ref_clk`` and ``ring_clk``. The strip's main clock is the macro's
+   ``clk_out``, so ``ref_clk`` must run whenever the strip is to work, also
+   during reset.
+2. Hold ``rst_n`` and ``rst_ring_n`` low together for at least 400 ns. The
+   configuration returns to its defaults.
+3. Release both resets. ``col_ready`` stays low.
+4. Program the ring (below) if the defaults do not suit you.
+5. Send BCR on the command bus in the bunch in which the matrix restarts its
    tag at 0. From the next cycle the counter runs, ``col_ready`` rises for
    every enabled column and triggers are taken.
 
-After a main reset alone, repeat step 4. After a ring reset alone, nothing is
-needed: the configuration in use is kept and the shadow registers are sent to
-the main domain again.
+.. list-table:: Reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Afterwards
+   * - ``rst_n`` alone
+     - 400 ns (33 ``clk`` cycles)
+     - Send BCR again. The configuration in use is kept.
+   * - ``rst_ring_n`` alone
+     - 4 ``ring_clk`` cycles (400 ns)
+     - Nothing. The shadow registers are sent to the main domain again.
+   * - Both together
+     - 400 ns with both low at the same time
+     - Program the ring if needed, then send BCR.
+
+Both resets are asynchronous on assertion and released through two-stage
+synchronizers in each domain, at both levels, so their release needs no timing
+relation to either clock. The lane registers
+take a synchronous reset from ``rst_n``, so ``clk`` must run while ``rst_n`` is
+low for the lanes to send idle frames.
 
 Programming the ring
 --------------------
@@ -36,27 +62,388 @@ Change ``L`` and ``C`` only while no trigger is sent, and send no trigger
 within ``C`` bunches after the change, because events that straddle the change
 are formed with the new values.
 
+Main clock
+----------
+
+``clk`` starts at the serializer's ``clk_out`` pin, at the middle of the
+macro's top edge on met5. It passes the top's clock mux (``u_clock_mux_main``,
+which selects ``test_clk`` while ``test_mode`` is high) in the pocket above the
+macro and then the top's tree, which serves the top's registers and SRAMs, and
+separate trunks to each partition's ``clk`` pin. ``ring_clk`` follows the same
+plan from its own mux. The macro's views put ``clk_out`` 0.30 ns (ss), 0.20 ns
+(tt) and 0.15 ns (ff) behind ``ref_clk``, plus 1.0, 0.8 and 0.6 kohm times its
+load. With the 0.18 pF that the extracted top puts on ``clk_out``, that is
+about 0.48 ns at ss_100C_1v60.
+
+Every port budget of the strip counts from the mean ``clk`` arrival at the
+top's own registers, as the sign-off tool measures it (``at_mean_arrival``).
+The top's sign-off run of 2026-12-24 measured:
+
+.. list-table:: Mean clock arrival at the top's registers, after the source edge
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk`` (after ``clk_out``)
+     - 4.771 ns
+     - 2.665 ns
+     - 1.744 ns
+   * - ``ring_clk``
+     - 3.249 ns
+     - 1.704 ns
+     - 1.089 ns
+   * - ``test_clk`` (shift)
+     - 6.060 ns
+     - 3.353 ns
+     - 2.168 ns
+
+The Specification limits the ``clk`` insertion to 5.5 ns at any flop. Flat
+timing across both levels (below) finds 3.432 to 6.665 ns at ss_100C_1v60. The
+latest flops are the top's gated hit-buffer writers, while the partitions' flops
+reach at most 5.313 ns. This limit is not met yet.
+
 Column bus
 ----------
 
 Each column's record takes two cycles and needs ``col_ready`` high in the cycle
-of beat 0. The port budgets count from the mean clock arrival at the strip's
-port registers. The matrix's column drivers must therefore be clocked from the
-strip's clock as it arrives in the column-port band, and their launch must lie
-within 0.0 to 5.6 ns after that clock.
+of beat 0. The strip has no clock output, so clock the matrix's column drivers
+and ``col_ready`` receivers from the chip's ``ref_clk`` tree and place them in
+time against the windows below. ``col_data`` and ``col_valid`` must reach the
+pins no earlier than 0.0 ns and no later than 5.6 ns after the mean ``clk``
+arrival. ``col_ready`` leaves the pins no earlier than 0.0 ns after that
+arrival, and the matrix gets 5.6 ns before the next one for its wire and setup.
 
-Serializer macro and supplies
------------------------------
+.. list-table:: Column bus windows, ns after the ``clk_out`` edge (top sign-off run of 2026-12-24)
+   :header-rows: 1
 
-The macro's ``ref_clk``, ``link_p``, ``link_n``, ``avdd`` and ``avss`` pins go
-straight to the pads below the strip. ``avdd`` and ``avss`` are a separate
-1.8 V supply that never joins ``VPWR`` and ``VGND``. The strip's ``clk`` is the
-macro's ``clk_out``, so ``ref_clk`` must run whenever the strip is to work,
-also during reset.
+   * - Corner
+     - Mean ``clk`` arrival
+     - ``col_data``, ``col_valid`` change
+     - ``col_ready`` changes
+   * - ss_100C_1v60
+     - 4.771
+     - 4.771 to 10.371
+     - 4.771 to 11.646
+   * - tt_025C_1v80
+     - 2.665
+     - 2.665 to 8.265
+     - 2.665 to 9.540
+   * - ff_n40C_1v95
+     - 1.744
+     - 1.744 to 7.344
+     - 1.744 to 8.619
 
-Test
-----
+The ``col_ready`` window ends one period (12.475 ns) after the mean arrival,
+less the 5.6 ns that the matrix takes. The command inputs (``cmd_trigger``,
+``cmd_valid``, ``cmd_code``) follow the same rule with 0.0 to 4.4 ns.
 
-Scan uses ``test_clk`` at 20 MHz with ``test_mode`` and ``scan_en`` high. In
-test mode the reset synchronizers pass ``rst_n`` and ``rst_ring_n`` straight
-through, the clock muxes select ``test_clk`` and the lanes send zero.
+Serializer macro
+----------------
+
+The serializer and clock multiplier comes as views only, with no GDS. Its cell
+stays empty in the strip's GDS, and you merge the macro's layout at chip level.
+The views in ``views/eoc_serializer/`` are written by ``make_views.py`` in the
+same folder from the macro's figures (``python3
+views/eoc_serializer/make_views.py`` writes all five):
+
+* A LEF abstract, ``CLASS BLOCK``, 400 x 250 um, with every pin on met5 and
+  obstructions over the whole outline on li1 to met4.
+* Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+* A behavioural model for simulation.
+
+.. list-table:: Serializer pins in the views
+   :header-rows: 1
+
+   * - Pin
+     - Place (met5)
+     - Timing in the Liberty
+   * - ``lane_data[31:0]``
+     - left edge, 1.6 x 3.2 um, every second track from 18.7 um
+     - setup 2.0 ns and hold 0.5 ns against the rise of ``clk_out``, 0.01 pF
+   * - ``lane_data[63:32]``
+     - right edge, same tracks
+     - same as lanes 0 and 1
+   * - ``clk_out``
+     - top edge, 3.2 um square centred at x 198.9 um
+     - from ``ref_clk``, 0.30 / 0.20 / 0.15 ns plus load, at most 0.2 pF
+   * - ``ref_clk``
+     - bottom edge at x 198.9 um
+     - clock input, 0.01 pF
+   * - ``link_p[3:0]``, ``link_n[3:0]``
+     - bottom edge, either side of ``ref_clk``
+     - launched on ``ref_clk``, 0.60 / 0.40 / 0.30 ns plus load
+   * - ``avdd``, ``avss``
+     - bottom edge, 20 x 5 um at x 40 and 340 um
+     - supply pins of every signal pin (``voltage_map`` at the corner's voltage)
+
+Inputs carry an antenna gate area of 0.5 um2 and outputs a diffusion area of
+0.9 um2, both assumed for the macro's own drivers and receivers. The lanes
+take every second track because global routing overflowed where they entered
+the keep-out on every track. The 40 um keep-out for cells, and for routing
+below met5, is drawn by the top's floorplan, not by the LEF.
+
+The model passes ``ref_clk`` to ``clk_out`` with no delay, captures
+``lane_data`` at each rising edge and sends the frame one cycle later. Lane
+``k`` goes out on ``link_p[k]``, most significant bit first, each bit for 1/16
+of the measured period, and ``link_n`` is its complement. It reports an error
+whenever ``lane_data`` changes other than at a rising edge of ``clk_out``.
+
+OpenSTA warns about the lane checks (``STA-1214 timing group from output
+port``), because their related pin is the macro's own output. The warning does
+not drop them, and every sign-off session reports them.
+
+Lane interface
+--------------
+
+The macro captures the lanes at ``clk_out`` itself, with no clock latency, and
+the lane registers (``u_lane_framer/lane_register``) launch them with the full
+``clk`` insertion. With that insertion ``L`` and the clock-to-output and wire
+delay ``d``, setup needs ``L + d`` at most 12.475 - 0.35 - 2.0 = 10.125 ns, and
+hold needs ``L + d`` at least 0.5 + 0.05 = 0.55 ns, both with the 5% on-chip
+variation derates. The lanes have no other constraint in the SDC.
+
+In ``func`` and ``ring`` the lane paths are the same, because the ring mode
+holds only the column and command inputs. The current figures come from the
+top's sign-off run of 2026-12-24 (slack, on the top of run 18 of the top's
+routing record) and from the flat timing run on the same top that the run
+record of the project's own checks lists under "Flat timing across both
+levels" (launch insertion). Replace them with the release run's figures, taken
+as the release record describes.
+
+.. list-table:: Lane checks, ``func`` and ``ring``
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Launch insertion, flat
+     - Slack, current
+     - Slack, release run
+   * - Setup
+     - ss_100C_1v60
+     - 4.260 to 4.492 ns (late)
+     - +3.467 ns at ``lane_data[27]``
+     - not run yet
+   * - Hold
+     - ss_100C_1v60
+     - 3.836 to 4.046 ns (early)
+     - +4.125 ns at ``lane_data[37]``
+     - not run yet
+   * - Setup
+     - ff_n40C_1v95
+     - 1.565 to 1.664 ns (late)
+     - +7.801 ns at ``lane_data[28]``
+     - not run yet
+   * - Hold
+     - ff_n40C_1v95
+     - 1.402 to 1.491 ns (early)
+     - +1.132 ns at ``lane_data[45]``
+     - not run yet
+
+At tt_025C_1v80 the same run gave +6.520 ns of setup and +2.028 ns of hold.
+Note that the lane setup margin shrinks one for one with any later ``clk``
+insertion at the lane registers, and the hold margin with any earlier one.
+
+In ``shift`` the lanes carry no timed path. The framer drives
+``lane_data`` through a gate that holds it at zero while ``test_mode`` is high,
+and the shift constraints hold ``test_mode`` at 1, so the top's sign-off run
+finds no lane endpoint in any shift session. The ``shift`` run of the
+testbench, which sign-off runs on the RTL and on the routed netlists, checks
+that every frame on the link is zero from the third ``clk_out`` edge after
+``test_mode`` rises until ``test_mode`` falls. ``test_mode`` switches the lanes
+without regard to ``clk_out``, so the frames next to its edges have no defined
+value. Apply both resets after shift mode, as the Specification states.
+
+Partition port budgets
+----------------------
+
+Each ``colgroup`` is built against its own port budgets, counted from the mean
+clock arrival at its registers. They were set once more from flat timing
+across both levels (``make flat-timing``) on the top of run 18 of the top's
+routing record and the partition of ``make signoff`` from an empty build, both
+from their sign-off runs of 2026-12-24. That run is listed in the run record of
+the project's own checks under "Flat timing across both levels". The flat
+figures below are the worst of the four partitions at ss_100C_1v60. Budgets
+that were already wider than the flat figure were kept, and the others got
+about 0.3 ns of margin on the latest and 0.1 ns on the earliest delay.
+
+.. list-table:: ``colgroup`` budgets against ``clk`` (ns), before (commit 55710a8) and after the rebudget
+   :header-rows: 1
+
+   * - Ports
+     - Delay
+     - Max before
+     - Max after
+     - Min before
+     - Min after
+     - Flat latest
+     - Flat earliest
+   * - ``col_data``, ``col_valid``
+     - input
+     - 6.1
+     - 6.8
+     - 0.0
+     - -0.5
+     - 6.492
+     - -0.437
+   * - ``col_ready``
+     - output
+     - 6.1
+     - 7.1
+     - 0.0
+     - 0.0
+     - 6.756
+     - 0.606
+   * - ``word_data``, ``word_valid``, ``word_first``
+     - output
+     - 4.0
+     - 6.6
+     - 0.0
+     - -1.0
+     - 6.244
+     - -0.873
+   * - ``word_hold``
+     - input
+     - 3.0
+     - 3.0
+     - 0.0
+     - -0.5
+     - 1.044
+     - -0.372
+   * - ``bunch_count``, ``bunch_locked``
+     - input
+     - 4.0
+     - 4.0
+     - 0.0
+     - -0.6
+     - 1.804
+     - -0.530
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - input
+     - 4.0
+     - 4.0
+     - 0.0
+     - 0.0
+     -
+     -
+   * - ``scan_out``
+     - output
+     - 4.0
+     - 4.0
+     - 0.0
+     - 0.0
+     -
+     -
+
+The ring ports keep 45.0 ns and 0.0 ns against ``ring_clk``, and in shift mode
+every data and scan port has 0.0 to 15.0 ns against ``test_clk``. Both resets
+count from the pin and have a 10 ns bound on their spread. The routed
+partition of the runs above predates the new budgets. A partition built
+after commit cfc9bd9 is built against them.
+
+Ring and scan ports
+-------------------
+
+.. list-table:: Ring and test ports of the strip
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Budget at the pins
+     - Use
+   * - ``ring_clk``
+     -
+     - 10 MHz
+     - Ring clock, asynchronous to ``clk``
+   * - ``ring_in``, ``ring_load``
+     - ``ring_clk``
+     - input 0.0 to 40 ns
+     - Ring data and load
+   * - ``ring_out``
+     - ``ring_clk``
+     - output 0.0 to 40 ns
+     - Ring data out
+   * - ``test_clk``
+     -
+     - 20 MHz
+     - Scan clock, through both clock muxes in test mode
+   * - ``test_mode``, ``scan_en``
+     -
+     - static in each mode
+     - Held by case analysis, 1 and 1 in shift, 0 and 0 otherwise
+   * - ``scan_in[9:0]``
+     - ``test_clk``
+     - input 0.0 to 10 ns
+     - Chains 0 to 9
+   * - ``scan_out[9:0]``
+     - ``test_clk``
+     - output 0.0 to 10 ns
+     - Chains 0 to 9
+
+Chains 0 and 1 are the top's and chains ``2 + 2p`` and ``3 + 2p`` are partition
+``p``'s. On the routed netlists of 2026-12-24 they hold 2112 and 2245 scan
+flops at the top, and 2584 and 1770 in each partition. Chains 1, 3, 5, 7 and 9
+each contain one negative-level lockup latch where they pass from one clock
+domain to the other, which adds no shift cycle. Shift at 20 MHz with
+``test_mode`` and ``scan_en`` high. In test mode the reset synchronizers pass
+``rst_n`` and ``rst_ring_n`` straight through and the clock muxes select
+``test_clk``.
+
+The top's shift timing is not closed yet. Its sign-off run finds an output
+hold miss of 0.361 ns at ``scan_out[1]`` (ss_100C_1v60), so sample
+``scan_out`` at least 0.4 ns after the ``test_clk`` edge at the strip until it
+is closed.
+
+Supplies
+--------
+
+``VPWR`` and ``VGND`` enter on the bottom edge as met4 pins 1.6 um wide under
+the top's straps, every 27.2 um. ``avdd`` and ``avss`` are the serializer's
+separate 1.8 V analog supply. They run as met5 straps from the macro's pins
+straight down to pins of their own on the bottom edge, 20 um wide and 5 um
+deep, at x 3010.22 to 3030.22 um (``avdd``) and x 3310.22 to 3330.22 um
+(``avss``). They never join ``VPWR`` and ``VGND``, so connect them to their own
+pads.
+
+Hand-off files
+--------------
+
+``make handoff`` collects the views of both levels in ``build/handoff/`` from
+the data that the last ``make signoff`` left, and writes the top's views on the
+way. It fails when any file is missing, when a file differs from the one that a
+sign-off run read, or when the top's copy of the partition LEF was not made
+from the partition's abstract. ``MANIFEST.txt`` names the commit, the sign-off
+runs with their verdicts and dates, and each file with its source, date and
+hash.
+
+.. list-table:: ``build/handoff``
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``colgroup/``, ``quokka_eoc/``
+     - GDS, abstract LEF, final netlist, Liberty and SPEF at ss_100C_1v60,
+       ff_n40C_1v95 and tt_025C_1v80, and the SDC of each mode under
+       ``constraints/LEVEL/``
+   * - ``eoc_serializer/``
+     - The serializer's LEF, Liberty and model
+   * - ``flat/``
+     - The flat timing reports of both levels, in full
+
+Note the following when you read them:
+
+* The partition's views are the ones that the top was built and signed off on.
+  The top's flow reads its own copy of the partition LEF with an antenna gate
+  area of 0.06 um2 added to every input, because the abstract states none.
+* Each Liberty is written in a session with one corner loaded, with clocks
+  propagated and their source latency set to zero.
+* The top's Liberty carries timing arcs only for ``ring_clk`` and ``ref_clk``.
+  ``clk`` starts inside the top at ``clk_out``, so the column, command and
+  lane interfaces are not in the model. Time them from the netlist, SPEF and
+  SDC of the top.
+* The func and ring SDC files source ``constraints/LEVEL/main.sdc`` by that
+  relative path, so read them from the level's folder. Every mode SDC also
+  sources the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``.
+* The top's SDC sets ``sky130_fd_sc_hd__buf_4`` as the driver of every input,
+  also in the session that writes the top's Liberty.
