@@ -146,6 +146,7 @@ quokka_eoc-ci:
 	signoff run signoff/quokka_eoc.toml --early build/quokka_eoc/synth/quokka_eoc.v
 
 colgroup-ci:
+	checks/arbiter_equivalence.sh
 	signoff run signoff/colgroup.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/colgroup.function
 	$(MAKE) --no-print-directory colgroup-global-place
 	$(MAKE) --no-print-directory colgroup-checks COLGROUP_CHECKED=$(COLGROUP_RESULTS)/3_3_place_gp.odb
@@ -186,7 +187,7 @@ endif
 # Own checks on the final netlists
 COLGROUP_NETLIST = build/colgroup/final/colgroup.v
 QUOKKA_NETLIST = build/quokka_eoc/final/quokka_eoc.v
-.PHONY: scan-check four-state-check own-checks signoff handoff quokka_eoc-views flat-timing ir-total
+.PHONY: arbiter-equivalence scan-check four-state-check own-checks signoff handoff quokka_eoc-views flat-timing ir-total
 scan-check:
 	$(PYTHON_EXE) checks/scan_shift.py colgroup $(COLGROUP_NETLIST)
 	$(PYTHON_EXE) checks/scan_shift.py quokka_eoc $(QUOKKA_NETLIST) $(COLGROUP_NETLIST)
@@ -204,7 +205,11 @@ flat-timing:
 ir-total:
 	$(PYTHON_EXE) checks/ir_total.py build/signoff/quokka_eoc/report.json build/signoff/colgroup/report.json
 
-own-checks: scan-check four-state-check flat-timing ir-total
+# Arbiter ranking against its matrix form
+arbiter-equivalence:
+	checks/arbiter_equivalence.sh
+
+own-checks: arbiter-equivalence scan-check four-state-check flat-timing ir-total
 
 # Both levels to GDS, their sign-off runs and the own checks
 # Every step runs, and the target fails at the end if any of them failed.
@@ -218,7 +223,7 @@ signoff:
 	$(MAKE) --no-print-directory quokka_eoc-final || failed="$$failed quokka_eoc-final"; \
 	wait $$partition || failed="$$failed run-colgroup"; \
 	tail -3 build/signoff-colgroup.log; \
-	for step in "run quokka_eoc" scan-check four-state-check flat-timing ir-total; do \
+	for step in "run quokka_eoc" arbiter-equivalence scan-check four-state-check flat-timing ir-total; do \
 	  case "$$step" in \
 	    run*) set -- $$step; signoff run signoff/$$2.toml -j $(NUM_CORES) || failed="$$failed $$step" ;; \
 	    *) $(MAKE) --no-print-directory $$step || failed="$$failed $$step" ;; \

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Arbiter ranking equivalence
 
-# Prove that the tree ranking in rtl/column_arbiter.sv grants exactly as the
+# Prove that the two-level ranking in rtl/column_arbiter.sv grants exactly as the
 # matrix ranking of every column pair (checks/column_arbiter_matrix.sv). Every
 # register is cut into an input and an output, so the proof covers the logic
 # between registers in one step. Both resets are made synchronous in the copies,
-# since the SAT model has no asynchronous load.
+# since the SAT model has no asynchronous load. Wires inside generate blocks are
+# made private, so that each register keeps the name of its own array.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 tree=${1:-$root/rtl/column_arbiter.sv}
@@ -24,6 +25,7 @@ proc
 memory
 opt_clean
 dffunmap
+rename -hide w:g_*
 expose -evert-dff t:\$dff
 opt_clean
 select -assert-none t:\$dff t:\$adff t:\$aldff t:\$sdff

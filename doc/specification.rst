@@ -584,8 +584,17 @@ in the Floorplan document.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``fa859cd``, the last change to ``rtl/``: the
-merge's registered closing decision and one bunch-count register per
-partition. After it, an RTL change needs a reason from a run report, a review
-case or a failing test, and its commit states that reason. The testbench,
-constraints and flow scripts can still change.
+The RTL was frozen at commit ``fa859cd``: the merge's registered closing
+decision and one bunch-count register per partition. After it, an RTL change
+needs a reason from a run report, a review case or a failing test, and its
+commit states that reason. The testbench, constraints and flow scripts can
+still change.
+
+One change has been made since the freeze. The column arbiter ranks the columns
+in two levels (groups of four neighbouring columns, then the three group
+winners) in place of comparing all 66 column pairs. The reason is the
+partition's routing report: the pair matrix drew every column's key to one
+place and drove 27% of the partition's wire, and detailed routing did not
+converge. The grants are unchanged, which ``checks/arbiter_equivalence.sh``
+proves against the matrix form, so the reference model and the testbench are
+unchanged.

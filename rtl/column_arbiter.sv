@@ -25,10 +25,16 @@ module column_arbiter #(
   logic [QUEUE_DEPTH-1:0] column_commit [COLUMNS];
   logic [QUEUE_DEPTH-1:0] receiver_target [COLUMNS];
 
-  // Column ranking tree
-  localparam int LEAVES = 2 ** $clog2(COLUMNS);
-  logic [11:0]        node_key [2*LEAVES-1];
-  logic [3:0]         node_column [2*LEAVES-1];
+  // Column ranking in groups of four
+  localparam int GROUP = 4;
+  localparam int GROUPS = (COLUMNS + GROUP - 1) / GROUP;
+  logic [11:0]        group_key [GROUPS];
+  logic [3:0]         group_column [GROUPS+1];
+  logic [GROUP-1:0]   member_wins [GROUPS];
+  logic [GROUPS-1:0]  group_pair [GROUPS];
+  logic [GROUPS-1:0]  group_beats [GROUPS];
+  logic [GROUPS-1:0]  group_wins;
+  logic [3:0]         winner_column;
   logic [COLUMNS-1:0] column_wins;
   logic [COLUMNS-1:0] column_valid;
   logic [COLUMNS-1:0] after_last;
@@ -130,31 +136,76 @@ module column_arbiter #(
     assign column_valid[column] = column_key[column][10];
   end
 
-  // Rank the columns in a tree
-  // Each node passes on the older of its two keys, and on equal keys the lower
-  // column. This picks the same column as comparing every pair, with 11
-  // comparators in place of 66, and each comparator of the first levels reads
-  // only neighbouring columns.
-  for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
-    if (leaf < COLUMNS) begin : g_column
-      assign node_key[LEAVES-1+leaf] = {column_key[leaf], after_last[leaf]};
-    end else begin : g_empty
-      assign node_key[LEAVES-1+leaf] = '0;
+  // Rank the columns in two levels
+  // Each group of four neighbouring columns compares every pair of its keys and
+  // selects its oldest, and the group winners are then compared in the same way.
+  // On equal keys the lower column wins at both levels, so the grant is the same
+  // as from comparing every pair of the twelve columns. The first level reads
+  // only neighbouring columns, and only three keys cross the strip.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic [11:0]      key [GROUP];
+    logic [GROUP-1:0] pair [GROUP];
+    logic [GROUP-1:0] beats [GROUP];
+    logic [11:0]      oldest [GROUP+1];
+    logic [3:0]       number [GROUP+1];
+
+    for (genvar member = 0; member < GROUP; member++) begin : g_member
+      if (group * GROUP + member < COLUMNS) begin : g_column
+        assign key[member] = {column_key[group*GROUP+member], after_last[group*GROUP+member]};
+      end else begin : g_empty
+        assign key[member] = '0;
+      end
+
+      // Compare with every other member
+      for (genvar other = 0; other < GROUP; other++) begin : g_other
+        if (other > member) begin : g_compare
+          assign pair[member][other] = first_older(key[member], key[other]);
+          assign beats[member][other] = pair[member][other];
+        end else if (other < member) begin : g_mirror
+          assign pair[member][other] = 1'b0;
+          assign beats[member][other] = !pair[other][member];
+        end else begin : g_self
+          assign pair[member][other] = 1'b0;
+          assign beats[member][other] = 1'b1;
+        end
+      end
+
+      assign member_wins[group][member] = &beats[member];
+
+      // Select the group's oldest key
+      assign oldest[member+1] = oldest[member] | (key[member] & {12{member_wins[group][member]}});
+      assign number[member+1] = number[member] | (member_wins[group][member] ? 4'(group * GROUP + member) : 4'd0);
     end
 
-    assign node_column[LEAVES-1+leaf] = 4'(leaf);
+    assign oldest[0] = '0;
+    assign number[0] = '0;
+    assign group_key[group] = oldest[GROUP];
+
+    // Compare with every other group
+    for (genvar other = 0; other < GROUPS; other++) begin : g_other
+      if (other > group) begin : g_compare
+        assign group_pair[group][other] = first_older(group_key[group], group_key[other]);
+        assign group_beats[group][other] = group_pair[group][other];
+      end else if (other < group) begin : g_mirror
+        assign group_pair[group][other] = 1'b0;
+        assign group_beats[group][other] = !group_pair[other][group];
+      end else begin : g_self
+        assign group_pair[group][other] = 1'b0;
+        assign group_beats[group][other] = 1'b1;
+      end
+    end
+
+    assign group_wins[group] = &group_beats[group];
+
+    // Encode the winning column
+    assign group_column[group+1] = group_column[group] | (group_wins[group] ? number[GROUP] : 4'd0);
   end
 
-  for (genvar node = 0; node < LEAVES - 1; node++) begin : g_node
-    logic left_wins;
-
-    assign left_wins = first_older(node_key[2*node+1], node_key[2*node+2]);
-    assign node_key[node] = left_wins ? node_key[2*node+1] : node_key[2*node+2];
-    assign node_column[node] = left_wins ? node_column[2*node+1] : node_column[2*node+2];
-  end
+  assign group_column[0] = 4'd0;
+  assign winner_column = group_column[GROUPS];
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_rank
-    assign column_wins[column] = node_column[0] == 4'(column);
+    assign column_wins[column] = group_wins[column/GROUP] && member_wins[column/GROUP][column%GROUP];
   end
 
   // Grant when idle, no hold
@@ -174,7 +225,7 @@ module column_arbiter #(
   assign after_winner[0] = 1'b0;
 
   for (genvar column = 1; column < COLUMNS; column++) begin : g_after
-    assign after_winner[column] = after_winner[column-1] || column_wins[column-1];
+    assign after_winner[column] = |column_wins[column-1:0];
   end
 
   // Grant registers
@@ -192,7 +243,7 @@ module column_arbiter #(
     if (!rst_n) begin
       grant_column <= '0;
     end else if (grant_enable) begin
-      grant_column <= node_column[0];
+      grant_column <= winner_column;
     end
   end
 

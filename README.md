@@ -114,7 +114,7 @@ empty HOME it passed in 18 min 1 s at commit `cfc9bd9`.
 | `make colgroup-final`, `make quokka_eoc-final` | A level through clock tree, routing and GDS, into `build/LEVEL/final/` |
 | `make signoff` | Both levels to GDS, both `signoff run`s and the own checks; fails at the end if any step failed |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make scan-check`, `make four-state-check`, `make flat-timing`, `make ir-total` | The project's own checks on the final data |
+| `make arbiter-equivalence`, `make scan-check`, `make four-state-check`, `make flat-timing`, `make ir-total` | The project's own checks on the final data |
 
 `make signoff` ran from an empty build folder in 2 h 43 min on 2026-12-24
 (`runs/make_signoff.rst`): 10 min to the partition's global routing, 76 min of
