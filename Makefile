@@ -64,7 +64,7 @@ colgroup-place: colgroup-global-place
 	  $(COLGROUP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 colgroup-cts: colgroup-place
-	$(call run_stage,$(COLGROUP_STAMPS)/cts,$(COLGROUP_STAMPS)/place flow/common/cts_post.tcl flow/common/padding.tcl,,$(COLGROUP_RESULTS)/4_cts.odb,\
+	$(call run_stage,$(COLGROUP_STAMPS)/cts,$(COLGROUP_STAMPS)/place flow/colgroup/cts_pre.tcl flow/common/cts_post.tcl flow/common/padding.tcl,,$(COLGROUP_RESULTS)/4_cts.odb,\
 	  $(COLGROUP_ORFS) do-cts)
 
 colgroup-grt: colgroup-cts

@@ -56,7 +56,8 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/report_timing.tcl
 
 # Clock tree
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
+# Own trunk and taps, the stock builder below the clock gates
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/colgroup/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.05
