@@ -100,8 +100,10 @@ Clock structure
 pocket above the macro and runs through the band between the SRAMs and the
 partitions to each partition's clock pin at the middle of its bottom edge. The
 insertion limit is 5.5 ns to any flop, planned as 3.0 ns at the top and 2.0 ns
-in the partition. The routed partition's own tree takes 2.36 to 3.05 ns from
-its pin at ss_100C_1v60, so the trunk must reach the pins within about 2.4 ns.
+in the partition. The partition's own tree takes 1.98 to 2.47 ns from its pin
+at ss_100C_1v60 (mean 2.27 ns with global-route parasitics, run 3 of the run
+record "Partition clock tree"), so the trunk must reach the pins within about
+3.0 ns.
 
 Each partition pin gets its own line of three ``clkbuf_16`` from the mux: a
 root beside it, a repeater halfway and a leaf just below the pin. The top's
@@ -110,6 +112,19 @@ which are about 2.7 ns behind their pins, arrive close to the top's. With
 placement parasitics the pins see 1.7 ns (inner partitions) and 2.3 ns (outer),
 and the top's flops 3.6 to 5.6 ns. ``ring_clk`` follows the same plan from its
 own mux beside the main one.
+
+Inside the partition, ``clk`` goes from the pin to two ``clkbuf_16`` roots
+beside it, one for each half of the strip. Each root drives two group buffers
+on the middle row, one for each quarter, and each group buffer drives three
+taps, one for each band of 130 um. A tap drives the clock gates of its band
+directly, and the tree builder makes the trees behind the gates. A gate of more
+than 100 registers, whose tree takes one level more, hangs on the group buffer
+instead. The free registers of a quarter hang on two ``clkbuf_4`` from the
+group buffer, which take about as long as a tap and a gate. At ss_100C_1v60
+with the late derate, a column receiver's register sees the pin at 0.09 ns, the
+root at 0.48 ns, the group buffer at 0.93 ns, the tap at 1.25 ns, the gate's
+output at 1.60 ns and the two levels of the builder's tree at 2.27 ns.
+``ring_clk`` keeps the builder's own tree.
 
 Routing layers
 --------------

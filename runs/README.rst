@@ -270,3 +270,23 @@ tool's lines, the cause and the fix.
      - 1 router
      -
      - ``quokka_eoc/route.rst``
+   * - colgroup
+     - stock tree on the placement of tree run 1 (958e4f3)
+     - global routing failed
+     - +0.052 (after the tree)
+     - 0
+     - +0.034
+     - 21
+     -
+     - 213,176 (after the tree)
+     - ``colgroup/clock_tree.rst``
+   * - colgroup
+     - tree runs 1 to 3 (958e4f3, own trunk; run 2 stopped, GRT-0183)
+     - global routing
+     - -0.278 (run 3)
+     - -0.494
+     - +0.049
+     - 0
+     -
+     - 212,770 (after the tree)
+     - ``colgroup/clock_tree.rst``
