@@ -34,7 +34,7 @@ proc add_gated_nets {net} {
 set left [$core xMin]
 set width [expr {[$core xMax] - $left}]
 set trunk_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set row_height 2720
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tap_count 12
 set band_width [expr {$width / double($tap_count)}]
 set group_count 4
@@ -69,7 +69,7 @@ foreach iterm $sinks {
 set half_nets {}
 foreach half {0 1} {
     set net [odb::dbNet_create $block clk_trunk_$half]
-    set x [expr {[$pin_box xMin] + ($half ? 5000 : -5000)}]
+    set x [expr {[$pin_box xMin] + ($half ? 1 : -1) * [ord::microns_to_dbu 5]}]
     add_clock_buffer $trunk_master clk_trunk_root_$half $x [expr {[$core yMin] + $row_height}] $port_net $net
     lappend half_nets $net
 }
