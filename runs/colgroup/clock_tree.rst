@@ -76,7 +76,8 @@ slew at tt_025C_1v80 at the taps, so the group buffers were added in run 2. Run
 
 Run 3 is run 2 with ``-apply_ndr none``, which takes the builder's
 non-default rule off the tree, and it reached global routing with no
-overflow. The stock tree on the same placed database (the tree step alone, then
+overflow. A rebuild from synthesis at commit ``7572e6c`` with three threads
+(``make colgroup-grt``) gave the same figures to the picosecond. The stock tree on the same placed database (the tree step alone, then
 global routing) is the "before" column. Its hold repair added 1,627 buffers,
 and its global routing failed::
 
