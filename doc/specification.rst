@@ -590,11 +590,16 @@ needs a reason from a run report, a review case or a failing test, and its
 commit states that reason. The testbench, constraints and flow scripts can
 still change.
 
-One change has been made since the freeze. The column arbiter ranks the columns
-in two levels (groups of four neighbouring columns, then the three group
-winners) in place of comparing all 66 column pairs. The reason is the
-partition's routing report: the pair matrix drew every column's key to one
-place and drove 27% of the partition's wire, and detailed routing did not
-converge. The grants are unchanged, which ``checks/arbiter_equivalence.sh``
-proves against the matrix form, so the reference model and the testbench are
+Two changes have been made since the freeze, both for the partition's
+routing, whose report showed the placer unable to keep the columns near their
+pins. The column arbiter ranks the columns in two levels (groups of four
+neighbouring columns, then the three group winners) in place of comparing all
+66 column pairs, because the pair matrix drew every column's key to one place
+and drove 27% of the partition's wire. The granted record is ORed along a
+chain inside the column queues, from each end of the strip towards the
+encoder in the middle, because synthesis had rebuilt the row's OR chain as a
+tree that paired distant columns, and the placer then left column 10's
+receiver 1,000 um from its pins. Neither change alters a grant or a word:
+``checks/arbiter_equivalence.sh`` proves the arbiter against the matrix form,
+and an OR is the same in any order. The reference model and the testbench are
 unchanged.

@@ -17,13 +17,15 @@ module col_queue #(
   output logic [(QUEUE_DEPTH+1)*9-1:0] candidate_tag,
   output logic [QUEUE_DEPTH-1:0]       receiver_slot,
   output logic [QUEUE_DEPTH-1:0]       commit_slot,
-  output logic [95:0]                  granted_record
+  input  logic [95:0]                  select_in,
+  output logic [95:0]                  select_out
 );
 
   logic [95:0]            slot_record [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] slot_valid;
   logic [QUEUE_DEPTH-1:0] slot_valid_next;
   logic [2:0]             free_count;
+  logic [95:0]            granted_record;
   logic                   ready_next;
 
   // Pick lowest free slot
@@ -92,5 +94,8 @@ module col_queue #(
       granted_record = granted_record | (slot_record[slot] & {96{grant[slot]}});
     end
   end
+
+  // Add to the select chain
+  assign select_out = select_in | granted_record;
 
 endmodule

@@ -59,8 +59,9 @@ module colgroup #(
   logic [COLUMNS*QUEUE_DEPTH-1:0]     receiver_slot;
   logic [COLUMNS*QUEUE_DEPTH-1:0]     commit_slot;
   logic [COLUMNS*QUEUE_DEPTH-1:0]     grant;
-  logic [95:0]                        granted_record [COLUMNS];
+  logic [95:0]                        select_in [COLUMNS];
   logic [95:0]                        select_chain [COLUMNS];
+  logic [95:0]                        select_record;
 
   // Pipeline
   logic         grant_valid;
@@ -153,16 +154,24 @@ module colgroup #(
       .candidate_tag(candidate_tag[column*(QUEUE_DEPTH+1)*9 +: (QUEUE_DEPTH+1)*9]),
       .receiver_slot(receiver_slot[column*QUEUE_DEPTH +: QUEUE_DEPTH]),
       .commit_slot(commit_slot[column*QUEUE_DEPTH +: QUEUE_DEPTH]),
-      .granted_record(granted_record[column])
+      .select_in(select_in[column]),
+      .select_out(select_chain[column])
     );
 
-    // Chain granted record along the row
-    if (column == 0) begin : g_first
-      assign select_chain[column] = granted_record[column];
-    end else begin : g_next
-      assign select_chain[column] = select_chain[column-1] | granted_record[column];
+    // Chain granted records towards the middle
+    // Each half chains its columns inside the queues, towards the encoder in the
+    // middle, so that synthesis can't pair distant columns and no record bus
+    // crosses the strip.
+    if (column == 0 || column == COLUMNS - 1) begin : g_end
+      assign select_in[column] = '0;
+    end else if (column < COLUMNS / 2) begin : g_left
+      assign select_in[column] = select_chain[column-1];
+    end else begin : g_right
+      assign select_in[column] = select_chain[column+1];
     end
   end
+
+  assign select_record = select_chain[COLUMNS/2-1] | select_chain[COLUMNS/2];
 
   // Oldest record first
   column_arbiter #(
@@ -187,7 +196,7 @@ module colgroup #(
     .clk(clk),
     .rst_n(main_rst_n),
     .select_valid(grant_valid),
-    .select_record(select_chain[COLUMNS-1]),
+    .select_record(select_record),
     .select_column(grant_column),
     .code_valid(code_valid),
     .code(code),
