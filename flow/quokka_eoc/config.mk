@@ -79,9 +79,11 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/cts_pre.tcl
 # The builder's balancing of macro against register trees crashes on this top
 # (signal 11 in the latency balancer), since clk starts at a macro pin. Leaf
 # clusters of 20 sinks within 50 um gave the top's flops 1.9 ns of spread at
-# ss_100C_1v60, against 2.7 ns with the builder's own choice.
+# ss_100C_1v60, against 2.7 ns with the builder's own choice. Buffers 800 um
+# apart on the H-tree, against about 450 um by the builder's choice, took a path
+# from seven clkbuf_16 to four and the top's latest flop from 5.27 to 4.83 ns.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 50
+  -sink_clustering_size 20 -sink_clustering_max_diameter 50 -distance_between_buffers 800
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.05

@@ -77,6 +77,236 @@ dict for {source pins} $::partition_clock_pins {
     build_trunk clock_trunk $source $pins -10.0
   }
 }
+
+# Feed the clock gates from above their leaf buffers
+# The builder clusters each gate with registers behind a leaf buffer, so a gated
+# register waited for that buffer, the gate and the gate's own tree, up to 2 ns
+# after its ungated neighbours at ss_100C_1v60. The gate's clock pin moves to
+# the leaf buffer's input net, which reaches within 50 um of it.
+set hoisted 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+  set clock_pin [sta::sta_to_db_pin [get_pins [get_full_name $gate]/CLK]]
+  set leaf_net [$clock_pin getNet]
+  set driver [[$leaf_net getFirstOutput] getInst]
+  if {![string match clkbuf_leaf_* [$driver getName]]} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$driver findITerm A] getNet]
+  incr hoisted
+
+  # Remove a leaf buffer left with only its dummy load
+  set loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf_net
+  }
+}
+puts "cts: $hoisted clock gates fed from above their leaf buffers"
+
+# Rebuild each gate's own tree one level deep
+# The builder gave a gate of 20 to 50 registers a root buffer, one or two
+# branch levels and leaf buffers, about 1.2 ns at ss_100C_1v60 on top of the
+# gate. It stops dividing at 15 sinks, so a head engine's leaf wires ran over
+# 300 um and broke the 150 ps clock-pin slew at tt_025C_1v80. The gate now
+# drives one buffer for each group of registers about 100 um across and 16 at
+# most, found by k-means, or the registers themselves where up to 8 lie within
+# 50 um.
+proc sink_groups {points count} {
+  set width 0.0
+  set height 0.0
+  foreach a $points {
+    foreach b $points {
+      set width [expr {max($width, abs([lindex $a 1] - [lindex $b 1]))}]
+      set height [expr {max($height, abs([lindex $a 2] - [lindex $b 2]))}]
+    }
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centres [lrange [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]] 1 2]
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      set best 0
+      set best_distance 1e12
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs([lindex $point 1] - [lindex $centre 0]) + abs([lindex $point 2] - [lindex $centre 1])}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset groups $best [linsert [lindex $groups $best] end $point]
+    }
+    set centres {}
+    foreach group $groups {
+      if {[llength $group]} {
+        lappend centres [clump_centre $group]
+      } else {
+        lappend centres {1e9 1e9}
+      }
+    }
+  }
+  return [lsearch -all -inline -not -exact $groups {}]
+}
+
+# odb escapes the brackets in hierarchical names, and sta does not
+proc sta_name {inst} {
+  return [string map {\\[ [ \\] ]} [$inst getName]]
+}
+
+set rebuilt 0
+set gate_groups {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+  set gate_name [get_full_name $gate]
+  set output [[sta::sta_to_db_pin [get_pins $gate_name/GCLK]] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+
+  # Collect the registers below the gate's buffers
+  set buffers {}
+  set buffer_nets {}
+  set sinks {}
+  set frontier [list $output]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} {
+        lappend buffers $inst
+      } elseif {[string match *clkbuf* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend frontier $next
+          lappend buffer_nets $next
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+
+  # Hang the registers on the gate again
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $output
+  }
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $buffer_nets {
+    odb::dbNet_destroy $net
+  }
+  incr rebuilt
+
+  # Group the registers
+  set points {}
+  foreach sink $sinks {
+    set box [$sink getBBox]
+    lappend points [list [sta_name [$sink getInst]]/[[$sink getMTerm] getName] \
+      [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}]]
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set extent [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  set count [expr {max(int(ceil($extent / 100.0)), int(ceil([llength $points] / 16.0)))}]
+  if {$extent <= 50.0 && [llength $points] <= 8} {
+    continue
+  }
+  lappend gate_groups [list $gate_name [sink_groups $points [expr {max(1, min($count, [llength $points]))}]]]
+}
+
+# Buffer each group at its centre
+estimate_parasitics -placement
+set group_buffers 0
+foreach entry $gate_groups {
+  lassign $entry gate_name groups
+  set net [get_nets -of_objects [get_pins $gate_name/GCLK]]
+  foreach group $groups {
+    insert_buffer -net $net -load_pins [get_pins [lmap point $group {lindex $point 0}]] \
+      -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [clump_centre $group] \
+      -buffer_name clock_group -net_name clock_group_net
+    incr group_buffers
+  }
+
+  # Drive spread groups through one buffer beside the gate
+  # The gate itself took 0.8 ns at ss_100C_1v60 into six groups 600 um apart.
+  if {[llength $groups] > 1} {
+    set location [[sta::sta_to_db_inst [get_cells $gate_name]] getLocation]
+    insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+      -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
+      -buffer_name clock_gate_driver -net_name clock_gate_driver_net
+    incr group_buffers
+  }
+}
+puts "cts: $rebuilt gated trees rebuilt with $group_buffers buffers"
+
+# Buffer sinks far from their tree buffer
+# The builder hangs SRAM clock pins and a few registers straight on its upper
+# branches, up to 1.2 mm from the driving buffer, with 0.8 ns of slew at
+# tt_025C_1v80. Each clump of such sinks gets a buffer of its own.
+set far_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set driver [$inst findITerm X]
+  set net [$driver getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver_box [$driver getBBox]
+  set far {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]
+        || [string match *clkbuf* [$master getName]] || [string match *dlclkp* [$master getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {abs([$box xCenter] - [$driver_box xCenter]) + abs([$box yCenter] - [$driver_box yCenter]) > 150.0 * $dbu} {
+      lappend far [sta_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $far]} {
+    lappend far_nets [list [sta_name $inst]/X $far]
+  }
+}
+set far_buffers 0
+foreach entry $far_nets {
+  lassign $entry driver pins
+  set net [get_nets -of_objects [get_pins $driver]]
+  foreach clump [clock_clumps [get_pins $pins] 60.0] {
+    insert_buffer -net $net -load_pins [lmap point $clump {lindex $point 0}] \
+      -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [clump_centre $clump] \
+      -buffer_name clock_far -net_name clock_far_net
+    incr far_buffers
+  }
+}
+puts "cts: $far_buffers buffers for sinks far from their tree buffer"
 detailed_placement
 
 # Repair with the tree and trunks built

@@ -27,6 +27,99 @@ foreach pin [get_pins {u_clock_mux_main/*/Y u_clock_mux_ring/*/Y}] {
     replace_cell [get_cells -of_objects $pin] sky130_fd_sc_hd__nand2_4
   }
 }
+
+# Group a net's sink pins into clumps
+# Pins closer than the gap, one to the next, share a clump. Each clump is a list
+# of {pin x y}, in um.
+proc clock_clumps {pins gap} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDefUnits])}]
+  set points {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend points [list $pin [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}]]
+  }
+  set clumps {}
+  while {[llength $points]} {
+    set clump [list [lindex $points 0]]
+    set points [lrange $points 1 end]
+    for {set index 0} {$index < [llength $clump]} {incr index} {
+      lassign [lindex $clump $index] - x y
+      set rest {}
+      foreach point $points {
+        lassign $point - point_x point_y
+        if {abs($point_x - $x) + abs($point_y - $y) <= $gap} {
+          lappend clump $point
+        } else {
+          lappend rest $point
+        }
+      }
+      set points $rest
+    }
+    lappend clumps $clump
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $clumps]
+}
+
+proc clump_centre {clump} {
+  set x 0.0
+  set y 0.0
+  foreach point $clump {
+    set x [expr {$x + [lindex $point 1]}]
+    set y [expr {$y + [lindex $point 2]}]
+  }
+  return [list [expr {$x / [llength $clump]}] [expr {$y / [llength $clump]}]]
+}
+
+# Copy clock gates whose registers lie in separate clumps
+# Synthesis gives one gate to each enable, and a hit-buffer writer's registers
+# sit both at its partition's word bus and beside the merge or its SRAM, up to
+# 1.8 mm apart. The builder's H-tree below such a gate puts its buffers at the
+# middle of the sink region, between the clumps, and its leaf wires then run
+# 400 um and more. Each clump gets its own copy of the gate, at its centre.
+set gate_copies 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+  set gate_name [get_full_name $gate]
+  set sinks [get_pins -of_objects [get_nets -of_objects [get_pins $gate_name/GCLK]] -filter "direction == input"]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set clumps [clock_clumps $sinks 150.0]
+  set original [sta::sta_to_db_inst $gate]
+  lassign [clump_centre [lindex $clumps 0]] x y
+  $original setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+
+  # Create the copies by odb at the top level, as the scan lockup latches are
+  # make_instance with a hierarchical name left a copy that place_inst and
+  # get_cells could not find.
+  set index 0
+  foreach clump [lrange $clumps 1 end] {
+    incr index
+    set name [string map {/ _} $gate_name]_copy$index
+    set copy [odb::dbInst_create $block [$original getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      set net [[$original findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach point $clump {
+      set sink [sta::sta_to_db_pin [lindex $point 0]]
+      $sink disconnect
+      $sink connect $net
+    }
+    lassign [clump_centre $clump] x y
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+global_connect
+puts "cts: $gate_copies clock gate copies for separate clumps"
+
 detailed_placement
 foreach cell $mux_cells {
   $cell setPlacementStatus FIRM
