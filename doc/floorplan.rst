@@ -98,18 +98,64 @@ Clock structure
 
 ``clk`` leaves the serializer's top edge, passes the top's clock mux in the
 pocket above the macro and runs through the band between the SRAMs and the
-partitions to each partition's clock pin at the middle of its bottom edge. The
-insertion limit is 5.5 ns to any flop, planned as 3.0 ns at the top and 2.0 ns
-in the partition. The routed partition's own tree takes 2.36 to 3.05 ns from
-its pin at ss_100C_1v60, so the trunk must reach the pins within about 2.4 ns.
-
+partitions to each partition's clock pin at the middle of its bottom edge.
 Each partition pin gets its own line of three ``clkbuf_16`` from the mux: a
 root beside it, a repeater halfway and a leaf just below the pin. The top's
-tree serves only its own registers and SRAMs, so that the partitions' flops,
-which are about 2.7 ns behind their pins, arrive close to the top's. With
-placement parasitics the pins see 1.7 ns (inner partitions) and 2.3 ns (outer),
-and the top's flops 3.6 to 5.6 ns. ``ring_clk`` follows the same plan from its
-own mux beside the main one.
+own tree serves only its registers and SRAMs. ``ring_clk`` follows the same
+plan from its own mux beside the main one.
+
+Every clock gate at the top drives its registers through one level of
+buffers. A gate whose registers lie in clumps more than 150 um apart is copied
+once for each clump, which is the case for every hit-buffer writer: part of
+its registers sits at its partition's word bus and part beside the merge.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The limit is 5.5 ns from the serializer's ``clk_out`` to any flop, and the
+flow aims at 5.2 ns. All figures below are at ss_100C_1v60, and the measured
+ones come from run 6 in the section "Gated branches" of the record "Top clock
+tree and global routing". Routing adds to
+the placement estimate that the clock-tree step sees: at commit ``427e812``
+the latest top flop went from 6.33 ns at the tree step to 6.67 ns flat after
+routing, and the latest partition flop from 5.15 ns to 5.31 ns. The top's
+tree is therefore budgeted 0.35 ns below the aim, and the trunk 0.15 ns.
+
+.. list-table:: Insertion budget per level at ss_100C_1v60
+   :header-rows: 1
+
+   * - Level
+     - Budget (ns)
+     - Measured at the tree step (ns)
+   * - Serializer pin to mux output
+     - 0.45
+     - 0.41
+   * - Serializer pin to partition pin, through the trunk
+     - 2.15
+     - 1.68 (inner), 2.30 (outer)
+   * - Partition's own tree (its view's ``max_clock_tree_path``)
+     - 2.9
+     - 2.84
+   * - Partition flops
+     - 5.05
+     - 5.15
+   * - Top tree, mux output to a clock gate's input
+     - 2.6
+     - 2.56
+   * - Clock gate and its buffers
+     - 1.4
+     - 1.40
+   * - Top flops
+     - 4.85
+     - 3.10 to 4.83
+
+The top's figures are those of the latest ``clk`` path (4.37 ns in all)
+except the last row, which is the range of arrivals at the top's register
+clock pins over every clock that reaches them. The outer partitions miss their
+share by 0.15 ns, because each of their trunk segments carries about 1.2 mm of
+wire, but they stay within the limit. The share can be won back only by a
+faster trunk (wider wire on the trunk nets) or a faster tree inside the
+partition.
 
 Routing layers
 --------------

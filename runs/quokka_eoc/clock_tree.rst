@@ -120,3 +120,193 @@ and above it, where the merge, the trigger store and the framer sit.
 The timing-driven pass of global routing crashed once (signal 11 in
 ``est::MakeWireParasitics::layerRC``), so the top routes with
 ``-critical_nets_percentage 0``.
+
+Gated branches
+--------------
+
+These runs rebuilt the top from its placement at commit ``427e812`` (the
+main build's ``3_place.odb``) through the clock tree, and the last one
+through global routing, on the routed partition's views. Figures are at
+ss_100C_1v60 with placement parasitics unless a line says otherwise. Clock-pin
+slew counts register clock pins over 150 ps at tt_025C_1v80, the SRAM and
+partition pins aside.
+
+Cause
+~~~~~
+
+The gated branches did get trees, but poor ones, for three reasons.
+
+- Each hit-buffer writer's gates drive registers in two clumps up to 1.8 mm
+  apart: 35 at the partition's word bus and about 20 beside the merge or the
+  SRAM. The builder's H-tree for such a gate puts its buffers at the middle of
+  the sink region, between the clumps, so one leaf of ``u_hb_writer_0``
+  spanned 805 to 2595 um (541 ps of slew at the routed top).
+- The builder clusters sinks only on nets of more than 200 sinks and stops
+  dividing a smaller gated net at 15 sinks. A head engine's slot registers
+  spread over 300 um, so its leaves carried 140 fF of wire and 150 to 190 ps
+  of slew. These were 300 of the 416 pins over the limit at the routed top.
+- A gate is clustered with registers behind a leaf buffer, and its own tree
+  then adds a root, one or two branch levels and a leaf. The writers' flops
+  waited for 14 cells::
+
+     2.594 ^ clkbuf_3_7_0_clk/X
+     3.486 ^ clkbuf_4_14__f_clk/X
+     4.070 ^ clkbuf_leaf_79_clk/X
+     4.416 ^ u_hb_writer_3/_654_/GCLK
+     4.834 ^ clkbuf_0_u_hb_writer_3/_325_/X
+     5.250 ^ clkbuf_1_0_0_u_hb_writer_3/_325_/X
+     5.534 ^ clkbuf_1_0_1_u_hb_writer_3/_325_/X
+     6.028 ^ clkbuf_2_0__f_u_hb_writer_3/_325_/X
+     6.325 ^ u_hb_writer_3/write_data[4]_reg/CLK
+
+The gates are neither placed badly for their clumps nor marked don't-touch,
+and they exist before the tree, since synthesis inserts them. The top's tree
+is built without ``-clk_nets``, so the rule that only listed gated nets get a
+tree does not apply here.
+
+Fix
+~~~
+
+``flow/quokka_eoc/cts_pre.tcl`` copies every clock gate whose registers form
+clumps more than 150 um apart, one copy for each clump at its centre (33
+copies, 4 of them for the writers' word-bus and merge clumps).
+``flow/quokka_eoc/cts_post.tcl`` then, after the builder:
+
+1. moves each gate's clock pin from its leaf buffer to that buffer's input net
+   (138 gates), and removes leaf buffers left with only a dummy load,
+2. removes the builder's buffers below each gate and drives the registers
+   through one buffer for each group of about 100 um and 16 registers at
+   most (k-means), with one more buffer beside the gate where there are
+   several groups, because the gate took 0.8 ns into six groups 600 um apart,
+3. gives SRAM clock pins and registers more than 150 um from their tree
+   buffer a buffer of their own (18 buffers).
+
+``CTS_ARGS`` adds ``-distance_between_buffers 800``. The builder had placed
+its H-tree buffers about 450 um apart, so a path took seven ``clkbuf_16``
+from the mux to a leaf. With 800 um it takes four (path depth 4 to 5 against
+7 to 8), and the top's flops arrive 0.5 ns earlier.
+
+.. list-table:: Runs, tree step
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Top flops (ns)
+     - Over 5.2 ns
+     - Slew over 150 ps
+     - Hold buffers
+   * - before
+     - commit ``427e812``
+     - 3.55 to 6.33
+     - 737
+     - 316
+     - 451
+   * - 1
+     - gate copies, gates above their leaf buffers, wide leaves split
+     - 3.55 to 5.51
+     - 237
+     - 0
+     - 319
+   * - 3
+     - gate trees rebuilt one level deep, gates left behind their leaf buffers
+     - 3.55 to 5.72
+     - 548
+     - 2
+     - 418
+   * - 4
+     - as 3, gates above their leaf buffers, a buffer beside the gate
+     - 3.55 to 5.27
+     - 37
+     - 2
+     - 224
+   * - 5
+     - as 4, sinks far from their tree buffer buffered
+     - 3.55 to 5.27
+     - 37
+     - 13
+     - 226
+   * - 6
+     - as 5, groups of 16 at most, ``-distance_between_buffers 800``
+     - 3.10 to 4.83
+     - 0
+     - 13
+     - 549
+
+Run 2 let a gate drive up to 16 registers directly, which gave 93 slew
+misses, and is left out. The 13 registers of runs 5 and 6 are in
+``u_merge_unit`` at 151.5 ps, one leaf of the builder's main tree. Hold
+buffers rose in run 6 because the top's flops now arrive before the
+partitions' (mostly ``u_ring_controller`` paths in the added shift clock and
+``col_data`` into the partitions).
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Run 6
+   * - Latest top flop, ss_100C_1v60, tree step
+     - 6.325 ns (``u_hb_writer_3/write_data[4]_reg``)
+     - 4.831 ns (a head engine's ``slot_start`` register)
+   * - Hit-buffer writers' flops
+     - 3.64 to 6.33 ns
+     - 2.97 to 4.43 ns
+   * - Partition flops (pin and the view's 2.84 ns)
+     - 5.15 ns
+     - 5.15 ns (unchanged trunks)
+   * - Register clock pins over 150 ps, tt_025C_1v80
+     - 316 (worst 636 ps)
+     - 13 (worst 151.5 ps)
+   * - SRAM clock-pin slew, tt_025C_1v80
+     - up to 840 ps
+     - up to 160 ps
+   * - Setup and hold after the tree step (flow's report)
+     - +0.219, +0.050 ns
+     - +0.233, +0.050 ns
+   * - Setup and hold after global routing (flow's report)
+     - +0.176, +0.051 ns
+     - +0.209, +0.054 ns
+   * - Hold buffers, tree step and global routing
+     - 451 and 48
+     - 549 and 7
+   * - Global routing overflow
+     - 60
+     - 68
+
+The flow's report after global routing reads::
+
+   worst slack max 0.209
+   tns max 0.000
+   worst slack min 0.054
+
+The writer's clock gates were not fed from their partitions' trunks. The
+writers' word-bus registers now arrive at 3.0 to 4.4 ns. Fed from a tap beside
+a trunk leaf, which the pins reach at 1.68 and 2.30 ns, they would arrive at
+about 2.4 to 3.2 ns, up to 1.6 ns before the mean of the top's port registers
+(4.0 ns here), and the port-skew window is 0.5 ns. The writers' other clump,
+beside the merge, would stay on the central tree, so the writer's own paths
+would cross branches with 1 to 2 ns of skew, and the word bus has several
+nanoseconds of setup slack already.
+
+Not done or unchecked
+~~~~~~~~~~~~~~~~~~~~~
+
+- Detailed routing, extraction, flat timing and ``signoff run`` were not run
+  on these databases, so port skew, routed clock-pin slew and routed
+  insertion are open. Port skew was not measured at all, since the check's
+  list of port registers is its own.
+- Timing here used only the flow's two corners (slow and fast) in ``func``
+  with the added shift clock. ``ring`` mode was not timed separately.
+- The flops' figures are the largest arrival at each clock pin over every
+  clock. On the latest ``clk`` path the report gives 4.37 ns, against 4.83 ns
+  from that sweep, and the difference was not traced.
+- The partitions' ``ring_clk`` pins keep 185 ps of slew at tt_025C_1v80.
+- Gate copies are new cells that the RTL does not have. Equivalence and
+  structure checks were not run on them.
+- The Makefile sets ``NUM_CORES`` with ``override``, so ``make quokka_eoc-cts
+  NUM_CORES=3`` still runs with 4 threads. These runs called the flow's own
+  targets with 3 threads and wrote the stage stamps the way ``run_stage``
+  does.
