@@ -8,7 +8,7 @@ export NUM_CORES
 QUEUE_DEPTH ?= 2
 
 .DEFAULT_GOAL := colgroup-place
-.PHONY: ci quokka_eoc-ci colgroup-ci colgroup-checks colgroup-views colgroup-place-views colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-grt colgroup-route colgroup-final colgroup-picture colgroup-early colgroup-counts colgroup-clean
+.PHONY: ci quokka_eoc-ci colgroup-ci colgroup-checks colgroup-views colgroup-place-views colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-grt colgroup-route colgroup-final colgroup-picture colgroup-congestion colgroup-wires colgroup-early colgroup-counts colgroup-clean
 
 # run_stage: stamp file, input files, settings, command
 # A stage runs again only when the hash of its inputs changes or its result is gone.
@@ -73,14 +73,14 @@ colgroup-grt: colgroup-cts
 	  $(COLGROUP_ORFS) do-5_1_grt)
 
 # Detailed routing takes most of the run, so it gets more threads, pinned as well.
-# The partition's router converges slowly (runs/colgroup/detailed_route.rst), so
-# its iterations are capped, antennas are repaired only after global routing,
-# and the markers left are listed.
+# The iterations are capped, so that a router that does not converge stops with
+# its markers listed (runs/colgroup/detailed_route.rst). Antennas left after
+# global routing get two rounds of repair, each of which routes again.
 ROUTE_CORES = 12
-COLGROUP_ROUTE_ITERATIONS = 10
+COLGROUP_ROUTE_ITERATIONS = 20
 colgroup-route: colgroup-grt
 	$(call run_stage,$(COLGROUP_STAMPS)/route,$(COLGROUP_STAMPS)/grt,ROUTE_CORES=$(ROUTE_CORES) ITER=$(COLGROUP_ROUTE_ITERATIONS),$(COLGROUP_RESULTS)/5_route.odb,\
-	  $(COLGROUP_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(COLGROUP_ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	  $(COLGROUP_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(COLGROUP_ROUTE_ITERATIONS) MAX_REPAIR_ANTENNAS_ITER_DRT=2 \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final database, GDS and netlist where sign-off reads them
@@ -125,6 +125,15 @@ colgroup-place-views: colgroup-place
 	$(COLGROUP_ORFS) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract
 	sed '1s/library *( *[A-Za-z0-9_]* *)/library (colgroup_tt_025C_1v80)/' $(COLGROUP_RESULTS)/colgroup_typical.lib > $(COLGROUP_VIEWS)/colgroup_tt_025C_1v80.lib
 	cp $(COLGROUP_RESULTS)/colgroup.lef $(COLGROUP_VIEWS)/colgroup.lef
+
+# Wire demand by unit on the global routes
+colgroup-wires: colgroup-grt
+	REPORT_ODB=$(COLGROUP_RESULTS)/5_1_grt.odb openroad -no_init -no_splash -exit flow/common/wire_report.tcl
+
+colgroup-congestion: colgroup-grt
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(COLGROUP_RESULTS)/5_1_grt.odb PICTURE_PNG=runs/colgroup/congestion.png \
+	  PICTURE_ROUTE_SETUP=flow/colgroup/route_pre.tcl PICTURE_TOP_LAYER=met4 \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/common/congestion_picture.tcl
 
 colgroup-picture: colgroup-place
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(COLGROUP_RESULTS)/3_place.odb PICTURE_PNG=runs/colgroup/placed.png \

@@ -8,15 +8,26 @@ set middle [expr {$width / 2}]
 set columns 12
 set column_width [expr {$width / $columns}]
 
-# Column ports on the top edge, each column over its own twelfth
+# Column ports on the top edge, spread over the middle of each column's twelfth
+# Left to place_pins, columns 5 and 6 met at the strip's middle with 5 um between
+# their 50 pins, and their buses crowded the horizontal layers there.
+set track_pitch 0.46
+set track_offset 0.23
+set top_y [ord::dbu_to_microns [$die yMax]]
 for {set column 0} {$column < $columns} {incr column} {
     set names [list "col_valid\[$column\]" "col_ready\[$column\]"]
     for {set bit [expr {48 * $column}]} {$bit < 48 * ($column + 1)} {incr bit} {
         lappend names "col_data\[$bit\]"
     }
-    set left [expr {$column * $column_width + 2}]
-    set right [expr {($column + 1) * $column_width - 2}]
-    set_io_pin_constraint -pin_names [get_ports $names] -region top:$left-$right
+    set left [expr {$column * $column_width + 15}]
+    set step [expr {($column_width - 30) / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set x [expr {$left + ($index + 0.5) * $step}]
+        set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
+        place_pin -pin_name $name -layer met2 -location [list $x $top_y] -pin_size {0.28 2.0} -force_to_die_boundary
+        incr index
+    }
 }
 
 # Clocks at the middle of the bottom edge, under the top's clock trunk
