@@ -270,3 +270,13 @@ tool's lines, the cause and the fix.
      - 1 router
      -
      - ``quokka_eoc/route.rst``
+   * - quokka_eoc
+     - 19 (run 18's clock tree, routing hooks reworked)
+     - global routing
+     - +0.206
+     - 0
+     - +0.039
+     - 0
+     -
+     -
+     - ``quokka_eoc/route.rst``

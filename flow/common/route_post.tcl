@@ -1,7 +1,17 @@
 # Antenna repair after global routing
 
+# Run the level's own repair
+# A level's PRE_GLOBAL_ROUTE_TCL may define route_repair_level, which runs
+# ahead of the diodes, and route_finish_level, which runs after them.
+if {[llength [info procs ::route_repair_level]]} {
+  route_repair_level
+}
+
 # Repair with a ratio margin, since the routed wires come out longer than the guides.
 repair_antennas -iterations 5 -ratio_margin 30
+if {[llength [info procs ::route_finish_level]]} {
+  route_finish_level
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

@@ -1,6 +1,7 @@
 # Top routing setup
 
 source $::env(PROJECT_ROOT)/flow/common/padding.tcl
+set block [ord::get_db_block]
 
 # Layer adjustments
 # The SRAMs and partitions block met1 to met4 over most of the die, so the lower
@@ -16,21 +17,102 @@ set_global_routing_layer_adjustment met5 0.0
 # critical nets), so global routing weighs every net alike.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -critical_nets_percentage 0"
 
-# Leave the last overflows near the serializer to the detailed router
-# clk_out leaves the macro on met5 inside the keep-out, where global routing
-# finds no capacity for the step out. The flow's later incremental routes do not
-# pass -allow_congestion, so every call gets it here.
-rename global_route global_route_stock
-proc global_route {args} {
-  global_route_stock -allow_congestion {*}$args
+# Repair margins
+# Antenna diodes and the extracted wires come on top of the global routes, and
+# diodes broke the 1.5 ns slew limit at a margin of 30%.
+set ::env(SLEW_MARGIN) 50
+set ::env(CAP_MARGIN) 20
+
+# Keep the pad nets out of both routers
+# The reference clock and link pins already overlap their macro pins on met5.
+# The global router still took each net about 40 um up through the keep-out,
+# where met5 has no capacity across its direction, and that gave most of the 60
+# overflows. Special nets are skipped by both routers, and
+# route_post_detail.tcl draws their met5 wires after detailed routing.
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(ref_clk|link_[pn]\[\d+\])$} [$bterm getName]]} {
+    [$bterm getNet] setSpecial
+    puts "route: [$bterm getName] left to its met5 pin"
+  }
 }
 
-# Leave antenna repair out at the top for now
-# It inserted 2,066 diodes and 860 jumpers, and its own incremental routing then
-# stopped on the congestion left near the serializer (GRT-0232). The violations
-# are listed until the congestion is gone.
-rename repair_antennas repair_antennas_stock
-proc repair_antennas {args} {
-  puts "route: antenna repair left out at the top"
-  return 0
+# Hold the clk_out net out of global routing
+# clk_out leaves the macro's top edge inside the keep-out, and its mux sits just
+# above the keep-out. Only a vertical met5 run crosses without routing below
+# met5 there, and the global router has no capacity across met5's direction, so
+# it overflowed at the pin and took a 700 um detour round the keep-out. The net
+# is special during global routing, and route_finish_level gives it guides
+# straight up on met5 at the end.
+set ::crossing_net [[[$block findInst u_serializer] findITerm clk_out] getNet]
+$::crossing_net setSpecial
+
+# Add a guide box, in gcells
+proc add_crossing_guide {layer_name column_1 row_1 column_2 row_2 tile} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set box [odb::Rect]
+  $box init [expr {min($column_1, $column_2) * $tile}] [expr {min($row_1, $row_2) * $tile}] \
+    [expr {(max($column_1, $column_2) + 1) * $tile}] [expr {(max($row_1, $row_2) + 1) * $tile}]
+  odb::dbGuide_create $::crossing_net $layer $layer $box 0
+}
+
+# Repair ahead of the antenna repair
+# route_post.tcl calls this before it inserts the diodes, which are then the
+# last placement change. test_mode is held by case analysis in the flow and
+# repair skips a constant net, so the hold is lifted for the repair. The port
+# gets a buffer first, since repair left the port's own net at 2.1 ns of slew.
+# The 50% slew margin leaves room for the diodes' load.
+proc route_repair_level {} {
+  set block [ord::get_db_block]
+
+  # Buffer test_mode at its port
+  unset_case_analysis [get_ports test_mode]
+  set port [[$block findBTerm test_mode] getBBox]
+  insert_buffer -net test_mode -buffer_cell sky130_fd_sc_hd__buf_8 \
+    -location [list [expr {[$port xCenter] / 1000.0}] 6.0] -buffer_name test_mode_port_buffer \
+    -net_name test_mode_buffered
+  puts "route: test_mode buffered at its port"
+
+  # Repair slew and capacitance with the test_mode tree free
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  set_case_analysis 0 [get_ports test_mode]
+
+  # Repair timing after the new buffers
+  estimate_parasitics -global_routing
+  repair_timing_helper
+
+  # Legalize and route the changed nets
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+
+# Guide clk_out after the last incremental route
+proc route_finish_level {} {
+  set block [ord::get_db_block]
+  set net $::crossing_net
+  $net clearSpecial
+  $net clearGuides
+
+  # Find the gcells of both pins
+  set grid_x [[$block getGCellGrid] getGridX]
+  set tile [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set source [[[$block findInst u_serializer] findITerm clk_out] getBBox]
+  set column [expr {[$source xCenter] / $tile}]
+  set source_row [expr {[$source yCenter] / $tile}]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] ne "u_serializer"} {
+      set sink [$iterm getBBox]
+    }
+  }
+  set sink_column [expr {[$sink xCenter] / $tile}]
+  set sink_row [expr {[$sink yCenter] / $tile}]
+
+  # Guide met5 up the column and along the mux's row, then down to met1
+  add_crossing_guide met5 $column $source_row $column $sink_row $tile
+  add_crossing_guide met5 $sink_column $sink_row $column $sink_row $tile
+  foreach layer {met4 met3 met2 met1} {
+    add_crossing_guide $layer $sink_column $sink_row $sink_column $sink_row $tile
+  }
+  puts "route: [$net getName] guided on met5 from row $source_row to row $sink_row"
 }

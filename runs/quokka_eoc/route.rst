@@ -169,3 +169,114 @@ trees than sign-off does, and it never sees ``scan_out`` as a timed output of
 ``test_clk``. The SRAM address pins failed their 0.04 ns slew limit at every
 corner until the pins were listed under ``[[timing.macro_pin]]``, after which an
 electrical-only run left 83 pins over at ss_100C_1v60 and none at tt or ff.
+
+Run 19, global routing without overflow
+---------------------------------------
+
+Run 19 takes the clock-tree database of run 18 through global routing again
+with the new ``flow/quokka_eoc/route_pre.tcl`` and ``flow/common/route_post.tcl``
+(``make quokka_eoc-grt``). It stops at global routing, so detailed routing and
+sign-off have not been run on it.
+
+Run 18's congestion report named the nets of all 60 overflows, and none of them
+is a lane, a strap or a pocket crossing. Of its 57 marked gcells, 55 are on
+``ref_clk``, ``link_p`` and ``link_n``, whose bottom-edge pins already overlap their macro pins on met5. The
+global router still took each of them about 40 um up through the keep-out, and
+every step up needs vertical capacity, which met5 does not have and met1 to
+met4 are blocked there. The other two are at ``clk_out``: the pin sits on
+the macro's top edge inside the keep-out, and the router found no way out of
+its gcell. It then took the net about 700 um round the keep-out to the clock mux
+that sits 41 um straight above the pin. The picture shows the markers and these
+guides of run 18 around the serializer.
+
+.. image:: serializer_overflow.png
+
+The fix is in the routing hooks:
+
+* The nine pad nets are special during routing, so neither router takes them,
+  and the hook after detailed routing draws their met5 wires as before.
+* ``clk_out`` is special during global routing. After the last incremental
+  route, it is made a signal net again with guides straight up its column on
+  met5 and along the mux's row, then down to met1 at the mux. The detailed
+  router must take met5 across its direction there, so this is the first thing
+  to check after detailed routing.
+* ``-allow_congestion`` is gone, and the antenna repair runs again
+  (``repair_antennas -iterations 5 -ratio_margin 30``).
+* Repair after global routing uses a 50% slew margin and a 20% capacitance
+  margin. Before the diodes, ``test_mode`` gets a ``buf_8`` at its port and is
+  freed from case analysis for one ``repair_design``, then ``repair_timing``
+  runs again. The diodes are the last placement change.
+
+The first two attempts stopped at the end of the antenna repair::
+
+   [INFO GRT-0015] Inserted 110 diodes.
+   [ERROR EST-0104] inconsistent parasitics state
+
+The resizer stops with EST-0104 when it starts on stale parasitics, which the
+diodes of the last pass leave behind. Which command met them was not isolated.
+With the electrical repair moved ahead of the antenna repair, so that only
+``check_antennas`` and the timing report follow it, the stage ran through.
+
+Run 19's log::
+
+   Total          1681838        317133           18.86%             0 /  0 /  0
+   [INFO RSZ-0034] Found 1522 slew violations.
+   [INFO RSZ-0038] Inserted 441 buffers in 381 nets.
+   route: test_mode buffered at its port
+   [INFO RSZ-0034] Found 15 slew violations.
+   [INFO GRT-0012] Found 811 antenna violations.
+   [INFO GRT-0302] Inserted 699 jumpers for 579 nets.
+   [INFO GRT-0015] Inserted 1327 diodes.
+   ...
+   [INFO GRT-0015] Inserted 68 diodes.
+   route: serializer_clock guided on met5 from row 41 to row 48
+   [INFO ANT-0002] Found 4 net violations.
+   worst slack max 0.206
+   worst slack min 0.039
+
+The electrical figures come from ``report_check_types -max_slew
+-max_capacitance`` on the global routes, one corner a session with that
+corner's cell, serializer and partition Liberty (the SRAM's typical view at
+both) and the flow's SDC of the stage, so ``test_mode`` is held at 0 there.
+
+.. list-table:: Global routing of runs 18 and 19
+   :header-rows: 1
+
+   * - Figure
+     - Run 18
+     - Run 19
+   * - Overflow
+     - 60 (allowed)
+     - 0
+   * - Antenna nets (``check_antennas``)
+     - 677 (repair left out)
+     - 4
+   * - Pins over 1.5 ns slew, ss_100C_1v60
+     - 11 (worst ``wire9551/A`` 2.00 ns, ``test_mode`` 1.92 ns)
+     - 0
+   * - Drivers over their capacitance limit, ss_100C_1v60
+     - 2 (``dout1[19]`` and ``dout1[5]`` of ``u_hit_buffer_0``, 29 fF against 28 fF)
+     - 0
+   * - Drivers over their capacitance limit, tt_025C_1v80
+     - the same 2
+     - 0
+   * - Setup, ss_100C_1v60 (flow)
+     - +0.176 ns
+     - +0.206 ns
+   * - Hold (flow)
+     - +0.051 ns
+     - +0.039 ns
+   * - Diodes and jumpers
+     - none
+     - 2,203 diodes, 805 jumpers
+
+The four nets left over the antenna ratio are SRAM inputs of the event queues
+(``u_event_queue_0/u_sram/net8214``, ``u_event_queue_1/u_sram/net8203``,
+``net10201`` and ``net10202``), with side-area ratios above 11,000 that the
+fifth pass did not bring down. Hold came out at +0.039 ns, under the flow's
+0.05 ns margin but met. The sign-off figures of run 18 (83 pins over the slew
+limit, 17 drivers over their capacitance) were measured on extracted wires
+after detailed routing, so run 19 is not comparable with them until it is
+routed and signed off. Not yet checked: detailed routing of ``clk_out`` along
+its hand-made guides, the pad nets' wires from the hook after detailed
+routing, and sign-off's antenna, LVS and electrical checks.
