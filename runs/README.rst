@@ -290,3 +290,13 @@ tool's lines, the cause and the fix.
      -
      - 212,770 (after the tree)
      - ``colgroup/clock_tree.rst``
+   * - quokka_eoc
+     - 19 (run 18's clock tree, routing hooks reworked)
+     - global routing
+     - +0.206
+     - 0
+     - +0.039
+     - 0
+     -
+     -
+     - ``quokka_eoc/route.rst``
