@@ -3,6 +3,15 @@
 source $::env(PROJECT_ROOT)/flow/common/padding.tcl
 set block [ord::get_db_block]
 
+# Take the non-default rules off the clock nets
+# The incremental route after repair_design stopped with GRT-0183 (heap
+# underflow during 3D maze routing) on a gated clock net with the tree's rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Layer adjustments
 # The SRAMs and partitions block met1 to met4 over most of the die, so the lower
 # layers keep more of their capacity here than in the partition.
