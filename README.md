@@ -10,7 +10,8 @@ and the serializer macro, and four copies of the hardened partition `colgroup`.
 
 ![Routed top: four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit `fa859cd`. `make
+**Status: not signed off.** The RTL was frozen at commit `fa859cd`; two
+partition changes for routing followed (`doc/specification.rst`, RTL freeze). `make
 signoff` has run once from an empty build folder (commit `e3a7926`), and the
 top was then built again at commit `427e812` after that run showed a fault in
 the top's flow constraints (`runs/make_signoff.rst`). Both `signoff run`s end
@@ -21,6 +22,38 @@ iterations and leaves 1,446 router markers, which carry its routing, DRC, LVS
 and antenna misses. Flat across both levels, setup and hold pass at
 ss_100C_1v60 and ff_n40C_1v95, but the main clock reaches the top's gated
 hit-buffer writers 6.67 ns after its source, against 5.5 ns.
+
+### Since that run (not yet built to GDS or signed off)
+
+The changes below are committed and judged only at global routing or earlier.
+The figures in the table still come from the runs named under it.
+
+- Partition routing (`runs/colgroup/routing_demand.rst`): the arbiter ranks in
+  two levels (proven equal to the pair matrix by `make arbiter-equivalence`),
+  the granted record is chained inside the column queues towards the middle,
+  and the column pins are spread over their columns. The partition shrinks to
+  15,076 synthesized cells and 82 rows, and global routing ends with no
+  overflow with met1's adjustment back at 0.30. After one round of antenna
+  diodes the granted-record chain misses setup by 1.515 ns, and no repair
+  after the diodes has worked yet.
+- Partition clock tree along the strip (`runs/colgroup/clock_tree.rst`): port
+  skew -0.208 to +0.041 ns and clock slew 142 ps at global routing, but four
+  column-input registers miss setup by up to 0.278 ns after hold repair.
+- Top clock (`runs/quokka_eoc/clock_tree.rst`): gated branches rebuilt, top
+  flops at 3.10 to 4.83 ns at the tree step, 13 clock pins over 150 ps.
+- Top routing (`runs/quokka_eoc/route.rst`, run 19): no overflow without
+  `-allow_congestion`, antenna repair on, no slew or capacitance miss on the
+  global routes. Not yet run together with the new clock tree.
+- Scan chains balanced at both levels (`runs/checks.rst`); `make scan-check`
+  now fails a level whose chains differ by over 10%, so it fails on the routed
+  netlists of the table until both levels are built again.
+- Shift-mode hold at the top: a scripted ECO on the routed top (the detailed
+  router stopped with DRT-1010 on its own wires as read back) and a repair
+  after the clock tree (OpenROAD crashed, signal 11, while the shift SDC
+  replaced the flow SDC) were both tried and are not in the flow. The misses
+  stay open.
+- Not yet run on the partition's new outline: the top's flow, flat timing,
+  both sign-off runs and `make signoff` from an empty build folder.
 
 ## Targets
 
@@ -58,7 +91,7 @@ that (see the last row).
 | Flat timing across both levels, func, extracted | 0 ns | setup +0.008 ns (ss), hold +0.032 ns (ff) | `make flat-timing` | met |
 | Static IR drop, both levels added | 3% (2% top, 1% partition) | 0.819% (top 0.807%, partition 0.012%) | `make ir-total` | met |
 | Power, workload, top with four partitions | | 137 mW | top sign-off | |
-| Scan shift through all ten chains | pass | pass | `make scan-check` | met |
+| Scan shift through all ten chains | pass | pass on the routed netlists; their chains (2,556 and 1,798 in the partition) now break the 10% balance rule | `make scan-check` | open |
 | No unknown control output after reset | pass | pass | `make four-state-check` | met |
 | Mutants, all / control | | partition 100% / 95%, top 96.7% / 100% | both sign-off runs | met |
 | Coverage, lines / branches | 90% | partition 100% / 100%, top 100% / 98.3% | both sign-off runs | met |
