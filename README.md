@@ -131,7 +131,7 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the partition's flow through global placement with the floorplan, scan
 and supply checks, the partition's placement and its abstract from it, the top's
 synthesis, and `signoff run --early` on both levels. From a clean clone with an
-empty HOME it passed in 18 min 1 s at commit `cfc9bd9`.
+empty HOME it passed in 16 min 21 s at commit `80a5d6d`.
 
 | Command | Does |
 |---|---|
