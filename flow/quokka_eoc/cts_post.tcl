@@ -307,6 +307,211 @@ foreach entry $far_nets {
   }
 }
 puts "cts: $far_buffers buffers for sinks far from their tree buffer"
+
+# Move a point out of the macros and blockages
+proc outside_macros {x y} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDefUnits])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set inside 0
+    foreach box $boxes {
+      set left [expr {[$box xMin] / $dbu - 4.0}]
+      set right [expr {[$box xMax] / $dbu + 4.0}]
+      set bottom [expr {[$box yMin] / $dbu - 4.0}]
+      set top [expr {[$box yMax] / $dbu + 4.0}]
+      if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+        continue
+      }
+      set inside 1
+      set exits [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -real -index 0 $exits] 0] - x y
+    }
+    if {!$inside} {
+      break
+    }
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin] / $dbu + 5.0), [$core xMax] / $dbu - 10.0)}]
+  set y [expr {min(max($y, [$core yMin] / $dbu + 3.0), [$core yMax] / $dbu - 3.0)}]
+  return [list $x $y]
+}
+
+# Move the builder's branch buffers to their loads
+# The builder's branch points fell on the SRAMs and the serializer, and once
+# legalized its last branch buffers lay up to 1 mm from their loads. In routed
+# top run 22 one drove 39 loads over 0.72 pF, with 1.5 ns of slew at
+# ss_100C_1v60 on the clock gates that it fed. Each branch buffer, from the
+# last level up, moves to the centre of its loads, outside the macros.
+set branches {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(\d+)_} [$inst getName] - level] && $level > 0} {
+    lappend branches [list $level $inst]
+  }
+}
+set moved 0
+foreach entry [lsort -integer -decreasing -index 0 $branches] {
+  set inst [lindex $entry 1]
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set x [expr {$x + [$box xCenter] / $dbu}]
+      set y [expr {$y + [$box yCenter] / $dbu}]
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    continue
+  }
+  lassign [outside_macros [expr {$x / $loads}] [expr {$y / $loads}]] x y
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x / $dbu) + abs($y - $old_y / $dbu) > 50.0} {
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "cts: $moved of [llength $branches] branch buffers moved to their loads"
+detailed_placement
+
+# Collect the registers below a tree net
+proc tree_registers {net} {
+  set registers {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {clkbuf|clkinv|clkdlybuf|dlclkp} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers [sta_name $inst]/CLK
+      }
+    }
+  }
+  return $registers
+}
+
+# Average the clock arrival over pins
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# Time the tree as built
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+estimate_parasitics -placement
+
+# Delay the top's ring tree
+# Every register runs on test_clk in shift mode, and the ring segment's port
+# registers came up to 2.49 ns before the mean of all port registers at
+# ss_100C_1v60 (routed top run 22, limit 1.5 ns), since the ring tree has three
+# levels and the main tree six. Delay cells ahead of the ring tree's root bring
+# the mean of its registers to within 0.35 ns of the main tree's.
+set ring_root [$block findInst clkbuf_0_ring_clock]
+set main_root [$block findInst clkbuf_0_clk]
+set ::main_registers [tree_registers [[$main_root findITerm X] getNet]]
+set ring_registers [tree_registers [[$ring_root findITerm X] getNet]]
+set ring_box [$ring_root getBBox]
+set ring_delays 0
+while {$ring_delays < 8} {
+  set gap [expr {[mean_arrival $::main_registers] - [mean_arrival $ring_registers]}]
+  puts [format "cts: ring tree %.3f ns ahead of the main tree after %d delay cells" $gap $ring_delays]
+  if {$gap < 0.35} {
+    break
+  }
+  insert_buffer -load_pins [get_pins clkbuf_0_ring_clock/A] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 \
+    -location [list [expr {[$ring_box xMin] / $dbu - 10.0}] [expr {[$ring_box yMin] / $dbu}]] \
+    -buffer_name ring_tree_delay -net_name ring_tree_delay_net
+  incr ring_delays
+  estimate_parasitics -placement
+}
+
+# Delay early port registers
+# Port budgets count from the mean clock arrival at the registers on port
+# paths, and each must lie within 0.5 ns of it. In routed top run 22 a scan
+# chain's first register came 0.61 ns early at ss_100C_1v60. A main-tree
+# register more than 0.3 ns early here gets a delay cell on its clock pin, and
+# one more than 0.3 ns late takes its clock from above its buffer, in up to
+# two rounds.
+set ::port_registers {}
+proc add_port_registers {pins} {
+  foreach pin $pins {
+    set register [get_full_name [$pin instance]]/CLK
+    if {$register in $::main_registers && $register ni $::port_registers} {
+      lappend ::port_registers $register
+    }
+  }
+}
+foreach path [find_timing_paths -from [get_ports {cmd_trigger cmd_valid cmd_code[*] scan_in[*]}] \
+    -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  add_port_registers [list [$path pin]]
+}
+foreach path [find_timing_paths -to [get_ports {scan_out[*]}] -group_path_count 1000 -endpoint_path_count 1000] {
+  add_port_registers [list [lindex [[$path path] pins] 0]]
+}
+set port_delays 0
+set port_hoists 0
+for {set round 1} {$round <= 2} {incr round} {
+  set port_mean [mean_arrival $::port_registers]
+  foreach register $::port_registers {
+    set offset [expr {[get_property [get_pins $register] arrival_max_rise] - $port_mean}]
+    if {$offset < -0.3} {
+      set location [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $register]]] getLocation]
+      insert_buffer -load_pins [get_pins $register] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 \
+        -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
+        -buffer_name port_clock_delay -net_name port_clock_delay_net
+      puts [format "cts: %s %.3f ns early, delayed" $register [expr {-$offset}]]
+      incr port_delays
+    } elseif {$offset > 0.3} {
+
+      # Take a late register's clock from above its buffer
+      set clock_pin [sta::sta_to_db_pin [get_pins $register]]
+      set driver [[$clock_pin getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+        set source [[[$driver getInst] findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $source
+        puts [format "cts: %s %.3f ns late, taken from above its buffer" $register $offset]
+        incr port_hoists
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+set arrivals [lsort -real [lmap register $::port_registers {get_property [get_pins $register] arrival_max_rise}]]
+puts [format "cts: %d port registers, %d delay cells, %d taken from above, now from %.3f to %.3f ns about a mean of %.3f ns" \
+  [llength $::port_registers] $port_delays $port_hoists [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $::port_registers]]
+global_connect
 detailed_placement
 
 # Repair with the tree and trunks built

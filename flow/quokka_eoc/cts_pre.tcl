@@ -19,6 +19,53 @@ foreach mux {u_clock_mux_main u_clock_mux_ring} offset {-10.0 10.0} {
   }
 }
 
+# Buffer the SRAM inputs at their pins
+# The SRAM view gives each input 0.06 um2 of gate, so a long met3 wire into an
+# address pin broke the antenna ratio even with 22 diodes beside the pin (routed
+# top run 22, ratio 14,870 against at most 11,600 with any number of diodes).
+# Each driven input gets a buffer just outside its pin, so only a stub reaches
+# the SRAM and the long wire ends on a standard cell. The stubs are held, so
+# that repair neither removes the buffers nor buffers the stubs. A held buffer
+# stopped hold repair at global routing (RSZ-3006), which buffers its input.
+set sram_buffers {}
+foreach sram [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *] {
+  set sram_inst [$block findInst [get_full_name $sram]]
+  set outline [$sram_inst getBBox]
+  foreach iterm [$sram_inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+
+    # Step out from the nearest edge
+    set pin [$iterm getBBox]
+    set x [expr {[$pin xCenter] / double($dbu)}]
+    set y [expr {[$pin yCenter] / double($dbu)}]
+    set gaps [dict create \
+      left [expr {[$pin xMin] - [$outline xMin]}] right [expr {[$outline xMax] - [$pin xMax]}] \
+      bottom [expr {[$pin yMin] - [$outline yMin]}] top [expr {[$outline yMax] - [$pin yMax]}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    switch $edge {
+      left {set x [expr {[$outline xMin] / double($dbu) - 5.0}]}
+      right {set x [expr {[$outline xMax] / double($dbu) + 1.0}]}
+      bottom {set y [expr {[$outline yMin] / double($dbu) - 4.0}]}
+      top {set y [expr {[$outline yMax] / double($dbu) + 1.0}]}
+    }
+    set pin_name [get_full_name $sram]/[[$iterm getMTerm] getName]
+    lappend sram_buffers [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell sky130_fd_sc_hd__buf_2 \
+      -location [list $x $y] -buffer_name sram_pin_buffer -net_name sram_pin_net]
+  }
+}
+global_connect
+foreach buffer $sram_buffers {
+  set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+}
+puts "cts: [llength $sram_buffers] SRAM inputs buffered at their pins"
+
 # Size up each mux's output gate
 # It drives the trunks' roots and the tree's root, which can lie 300 um apart.
 foreach pin [get_pins {u_clock_mux_main/*/Y u_clock_mux_ring/*/Y}] {
