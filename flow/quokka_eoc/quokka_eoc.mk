@@ -1,7 +1,7 @@
 # Quokka-EOC top level
 
 .PHONY: quokka_eoc-supply-eco quokka_eoc quokka_eoc-synth quokka_eoc-floorplan quokka_eoc-place quokka_eoc-cts quokka_eoc-shift-hold quokka_eoc-shift-hold-report quokka_eoc-grt quokka_eoc-route \
-  quokka_eoc-final quokka_eoc-early \
+  quokka_eoc-eco quokka_eoc-final quokka_eoc-early \
   quokka_eoc-picture quokka_eoc-clean
 
 QUOKKA_WORK = $(CURDIR)/build/quokka_eoc
@@ -158,12 +158,25 @@ quokka_eoc-route: quokka_eoc-grt
 	$(call run_stage,$(QUOKKA_STAMPS)/route,$(QUOKKA_STAMPS)/grt flow/quokka_eoc/route_post_detail.tcl flow/common/antenna_rounds.tcl,ROUTE_CORES=$(ROUTE_CORES) ITER=$(QUOKKA_ROUTE_ITERATIONS),$(QUOKKA_RESULTS)/5_route.odb,\
 	  $(QUOKKA_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(QUOKKA_ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	  POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/quokka_eoc/route_post_detail.tcl \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  && cp $(QUOKKA_RESULTS)/5_route.odb $(QUOKKA_RESULTS)/5_route_routed.odb)
+
+# Clock ECO on the routed top
+# The cells of the list go in front of their pins on the routed database, and
+# only the changed nets are routed again. The final stage reads the result.
+QUOKKA_ECO_LIST = flow/quokka_eoc/clock_eco.txt
+quokka_eoc-eco: quokka_eoc-route
+	$(call run_stage,$(QUOKKA_STAMPS)/eco,$(QUOKKA_STAMPS)/route flow/quokka_eoc/clock_eco.tcl $(QUOKKA_ECO_LIST),ROUTE_CORES=$(ROUTE_CORES),$(QUOKKA_RESULTS)/5_route.odb,\
+	  ECO_IN=$(QUOKKA_RESULTS)/5_route_routed.odb ECO_OUT=$(QUOKKA_RESULTS)/5_route.odb ECO_LIST=$(QUOKKA_ECO_LIST) \
+	  ECO_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib ECO_REPORTS=$(QUOKKA_REPORTS) ECO_THREADS=$(ROUTE_CORES) \
+	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	  openroad -no_init -no_splash -exit flow/quokka_eoc/clock_eco.tcl > $(QUOKKA_WORK)/logs/clock_eco_$(QUOKKA_VARIANT).log 2>&1 \
+	  || { tail -20 $(QUOKKA_WORK)/logs/clock_eco_$(QUOKKA_VARIANT).log; exit 1; })
 
 # Final database, GDS and netlist where sign-off reads them
 QUOKKA_FINAL = $(QUOKKA_WORK)/final
-quokka_eoc-final: quokka_eoc-route
-	$(call run_stage,$(QUOKKA_STAMPS)/final,$(QUOKKA_STAMPS)/route,,$(QUOKKA_RESULTS)/6_final.gds,\
+quokka_eoc-final: quokka_eoc-eco
+	$(call run_stage,$(QUOKKA_STAMPS)/final,$(QUOKKA_STAMPS)/eco,,$(QUOKKA_RESULTS)/6_final.gds,\
 	  $(QUOKKA_ORFS) do-finish do-gds)
 	@mkdir -p $(QUOKKA_FINAL)
 	cp $(QUOKKA_RESULTS)/6_final.odb $(QUOKKA_FINAL)/quokka_eoc.odb
