@@ -63,7 +63,13 @@ foreach net $nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -output_maze $::env(ECO_REPORTS)/eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Repair antennas and draw the pad wires again
+# The incremental route drops the met5 wires that the routing stage drew from
+# the reference clock and link pins to the serializer.
+source $::env(PROJECT_ROOT)/flow/quokka_eoc/route_post_detail.tcl
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)

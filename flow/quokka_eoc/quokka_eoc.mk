@@ -166,7 +166,9 @@ quokka_eoc-route: quokka_eoc-grt
 # only the changed nets are routed again. The final stage reads the result.
 QUOKKA_ECO_LIST = flow/quokka_eoc/clock_eco.txt
 quokka_eoc-eco: quokka_eoc-route
-	$(call run_stage,$(QUOKKA_STAMPS)/eco,$(QUOKKA_STAMPS)/route flow/quokka_eoc/clock_eco.tcl $(QUOKKA_ECO_LIST),ROUTE_CORES=$(ROUTE_CORES),$(QUOKKA_RESULTS)/5_route.odb,\
+	$(call run_stage,$(QUOKKA_STAMPS)/eco,$(QUOKKA_STAMPS)/route flow/quokka_eoc/clock_eco.tcl $(QUOKKA_ECO_LIST) \
+	  flow/quokka_eoc/route_post_detail.tcl flow/common/antenna_rounds.tcl,ROUTE_CORES=$(ROUTE_CORES),$(QUOKKA_RESULTS)/5_route.odb,\
+	  PROJECT_ROOT=$(CURDIR) REPORTS_DIR=$(QUOKKA_REPORTS) RESULTS_DIR=$(QUOKKA_RESULTS) DETAILED_ROUTE_END_ITERATION=$(QUOKKA_ROUTE_ITERATIONS) \
 	  ECO_IN=$(QUOKKA_RESULTS)/5_route_routed.odb ECO_OUT=$(QUOKKA_RESULTS)/5_route.odb ECO_LIST=$(QUOKKA_ECO_LIST) \
 	  ECO_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib ECO_REPORTS=$(QUOKKA_REPORTS) ECO_THREADS=$(ROUTE_CORES) \
 	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \

@@ -310,3 +310,60 @@ Not done or unchecked
   NUM_CORES=3`` still runs with 4 threads. These runs called the flow's own
   targets with 3 threads and wrote the stage stamps the way ``run_stage``
   does.
+
+Branch buffers, ring delay and port registers (runs 23 and 24)
+--------------------------------------------------------------
+
+Sign-off of run 22 failed electrical on 21 clock-gate clock pins at 1.535 ns
+of slew at ss_100C_1v60. They hung on ``clknet_4_10__leaf_clk``, whose
+last-level H-tree buffer stood at (4806, 537) um while its 39 loads lay between
+x = 3449 and 4092 um, under the SRAM row. The net carried 0.72 pF, and the
+buffer's own output slew was 0.998 ns. The builder had placed its branch points
+on the SRAMs and the serializer, and legalization had pushed the buffers to the
+band above the SRAM row. ``cts_post.tcl`` now moves each branch buffer (every
+level but the root), from the last level up, to the centre of its loads, and
+out of any macro or blockage by the shortest way. At the tree step of run 23,
+26 of 28 branch buffers moved.
+
+The shift-mode port skew of run 22 (2.49 ns against 1.5 ns) came from the ring
+segment's registers, which sat on a three-level ring tree about 1.2 ns ahead of
+the main tree. The hook measures both trees' registers after the tree is built
+and puts delay cells (``clkdlybuf4s50_2``) ahead of the ring tree's root until
+the means are within 0.35 ns. One cell took the gap from 1.164 to 0.222 ns.
+
+The ``clk`` port registers are aligned last. The hook collects the main-tree
+registers on the paths from the command inputs and scan inputs and on the paths
+to the scan outputs, gives each one more than 0.3 ns before their mean a delay
+cell (``clkdlybuf4s25_1``), and takes a register more than 0.3 ns late off its
+leaf buffer onto the buffer's input net. A clock gate is never delayed, because
+its registers would move with it. At the tree step of run 23, 7 delay cells and
+one move brought 24 registers to 4.165 to 4.634 ns about a mean of 4.447 ns.
+
+.. list-table:: Sign-off, ss_100C_1v60 unless noted
+   :header-rows: 1
+
+   * - Figure
+     - Run 22
+     - Run 23
+   * - Worst slew, clock-gate clock pins
+     - 1.535 ns (21 pins over 1.5 ns)
+     - within 1.5 ns (check passes)
+   * - Clock-pin slew, tt_025C_1v80
+     - 150.67 ps (8 pins over)
+     - 147.99 ps
+   * - ``clk`` port skew, func
+     - 0.608 ns
+     - 0.701 ns (chain-0 tail of the trigger store)
+   * - ``test_clk`` port skew, shift
+     - 2.489 ns (33 of 58 registers over)
+     - 1.893 ns (1 of 58, ``config_request_reg``)
+   * - Mean arrival at the port registers, ``clk`` / ``test_clk``
+     - 4.047 / 4.728 ns
+     - 4.325 / 5.029 ns
+
+The hook's list of port registers missed the chain-0 tail
+(``u_merge_unit/u_trigger_store/bits[123]_reg``), whose path to
+``scan_out[0]`` the flow's query did not return, and it does not align the ring
+tree's port registers against the main tree's. Both registers got their delay
+cells in the clock ECO stage on the routed database instead
+(``flow/quokka_eoc/clock_eco.txt``).
