@@ -370,3 +370,13 @@ tool's lines, the cause and the fix.
      - 0
      - 327,781
      - ``quokka_eoc/route.rst``
+   * - quokka_eoc
+     - 23 (d33c784, from the tree step of run 22's placement), sign-off
+     - GDS, full ``signoff run`` (FAIL: clocks, port skew)
+     - +0.592 (ss)
+     - 0
+     - +0.120 (ff, shift)
+     - 0
+     - 0
+     - 325,772
+     - ``quokka_eoc/route.rst``, ``quokka_eoc/clock_tree.rst``

@@ -330,3 +330,66 @@ hold around it). Its sign-off run passes setup (+0.620 ns at ss) and hold
 clock-gate clock pins at 1.535 ns of slew, the top's port skew (0.608 ns
 against 0.5 ns) and shift port skew (2.49 ns against 1.5 ns), and clock slew
 of 150.67 ps on 8 pins.
+
+Runs 23 and 24, SRAM pin buffers, tree repair and the clock ECO
+---------------------------------------------------------------
+
+Run 23 (commit d33c784, the clock tree and global routing of run 22's placement
+built again) buffers every driven SRAM input at its pin. In run 22 the two nets
+left over the antenna ratio ran about 300 and 500 um of met3 into an SRAM
+address pin, whose view gives 0.06 um2 of gate. One of them had 22 diodes
+beside the pin and still read 14,870 against the rule's ceiling of 11,600,
+which no number of diodes raises. Each of the 312 driven SRAM inputs now gets a
+``buf_2`` just outside its pin, and the stub from the buffer to the pin is held
+(``dont_touch`` on the net), so repair neither removes the buffer nor buffers
+the stub. Holding the buffer itself stopped hold repair at global routing
+(RSZ-3006), since repair buffers the buffer's input.
+
+Global routing of run 23 ended without overflow, with setup +0.250 ns and hold
++0.207 ns on the global routes. After detailed routing (no marker after the
+seventh iteration), the own antenna rounds found 136 nets, then 22, 5 and 0.
+
+.. list-table:: Sign-off of run 23
+   :header-rows: 1
+
+   * - Check
+     - Run 22
+     - Run 23
+   * - Antenna
+     - 2 nets over (SRAM address, met3)
+     - pass
+   * - Electrical, ss_100C_1v60
+     - 21 clock-gate pins over 1.5 ns
+     - pass
+   * - Clocks
+     - port skew 0.608 ns (clk), 2.489 ns (test_clk, shift), 8 pins over 150 ps
+     - port skew 0.701 ns (clk), 1.893 ns (test_clk, shift); slew pass (147.99 ps)
+   * - Setup / hold, worst
+     - +0.620 / +0.150 ns
+     - +0.592 / +0.120 ns
+   * - IR drop, VPWR
+     - 0.783%
+     - 0.778%
+   * - Routing markers, DRC, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+
+Run 24 is run 23's routed database after the clock ECO stage
+(``flow/quokka_eoc/clock_eco.tcl`` with ``flow/quokka_eoc/clock_eco.txt``),
+which ``make quokka_eoc-final`` now runs between detailed routing and the final
+stage. It puts a ``clkdlybuf4s15_1`` in front of the chain-0 tail register's
+clock pin (0.70 ns early against the 0.5 ns window) and a ``clkdlybuf4s25_1``
+in front of ``config_request_reg``'s (1.89 ns early in shift against 1.5 ns),
+and a ``dlygate4sd3_1`` in front of each register's scan input, which had 0.26
+to 0.28 ns of hold at ff_n40C_1v95. The stage removes the fillers, places the
+four cells with every other cell locked, routes the changed nets again, runs
+the antenna rounds and fills. Its detailed route ended with no marker and no
+antenna violation. The first version of the stage lost the met5 wires from the
+link and reference-clock pins to the serializer, which sign-off's parasitics
+check showed as 9 nets without parasitics, so the stage now also runs the
+routing stage's post-route script, which draws them again.
+
+Run 24 was made by calling the ECO script and the flow's final stage by hand on
+a copy of run 23's variant, because the stage stamps of run 23 did not match a
+comment change in ``cts_post.tcl`` made after its tree step. The comment is the
+only difference.
