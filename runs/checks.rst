@@ -551,3 +551,13 @@ sessions (func and ring setup +0.072 ns at ss_100C_1v60 and hold +0.053 ns at
 ff_n40C_1v95, shift setup +2.022 ns and hold +0.026 ns, insertion 5.015 ns),
 and ``make scan-check``, ``make four-state-check`` and ``make ir-total`` (VPWR
 0.790% with both levels added) pass.
+
+On top run 24 with partition run 9, ``make own-checks`` passes: arbiter
+equivalence, scan shift on both chains of the partition and all ten of the
+top, four-state, and flat timing in all six sessions (func and ring setup
++0.072 ns at ss_100C_1v60 and hold +0.053 ns at ff_n40C_1v95, shift setup
++1.855 ns and hold +0.031 ns). The main clock's worst insertion is 5.491 ns at
+``u_hit_buffer_2/read_data[27]_reg`` at ss_100C_1v60, 9 ps inside the 5.5 ns
+limit, since the moved branch buffers of run 23 lengthened the path to the hit
+buffers' read registers (5.015 ns on run 22). ``make ir-total`` gives 0.786%
+for VPWR with both levels added.

@@ -10,44 +10,46 @@ and the serializer macro, and four copies of the hardened partition `colgroup`.
 
 ![Routed top: four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
 
-**Status: the partition is signed off, the top is not.** The RTL was frozen at
-commit `fa859cd`; two partition changes for routing followed
-(`doc/specification.rst`, RTL freeze). The partition `colgroup` passes its
-`signoff run` (SIGNOFF PASS, recorded in `runs/signoff.csv`) with the flow of
-commit `08305f9`: no router marker, DRC and LVS clean, no antenna violation,
-setup +0.063 ns and hold +0.029 ns (`runs/colgroup/detailed_route.rst`, run 9).
-The top `quokka_eoc` reached GDS on that partition (run 22, flow of commit
-`3208789`, with the supply ECO of `baa0259` applied to its final database), and
-its `signoff run` ends in FAIL. Setup and hold pass in every mode at every
-corner, shift mode included, and routing, DRC, LVS, IR and the supply grid
-pass. What stays open is listed in `signoff/pending` and below.
+**Status: both levels are signed off.** The RTL was frozen at commit
+`fa859cd`; two partition changes for routing followed (`doc/specification.rst`,
+RTL freeze). The partition `colgroup` passes its `signoff run` (SIGNOFF PASS,
+recorded in `runs/signoff.csv`) with the flow of commit `08305f9`: no router
+marker, DRC and LVS clean, no antenna violation, setup +0.063 ns and hold
++0.029 ns (`runs/colgroup/detailed_route.rst`, run 9). The top `quokka_eoc`
+passes its `signoff run --record` (SIGNOFF PASS) on run 24, built with the
+flow of commit `19c49cd` on that partition's views: setup +0.592 ns, hold
++0.120 ns, antennas, slew, port skew and clock slew within their limits, no
+router marker, DRC and LVS clean (`runs/quokka_eoc/route.rst`). Run 24 is run
+23's routed database after the clock ECO stage, which `make quokka_eoc-final`
+runs between detailed routing and the final stage.
 
-### Open at the top
+### Weak points
 
-- Two SRAM address nets over the antenna ratio after five rounds of repair.
-- 21 clock pins of head engine 3's clock gates at 1.535 ns of slew at
-  ss_100C_1v60 (limit 1.5 ns).
-- Port skew 0.608 ns at the `clk` port registers (limit 0.5 ns with macros),
-  2.49 ns for `test_clk` in shift (limit 1.5 ns, the ring segment's port
-  registers on the ring tree), and clock-pin slew 150.67 ps on 8 pins.
-- The sign-off run's crossing entry for the ring's scan-out named the wrong
-  register. The entry now names any ring-segment register, and that check
-  passes on run 22 (`--only crossings`), but the full run has not been
-  repeated.
-- Run 22's own flow did not connect the shift-hold delay cells' supplies,
-  because `global_connect` passes over `dont_touch` cells. The flow connects
-  them before the hold since commit `03a4e39`, which no run has used yet.
-  `make quokka_eoc-supply-eco` connected them on run 22's final database.
+- Four figures sit close to their limits: flat main-clock insertion 5.491 ns
+  (limit 5.5 ns, at a hit buffer's read register), port skew for `test_clk`
+  in shift 1.413 ns (limit 1.5 ns), clock-pin slew 147.99 ps (limit 150 ps),
+  and the top's hold +0.120 ns at ff_n40C_1v95 in shift.
+- The ECO stage's list (`flow/quokka_eoc/clock_eco.txt`) names two registers
+  from run 23's figures. The tree step's own port-register alignment did not
+  find the chain-0 tail register and does not align the ring tree's port
+  registers, so a changed placement needs the list renewed.
+- The top's timing rests on the SRAMs' typical-only view with 10% derates.
+- Run 24 was made by calling the ECO script and the final stage by hand on a
+  copy of run 23's folder, since run 23's stage stamps predate a comment change
+  in `flow/quokka_eoc/cts_post.tcl`. A `make signoff` in a fresh clone
+  reproduced partition run 9 and top run 23 with identical netlists (see
+  `runs/make_signoff.rst`).
 
 ## Targets
 
 The partition's figures come from its `signoff run --record` of 2026-12-24
 (SIGNOFF PASS), on run 9 of `runs/colgroup/detailed_route.rst`, built with the
-flow of commit `08305f9`. The top's come from its `signoff run` of the same day
-on run 22 (`runs/quokka_eoc/route.rst`), built with the flow of commit
-`3208789` on that partition's views, and the own checks ran on those outputs.
-The top's timing rests on the SRAMs' typical-only model and the partition's
-Liberty views, so its figures are estimates in that sense.
+flow of commit `08305f9`. The top's come from its `signoff run --record` of
+2026-12-25 (SIGNOFF PASS) on run 24 (`runs/quokka_eoc/route.rst`), built with
+the flow of commit `19c49cd` on that partition's views, and `make own-checks`
+ran on those outputs (`runs/checks.rst`). The top's timing rests on the SRAMs'
+typical-only model and the partition's Liberty views, so its figures are
+estimates in that sense.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -58,20 +60,20 @@ Liberty views, so its figures are estimates in that sense.
 | Partition starting utilization | 50% | 50% (84 rows, 1565.38 x 233.92 um) | floorplan generator | met |
 | Top starting utilization | 45% | 45% (6340 x 946.56 um) | floorplan generator | met |
 | Channels between partitions | 20 um | 19.32 to 19.78 um | floorplan check | met |
-| Setup, func and ring, ss, extracted | 0 ns | partition +0.063 ns, top +0.620 ns | both sign-off runs | met |
-| Hold, func and ring, every corner, extracted | 0 ns | partition +0.029 ns, top +0.164 ns (ff) | both sign-off runs | met |
-| Shift mode, extracted | 0 ns | partition hold +0.050 ns (ff); top hold +0.150 ns (ff), setup +3.54 ns | both sign-off runs | met |
-| Port skew at the port registers | 0.3 ns (0.5 ns with macros) | partition 0.181 ns; top 0.608 ns (clk, func), 2.49 ns (test_clk in shift, against 1.5) | both sign-off runs | partition met, top open |
-| Clock-pin slew, tt | 150 ps | partition 125.9 ps; top 150.67 ps on 8 pins | both sign-off runs | partition met, top open |
+| Setup, func and ring, ss, extracted | 0 ns | partition +0.063 ns, top +0.592 ns | both sign-off runs | met |
+| Hold, func and ring, every corner, extracted | 0 ns | partition +0.029 ns, top +0.139 ns (ff) | both sign-off runs | met |
+| Shift mode, extracted | 0 ns | partition hold +0.050 ns (ff); top hold +0.120 ns (ff), setup +3.44 ns | both sign-off runs | met |
+| Port skew at the port registers | 0.3 ns (0.5 ns with macros; 1.5 ns for test_clk) | partition 0.181 ns; top 0.342 ns (clk), 1.413 ns (test_clk in shift) | both sign-off runs | met |
+| Clock-pin slew, tt | 150 ps | partition 125.9 ps; top 147.99 ps | both sign-off runs | met |
 | Routing markers | 0 | partition 0; top 0 | both sign-off runs | met |
-| Antennas | clean | partition clean; top 2 nets (SRAM address, met3) | both sign-off runs | partition met, top open |
+| Antennas | clean | partition clean; top clean | both sign-off runs | met |
 | LVS | clean | partition clean; top clean | both sign-off runs | met |
 | DRC | clean | partition clean; top clean | both sign-off runs | met |
-| Slew and load, ss | 1.5 ns | partition met (worst 1.388 ns); top 21 clock-gate clock pins over (worst 1.535 ns) | both sign-off runs | partition met, top open |
-| Supply grid and IR | 1% partition, 2% top | partition 0.007%; top 0.783% (VPWR, supply ECO applied), 0.790% with the partition's added by `make ir-total` | both sign-off runs, `make ir-total` | met |
-| Main-clock insertion to any flop, flat | 5.5 ns | 5.015 ns at ss_100C_1v60 at a head-engine flop (partitions 4.715 ns) | `make flat-timing`, `runs/checks.rst` | met |
-| Flat timing across both levels, extracted | 0 ns | every mode passes: func and ring setup +0.072 ns (ss), hold +0.053 ns (ff); shift setup +2.022 ns (ss), hold +0.026 ns (ff) | `make flat-timing`, `runs/checks.rst` | met |
-| Power, workload | | partition 9.45 mW; top with four partitions 129.8 mW | both sign-off runs | |
+| Slew and load, ss | 1.5 ns | partition met (worst 1.388 ns); top met | both sign-off runs | met |
+| Supply grid and IR | 1% partition, 2% top | partition 0.007%; top 0.778% (VPWR), 0.786% with the partition's added by `make ir-total` | both sign-off runs, `make ir-total` | met |
+| Main-clock insertion to any flop, flat | 5.5 ns | 5.491 ns at ss_100C_1v60 at a hit buffer's read register (partitions 4.716 ns) | `make flat-timing`, `runs/checks.rst` | met |
+| Flat timing across both levels, extracted | 0 ns | every mode passes: func and ring setup +0.072 ns (ss), hold +0.053 ns (ff); shift setup +1.855 ns (ss), hold +0.031 ns (ff) | `make flat-timing`, `runs/checks.rst` | met |
+| Power, workload | | partition 9.45 mW; top with four partitions 129.6 mW | both sign-off runs | |
 | Scan shift through all ten chains | pass | pass on the final netlists of both levels (2,177 flops a chain) | `make scan-check` | met |
 | No unknown control output after reset | pass | pass | `make four-state-check` | met |
 | Mutants, all / control | | partition 100% / 95%, top 96.7% / 100% (the survivor: `late_pending` in the merge unit never reset) | both sign-off runs | met |
@@ -126,8 +128,8 @@ documents.
 | `make colgroup-counts` | Cell counts of the partition at each queue depth |
 | `make model` | The Murphi models (outside CI, about 8 minutes) |
 | `bash tb/run_bench.sh [RUN ...]` | The testbench runs, without sign-off |
-
 | `make colgroup-final`, `make quokka_eoc-final` | A level through clock tree, routing and GDS, into `build/LEVEL/final/` |
+| `make quokka_eoc-eco` | The clock ECO on the routed top, from the list in `flow/quokka_eoc/clock_eco.txt` (run by `make quokka_eoc-final`) |
 | `make quokka_eoc-shift-hold`, `make quokka_eoc-shift-hold-report` | The top's shift-mode hold pins after the clock tree (the global-routing stage delays them), and the same sessions on the global routes |
 | `make signoff` | Both levels to GDS, both `signoff run`s and the own checks; fails at the end if any step failed |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
