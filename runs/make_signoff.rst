@@ -1,6 +1,33 @@
 make signoff from an empty build
 ================================
 
+Run of 2026-12-25
+-----------------
+
+``make signoff`` was started at 00:06 UTC in a fresh clone of commit d33c784
+with an empty ``build/`` folder and an empty HOME, at ``nice`` 10 beside the
+development runs, with 4 threads for every step and 8 for detailed routing.
+The partition reached GDS at 00:53 and its views were written at 00:53; the
+top's synthesis ended at 00:54, its tree step at 01:01, and its GDS came after
+detailed routing and the antenna rounds. Both levels' final netlists and the
+partition's LEF are identical to those of partition run 9 and top run 23,
+which were built level by level in the development folder. The partition's
+``signoff run`` gave SIGNOFF PASS. The top's ``signoff run`` was stopped before
+its end, since run 23's figures were already known to fail port skew, and it
+had shown the same misses (clocks OPEN, antenna and electrical failing only on
+their stale pending rows).
+
+The clone was then brought to commit c99b721, which adds the clock ECO stage,
+and ``make signoff`` was started again at 02:21 in the same folder. Every stage
+up to detailed routing was kept by its input hash. The route stage of d33c784
+did not yet keep a copy of the routed database for the ECO, so that copy
+(``5_route_routed.odb``) was made by hand before the restart. The ECO and final
+stages then ran, and the top's netlist is identical to run 24's. The results
+of this second pass follow.
+
+Run of 2026-12-24
+-----------------
+
 ``make signoff`` was run in a fresh clone with an empty ``build/`` folder on
 2026-12-24, started at 04:40 UTC on commit 26ef9bb at 12 threads for detailed
 routing and 4 for every other step. While it ran, only files that its later
@@ -9,7 +36,7 @@ crossing entries and ``signoff/pending``), so the run stands for commit
 e3a7926. The commits after it that change the flow are listed below.
 
 Steps
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +70,7 @@ Steps
      - scan shift (ten chains) and four-state pass, IR total passes, flat timing fails in all six sessions (setup -1.392 ns, clk insertion 6.609 ns)
 
 Fault found in the top's flow SDC
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's repair after the clock tree reported only the path-delay, ``test_clk``
 and asynchronous groups (``timing_cts.rpt``, worst setup +4.79 ns). The flow SDC
@@ -63,7 +90,7 @@ The run took 2 h 43 min (``Elapsed (wall clock) time 2:42:40``) and ended with
 returned OPEN, which the target counts as run.
 
 Top built again
----------------
+~~~~~~~~~~~~~~~
 
 At commit 427e812, on the clean run's partition, the top reached setup +0.008
 ns and hold +0.043 ns in func and ring at every corner, and flat timing passes

@@ -113,10 +113,8 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the partition's flow through global placement with the floorplan, scan
 and supply checks, the partition's placement and its abstract from it, the top's
 synthesis, and `signoff run --early` on both levels. From a clean clone with an
-empty HOME it passed in 19 min 18 s at commit `ab6e439`, beside the flow runs
-of the session. The commits after it change the sign-off configuration's
-crossing entry (checked by `signoff validate`), one flow target, records and
-documents.
+empty HOME it passed in 19 min 24 s at commit `7bd1d53`, beside the flow and
+sign-off runs of the session.
 
 | Command | Does |
 |---|---|
