@@ -23,6 +23,18 @@ router marker, DRC and LVS clean (`runs/quokka_eoc/route.rst`). Run 24 is run
 23's routed database after the clock ECO stage, which `make quokka_eoc-final`
 runs between detailed routing and the final stage.
 
+Release 1.0 is tagged `v1.0`. Its build inputs are those of commit `c99b721`;
+`make signoff` and `make handoff` passed in a fresh clone, and `signoff run
+--release` passes on both levels (`runs/release.rst`, which also says where
+that run departed from one uninterrupted pass). To rebuild it:
+
+    git clone REPOSITORY quokka-eoc && cd quokka-eoc && git checkout v1.0
+    make signoff && make handoff
+
+With 8 threads for detailed routing and 4 for the rest, the partition takes
+about 50 min to its views and the top about 45 min to GDS, followed by both
+sign-off runs and the own checks.
+
 ### Weak points
 
 - Four figures sit close to their limits: flat main-clock insertion 5.491 ns
@@ -36,9 +48,11 @@ runs between detailed routing and the final stage.
 - The top's timing rests on the SRAMs' typical-only view with 10% derates.
 - Run 24 was made by calling the ECO script and the final stage by hand on a
   copy of run 23's folder, since run 23's stage stamps predate a comment change
-  in `flow/quokka_eoc/cts_post.tcl`. A `make signoff` in a fresh clone
-  reproduced partition run 9 and top run 23 with identical netlists (see
-  `runs/make_signoff.rst`).
+  in `flow/quokka_eoc/cts_post.tcl`. The `make signoff` in a fresh clone
+  reproduced partition run 9 and top runs 23 and 24 with identical netlists
+  (`runs/make_signoff.rst`).
+- The mutant survivor at the top (`late_pending` never reset) changes no
+  output by the reasoning in `runs/mutants.rst`, but no proof finished.
 
 ## Targets
 
@@ -133,9 +147,5 @@ sign-off runs of the session.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make arbiter-equivalence`, `make scan-check`, `make four-state-check`, `make flat-timing`, `make ir-total` | The project's own checks on the final data |
 
-`make signoff` last ran from an empty build folder on 2026-12-24 at commit
-`e3a7926` (`runs/make_signoff.rst`). It has not run since: the figures above
-come from the level targets and `signoff run`s one at a time. At the current
-flow the partition takes about 10 min to global routing and 40 min of detailed
-routing at 8 threads with its antenna rounds, and the top about 70 min from
-synthesis to GDS.
+`make signoff` last ran in a fresh clone on 2026-12-25 and ended with `make
+signoff: every step passed` (`runs/make_signoff.rst`, `runs/release.rst`).
