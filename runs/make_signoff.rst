@@ -25,6 +25,26 @@ did not yet keep a copy of the routed database for the ECO, so that copy
 stages then ran, and the top's netlist is identical to run 24's. The results
 of this second pass follow.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Partition ``signoff run``
+     - SIGNOFF PASS (28 passed)
+   * - Top ECO and final stages
+     - 4 cells, no router marker, no antenna violation, 9 pad wires drawn
+   * - Top ``signoff run``
+     - SIGNOFF PASS (30 passed)
+   * - Arbiter equivalence, scan shift, four-state, IR total
+     - PASS
+   * - Flat timing
+     - PASS in all six sessions, ``clk`` insertion 5.491 ns at ss_100C_1v60
+   * - Whole pass
+     - 1:02:39, ``make signoff: every step passed``
+   * - ``make handoff`` after it
+     - ``HANDOFF PASS``
+
 Run of 2026-12-24
 -----------------
 
