@@ -14,8 +14,8 @@ Release commit
    * - Item
      - Value
    * - Commit
-     - ``c99b721`` for every build input. The tag ``v1.0`` stands on the commit
-       that adds this record, and the commits between change only records and
+     - ``c99b721`` for every build input. The tag ``v1.0`` stands on a later
+       commit, and the commits after ``c99b721`` change only records and
        documents
    * - Commit date (UTC)
      - 2026-12-25 02:13
