@@ -77,7 +77,7 @@ about 0.48 ns at ss_100C_1v60.
 
 Every port budget of the strip counts from the mean ``clk`` arrival at the
 top's own registers, as the sign-off tool measures it (``at_mean_arrival``).
-The top's sign-off run of 2026-12-24 measured:
+The top's sign-off run on top run 24 (2026-12-25) measured:
 
 .. list-table:: Mean clock arrival at the top's registers, after the source edge
    :header-rows: 1
@@ -87,22 +87,24 @@ The top's sign-off run of 2026-12-24 measured:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk`` (after ``clk_out``)
-     - 4.771 ns
-     - 2.665 ns
-     - 1.744 ns
+     - 4.321 ns
+     - 2.374 ns
+     - 1.538 ns
    * - ``ring_clk``
-     - 3.249 ns
-     - 1.704 ns
-     - 1.089 ns
+     - 3.829 ns
+     - 2.044 ns
+     - 1.327 ns
    * - ``test_clk`` (shift)
-     - 6.060 ns
-     - 3.353 ns
-     - 2.168 ns
+     - 5.031 ns
+     - 2.761 ns
+     - 1.784 ns
 
 The Specification limits the ``clk`` insertion to 5.5 ns at any flop. Flat
-timing across both levels (below) finds 3.432 to 6.665 ns at ss_100C_1v60. The
-latest flops are the top's gated hit-buffer writers, while the partitions' flops
-reach at most 5.313 ns. This limit is not met yet.
+timing across both levels on top run 24 and partition run 9 finds 3.275 to
+5.491 ns at ss_100C_1v60. The latest flop is a hit buffer's read register
+(``u_hit_buffer_2/read_data[27]_reg``), and the partitions' flops reach at most
+4.716 ns. The limit is met with 9 ps to spare, so any change to the top's tree
+must be checked against it again.
 
 Column bus
 ----------
@@ -115,7 +117,7 @@ pins no earlier than 0.0 ns and no later than 5.6 ns after the mean ``clk``
 arrival. ``col_ready`` leaves the pins no earlier than 0.0 ns after that
 arrival, and the matrix gets 5.6 ns before the next one for its wire and setup.
 
-.. list-table:: Column bus windows, ns after the ``clk_out`` edge (top sign-off run of 2026-12-24)
+.. list-table:: Column bus windows, ns after the ``clk_out`` edge (top sign-off run on top run 24)
    :header-rows: 1
 
    * - Corner
@@ -123,17 +125,17 @@ arrival, and the matrix gets 5.6 ns before the next one for its wire and setup.
      - ``col_data``, ``col_valid`` change
      - ``col_ready`` changes
    * - ss_100C_1v60
-     - 4.771
-     - 4.771 to 10.371
-     - 4.771 to 11.646
+     - 4.321
+     - 4.321 to 9.921
+     - 4.321 to 11.196
    * - tt_025C_1v80
-     - 2.665
-     - 2.665 to 8.265
-     - 2.665 to 9.540
+     - 2.374
+     - 2.374 to 7.974
+     - 2.374 to 9.249
    * - ff_n40C_1v95
-     - 1.744
-     - 1.744 to 7.344
-     - 1.744 to 8.619
+     - 1.538
+     - 1.538 to 7.138
+     - 1.538 to 8.413
 
 The ``col_ready`` window ends one period (12.475 ns) after the mean arrival,
 less the 5.6 ns that the matrix takes. The command inputs (``cmd_trigger``,
@@ -205,43 +207,36 @@ hold needs ``L + d`` at least 0.5 + 0.05 = 0.55 ns, both with the 5% on-chip
 variation derates. The lanes have no other constraint in the SDC.
 
 In ``func`` and ``ring`` the lane paths are the same, because the ring mode
-holds only the column and command inputs. The current figures come from the
-top's sign-off run of 2026-12-24 (slack, on the top of run 18 of the top's
-routing record) and from the flat timing run on the same top that the run
-record of the project's own checks lists under "Flat timing across both
-levels" (launch insertion). Replace them with the release run's figures, taken
-as the release record describes.
+holds only the column and command inputs. The slacks below come from the top's
+sign-off run on top run 24, and the launch insertion from flat timing on top
+run 24 with partition run 9. The release record gives the commands that read
+them.
 
-.. list-table:: Lane checks, ``func`` and ``ring``
+.. list-table:: Lane checks, ``func`` and ``ring`` (top run 24)
    :header-rows: 1
 
    * - Check
      - Corner
      - Launch insertion, flat
-     - Slack, current
-     - Slack, release run
+     - Slack
    * - Setup
      - ss_100C_1v60
-     - 4.260 to 4.492 ns (late)
-     - +3.467 ns at ``lane_data[27]``
-     - not run yet
+     - 3.649 to 4.360 ns (late)
+     - +4.409 ns at ``lane_data[0]``
    * - Hold
      - ss_100C_1v60
-     - 3.836 to 4.046 ns (early)
-     - +4.125 ns at ``lane_data[37]``
-     - not run yet
+     - 3.298 to 3.941 ns (early)
+     - +3.577 ns at ``lane_data[12]``
    * - Setup
      - ff_n40C_1v95
-     - 1.565 to 1.664 ns (late)
-     - +7.801 ns at ``lane_data[28]``
-     - not run yet
+     - 1.315 to 1.575 ns (late)
+     - +8.099 ns at ``lane_data[0]``
    * - Hold
      - ff_n40C_1v95
-     - 1.402 to 1.491 ns (early)
-     - +1.132 ns at ``lane_data[45]``
-     - not run yet
+     - 1.188 to 1.423 ns (early)
+     - +0.916 ns at ``lane_data[13]``
 
-At tt_025C_1v80 the same run gave +6.520 ns of setup and +2.028 ns of hold.
+At tt_025C_1v80 the same run gives +6.988 ns of setup and +1.700 ns of hold.
 Note that the lane setup margin shrinks one for one with any later ``clk``
 insertion at the lane registers, and the hold margin with any earlier one.
 
@@ -259,14 +254,19 @@ Partition port budgets
 ----------------------
 
 Each ``colgroup`` is built against its own port budgets, counted from the mean
-clock arrival at its registers. They were set once more from flat timing
-across both levels (``make flat-timing``) on the top of run 18 of the top's
-routing record and the partition of ``make signoff`` from an empty build, both
-from their sign-off runs of 2026-12-24. That run is listed in the run record of
-the project's own checks under "Flat timing across both levels". The flat
-figures below are the worst of the four partitions at ss_100C_1v60. Budgets
-that were already wider than the flat figure were kept, and the others got
-about 0.3 ns of margin on the latest and 0.1 ns on the earliest delay.
+clock arrival at its registers. They were set once from flat timing across both
+levels (``make flat-timing``) on top run 18 with the partition of the first
+``make signoff`` from an empty build. Budgets that were already wider than the
+flat figure were kept, and the others got about 0.3 ns of margin on the latest
+and 0.1 ns on the earliest delay. Partition run 9 is built against the new
+budgets (commit cfc9bd9 and later), and flat timing on top run 24 with
+partition run 9 was run on the result. Every flat figure of that run lies
+inside the budgets.
+
+The flat figures are the external delays at the partitions' pins, counted the
+same way as the budgets. Each is the worst of the four partitions. The
+rebudget run was read at ss_100C_1v60, and the run-24 figures are the worst of
+ss_100C_1v60 and ff_n40C_1v95 (``port_delays.tsv`` of each func session).
 
 .. list-table:: ``colgroup`` budgets against ``clk`` (ns), before (commit 55710a8) and after the rebudget
    :header-rows: 1
@@ -277,8 +277,10 @@ about 0.3 ns of margin on the latest and 0.1 ns on the earliest delay.
      - Max after
      - Min before
      - Min after
-     - Flat latest
-     - Flat earliest
+     - Run 18 latest
+     - Run 18 earliest
+     - Run 24 latest
+     - Run 24 earliest
    * - ``col_data``, ``col_valid``
      - input
      - 6.1
@@ -287,6 +289,8 @@ about 0.3 ns of margin on the latest and 0.1 ns on the earliest delay.
      - -0.5
      - 6.492
      - -0.437
+     - 6.675
+     - -0.213
    * - ``col_ready``
      - output
      - 6.1
@@ -295,6 +299,8 @@ about 0.3 ns of margin on the latest and 0.1 ns on the earliest delay.
      - 0.0
      - 6.756
      - 0.606
+     - 6.733
+     - 0.138
    * - ``word_data``, ``word_valid``, ``word_first``
      - output
      - 4.0
@@ -303,6 +309,8 @@ about 0.3 ns of margin on the latest and 0.1 ns on the earliest delay.
      - -1.0
      - 6.244
      - -0.873
+     - 5.452
+     - -0.759
    * - ``word_hold``
      - input
      - 3.0
@@ -311,6 +319,8 @@ about 0.3 ns of margin on the latest and 0.1 ns on the earliest delay.
      - -0.5
      - 1.044
      - -0.372
+     - 2.058
+     - 0.237
    * - ``bunch_count``, ``bunch_locked``
      - input
      - 4.0
@@ -319,12 +329,16 @@ about 0.3 ns of margin on the latest and 0.1 ns on the earliest delay.
      - -0.6
      - 1.804
      - -0.530
+     - 1.337
+     - -0.080
    * - ``test_mode``, ``scan_en``, ``scan_in``
      - input
      - 4.0
      - 4.0
      - 0.0
      - 0.0
+     -
+     -
      -
      -
    * - ``scan_out``
@@ -335,12 +349,18 @@ about 0.3 ns of margin on the latest and 0.1 ns on the earliest delay.
      - 0.0
      -
      -
+     -
+     -
+
+The column inputs are the hold case of the Design review. At the routed top
+they arrive no earlier than -0.213 ns against the -0.5 ns budget that the
+partition was repaired against, and the top's sign-off run on top run 24 gives
+their worst hold slack as +0.657 ns at ff_n40C_1v95 (``col_data[2163]`` into
+``u_colgroup_3``).
 
 The ring ports keep 45.0 ns and 0.0 ns against ``ring_clk``, and in shift mode
 every data and scan port has 0.0 to 15.0 ns against ``test_clk``. Both resets
-count from the pin and have a 10 ns bound on their spread. The routed
-partition of the runs above predates the new budgets. A partition built
-after commit cfc9bd9 is built against them.
+count from the pin and have a 10 ns bound on their spread.
 
 Ring and scan ports
 -------------------
@@ -382,18 +402,18 @@ Ring and scan ports
      - Chains 0 to 9
 
 Chains 0 and 1 are the top's and chains ``2 + 2p`` and ``3 + 2p`` are partition
-``p``'s. On the routed netlists of 2026-12-24 they hold 2112 and 2245 scan
-flops at the top, and 2584 and 1770 in each partition. Chains 1, 3, 5, 7 and 9
-each contain one negative-level lockup latch where they pass from one clock
-domain to the other, which adds no shift cycle. Shift at 20 MHz with
-``test_mode`` and ``scan_en`` high. In test mode the reset synchronizers pass
-``rst_n`` and ``rst_ring_n`` straight through and the clock muxes select
+``p``'s. On the final netlists of top run 24 and partition run 9, chains 0 and
+1 hold 2179 and 2178 scan flops, and every partition chain holds 2177. Chains
+1, 3, 5, 7 and 9 each contain one negative-level lockup latch where they pass
+from one clock domain to the other, which adds no shift cycle. Shift at 20 MHz
+with ``test_mode`` and ``scan_en`` high. In test mode the reset synchronizers
+pass ``rst_n`` and ``rst_ring_n`` straight through and the clock muxes select
 ``test_clk``.
 
-The top's shift timing is not closed yet. Its sign-off run finds an output
-hold miss of 0.361 ns at ``scan_out[1]`` (ss_100C_1v60), so sample
-``scan_out`` at least 0.4 ns after the ``test_clk`` edge at the strip until it
-is closed.
+The top's sign-off run on top run 24 meets shift timing at every corner. Its
+least margin is the output hold at ``scan_out[1]``, +0.120 ns at ff_n40C_1v95
+and +0.583 ns at ss_100C_1v60, against the 0.0 ns minimum output delay of the
+shift constraints.
 
 Supplies
 --------
