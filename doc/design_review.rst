@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone, by working concrete cases
-through it. Each row is a fault that a case showed, the fix now in the
-Specification, and the test or run that covers it. Testbench runs are named by
-their ``+test=`` argument.
+The Specification, with its floorplan and clocking, was reviewed against the
+requirements alone by working concrete cases through it. Each row is a fault
+that a case showed, the fix now in the Specification, and the test or run that
+covers it. Testbench runs are named by their ``+test=`` argument.
 
-Review of the plan
-------------------
+First review
+------------
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +22,8 @@ Review of the plan
        own. A merge that reads only the buffer's head stops at 101 when closing
        100 and drops the 100 record as late.
      - serious
-     - Each hit buffer has a head engine with a 16-slot window of headers;
-       closing a bunch takes every slot of that bunch.
+     - Each hit buffer has a head engine with a 16-slot window of headers.
+       Closing a bunch takes every slot of that bunch.
      - ``disorder`` (101 ahead of 100 across columns and within one, window
        overflow counted late); Murphi model ``merge_order``
    * - At saturation a merge that skips records by reading their headers one
@@ -32,21 +32,21 @@ Review of the plan
        partitions to one record in eight cycles.
      - serious
      - Four head engines release from flop windows in parallel (up to two
-       records per cycle); copies are serial at one word per cycle; the
+       records per cycle). Copies are serial at one word per cycle. The
        sustained trigger fraction is stated (one bunch in ten at full regions).
      - ``workload`` (``FIGURE cycles_per_record``, peak hit-buffer occupancy)
    * - With a latency range up to 480 BX, a 9-bit tag difference is ambiguous
        past 255, and a record 6 BX after its bunch at ``L`` = 400 reads as late.
      - serious
-     - ``L`` is 16 to 240 and ``C`` 64 to 240 BX; every comparison uses 17-bit
+     - ``L`` is 16 to 240 and ``C`` 64 to 240 BX. Every comparison uses 17-bit
        extended bunch numbers.
      - ``wrap`` (``L`` = ``C`` = 240, a record after 300 BX of silence, tag
        wrap)
    * - At ``L`` = 16 a bunch closes 32 cycles after it, before eight records of
        one bunch have passed the arbiter.
      - serious
-     - Closing is decoupled from the trigger: bunch ``m`` closes after
-       ``m + C``; the least ``C`` is derived from ``QUEUE_DEPTH``.
+     - Closing is decoupled from the trigger, and bunch ``m`` closes after
+       ``m + C``. The least ``C`` is derived from ``QUEUE_DEPTH``.
      - ``least_c`` (full queues at the least ``C``, no late record)
    * - Partition 1 placed away from its columns needs 600 column nets to run
        sideways through an 8 um band.
@@ -62,11 +62,11 @@ Review of the plan
      - Floorplan check in CI (channels, band); ``signoff run --early`` on the
        top
    * - A ring reset before the main domain takes the shadow registers resets
-       them, so the main domain takes defaults or a torn word; a toggle request
-       looks new after an odd number of loads.
+       them, so the main domain takes defaults or a torn word. A toggle
+       request looks new after an odd number of loads.
      - serious
-     - A ring reset alone never changes the shadow or the main configuration;
-       the transfer is a four-phase handshake.
+     - A ring reset alone never changes the shadow or the main configuration.
+       The transfer is a four-phase handshake.
      - ``ring_resets`` (``rst_ring_n`` in each cycle of a transfer, ``rst_n``
        in each cycle of a status capture); Murphi model ``ring_handshake``
    * - An asynchronous reset of the lane registers switches ``lane_data``
@@ -80,12 +80,12 @@ Review of the plan
        grant interval, so two records of one column are split by another
        column's later record.
      - moderate
-     - Covered by the window; the arbiter now ranks every slot, so a column's
+     - Covered by the window. The arbiter now ranks every slot, so a column's
        older record is never held behind its younger one.
      - ``disorder`` at the chosen depth
 
-Second review of the plan
--------------------------
+Second review
+-------------
 
 .. list-table::
    :header-rows: 1
@@ -113,22 +113,22 @@ Second review of the plan
      - ``disorder`` (this exact case, passes at depth 2, failed at depth 1);
        ``pass_over`` (one younger record ahead: found; two: 23 and 34 records
        pass over it, released as late in the model and the RTL)
-   * - A long copy lets the close pointer fall over 256 bunches behind; the
+   * - A long copy lets the close pointer fall over 256 bunches behind. The
        9-bit age of a waiting record wraps and it is dropped as late. Closing
        on time instead would drop records outside the window.
      - serious
      - The hit-buffer writer stores a 17-bit extended bunch number in the
-       header's spare bits; the merge compares extended numbers; the trigger
-       store refuses and counts a trigger 512 or more bunches ahead of the
-       close pointer.
+       header's spare bits, and the merge compares extended numbers. The
+       trigger store refuses and counts a trigger 512 or more bunches ahead of
+       the close pointer.
      - ``backlog`` (trigger burst, several hundred bunches behind, no record
        wrongly late)
    * - No port or command gives the bunch phase or count, so after a main
        reset alone the counter restarts out of step with the matrix's tags, and
        the partition has no counter to rank tags against.
      - serious
-     - BCR command aligns the counter and phase; before it, no record or
-       trigger is accepted; ``bunch_count`` and ``bunch_locked`` go to each
+     - The BCR command aligns the counter and phase, and before it no record
+       or trigger is accepted. ``bunch_count`` and ``bunch_locked`` go to each
        partition.
      - ``main_reset`` (records and triggers refused before BCR, BCR while
        locked ignored)

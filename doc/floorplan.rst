@@ -3,18 +3,18 @@ Quokka-EOC floorplan
 
 The strip is one row of four partitions along the top edge, under the 48
 region-columns of the matrix, with the SRAMs and the serializer macro in a row
-below them. This document derives the main sizes and margins. The figures are
-written by ``flow/common/floorplan.py`` and ``flow/quokka_eoc/outline.py`` from
-each level's synthesized area, so they move with the RTL. The numbers below
-come from the runs recorded under ``runs/`` at ``QUEUE_DEPTH`` 2.
+below them. The main sizes and margins are written by
+``flow/common/floorplan.py`` and ``flow/quokka_eoc/outline.py`` from each
+level's synthesized area, so they move with the RTL. The numbers below come
+from the runs recorded under ``runs/`` at ``QUEUE_DEPTH`` 2.
 
 Partition outline
 -----------------
 
 The strip width is taken as 6340 um, so a region-column is 132.1 um wide and
 each partition serves a quarter of 1585 um. The partition is as wide as its
-quarter less the channel, rounded down to the placement site (0.46 um):
-1565.38 um, which leaves a 19.62 um channel, within the 20 um limit.
+quarter less the channel, rounded down to the placement site (0.46 um). That
+gives 1565.38 um and leaves a 19.62 um channel, within the 20 um limit.
 
 The height follows from the cell area at 50% utilization. Synthesis gives
 149,527 um2 of cells. The scan flops that replace the plain flops after
@@ -25,8 +25,8 @@ outline of 1565.38 x 233.92 um.
 Top outline
 -----------
 
-The top's core holds its own cells, the six SRAMs and the serializer, and the
-partitions' footprints are added to it. At 45% the top's own cells (188,631
+The top's core holds the top-level cells, the six SRAMs and the serializer, and
+the partitions' footprints are added to it. At 45% the top-level cells (188,631
 um2, and 27,376 um2 more once the scan flops are in) and 1,807,231 um2 of
 macros need about 4.50 mm2. The four partitions add 1.46 mm2. Across the 6336
 um core that is 346 rows, so the die is 6340 x 946.56 um, 6.7:1. The
@@ -50,13 +50,13 @@ buffers and hold buffers of the 2,400 column ports.
      - x 2970, y 40, with a 40 um keep-out
      - N
 
-Each hit buffer lies under its own partition, so the word buses, which carry
+Each hit buffer lies under its partition, so the word buses, which carry
 the fixed 12-cycle latency, drop straight from the partition's bottom edge to
 the hit buffer's write port. The merge's head engines sit in the band under the
 read ports and the central merge and framer between the event queues, in the
 pocket above the serializer and the 360 um either side of its keep-out. With
-60 um channels there instead, the first routed top overflowed in them (the run
-record of the top's global routing). The long
+60 um channels there instead, the first routed top overflowed in them (run
+record "Top clock tree and global routing", section Global routing). The long
 wires from the outer head engines to the centre are on the merge's side, whose
 latency is free.
 
@@ -72,7 +72,7 @@ them. The lanes and ``clk_out`` cross the keep-out on met5.
 Pins
 ----
 
-Every column port lies on the top edge above its own column. In the partition,
+Every column port lies on the top edge above its column. In the partition,
 the ports of region-column ``j`` lie within its twelfth of the width. The
 partition's other ports lie on its bottom edge: the word bus and the bunch count
 near the middle, the clocks at the middle where the top's clock trunk arrives,
@@ -86,11 +86,11 @@ Both levels have met1 rails under the rows and met4 straps 1.6 um wide every
 27.2 um. The partition's met4 straps run its full height and are its power
 pins. The top adds met5 straps at the same pitch, which join the partitions'
 met4 and the SRAMs' met4 rings (``vccd1`` and ``vssd1``). The digital supply
-enters on the bottom edge. The serializer's ``avdd`` and ``avss`` pins are its
-own and never join ``VPWR`` or ``VGND``.
+enters on the bottom edge. The serializer's ``avdd`` and ``avss`` pins never
+join ``VPWR`` or ``VGND``.
 
-The static drop limit of 3% per rail is shared between the levels because
-their drops add: 2% at the top and 1% in each partition, with 6 mW taken for
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The top gets 2% and each partition 1%, with 6 mW taken for
 each SRAM. At 1.60 V that is 32 mV at the top and 16 mV in a partition. The
 partition's sign-off (run 9) computes 0.134 mV on VPWR (0.007%) and 0.108 mV
 on VGND with ideal supplies on its met4 pins. The top's drop of run 21 was not
@@ -102,10 +102,10 @@ Clock structure
 ``clk`` leaves the serializer's top edge, passes the top's clock mux in the
 pocket above the macro and runs through the band between the SRAMs and the
 partitions to each partition's clock pin at the middle of its bottom edge.
-Each partition pin gets its own line of three ``clkbuf_16`` from the mux: a
-root beside it, a repeater halfway and a leaf just below the pin. The top's
-own tree serves only its registers and SRAMs. ``ring_clk`` follows the same
-plan from its own mux beside the main one.
+Each partition pin gets a separate line of three ``clkbuf_16`` from the mux
+(a root beside it, a repeater halfway and a leaf just below the pin). The
+top's tree serves only the top's registers and SRAMs. ``ring_clk`` is built
+the same way from its mux beside the main one.
 
 Every clock gate at the top drives its registers through one level of
 buffers. A gate whose registers lie in clumps more than 150 um apart is copied
@@ -118,13 +118,13 @@ Insertion budget
 The limit is 5.5 ns from the serializer's ``clk_out`` to any flop, and the
 flow aims at 5.2 ns. Flat and extracted, top run 21 on partition run 9 reaches
 its latest flop at 5.015 ns at ss_100C_1v60 (a head engine's register), and
-the partitions' latest at 4.715 ns. All figures below are at ss_100C_1v60, and the measured
-ones come from run 6 in the section "Gated branches" of the record "Top clock
-tree and global routing". Routing adds to
-the placement estimate that the clock-tree step sees: at commit ``427e812``
-the latest top flop went from 6.33 ns at the tree step to 6.67 ns flat after
-routing, and the latest partition flop from 5.15 ns to 5.31 ns. The top's
-tree is therefore budgeted 0.35 ns below the aim, and the trunk 0.15 ns.
+the partitions' latest at 4.715 ns. All figures below are at ss_100C_1v60, and
+the measured ones come from run 6 in the section "Gated branches" of the run
+record "Top clock tree and global routing". Routing adds to the placement
+estimate that the clock-tree step sees. At commit ``427e812`` the latest top
+flop went from 6.33 ns at the tree step to 6.67 ns flat after routing, and the
+latest partition flop from 5.15 ns to 5.31 ns. The top's tree is therefore
+budgeted 0.35 ns below the aim, and the trunk 0.15 ns.
 
 .. list-table:: Insertion budget per level at ss_100C_1v60
    :header-rows: 1
@@ -138,7 +138,7 @@ tree is therefore budgeted 0.35 ns below the aim, and the trunk 0.15 ns.
    * - Serializer pin to partition pin, through the trunk
      - 2.15
      - 1.68 (inner), 2.30 (outer)
-   * - Partition's own tree (its view's ``max_clock_tree_path``)
+   * - Partition tree (its view's ``max_clock_tree_path``)
      - 2.9
      - 2.84
    * - Partition flops
@@ -157,13 +157,13 @@ tree is therefore budgeted 0.35 ns below the aim, and the trunk 0.15 ns.
 The top's figures are those of the latest ``clk`` path (4.37 ns in all)
 except the last row, which is the range of arrivals at the top's register
 clock pins over every clock that reaches them. The partition rows come from
-the view of the partition's earlier stock tree. Its own tree along the strip
-takes 1.98 to 2.47 ns from the pin (mean 2.27 ns with global-route
-parasitics, run 3 of the record "Partition clock tree"), about 0.4 ns less. The outer partitions miss their
-share by 0.15 ns, because each of their trunk segments carries about 1.2 mm of
-wire, but they stay within the limit. The share can be won back only by a
-faster trunk (wider wire on the trunk nets) or a faster tree inside the
-partition.
+the view of the partition's earlier stock tree. The tree that the partition
+now builds along the strip takes 1.98 to 2.47 ns from the pin (mean 2.27 ns
+with global-route parasitics, run 3 of the run record "Partition clock tree"),
+about 0.4 ns less. The outer partitions miss their share by 0.15 ns, because
+each of their trunk segments carries about 1.2 mm of wire, but they stay
+within the limit. The share can be won back only by a faster trunk (wider
+wire on the trunk nets) or a faster tree inside the partition.
 
 Inside the partition, ``clk`` goes from the pin to two ``clkbuf_16`` roots
 beside it, one for each half of the strip. Each root drives two group buffers
@@ -176,7 +176,7 @@ group buffer, which take about as long as a tap and a gate. At ss_100C_1v60
 with the late derate, a column receiver's register sees the pin at 0.09 ns, the
 root at 0.48 ns, the group buffer at 0.93 ns, the tap at 1.25 ns, the gate's
 output at 1.60 ns and the two levels of the builder's tree at 2.27 ns.
-``ring_clk`` keeps the builder's own tree.
+``ring_clk`` keeps the builder's tree.
 
 Routing layers
 --------------

@@ -1,10 +1,11 @@
 Quokka-EOC interface
 ====================
 
-This document lists what you can observe at the ports of both levels and in the
-ring registers, fully enough to verify the design from. The behaviour behind it
-is in the Specification. All main-domain ports are sampled or driven on the
-rising edge of ``clk``, and all ring ports on the rising edge of ``ring_clk``.
+All main-domain ports of ``quokka_eoc`` and ``colgroup`` are sampled or driven
+on the rising edge of ``clk``, and all ring ports on the rising edge of
+``ring_clk``. The ports and ring registers below are given fully enough for you
+to verify the design from them. The behaviour behind them is in the
+Specification.
 
 Top ports
 ---------
@@ -307,7 +308,8 @@ Outcomes where requests meet
    * - Two triggers select the same bunch
      - One event.
    * - ``ring_load`` while a configuration transfer runs
-     - Ignored: no copy, no status load, the ring keeps shifting afterwards.
+     - Ignored. No segment copies or loads its status word, and the ring keeps
+       shifting afterwards.
    * - ``rst_ring_n`` during a configuration transfer
      - The transfer is aborted. When the reset ends the segment requests it again
        with the unchanged shadow register.

@@ -40,12 +40,12 @@ not found. Logs and counterexample traces are written to ``build/model/``.
      - 241
      - below 1 s
 
-The window is scaled down with its slack. The specification's 16 slots settle
+The window is scaled down with its slack. The Specification's 16 slots settle
 at 13 landed headers, and the models' 3 or 2 slots settle at 2 or 1. Both merge
 models use ``C`` = ``L`` = 1 bunch. A trigger for bunch ``t`` arrives when the
 counter reaches ``t + L``, so the models also check that no trigger finds its
 bunch closed. Extended bunch numbers are small integers without wrap. The
-models never hold bunches more than 4 apart, and the specification's
+models never hold bunches more than 4 apart, and the Specification's
 modulo-2^17 comparison gives the same result as a plain comparison while the
 close pointer is less than 65536 bunches behind.
 
@@ -102,14 +102,19 @@ one word per cycle (header, record words, trailer and a pad when the count is
 odd) and waits in any cycle in which the event queues have no space. These are
 the only stalls. Each writer starts a record of 1 or 2 words at most every four
 cycles, only while the registered ``word_hold`` is low, and ``word_hold`` is
-high while fewer than 3 words are free. A record committed in the last three cycles is recent.
+high while fewer than 3 words are free. A record committed in the last three
+cycles is recent.
 
-It checks that each slot holds the right header at consecutive addresses from
-the head, that each copied word is the right word of the right record, that no
-record is copied twice, the window rule as above, that events come out in
-bunch order, that the writer never overwrites a held word, and that the close
-pointer can always move on (a closing or the end can be reached from every
-state).
+It checks the following:
+
+* Each slot holds the right header at consecutive addresses from the head.
+* Each copied word is the right word of the right record, and no record is
+  copied twice.
+* The window rule holds as above.
+* Events come out in bunch order.
+* The writer never overwrites a held word.
+* The close pointer can always move on (a closing or the end can be reached
+  from every state).
 
 A record arrives at most 3 bunches after its own bunch. The late-release checks
 are left to the ordering model, and the partitions' pipeline and the 16-word
@@ -141,7 +146,7 @@ transfer in the other direction is not modelled.
 Decisions
 ---------
 
-The models take the following readings where the specification leaves a
+The models take the following readings where the Specification leaves a
 choice. Each is a constant in its model, and setting it the other way makes the
 model fail with the case named.
 
@@ -172,7 +177,7 @@ model fail with the case named.
    * - A main reset lasts until the ring side's acknowledge synchronizer shows
        the cleared acknowledge.
      - This takes up to 3 ``ring_clk`` cycles, longer than the 16 ``clk``
-       cycles that the specification first gave, so its minimum is now 400 ns.
+       cycles that the Specification first gave, so its minimum is now 400 ns.
        Without it, the main side can copy a shadow register that is changing
        (case 4).
    * - After a ring reset alone, the ring side requests the transfer again.

@@ -8,8 +8,7 @@ holds them for the trigger latency and sends the triggered bunches over four
 (12.475 ns) as two levels: the top ``quokka_eoc`` and four copies of the
 hardened partition ``colgroup`` (``u_colgroup_0`` to ``u_colgroup_3``, left to
 right). Every port and register that you can observe is listed in the
-Interface document. This document gives the behaviour, the formats, the
-pipeline and the physical plan.
+Interface document.
 
 A bunch crossing (BX) lasts two ``clk`` cycles. Bit numbering is little-endian
 throughout, and a field ``[a:b]`` of a word has its least significant bit at
@@ -29,7 +28,7 @@ Data flow
    sender sends them one per cycle to the top.
 6. At the top, the hit-buffer writer of the partition stamps the partition
    index and the extended bunch number into the header and writes every word
-   into the partition's own 512x32 hit buffer.
+   into the partition's 512x32 hit buffer.
 7. The merge unit closes each bunch a fixed delay after it. A triggered bunch
    becomes one event, copied one word per cycle into the two event queues. The
    records of a bunch that was not triggered are released.
@@ -155,13 +154,13 @@ At the ports, a BCR presented in cycle ``n`` makes cycles ``n+1`` and ``n+2``
 bunch 0, cycles ``n+3`` and ``n+4`` bunch 1, and so on. A trigger presented in
 cycle ``x`` belongs to the bunch that cycle ``x`` lies in. The matrix takes the
 same BCR and starts its tag at 0 in the same bunch, so the tags and the counter
-agree. A main reset alone clears ``bunch_locked``. Until
-the next BCR, every ``col_ready`` stays low and triggers are ignored.
+agree. A main reset alone clears ``bunch_locked``. Until the next BCR, every
+``col_ready`` stays low and triggers are ignored.
 
 The top drives ``bunch_count`` (bits [8:0] of ``bunch_number``) and
-``bunch_locked`` to every partition from registers. Each partition has its own
-copy of these registers, kept apart in synthesis, so that each copy can be
-placed beside its partition's ports. A partition registers them again, so its
+``bunch_locked`` to every partition from registers. Each partition has a
+separate copy of these registers, kept apart in synthesis, so that each copy
+can be placed beside the partition's ports. A partition registers them again, so its
 count lags the top's by two cycles.
 
 ``cmd_trigger`` is sampled in every cycle while locked. A trigger in bunch ``b``
@@ -196,7 +195,7 @@ the last granted one wins (round robin, in increasing column index). Between
 slots of one column with the same age, the order is free.
 
 Because every slot competes, a record that waits behind younger records of its
-own column is still granted first. Records leave a partition in age order of the
+column is still granted first. Records leave a partition in age order of the
 records present, so disorder in a hit buffer comes only from the order in which
 the matrix delivers them.
 
@@ -245,7 +244,7 @@ matrix must therefore keep the column order given in the Interface document
 
 The limit is kept in the matrix and not by the arbiter. A grant that frees a
 column for a held record has to send one of the column's younger records ahead
-of every older record present. That record stays live until its own bunch
+of every older record present. That record stays live until its bunch
 closes and holds the head of the window, so the older records behind it fall
 out of the window instead. Counting passes per full column does not help
 either, because with every column full each one is passed in turn.
@@ -262,7 +261,7 @@ cycles with ``word_valid`` high and ``word_first`` high on the header.
 Flow control
 ~~~~~~~~~~~~
 
-``word_hold`` stops grants. Records already granted are still sent: at most
+``word_hold`` stops grants. Records already granted are still sent, and at most
 three records and 12 words leave a partition after the edge at which it samples
 ``word_hold`` high. The hit-buffer writer raises ``word_hold`` while fewer than
 16 words are free, which covers these words and the two register stages of
@@ -311,8 +310,8 @@ address. On a header word it writes the partition index into bits [21:20] and
 the bunch extension into bits [31:24]. The extension is the upper part of the
 record's extended bunch number ``e``, the most recent number with ``e mod 512
 = tag`` that is not more than 8 bunches ahead of ``bunch_number``. A record is
-therefore taken as at most 503 bunches old, and the specification requires every
-record to reach its hit buffer within that age.
+therefore taken as at most 503 bunches old, and every record must reach its hit
+buffer within that age.
 
 The writer publishes a committed pointer, the address after the last word of
 the last complete record. The merge reads nothing beyond it. ``word_hold`` is
@@ -339,11 +338,11 @@ arrives half a cycle after the edge and the next address depends on its word
 count. An engine is settled when at least 13 landed headers lie in its window
 from the first live slot on, or when every record committed four cycles ago or
 earlier has its header in a slot. A header in flight is not seen by a closing,
-so it never counts. The window keeps three slots above the 13 as slack: a
-closing that releases up to three records leaves the engine settled while the
-refill runs, so the close pointer keeps up at saturation. The head advances over slots that
-are no longer live, one slot per cycle, and the hit buffer's space up to the
-head is free again.
+so it never counts. The window keeps three slots above the 13 as slack. A
+closing that releases up to three records then leaves the engine settled while
+the refill runs, and the close pointer keeps up at saturation. The head
+advances over slots that are no longer live, one slot per cycle, and the hit
+buffer's space up to the head is free again.
 
 Closing. Bunch ``m`` is closed when ``bunch_number - m`` is more than ``C``,
 all four engines are settled and no copy is running. The close pointer then
@@ -369,7 +368,7 @@ main domain loads it.
 Triggers. The trigger store has one bit for each of 512 bunches, indexed by the
 9-bit tag. A trigger for bunch ``t`` sets its bit if ``t`` is not older than
 the close pointer and is less than 512 bunches ahead of it. Otherwise the
-trigger is lost: the lost-trigger counter counts it, and the next event's
+trigger is lost. The lost-trigger counter counts it, and the next event's
 trailer has its overflow flag set. The bit is read and cleared when ``t``
 closes. A trigger and the closing of its own bunch can never fall in one cycle,
 because ``L`` is at most ``C`` and a bunch closes only after its age exceeds
@@ -420,11 +419,11 @@ cycles, two records per cycle in all, against one record per cycle from four
 saturated partitions. A copy costs one cycle per word. At saturation a bunch
 brings two records (one per two cycles in each partition), four words each at
 full occupancy, so a triggered bunch costs 1 + 10 cycles against the 2 cycles
-that the bunch lasts. The merge keeps up when ``1 + 10f`` is at most 2, with
-``f`` the fraction of triggered bunches: the sustained trigger fraction at
-saturation with full regions is one bunch in ten. With two-word records it is
-one in six. Above it, the close pointer falls behind, the hit buffers fill and
-``word_hold`` throttles the partitions.
+that the bunch lasts. The merge keeps up when ``1 + 10f`` is at most 2, where
+``f`` is the fraction of triggered bunches. The sustained trigger fraction at
+saturation with full regions is therefore one bunch in ten. With two-word
+records it is one in six. Above it, the close pointer falls behind, the hit
+buffers fill and ``word_hold`` throttles the partitions.
 
 Window and disorder. A record of bunch ``m`` is found when its bunch closes if
 fewer than 13 records, live or released, lie between the first live record of
@@ -443,13 +442,13 @@ Closing delay
 ``L`` (16 to 240 BX) and ``C`` (64 to 240 BX) come from the ring. The main
 domain takes ``L`` and ``C`` clamped to their ranges, and ``C`` raised to ``L``
 if it is smaller. The least ``C`` must cover a record that waits behind full
-queues: with 12 columns of ``QUEUE_DEPTH`` slots and one grant every four
+queues. With 12 columns of ``QUEUE_DEPTH`` slots and one grant every four
 cycles, a record waits at most ``(12 x QUEUE_DEPTH + 1) x 4`` cycles in its
-partition, 100 cycles or 50 BX at depth 2 (196 cycles, 98 BX at depth 4), plus
-the 12-cycle pipeline and the matrix's own delivery time, in which a record
-waits while its column is full. ``C`` = 64 covers
-depth 2 with 8 BX left for the matrix. At depth 3 or 4 the least usable ``C``
-would be 82 or 106 BX. The design is built at depth 2.
+partition (100 cycles or 50 BX at depth 2, 196 cycles or 98 BX at depth 4). The
+12-cycle pipeline adds to this, and so does the matrix's delivery time, in
+which a record waits while its column is full. ``C`` = 64 covers depth 2 with 8
+BX left for the matrix. At depth 3 or 4 the least usable ``C`` would be 82 or
+106 BX. The design is built at depth 2.
 
 Lane framer
 ~~~~~~~~~~~
@@ -503,7 +502,7 @@ transfer is a four-phase request and acknowledge: the ring side raises its
 request, the main side synchronizes it, copies the whole shadow register in one
 edge and raises its acknowledge, and both return to zero in turn. The shadow
 register does not change while a transfer runs, so the main domain always takes
-a whole, stable word. A ``ring_load`` while a transfer runs is ignored: no
+a whole, stable word. A ``ring_load`` while a transfer runs is ignored. No
 segment copies or loads, and the ring keeps its contents.
 
 Status words go the other way in the same manner. The ring side requests a
@@ -604,16 +603,25 @@ release after two edges of the domain's clock).
      - Everything above, and the shadow registers and the main configuration
        return to their defaults.
 
-Minimum lengths: ``rst_n`` low for at least 400 ns (33 ``clk`` cycles). The
-main side of a handshake clears its acknowledge at once, and the ring side needs
-up to three ``ring_clk`` cycles to see it low. A shorter main reset could end
-before the ring side has seen the cleared acknowledge, and the ring side would
-then take a stale acknowledge as the end of the transfer and accept a new
-``ring_load`` while the main side is still about to copy.
-``rst_ring_n`` low for at least 4 ``ring_clk`` cycles (400 ns). For both
-together, the two are low at the same time for at least 400 ns. The first
-record can be offered in the cycle after ``col_ready`` rises, which is after the
-first BCR that follows the main reset.
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Low for at least
+   * - ``rst_n``
+     - 400 ns (33 ``clk`` cycles)
+   * - ``rst_ring_n``
+     - 4 ``ring_clk`` cycles (400 ns)
+   * - both together
+     - 400 ns with both low at the same time
+
+The main side of a handshake clears its acknowledge at once, and the ring side
+needs up to three ``ring_clk`` cycles to see it low. A shorter main reset could
+end before the ring side has seen the cleared acknowledge, and the ring side
+would then take a stale acknowledge as the end of the transfer and accept a new
+``ring_load`` while the main side is still about to copy. The first record can
+be offered in the cycle after ``col_ready`` rises, which is after the first BCR
+that follows the main reset.
 
 Scan
 ~~~~
@@ -641,22 +649,22 @@ sizes, neither padded nor cut.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``fa859cd``: the merge's registered closing
-decision and one bunch-count register per partition. After it, an RTL change
-needs a reason from a run report, a review case or a failing test, and its
-commit states that reason. The testbench, constraints and flow scripts can
+The RTL was frozen at commit ``fa859cd``, once the merge's registered closing
+decision and one bunch-count register per partition were in. After it, an RTL
+change needs a reason from a run report, a review case or a failing test, and
+its commit states that reason. The testbench, constraints and flow scripts can
 still change.
 
-Two changes have been made since the freeze, both for the partition's
-routing, whose report showed the placer unable to keep the columns near their
-pins. The column arbiter ranks the columns in two levels (groups of four
-neighbouring columns, then the three group winners) in place of comparing all
-66 column pairs, because the pair matrix drew every column's key to one place
-and drove 27% of the partition's wire. The granted record is ORed along a
-chain inside the column queues, from each end of the strip towards the
-encoder in the middle, because synthesis had rebuilt the row's OR chain as a
-tree that paired distant columns, and the placer then left column 10's
-receiver 1,000 um from its pins. Neither change alters a grant or a word:
+Two changes have been made since the freeze, both for the partition's routing,
+whose report showed the placer unable to keep the columns near their pins. The
+column arbiter ranks the columns in two levels (groups of four neighbouring
+columns, then the three group winners) in place of comparing all 66 column
+pairs, because the pair matrix drew every column's key to one place and drove
+27% of the partition's wire. The granted record is ORed along a chain inside
+the column queues, from each end of the strip towards the encoder in the
+middle, because synthesis had rebuilt the row's OR chain as a tree that paired
+distant columns, and the placer then left column 10's receiver 1,000 um from
+its pins. Neither change alters a grant or a word.
 ``checks/arbiter_equivalence.sh`` proves the arbiter against the matrix form,
-and an OR is the same in any order. The reference model and the testbench are
-unchanged.
+and an OR gives the same result in any order. The reference model and the
+testbench are unchanged.
