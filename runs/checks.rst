@@ -222,12 +222,70 @@ Four-state reset check
 
 The check passed on the RTL, on the RTL top with the placed partition's
 netlist, and on the placed netlists of both levels. Each run offered 211
-records and 9 triggers and took 12 s or less. It passed again on the RTL top
-with the routed partition netlist and on the routed netlists of both levels
-(``FOUR STATE PASS``, 11 s).
+records and 9 triggers and took 12 s or less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, partitions
+     - Link frames (idle, sync, header, other)
+     - Outputs unknown before the reset
+     - Unknown after
+   * - RTL, RTL
+     - 609, 1, 9, 41
+     - ``col_ready``, ring outputs
+     - none
+   * - RTL, placed netlist
+     - 609, 1, 9, 41
+     - ``col_ready``, ring outputs, ``word_valid``, ``word_first``
+     - none
+   * - placed netlist, placed netlist
+     - 609, 1, 9, 41
+     - every checked output
+     - none
+
+An RTL copy with the reset of ``slot_valid`` removed from ``col_queue`` fails.
+The queue's free count is unknown, so ``col_ready`` becomes unknown once
+``bunch_locked`` rises::
+
+   four_state: ERROR col_ready[47:0] unknown at 842.520 ns (cycle 68, 28 after the reset release)
+   four_state: FAIL col_ready[47:0], unknown before the reset, unknown in 5616 samples, first at 842.520 ns
+   four_state: FAIL no record or no trigger was sent
+   FOUR STATE FAIL: 2 failed
+
+It exited with status 1. An RTL copy with the reset of ``words_left`` removed
+from ``word_sender`` passes. The register only feeds an ``if`` condition, and
+Icarus takes the ``else`` branch of an unknown condition, so the RTL run
+cannot see it. The netlist runs are the ones that judge such registers.
+
+The check passed again on the RTL top with the routed partition netlist and on
+the routed netlists of both levels (``FOUR STATE PASS``, 11 s).
 
 Flat timing across both levels
 ------------------------------
+
+``checks/flat_timing.py`` runs ``checks/flat_timing.tcl`` in ``sta`` once for
+each mode (``func``, ``ring``, ``shift``) and corner (ss_100C_1v60,
+ff_n40C_1v95). A session reads the corner's cell Liberty, the SRAM's typical
+view with a 10% derate on each instance, the serializer's view of the corner,
+the partition netlist and the top netlist, and links the partition netlist into
+``u_colgroup_0`` to ``u_colgroup_3``. The top's SPEF is read at the top and the
+partition's SPEF once for each copy with ``read_spef -path``, both again after
+the mode's SDC. Clocks are propagated. The worst paths, the paths through each
+partition's pins (path groups ``u_colgroup_N_in`` and ``_out``) and the clock
+latency at every flop go under the output folder::
+
+   checks/flat_timing.py TOP_NETLIST PARTITION_NETLIST TOP_PARASITICS PARTITION_PARASITICS OUT
+
+A parasitics argument is a folder holding ``CORNER.spef`` (a sign-off run's
+``OUT/parasitics``), or ``-``. A session fails on a missing file, a link
+error, a partition instance that is not the partition netlist or holds no
+cell, a loaded net without parasitics, negative setup or hold slack, a ``clk``
+flop without a propagated clock in ``func``, or ``clk`` insertion over 5.5 ns at
+any flop. Without parasitics, or with the placement estimate that
+``checks/flat_netlist.tcl`` can write, a run never passes. It ends in
+``FLAT TIMING UNCHECKED`` with exit code 3. The SRAM clock pins are listed
+apart from the flops, since the insertion limit is for flops.
 
 On the top of run 18 (``runs/quokka_eoc/route.rst``) and the partition of
 ``make signoff`` from an empty build (both levels' ``layout/final.v`` and
@@ -247,10 +305,10 @@ partitions' flops reach at most 5.313 ns). The same run on the top of ``make
 signoff`` (run 17, whose repair saw no functional path) failed setup by 1.392
 ns in every func and ring session at ss_100C_1v60.
 
-Each func session now also writes ``port_delays.tsv``: the latest and earliest
-external delay at each partition interface, counted from the mean clock
-arrival at the registers that the interface reaches, as the partition's
-budgets are. The session fails when an interface finds no timed register; it
+Each func session now also writes ``port_delays.tsv`` with the latest and
+earliest external delay at each partition interface, counted from the mean
+clock arrival at the registers that the interface reaches, as the partition's
+budgets are. The session fails when an interface finds no timed register. It
 did so on its first runs, while it read the partition's hierarchical pins,
 which carry no arrival. The worst of the four partitions at ss_100C_1v60:
 
@@ -310,31 +368,7 @@ every session failed::
    FLAT TIMING FAIL: 6 of 6 sessions failed
 
 The main clock reaches a partition flop 7.836 ns after its source, against the
-specification's 5.5 ns. The paths behind these slacks have not been read yet.
-
-
-``checks/flat_timing.py`` runs ``checks/flat_timing.tcl`` in ``sta`` once for
-each mode (``func``, ``ring``, ``shift``) and corner (ss_100C_1v60,
-ff_n40C_1v95). A session reads the corner's cell Liberty, the SRAM's typical
-view with a 10% derate on each instance, the serializer's view of the corner,
-the partition netlist and the top netlist, and links the partition netlist into
-``u_colgroup_0`` to ``u_colgroup_3``. The top's SPEF is read at the top and the
-partition's SPEF once for each copy with ``read_spef -path``, both again after
-the mode's SDC. Clocks are propagated. The worst paths, the paths through each
-partition's pins (path groups ``u_colgroup_N_in`` and ``_out``) and the clock
-latency at every flop go under the output folder::
-
-   checks/flat_timing.py TOP_NETLIST PARTITION_NETLIST TOP_PARASITICS PARTITION_PARASITICS OUT
-
-A parasitics argument is a folder holding ``CORNER.spef`` (a sign-off run's
-``OUT/parasitics``), or ``-``. A session fails on a missing file, a link
-error, a partition instance that is not the partition netlist or holds no
-cell, a loaded net without parasitics, negative setup or hold slack, a ``clk``
-flop without a propagated clock in ``func``, or ``clk`` insertion over 5.5 ns at
-any flop. Without parasitics, or with the placement estimate that
-``checks/flat_netlist.tcl`` can write, a run never passes: it ends in
-``FLAT TIMING UNCHECKED`` with exit code 3. The SRAM clock pins are listed
-apart from the flops, since the insertion limit is for flops.
+Specification's 5.5 ns. The paths behind these slacks have not been read yet.
 
 Development inputs
 ~~~~~~~~~~~~~~~~~~
@@ -402,8 +436,9 @@ partition. Note that this reference differs from the top's own sign-off run,
 where the partition's flops are behind its Liberty view and are not counted.
 The worst hold is a removal check on ``u_colgroup_3/u_ring_segment/ring_out_reg``
 (-0.939 ns). In ``shift`` at ss_100C_1v60 the reset inputs miss their 10 ns
-bound by 7.6 ns, at the top's flops and in the partitions alike. In ``ring`` 2,321 column-receiver flops have no clock,
-because case analysis holds ``col_valid`` and so their clock gates at 0.
+bound by 7.6 ns, at the top's flops and in the partitions alike. In ``ring``
+2,321 column-receiver flops have no clock, because case analysis holds
+``col_valid`` and so their clock gates at 0.
 
 The placement estimate gives the serializer's clock net no parasitics, and the
 annotation check reports it::
@@ -475,36 +510,6 @@ figures. On the databases above:
 .. list-table::
    :header-rows: 1
 
-   * - Top, partitions
-     - Link frames (idle, sync, header, other)
-     - Outputs unknown before the reset
-     - Unknown after
-   * - RTL, RTL
-     - 609, 1, 9, 41
-     - ``col_ready``, ring outputs
-     - none
-   * - RTL, placed netlist
-     - 609, 1, 9, 41
-     - ``col_ready``, ring outputs, ``word_valid``, ``word_first``
-     - none
-   * - placed netlist, placed netlist
-     - 609, 1, 9, 41
-     - every checked output
-     - none
-
-An RTL copy with the reset of ``slot_valid`` removed from ``col_queue`` fails.
-The queue's free count is unknown, so ``col_ready`` becomes unknown once
-``bunch_locked`` rises::
-
-   four_state: ERROR col_ready[47:0] unknown at 842.520 ns (cycle 68, 28 after the reset release)
-   four_state: FAIL col_ready[47:0], unknown before the reset, unknown in 5616 samples, first at 842.520 ns
-   four_state: FAIL no record or no trigger was sent
-   FOUR STATE FAIL: 2 failed
-
-It exited with status 1. An RTL copy with the reset of ``words_left`` removed
-from ``word_sender`` passes. The register only feeds an ``if`` condition, and
-Icarus takes the ``else`` branch of an unknown condition, so the RTL run
-cannot see it. The netlist runs are the ones that judge such registers.
    * - Database
      - Utilization
    * - Partition, placed
@@ -542,9 +547,9 @@ same data (``--modes shift``) and pass::
    flat: shift ss_100C_1v60 PASS: setup 1.931 ns, hold 0.186 ns
    flat: shift ff_n40C_1v95 PASS: setup 7.222 ns, hold 0.023 ns
 
-The column-input
-hold that review case 4 asks about is +0.234 ns at ff_n40C_1v95 (``scan_in[2]``
-into the arbiter) and the column bus itself is not the worst path in.
+The column-input hold that case 4 of the second design review asks about is
++0.234 ns at ff_n40C_1v95 (``scan_in[2]`` into the arbiter), and the column bus
+itself is not the worst path in.
 
 On top run 22 with partition run 9, ``make flat-timing`` passes in all six
 sessions (func and ring setup +0.072 ns at ss_100C_1v60 and hold +0.053 ns at
