@@ -160,8 +160,8 @@ agree. A main reset alone clears ``bunch_locked``. Until the next BCR, every
 The top drives ``bunch_count`` (bits [8:0] of ``bunch_number``) and
 ``bunch_locked`` to every partition from registers. Each partition has a
 separate copy of these registers, kept apart in synthesis, so that each copy
-can be placed beside the partition's ports. A partition registers them again, so its
-count lags the top's by two cycles.
+can be placed beside the partition's ports. A partition registers them again,
+so its count lags the top's by two cycles.
 
 ``cmd_trigger`` is sampled in every cycle while locked. A trigger in bunch ``b``
 selects bunch ``b - L``. A second trigger that selects the same bunch is
