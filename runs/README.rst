@@ -1,11 +1,11 @@
 Runs
 ====
 
-One row for each flow run that decided something, newest last. Placement
-figures are at ss_100C_1v60 with ideal clocks and placement parasitics, so they
-are estimates. Hold, overflow and DRC stay empty until a run reaches the clock
-tree, global routing and GDS. Each record named in the last column gives the
-tool's lines, the cause and the fix.
+The table has one row for each flow run that decided something, newest last.
+Placement figures are at ss_100C_1v60 with ideal clocks and placement
+parasitics, so they are estimates. Hold, overflow and DRC stay empty until a
+run reaches the clock tree, global routing and GDS. Each record named in the
+last column gives the tool's lines, the cause and the fix.
 
 .. list-table::
    :header-rows: 1

@@ -6,12 +6,12 @@ Run of 2026-12-25
 
 ``make signoff`` was started at 00:06 UTC in a fresh clone of commit d33c784
 with an empty ``build/`` folder and an empty HOME, at ``nice`` 10 beside the
-development runs, with 4 threads for every step and 8 for detailed routing.
-The partition reached GDS at 00:53 and its views were written at 00:53; the
-top's synthesis ended at 00:54, its tree step at 01:01, and its GDS came after
+development runs, with 4 threads for every step and 8 for detailed routing. The
+partition reached GDS at 00:53 and its views were written at 00:53. The top's
+synthesis ended at 00:54 and its tree step at 01:01, and its GDS came after
 detailed routing and the antenna rounds. Both levels' final netlists and the
-partition's LEF are identical to those of partition run 9 and top run 23,
-which were built level by level in the development folder. The partition's
+partition's LEF are identical to those of partition run 9 and top run 23, which
+were built level by level in the development folder. The partition's
 ``signoff run`` gave SIGNOFF PASS. The top's ``signoff run`` was stopped before
 its end, since run 23's figures were already known to fail port skew, and it
 had shown the same misses (clocks OPEN, antenna and electrical failing only on
@@ -75,7 +75,7 @@ Steps
      - one corner a session
    * - Partition ``signoff run``, beside the top's flow
      - 06:24
-     - FAIL: rtl and slack pass but their pending rows were still in place, one unlisted scan crossing (fixed in the configuration and checked alone); routing, antenna, DRC, LVS, clocks and electrical open
+     - FAIL. rtl and slack pass, but their pending rows were still in place, and one scan crossing was unlisted (fixed in the configuration and checked alone). Routing, antenna, DRC, LVS, clocks and electrical open
    * - Top synthesis to global routing
      - 06:19
      - 60 overflows (allowed), no functional path repaired (see below)
@@ -88,6 +88,10 @@ Steps
    * - Own checks
      - 07:23
      - scan shift (ten chains) and four-state pass, IR total passes, flat timing fails in all six sessions (setup -1.392 ns, clk insertion 6.609 ns)
+
+The run took 2 h 43 min (``Elapsed (wall clock) time 2:42:40``) and ended with
+``make signoff: failed: run-colgroup flat-timing``. The top's ``signoff run``
+returned OPEN, which the target counts as run.
 
 Fault found in the top's flow SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,10 +108,6 @@ its clock ports, where both clocks share a port, and its repair saw all three.
 
 The top was therefore built again from synthesis at commit 427e812 in the main
 build, on the partition outputs of the clean run (``runs/quokka_eoc/route.rst``).
-
-The run took 2 h 43 min (``Elapsed (wall clock) time 2:42:40``) and ended with
-``make signoff: failed: run-colgroup flat-timing``. The top's ``signoff run``
-returned OPEN, which the target counts as run.
 
 Top built again
 ~~~~~~~~~~~~~~~

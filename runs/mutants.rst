@@ -52,8 +52,8 @@ noted. CI runs both levels.
      - 19 (95%)
      - 1
 
-Top survivor
-------------
+Top survivor with the registered closing decision
+-------------------------------------------------
 
 With the registered closing decision and the kept bunch-count copies, the top's
 draw changed, because the draw follows each expression's text. Six mutants were
@@ -79,9 +79,10 @@ configuration and status handshakes of the ring segment::
 
 The earlier draw's survivor in the arbiter's compare function
 (``rtl/column_arbiter.sv:50``) is not among them, because the mutants drawn on
-that line now are caught or proved equivalent. Every one of the five moves a handshake step by one or two ``clk`` edges
-and leaves the final configuration and status unchanged, and the testbench
-checked only final values. The specification gave no edge for these steps.
+that line now are caught or proved equivalent. Every one of the five moves a
+handshake step by one or two ``clk`` edges and leaves the final configuration
+and status unchanged, and the testbench checked only final values. The
+Specification gave no edge for these steps.
 The Specification's section on the configuration ring now states them for
 simulation: each side acts at the third edge of its own clock that samples the
 other side's signal, counting only edges out of reset. The testbench checks
@@ -165,12 +166,13 @@ reset bypass removes two edges from both paths, so the order stays. The ring
 side sees no difference, since the acknowledge is held low through the reset.
 No port behaves differently, and the mutant stays a listed survivor.
 
-Top-level survivor
-------------------
+Top survivor before the registered closing decision
+---------------------------------------------------
 
-The survivor left at the top is ``rtl/merge_unit.sv:169``, ``'!active'`` stuck
-at 0 in the logic of ``u_merge_unit.age``. ``bunch_locked`` falls only by a main
-reset, which also clears the age, so the age is 0 at every lock either way.
+On the RTL before fa859cd (testbench of commit 0252e69), the survivor left at
+the top is ``rtl/merge_unit.sv:169``, ``'!active'`` stuck at 0 in the logic of
+``u_merge_unit.age``. ``bunch_locked`` falls only by a main reset, which also
+clears the age, so the age is 0 at every lock either way.
 
 Coverage
 --------
@@ -204,6 +206,11 @@ Run time
 The bench's eleven runs took 24.2 s together on RTL in the partition's run
 (``main_reset`` 6.8 s, ``ring_resets`` 7.9 s), against 17.9 s before. On the
 mutated netlist ``main_reset`` takes about 27 s, inside the command's limit of
-64 s for one mutant run. What is not checked is the extra edge that a
-synchronizer can take in silicon. The handshake edges are checked only in RTL
-simulation, where none of its flops goes metastable.
+64 s for one mutant run.
+
+Not checked
+-----------
+
+The extra edge that a synchronizer can take in silicon is not checked. The
+handshake edges are checked only in RTL simulation, where none of its flops
+goes metastable.

@@ -1,16 +1,16 @@
 Pass-over case
 ==============
 
-The second review left one case open: a column whose two slots hold records of
-later bunches keeps an older record waiting in the matrix, and the arbiter
-cannot see it. The reference model took every offer at the cycle that the case
-gave it, as if every column had room, so it counted such a record as found
-while the RTL released it as late. The model now samples beat 0 only where
-``col_ready`` is high, with ``QUEUE_DEPTH`` slots per column and the claim of a
-record in the receiver as the RTL registers them. Its window is now 16
-consecutive records from the head, released ones included, as the head engine
-keeps them. The vectors of ``disorder`` and ``wrap`` came out the same byte for
-byte.
+The second design review left one case open: a column whose two slots hold
+records of later bunches keeps an older record waiting in the matrix, and the
+arbiter cannot see it. The reference model took every offer at the cycle that
+the case gave it, as if every column had room, so it counted such a record as
+found while the RTL released it as late. The model now samples beat 0 only
+where ``col_ready`` is high, with ``QUEUE_DEPTH`` slots per column and the
+claim of a record in the receiver as the RTL registers them. Its window is now
+16 consecutive records from the head, released ones included, as the head
+engine keeps them. The vectors of ``disorder`` and ``wrap`` came out the same
+byte for byte.
 
 The new bench run ``pass_over`` holds a record of bunch 190 in the matrix at
 cycle 404 of the case, while the other 11 columns of each partition hold 22
@@ -56,10 +56,10 @@ The first version of the case spread partition 2's extra records over bunches
    ERROR [cycle 6252] pass_over final status: top status 03000003 (events 3, lost 0, late 3), expected 03000002
 
 A record of bunch 194 lay 14 records behind the first live one when 194 closed,
-where the window may or may not hold it (Interface document, outcomes). The
-extra records are now of bunches 195 to 198, so every bunch leaves in one run
-and no record of a closing bunch lies 13 to 15 records behind the first live
-one.
+where the window may or may not hold it (Interface, Outcomes where requests
+meet). The extra records are now of bunches 195 to 198, so every bunch leaves
+in one run and no record of a closing bunch lies 13 to 15 records behind the
+first live one.
 
 Bad input
 ---------

@@ -80,11 +80,10 @@ identical to top run 24's (``runs/make_signoff.rst``).
      - none
      - ``build/signoff/quokka_eoc``
 
-Copy the last line of each ``signoff run`` and the rows of ``signoff/pending``
-that its OPEN verdict rests on. The design is signed off only if both levels
-end in SIGNOFF PASS and every script below passes. Otherwise this release goes
-out from the best routed database, and the README says that it is not signed
-off.
+The verdicts are the last lines of the two ``signoff run``\ s, and no row of
+``signoff/pending`` remains. The design is signed off only if both levels end
+in SIGNOFF PASS and every script below passes. Otherwise a release goes out
+from the best routed database, and the README says that it is not signed off.
 
 Own scripts
 -----------
@@ -197,8 +196,8 @@ these arcs for every Liberty of both levels.
 Not run
 -------
 
-List here every check, corner or step that the release run left out or that
-could not run, with the reason. A check that could not run counts as failed.
+The release run left out the following, or could not run it. A check that
+could not run counts as failed.
 
 * ``signoff run --release`` was run on each level in the development folder on
   the same data (partition run 9, top run 24): ``SIGNOFF PASS colgroup: 29
