@@ -74,12 +74,12 @@ slew at tt_025C_1v80 at the taps, so the group buffers were added in run 2. Run
 
    [ERROR GRT-0183] Net clknet_0_g_column\[7\].u_col_queue\/_040_: heap underflow during 3D maze routing.
 
-Run 3 is run 2 with ``-apply_ndr none``, which takes the builder's
-non-default rule off the tree, and it reached global routing with no
-overflow. A rebuild from synthesis at commit ``7572e6c`` with three threads
-(``make colgroup-grt``) gave the same figures to the picosecond. The stock tree on the same placed database (the tree step alone, then
-global routing) is the "before" column. Its hold repair added 1,627 buffers,
-and its global routing failed::
+Run 3 is run 2 with ``-apply_ndr none``, which takes the builder's non-default
+rule off the tree, and it reached global routing with no overflow. A rebuild
+from synthesis at commit ``7572e6c`` with three threads (``make colgroup-grt``)
+gave the same figures to the picosecond. The stock tree on the same placed
+database (the tree step alone, then global routing) is the "before" column. Its
+hold repair added 1,627 buffers, and its global routing failed::
 
    Total           256101        170809           66.70%             2 /  0 / 21
    [ERROR GRT-0116] Global routing finished with congestion.

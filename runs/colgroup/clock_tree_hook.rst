@@ -8,7 +8,7 @@ that hook. The tree step ran with ``SKIP_CTS_REPAIR_TIMING = 1``, and the hook
 set ``::clock_tree_built``, read ``constraints/colgroup/main.sdc`` again and
 repaired timing::
 
-   cts: reading /work/main/constraints/colgroup/main.sdc with the tree built
+   cts: reading .../constraints/colgroup/main.sdc with the tree built
    [INFO RSZ-0098] No setup violations found
    [INFO RSZ-0046] Found 309 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 183 hold buffers.
@@ -32,6 +32,6 @@ A session on ``4_cts.odb`` with ``func.sdc`` and estimated parasitics gave:
    * - Utilization
      - 58%
 
-The clk insertion of 2.75 ns is above the 2.0 ns that the plan gives the
-partition, and the stock tree balances gated and free branches coarsely. Both
-are left to the clock tree work, which has not started.
+The clk insertion of 2.75 ns is above the 2.0 ns planned for the partition, and
+the stock tree balances gated and free branches coarsely. Both are left to the
+clock tree work, which has not started.

@@ -81,15 +81,13 @@ round after them, in a ``make signoff`` from an empty build folder::
 
 The markers fell by about 18% an iteration from the sixth on, against 68% in
 run 3's sixth iteration, and the later iterations kept only three of the twelve
-threads busy. At that rate thirty iterations would not have ended in the
-session, so run 5 was stopped after nine. The lower met1 reserve (0.10 in
+threads busy. At that rate thirty iterations would not have ended in the time
+available, so run 5 was stopped after nine. The lower met1 reserve (0.10 in
 place of 0.15) gives global routing the capacity that the lost row took, but it
 leaves the detailed router less room on met1.
 
-Run 6 is the same flow capped at ten iterations, again without an antenna
-round, from an empty build folder.
-
-Run 6 (``make signoff`` from an empty build folder, commit 6131b7f) took the
+Run 6 (``make signoff`` from an empty build folder, commit 6131b7f) is the
+same flow capped at ten iterations, again without an antenna round. It took the
 same path and stopped after its eleventh pass (iterations 0 to 10)::
 
    Markers after each iteration: 41,351  31,016  29,529  12,232  6,828  4,728  3,756  3,172  2,590  2,377  1,446
@@ -101,7 +99,8 @@ same path and stopped after its eleventh pass (iterations 0 to 10)::
 
 Detailed routing took 72 min at 12 threads. The 1,446 markers are listed in
 the sign-off run, as in run 3. The router's slow tail is the partition's main
-physical problem: met1 carries 75% of its global capacity (``runs/colgroup/port_nets.rst``).
+physical problem, because met1 carries 75% of its global capacity
+(``runs/colgroup/port_nets.rst``).
 
 Runs 7 and 8, on the reworked partition
 ---------------------------------------

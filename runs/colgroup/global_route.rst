@@ -26,16 +26,16 @@ reported.
      - 0.60
      - 0.6 / 0.45 / 0.2 / 0.15
      - 20,175 horizontal and 24 vertical overflow on 5,780 of about 8,100
-       gcells after three rounds of 30 iterations; stopped
+       gcells after three rounds of 30 iterations, stopped
    * - B
      - 0.52
      - 0.3 / 0.45 / 0.05 / 0.15
      - 1,477 horizontal and 151 vertical overflow, concentrated between x = 1040
-       and 1300 um, where the arbiter sits; stopped in the third round
+       and 1300 um, where the arbiter sits, stopped in the third round
    * - B, records chained from both ends
      - 0.52
      - 0.3 / 0.45 / 0.05 / 0.15
-     - 8,567 horizontal and 166 vertical overflow; the change was dropped and
+     - 8,567 horizontal and 166 vertical overflow. The change was dropped and
        the RTL kept
    * - C
      - 0.50
@@ -44,7 +44,7 @@ reported.
    * - D
      - 0.50
      - 0.2 / 0.45 / 0.0 / 0.05
-     - 12 overflow with ``-allow_congestion``; the flow's incremental routes
+     - 12 overflow with ``-allow_congestion``. The flow's incremental routes
        after repair then stopped (GRT-0232, GRT-0116), since they do not take
        that option
    * - E
@@ -71,7 +71,7 @@ Run E's final report::
 
 The layer adjustments are set in ``flow/colgroup/route_pre.tcl``, so the placer
 does not read them. met1 at 77% of its capacity is more than the detailed
-router usually routes cleanly on sky130hd, and met4 is three quarters free; the
+router usually routes cleanly on sky130hd, and met4 is three quarters free. The
 vertical layers cannot carry the horizontal demand.
 
 Clock pins

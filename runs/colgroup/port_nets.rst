@@ -34,11 +34,11 @@ rows), at 4 threads, to global routing.
    * - A
      - an inclusive region per column (receiver and queue) over the upper 50 rows
      - routability inflation +38%
-     - not converged after four rounds of 30 extra iterations (13 min), overflow in the lower rows at the packer, encoder and word sender; stopped
+     - not converged after four rounds of 30 extra iterations (13 min), overflow in the lower rows at the packer, encoder and word sender, stopped
    * - B
      - regions for the receivers only, upper 20 rows
      - the placer reverted its routability steps (``GPL-0999 Revert to iter: 362``), inflation +2.2%
-     - 7,101 congested cells across the strip after three rounds; stopped
+     - 7,101 congested cells across the strip after three rounds, stopped
    * - C
      - no regions; each port buffer moved to its pin after repair, then ``repair_design`` again
      - 537 buffers moved, inflation +19.9%
@@ -46,7 +46,7 @@ rows), at 4 threads, to global routing.
    * - D
      - as C, met1 adjustment 0.10 in place of 0.15
      - as C
-     - no overflow in one round; setup +0.248 ns and hold +0.041 ns after the global-route repair
+     - no overflow in one round, setup +0.248 ns and hold +0.041 ns after the global-route repair
 
 Fix
 ---

@@ -3,8 +3,8 @@ Partition routing demand
 
 The partition's detailed routing had stopped at 1,446 markers after ten
 iterations, with global routing at zero overflow only because met1's
-adjustment had been lowered to 0.10. This record measures where the wire goes,
-fixes the causes found, and judges the result at global routing with met1's
+adjustment had been lowered to 0.10. The wire was measured by unit, the causes
+found were fixed, and the result was judged at global routing with met1's
 adjustment back at 0.30. Detailed routing has not been run on the result.
 
 Wire by unit
@@ -73,7 +73,7 @@ Antenna repair
 --------------
 
 The global-route check finds 366 nets over the antenna ratio. One round of
-repair puts 840 diodes on 332 nets and routes; a second round's 368 more
+repair puts 840 diodes on 332 nets and routes. A second round's 368 more
 overflowed the incremental route (GRT-0232), so the partition caps the rounds
 at one and leaves the rest to the repair after detailed routing (two rounds,
 20 iterations, in ``make colgroup-route``).
@@ -81,15 +81,15 @@ at one and leaves the rest to the repair after detailed routing (two rounds,
 The diodes load the nets they protect. After them the granted-record chain
 misses setup by 1.515 ns at ``u_tree_encoder/record[35]_reg`` (six hops of
 about 130 um through ``nand2_1`` and ``a21oi_1`` cells, slews up to 1.56 ns at
-ss_100C_1v60); before them the repair had met every path (+0.008 ns). Three
+ss_100C_1v60). Before them the repair had met every path (+0.008 ns). Three
 attempts at a timing repair after the diodes failed and were dropped:
 
 * ``estimate_parasitics -global_routing`` after the antenna repair stops with
-  EST-0104 (inconsistent parasitics state);
+  EST-0104 (inconsistent parasitics state).
 * ``repair_timing`` with placement parasitics inside an incremental global
   route crashed in ``detailed_placement`` (signal 11 in
-  ``GlobalRouter::addDirtyNet``);
-* the same repair followed by a full global route overflowed (GRT-0116).
+  ``GlobalRouter::addDirtyNet``).
+* The same repair followed by a full global route overflowed (GRT-0116).
 
 The cause of the miss
 ---------------------

@@ -48,9 +48,10 @@ The path to a trigger-store flop shows the top's tree::
 The partitions' clock pins arrive at 3.6 to 4.7 ns, and their own trees add
 2.6 to 3.2 ns (the abstract's ``min_clock_tree_path`` and
 ``max_clock_tree_path``). Flat, after both trees, the partitions' flops see up
-to 7.92 ns (``runs/checks.rst``), against the specification's 5.5 ns. The plan's
-dedicated trunk from the clock mux to the partitions' clock pins has not been
-built; the stock tree reaches them through as many levels as any register.
+to 7.92 ns (``runs/checks.rst``), against the Specification's 5.5 ns. The
+dedicated trunk from the clock mux to the partitions' clock pins (Floorplan,
+Clock structure) had not been built, and the stock tree reached them through
+as many levels as any register.
 
 Hold at the column inputs
 -------------------------

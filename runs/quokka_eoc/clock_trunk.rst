@@ -16,7 +16,7 @@ partitions' own trees add 2.36 to 3.05 ns (``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the slow view), so the partitions' flops came out
 about 2.5 ns after the top's. The top's hold repair then met the view's 1.8 ns
 hold at ``col_data`` with about 5,000 buffers. ``ring_clk`` had the same
-structure: the builder put the ring mux's output gate beside the ring
+structure. The builder put the ring mux's output gate beside the ring
 controller, 550 um from the rest of the mux, and one leaf net ran from there to
 the partitions' ``ring_clk`` pins (1.45 ns of slew at ``u_colgroup_0``).
 ``test_mode`` is held by case analysis in the flow, so no repair touched it,

@@ -32,7 +32,7 @@ The capture edge sits at ``clk_out`` itself with no latency, so once the tree
 is built the launch registers carry the whole insertion delay against it. The
 setup slack then shrinks by that insertion, and hold gains by it.
 
-A second clock on the ``ref_clk`` port stops at ``clk_out``: with both clocks
+A second clock on the ``ref_clk`` port stops at ``clk_out``. With both clocks
 defined, the register in the small netlist was clocked by ``clk`` alone. That
 clock satisfies the sign-off check that every clock port of the design
 description has a clock.

@@ -52,7 +52,7 @@ met1 and met2::
    Metal Spacing        4      2
    Short                1      0
 
-The first run then stopped with ``Design has unrouted nets``: the reference
+The first run then stopped with ``Design has unrouted nets``. The reference
 clock and link pins overlap their macro pins on met5, so the router gave their
 nets no wire. A hook after detailed routing
 (``flow/quokka_eoc/route_post_detail.tcl``) now draws a straight met5 wire
@@ -62,15 +62,16 @@ without wire; there was none.
 After the antenna step, 608 nets and 731 pins break the antenna rule
 (``check_antennas`` in the flow).
 
-Global-routing timing at ss_100C_1v60 with propagated clocks: setup +0.015 ns,
-hold +0.050 ns (estimates on the partition's global-routing abstract).
+Global-routing timing at ss_100C_1v60 with propagated clocks was
+setup +0.015 ns and hold +0.050 ns (estimates on the partition's
+global-routing abstract).
 
 Sign-off
 --------
 
 ``make quokka_eoc-final`` first stopped in the GDS merge, because the
 serializer has no GDS (``LEF Cell 'eoc_serializer' has no matching GDS/OAS
-cell``); the flow now takes ``GDS_ALLOW_EMPTY=eoc_serializer``. The partition's
+cell``). The flow now takes ``GDS_ALLOW_EMPTY=eoc_serializer``. The partition's
 GDS is merged from ``build/colgroup/final``.
 
 The full ``signoff run`` (all checks but ``drc`` and ``lvs``, which ran beside
@@ -104,7 +105,7 @@ it with ``--out build/signoff/quokka_eoc.decks``) ended in FAIL. Its figures:
    * - Utilization, cells, taps and macros over the core
      - 61.9%
 
-The partitions' ``test_mode`` pins see up to 11 ns of slew: the flow's SDC
+The partitions' ``test_mode`` pins see up to 11 ns of slew. The flow's SDC
 holds ``test_mode`` by case analysis, and the repair leaves such nets
 unbuffered. The ``macros`` check found the partition's routed LEF 0.39 um wider
 in its obstructions than the global-routing abstract that the top was built
@@ -162,8 +163,8 @@ Run 18 is the same flow with that fixed (commit 427e812)::
      - 511
      - 498
 
-Run 18's shift-mode hold misses come from the flow's stand-in for ``test_clk``:
-the clock is added on the sources of ``clk`` and ``ring_clk`` rather than at the
+Run 18's shift-mode hold misses come from the flow's stand-in for ``test_clk``.
+The clock is added on the sources of ``clk`` and ``ring_clk`` rather than at the
 ``test_clk`` port, so the repair sees a slightly different skew between the
 trees than sign-off does, and it never sees ``scan_out`` as a timed output of
 ``test_clk``. The SRAM address pins failed their 0.04 ns slew limit at every
@@ -180,14 +181,14 @@ sign-off have not been run on it.
 
 Run 18's congestion report named the nets of all 60 overflows, and none of them
 is a lane, a strap or a pocket crossing. Of its 57 marked gcells, 55 are on
-``ref_clk``, ``link_p`` and ``link_n``, whose bottom-edge pins already overlap their macro pins on met5. The
-global router still took each of them about 40 um up through the keep-out, and
-every step up needs vertical capacity, which met5 does not have and met1 to
-met4 are blocked there. The other two are at ``clk_out``: the pin sits on
-the macro's top edge inside the keep-out, and the router found no way out of
-its gcell. It then took the net about 700 um round the keep-out to the clock mux
-that sits 41 um straight above the pin. The picture shows the markers and these
-guides of run 18 around the serializer.
+``ref_clk``, ``link_p`` and ``link_n``, whose bottom-edge pins already overlap
+their macro pins on met5. The global router still took each of them about 40 um
+up through the keep-out, and every step up needs vertical capacity, which met5
+does not have and met1 to met4 are blocked there. The other two are at
+``clk_out``. The pin sits on the macro's top edge inside the keep-out, and the
+router found no way out of its gcell. It then took the net about 700 um round
+the keep-out to the clock mux that sits 41 um straight above the pin. The
+picture shows the markers and these guides of run 18 around the serializer.
 
 .. image:: serializer_overflow.png
 
@@ -322,9 +323,9 @@ ended with setup +0.209 ns and hold +0.185 ns, and the detailed router
 converged to no marker in the first pass and in each of five antenna rounds
 (10 nets left to the fifth, 2 after it). Its flow did not connect the
 shift-hold cells' supplies either, so ``make quokka_eoc-supply-eco`` connected
-them on the final database (120 supply pins on no net before, 0 after;
+them on the final database (120 supply pins on no net before, 0 after).
 ``global_connect`` passes over ``dont_touch`` cells, and the script lifts the
-hold around it). Its sign-off run passes setup (+0.620 ns at ss) and hold
+hold around it. Its sign-off run passes setup (+0.620 ns at ss) and hold
 (+0.150 ns at ff, shift) in every mode, routing, DRC, LVS, the grid and IR
 (0.783%), and leaves open two SRAM address nets over the antenna ratio, 21
 clock-gate clock pins at 1.535 ns of slew, the top's port skew (0.608 ns
@@ -347,7 +348,7 @@ the stub. Holding the buffer itself stopped hold repair at global routing
 
 Global routing of run 23 ended without overflow, with setup +0.250 ns and hold
 +0.207 ns on the global routes. After detailed routing (no marker after the
-seventh iteration), the own antenna rounds found 136 nets, then 22, 5 and 0.
+seventh iteration), the antenna rounds found 136 nets, then 22, 5 and 0.
 
 .. list-table:: Sign-off of run 23
    :header-rows: 1
@@ -363,7 +364,7 @@ seventh iteration), the own antenna rounds found 136 nets, then 22, 5 and 0.
      - pass
    * - Clocks
      - port skew 0.608 ns (clk), 2.489 ns (test_clk, shift), 8 pins over 150 ps
-     - port skew 0.701 ns (clk), 1.893 ns (test_clk, shift); slew pass (147.99 ps)
+     - port skew 0.701 ns (clk), 1.893 ns (test_clk, shift), slew pass (147.99 ps)
    * - Setup / hold, worst
      - +0.620 / +0.150 ns
      - +0.592 / +0.120 ns

@@ -320,7 +320,7 @@ crossing and port path within 0.5 ns, in ``build/quokka_eoc/shift_hold/global_ro
 A session that cannot read an input stops the target. With the partition
 views pointed at a folder that does not exist, the report ended with::
 
-   Error: shift_hold.tcl, 6 cannot read file /var/cache/quokka-shifthold/no_views/colgroup_ss_100C_1v60.lib.
+   Error: shift_hold.tcl, 6 cannot read file .../no_views/colgroup_ss_100C_1v60.lib.
    make: *** [flow/quokka_eoc/quokka_eoc.mk:145: quokka_eoc-shift-hold-report] Error 1
 
 You can give the sessions fewer threads with ``QUOKKA_SHIFT_HOLD_THREADS``,
