@@ -135,12 +135,13 @@ Second review
    * - Column inputs may change 0.0 ns after the clock at ``clk_out`` while
        their capture flops are clocked about 5 ns later, so each input needs
        about 5 ns of hold delay.
-     - open
+     - serious
      - The port budgets count from the mean clock arrival at the port
        registers, so the matrix's launch clock is the strip's clock at the
        column-port band. This is an integration requirement, stated in the
-       Integration notes; the hold check at the routed top will show it.
-     - Hold in ``signoff run`` on the routed top (not run yet)
+       Integration notes.
+     - Hold in ``signoff run`` on the routed top. Top run 24 gives the column
+       inputs +0.657 ns at ff_n40C_1v95.
    * - A ring reset during a load leaves a shadow value that the main domain
        never took, and a later main reset alone applies it.
      - serious

@@ -93,8 +93,9 @@ The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The top gets 2% and each partition 1%, with 6 mW taken for
 each SRAM. At 1.60 V that is 32 mV at the top and 16 mV in a partition. The
 partition's sign-off (run 9) computes 0.134 mV on VPWR (0.007%) and 0.108 mV
-on VGND with ideal supplies on its met4 pins. The top's drop of run 21 was not
-computed, because 12 of its cells are on no supply net.
+on VGND with ideal supplies on its met4 pins. The top's sign-off on run 24
+computes 14.0 mV on VPWR (0.778% of the 1.80 V supply that the sign-off tool
+reports against), and ``make ir-total`` adds the partition's drop for 0.786%.
 
 Clock structure
 ---------------
@@ -116,9 +117,13 @@ Insertion budget
 ~~~~~~~~~~~~~~~~
 
 The limit is 5.5 ns from the serializer's ``clk_out`` to any flop, and the
-flow aims at 5.2 ns. Flat and extracted, top run 21 on partition run 9 reaches
-its latest flop at 5.015 ns at ss_100C_1v60 (a head engine's register), and
-the partitions' latest at 4.715 ns. All figures below are at ss_100C_1v60, and
+flow aims at 5.2 ns. Flat and extracted, top run 24 on partition run 9 reaches
+its latest flop at 5.491 ns at ss_100C_1v60 (``u_hit_buffer_2/read_data[27]_reg``),
+and the partitions' latest at 4.716 ns. The aim is missed at 469 flops (391
+in head engine 2, 46 read registers of hit buffers 2 and 3, and 32 in event
+queue 1). Top run 22 reached 5.015 ns. Run 23 moved the branch buffers to the
+centre of their loads to meet the clock-pin slew limit, and that lengthened the
+paths to these registers. All figures below are at ss_100C_1v60, and
 the measured ones come from run 6 in the section "Gated branches" of the run
 record "Top clock tree and global routing". Routing adds to the placement
 estimate that the clock-tree step sees. At commit ``427e812`` the latest top

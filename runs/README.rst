@@ -380,3 +380,13 @@ last column gives the tool's lines, the cause and the fix.
      - 0
      - 325,772
      - ``quokka_eoc/route.rst``, ``quokka_eoc/clock_tree.rst``
+   * - quokka_eoc
+     - 24 (c99b721, clock ECO on run 23's routed database), sign-off
+     - GDS, ``signoff run --record`` and ``--release`` (PASS)
+     - +0.592 (ss)
+     - 0
+     - +0.120 (ff, shift)
+     - 0
+     - 0
+     - 325,812
+     - ``quokka_eoc/route.rst``, ``release.rst``

@@ -1,5 +1,5 @@
-Floorplan, scan and supply checks on bad inputs
-===============================================
+The project's own checks
+========================
 
 The project's own checks in ``checks/`` were each run once on a damaged input
 to see them fail. The damaged copies were made in a scratch folder from the

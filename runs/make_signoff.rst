@@ -115,4 +115,5 @@ Top built again
 At commit 427e812, on the clean run's partition, the top reached setup +0.008
 ns and hold +0.043 ns in func and ring at every corner, and flat timing passes
 setup and hold in func and ring (``runs/quokka_eoc/route.rst``, run 18;
-``runs/checks.rst``). These are the top's figures in the README.
+``runs/checks.rst``). The README carried these figures until top run 24
+replaced them.

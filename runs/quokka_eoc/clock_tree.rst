@@ -78,8 +78,10 @@ against its clock pin (``hold_rising`` 1.79 ns at ``col_data[0]`` in the slow
 view), because its own tree delays the capturing flops by 2.6 to 3.2 ns. The
 top's budget starts the column data at the mean clock arrival at the port
 registers with a minimum of 0 ns, and at the top those are the partitions'
-clock pins. This is the second review's case 4, still open
-(``signoff/pending``: ``column_input_hold``).
+clock pins. This is the second review's case 4. It was open at this run
+(``signoff/pending``: ``column_input_hold``) and closed at top run 21, and on
+top run 24 the top's sign-off gives the column inputs +0.657 ns of hold at
+ff_n40C_1v95 (Integration notes, "Partition port budgets").
 
 Global routing
 --------------

@@ -51,5 +51,7 @@ description has a clock.
      - -0.30 ns
 
 With ideal clocks the hold check has no insertion delay on the launch side, so
-it misses by the 0.30 ns that the tree will add many times over. Neither check
-has been run with a built clock tree yet.
+it misses by the 0.30 ns that the tree will add many times over. With the
+routed tree of top run 24 both checks pass at every corner (+4.409 ns of setup
+at ss_100C_1v60 and +0.916 ns of hold at ff_n40C_1v95, Integration notes,
+"Lane interface").
