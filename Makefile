@@ -10,8 +10,9 @@ QUEUE_DEPTH ?= 2
 .DEFAULT_GOAL := colgroup-place
 .PHONY: ci quokka_eoc-ci colgroup-ci colgroup-checks colgroup-views colgroup-place-views colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-grt colgroup-route colgroup-final colgroup-picture colgroup-congestion colgroup-wires colgroup-early colgroup-counts colgroup-clean
 
-# run_stage: stamp file, input files, settings, command
-# A stage runs again only when the hash of its inputs changes or its result is gone.
+# Rerun stages on changed inputs
+# Arguments: stamp file, input files, settings, result, command. The stage runs
+# again only when the hash of its inputs changes or its result is gone.
 define run_stage
 	@mkdir -p $(dir $(1))
 	@hash=$$( { echo "$(3)"; cat $(2); } | sha256sum | cut -c1-32 ); \
@@ -41,6 +42,7 @@ COLGROUP_GLOBAL_PLACE_INPUTS = $(COLGROUP_STAMPS)/floorplan flow/common/scan_sti
 COLGROUP_PLACE_INPUTS = $(COLGROUP_STAMPS)/global_place flow/colgroup/port_buffers.tcl flow/common/place_repair.tcl flow/common/padding.tcl \
   flow/common/report_timing.tcl
 
+# Synthesize the partition
 colgroup-synth:
 	@test -n "$(COLGROUP_RTL)" || { echo "colgroup: no RTL listed in designs/colgroup.json"; exit 1; }
 	$(call run_stage,$(COLGROUP_STAMPS)/synth,$(COLGROUP_SYNTH_INPUTS),QUEUE_DEPTH=$(QUEUE_DEPTH),$(COLGROUP_RESULTS)/1_synth.odb,\
@@ -48,9 +50,11 @@ colgroup-synth:
 	@mkdir -p $(COLGROUP_WORK)/synth
 	if [ "$(COLGROUP_VARIANT)" = base ]; then cp $(COLGROUP_RESULTS)/1_2_yosys.v $(COLGROUP_WORK)/synth/colgroup.v; fi
 
+# Size the partition from synthesis
 $(COLGROUP_FLOORPLAN): colgroup-synth
 	$(PYTHON_EXE) flow/common/floorplan.py generate $(COLGROUP_WORK)/reports/sky130hd/colgroup/$(COLGROUP_VARIANT)/synth_stat.json $(COLGROUP_WORK)/floorplan
 
+# Run stages to global routing
 colgroup-floorplan: $(COLGROUP_FLOORPLAN)
 	$(call run_stage,$(COLGROUP_STAMPS)/floorplan,$(COLGROUP_FLOORPLAN_INPUTS) $(COLGROUP_FLOORPLAN),,$(COLGROUP_RESULTS)/2_floorplan.odb,\
 	  $(COLGROUP_ORFS) do-floorplan)
@@ -72,10 +76,10 @@ colgroup-grt: colgroup-cts
 	  flow/common/route_post.tcl flow/common/report_timing.tcl,,$(COLGROUP_RESULTS)/5_1_grt.odb,\
 	  $(COLGROUP_ORFS) do-5_1_grt)
 
-# Detailed routing takes most of the run, so it gets more threads, pinned as well.
-# The iterations are capped, so that a router that does not converge stops with
-# its markers listed (runs/colgroup/detailed_route.rst). Antennas get the
-# partition's own repair after detailed routing, in place of the stock one.
+# Route in detail
+# Give detailed routing 8 pinned threads, because it takes most of the run. Cap
+# the iterations, so that a router that does not converge stops with its markers
+# listed. The project's antenna rounds replace the stock repair after it.
 ROUTE_CORES = 8
 COLGROUP_ROUTE_ITERATIONS = 20
 colgroup-route: colgroup-grt
@@ -83,7 +87,7 @@ colgroup-route: colgroup-grt
 	  $(COLGROUP_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(COLGROUP_ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	  POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/antenna_rounds.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Final database, GDS and netlist where sign-off reads them
+# Finish and copy for sign-off
 COLGROUP_FINAL = $(COLGROUP_WORK)/final
 colgroup-final: colgroup-route
 	$(call run_stage,$(COLGROUP_STAMPS)/final,$(COLGROUP_STAMPS)/route,,$(COLGROUP_RESULTS)/6_final.gds,\
@@ -93,8 +97,9 @@ colgroup-final: colgroup-route
 	cp $(COLGROUP_RESULTS)/6_final.gds $(COLGROUP_FINAL)/colgroup.gds
 	cp $(COLGROUP_RESULTS)/6_final.v $(COLGROUP_FINAL)/colgroup.v
 
-# Partition views for the top, one corner per session
-# With several corners loaded, the fast view would get the slow clock-to-output.
+# Write the partition views
+# Write each corner in its own session, because with several corners loaded the
+# fast view would get the slow clock-to-output.
 COLGROUP_VIEWS = $(COLGROUP_WORK)/views
 COLGROUP_VIEW_INPUTS = $(COLGROUP_STAMPS)/final flow/common/abstract.tcl $(COLGROUP_SDC)
 VIEW_ENV = VIEW_DESIGN=colgroup VIEW_ODB=$(COLGROUP_FINAL)/colgroup.odb VIEW_DIR=$(COLGROUP_VIEWS) \
@@ -112,9 +117,9 @@ colgroup-views: colgroup-final
 	$(call run_stage,$(COLGROUP_STAMPS)/views,$(COLGROUP_VIEW_INPUTS),,$(COLGROUP_VIEWS)/colgroup.lef,\
 	  $(call view_corner,ss_100C_1v60,max,1) && $(call view_corner,ff_n40C_1v95,min,0) && $(call view_corner,tt_025C_1v80,nom,0))
 
-# Partition views from placement, for CI's top synthesis and early sign-off
-# Written by the flow's own abstract step, one corner per session, where the
-# routed views go. The routed views are written again at the next colgroup-views.
+# Write placed partition views
+# CI's top synthesis and early sign-off read these. They take the place of the
+# routed views, which the next colgroup-views writes again.
 colgroup-place-views: colgroup-place
 	@mkdir -p $(COLGROUP_VIEWS)
 	rm -f $(COLGROUP_STAMPS)/views
@@ -126,34 +131,39 @@ colgroup-place-views: colgroup-place
 	sed '1s/library *( *[A-Za-z0-9_]* *)/library (colgroup_tt_025C_1v80)/' $(COLGROUP_RESULTS)/colgroup_typical.lib > $(COLGROUP_VIEWS)/colgroup_tt_025C_1v80.lib
 	cp $(COLGROUP_RESULTS)/colgroup.lef $(COLGROUP_VIEWS)/colgroup.lef
 
-# Wire demand by unit on the global routes
+# Report wire demand by unit
 colgroup-wires: colgroup-grt
 	REPORT_ODB=$(COLGROUP_RESULTS)/5_1_grt.odb openroad -no_init -no_splash -exit flow/common/wire_report.tcl
 
+# Draw the congestion map
 colgroup-congestion: colgroup-grt
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(COLGROUP_RESULTS)/5_1_grt.odb PICTURE_PNG=runs/colgroup/congestion.png \
 	  PICTURE_ROUTE_SETUP=flow/colgroup/route_pre.tcl PICTURE_TOP_LAYER=met4 \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/common/congestion_picture.tcl
 
+# Draw the placed partition
 colgroup-picture: colgroup-place
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(COLGROUP_RESULTS)/3_place.odb PICTURE_PNG=runs/colgroup/placed.png \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
 
+# Sign off placement early
 colgroup-early: colgroup-place
 	signoff run signoff/colgroup.toml --early $(COLGROUP_RESULTS)/3_place.odb
 
-# Continuous integration
+# Run continuous integration
 ci:
 	$(MAKE) --no-print-directory colgroup-ci
 	$(MAKE) --no-print-directory quokka_eoc-ci
 
-# Top in CI: function with mutants, then early sign-off on the synthesized netlist
+# Check the top in CI
+# Function and mutants come first, then early sign-off on the synthesized netlist.
 quokka_eoc-ci:
 	signoff run signoff/quokka_eoc.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/quokka_eoc.function
 	$(MAKE) --no-print-directory colgroup-place-views
 	$(MAKE) --no-print-directory quokka_eoc-synth
 	signoff run signoff/quokka_eoc.toml --early build/quokka_eoc/synth/quokka_eoc.v
 
+# Check the partition in CI
 colgroup-ci:
 	checks/arbiter_equivalence.sh
 	signoff run signoff/colgroup.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/colgroup.function
@@ -161,19 +171,20 @@ colgroup-ci:
 	$(MAKE) --no-print-directory colgroup-checks COLGROUP_CHECKED=$(COLGROUP_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/colgroup.toml --early $(COLGROUP_RESULTS)/3_3_place_gp.odb
 
-# Floorplan, scan and supply targets of a placed partition
+# Check floorplan, scan and supplies
 COLGROUP_CHECKED ?= $(COLGROUP_RESULTS)/3_place.odb
 colgroup-checks:
 	openroad -python -exit checks/floorplan_check.py colgroup $(COLGROUP_CHECKED) $(COLGROUP_FLOORPLAN) flow/colgroup/config.mk
 	CHECK_DATABASE=$(COLGROUP_CHECKED) openroad -no_init -exit checks/supply_check.tcl
 
-# Cell counts at each queue depth
+# Count cells per queue depth
 colgroup-counts:
 	for depth in 1 2 3 4; do \
 	  $(MAKE) --no-print-directory colgroup-synth QUEUE_DEPTH=$$depth COLGROUP_VARIANT=depth$$depth || exit 1; \
 	done
 	$(PYTHON_EXE) flow/common/cell_counts.py $(foreach depth,1 2 3 4,$(COLGROUP_WORK)/reports/sky130hd/colgroup/depth$(depth)/synth_stat.json)
 
+# Remove the partition build
 colgroup-clean:
 	rm -rf $(COLGROUP_WORK)
 
@@ -197,32 +208,36 @@ endif
 COLGROUP_NETLIST = build/colgroup/final/colgroup.v
 QUOKKA_NETLIST = build/quokka_eoc/final/quokka_eoc.v
 .PHONY: arbiter-equivalence scan-check four-state-check own-checks signoff handoff quokka_eoc-views flat-timing ir-total
+
+# Shift every scan chain
 scan-check:
 	$(PYTHON_EXE) checks/scan_shift.py colgroup $(COLGROUP_NETLIST)
 	$(PYTHON_EXE) checks/scan_shift.py quokka_eoc $(QUOKKA_NETLIST) $(COLGROUP_NETLIST)
 
+# Check reset from unknown state
 four-state-check:
 	checks/four_state.sh
 	checks/four_state.sh --top $(QUOKKA_NETLIST) --colgroup $(COLGROUP_NETLIST)
 
-# Flat timing across both levels, from the sign-off runs' netlists and parasitics
+# Time both levels flat
+# The netlists and parasitics are the sign-off runs' own.
 flat-timing:
 	$(PYTHON_EXE) checks/flat_timing.py build/signoff/quokka_eoc/layout/final.v build/signoff/colgroup/layout/final.v \
 	  build/signoff/quokka_eoc/parasitics build/signoff/colgroup/parasitics build/flat/final --threads $(NUM_CORES)
 
-# IR drop of both levels added
+# Add both levels' IR drop
 ir-total:
 	$(PYTHON_EXE) checks/ir_total.py build/signoff/quokka_eoc/report.json build/signoff/colgroup/report.json
 
-# Arbiter ranking against its matrix form
+# Prove the arbiter ranking
 arbiter-equivalence:
 	checks/arbiter_equivalence.sh
 
 own-checks: arbiter-equivalence scan-check four-state-check flat-timing ir-total
 
-# Both levels to GDS, their sign-off runs and the own checks
-# Every step runs, and the target fails at the end if any of them failed.
-# The partition's sign-off runs beside the top's flow, which reads only its views.
+# Sign off both levels
+# Every step runs, and the target fails at the end if any of them failed. The
+# partition's sign-off runs beside the top's flow, which reads only its views.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory colgroup-views || failed=" colgroup-views"; \
@@ -241,9 +256,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# Top views for the hand-off, one corner per session
-# They are written again only when the routed top, the script or a view they
-# read is newer, because each session extracts the whole top.
+# Write the top views
+# Write each corner in its own session, and only when the routed top, the script
+# or a view they read is newer, because each session extracts the whole top.
 HANDOFF_CORNERS = ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 VIEW_THREADS ?= $(NUM_CORES)
 QUOKKA_VIEWS_DIR = build/quokka_eoc/views
@@ -264,6 +279,7 @@ QUOKKA_VIEW_INPUTS = $(QUOKKA_VIEW_ODB) flow/common/abstract.tcl constraints/quo
   $(SRAM_VIEW).lib $(SRAM_VIEW)_fast.lib \
   $(foreach corner,$(HANDOFF_CORNERS),views/eoc_serializer/eoc_serializer_$(corner).lib $(COLGROUP_VIEWS)/colgroup_$(corner).lib)
 
+# Require a sign-off run
 $(QUOKKA_VIEW_ODB) $(COLGROUP_VIEWS)/colgroup_tt_025C_1v80.lib:
 	@echo "handoff: $@ is missing; run make signoff first"
 	@exit 1
@@ -277,10 +293,10 @@ $(QUOKKA_VIEW_FILES) &: $(QUOKKA_VIEW_INPUTS)
 
 quokka_eoc-views: $(QUOKKA_VIEW_FILES)
 
-# Hand-off of both levels into build/handoff
+# Hand off both levels
 # Only the top's views are written here. Every other file is taken as the last
-# make signoff left it, so the partition's abstract is the one that the top was
-# built and signed off on, and the script fails on any file that is missing or
+# make signoff left it, so that the partition's abstract is the one that the top
+# was built and signed off on. The script fails on any file that is missing or
 # differs from what the sign-off runs read.
 HANDOFF = build/handoff
 handoff: $(QUOKKA_VIEW_FILES)

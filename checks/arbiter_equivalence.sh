@@ -1,12 +1,7 @@
 #!/usr/bin/env bash
 # Arbiter ranking equivalence
 
-# Prove that the two-level ranking in rtl/column_arbiter.sv grants exactly as the
-# matrix ranking of every column pair (checks/column_arbiter_matrix.sv). Every
-# register is cut into an input and an output, so the proof covers the logic
-# between registers in one step. Both resets are made synchronous in the copies,
-# since the SAT model has no asynchronous load. Wires inside generate blocks are
-# made private, so that each register keeps the name of its own array.
+# Find sources and tool
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 tree=${1:-$root/rtl/column_arbiter.sv}
@@ -14,11 +9,17 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 command -v yosys > /dev/null || { echo "ARBITER EQUIVALENCE FAIL: yosys not found"; exit 1; }
 
-# Copy both forms with synchronous resets
+# Copy both forms
+# Make both resets synchronous in the copies, because the SAT model has no
+# asynchronous load.
 sed 's/ or negedge rst_n//' "$root/checks/column_arbiter_matrix.sv" > "$work/matrix.sv"
 sed 's/ or negedge rst_n//' "$tree" > "$work/tree.sv"
 
-# Build the miter and prove it
+# Prove the two forms equal
+# The two-level ranking must grant as the matrix ranking of every column pair
+# does. Cut every register into an input and an output, so that one step covers
+# the logic between registers, and hide the wires inside generate blocks, so that
+# each register keeps the name of its own array.
 cat > "$work/proof.ys" <<YOSYS
 read_slang $work/matrix.sv $work/tree.sv -top column_arbiter_matrix -top column_arbiter
 proc

@@ -27,8 +27,8 @@ file mkdir [file dirname $netlist]
 write_verilog -remove_cells $physical $netlist
 
 # Write placement estimates
-# Only to try the reading of parasitics before a level is routed. The program
-# line names the estimate, so flat timing never passes on it.
+# Use this only to try the reading of parasitics before a level is routed. The
+# PROGRAM line names the estimate, so that flat timing cannot pass on it.
 if {[info exists ::env(FLAT_ESTIMATE)] && $::env(FLAT_ESTIMATE) ne ""} {
     set estimate $::env(FLAT_ESTIMATE)
     read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib

@@ -15,12 +15,14 @@ CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
 ESTIMATE_MARK = "estimate_parasitics"
 
 
+# Name a corner's SPEF
 def parasitics(folder, corner):
     if folder == "-":
         return "-"
     return str(pathlib.Path(folder) / f"{corner}.spef")
 
 
+# Detect placement estimates
 def estimated(path):
     if path == "-" or not os.path.isfile(path):
         return False
@@ -31,6 +33,7 @@ def estimated(path):
     return False
 
 
+# Time one mode and corner
 def session(arguments, mode, corner):
     folder = pathlib.Path(arguments.out) / mode / corner
     folder.mkdir(parents=True, exist_ok=True)
@@ -44,6 +47,8 @@ def session(arguments, mode, corner):
                        FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder.resolve()))
     command = [arguments.sta, "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit", str(SESSION)]
     print(f"flat: {mode} {corner} started, log in {folder / 'flat.log'}", flush=True)
+
+    # Run the session
     results = {}
     verdict = None
     with open(folder / "flat.log", "w") as log:
@@ -59,6 +64,8 @@ def session(arguments, mode, corner):
             output += f"FAIL  timed out after {arguments.timeout} s\n"
             code = None
         log.write(output)
+
+    # Collect results and failures
     failures = []
     for line in output.splitlines():
         if line.startswith("RESULT "):
@@ -75,6 +82,8 @@ def session(arguments, mode, corner):
     expected = {"PASS": 0, "FAIL": 1, "UNCHECKED": 3}
     if verdict is not None and code != expected.get(verdict):
         failures.append(f"sta ended with code {code} after FLAT {verdict}")
+
+    # Withhold a pass on estimates
     if top_spef == "-" or partition_spef == "-":
         results["parasitics"] = "not extracted"
     elif estimated(top_spef) or estimated(partition_spef):
@@ -94,6 +103,7 @@ def figure(results, name):
     return results.get(name, "-").split(" ")[0]
 
 
+# Find the worst crossing
 def crossing(results, check, way):
     worst = None
     for name, value in results.items():
@@ -109,6 +119,7 @@ def table(header, rows):
     return ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
 
 
+# Summarize every session
 def summary(runs):
     rows = []
     for (mode, corner), (verdict, results, _) in runs.items():
@@ -167,11 +178,13 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
 
+    # Time each mode and corner
     runs = {}
     for mode in arguments.modes.split(","):
         for corner in arguments.corners.split(","):
             runs[(mode, corner)] = session(arguments, mode, corner)
 
+    # Report the verdict
     text = summary(runs)
     pathlib.Path(arguments.out, "summary.txt").write_text(text)
     print(text)

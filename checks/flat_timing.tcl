@@ -6,6 +6,7 @@ set development 0
 set mode ?
 set corner ?
 
+# Record failures, steps and results
 proc fail {text} {
     lappend ::failures $text
     puts "FAIL  $text"
@@ -50,6 +51,7 @@ proc need_file {path what} {
     return $path
 }
 
+# Read the settings
 set top_netlist [setting FLAT_TOP_NETLIST]
 set partition_netlist [setting FLAT_PARTITION_NETLIST]
 set top_spef [setting FLAT_TOP_SPEF]
@@ -159,7 +161,7 @@ if {[llength $failures]} {
 
 # Read parasitics
 # Names in the SPEF hold slashes of the flattened modules, so the file gives its
-# own divider. The timer keeps '/' so that those names match the netlist's.
+# own divider. The timer keeps '/', so that those names match the netlist's.
 proc read_parasitics {} {
     if {$::top_spef ne "-"} {
         read_spef $::top_spef
@@ -195,7 +197,8 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # Derate the SRAMs
-# Their only view is typical, so every instance carries 10% each way at both corners.
+# Derate every instance by 10% each way at both corners, because the SRAM's only
+# view is typical.
 set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
@@ -311,7 +314,7 @@ foreach group $groups {
 report_checks -path_group $groups -path_delay max -fields {slew capacitance fanout} -digits 3 > $out/crossings_setup.rpt
 report_checks -path_group $groups -path_delay min -fields {slew capacitance fanout} -digits 3 > $out/crossings_hold.rpt
 
-# Measure the external delays at the partitions' main-clock ports
+# Measure partition port delays
 # A delay counts from the mean clock arrival at the registers that the ports
 # reach, as the partition's budgets do, so the two compare directly.
 proc mean_arrival {clock_pins} {
@@ -326,7 +329,8 @@ proc mean_arrival {clock_pins} {
     return [expr {$count ? $sum / $count : ""}]
 }
 
-# The registers behind or ahead of the ports, as the worst path to each endpoint finds them
+# Find registers at the ports
+# The worst path to each endpoint finds them.
 proc register_clock_pins {pins property} {
     set clock_pins {}
     foreach end [find_timing_paths -through $pins -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
@@ -341,7 +345,7 @@ proc register_clock_pins {pins property} {
     return [lsort -unique $clock_pins]
 }
 
-# The leaf pins inside a partition on its port nets
+# Find port nets' leaf pins
 # A partition's own pins are hierarchical and carry no arrival.
 proc leaf_pins {instance pins direction} {
     set leaves {}
@@ -357,6 +361,7 @@ proc leaf_pins {instance pins direction} {
     return $leaves
 }
 
+# Collect pin times
 proc pin_times {pins property} {
     set times {}
     foreach pin $pins {
@@ -370,7 +375,8 @@ proc pin_times {pins property} {
     return $times
 }
 
-# Shift mode has no clk, so it gets no period and no port delays
+# Measure each interface's delays
+# Shift mode has no clk, so it gets no period and no port delays.
 set main_clock [get_clocks -quiet clk]
 set period [expr {[llength $main_clock] ? [get_property [lindex $main_clock 0] period] : ""}]
 set interfaces {
@@ -454,6 +460,7 @@ proc active_edge {vertex} {
     return $active
 }
 
+# Find a flop's latency
 proc latency {vertex edge side clock} {
     set found ""
     set paths [$vertex path_iterator $edge $side]
@@ -469,6 +476,8 @@ proc latency {vertex edge side clock} {
     return $found
 }
 
+# Collect each flop's latency
+# The 5.5 ns limit is set in Quokka-EOC floorplan, section Insertion budget.
 set insertion_limit 5.5
 set clock [lindex [get_clocks -quiet clk] 0]
 if {$clock eq ""} {
@@ -517,6 +526,8 @@ foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
     }
 }
 close $stream
+
+# Check flops and insertion
 # A clock gate that case analysis holds off stops its flops in the ring and
 # shift modes, but in the functional mode every flop must see the clock.
 result ${clock_name}_stopped_flops [llength $unclocked]
@@ -547,4 +558,5 @@ if {$clock_name eq "clk" && $highest > $insertion_limit} {
     fail "clk insertion [format %.3f $highest] ns at [lindex $late end 1], over $insertion_limit ns"
 }
 
+# Report the verdict
 finish

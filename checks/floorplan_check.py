@@ -18,6 +18,8 @@ SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SERIALIZER = "eoc_serializer"
 
 failures = []
+
+# Designs kept alive for their blocks
 sessions = []
 
 
@@ -86,7 +88,8 @@ def pin_layers(block):
     return layers
 
 
-# Column ports on the top edge over their own columns, the rest on the bottom
+# Check pin edges and columns
+# Column ports belong on the top edge over their own columns, the rest on the bottom.
 def check_pins(block, columns, supply_nets):
     die = block.getDieArea()
     width = die.dx() / columns
@@ -113,7 +116,7 @@ def check_pins(block, columns, supply_nets):
     check(not misplaced, f"pins on their edges and over their columns ({len(misplaced)} wrong: {misplaced[:5]})")
 
 
-# Next scan stage behind a net, through repair buffers
+# Find the next scan stage
 def next_stage(net, scan_out, depth=0):
     if net is None or depth > 8:
         return None, False
@@ -137,7 +140,7 @@ def next_stage(net, scan_out, depth=0):
     return None, False
 
 
-# Scan chains from each scan_in to its scan_out
+# Trace each chain to its scan_out
 def trace_chains(block, chains):
     visited = set()
     for chain in range(chains):
@@ -166,7 +169,8 @@ def trace_chains(block, chains):
     check(not missing, f"every scan flop is on a chain ({len(missing)} off: {missing[:3]})")
 
 
-# Cells, taps and macros over the core, less the footprints of excluded masters
+# Measure the placed utilization
+# Cells, taps and macros count over the core, less the footprints of excluded masters.
 def core_utilization(block, excluded_masters):
     core = block.getCoreArea()
     area = 0.0
@@ -184,6 +188,7 @@ def core_utilization(block, excluded_masters):
     return area / (core.dx() * core.dy() - excluded)
 
 
+# Check the partition
 def check_partition(odb_path, plan_path, config):
     block = load(odb_path)
     with open(plan_path) as stream:
@@ -193,7 +198,7 @@ def check_partition(odb_path, plan_path, config):
     die = block.getDieArea()
     print(f"colgroup: {odb_path}")
 
-    # Outline, channel and utilization
+    # Check outline, channel and utilization
     check(abs(microns(die.dx()) - partition["width_um"]) < 0.01, f"outline width {microns(die.dx()):.2f} um as planned")
     check(strip["channel_um"] <= CHANNEL_MAX, f"channel {strip['channel_um']} um at most {CHANNEL_MAX} um")
     core = block.getCoreArea()
@@ -202,7 +207,7 @@ def check_partition(odb_path, plan_path, config):
     placed = core_utilization(block, set())
     print(f"info  placed utilization {placed:.3f} (cells, taps and macros over the core)")
 
-    # Pins, layers and chains
+    # Check pins, layers and chains
     check_pins(block, 12, {"VPWR", "VGND"})
     layers = pin_layers(block)
     check(not (layers & {"met5"}), f"no pin above met4 (pin layers {sorted(layers)})")
@@ -213,6 +218,7 @@ def check_partition(odb_path, plan_path, config):
     trace_chains(block, 2)
 
 
+# Check the top
 def check_top(odb_path, plan_path, config):
     block = load(odb_path)
     with open(plan_path) as stream:
@@ -222,7 +228,7 @@ def check_top(odb_path, plan_path, config):
     print(f"quokka_eoc: {odb_path}")
     pitch = microns(die.dx()) / PARTITIONS
 
-    # Partitions in a row, each over its own quarter
+    # Check partitions by quarter
     partitions = sorted([inst for inst in block.getInsts() if inst.getMaster().getName() == "colgroup"],
                         key=lambda inst: inst.getName())
     check(len(partitions) == PARTITIONS, f"{len(partitions)} partitions placed")
@@ -240,13 +246,14 @@ def check_top(odb_path, plan_path, config):
         band = microns(die.yMax() - max(box.yMax() for box in boxes))
         check(band >= PORT_BAND_MIN, f"column-port band {band:.1f} um, at least {PORT_BAND_MIN}")
 
-    # Memories face up with their write ports
+    # Check the SRAMs face up
+    # Their write ports face the partitions.
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM]
     check(len(srams) == 6, f"{len(srams)} SRAMs placed")
     for inst in srams:
         check(inst.getOrient() == "MX", f"{inst.getName()} is FS")
 
-    # Serializer at the bottom centre with its keep-out
+    # Check the serializer keep-out
     macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == SERIALIZER]
     check(len(macros) == 1, "serializer placed")
     if macros:
@@ -262,7 +269,7 @@ def check_top(odb_path, plan_path, config):
                    if obstruction.getBBox().xMin() <= grown[0] and obstruction.getBBox().xMax() >= grown[2]}
         check({"met1", "met2", "met3", "met4"} <= routing, f"routing blockages below met5 over the keep-out ({sorted(routing)})")
 
-    # Pins and layers
+    # Check pins, layers and chains
     check_pins(block, REGION_COLUMNS, {"VPWR", "VGND", "avdd", "avss"})
     check(flow_setting(config, "MAX_ROUTING_LAYER") == "met5", "flow routes on met1 to met5")
     start = strip.get("top_utilization")

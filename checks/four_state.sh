@@ -9,6 +9,7 @@ usage() {
   exit 2
 }
 
+# Read the options
 rtl="$root/rtl"
 colgroup=""
 top=""
@@ -27,7 +28,7 @@ if [ -n "$top" ] && [ -z "$colgroup" ]; then
   usage
 fi
 
-# Name the run after what stands for each level
+# Name the run by its netlists
 if [ -n "$top" ]; then
   level="netlist"
 elif [ -n "$colgroup" ]; then
@@ -53,8 +54,8 @@ if [ -n "$colgroup" ] && [ ! -f "$kit/sky130_fd_sc_hd.v" ]; then
 fi
 
 # Copy the SRAM model for Icarus
-# Icarus does not parse a package function called as a statement, so the copy
-# imports the probe package and calls the function by its own name.
+# Import the probe package in the copy and call the function by its own name,
+# because Icarus does not parse a package function called as a statement.
 sed -e 's/bench_probe_pkg::record_write(/record_write(/' \
     -e 's/^  timeprecision 1ps;$/&\n  import bench_probe_pkg::*;/' \
     "$root/tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv" > "$out/sram_model.sv"
@@ -64,7 +65,7 @@ if ! grep -q "import bench_probe_pkg" "$out/sram_model.sv" || grep -q "bench_pro
 fi
 
 # Collect sources
-# The partition's RTL files are left out when its netlist stands in, so only the
+# Leave out the partition's RTL when its netlist stands in, so that only the
 # netlist defines colgroup.
 files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/designs/quokka_eoc.json") || {
   echo "FOUR STATE FAIL: cannot read the top's file list"; exit 1; }
@@ -90,7 +91,7 @@ else
 fi
 sources="$sources $root/checks/four_state_tb.sv"
 
-# Compile
+# Compile the testbench
 echo "four_state: compiling with Icarus into $out"
 # shellcheck disable=SC2086
 if ! iverilog -g2012 $defines -s four_state_tb -o "$out/four_state.vvp" $sources > "$out/compile.log" 2>&1; then
@@ -106,15 +107,17 @@ status=$?
 grep '^four_state:' "$out/simulation.log" | head -60
 echo "four_state: simulation took $(( $(date +%s) - start )) s, log in $out/simulation.log"
 
-# Separate the serializer's window reports from other model errors
-# The kit's flops switch 1 ns after their clock edge under UNIT_DELAY, so the
-# serializer model reports every lane change of a netlist. Lane timing at the
-# macro is judged by static timing, so those reports are counted, not failed.
+# Count the serializer's window reports
+# They are counted, not failed, because the kit's flops switch 1 ns after their
+# clock edge under UNIT_DELAY and lane timing at the macro is judged by static
+# timing. Every other model error fails.
 unit_delay=$(grep -c 'eoc_serializer: lane_data changed 1.000 ns after' "$out/simulation.log")
 others=$(grep '^ERROR\|^FATAL\|^Error\|^%Error' "$out/simulation.log" | grep -vc 'eoc_serializer: lane_data changed 1.000 ns after')
 if [ "$unit_delay" -gt 0 ]; then
   echo "four_state: note: the serializer model reported $unit_delay lane changes 1 ns after clk_out, the cell models' unit delay"
 fi
+
+# Report the verdict
 verdict=$(grep '^FOUR STATE' "$out/simulation.log" | tail -1)
 if [ "$others" -gt 0 ]; then
   grep '^ERROR\|^FATAL\|^Error\|^%Error' "$out/simulation.log" | grep -v 'eoc_serializer: lane_data changed 1.000 ns after' | head -5

@@ -7,7 +7,7 @@ import re
 import sys
 import tomllib
 
-# The specification's limit per rail, shared out between the levels
+# Limit per rail in the specification, shared between the levels
 TOTAL_LIMIT_PCT = 3.0
 
 failures = []
@@ -20,6 +20,7 @@ def check(condition, text):
     return condition
 
 
+# Read a level's share
 def share(limits_path):
     try:
         with open(limits_path, "rb") as stream:
@@ -32,7 +33,7 @@ def share(limits_path):
     return value if isinstance(value, (int, float)) else None
 
 
-# Drop of each supply net from one level's report
+# Read a report's supply drops
 def drops(report_path, top):
     try:
         with open(report_path) as stream:
@@ -56,7 +57,8 @@ def drops(report_path, top):
             nets[net] = float(found.group(1))
     if not check(nets, f"{top} gives a drop for each supply net ({len(nets)} found)"):
         return None
-    # The items print five significant digits, the figure full precision.
+    # Compare within 1e-4, because the items print five significant digits and the
+    # figure full precision.
     check(abs(max(nets.values()) - figure) <= 1e-4 * max(1.0, figure),
           f"{top}: the worst net ({max(nets.values()):.4g} %) is the figure ir_drop_pct ({figure:.4g} %)")
     return nets
@@ -97,6 +99,7 @@ def main():
             if top_share is not None:
                 check(top[net] <= top_share, f"{net}, at the top only, {top[net]:.3f} % within {top_share} %")
 
+    # Report the verdict
     if failures:
         print(f"IR TOTAL FAIL: {len(failures)} failed")
         sys.exit(1)

@@ -55,6 +55,7 @@ def tokens(text):
     return result
 
 
+# Netlist module
 class Module:
     def __init__(self, name):
         self.name = name
@@ -83,7 +84,7 @@ class Module:
         return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
 
 
-# Structural netlist as written by OpenROAD
+# Parse an OpenROAD netlist
 class Reader:
     def __init__(self, text):
         self.items = tokens(text)
@@ -198,7 +199,7 @@ def read_netlist(path):
     return modules
 
 
-# Pin bits of every instance, loads by net
+# Connect pins and list loads
 def connect(module, modules):
     for instance in module.instances:
         bits = {}
@@ -236,7 +237,8 @@ def output_of(instance, pins=("Q", "X", "Y")):
     return None
 
 
-# Next scan stage behind a net, through buffers and inverters
+# Find the next scan stages
+# Buffers and inverters are passed through.
 def next_stages(module, modules, net, end):
     found = []
     frontier = [(net, False, 0)]
@@ -263,7 +265,7 @@ def next_stages(module, modules, net, end):
     return found
 
 
-# Scan chain from a scan_in port to its scan_out port
+# Trace one scan chain
 def trace(module, modules, chain, cache):
     key = (module.name, chain)
     if key in cache:
@@ -334,7 +336,7 @@ def ports_of(module):
     return ports
 
 
-# Shift-mode testbench
+# Write the shift testbench
 def write_bench(path, level, top, chains, cycles):
     drives = {
         "scan_in": "scan_in",
@@ -402,9 +404,9 @@ endmodule
         stream.write(bench)
 
 
-# SRAM model that Icarus reads
-# Icarus does not parse a package function called as a statement, so the copy
-# imports the probe package and calls the function by its own name.
+# Copy the SRAM model for Icarus
+# Import the probe package in the copy and call the function by its own name,
+# because Icarus does not parse a package function called as a statement.
 def icarus_sram_model(path):
     with open(os.path.join(ROOT, SRAM_MODEL)) as stream:
         text = stream.read()
@@ -464,8 +466,8 @@ def main():
             failures.append(f"chain {chain} not traced ({result['stop']})")
 
     # Compare chain lengths
-    # Every pattern shifts for as many cycles as the longest chain has flops.
-    # The longest may exceed the shortest by at most CHAIN_SPREAD.
+    # Every pattern shifts for as many cycles as the longest chain has flops, so
+    # the longest may exceed the shortest by at most CHAIN_SPREAD.
     if all(result["ok"] for result in results):
         longest = max(result["flops"] for result in results)
         shortest = min(result["flops"] for result in results)
@@ -475,7 +477,7 @@ def main():
             failures.append(f"longest chain {longest} scan flops, {100 * spread:.1f}% over the shortest ({shortest}), "
                             f"allowed {100 * CHAIN_SPREAD:.0f}%")
 
-    # Scan flops left off the chains
+    # Find scan flops off the chains
     for module in modules.values():
         members = set()
         for (name, _), result in cache.items():
@@ -490,8 +492,8 @@ def main():
             failures.append(f"{module.name}: {len(off)} scan flops off the chains, first {off[0]}")
 
     # Write stimulus and testbench
-    # Runs of 1 to 16 equal bits toggle the flops about a quarter as often as
-    # random bits, which more than halves the simulation time.
+    # Use runs of 1 to 16 equal bits, because they toggle the flops about a quarter
+    # as often as random bits, which more than halves the simulation time.
     lengths = [result["flops"] for result in results if result["ok"]]
     cycles = (max(lengths) if lengths else max(result["flops"] for result in results)) + PATTERN_CYCLES
     generator = random.Random(arguments.seed)
@@ -509,7 +511,7 @@ def main():
             stream.write("".join(str(bits[chain]) for chain in reversed(range(chains))) + "\n")
     write_bench(os.path.join(work, "scan_shift_tb.sv"), arguments.level, top, chains, cycles)
 
-    # Compile
+    # Compile with Icarus
     sources = [os.path.join(kit, "primitives.v"), os.path.join(kit, "sky130_fd_sc_hd.v")]
     if arguments.level == "quokka_eoc":
         icarus_sram_model(os.path.join(work, "sram_model.sv"))
@@ -578,6 +580,7 @@ def main():
                 failures.append(f"chain {chain}: first known bit after {first} cycles against {length} flops, "
                                 f"{wrong} wrong and {unknown} unknown of {compared}")
 
+    # Report the verdict
     if failures:
         for failure in failures:
             print(f"FAIL  {failure}")

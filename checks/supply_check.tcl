@@ -6,7 +6,7 @@ read_db $database
 set block [ord::get_db_block]
 set failures 0
 
-# Every supply pin on its net
+# Check every supply pin
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
@@ -25,7 +25,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each digital supply is one grid, once cells sit on their rows
+# Check each digital grid
+# Set CHECK_GRID only once cells sit on their rows.
 set nets {}
 if {[info exists ::env(CHECK_GRID)] && $::env(CHECK_GRID)} {
     set nets {VPWR VGND}
@@ -39,7 +40,7 @@ foreach net $nets {
     }
 }
 
-# Macros placed, inside the die, apart
+# Check macro placement
 set die [$block getDieArea]
 set macros {}
 foreach inst [$block getInsts] {
@@ -69,6 +70,7 @@ for {set first 0} {$first < [llength $macros]} {incr first} {
 }
 puts "info  [llength $macros] macros"
 
+# Report the verdict
 if {$failures > 0} {
     puts "SUPPLY CHECK FAIL: $failures failed"
     exit 1

@@ -43,7 +43,7 @@ def random_record(generator, column, bunch, hits):
 def encoder_cases(generator):
     records = []
 
-    # worked example and extremes
+    # Take the worked example and extremes
     example = model.Record(column=0, row=0, bunch=0, hit_map=0b100001,
                            tots=[5, 0, 0, 0, 0, 10] + [0] * 10)
     records.append(example)
@@ -57,7 +57,7 @@ def encoder_cases(generator):
         record = random_record(generator, generator.randrange(12), generator.randrange(512), hits)
         records.append(record)
 
-    # check the model on the worked example
+    # Check the model on the worked example
     assert len(model.tree_code(example.hit_map)) == 12
     assert len(model.record_words(example)) == 2
     assert len(model.tree_code(1)) == 8
@@ -109,7 +109,8 @@ def framing_cases(generator):
     assert len(events) == len(event_list)
     write_hex("frames.hex", "lane frames of 40 events, sync interval 1", frames, 16)
 
-    # expected events: fields, then a word hash
+    # Write the expected events
+    # Each gives its fields, then a word hash.
     lines = []
     for (_, expected), decoded in zip(event_list, events):
         assert decoded["header"] == expected[0]
@@ -181,14 +182,14 @@ def disorder_case(generator):
     latency = 40
     offers = []
 
-    # column 36 queues 114 then 101 while 37 to 47 hold 102 to 113
+    # Queue 114 then 101 in column 36 while 37 to 47 hold 102 to 113
     offers.append((228, make_record(generator, rows, 36, 114)))
     offers.append((230, make_record(generator, rows, 36, 101)))
     for index in range(22):
         column = 37 + index // 2
         offers.append((228 + 2 * (index % 2), make_record(generator, rows, column, 102 + index * 12 // 22)))
 
-    # 141 ahead of 140, across columns and within one column
+    # Send 141 ahead of 140, across columns and within one column
     offers.append((283, make_record(generator, rows, 3, 141)))
     offers.append((291, make_record(generator, rows, 7, 140)))
     offers.append((283, make_record(generator, rows, 17, 141)))
@@ -196,7 +197,8 @@ def disorder_case(generator):
     offers.append((280, make_record(generator, rows, 21, 140)))
     offers.append((287, make_record(generator, rows, 9, 142)))
 
-    # full windows refill after a copy: five of 160, then thirteen of 161
+    # Refill full windows after a copy
+    # Five records of 160 come first, then thirteen of 161.
     for base in range(0, 48, 12):
         for index in range(5):
             offers.append((320, make_record(generator, rows, base + index, 160, 16)))
@@ -206,14 +208,14 @@ def disorder_case(generator):
         for index in range(6):
             offers.append((326 + 2 * (index % 2), make_record(generator, rows, base + 6 + index, 163)))
 
-    # twenty later records push 199 out of the window
+    # Push 199 out of the window with twenty later records
     for index in range(20):
         column = 25 + index // 2
         bunch = 200 + index // 2
         offers.append((2 * bunch + 2 * (index % 2), make_record(generator, rows, column, bunch, 16)))
     offers.append((500, make_record(generator, rows, 24, 199)))
 
-    # a full window of 240 in partition 0, then R of 241 behind it
+    # Fill a window with 240 in partition 0, then R of 241 behind it
     # The copy of 239 from partition 1 holds the closings back, so 241 is due as soon as 240 closes
     # and R has to land first. These records draw from their own generator.
     refill = random.Random(2027)
@@ -225,7 +227,7 @@ def disorder_case(generator):
     for index in range(2):
         offers.append((478, make_record(refill, refill_rows, 12 + 3 * index, 239, 1)))
 
-    # four released slots at the head of buffer 1, then thirteen of 253
+    # Release four slots at the head of buffer 1, then send thirteen of 253
     for index in range(4):
         offers.append((504, make_record(refill, refill_rows, 12 + index, 252, 16)))
     for index in range(13):
@@ -238,7 +240,7 @@ def disorder_case(generator):
     triggers = [2 * (bunch + latency) + (bunch % 2) for bunch in bunches]
     lines, result = scenario_lines((latency, 100, 16), offers, triggers, 1100)
 
-    # check the review's outcomes
+    # Check the expected outcomes
     late = result.late_records
     assert len(late) == 1 and late[0].bunch == 199
     events = {event[0]: event for event in result.events}
@@ -260,26 +262,26 @@ def pass_over_case(generator):
     held = {}
     offers = []
 
-    # the other 11 columns of each partition full of bunches 191 to 198 (191 to 194 in partition 2)
+    # Fill the other 11 columns of each partition with bunches 191 to 198 (191 to 194 in partition 2)
     for base in (0, 12, 24):
         spread = 4 if base == 24 else 8
         for index in range(22):
             column = base + 1 + index // 2
             offers.append((400 + 2 * (index % 2), make_record(generator, rows, column, 191 + index % spread, 16)))
 
-    # partition 0: one record of 199 ahead of 190 in column 0, so a slot is left
+    # Leave a slot in partition 0 with one record of 199 ahead of 190 in column 0
     offers.append((400, make_record(generator, rows, 0, 199, 16)))
     held[0] = make_record(generator, rows, 0, 190, 16)
     offers.append((404, held[0]))
 
-    # partitions 1 and 2: two records of 199 fill the column, and 190 waits in the matrix
+    # Fill the column in partitions 1 and 2 with two records of 199, so that 190 waits in the matrix
     for base in (12, 24):
         for index in range(2):
             offers.append((400 + 2 * index, make_record(generator, rows, base, 199, 16)))
         held[base] = make_record(generator, rows, base, 190, 16)
         offers.append((404, held[base]))
 
-    # partition 2: one more record older than 199 waits behind each of the other columns
+    # Queue one more record older than 199 behind each other column of partition 2
     # The extra records are younger than the first 22, so every bunch leaves in one run and none of
     # them lands 13 to 15 records behind the first live one, where either outcome is correct.
     for index in range(11):
@@ -290,7 +292,7 @@ def pass_over_case(generator):
     triggers = [2 * (bunch + latency) for bunch in bunches]
     lines, result = scenario_lines((latency, 100, 16), offers, triggers, 900)
 
-    # count the later records that leave ahead of each 190 record
+    # Count the later records that leave ahead of each 190 record
     passed = {}
     for base, record in held.items():
         order = [write[2] for write in result.buffers[base // 12]]
@@ -299,7 +301,7 @@ def pass_over_case(generator):
     assert passed == {0: 1, 12: 23, 24: 34}, passed
     assert result.accepts[id(held[0])] == 404 and result.accepts[id(held[12])] > 404
 
-    # check the outcomes
+    # Check the outcomes
     events = {event[0]: event for event in result.events}
     assert [record.column for record in events[190][1]] == [0]
     assert sorted(record.column for record in result.late_records) == [12, 24]
@@ -314,10 +316,10 @@ def wrap_case(generator):
     latency = 240
     offers = []
 
-    # one record after 300 bunch crossings of silence
+    # Send one record after 300 bunch crossings of silence
     offers.append((610, make_record(generator, rows, 13, 305)))
 
-    # records across the tag wrap, one delivered late
+    # Send records across the tag wrap, one of them late
     for bunch in range(506, 518):
         for column in generator.sample(range(48), 3):
             offers.append((2 * bunch + generator.randrange(2), make_record(generator, rows, column, bunch)))

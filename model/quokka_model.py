@@ -102,7 +102,7 @@ def beats(record):
 
 
 def extend_tag(tag, bunch_number):
-    # most recent number with this tag, at most 8 ahead
+    # Take the most recent number with this tag, at most 8 ahead
     limit = bunch_number + 8
     return limit - ((limit - tag) % TAG_MODULUS)
 
@@ -248,7 +248,7 @@ def partition_writes(offers, end_cycle, accepts):
     last_column = COLUMNS_PER_PARTITION - 1
     for cycle in range(end_cycle):
 
-        # sample beat 0 where col_ready is high
+        # Sample beat 0 where col_ready is high
         for column in range(COLUMNS_PER_PARTITION):
             queue = columns[column]
             if queue and queue[0][0] <= cycle and ready[column] and cycle >= last_accept[column] + 2:
@@ -258,13 +258,13 @@ def partition_writes(offers, end_cycle, accepts):
                 if record.hit_map:
                     held[column].append([cycle, None, record])
 
-        # add records that compete from this edge
+        # Add records that compete from this edge
         for column in range(COLUMNS_PER_PARTITION):
             for entry in held[column]:
                 if entry[0] + 2 == cycle:
                     present.append(entry)
 
-        # grant the oldest, round robin between columns
+        # Grant the oldest, round robin between columns
         if present and cycle >= last_grant + GRANT_INTERVAL:
             bunch_count = max(cycle - 2, 0) // 2
 
@@ -282,7 +282,7 @@ def partition_writes(offers, end_cycle, accepts):
             header_cycle = cycle + 6
             writes.append((header_cycle, header_cycle + len(record_words(record)) - 1, record))
 
-        # register col_ready for the next cycle
+        # Register col_ready for the next cycle
         # A slot is held from two edges after beat 0 to the edge after the grant, and a record
         # sampled at this edge or still in the receiver claims one more.
         for column in range(COLUMNS_PER_PARTITION):
@@ -332,7 +332,7 @@ def merge(offers, triggers, latency, closing, end_cycle):
     for cycle in range(end_cycle):
         bunch_number = cycle // 2
 
-        # take triggers
+        # Take triggers
         while trigger_cycles and trigger_cycles[0] == cycle:
             trigger_cycles.pop(0)
             selected = (bunch_number - latency) % BUNCH_MODULUS
@@ -345,7 +345,7 @@ def merge(offers, triggers, latency, closing, end_cycle):
                 continue
             triggered.add(selected)
 
-        # close one bunch
+        # Close one bunch
         if cycle < busy_until or bunch_number - close_pointer <= closing:
             continue
         matched = []

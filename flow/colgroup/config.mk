@@ -20,7 +20,7 @@ LIBERTY_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(LIBERTY_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB_FILES = $(LIBERTY_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-# Typical corner, read only for the abstract's typical view
+# Read the typical corner only for the abstract's typical view.
 export TYPICAL_LIB_FILES = $(LIBERTY_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 # Synthesis
@@ -48,7 +48,7 @@ export PWR_NETS_VOLTAGES = VPWR 1.8
 export GND_NETS_VOLTAGES = VGND 0.0
 
 # Placement
-# Spread the cells over the whole strip, since its buses congest the middle
+# Spread the cells over the whole strip, because its buses congest the middle.
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/colgroup/port_buffers.tcl
@@ -56,19 +56,21 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/report_timing.tcl
 
 # Clock tree
-# Own trunk and taps, the stock builder below the clock gates
+# The hook builds its own trunk and taps, and the stock builder works below the
+# clock gates.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/colgroup/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.05
-# Repair setup with 0.3 ns to spare, which routing and extraction can take back
+# Repair setup with 0.3 ns to spare, because routing and extraction can take it back.
 export SETUP_SLACK_MARGIN = 0.3
-# Lets the SDC add the shift clock after the tree, for hold repair across domains
+# Let the SDC add the shift clock after the tree, so that hold is repaired across
+# domains.
 export FLOW_SHIFT_CLOCK = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/colgroup/route_pre.tcl
-# The stock repair runs without a margin, so the hook repairs instead.
+# Leave antenna repair to the hook, because the stock repair has no margin.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -1,5 +1,6 @@
 # Colgroup clock trunk
 
+# Keep the tie cell padding
 source $::env(PROJECT_ROOT)/flow/common/padding.tcl
 
 set block [ord::get_db_block]
@@ -30,7 +31,7 @@ proc add_gated_nets {net} {
     }
 }
 
-# Strip geometry
+# Measure the strip
 set left [$core xMin]
 set width [expr {[$core xMax] - $left}]
 set trunk_y [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -65,7 +66,7 @@ foreach iterm $sinks {
     $gate setLocation [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]
 }
 
-# Roots beside the pin, one for each half of the strip
+# Place a root per half
 set half_nets {}
 foreach half {0 1} {
     set net [odb::dbNet_create $block clk_trunk_$half]
@@ -74,7 +75,7 @@ foreach half {0 1} {
     lappend half_nets $net
 }
 
-# Group buffers along the middle, one for each quarter
+# Place a group buffer per quarter
 set group_nets {}
 for {set group 0} {$group < $group_count} {incr group} {
     set net [odb::dbNet_create $block clk_group_$group]
@@ -84,7 +85,7 @@ for {set group 0} {$group < $group_count} {incr group} {
     lappend group_nets $net
 }
 
-# Taps along the middle, one for each band
+# Place a tap per band
 set tap_nets {}
 for {set tap 0} {$tap < $tap_count} {incr tap} {
     set net [odb::dbNet_create $block clk_tap_$tap]
@@ -95,8 +96,8 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
 }
 
 # Hang the clock gates on the taps
-# A gate of more than 100 registers gets three levels of tree below it, one
-# more than the others, so it hangs on its quarter's group buffer instead.
+# Hang a gate of more than 100 registers on its quarter's group buffer instead,
+# because it gets three levels of tree below it, one more than the others.
 set large_gate 100
 set free_sinks [lrepeat $group_count {}]
 foreach iterm $sinks {
@@ -114,9 +115,9 @@ foreach iterm $sinks {
     }
 }
 
-# Free registers behind two buffers, one pair for each quarter
-# The two buffers stand for a tap and a clock gate, so that the free registers
-# meet the gated ones at the mean.
+# Drive free registers through two buffers
+# Each quarter's pair stands for a tap and a clock gate, so that the free
+# registers meet the gated ones at the mean.
 set free_nets {}
 for {set group 0} {$group < $group_count} {incr group} {
     if {![llength [lindex $free_sinks $group]]} continue
@@ -142,11 +143,12 @@ foreach net $tap_nets {
     puts "cts: [$net getName] drives $loads clock gates"
 }
 
+# Connect the new buffers' supplies
 global_connect
 
 # List the nets that the tree builder serves
-# The taps drive their clock gates directly, so the tree builder starts at the
-# gates' outputs and at the free registers' buffers.
+# Start the tree builder at the gates' outputs and the free registers' buffers,
+# because the taps drive their clock gates directly.
 set tree_nets {}
 foreach net $free_nets {
     lappend tree_nets [$net getName]
@@ -165,8 +167,8 @@ add_gated_nets $ring_net
 puts "cts: the tree builder serves [llength $tree_nets] nets"
 
 # Build below the taps only
-# The stock step reads CTS_ARGS after this hook. Without -clk_nets the trunk
-# would be buffered again, and a gated net left off the list gets no tree.
-# The tree gets no non-default rule, since repair after global routing stopped
-# on one of its nets (GRT-0183, heap underflow).
+# Pass -clk_nets to the stock step, which reads CTS_ARGS after this hook, because
+# without it the trunk would be buffered again. A gated net left off the list
+# gets no tree. Apply no non-default rule, because repair after global routing
+# stopped on one of its nets (GRT-0183, heap underflow).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets [join $tree_nets]]

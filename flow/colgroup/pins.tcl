@@ -8,9 +8,10 @@ set middle [expr {$width / 2}]
 set columns 12
 set column_width [expr {$width / $columns}]
 
-# Column ports on the top edge, spread over the middle of each column's twelfth
-# Left to place_pins, columns 5 and 6 met at the strip's middle with 5 um between
-# their 50 pins, and their buses crowded the horizontal layers there.
+# Spread column ports along the top
+# Place each column's 50 pins over the middle of its own twelfth, because
+# place_pins put columns 5 and 6 at the strip's middle with 5 um between their
+# pins, and their buses crowded the horizontal layers there.
 set track_pitch 0.46
 set track_offset 0.23
 set top_y [ord::dbu_to_microns [$die yMax]]
@@ -30,23 +31,24 @@ for {set column 0} {$column < $columns} {incr column} {
     }
 }
 
-# Clocks at the middle of the bottom edge, under the top's clock trunk
+# Place clocks under the top's trunk
 set clock_pitch 10
 place_pin -pin_name clk -layer met2 -location [list [expr {$middle - $clock_pitch}] 0] -pin_size {0.28 2.0} -force_to_die_boundary
 place_pin -pin_name ring_clk -layer met2 -location [list [expr {$middle + $clock_pitch}] 0] -pin_size {0.28 2.0} -force_to_die_boundary
 
-# Word bus and its controls around the middle of the bottom edge
+# Keep the word bus central
 set word_ports [get_ports {word_data[*] word_valid word_first word_hold bunch_count[*] bunch_locked}]
 set_io_pin_constraint -pin_names $word_ports -region bottom:[expr {$middle - 150}]-[expr {$middle + 150}]
 
-# Scan chains at the quarters, one for each half
+# Place scan ports at the quarters
 set_io_pin_constraint -pin_names [get_ports {scan_in[0] scan_out[0]}] -region bottom:[expr {$width / 4 - 20}]-[expr {$width / 4 + 20}]
 set_io_pin_constraint -pin_names [get_ports {scan_in[1] scan_out[1]}] -region bottom:[expr {3 * $width / 4 - 20}]-[expr {3 * $width / 4 + 20}]
 
-# Resets, ring and test controls right of the clocks
+# Place controls right of the clocks
 set control_ports [get_ports {rst_n rst_ring_n ring_in ring_load ring_out test_mode scan_en}]
 set_io_pin_constraint -pin_names $control_ports -region bottom:[expr {$middle + 160}]-[expr {$middle + 260}]
 
+# Place the ports
 place_pins -hor_layers met3 -ver_layers met2
 
 puts "pins: [llength [$block getBTerms]] ports placed"

@@ -1,9 +1,10 @@
 # Port buffers at their pins
 
-# The placer left some column-port buffers over 1 mm from their pins, and the
-# long port nets then broke the slew and capacitance limits at the slow corner.
-# Each port buffer is moved to its pin here, and repair_design then buffers the
-# long net on its other side.
+# Move port buffers to their pins
+# Move a port buffer more than 20 um from its pin back to the pin, because the
+# placer left some column-port buffers over 1 mm away and the long port nets broke
+# the slew and capacitance limits at the slow corner. repair_design then buffers
+# the long net on the buffer's other side.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set limit [ord::microns_to_dbu 20]
@@ -36,4 +37,5 @@ puts "ports: moved $moved port buffers to their pins"
 estimate_parasitics -placement
 repair_design_helper
 
+# Repair setup on placed wires
 source $::env(PROJECT_ROOT)/flow/common/place_repair.tcl

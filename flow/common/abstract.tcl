@@ -1,7 +1,8 @@
 # Timing view and abstract of a routed block
 
-# Run once for each corner: with several corners loaded, every view would get
-# the slow corner's clock-to-output and hide hold misses at the top.
+# Read the settings
+# Run once for each corner, because with several corners loaded every view would
+# get the slow corner's clock-to-output and hide hold misses at the top.
 set corner $::env(VIEW_CORNER)
 set liberty $::env(VIEW_LIBERTY)
 set rc_rules $::env(VIEW_RC_RULES)
@@ -24,13 +25,13 @@ extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/${design}_$corner.spef
 read_spef $out_dir/${design}_$corner.spef
 
-# Constraints without drivers
+# Read the constraints without drivers
 set ::clock_tree_built 1
 set ::timing_view 1
 source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# The model carries the block's own insertion, not the source latency.
+# Zero the source latency, because the model carries only the block's own insertion.
 set_clock_latency -source 0 [all_clocks]
 report_parasitic_annotation
 

@@ -12,6 +12,7 @@ KINDS = [
 ]
 
 
+# Sort a cell into its kind
 def kind(cell):
     for name, pattern in KINDS:
         if re.search(pattern, cell):

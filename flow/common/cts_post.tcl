@@ -1,6 +1,7 @@
 # Constraints after the clock tree
 
-# Port budgets follow the tree's mean arrival, so the SDC is read again now.
+# Read the SDC again
+# The port budgets follow the tree's mean arrival, which is known only now.
 puts "cts: reading $::env(PROJECT_SDC) with the tree built"
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)

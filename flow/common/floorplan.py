@@ -59,26 +59,27 @@ def generate(stat_path, output_dir):
     counts = design["num_cells_by_type"]
     cell_area = design["area"]
 
-    # Scan flops are larger than the flops that synthesis maps
+    # Add the scan twins' extra area
     areas = cell_areas(LIBERTY)
     scan_growth = 0.0
     for cell, count in counts.items():
         if is_flop(cell) and scan_twin(cell) in areas:
             scan_growth += count * (areas[scan_twin(cell)] - areas[cell])
 
-    # Width from the region-columns above
+    # Take the width from the region-columns
     pitch = MATRIX_WIDTH / PARTITIONS
     sites = math.ceil((pitch - CHANNEL) / SITE_WIDTH)
     width = snap(sites * SITE_WIDTH)
     offset = snap((pitch - width) / 2)
 
-    # Height from the cell area
+    # Derive the height from the cell area
     core_width = width - 2 * CORE_MARGIN_X
     core_area = (cell_area + scan_growth) / UTILIZATION
     rows = math.ceil(core_area / core_width / ROW_HEIGHT)
     core_height = rows * ROW_HEIGHT
     height = snap(core_height + 2 * CORE_MARGIN_Y)
 
+    # Collect the figures
     plan = {
         "partition": {
             "name": "colgroup",
@@ -103,6 +104,7 @@ def generate(stat_path, output_dir):
         },
     }
 
+    # Write JSON and Tcl
     os.makedirs(output_dir, exist_ok=True)
     json_path = os.path.join(output_dir, "colgroup.json")
     with open(json_path, "w") as json_file:

@@ -17,8 +17,8 @@ FLAT = Path("build/flat/final")
 FLAT_CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
 FLAT_REPORTS = ["flat.log", "setup.rpt", "hold.rpt", "setup_end.rpt", "hold_end.rpt"]
 SERIALIZER = Path("views/eoc_serializer")
-# The top's flow reads its own copy of the partition LEF with this line added
-# under every input, so it is taken out again to compare the two.
+# Line that the top's flow adds under every input of its partition LEF
+# It is taken out again before the two copies are compared.
 ANTENNA_LINE = "      ANTENNAGATEAREA 0.06 ;\n"
 TOP_PARTITION_LEF = Path("build/quokka_eoc/macros/colgroup.lef")
 TOP_DATABASE = Path("build/quokka_eoc/final/quokka_eoc.odb")
@@ -111,9 +111,9 @@ def main():
     hashes = {str(source): digest(source) for source, _, _ in files}
     hashes[str(TOP_DATABASE)] = digest(TOP_DATABASE)
 
-    # Hold them to what each sign-off run read
-    # Repository files must equal this checkout's, and built files that are at
-    # hand must equal the built ones.
+    # Compare with what each sign-off run read
+    # A file outside build must be in this checkout, and every file at hand must
+    # equal the one that the run read.
     runs = {}
     read_by = {}
     for level, path in reports.items():
@@ -228,8 +228,8 @@ def manifest_text(files, hashes, runs, read_by):
     return "\n".join(lines)
 
 
+# Count the pins that carry timing arcs, and their clocks
 def arc_summary(path):
-    # Count the ports that carry timing arcs, and their clocks
     pins = re.split(r'\n\s*pin\("', path.read_text())[1:]
     timed = [pin for pin in pins if "timing()" in pin]
     clocks = sorted({clock for pin in timed for clock in re.findall(r'related_pin\s*:\s*"([^"]+)"', pin)})

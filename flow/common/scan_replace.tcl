@@ -6,8 +6,8 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Swap each flip-flop
-# The kit has no master swap between cells with different pins, so each flop is
-# rebuilt under its own name with its old connections.
+# Rebuild each flop under its own name with its old connections, because a
+# master swap needs cells with the same pins.
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]

@@ -5,10 +5,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 
-# Clock behind a clock pin, through gates, buffers and clock muxes
-# A cell with a CLK pin is followed through it alone. Other cells are followed
-# through each input in turn, and the test clock is passed over, so a clock mux
-# leads to its functional clock. At the top, clk starts at the serializer.
+# Trace a clock pin to its port
+# Follow a cell with a CLK pin through that pin alone, and any other cell through
+# each input in turn. The test clock is passed over, so that a clock mux leads to
+# its functional clock. At the top, clk starts at the serializer.
 proc clock_root {iterm {depth 0}} {
     if {$depth > 16} {
         return ""
@@ -50,7 +50,7 @@ proc clock_root {iterm {depth 0}} {
     return ""
 }
 
-# Output net of a flop, made if unused
+# Get a flop's output net
 proc output_net {inst} {
     set output [$inst findITerm Q]
     if {[$output getNet] eq "NULL"} {
@@ -60,7 +60,8 @@ proc output_net {inst} {
     return [$output getNet]
 }
 
-# Synchronizer first stage: data from a port, a tie or another clock
+# Detect a synchronizer's first stage
+# Its data comes from a port, a tie or a flop of another clock.
 proc first_stage {inst} {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
@@ -82,7 +83,7 @@ proc first_stage {inst} {
     return 0
 }
 
-# Order along stripes of 20 um, up and down in turn
+# Order flops along 20 um stripes
 proc serpentine {insts} {
     set stripe [ord::microns_to_dbu 20]
     set keyed {}
@@ -110,7 +111,7 @@ proc settle_end {chain} {
     return $chain
 }
 
-# Buffer between a chain and its port
+# Place a port buffer
 proc port_buffer {name input output location} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] $name]
@@ -140,19 +141,21 @@ foreach inst [$block getInsts] {
 puts "scan: [llength $main] clk flops, [llength $ring] ring_clk flops"
 
 # Split one serpentine into equal halves
-# Chain 0 takes half of all flops from the left, and chain 1 the other clk
-# flops with the ring flops last. Every pattern shifts for the longest chain.
+# Chain 0 takes half of all flops from the left, and chain 1 the other clk flops
+# with the ring flops last. The halves are equal because every pattern shifts for
+# the longest chain.
 set ordered [serpentine $main]
 set half [expr {min(([llength $main] + [llength $ring] + 1) / 2, [llength $main])}]
 set first [lrange $ordered 0 [expr {$half - 1}]]
 set second [concat [lrange $ordered $half end] [serpentine $ring]]
 set chains [list [settle_end $first] [settle_end $second]]
 
+# Stitch each chain
 set lockups 0
 for {set chain 0} {$chain < 2} {incr chain} {
     set flops [lindex $chains $chain]
 
-    # Input port to the first flop
+    # Connect the input port
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set pin [[lindex [$scan_in getBPins] 0] getBBox]
     set start [odb::dbNet_create $block "scan_chain${chain}_start"]
@@ -163,9 +166,9 @@ for {set chain 0} {$chain < 2} {incr chain} {
     foreach inst $flops {
         set clock [clock_root [$inst findITerm CLK]]
 
-        # Lockup latch between clocks
-        # In shift both ports carry test_clk through separate trees, so a latch
-        # open on the low phase holds the bit for the later tree.
+        # Insert a lockup latch between clocks
+        # Hold the bit in a latch open on the low phase, because in shift both
+        # clock ports carry test_clk through separate trees.
         if {$previous_clock ne "" && $clock ne $previous_clock} {
             set latch [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__dlxtn_1] "scan_lockup_$chain"]
             set held [odb::dbNet_create $block "scan_lockup_${chain}_q"]
@@ -178,13 +181,14 @@ for {set chain 0} {$chain < 2} {incr chain} {
             incr lockups
         }
 
+        # Chain the flop
         [$inst findITerm SCD] connect $previous
         set previous [output_net $inst]
         set previous_inst $inst
         set previous_clock $clock
     }
 
-    # Last flop to the output port, replacing the tie
+    # Replace the output tie with the last flop
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set port_net [$scan_out getNet]
     foreach iterm [$port_net getITerms] {
@@ -200,5 +204,5 @@ for {set chain 0} {$chain < 2} {incr chain} {
 }
 puts "scan: $lockups lockup latches"
 
-# Supplies of the new buffers
+# Connect the new buffers' supplies
 global_connect

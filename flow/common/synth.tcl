@@ -1,17 +1,19 @@
 # Synthesis with clock gates
 
+# Read the canonical design
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Map register arrays to flops before synth can widen them
-# A widened array names its flops by word, so column_choice[0][5] would hold the
-# RTL's column_choice[1][2], and the RTL comparison pairs registers by name.
-# Tcl's own proc hides the Yosys command, hence the prefix.
+# A widened array names its flops by word (column_choice[0][5] would hold the
+# RTL's column_choice[1][2]), and the RTL comparison pairs registers by name.
+# The yosys prefix is needed because Tcl's own proc hides the Yosys command.
 yosys proc
 memory -nowiden
 
-# Keep every module, so cells carry their module's name
+# Synthesize with every module kept
+# Cells then carry their module's name.
 set synth_args [list {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -run :fine
 keep_hierarchy
@@ -24,8 +26,8 @@ delete t:\$print
 opt -purge
 
 # Gate clocks of enabled registers
-# The test enable is tied low here and moved to scan_en with the scan flops,
-# because the port isn't visible inside the kept modules.
+# Tie the test enable low here, because scan_en is not visible inside the kept
+# modules. The scan flop replacement moves it to scan_en.
 clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # Map latches and flip-flops
@@ -38,7 +40,7 @@ setundef -zero
 log_cmd abc {*}$abc_args
 
 # Name registers after their outputs
-# Tcl's own rename hides the Yosys command, hence the prefix.
+# The yosys prefix is needed because Tcl's own rename hides the Yosys command.
 splitnets
 opt_clean -purge
 yosys rename -wire -suffix _reg t:*__df* t:*__dl*
@@ -53,4 +55,5 @@ tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args -top $::env(DESIGN_N
 tee -q -o $::env(REPORTS_DIR)/synth_stat.json stat -json {*}$lib_args -top $::env(DESIGN_NAME)
 check -assert -mapped
 
+# Write the netlist
 write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

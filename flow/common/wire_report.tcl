@@ -1,10 +1,13 @@
 # Wire demand by unit
 
-# Sum each signal net's half-perimeter by the unit of its driver. Repair and
-# hold buffers count under their own prefix, ports under "port".
+# Read the database
 puts "wires: reading $::env(REPORT_ODB)"
 read_db $::env(REPORT_ODB)
 set block [ord::get_db_block]
+
+# Sum half-perimeters by driver unit
+# Repair and hold buffers count under their name prefix, and nets driven from a
+# port under "port".
 set total 0.0
 set count [dict create]
 set sum [dict create]
@@ -14,7 +17,7 @@ foreach net [$block getNets] {
     continue
   }
 
-  # Half-perimeter of the net's pins
+  # Measure the net's half-perimeter
   set xs {}
   set ys {}
   set unit port

@@ -1,5 +1,6 @@
 # Clock ECO on the routed top
 
+# Load the routed top
 read_liberty $::env(ECO_LIBERTY)
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
@@ -17,7 +18,7 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
-# Hold the placed cells
+# Note the placed cells
 remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
@@ -25,6 +26,8 @@ foreach inst [$block getInsts] {
     lappend placed $inst
   }
 }
+
+# Start an incremental route
 set_routing_layers -signal met1-met5 -clock met1-met5
 global_route -start_incremental
 
@@ -72,6 +75,8 @@ detailed_route -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -output_maze $::e
 source $::env(PROJECT_ROOT)/flow/quokka_eoc/route_post_detail.tcl
 
 # Fill and connect the supplies
+# Lift dont_touch around global_connect, because it passes over cells that are
+# dont_touch.
 filler_placement $::env(FILL_CELLS)
 set held {}
 foreach inst [$block getInsts] {

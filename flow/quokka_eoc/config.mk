@@ -14,8 +14,8 @@ export PROJECT_SDC = $(PROJECT_ROOT)/constraints/quokka_eoc/flow.sdc
 export SDC_FILE = $(PROJECT_SDC)
 
 # Macro views
-# The SRAM views are run-time copies: the Liberty without its 0.04 ns pin slew
-# limit, the LEF with antenna gate area on every input.
+# The SRAM views are run-time copies, the Liberty without its 0.04 ns pin slew
+# limit and the LEF with antenna gate area on every input.
 MACRO_VIEWS ?= $(WORK_HOME)/macros
 COLGROUP_VIEWS ?= $(PROJECT_ROOT)/build/colgroup/views
 SERIALIZER_VIEWS = $(PROJECT_ROOT)/views/eoc_serializer
@@ -27,8 +27,8 @@ export ADDITIONAL_LIBS = $(SRAM_LIB) $(SERIALIZER_VIEWS)/eoc_serializer_tt_025C_
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 # Corners
-# The SRAM has a typical view only, so both corners read it, the fast one from a
-# copy under another library name.
+# Read the SRAM's typical view at both corners, because it has no other, and
+# the fast corner's from a copy under another library name.
 LIBERTY_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(LIBERTY_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB) \
@@ -64,8 +64,8 @@ export PWR_NETS_VOLTAGES = VPWR 1.8
 export GND_NETS_VOLTAGES = VGND 0.0
 
 # Placement
-# The top's logic gathers round the serializer, whose keep-out blocks routing
-# below met5, so a low density spreads it along the SRAM row.
+# Use a low density to spread the top's logic along the SRAM row, because it
+# gathers round the serializer, whose keep-out blocks routing below met5.
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/detail_place_pre.tcl
@@ -75,26 +75,28 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/place_report.tcl
 # The hooks build the top's trees for its own registers and SRAMs, and separate
 # trunks from the clock muxes to the partitions' clock pins.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/cts_pre.tcl
-# Tree builder settings
-# The builder's balancing of macro against register trees crashes on this top
-# (signal 11 in the latency balancer), since clk starts at a macro pin. Leaf
-# clusters of 20 sinks within 50 um gave the top's flops 1.9 ns of spread at
-# ss_100C_1v60, against 2.7 ns with the builder's own choice. Buffers 800 um
-# apart on the H-tree, against about 450 um by the builder's choice, took a path
-# from seven clkbuf_16 to four and the top's latest flop from 5.27 to 4.83 ns.
+# Set the tree builder's options
+# Turn off the balancing of macro against register trees, because it crashes on
+# this top (signal 11 in the latency balancer) where clk starts at a macro pin.
+# Leaf clusters of 20 sinks within 50 um cut the top's flop spread at
+# ss_100C_1v60 from 2.7 to 1.9 ns. Buffers 800 um apart on the H-tree, against
+# about 450 um by the builder's choice, took a path from seven clkbuf_16 to four
+# and the top's latest flop from 5.27 to 4.83 ns.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
   -sink_clustering_size 20 -sink_clustering_max_diameter 50 -distance_between_buffers 800
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.05
-# The merge's closing path missed by 0.12 ns after routing, so repair aims higher
+# Repair setup with 0.2 ns to spare, because the merge's closing path missed by
+# 0.12 ns after routing.
 export SETUP_SLACK_MARGIN = 0.2
-# Lets the SDC add the shift clock after the tree, for hold repair between trees
+# Let the SDC add the shift clock after the tree, so that hold is repaired
+# between trees.
 export FLOW_SHIFT_CLOCK = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/route_pre.tcl
-# The stock repair runs without a margin, so the hook repairs instead.
+# Leave antenna repair to the hook, because the stock repair has no margin.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

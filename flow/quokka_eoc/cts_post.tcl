@@ -16,15 +16,15 @@ foreach partition $partitions {
 set ::trunk_band_y [expr {($sram_top + $partition_bottom) / 2.0}]
 set ::trunk_leaf_y [expr {$partition_bottom - 10.0}]
 
-# Root beside the clock muxes
+# Place the root beside the muxes
 set clock_pin [[[$block findInst u_serializer] findITerm clk_out] getBBox]
 set ::trunk_root_x [expr {[$clock_pin xCenter] / $dbu}]
 set ::trunk_root_y [expr {[$clock_pin yMax] / $dbu + 50.0}]
 
 # Buffer one trunk level
-# insert_buffer appends a number to the names that it is given, so the buffer
-# and its net are renamed afterwards. The net needs a name of its own, since a
-# Verilog module can't declare an instance and a net of one name.
+# Rename the buffer and its net afterwards, because insert_buffer appends a
+# number to the names that it is given. The net needs a name of its own, because
+# a Verilog module cannot declare an instance and a net of one name.
 proc trunk_buffer {source loads x y name} {
   set inserted [insert_buffer -net $source -load_pins $loads -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
     -location [list $x $y] -buffer_name $name -net_name ${name}_net]
@@ -37,9 +37,9 @@ proc trunk_buffer {source loads x y name} {
 }
 
 # Build a trunk from a mux output to the partitions' pins
-# Each pin gets its own line of three buffers: a root beside the mux, a repeater
-# halfway along the line and a leaf just below the pin. A shared H-tree needs a
-# fourth level at ss_100C_1v60, where one clkbuf_16 stage with 350 fF takes 0.7 ns.
+# Give each pin its own line of three buffers (a root beside the mux, a repeater
+# halfway and a leaf just below the pin), because a shared H-tree needs a fourth
+# level at ss_100C_1v60, where one clkbuf_16 stage with 350 fF takes 0.7 ns.
 proc build_trunk {name source pins offset} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDefUnits])}]
@@ -70,6 +70,7 @@ proc build_trunk {name source pins offset} {
   puts "cts: trunk $name from $source to [llength $pins] partition pins"
 }
 
+# Build both trunks
 dict for {source pins} $::partition_clock_pins {
   if {$source eq "ring_clock"} {
     build_trunk ring_trunk $source $pins 10.0
@@ -79,10 +80,10 @@ dict for {source pins} $::partition_clock_pins {
 }
 
 # Feed the clock gates from above their leaf buffers
-# The builder clusters each gate with registers behind a leaf buffer, so a gated
-# register waited for that buffer, the gate and the gate's own tree, up to 2 ns
-# after its ungated neighbours at ss_100C_1v60. The gate's clock pin moves to
-# the leaf buffer's input net, which reaches within 50 um of it.
+# Move each gate's clock pin to its leaf buffer's input net, which reaches within
+# 50 um of it. The builder clusters each gate with registers behind a leaf
+# buffer, so a gated register waited for that buffer, the gate and the gate's own
+# tree, up to 2 ns after its ungated neighbours at ss_100C_1v60.
 set hoisted 0
 foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
   set clock_pin [sta::sta_to_db_pin [get_pins [get_full_name $gate]/CLK]]
@@ -114,14 +115,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlc
 }
 puts "cts: $hoisted clock gates fed from above their leaf buffers"
 
-# Rebuild each gate's own tree one level deep
-# The builder gave a gate of 20 to 50 registers a root buffer, one or two
-# branch levels and leaf buffers, about 1.2 ns at ss_100C_1v60 on top of the
-# gate. It stops dividing at 15 sinks, so a head engine's leaf wires ran over
-# 300 um and broke the 150 ps clock-pin slew at tt_025C_1v80. The gate now
-# drives one buffer for each group of registers about 100 um across and 16 at
-# most, found by k-means, or the registers themselves where up to 8 lie within
-# 50 um.
+# Split points into groups by k-means
 proc sink_groups {points count} {
   set width 0.0
   set height 0.0
@@ -164,11 +158,19 @@ proc sink_groups {points count} {
   return [lsearch -all -inline -not -exact $groups {}]
 }
 
-# odb escapes the brackets in hierarchical names, and sta does not
+# Give an odb name in sta's form
+# odb escapes the brackets in hierarchical names, and sta does not.
 proc sta_name {inst} {
   return [string map {\\[ [ \\] ]} [$inst getName]]
 }
 
+# Rebuild each gate's own tree one level deep
+# Let the gate drive one buffer for each group of registers about 100 um across
+# and 16 at most, or the registers themselves where up to 8 lie within 50 um.
+# The builder gave a gate of 20 to 50 registers a root buffer, one or two branch
+# levels and leaf buffers, about 1.2 ns at ss_100C_1v60 on top of the gate. It
+# stops dividing at 15 sinks, so a head engine's leaf wires ran over 300 um and
+# broke the 150 ps clock-pin slew at tt_025C_1v80.
 set rebuilt 0
 set gate_groups {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
@@ -265,9 +267,9 @@ foreach entry $gate_groups {
 puts "cts: $rebuilt gated trees rebuilt with $group_buffers buffers"
 
 # Buffer sinks far from their tree buffer
-# The builder hangs SRAM clock pins and a few registers straight on its upper
-# branches, up to 1.2 mm from the driving buffer, with 0.8 ns of slew at
-# tt_025C_1v80. Each clump of such sinks gets a buffer of its own.
+# Give each clump of such sinks a buffer of its own. The builder hangs SRAM
+# clock pins and a few registers straight on its upper branches, up to 1.2 mm
+# from the driving buffer, with 0.8 ns of slew at tt_025C_1v80.
 set far_nets {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -347,11 +349,11 @@ proc outside_macros {x y} {
 }
 
 # Move the builder's branch buffers to their loads
-# The builder's branch points fell on the SRAMs and the serializer, and once
-# legalized its last branch buffers lay up to 1 mm from their loads. In routed
-# top run 22 one drove 39 loads over 0.72 pF, with 1.5 ns of slew at
-# ss_100C_1v60 on the clock gates that it fed. Each branch buffer, from the
-# last level up, moves to the centre of its loads, outside the macros.
+# Move each branch buffer, from the last level up, to the centre of its loads
+# outside the macros. The builder's branch points fell on the SRAMs and the
+# serializer, and once legalized its last branch buffers lay up to 1 mm from
+# their loads. In routed top run 22 one drove 39 loads over 0.72 pF, with 1.5 ns
+# of slew at ss_100C_1v60 on the clock gates that it fed.
 set branches {}
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_(\d+)_} [$inst getName] - level] && $level > 0} {
@@ -388,6 +390,8 @@ foreach entry [lsort -integer -decreasing -index 0 $branches] {
   }
 }
 puts "cts: $moved of [llength $branches] branch buffers moved to their loads"
+
+# Legalize the moved buffers
 detailed_placement
 
 # Collect the registers below a tree net
@@ -432,11 +436,11 @@ source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
 # Delay the top's ring tree
-# Every register runs on test_clk in shift mode, and the ring segment's port
-# registers came up to 2.49 ns before the mean of all port registers at
-# ss_100C_1v60 (routed top run 22, limit 1.5 ns), since the ring tree has three
-# levels and the main tree six. Delay cells ahead of the ring tree's root bring
-# the mean of its registers to within 0.35 ns of the main tree's.
+# Add delay cells ahead of the ring tree's root until the mean of its registers
+# is within 0.35 ns of the main tree's. Every register runs on test_clk in shift
+# mode, and the ring segment's port registers came up to 2.49 ns before the mean
+# of all port registers at ss_100C_1v60 (routed top run 22, limit 1.5 ns),
+# because the ring tree has three levels and the main tree six.
 set ring_root [$block findInst clkbuf_0_ring_clock]
 set main_root [$block findInst clkbuf_0_clk]
 set ::main_registers [tree_registers [[$main_root findITerm X] getNet]]
@@ -457,12 +461,11 @@ while {$ring_delays < 8} {
 }
 
 # Delay early port registers
-# Port budgets count from the mean clock arrival at the registers on port
-# paths, and each must lie within 0.5 ns of it. In routed top run 22 a scan
-# chain's first register came 0.61 ns early at ss_100C_1v60. A main-tree
-# register more than 0.3 ns early here gets a delay cell on its clock pin, and
-# one more than 0.3 ns late takes its clock from above its buffer, in up to
-# two rounds.
+# Give a main-tree port register more than 0.3 ns early a delay cell on its
+# clock pin, and take the clock of one more than 0.3 ns late from above its
+# buffer, in up to two rounds. Port budgets count from the mean clock arrival at
+# the registers on port paths, and each must lie within 0.5 ns of it. In routed
+# top run 22 a scan chain's first register came 0.61 ns early at ss_100C_1v60.
 set ::port_registers {}
 proc add_port_registers {pins} {
   foreach pin $pins {
@@ -511,6 +514,8 @@ for {set round 1} {$round <= 2} {incr round} {
 set arrivals [lsort -real [lmap register $::port_registers {get_property [get_pins $register] arrival_max_rise}]]
 puts [format "cts: %d port registers, %d delay cells, %d taken from above, now from %.3f to %.3f ns about a mean of %.3f ns" \
   [llength $::port_registers] $port_delays $port_hoists [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $::port_registers]]
+
+# Connect and legalize the new cells
 global_connect
 detailed_placement
 

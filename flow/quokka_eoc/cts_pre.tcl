@@ -1,12 +1,13 @@
 # Top clock tree setup
 
+# Keep the tie cell padding
 source $::env(PROJECT_ROOT)/flow/common/padding.tcl
 set block [ord::get_db_block]
 
 # Move both clock muxes into the pocket above the serializer
-# clk leaves the serializer's top edge, so the muxes sit just above its 40 um
-# keep-out, where the trunks and the top's trees start. The tree builder moves a
-# root's driver towards its sinks, so the muxes are legalized here and then held.
+# Place the muxes just above the serializer's 40 um keep-out, where clk leaves
+# its top edge and the trunks and the top's trees start. Legalize and hold them
+# here, because the tree builder moves a root's driver towards its sinks.
 set clock_pin [[[$block findInst u_serializer] findITerm clk_out] getBBox]
 set dbu [$block getDefUnits]
 set pocket_x [expr {[$clock_pin xCenter] / double($dbu)}]
@@ -20,13 +21,11 @@ foreach mux {u_clock_mux_main u_clock_mux_ring} offset {-10.0 10.0} {
 }
 
 # Buffer the SRAM inputs at their pins
-# The SRAM view gives each input 0.06 um2 of gate, so a long met3 wire into an
-# address pin broke the antenna ratio even with 22 diodes beside the pin (routed
-# top run 22, ratio 14,870 against at most 11,600 with any number of diodes).
-# Each driven input gets a buffer just outside its pin, so only a stub reaches
-# the SRAM and the long wire ends on a standard cell. The stubs are held, so
-# that repair neither removes the buffers nor buffers the stubs. A held buffer
-# stopped hold repair at global routing (RSZ-3006), which buffers its input.
+# Put a buffer just outside each driven input, so that only a stub reaches the
+# SRAM and the long wire ends on a standard cell. The SRAM view gives each input
+# 0.06 um2 of gate, so a long met3 wire into an address pin broke the antenna
+# ratio even with 22 diodes beside it (routed top run 22, ratio 14,870 against at
+# most 11,600 with any number of diodes).
 set sram_buffers {}
 foreach sram [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *] {
   set sram_inst [$block findInst [get_full_name $sram]]
@@ -61,6 +60,11 @@ foreach sram [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1r
   }
 }
 global_connect
+
+# Hold the stub nets
+# Repair then neither removes the buffers nor buffers the stubs. A held buffer
+# instead stopped hold repair at global routing (RSZ-3006), which buffers its
+# input.
 foreach buffer $sram_buffers {
   set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
 }
@@ -108,6 +112,7 @@ proc clock_clumps {pins gap} {
   return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $clumps]
 }
 
+# Find a clump's centre
 proc clump_centre {clump} {
   set x 0.0
   set y 0.0
@@ -119,11 +124,11 @@ proc clump_centre {clump} {
 }
 
 # Copy clock gates whose registers lie in separate clumps
-# Synthesis gives one gate to each enable, and a hit-buffer writer's registers
-# sit both at its partition's word bus and beside the merge or its SRAM, up to
-# 1.8 mm apart. The builder's H-tree below such a gate puts its buffers at the
-# middle of the sink region, between the clumps, and its leaf wires then run
-# 400 um and more. Each clump gets its own copy of the gate, at its centre.
+# Give each clump its own copy of the gate at its centre. Synthesis gives one
+# gate to each enable, and a hit-buffer writer's registers sit both at its
+# partition's word bus and beside the merge or its SRAM, up to 1.8 mm apart. The
+# builder's H-tree below such a gate put its buffers between the clumps, and its
+# leaf wires ran 400 um and more.
 set gate_copies 0
 foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
   set gate_name [get_full_name $gate]
@@ -136,10 +141,10 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlc
   lassign [clump_centre [lindex $clumps 0]] x y
   $original setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 
-  # Create the copies by odb at the top level, as the scan lockup latches are
-  # make_instance with a hierarchical name left a copy that place_inst and
-  # get_cells could not find. The name keeps no bracket or escape, since
-  # OpenSTA then could not match the copy's nets in the extracted SPEF.
+  # Create the copies by odb at the top level, as the scan lockup latches are,
+  # because make_instance with a hierarchical name left a copy that place_inst
+  # and get_cells could not find. Keep brackets and escapes out of the name,
+  # because OpenSTA could not match such a copy's nets in the extracted SPEF.
   set index 0
   foreach clump [lrange $clumps 1 end] {
     incr index
@@ -168,6 +173,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlc
 global_connect
 puts "cts: $gate_copies clock gate copies for separate clumps"
 
+# Legalize, then hold the muxes
 detailed_placement
 foreach cell $mux_cells {
   $cell setPlacementStatus FIRM
@@ -187,10 +193,10 @@ dict for {net pins} $::partition_clock_pins {
 }
 
 # Buffer test_mode
-# The flow holds test_mode at 0, and neither buffer_ports nor repair_design
-# touches a net under case analysis, so repair sees the net free for once.
-# The flow sets its dont-use list only after this hook, and without it repair
-# took a probe cell (probec_p_8), whose supply the grid does not reach.
+# Lift the flow's case analysis on test_mode for this repair, because neither
+# buffer_ports nor repair_design touches a net under case analysis. Set the
+# dont-use list first, because the flow sets it only after this hook, and repair
+# took a probe cell (probec_p_8) whose supply the grid does not reach.
 unset_case_analysis [get_ports test_mode]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 # Quokka-EOC macro and pin placement
 
+# Read the floorplan figures
 source $::env(TOP_FLOORPLAN_TCL)
 set block [ord::get_db_block]
 set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
@@ -46,10 +47,10 @@ set serializer_width [ord::dbu_to_microns [[$serializer getMaster] getWidth]]
 set serializer_height [ord::dbu_to_microns [[$serializer getMaster] getHeight]]
 
 # Place the SRAM row
-# Mirrored about x (FS), so the write port faces the partitions above and the
-# read port the head engines below. The event queues flank the serializer with
-# room for the central logic between, and the hit buffers go under their own
-# partitions as far as the 60 um channels allow.
+# Mirror the SRAMs about x (FS), so that the write port faces the partitions
+# above and the read port the head engines below. The event queues flank the
+# serializer with room for the central logic between, and the hit buffers go
+# under their own partitions as far as the 60 um channels allow.
 puts "floorplan: placing the SRAMs"
 set sram_y $::floorplan(top.sram_y_um)
 foreach {name inst} [macros_of sky130_sram_2kbyte_1rw1r_32x512_8] {
@@ -76,8 +77,8 @@ foreach name [lsort [array names srams]] {
 }
 
 # Block the serializer keep-out
-# No cells within 40 um, and no routing below met5, so only the met5 lanes and
-# clk_out cross it.
+# Keep cells 40 um away and routing below met5 off it, so that only the met5
+# lanes and clk_out cross it.
 set serializer_box [$serializer getBBox]
 set keepout_box [list \
     [expr {[$serializer_box xMin] - [ord::microns_to_dbu $keepout]}] \
@@ -90,7 +91,7 @@ foreach layer {met1 met2 met3 met4} {
 puts "floorplan: serializer keep-out [lmap value $keepout_box {ord::dbu_to_microns $value}]"
 
 # Keep cells 2 um clear of the routing blockages
-# Cells placed against the blockage left pins within spacing of it, and the
+# Cells placed against the obstruction left pins within spacing of it, and the
 # detailed router kept 4 to 19 markers there (met1 and met2 spacing to the
 # obstruction) in every antenna round.
 set clearance [ord::microns_to_dbu 2.0]
@@ -164,9 +165,9 @@ foreach {name inst} [macros_of colgroup] {
 }
 
 # Draw reference clock and link pins on met5 under the serializer
-# Each pin runs from the bottom edge up to its macro pin and overlaps it, since
-# met5 runs horizontally and the router would not take them straight down.
-# Their nets are kept free of port buffers, which could not sit in the keep-out.
+# Run each pin from the bottom edge up to its macro pin and overlap it, because
+# met5 runs horizontally and the router would not take them straight down. Keep
+# their nets free of port buffers, which could not sit in the keep-out.
 foreach port [get_ports {ref_clk link_p[*] link_n[*]}] {
     set name [get_full_name $port]
     set macro_pin [[$serializer findITerm $name] getBBox]

@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
 from floorplan import LIBERTY, cell_areas, is_flop, scan_twin, snap  # noqa: E402
 
-# Kit and plan figures
+# Kit and floorplan figures
 UTILIZATION = 0.45
 SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
@@ -20,17 +20,17 @@ CORE_MARGIN_Y = ROW_HEIGHT
 SERIALIZER_KEEPOUT = 40.0
 SRAM_GAP = 60.0
 # Column-port band of the top
-# The ports' input buffers and the hold buffers of the column inputs stand there,
-# and a 35 um band overflowed in global routing.
+# Make the band 70 um, because the ports' input buffers and the column inputs'
+# hold buffers stand there, and a 35 um band overflowed in global routing.
 TOP_PORT_BAND = 70.0
 # Room for the merge and the framer between each event queue and the keep-out
 CENTRE_LOGIC = 360.0
 
-# SRAM top edges route cleanly at 0.8 um above a multiple of 6.9 um
+# Put SRAM top edges 0.8 um above a multiple of 6.9 um, where they route cleanly
 SRAM_TOP_PITCH = 6.9
 SRAM_TOP_OFFSET = 0.8
 
-# Rows shorter than this get no tap cell
+# Narrowest band whose rows get tap cells
 LEAST_BAND = 14.0
 
 
@@ -58,10 +58,11 @@ def generate(arguments):
     sram_width, sram_height = macro_size(arguments.sram_lef)
     serializer_width, serializer_height = macro_size(arguments.serializer_lef)
 
-    # Partition size from the abstract that is placed, which can lag its plan
+    # Read the partition size from its abstract
+    # The abstract is what gets placed, and it can lag the partition floorplan.
     partition_width, partition_height = macro_size(arguments.partition_lef)
 
-    # Own cells with their scan twins
+    # Sum own cells with their scan twins
     areas = cell_areas(LIBERTY)
     cell_area = 0.0
     scan_growth = 0.0
@@ -81,7 +82,8 @@ def generate(arguments):
     macro_area = srams * sram_width * sram_height + serializer_width * serializer_height
     top_area = (cell_area + scan_growth + macro_area) / UTILIZATION
 
-    # Height from the top's area and the partitions' footprints
+    # Derive the height from the area
+    # The top's own area and the partitions' footprints share the core.
     die_width = strip["width_um"]
     core_width = die_width - 2 * CORE_MARGIN_X
     footprints = 4 * partition_width * partition_height
@@ -90,12 +92,12 @@ def generate(arguments):
     die_height = snap(core_height + 2 * CORE_MARGIN_Y)
     core = [snap(CORE_MARGIN_X), snap(CORE_MARGIN_Y), snap(die_width - CORE_MARGIN_X), snap(CORE_MARGIN_Y + core_height)]
 
-    # Partitions under the column-port band, on the site grid
+    # Place partitions under the band
     partition_top = core[3] - max(strip["column_port_band_um"], TOP_PORT_BAND)
     partition_y = row_snap_down(partition_top - partition_height, core[1])
     partition_x = [site_snap(x) for x in strip["partition_x_um"]]
 
-    # SRAM row midway between the core's bottom and the partitions
+    # Place the SRAM row midway
     free_height = partition_y - core[1] - sram_height
     sram_top = core[1] + free_height / 2 + sram_height
     sram_top = snap(SRAM_TOP_OFFSET + round((sram_top - SRAM_TOP_OFFSET) / SRAM_TOP_PITCH) * SRAM_TOP_PITCH)
@@ -105,10 +107,12 @@ def generate(arguments):
     if min(lower_band, upper_band) < LEAST_BAND:
         raise SystemExit(f"outline: bands of {lower_band} and {upper_band} um leave rows without taps")
 
-    # Serializer at the middle of the bottom edge, its keep-out inside the die
+    # Centre the serializer on the bottom edge
+    # Raise it by its keep-out, so that the keep-out stays inside the die.
     serializer_x = snap(die_width / 2 - serializer_width / 2)
     serializer_y = SERIALIZER_KEEPOUT
 
+    # Collect the figures
     top_core = (core[2] - core[0]) * (core[3] - core[1]) - footprints
     utilization = round((cell_area + scan_growth + macro_area) / top_core, 3)
     plan = {
@@ -135,6 +139,7 @@ def generate(arguments):
         "strip": dict(strip, top_utilization=utilization),
     }
 
+    # Write JSON and Tcl
     os.makedirs(arguments.output, exist_ok=True)
     json_path = os.path.join(arguments.output, "quokka_eoc.json")
     with open(json_path, "w") as json_file:

@@ -5,8 +5,7 @@ set tech [ord::get_db_tech]
 set met5 [$tech findLayer met5]
 
 # Connect the supplies
-# Cells, SRAMs and partitions join VPWR and VGND. The serializer's analog
-# supply stays on its own nets.
+# Keep the serializer's analog supply on its own nets.
 puts "pdn: connecting supplies"
 add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
@@ -16,10 +15,10 @@ global_connect
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
 # Keep met5 off the serializer and its keep-out
-# The lanes and clk_out cross the keep-out on met5. A met5 blockage over that
-# area makes the grid leave it free, and the next step removes it again.
-# The free area reaches 150 um beyond the keep-out on each side, so the 32 lanes
-# of each side leave their pins on met5 tracks that no strap takes.
+# Block met5 there, so that the grid leaves it free for the lanes and clk_out,
+# and remove the blockage again after the grid. The free area reaches 150 um
+# beyond the keep-out on each side, so that the 32 lanes of each side leave their
+# pins on met5 tracks that no strap takes.
 set lane_fanout [ord::microns_to_dbu 150.0]
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -30,7 +29,6 @@ foreach obstruction [$block getObstructions] {
 }
 
 # Define the core grid
-# met1 rails, met4 straps every 27.2 um in pairs, met5 straps every 27.2 um.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
@@ -48,4 +46,3 @@ add_pdn_connect -grid sram -layers {met4 met5}
 # Their power pins are full-height met4 straps, joined from met5.
 define_pdn_grid -name partition -macro -cells colgroup -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partition -layers {met4 met5}
-

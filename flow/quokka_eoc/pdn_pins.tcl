@@ -12,7 +12,7 @@ foreach obstruction [$block getObstructions] {
 }
 
 # Add digital supply pins on the bottom edge
-# Each met4 strap that reaches the bottom edge gets a pin there.
+# Give each met4 strap that reaches the bottom edge a pin there.
 puts "pdn: supply pins on the bottom edge"
 set pin_height [ord::microns_to_dbu 2.0]
 foreach net_name {VPWR VGND} {

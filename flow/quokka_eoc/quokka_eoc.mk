@@ -19,11 +19,6 @@ QUOKKA_MODULES = quokka_eoc clock_mux reset_sync sync_bits ring_segment ring_con
 QUOKKA_RTL = $(foreach module,$(QUOKKA_MODULES),$(CURDIR)/rtl/$(module).sv)
 QUOKKA_SDC = $(wildcard constraints/quokka_eoc/*.sdc)
 
-# The serializer is a black box with no GDS of its own, so its cell stays empty.
-# The flow's metrics reports are skipped: its register-to-register report did not
-# end in 20 minutes on the routed top, where test_mode selects the clock ahead of
-# the budgets' reference pins.
-
 # Partition abstract from its own flow
 QUOKKA_COLGROUP_VIEWS ?= $(CURDIR)/build/colgroup/views
 QUOKKA_PARTITION_PLAN = $(CURDIR)/build/colgroup/floorplan/colgroup.json
@@ -36,6 +31,11 @@ QUOKKA_SRAM_VIEWS = $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(QUO
   $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_fast.lib
 
+# Call the flow
+# Allow an empty serializer cell, because the black box has no GDS of its own.
+# Skip the metrics reports, because their register-to-register report did not
+# end in 20 minutes on the routed top, where test_mode selects the clock ahead
+# of the budgets' reference pins.
 QUOKKA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/quokka_eoc/config.mk WORK_HOME=$(QUOKKA_WORK) \
   FLOW_VARIANT=$(QUOKKA_VARIANT) NUM_CORES=$(NUM_CORES) QUOKKA_RTL="$(QUOKKA_RTL)" \
@@ -53,44 +53,52 @@ QUOKKA_PLACE_INPUTS = $(QUOKKA_STAMPS)/floorplan flow/common/scan_stitch.tcl flo
 
 quokka_eoc: quokka_eoc-place
 
-# SRAM Liberty without the pin slew limit
+# Drop the SRAM pin slew limit
+# No driver reaches the view's 0.04 ns limit, and the constraints hold the SRAM
+# pins to the design's own limit instead.
 $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib: $(QUOKKA_SRAM)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 	@mkdir -p $(dir $@)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
-# The same view for the fast corner, under its own library name
-# OpenSTA skips a second library of one name, which would leave the fast corner without it.
+# Copy the view for the fast corner
+# Rename the library, because OpenSTA skips a second library of one name and
+# would leave the fast corner without it.
 $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_fast.lib: $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 	sed '1s/_lib *(/_fast_lib (/; 1s/_lib){/_fast_lib){/' $< > $@
 
-# SRAM LEF with antenna gate area on its inputs
+# Add antenna gate area to SRAM inputs
 $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef: $(QUOKKA_SRAM)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 	@mkdir -p $(dir $@)
 	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-# Partition LEF with antenna gate area on its inputs
-# The abstract states no antenna values, so the top's repair would not see its inputs.
+# Add antenna gate area to partition inputs
+# The abstract states no antenna values, so the top's repair would not see its
+# inputs without them.
 $(QUOKKA_MACROS)/colgroup.lef: $(QUOKKA_COLGROUP_VIEWS)/colgroup.lef
 	@mkdir -p $(dir $@)
 	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
+# Stop when the partition abstract is missing
 $(QUOKKA_COLGROUP_FILES):
 	@echo "quokka_eoc: the partition abstract $@ is missing; build it in the colgroup flow first"
 	@exit 1
 
+# Synthesize the top
 quokka_eoc-synth: $(QUOKKA_SRAM_VIEWS) $(QUOKKA_COLGROUP_FILES)
 	$(call run_stage,$(QUOKKA_STAMPS)/synth,$(QUOKKA_SYNTH_INPUTS),,$(QUOKKA_RESULTS)/1_synth.odb,\
 	  $(QUOKKA_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 	@mkdir -p $(QUOKKA_WORK)/synth
 	cp $(QUOKKA_RESULTS)/1_2_yosys.v $(QUOKKA_WORK)/synth/quokka_eoc.v
 
-# Outline from the top's synthesis and the partition's floorplan
+# Derive the top outline
+# It follows from the top's synthesis and the partition's floorplan.
 $(QUOKKA_FLOORPLAN): quokka_eoc-synth flow/quokka_eoc/outline.py
 	@test -f $(QUOKKA_PARTITION_PLAN) || { echo "quokka_eoc: $(QUOKKA_PARTITION_PLAN) is missing; run the colgroup floorplan first"; exit 1; }
 	$(PYTHON_EXE) flow/quokka_eoc/outline.py generate $(QUOKKA_REPORTS)/synth_stat.json $(QUOKKA_PARTITION_PLAN) \
 	  $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef views/eoc_serializer/eoc_serializer.lef \
 	  $(QUOKKA_COLGROUP_VIEWS)/colgroup.lef $(dir $@)
 
+# Run stages to the clock tree
 quokka_eoc-floorplan: $(QUOKKA_FLOORPLAN)
 	$(call run_stage,$(QUOKKA_STAMPS)/floorplan,$(QUOKKA_FLOORPLAN_INPUTS),,$(QUOKKA_RESULTS)/2_floorplan.odb,\
 	  $(QUOKKA_ORFS) do-floorplan)
@@ -106,12 +114,12 @@ quokka_eoc-cts: quokka_eoc-place
 	  flow/common/cts_post.tcl flow/common/padding.tcl flow/common/report_timing.tcl,,$(QUOKKA_RESULTS)/4_cts.odb,\
 	  $(QUOKKA_ORFS) do-cts)
 
-# Shift-mode hold after the tree, one corner per session
-# The flow's stand-in shift clock starts at the clock sources, so it misses the
-# real test_clk's path through the muxes. These sessions time the tree with the
-# shift SDC and list the pins that the GRT stage delays. Each corner's margin is
-# 0.05 ns over the worst optimism of the placement estimate that was measured
-# against sign-off extraction on the crossings and ports of the routed top.
+# Time shift-mode hold after the tree
+# Time the tree with the shift SDC, one corner per session, and list the pins
+# that the GRT stage delays, because the flow's stand-in shift clock starts at the
+# clock sources and misses the real test_clk's path through the muxes. Each
+# corner's margin is 0.05 ns over the worst optimism of the placement estimate,
+# measured against sign-off extraction on the crossings and ports of the routed top.
 QUOKKA_SHIFT_HOLD = $(QUOKKA_WORK)/shift_hold
 QUOKKA_SHIFT_HOLD_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 QUOKKA_SHIFT_HOLD_MARGINS = ss_100C_1v60=0.39 tt_025C_1v80=0.23 ff_n40C_1v95=0.11
@@ -137,22 +145,24 @@ quokka_eoc-shift-hold: quokka_eoc-cts
 	  rm -f $(QUOKKA_SHIFT_HOLD_FILES) && $(foreach corner,$(QUOKKA_SHIFT_HOLD_CORNERS),\
 	    $(call shift_hold_corner,$(corner),$(QUOKKA_RESULTS)/4_cts.odb,$(QUOKKA_SHIFT_HOLD),$(call shift_hold_margin,$(corner))) &&) true)
 
-# Shift hold on the global routes, listed within 0.5 ns
-# The same sessions on global-route parasitics show what the delay cells left.
+# Report shift hold on the global routes
+# The same sessions on global-route parasitics list the pins within 0.5 ns and
+# show what the delay cells left.
 QUOKKA_SHIFT_HOLD_REPORT = $(QUOKKA_SHIFT_HOLD)/global_route
 quokka_eoc-shift-hold-report:
 	@mkdir -p $(QUOKKA_SHIFT_HOLD_REPORT)
 	$(foreach corner,$(QUOKKA_SHIFT_HOLD_CORNERS),\
 	  $(call shift_hold_corner,$(corner),$(QUOKKA_RESULTS)/5_1_grt.odb,$(QUOKKA_SHIFT_HOLD_REPORT),0.5,SHIFT_HOLD_PARASITICS=-global_routing) &&) true
 
-# The GRT stage delays the pins that the shift-hold stage lists.
+# Route globally with shift-hold delays
 quokka_eoc-grt: quokka_eoc-shift-hold
 	$(call run_stage,$(QUOKKA_STAMPS)/grt,$(QUOKKA_STAMPS)/cts $(QUOKKA_SHIFT_HOLD_FILES) flow/quokka_eoc/config.mk flow/quokka_eoc/route_pre.tcl \
 	  flow/common/route_post.tcl flow/common/report_timing.tcl,,$(QUOKKA_RESULTS)/5_1_grt.odb,\
 	  SHIFT_HOLD_FILES="$(QUOKKA_SHIFT_HOLD_FILES)" $(QUOKKA_ORFS) do-5_1_grt)
 
-# Detailed routing with the partition's thread count, capped like the partition's
-# Antennas left after global routing get the own repair rounds, in place of the stock one.
+# Route in detail like the partition
+# It takes the partition's thread count and the same iteration cap, and the
+# project's antenna rounds replace the stock repair after detailed routing.
 QUOKKA_ROUTE_ITERATIONS = 20
 quokka_eoc-route: quokka_eoc-grt
 	$(call run_stage,$(QUOKKA_STAMPS)/route,$(QUOKKA_STAMPS)/grt flow/quokka_eoc/route_post_detail.tcl flow/common/antenna_rounds.tcl,ROUTE_CORES=$(ROUTE_CORES) ITER=$(QUOKKA_ROUTE_ITERATIONS),$(QUOKKA_RESULTS)/5_route.odb,\
@@ -161,9 +171,9 @@ quokka_eoc-route: quokka_eoc-grt
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  && cp $(QUOKKA_RESULTS)/5_route.odb $(QUOKKA_RESULTS)/5_route_routed.odb)
 
-# Clock ECO on the routed top
-# The cells of the list go in front of their pins on the routed database, and
-# only the changed nets are routed again. The final stage reads the result.
+# Apply the clock ECO
+# Insert the listed cells in front of their pins on the routed database and route
+# only the changed nets again. The final stage reads the result.
 QUOKKA_ECO_LIST = flow/quokka_eoc/clock_eco.txt
 quokka_eoc-eco: quokka_eoc-route
 	$(call run_stage,$(QUOKKA_STAMPS)/eco,$(QUOKKA_STAMPS)/route flow/quokka_eoc/clock_eco.tcl $(QUOKKA_ECO_LIST) \
@@ -175,7 +185,7 @@ quokka_eoc-eco: quokka_eoc-route
 	  openroad -no_init -no_splash -exit flow/quokka_eoc/clock_eco.tcl > $(QUOKKA_WORK)/logs/clock_eco_$(QUOKKA_VARIANT).log 2>&1 \
 	  || { tail -20 $(QUOKKA_WORK)/logs/clock_eco_$(QUOKKA_VARIANT).log; exit 1; })
 
-# Final database, GDS and netlist where sign-off reads them
+# Finish and copy for sign-off
 QUOKKA_FINAL = $(QUOKKA_WORK)/final
 quokka_eoc-final: quokka_eoc-eco
 	$(call run_stage,$(QUOKKA_STAMPS)/final,$(QUOKKA_STAMPS)/eco,,$(QUOKKA_RESULTS)/6_final.gds,\
@@ -185,19 +195,22 @@ quokka_eoc-final: quokka_eoc-eco
 	cp $(QUOKKA_RESULTS)/6_final.gds $(QUOKKA_FINAL)/quokka_eoc.gds
 	cp $(QUOKKA_RESULTS)/6_final.v $(QUOKKA_FINAL)/quokka_eoc.v
 
+# Sign off placement early
 quokka_eoc-early: quokka_eoc-place
 	signoff run signoff/quokka_eoc.toml --early $(QUOKKA_PLACED)
 
-# Layout picture of the placed top
+# Draw the placed top
 quokka_eoc-picture: quokka_eoc-place
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(QUOKKA_PLACED) PICTURE_PNG=runs/quokka_eoc/placed.png \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
 
+# Remove the top build
 quokka_eoc-clean:
 	rm -rf $(QUOKKA_WORK)/results $(QUOKKA_WORK)/logs $(QUOKKA_WORK)/reports $(QUOKKA_WORK)/objects \
 	  $(QUOKKA_WORK)/stamps $(QUOKKA_WORK)/floorplan $(QUOKKA_WORK)/synth $(QUOKKA_WORK)/place
 
-# Supply connections of the final top, in place
-# For a top routed before the shift-hold cells were connected in the flow.
+# Connect supplies of the final top
+# This repairs in place a top routed before the flow connected the shift-hold
+# cells.
 quokka_eoc-supply-eco:
 	ECO_ODB=$(QUOKKA_FINAL)/quokka_eoc.odb openroad -no_init -no_splash -exit flow/quokka_eoc/supply_eco.tcl

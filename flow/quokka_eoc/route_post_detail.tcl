@@ -1,11 +1,12 @@
-# Antenna repair after detailed routing
+# Top detailed routing finish
+
+# Repair antennas in rounds
 source $::env(PROJECT_ROOT)/flow/common/antenna_rounds.tcl
 
-# Wires from the bottom-edge pins up to the serializer
-
-# The reference clock and link pins overlap their macro pins on met5, so the
+# Wire the pad nets on met5
+# Draw a straight met5 wire from each reference clock and link pin up to the
+# middle of its macro pin. The pins overlap their macro pins on met5, so the
 # router leaves these nets without wire, and the flow counts them as unrouted.
-# Each gets a straight met5 wire from its pin up to the middle of the macro pin.
 set block [ord::get_db_block]
 set met5 [[ord::get_db_tech] findLayer met5]
 set serializer [$block findInst u_serializer]

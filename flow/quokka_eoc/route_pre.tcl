@@ -1,20 +1,22 @@
 # Top routing setup
 
+# Keep the tie cell padding
 source $::env(PROJECT_ROOT)/flow/common/padding.tcl
 set block [ord::get_db_block]
 
 # Take the non-default rules off the clock nets
-# The incremental route after repair_design stopped with GRT-0183 (heap
-# underflow during 3D maze routing) on a gated clock net with the tree's rule.
+# Clear the tree's rule, because the incremental route after repair_design
+# stopped with GRT-0183 (heap underflow during 3D maze routing) on a gated clock
+# net that had it.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
 
-# Layer adjustments
-# The SRAMs and partitions block met1 to met4 over most of the die, so the lower
-# layers keep more of their capacity here than in the partition.
+# Adjust layer capacity
+# The lower layers keep more of their capacity here than in the partition,
+# because the SRAMs and partitions block met1 to met4 over most of the die.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
@@ -22,25 +24,26 @@ set_global_routing_layer_adjustment met4 0.1
 set_global_routing_layer_adjustment met5 0.0
 
 # Route without timing weights
-# The timing-driven pass crashed here (signal 11 in the parasitics estimate for
-# critical nets), so global routing weighs every net alike.
+# Weigh every net alike, because the timing-driven pass crashed here (signal 11
+# in the parasitics estimate for critical nets).
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -critical_nets_percentage 0"
 
-# Repair margins
-# Antenna diodes and the extracted wires come on top of the global routes, and
-# diodes broke the 1.5 ns slew limit at a margin of 30%.
+# Set repair margins
+# Use a 50% slew margin, because antenna diodes and the extracted wires come on
+# top of the global routes, and diodes broke the 1.5 ns slew limit at 30%.
 set ::env(SLEW_MARGIN) 50
 set ::env(CAP_MARGIN) 20
-# Hold after extraction came out up to 0.24 ns worse than on the global routes,
-# at scan paths between head engines on different gated branches.
+# Repair hold with 0.25 ns to spare, because hold after extraction came out up to
+# 0.24 ns worse than on the global routes, at scan paths between head engines on
+# different gated branches.
 set ::env(HOLD_SLACK_MARGIN) 0.25
 
 # Keep the pad nets out of both routers
-# The reference clock and link pins already overlap their macro pins on met5.
-# The global router still took each net about 40 um up through the keep-out,
-# where met5 has no capacity across its direction, and that gave most of the 60
-# overflows. Special nets are skipped by both routers, and
-# route_post_detail.tcl draws their met5 wires after detailed routing.
+# Make the reference clock and link nets special, so that both routers skip
+# them, and draw their met5 wires after detailed routing. Their pins already
+# overlap the macro pins on met5, yet the global router took each net about 40 um
+# up through the keep-out, where met5 has no capacity across its direction, and
+# that gave most of the 60 overflows.
 foreach bterm [$block getBTerms] {
   if {[regexp {^(ref_clk|link_[pn]\[\d+\])$} [$bterm getName]]} {
     [$bterm getNet] setSpecial
@@ -49,12 +52,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # Hold the clk_out net out of global routing
-# clk_out leaves the macro's top edge inside the keep-out, and its mux sits just
-# above the keep-out. Only a vertical met5 run crosses without routing below
-# met5 there, and the global router has no capacity across met5's direction, so
-# it overflowed at the pin and took a 700 um detour round the keep-out. The net
-# is special during global routing, and route_finish_level gives it guides
-# straight up on met5 at the end.
+# Keep the net special during global routing, and give it guides straight up on
+# met5 at the end (route_finish_level). clk_out leaves the macro's top edge
+# inside the keep-out, where only a vertical met5 run crosses, and its mux sits
+# just above. The global router has no capacity across met5's direction, so it
+# overflowed at the pin and took a 700 um detour round the keep-out.
 set ::crossing_net [[[$block findInst u_serializer] findITerm clk_out] getNet]
 $::crossing_net setSpecial
 
@@ -116,11 +118,11 @@ proc shift_hold_chain {delays need} {
 }
 
 # Delay the pins that miss shift-mode hold
-# The flow times shift from a stand-in test_clk on the clock sources, so it
-# misses the real clock's path through the muxes on the crossings between the
-# two trees and on the port paths. quokka_eoc-shift-hold lists those pins from
-# the shift SDC after the tree. The chains are dont_touch, so that the repairs
-# below, which see only the flow SDC, keep them.
+# Insert delay chains at the pins that quokka_eoc-shift-hold lists from the
+# shift SDC after the tree, because the flow times shift from a stand-in
+# test_clk on the clock sources and misses the real clock's path through the
+# muxes on the crossings between the trees and on the port paths. Hold the
+# chains, so that the repairs below, which see only the flow SDC, keep them.
 proc shift_hold_delays {} {
   lassign [read_shift_hold $::env(SHIFT_HOLD_FILES)] delays needs
   set cells {}
@@ -148,11 +150,11 @@ proc shift_hold_delays {} {
 }
 
 # Repair ahead of the antenna repair
-# route_post.tcl calls this before it inserts the diodes, which are then the
-# last placement change. test_mode is held by case analysis in the flow and
-# repair skips a constant net, so the hold is lifted for the repair. The port
-# gets a buffer first, since repair left the port's own net at 2.1 ns of slew.
-# The 50% slew margin leaves room for the diodes' load.
+# The antenna repair after global routing calls this before it inserts the
+# diodes, which are then the last placement change. Lift the flow's case
+# analysis on test_mode for the repair, because repair skips a constant net, and
+# buffer the port first, because repair left the port's own net at 2.1 ns of
+# slew. The 50% slew margin leaves room for the diodes' load.
 proc route_repair_level {} {
   set block [ord::get_db_block]
 

@@ -8,8 +8,8 @@ read_db $::env(SHIFT_HOLD_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Time shift mode on the built tree
-# The parasitics are estimated before the SDC, since its port budgets read the
-# clock arrivals, and again after it, so that the loads it sets are seen.
+# Estimate parasitics before the SDC, because its port budgets read the clock
+# arrivals, and again after it, so that the loads it sets are seen.
 set parasitics -placement
 if {[info exists ::env(SHIFT_HOLD_PARASITICS)]} {
   set parasitics $::env(SHIFT_HOLD_PARASITICS)
@@ -22,6 +22,7 @@ set ::clock_tree_built 1
 source $::env(SHIFT_HOLD_SDC)
 estimate_parasitics $parasitics
 
+# Report the corner's worst slack
 set corner $::env(SHIFT_HOLD_CORNER)
 set margin $::env(SHIFT_HOLD_MARGIN)
 puts "shift hold: $corner, [file tail $::env(SHIFT_HOLD_ODB)], $parasitics, margin $margin ns"
@@ -46,7 +47,8 @@ proc load_pin {pin} {
   error "shift hold: no buffer drives [get_full_name $pin]"
 }
 
-# odb escapes the brackets in hierarchical names, and sta does not
+# Give an odb name in sta's form
+# odb escapes the brackets in hierarchical names, and sta does not.
 proc sta_name {inst} {
   return [string map {\\[ [ \\] ]} [$inst getName]]
 }
@@ -72,8 +74,8 @@ if {[llength $delay_cells]} {
 
 # Sort the registers by clock tree
 # In shift, test_clk runs both trees from the two mux outputs. The flow's repair
-# sees a path that stays on one tree as it is, and takes the crossings between
-# the trees and the port paths from its stand-in clock on the sources. Only
+# sees a path that stays on one tree as it is, but takes the crossings between
+# the trees and the port paths from its stand-in clock on the sources, so only
 # those two kinds are kept here.
 set block [ord::get_db_block]
 set tree {}
@@ -100,6 +102,7 @@ foreach root {clk ring_clock} {
   }
 }
 
+# Look up a pin's tree
 proc tree_of {pin} {
   set name [get_full_name [get_cells -of_objects $pin]]
   if {[dict exists $::tree $name]} {
@@ -129,7 +132,7 @@ proc crosses {pin} {
 
 # Write the endpoints below the margin
 set out [open $::env(SHIFT_HOLD_OUT) w]
-# The path ends are read first, since a later search frees them.
+# Copy the path ends first, because a later search frees them.
 set ends [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
   -unique_paths_to_endpoint -slack_max $margin]
 set misses [lmap end $ends {list [$end pin] [expr {[$end slack] * 1e9}]}]
@@ -150,9 +153,9 @@ foreach miss $misses {
 puts "shift hold: $skipped pins below $margin ns left to the flow's repair, on one tree and off the ports"
 
 # Measure one delay cell of each kind
-# Each kind is tried at the worst endpoint in this session alone, which writes
-# no database, so the delay is that of a cell placed where a chain goes. A trial
-# cell has no global route, so the cells are measured on placement estimates only.
+# Try each kind at the worst endpoint in this session alone, which writes no
+# database, so that the delay is that of a cell placed where a chain goes.
+# Measure on placement estimates only, because a trial cell has no global route.
 if {$parasitics eq "-placement"} {
   set worst [load_pin [[lindex [sta::find_timing_paths -path_delay min] 0] pin]]
   set worst_name [get_full_name $worst]

@@ -1,12 +1,10 @@
 # Supply connection ECO on the final top
 
-# Connect late cells to the supplies
-# Run 21's shift-hold delay cells were placed without supply connections, and
-# global_connect passes over them while they are dont_touch, so the hold is
-# lifted around it. The cells already abut the row rails, so only the
-# database's connections change, and the GDS stays as written.
+# Read the final top
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
+
+# Count supply pins on no net
 set before 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -15,6 +13,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Connect late cells to the supplies
+# Lift dont_touch around global_connect, because it passes over cells that are
+# dont_touch, and run 21's shift-hold delay cells were placed without supply
+# connections. The cells already abut the row rails, so only the database's
+# connections change, and the GDS stays as written.
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -26,6 +30,8 @@ global_connect
 foreach inst $held {
   $inst setDoNotTouch 1
 }
+
+# Check and save
 set after 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -14,7 +14,7 @@ model: model-checks model-mutations
 
 model-checks: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass)
 
-# generate and compile a verifier
+# Generate and compile a verifier
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 	@mkdir -p $(@D)
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck $< --output $@
@@ -28,7 +28,8 @@ $(MODEL_BUILD)/variant/%.c: $(MODEL_BUILD)/variant/%.m
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	cc $(MODEL_CFLAGS) -o $@ $< -lpthread
 
-# run a model, which must finish clean within the time limit
+# Run a model
+# It must finish clean within the time limit.
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier model-always
 	@echo "model $*: running"
 	@rm -f $@
@@ -41,8 +42,9 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier model-always
 	  exit 1; \
 	fi
 
-# A variant changes a size of a model and must still pass.
-# Arguments: name, model, sed expression.
+# Check a variant of a model
+# A variant changes a size of a model and must still pass. The arguments are
+# name, model and sed expression.
 define model_variant
 $(MODEL_BUILD)/variant/$(1).m: $(MODEL_SOURCE)/$(2).m
 	@mkdir -p $$(@D)
@@ -55,8 +57,9 @@ endef
 $(eval $(call model_variant,merge_order_two_slots,merge_order,s/^  SLOTS : 3;/  SLOTS : 2;/;s/^  SETTLED_SLOTS : 2;/  SETTLED_SLOTS : 1;/;s/^  CAPACITY : 3;/  CAPACITY : 2;/;s/^  BUNCHES : 2;/  BUNCHES : 3;/;s/^  RECORDS : 4;/  RECORDS : 3;/))
 $(eval $(call model_variant,merge_order_three_bunches,merge_order,s/^  BUNCHES : 2;/  BUNCHES : 3;/;s/^  RECORDS : 4;/  RECORDS : 3;/))
 
+# Check a mutation of a model
 # Each mutation changes one line of a model and must make it fail with the
-# expected message. Arguments: name, model, sed expression, message.
+# expected message. The arguments are name, model, sed expression and message.
 define model_mutation
 $(MODEL_BUILD)/mutation/$(1).m: $(MODEL_SOURCE)/$(2).m
 	@mkdir -p $$(@D)

@@ -21,7 +21,8 @@ SUPPLY_PIN_WIDTH = 20.0
 SUPPLY_PIN_DEPTH = 5.0
 
 # Lane pins on every second met5 track, centred on each side
-# On every track, global routing overflowed where the lanes enter the keep-out.
+# Leave a track free between lanes, because with a pin on every track global
+# routing overflowed where the lanes enter the keep-out.
 LANE_FIRST_TRACK = 5
 LANE_TRACK_STEP = 2
 LANES_PER_SIDE = 32
