@@ -33,8 +33,8 @@ set_max_transition 1.5 [current_design]
 set main [at_mean_arrival clk]
 
 # Column bus from the matrix
-# Rebudgeted from flat timing: the top's 5.6 ns, its port buffer and wire reached
-# 6.49 ns at the latest and -0.44 ns at the earliest at ss_100C_1v60.
+# Rebudgeted from flat timing, where the top's 5.6 ns, its port buffer and wire
+# reached 6.49 ns at the latest and -0.44 ns at the earliest at ss_100C_1v60.
 set column_inputs [get_ports {col_data[*] col_valid[*]}]
 set_input_delay {*}$main -max 6.8 $column_inputs
 set_input_delay {*}$main -min -0.5 $column_inputs
@@ -46,7 +46,7 @@ set_output_delay {*}$main -max 7.1 [get_ports {col_ready[*]}]
 set_output_delay {*}$main -min 0.0 [get_ports {col_ready[*]}]
 
 # Word bus to the hit-buffer writer
-# Rebudgeted from flat timing: the writers' registers sit late on the top's tree,
+# Rebudgeted from flat timing. The writers' registers sit late on the top's tree,
 # so the top takes 6.24 ns at the latest and needs the word held 0.87 ns past
 # the mean clock. The partition keeps over 5 ns for its output register.
 set word_outputs [get_ports {word_data[*] word_valid word_first}]
@@ -54,15 +54,17 @@ set_output_delay {*}$main -max 6.6 $word_outputs
 set_output_delay {*}$main -min -1.0 $word_outputs
 
 # Hold from the hit-buffer writer
-# A top register beside the partition's hit buffer, registered at once inside.
-# Flat timing gave 1.04 ns at the latest and -0.37 ns at the earliest.
+# It comes from a top register beside the partition's hit buffer and is
+# registered at once inside. Flat timing gave 1.04 ns at the latest and -0.37 ns
+# at the earliest.
 set_input_delay {*}$main -max 3.0 [get_ports word_hold]
 set_input_delay {*}$main -min -0.5 [get_ports word_hold]
 
 # Bunch count from the top
-# Top registers in the centre, up to 2.4 mm of repeated wire from the outer
-# partitions: clock to output 0.45 ns and about 2 ns of wire. Registered at once.
-# Flat timing gave 1.80 ns at the latest and -0.53 ns at the earliest.
+# It comes from top registers in the centre, up to 2.4 mm of repeated wire from
+# the outer partitions (clock to output 0.45 ns and about 2 ns of wire), and is
+# registered at once. Flat timing gave 1.80 ns at the latest and -0.53 ns at the
+# earliest.
 set bunch_inputs [get_ports {bunch_count[*] bunch_locked}]
 set_input_delay {*}$main -max 4.0 $bunch_inputs
 set_input_delay {*}$main -min -0.6 $bunch_inputs
@@ -123,5 +125,6 @@ if {[info exists ::env(FLOW_SHIFT_CLOCK)] && [info exists ::clock_tree_built] &&
     set_propagated_clock [get_clocks test_clk]
     set_clock_uncertainty -setup 0.35 [get_clocks test_clk]
     set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
+    # test_clk and the functional clocks never run on the ports together.
     set_clock_groups -physically_exclusive -group [get_clocks test_clk] -group [get_clocks {clk ring_clk}]
 }

@@ -24,5 +24,6 @@ if {[info exists ::env(FLOW_SHIFT_CLOCK)] && [info exists ::clock_tree_built] &&
     set_propagated_clock [get_clocks test_clk]
     set_clock_uncertainty -setup 0.35 [get_clocks test_clk]
     set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
+    # test_clk and the functional clocks never run on the registers together.
     set_clock_groups -physically_exclusive -group [get_clocks test_clk] -group [get_clocks {clk ring_clk ref_clk}]
 }
