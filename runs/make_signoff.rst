@@ -1,8 +1,78 @@
 make signoff from an empty build
 ================================
 
-Run of 2026-12-25
------------------
+Release run of 2026-12-25, uninterrupted
+----------------------------------------
+
+``make signoff`` was started at 03:42 UTC in a fresh clone of tag ``v1.0``
+(commit 8036c5b, whose build inputs are those of c99b721), with an empty
+``build/`` folder, an empty HOME and only ``PATH``, ``PDK_ROOT``,
+``FLOW_HOME``, ``PDK`` and ``PYTHON_EXE`` in the environment. It ran at
+``nice`` 5 with 4 threads for every step and 8 for detailed routing, and no
+file of the clone was changed while it ran. From 04:02 a second clean clone
+(below) ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+     - Result
+   * - Partition to GDS and views
+     - 04:30
+     - netlist and LEF identical to partition run 9
+   * - Partition ``signoff run``, beside the top's flow
+     - 04:45
+     - ``SIGNOFF PASS colgroup: 28 passed``
+   * - Top synthesis, tree step, global routing
+     - 04:31, 04:39, 04:49
+     -
+   * - Top detailed routing and antenna rounds, clock ECO, GDS
+     - 05:14, 05:18
+     - netlist identical to top run 24
+   * - Top ``signoff run``
+     - 05:54
+     - ``SIGNOFF PASS quokka_eoc: 30 passed``
+   * - Arbiter equivalence, scan shift, four-state, flat timing, IR total
+     - 06:03
+     - all PASS, flat ``clk`` insertion 5.491 ns at ss_100C_1v60, VPWR 0.786%
+       with both levels added
+   * - Whole pass
+     - 06:03
+     - 2:21:28, ``make signoff: every step passed``
+   * - ``make handoff`` after it
+     - 06:10
+     - ``HANDOFF PASS``, 31 files and the flat reports (366 MB)
+
+Every figure equals the development folder's for partition run 9 and top run
+24, so the README's figures stand for this run too.
+
+Clean run of commit 27ebcac
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second fresh clone, of commit 27ebcac (comments and blank lines of the
+scripts, constraints and testbench reworded after the tag, no command
+changed), ran ``make signoff`` the same way from 04:02. Both levels' final
+netlists and the partition's LEF are identical to the release run's. Both
+``signoff run``\ s failed in ``bench``, and with it in coverage, mutants,
+gate-level simulation, power and IR, because Verilator read one reworded
+comment of the testbench as a pragma::
+
+   %Error-BADVLTPRAGMA: tb/quokka_eoc_tb.sv:1435:3: Unknown verilator comment: '/*verilator loses member writes to a struct held in a task.*/'
+
+A comment that begins with the word "Verilator" is a Verilator directive.
+Commit 67695ed rewords it. The clone was brought to 67695ed and ``make
+signoff`` run again, which kept every flow stage by its input hash and ran
+both sign-off runs and the own checks. That second pass took 57 min (06:08 to
+07:06) and ended with ``make signoff: every step passed``: ``SIGNOFF PASS
+colgroup: 28 passed``, ``SIGNOFF PASS quokka_eoc: 30 passed``, and arbiter
+equivalence, scan shift, four-state, flat timing (6 sessions, 5.491 ns
+insertion) and IR total all PASS. The flow's outputs of 67695ed are therefore
+those of the release, and its figures are the README's.
+
+
+Earlier run of 2026-12-25
+-------------------------
 
 ``make signoff`` was started at 00:06 UTC in a fresh clone of commit d33c784
 with an empty ``build/`` folder and an empty HOME, at ``nice`` 10 beside the

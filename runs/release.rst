@@ -13,11 +13,12 @@ Release commit
 
    * - Item
      - Value
-   * - Commit
-     - ``c99b721`` for every build input. The tag ``v1.0`` stands on a later
-       commit, and the commits after ``c99b721`` change only records and
-       documents
-   * - Commit date (UTC)
+   * - Tag
+     - ``v1.0`` on commit 8036c5b
+   * - Build inputs
+     - those of commit c99b721. The commits between c99b721 and 8036c5b
+       change only records and documents
+   * - Commit date of c99b721 (UTC)
      - 2026-12-25 02:13
    * - RTL freeze commit
      - ``fa859cd``
@@ -27,24 +28,21 @@ Release commit
 Release run
 -----------
 
-The release stands on one ``make signoff`` in a fresh clone of the release
-commit, with an empty ``build/`` folder and an empty HOME. Run it and then the
-hand-off in that clone, and change no file in between::
+The release stands on one ``make signoff`` in a fresh clone of the tag, with
+an empty ``build/`` folder and an empty HOME, followed by ``make handoff`` and
+``signoff run --release`` on both levels in the same clone, with no file
+changed in between::
 
-   git clone REPOSITORY quokka-eoc && cd quokka-eoc && git checkout COMMIT
-   HOME=$(mktemp -d) /usr/bin/time -v make signoff > make_signoff.log 2>&1
+   git clone REPOSITORY quokka-eoc && cd quokka-eoc && git checkout v1.0
+   HOME=$(mktemp -d) make signoff > make_signoff.log 2>&1
    make handoff > make_handoff.log 2>&1
+   signoff run signoff/colgroup.toml --release -j 4 --out build/release/colgroup
+   signoff run signoff/quokka_eoc.toml --release -j 4 --out build/release/quokka_eoc
 
-The run did not follow this procedure exactly. It was started in a fresh
-clone of d33c784 with an empty ``build/`` folder and an empty HOME. That pass
-rebuilt both levels from RTL (partition netlist and LEF identical to partition
-run 9, top netlist identical to top run 23) and was stopped during the top's
-sign-off run, whose port-skew miss was known. The clone was then moved to
-c99b721, which adds the clock ECO stage, one copy of the routed top
-(``5_route_routed.odb``, written by the route stage only from c99b721 on) was
-made by hand, and ``make signoff`` ran again in the same folder from the ECO
-stage on, followed by ``make handoff``. The top's final netlist of that pass is
-identical to top run 24's (``runs/make_signoff.rst``).
+The run of 2026-12-25 followed this procedure without a stop. The steps and
+their times are in ``runs/make_signoff.rst`` ("Release run of 2026-12-25,
+uninterrupted"). An earlier pass, which was stopped and continued at another
+commit, is described there as well.
 
 .. list-table:: ``make signoff``
    :header-rows: 1
@@ -52,14 +50,13 @@ identical to top run 24's (``runs/make_signoff.rst``).
    * - Item
      - Value
    * - Started (UTC)
-     - 2026-12-25 00:06 at d33c784, again 02:21 at c99b721 (see below)
+     - 2026-12-25 03:42
    * - Wall-clock time
-     - 1:02:39 for the second pass (the first pass reached the top's GDS in
-       about 1.5 h)
+     - 2:21:28
    * - Last line
      - ``make signoff: every step passed``
    * - Threads
-     - 8 for detailed routing, 4 for every other step, at ``nice`` 10
+     - 8 for detailed routing, 4 for every other step, at ``nice`` 5
 
 .. list-table:: Sign-off verdict per level
    :header-rows: 1
@@ -117,7 +114,7 @@ handoff`` runs after it.
    * - ``make handoff``
      - ``flow/common/handoff.py``
      - ``HANDOFF PASS``
-     - 31 files and the flat timing reports, 366 MB, manifest of 120 lines naming commit c99b721
+     - 31 files and the flat timing reports, 366 MB, manifest of 129 lines naming commit 8036c5b with no tracked file modified
 
 Lane interface
 ~~~~~~~~~~~~~~
@@ -193,18 +190,33 @@ the top's Liberty has timing arcs at 20 of its 2,448 pins, all on ``ring_clk``
 and ``ref_clk``, because ``clk`` starts inside the top. The manifest counts
 these arcs for every Liberty of both levels.
 
+Release bars
+------------
+
+``signoff run --release`` on both levels in the release clone, after ``make
+handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Last line
+   * - ``colgroup``
+     - ``SIGNOFF PASS colgroup: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults``
+   * - ``quokka_eoc``
+     - ``SIGNOFF PASS quokka_eoc: 30 passed; not applicable: lock, frozen, rebuilt, faults``
+
 Not run
 -------
 
 The release run left out the following, or could not run it. A check that
 could not run counts as failed.
 
-* ``signoff run --release`` was run on each level in the development folder on
-  the same data (partition run 9, top run 24): ``SIGNOFF PASS colgroup: 29
-  passed`` and ``SIGNOFF PASS quokka_eoc: 31 passed``. It was not run in the
-  release clone.
-* The release run was not one uninterrupted ``make signoff`` from an empty
-  folder (see above). No step was skipped in the second pass.
+* The lock check did not apply in the clone, because the locked limits that
+  it compares ``signoff/`` with lie outside the repository and were not beside
+  the clone. In the development folder, on the same data (partition run 9, top
+  run 24), ``signoff run --release`` passed it as well: ``SIGNOFF PASS
+  colgroup: 29 passed`` and ``SIGNOFF PASS quokka_eoc: 31 passed``.
 * No ``[[fault]]`` is listed, so the sign-off's fault check did not apply.
 
 These are not covered by any run of the project and stay open for the release:

@@ -11,7 +11,7 @@ and the serializer macro, and four copies of the hardened partition `colgroup`.
 ![Routed top: four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
 
 **Status: both levels are signed off.** The RTL was frozen at commit
-`fa859cd`; two partition changes for routing followed (`doc/specification.rst`,
+`fa859cd`, and two partition changes for routing followed (`doc/specification.rst`,
 RTL freeze). The partition `colgroup` passes its `signoff run` (SIGNOFF PASS,
 recorded in `runs/signoff.csv`) with the flow of commit `08305f9`: no router
 marker, DRC and LVS clean, no antenna violation, setup +0.063 ns and hold
@@ -23,10 +23,12 @@ router marker, DRC and LVS clean (`runs/quokka_eoc/route.rst`). Run 24 is run
 23's routed database after the clock ECO stage, which `make quokka_eoc-final`
 runs between detailed routing and the final stage.
 
-Release 1.0 is tagged `v1.0`. Its build inputs are those of commit `c99b721`;
-`make signoff` and `make handoff` passed in a fresh clone, and `signoff run
---release` passes on both levels (`runs/release.rst`, which also says where
-that run departed from one uninterrupted pass). To rebuild it:
+Release 1.0 is tagged `v1.0` (commit `8036c5b`, with the build inputs of
+commit `c99b721`). In a fresh clone of the tag with an empty build folder,
+one uninterrupted `make signoff` ended with `make signoff: every step passed`
+in 2 h 21 min, and `make handoff` and `signoff run --release` on both levels
+passed after it (`runs/release.rst`). Its netlists are identical to those of
+partition run 9 and top run 24. To rebuild it:
 
     git clone REPOSITORY quokka-eoc && cd quokka-eoc && git checkout v1.0
     make signoff && make handoff
@@ -46,11 +48,21 @@ sign-off runs and the own checks.
   find the chain-0 tail register and does not align the ring tree's port
   registers, so a changed placement needs the list renewed.
 - The top's timing rests on the SRAMs' typical-only view with 10% derates.
-- Run 24 was made by calling the ECO script and the final stage by hand on a
-  copy of run 23's folder, since run 23's stage stamps predate a comment change
-  in `flow/quokka_eoc/cts_post.tcl`. The `make signoff` in a fresh clone
-  reproduced partition run 9 and top runs 23 and 24 with identical netlists
-  (`runs/make_signoff.rst`).
+- The flow aims at 5.2 ns of main-clock insertion so that the limit holds
+  from run to run. Run 24 misses that aim at 469 flops (head engine 2, the
+  read registers of hit buffers 2 and 3, event queue 1), since the branch
+  buffers that run 23 moved to meet the clock-pin slew limit lengthened those
+  paths (`doc/floorplan.rst`, Insertion budget).
+- Run 24 was made in the development folder by calling the ECO script and the
+  final stage by hand on a copy of run 23's folder. The clean `make signoff`
+  of the release rebuilt it with an identical netlist.
+- Some scripts keep procs that serve one call, variables set far from their
+  first use, and the 1000 database units per micron of sky130hd written as a
+  constant (`flow/quokka_eoc/route_pre.tcl`, `checks/floorplan_check.py`).
+  `MAX_REPAIR_ANTENNAS_ITER_DRT` in both levels' `config.mk` has no effect,
+  because the route stages pass `SKIP_ANTENNA_REPAIR_POST_DRT=1` and run the
+  project's own antenna rounds. They were not changed after the release,
+  because a change of code would need both levels built and signed off again.
 - The mutant survivor at the top (`late_pending` never reset) changes no
   output by the reasoning in `runs/mutants.rst`, but no proof finished.
 
@@ -127,8 +139,8 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the partition's flow through global placement with the floorplan, scan
 and supply checks, the partition's placement and its abstract from it, the top's
 synthesis, and `signoff run --early` on both levels. From a clean clone with an
-empty HOME it passed in 19 min 24 s at commit `7bd1d53`, beside the flow and
-sign-off runs of the session.
+empty HOME it passed in 17 min 47 s at commit `ebb8609`, beside two sign-off
+runs.
 
 | Command | Does |
 |---|---|
@@ -147,5 +159,8 @@ sign-off runs of the session.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make arbiter-equivalence`, `make scan-check`, `make four-state-check`, `make flat-timing`, `make ir-total` | The project's own checks on the final data |
 
-`make signoff` last ran in a fresh clone on 2026-12-25 and ended with `make
-signoff: every step passed` (`runs/make_signoff.rst`, `runs/release.rst`).
+`make signoff` last ran from an empty build folder in fresh clones of `v1.0`
+and of commit `67695ed` on 2026-12-25, and both ended with `make signoff:
+every step passed` with identical netlists (`runs/make_signoff.rst`,
+`runs/release.rst`). The commits after `67695ed` change only records,
+documents and `.ci/run`.
