@@ -370,3 +370,42 @@ The hook's list of port registers missed the chain-0 tail
 tree's port registers against the main tree's. Both registers got their delay
 cells in the clock ECO stage on the routed database instead
 (``flow/quokka_eoc/clock_eco.txt``).
+
+Insertion of top run 24
+-----------------------
+
+Flat timing puts the latest ``clk`` arrival of run 24 at 5.491 ns, the late
+arrival at ``u_hit_buffer_2/read_data[27]_reg`` at ss_100C_1v60 with the 5%
+derate (4.964 ns early). The flow aims at 5.2 ns, and 469 flops are later than
+that. To find where the time goes, the clock path to that register was
+reported in one OpenSTA session in OpenROAD, on the top's sign-off database
+and ss_100C_1v60 parasitics from the release run, with the func constraints
+and the serializer, SRAM and partition views of that corner::
+
+   read_db build/signoff/quokka_eoc/layout/final.odb
+   read_spef build/signoff/quokka_eoc/parasitics/ss_100C_1v60.spef
+   source constraints/quokka_eoc/func.sdc
+   report_checks -to [get_pins {u_hit_buffer_2/read_data[27]_reg/D}] -format full_clock_expanded -fields {fanout cap slew}
+
+The capture clock of that setup check, with its early derate of 0.95 (excerpt)::
+
+   Fanout   Cap    Slew   Delay    Time   Description
+        5  0.047  0.230  0.248  12.892 ^ u_clock_mux_main/_6_/Y (sky130_fd_sc_hd__nand2_4)
+        2  0.379  0.581  0.606  13.500 ^ clkbuf_0_clk/X (sky130_fd_sc_hd__clkbuf_16)
+        6  0.468  0.713  0.833  14.394 ^ clkbuf_1_1_0_clk/X (sky130_fd_sc_hd__clkbuf_16)
+        2  0.341  0.524  0.782  15.256 ^ clkbuf_3_5_0_clk/X (sky130_fd_sc_hd__clkbuf_16)
+       10  0.547  0.823  0.901  16.168 ^ clkbuf_4_11__f_clk/X (sky130_fd_sc_hd__clkbuf_16)
+        1  0.009  0.096  0.525  16.717 ^ u_hit_buffer_2/_2_/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+        6  0.180  0.290  0.389  17.106 ^ u_hit_buffer_2/clock_gate_driver10699/X (sky130_fd_sc_hd__clkbuf_16)
+        7  0.035  0.089  0.324  17.439 ^ clock_group10698/X (sky130_fd_sc_hd__clkbuf_16)
+
+The four levels of the stock tree above the clock gate take 3.3 ns, because
+each ``clkbuf_16`` drives 0.34 to 0.55 pF of long wire and sees 0.5 to 0.8 ns
+of input slew. Below the gate, the gate's own driver and the group buffer that
+the tree step adds for each clump take 0.71 ns between them. A head engine's
+register behind the same kind of gate reads alike (four tree levels to 3.49 ns,
+then 0.44, 0.29 and 0.27 ns). The ways to the aim are therefore to split the
+heaviest tree nets (``clkbuf_1_1_0_clk``, ``clkbuf_4_11__f_clk``), so that each
+level sees less load and slew, or to drop one of the two buffer levels below
+the gates where a clump is small. Neither was tried, since either changes the
+tree and every figure that rests on it after the release.
