@@ -389,4 +389,14 @@ last column gives the tool's lines, the cause and the fix.
      - 0
      - 0
      - 325,812
-     - ``quokka_eoc/route.rst``, ``release.rst``
+     - ``quokka_eoc/route.rst``, ``release.rst``, ``flat_timing.rst``
+   * - both
+     - release (fresh clone of ``v1.0``, ``make signoff`` from an empty build)
+     - GDS, both ``signoff run``\ s and ``--release`` (PASS), own checks (PASS)
+     - +0.063 partition, +0.592 top (ss)
+     - 0
+     - +0.029 partition, +0.120 top
+     - 0
+     - 0
+     - 211,151 partition, 325,812 top
+     - ``make_signoff.rst``, ``release.rst``, ``flat_timing.rst``
