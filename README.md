@@ -52,7 +52,9 @@ sign-off runs and the own checks.
   from run to run. Run 24 misses that aim at 469 flops (head engine 2, the
   read registers of hit buffers 2 and 3, event queue 1), since the branch
   buffers that run 23 moved to meet the clock-pin slew limit lengthened those
-  paths (`doc/floorplan.rst`, Insertion budget).
+  paths (`doc/floorplan.rst`, Insertion budget). Four loaded tree levels
+  above the clock gates take 3.3 ns of it (`runs/quokka_eoc/clock_tree.rst`,
+  Insertion of top run 24).
 - Run 24 was made in the development folder by calling the ECO script and the
   final stage by hand on a copy of run 23's folder. The clean `make signoff`
   of the release rebuilt it with an identical netlist.
