@@ -141,8 +141,7 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the partition's flow through global placement with the floorplan, scan
 and supply checks, the partition's placement and its abstract from it, the top's
 synthesis, and `signoff run --early` on both levels. From a clean clone with an
-empty HOME it passed in 17 min 47 s at commit `ebb8609`, beside two sign-off
-runs.
+empty HOME it passed in 16 min 13 s at commit `369e183`.
 
 | Command | Does |
 |---|---|
