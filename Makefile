@@ -207,7 +207,7 @@ endif
 # Own checks on the final netlists
 COLGROUP_NETLIST = build/colgroup/final/colgroup.v
 QUOKKA_NETLIST = build/quokka_eoc/final/quokka_eoc.v
-.PHONY: arbiter-equivalence scan-check four-state-check own-checks signoff handoff quokka_eoc-views flat-timing ir-total
+.PHONY: arbiter-equivalence late-pending-equivalence scan-check four-state-check own-checks signoff handoff quokka_eoc-views flat-timing ir-total
 
 # Shift every scan chain
 scan-check:
@@ -233,7 +233,11 @@ ir-total:
 arbiter-equivalence:
 	checks/arbiter_equivalence.sh
 
-own-checks: arbiter-equivalence scan-check four-state-check flat-timing ir-total
+# Prove the late pending mutant equivalent
+late-pending-equivalence:
+	checks/late_pending_equivalence.sh
+
+own-checks: arbiter-equivalence late-pending-equivalence scan-check four-state-check flat-timing ir-total
 
 # Sign off both levels
 # Every step runs, and the target fails at the end if any of them failed. The
