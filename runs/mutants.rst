@@ -59,11 +59,64 @@ With the registered closing decision and the kept bunch-count copies, the top's
 draw changed, because the draw follows each expression's text. Six mutants were
 proved equivalent and replaced, and one run hung, which counts as caught. The
 survivor is ``rtl/merge_unit.sv:259``, ``u_merge_unit.late_pending`` never
-reset. It loads ``close`` at every edge, and the main reset holds ``close`` low
-for at least two edges, so it is low again before the reset ends, while the
-counters it feeds are held at zero. No output can show it, but the proof did
-not finish within its time, so it stays a survivor. With the testbench of
-commit 025ebd8 the draw leaves the same survivor.
+reset. The sign-off's own proof of it did not finish within its time, so the
+sign-off counts it as a survivor. With the testbench of commit 025ebd8 the draw
+leaves the same survivor.
+
+The project's own check, ``checks/late_pending_equivalence.sh``
+(``make late-pending-equivalence``, part of ``make own-checks``), proves this
+mutant equivalent. It deletes the reset of ``late_pending`` in a copy of
+``rtl/merge_unit.sv`` and proves by k-induction with SBY and Yices that the copy
+gives the same ``late_count`` and ``late_flag`` as the design. The proof starts
+in reset with every register free, the mutant's ``late_pending`` included, and
+allows any later inputs and reset pulses, also between clock edges, because the
+flip-flops are modelled with ``clk2fflogic``. It holds because the reset clears
+``late_count`` and every ``late_engine_count``. At the first edge after a
+reset, a high ``late_pending`` in the mutant therefore reloads zero into
+``late_count`` and leaves ``late_flag`` low, and from that edge on both copies
+load ``close``. No minimum reset length is needed, and the assertion that the
+two ``late_pending`` differ only while these counters are zero makes the proof
+inductive in one step.
+
+The proof keeps only the cone of the counters. The script asserts that
+``late_pending``, ``late_count`` and ``late_engine_count`` reach no other
+register and no output but ``late_count``, so every other register and output of
+the merge unit agrees as long as ``late_flag`` does, given that both copies
+start with the same values outside the cone. A k-induction over the whole merge
+unit was tried by hand at commit 0f09a71 and did not finish.
+
+.. list-table:: Late pending proofs
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+   * - ``make late-pending-equivalence`` at commit d30bbc9
+     - PASS, depth 8, inductive in one step
+     - 1.9 s
+   * - ``checks/late_pending_equivalence.sh --bad`` at commit d30bbc9
+     - FAIL at step 4 of the base case
+     - 1.9 s
+   * - Whole merge unit, SBY ``smtbmc yices``, depth 3, commit 0f09a71
+     - Base case passed, induction unfinished
+     - stopped after 30 min
+   * - Whole merge unit, SBY ``abc pdr``, commit 0f09a71
+     - Unfinished
+     - stopped after 15 min
+
+The passing run ends with::
+
+    late pending equivalence: sby finished in 2 s with code 0
+    [late_pending] summary: engine_0 (smtbmc yices) returned pass for induction
+    [late_pending] summary: successful proof by k-induction.
+    LATE PENDING EQUIVALENCE PASS
+
+``--bad`` also makes the mutant load 1 in place of ``close``. The check then
+fails on the assertion that ties the two ``late_pending`` to the counters::
+
+    [late_pending] summary:   failed assertion late_pending_miter._witness_.assert_assert_late_pending_miter_sv_39_20656 at late_pending_miter.sv:39.5-39.99 step 4
+    [late_pending] DONE (FAIL, rc=2)
+    LATE PENDING EQUIVALENCE FAIL
 
 Partition survivors
 -------------------
