@@ -158,6 +158,7 @@ ci:
 # Check the top in CI
 # Function and mutants come first, then early sign-off on the synthesized netlist.
 quokka_eoc-ci:
+	checks/late_pending_equivalence.sh
 	signoff run signoff/quokka_eoc.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/quokka_eoc.function
 	$(MAKE) --no-print-directory colgroup-place-views
 	$(MAKE) --no-print-directory quokka_eoc-synth
@@ -251,7 +252,7 @@ signoff:
 	$(MAKE) --no-print-directory quokka_eoc-final || failed="$$failed quokka_eoc-final"; \
 	wait $$partition || failed="$$failed run-colgroup"; \
 	tail -3 build/signoff-colgroup.log; \
-	for step in "run quokka_eoc" arbiter-equivalence scan-check four-state-check flat-timing ir-total; do \
+	for step in "run quokka_eoc" arbiter-equivalence late-pending-equivalence scan-check four-state-check flat-timing ir-total; do \
 	  case "$$step" in \
 	    run*) set -- $$step; signoff run signoff/$$2.toml -j $(NUM_CORES) || failed="$$failed $$step" ;; \
 	    *) $(MAKE) --no-print-directory $$step || failed="$$failed $$step" ;; \
