@@ -32,22 +32,9 @@ set_routing_layers -signal met1-met5 -clock met1-met5
 global_route -start_incremental
 
 # Insert each cell beside its pin
-# A line whose cell is "remove" names a dummy load of the tree, which is taken
-# off its net instead.
 set nets {}
 foreach edit $edits {
   lassign $edit pin_name master
-  if {$master eq "remove"} {
-    set inst [$block findInst $pin_name]
-    if {$inst eq "NULL" || ![string match clkload* $pin_name]} {
-      error "clock eco: no dummy load $pin_name"
-    }
-    lappend nets [[$inst findITerm A] getNet]
-    set placed [lsearch -all -inline -not -exact $placed $inst]
-    odb::dbInst_destroy $inst
-    puts "clock eco: dummy load $pin_name removed"
-    continue
-  }
   set pin [get_pins $pin_name]
   if {[llength $pin] != 1} {
     error "clock eco: no pin $pin_name"
@@ -106,4 +93,4 @@ foreach inst $held {
 # Check and save
 check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
 write_db $::env(ECO_OUT)
-puts "clock eco: [llength $edits] edits, written to $::env(ECO_OUT)"
+puts "clock eco: [llength $edits] cells, written to $::env(ECO_OUT)"

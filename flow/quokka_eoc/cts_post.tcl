@@ -435,53 +435,6 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
-# Split the heavy tree nets
-# Give each tree buffer of clk with more than 0.4 ns of output slew a second
-# buffer beside it, and share its loads between the two by place. In routed top
-# run 24 the four clkbuf_16 levels above the clock gates drove 0.34 to 0.55 pF
-# each and took 3.3 ns at ss_100C_1v60, and the latest flop came at 5.491 ns
-# flat against the aim of 5.2 ns.
-set heavy {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_\d+_(.*_)?clk$} [$inst getName]]
-      && [get_property [get_pins [sta_name $inst]/X] slew_max] > 0.4} {
-    lappend heavy $inst
-  }
-}
-set splits 0
-foreach inst $heavy {
-  set points {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      lappend points [list $iterm [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}]]
-    }
-  }
-  set groups [sink_groups $points 2]
-  if {[llength $groups] < 2} {
-    continue
-  }
-  set name [$inst getName]_split
-  set split [odb::dbInst_create $block [$inst getMaster] $name]
-  [$split findITerm A] connect [[$inst findITerm A] getNet]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$split findITerm X] connect $net
-  foreach point [lindex $groups 1] {
-    set iterm [lindex $point 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $split setLocation {*}[$inst getLocation]
-  $split setPlacementStatus PLACED
-  puts "cts: split [$inst getName] into [llength [lindex $groups 0]] and [llength [lindex $groups 1]] loads"
-  incr splits
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-puts "cts: $splits of [llength $heavy] heavy tree nets split"
-
 # Delay the top's ring tree
 # Add delay cells ahead of the ring tree's root until the mean of its registers
 # is within 0.35 ns of the main tree's. Every register runs on test_clk in shift
