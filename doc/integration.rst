@@ -72,8 +72,9 @@ macro and then the top's tree, which serves the top's registers and SRAMs, and
 separate trunks to each partition's ``clk`` pin. ``ring_clk`` follows the same
 plan from its own mux. The macro's views put ``clk_out`` 0.30 ns (ss), 0.20 ns
 (tt) and 0.15 ns (ff) behind ``ref_clk``, plus 1.0, 0.8 and 0.6 kohm times its
-load. With the 0.18 pF that the extracted top puts on ``clk_out``, that is
-about 0.48 ns at ss_100C_1v60.
+load. In top run 24 ``clk_out`` drives one mux gate beside the macro, 0.010 pF
+with its wire in the extracted ss_100C_1v60 parasitics, and the macro's view
+gives 0.31 ns at that corner.
 
 Every port budget of the strip counts from the mean ``clk`` arrival at the
 top's own registers, as the sign-off tool measures it (``at_mean_arrival``).

@@ -54,7 +54,13 @@ sign-off runs and the own checks.
   buffers that run 23 moved to meet the clock-pin slew limit lengthened those
   paths (`doc/floorplan.rst`, Insertion budget). Four loaded tree levels
   above the clock gates take 3.3 ns of it (`runs/quokka_eoc/clock_tree.rst`,
-  Insertion of top run 24).
+  Insertion of top run 24). Top runs 25 to 27 split those nets and met the
+  aim (flat latest flop 4.778 ns, inside a partition), but the top's
+  registers then ran about 1 ns ahead of the partitions' at ss_100C_1v60.
+  The bunch inputs' earliest arrival fell outside the partition's -0.6 ns
+  budget (-0.963 ns), so the change was reverted. Delaying the top's main
+  tree towards the partitions' mean would be the next step
+  (`runs/quokka_eoc/clock_tree.rst`, Split tree nets).
 - Run 24 was made in the development folder by calling the ECO script and the
   final stage by hand on a copy of run 23's folder. The clean `make signoff`
   of the release rebuilt it with an identical netlist.
@@ -65,8 +71,13 @@ sign-off runs and the own checks.
   because the route stages pass `SKIP_ANTENNA_REPAIR_POST_DRT=1` and run the
   project's own antenna rounds. They were not changed after the release,
   because a change of code would need both levels built and signed off again.
-- The mutant survivor at the top (`late_pending` never reset) changes no
-  output by the reasoning in `runs/mutants.rst`, but no proof finished.
+- The mutant survivor at the top (`late_pending` never reset) is proved
+  equivalent by the project's own check (`make late-pending-equivalence`,
+  SBY k-induction on the counters' cone of the merge unit). The proof keeps
+  only that cone, and the step to every output of the merge unit rests on
+  fan-out assertions in the script and a written argument
+  (`checks/README.rst`, `runs/mutants.rst`). The sign-off's own mutant proof
+  did not finish, so its figure still counts the mutant as a survivor.
 
 ## Targets
 
@@ -127,7 +138,8 @@ estimates in that sense.
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, Python 3, the sky130A kit with `sky130_fd_sc_hd` and
+Icarus Verilog, SBY with Yices (for `make late-pending-equivalence`), KLayout,
+Python 3, the sky130A kit with `sky130_fd_sc_hd` and
 the sky130 SRAM macros (`$PDK_ROOT`), and, for `make model` only, `rumur` from
 Debian.
 
@@ -158,7 +170,8 @@ empty HOME it passed in 16 min 13 s at commit `369e183`.
 | `make quokka_eoc-shift-hold`, `make quokka_eoc-shift-hold-report` | The top's shift-mode hold pins after the clock tree (the global-routing stage delays them), and the same sessions on the global routes |
 | `make signoff` | Both levels to GDS, both `signoff run`s and the own checks; fails at the end if any step failed |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make arbiter-equivalence`, `make scan-check`, `make four-state-check`, `make flat-timing`, `make ir-total` | The project's own checks on the final data |
+| `make arbiter-equivalence`, `make late-pending-equivalence` | The project's own proofs on the RTL (arbiter ranking, the top's surviving mutant) |
+| `make scan-check`, `make four-state-check`, `make flat-timing`, `make ir-total` | The project's own checks on the final data |
 
 `make signoff` last ran from an empty build folder in fresh clones of `v1.0`
 and of commit `67695ed` on 2026-12-25, and both ended with `make signoff:
