@@ -390,6 +390,36 @@ last column gives the tool's lines, the cause and the fix.
      - 0
      - 325,812
      - ``quokka_eoc/route.rst``, ``release.rst``, ``flat_timing.rst``
+   * - quokka_eoc
+     - 25 (tree step of e9ec159, heavy tree nets split; ECO list of v1.0), sign-off
+     - GDS, full ``signoff run`` (FAIL: clock-pin slew 150.26 ps at five pins)
+     - +0.636 (ss)
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0
+     - 326,215
+     - ``quokka_eoc/clock_tree.rst``
+   * - quokka_eoc
+     - 26 (b5949f0, clock ECO on run 25's routed database), sign-off
+     - GDS, full ``signoff run`` (PASS); flat timing FAIL (shift hold -0.074 ns at ``scan_out[1]``, ff)
+     - +0.636 (ss)
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0
+     - 326,210
+     - ``quokka_eoc/clock_tree.rst``, ``flat_timing.rst``
+   * - quokka_eoc
+     - 27 (a00c709, scan_out[1] hold delay added to run 26's ECO), sign-off; reverted by f026a4b
+     - GDS, full ``signoff run`` (PASS); flat timing PASS; bunch budget outside (-0.968 ns)
+     - +0.636 (ss)
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0
+     - 326,250
+     - ``quokka_eoc/clock_tree.rst``
    * - both
      - release (fresh clone of ``v1.0``, ``make signoff`` from an empty build)
      - GDS, both ``signoff run``\ s and ``--release`` (PASS), own checks (PASS)

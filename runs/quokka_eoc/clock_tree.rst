@@ -409,3 +409,96 @@ heaviest tree nets (``clkbuf_1_1_0_clk``, ``clkbuf_4_11__f_clk``), so that each
 level sees less load and slew, or to drop one of the two buffer levels below
 the gates where a clump is small. Neither was tried, since either changes the
 tree and every figure that rests on it after the release.
+
+Split tree nets (top runs 25 to 27)
+-----------------------------------
+
+Run 25 (tree step of commit e9ec159) adds one step to the tree hook, after the
+branch buffers are moved and before the ring delay and the port registers are
+aligned. Each tree buffer of ``clk`` whose output slew in the placement
+estimate is over 0.4 ns gets a second ``clkbuf_16`` at its own place, fed from
+the same input net, and the loads of its net are shared between the two by
+k-means on their positions.
+Both buffers then drive about half the wire and pins of the old net, while the
+net above gains one input pin. The run starts from the placement of the
+release (the same synthesis, floorplan and placement, rebuilt at a fixed thread
+count) and keeps every other step of the flow.
+
+The hook split 18 of the 18 nets over the limit: the root, both first-level
+nets, two third-level nets and 13 of the 16 fourth-level nets. The ring
+delay loop then needed no delay cell (the ring tree was 0.349 ns ahead of the
+main tree, against 0.35 ns allowed), and six delay cells aligned the 23 port
+registers of ``clk`` to 3.443 to 3.853 ns about a mean of 3.721 ns.
+
+The top's 4,357 flops at ss_100C_1v60 in the placement estimate after the tree
+step (``4_cts.odb``, func constraints, no derate)::
+
+   Tree step                     earliest  latest  mean   later than 4.4 ns
+   release (run 24's inputs)     3.203     5.289   4.279  1,897
+   run 25, heavy nets split      2.266     4.023   3.379  0
+
+The latest top flop is now earlier than the partitions' latest (their clock
+pin at 2.301 ns plus 2.341 ns inside, 4.642 ns in the same estimate), so the
+partitions set the main clock's insertion.
+
+Run 25 went through global routing (worst setup +0.233 ns, hold +0.101 ns in
+the flow's estimate), detailed routing with zero markers after each antenna
+round, the clock ECO of the release's list and the final stage. Its
+``signoff run`` failed one check only: five clock pins on the leaf net
+``clknet_leaf_19_clk`` saw 150.26 ps at tt_025C_1v80 (limit 150 ps). The leaf
+buffer drove 0.136 pF over 16 pins, one of them a dummy load
+(``clkload40``, a clkbuf_16 input of 7.4 fF) that the builder adds only to
+balance leaves. The same run put chain 1's head register in the trigger store
+(``bits[125]_reg``) 0.479 ns before the mean of the clk port registers
+(limit 0.5 ns). Both were fixed on the routed database by the clock ECO
+stage, whose script now also removes a listed dummy load
+(``flow/quokka_eoc/clock_eco.txt``). That is run 26.
+
+Sign-off of the release's run 24 against run 26 (top ``signoff run``, flat
+timing with partition run 9, port budgets of ``doc/integration.rst`` measured
+the same way on both)::
+
+   Figure                                      run 24      run 26
+   setup, worst (ss)                           +0.592 ns   +0.636 ns
+   hold, worst (ff)                            +0.120 ns   +0.099 ns
+   clk port skew, func (ss, limit 0.5 ns)      0.342 ns    0.479 ns
+   test_clk port skew, shift (limit 1.5 ns)    1.413 ns    1.372 ns
+   clock-pin slew, tt (limit 150 ps)           147.99 ps   144.95 ps
+   clk mean arrival at port registers (ss)     4.325 ns    3.392 ns
+   flat main-clock insertion (ss, limit 5.5)   5.491 ns    4.778 ns
+   flops later than 5.2 ns, flat (ss)          469         0
+   flat hold, shift (ff)                       +0.031 ns   -0.074 ns
+   bunch inputs, earliest delay (budget -0.6)  -0.080 ns   -0.963 ns
+
+The split met the insertion aim with 0.72 ns to spare under the limit, and
+the latest flop is now inside partition 0. It also moved the top's registers
+about 1 ns (ss) and 0.5 ns (ff) ahead of the partitions', whose trunks it
+left alone. Two results follow from that offset. Flat timing fails in shift
+at ff_n40C_1v95, where output hold at ``scan_out[1]`` (launched by the top's
+ring segment) counts from a reference register inside a partition: -0.074 ns,
+against +0.107 ns in the top's own sign-off. And the bunch counter's
+registers at the top launch ``bunch_count`` and ``bunch_locked`` 0.963 ns
+before the partitions' mean, outside the -0.6 ns budget that the partition's
+hold repair assumed, although flat hold still passes in func and ring. The
+func port skew at ss is now set by ``u_command_decoder/trigger_reg``, 0.479
+ns late, which the tree step's second alignment round gave a second delay
+cell.
+
+Run 27 (commit a00c709) adds a hold delay in front of ``scan_out[1]``'s port
+buffer to the ECO list, on the same routed database.
+Its ``signoff run`` passes (SIGNOFF PASS, setup +0.636 ns, hold +0.099 ns,
+``scan_out[1]`` output hold +0.452 ns at ff in shift), and flat timing passes
+in all six sessions. The least flat hold, +0.016 ns in shift at ff, is inside
+partition 0's ring segment (``shadow_register`` to ``config_word``), where run
+24 gave +0.031 ns on a neighbouring pair. The bunch inputs' earliest delay
+stays at -0.968 ns (ss) against the -0.6 ns budget, and the func port skew at
+0.481 ns.
+
+Commit f026a4b reverts the three commits, so the flow is again that of the
+release, because the partition's budgets no longer hold at the top with this
+tree. Bringing the insertion down in a form that keeps those budgets needs the
+top's main tree delayed towards the partitions' mean after the split (as the
+ring tree is delayed towards the main tree), or the partitions' trunks made
+earlier, and then a new check of every budget in ``doc/integration.rst``.
+Neither was tried in this session.
+

@@ -60,7 +60,7 @@ sign-off runs and the own checks.
   The bunch inputs' earliest arrival fell outside the partition's -0.6 ns
   budget (-0.963 ns), so the change was reverted. Delaying the top's main
   tree towards the partitions' mean would be the next step
-  (`runs/quokka_eoc/clock_tree.rst`, Split tree nets).
+  (`runs/quokka_eoc/clock_tree.rst`, Split tree nets, top runs 25 to 27).
 - Run 24 was made in the development folder by calling the ECO script and the
   final stage by hand on a copy of run 23's folder. The clean `make signoff`
   of the release rebuilt it with an identical netlist.
@@ -176,5 +176,7 @@ empty HOME it passed in 16 min 13 s at commit `369e183`.
 `make signoff` last ran from an empty build folder in fresh clones of `v1.0`
 and of commit `67695ed` on 2026-12-25, and both ended with `make signoff:
 every step passed` with identical netlists (`runs/make_signoff.rst`,
-`runs/release.rst`). The commits after `67695ed` change only records,
-documents and `.ci/run`.
+`runs/release.rst`). The commits after `67695ed` leave every stage input of
+both flows as it was. They add the late_pending proof to `make signoff`,
+`make own-checks` and CI, change `.ci/run`, records and documents, and
+contain the split-tree attempt of top runs 25 to 27 together with its revert.
