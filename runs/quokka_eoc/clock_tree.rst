@@ -489,8 +489,9 @@ buffer to the ECO list, on the same routed database.
 Its ``signoff run`` passes (SIGNOFF PASS, setup +0.636 ns, hold +0.099 ns,
 ``scan_out[1]`` output hold +0.452 ns at ff in shift), and flat timing passes
 in all six sessions. The least flat hold, +0.016 ns in shift at ff, is inside
-partition 0's ring segment (``shadow_register`` to ``config_word``), where run
-24 gave +0.031 ns on a neighbouring pair. The bunch inputs' earliest delay
+partition 0's ring segment (``shadow_register`` to ``config_word``). Run 24
+gave +0.031 ns there, in partition 3's ring segment (``status_holding`` to
+``status_register``). The bunch inputs' earliest delay
 stays at -0.968 ns (ss) against the -0.6 ns budget, and the func port skew at
 0.481 ns.
 
