@@ -154,8 +154,8 @@ levels, the partition's flow through global placement with the floorplan, scan
 and supply checks, the partition's placement and its abstract from it, the top's
 synthesis, and `signoff run --early` on both levels. From a clean clone with an
 empty HOME it passed in 16 min 13 s at commit `369e183`, and in 23 min 56 s
-at commit `f026a4b`, which adds the late_pending proof, while three place and
-route runs shared the machine.
+at commit `f026a4b`, which adds the late_pending proof, while a top sign-off
+run shared the machine.
 
 | Command | Does |
 |---|---|
