@@ -107,7 +107,7 @@ Runs 7 and 8, on the reworked partition
 
 Runs 7 and 8 start from the partition of ``runs/colgroup/routing_demand.rst``
 (two-level arbiter, granted-record chain in the column queues, pins spread over
-their columns, 82 rows), with met1's adjustment at 0.30 and no diodes at global
+their columns, 84 rows), with met1's adjustment at 0.30 and no diodes at global
 routing. Both run at 8 threads with 20 iterations allowed.
 
 Run 7 (commit 3cfc326) left the antennas to the stock repair after detailed
