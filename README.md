@@ -115,7 +115,7 @@ estimates in that sense.
 | Power, workload | | partition 9.45 mW; top with four partitions 129.6 mW | both sign-off runs | |
 | Scan shift through all ten chains | pass | pass on the final netlists of both levels (2,177 flops a chain) | `make scan-check` | met |
 | No unknown control output after reset | pass | pass | `make four-state-check` | met |
-| Mutants, all / control | | partition 100% / 95%, top 96.7% / 100% (the survivor: `late_pending` in the merge unit never reset) | both sign-off runs | met |
+| Mutants, all / control | | partition 100% / 95%, top 96.7% / 100% (the survivor: `late_pending` in the merge unit never reset, proved equivalent by `make late-pending-equivalence`) | both sign-off runs; the project's proof | met |
 | Coverage, lines / branches | 90% | partition 100% / 100%, top 100% / 98.3% | both sign-off runs | met |
 
 ## What is here
