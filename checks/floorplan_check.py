@@ -19,18 +19,11 @@ SERIALIZER = "eoc_serializer"
 
 failures = []
 
-# Designs kept alive for their blocks
-sessions = []
-
 
 def check(condition, text):
     print(("pass  " if condition else "FAIL  ") + text)
     if not condition:
         failures.append(text)
-
-
-def microns(value):
-    return value / 1000.0
 
 
 def flow_setting(config, name):
@@ -42,50 +35,16 @@ def flow_setting(config, name):
     return None
 
 
+# Designs kept alive for their blocks
+sessions = []
+
+
 def load(path):
     tech = Tech()
     design = Design(tech)
     design.readDb(path)
     sessions.append((tech, design))
     return design.getBlock()
-
-
-def pin_box(bterm):
-    boxes = [bpin.getBBox() for bpin in bterm.getBPins()]
-    if not boxes:
-        return None
-    return boxes[0]
-
-
-def pin_edge(box, die):
-    if box.yMax() >= die.yMax():
-        return "top"
-    if box.yMin() <= die.yMin():
-        return "bottom"
-    if box.xMin() <= die.xMin():
-        return "left"
-    if box.xMax() >= die.xMax():
-        return "right"
-    return "inside"
-
-
-def column_of(name, per_column_bits):
-    found = re.match(r"col_data\[(\d+)\]", name)
-    if found:
-        return int(found.group(1)) // per_column_bits
-    found = re.match(r"col_(valid|ready)\[(\d+)\]", name)
-    if found:
-        return int(found.group(2))
-    return None
-
-
-def pin_layers(block):
-    layers = set()
-    for bterm in block.getBTerms():
-        for bpin in bterm.getBPins():
-            for box in bpin.getBoxes():
-                layers.add(box.getTechLayer().getName())
-    return layers
 
 
 # Check pin edges and columns
@@ -99,13 +58,29 @@ def check_pins(block, columns, supply_nets):
         name = bterm.getName()
         if name in supply_nets:
             continue
-        box = pin_box(bterm)
-        if box is None:
+        boxes = [bpin.getBBox() for bpin in bterm.getBPins()]
+        if not boxes:
             unplaced.append(name)
             continue
-        edge = pin_edge(box, die)
-        column = column_of(name, 48)
-        if column is not None:
+        box = boxes[0]
+
+        # Find the pin's edge
+        if box.yMax() >= die.yMax():
+            edge = "top"
+        elif box.yMin() <= die.yMin():
+            edge = "bottom"
+        elif box.xMin() <= die.xMin():
+            edge = "left"
+        elif box.xMax() >= die.xMax():
+            edge = "right"
+        else:
+            edge = "inside"
+
+        # Find the column, 48 data bits each
+        data = re.match(r"col_data\[(\d+)\]", name)
+        handshake = re.match(r"col_(valid|ready)\[(\d+)\]", name)
+        if data or handshake:
+            column = int(data.group(1)) // 48 if data else int(handshake.group(2))
             centre = (box.xMin() + box.xMax()) / 2 - die.xMin()
             inside = column * width <= centre <= (column + 1) * width
             if edge != "top" or not inside:
@@ -199,17 +174,19 @@ def check_partition(odb_path, plan_path, config):
     print(f"colgroup: {odb_path}")
 
     # Check outline, channel and utilization
-    check(abs(microns(die.dx()) - partition["width_um"]) < 0.01, f"outline width {microns(die.dx()):.2f} um as planned")
+    units = block.getTech().getDbUnitsPerMicron()
+    check(abs(die.dx() / units - partition["width_um"]) < 0.01, f"outline width {die.dx() / units:.2f} um as planned")
     check(strip["channel_um"] <= CHANNEL_MAX, f"channel {strip['channel_um']} um at most {CHANNEL_MAX} um")
     core = block.getCoreArea()
-    start = (partition["cell_area_um2"] + partition["scan_growth_um2"]) / (microns(core.dx()) * microns(core.dy()))
+    start = (partition["cell_area_um2"] + partition["scan_growth_um2"]) / ((core.dx() / units) * (core.dy() / units))
     check(abs(start - PARTITION_UTILIZATION) <= UTILIZATION_TOLERANCE, f"starting utilization {start:.3f} against {PARTITION_UTILIZATION}")
     placed = core_utilization(block, set())
     print(f"info  placed utilization {placed:.3f} (cells, taps and macros over the core)")
 
     # Check pins, layers and chains
     check_pins(block, 12, {"VPWR", "VGND"})
-    layers = pin_layers(block)
+    layers = {box.getTechLayer().getName() for bterm in block.getBTerms()
+              for bpin in bterm.getBPins() for box in bpin.getBoxes()}
     check(not (layers & {"met5"}), f"no pin above met4 (pin layers {sorted(layers)})")
     check(flow_setting(config, "MAX_ROUTING_LAYER") == "met4", "flow routes on met1 to met4")
     supply_layers = {box.getTechLayer().getName() for name in ("VPWR", "VGND") if block.findBTerm(name)
@@ -221,29 +198,27 @@ def check_partition(odb_path, plan_path, config):
 # Check the top
 def check_top(odb_path, plan_path, config):
     block = load(odb_path)
-    with open(plan_path) as stream:
-        plan = json.load(stream)
-    strip = plan["strip"]
     die = block.getDieArea()
     print(f"quokka_eoc: {odb_path}")
-    pitch = microns(die.dx()) / PARTITIONS
 
     # Check partitions by quarter
     partitions = sorted([inst for inst in block.getInsts() if inst.getMaster().getName() == "colgroup"],
                         key=lambda inst: inst.getName())
     check(len(partitions) == PARTITIONS, f"{len(partitions)} partitions placed")
     boxes = [inst.getBBox() for inst in partitions]
+    units = block.getTech().getDbUnitsPerMicron()
+    pitch = die.dx() / units / PARTITIONS
     for index, box in enumerate(boxes):
-        left = microns(box.xMin() - die.xMin())
-        right = microns(box.xMax() - die.xMin())
+        left = (box.xMin() - die.xMin()) / units
+        right = (box.xMax() - die.xMin()) / units
         inside = index * pitch - 0.01 <= left and right <= (index + 1) * pitch + 0.01
         check(inside, f"u_colgroup_{index} spans {left:.1f} to {right:.1f} um, inside its quarter")
         check(partitions[index].getOrient() == "R0", f"u_colgroup_{index} is N")
     for index in range(len(boxes) - 1):
-        channel = microns(boxes[index + 1].xMin() - boxes[index].xMax())
+        channel = (boxes[index + 1].xMin() - boxes[index].xMax()) / units
         check(channel <= CHANNEL_MAX, f"channel {index} is {channel:.2f} um, at most {CHANNEL_MAX}")
     if boxes:
-        band = microns(die.yMax() - max(box.yMax() for box in boxes))
+        band = (die.yMax() - max(box.yMax() for box in boxes)) / units
         check(band >= PORT_BAND_MIN, f"column-port band {band:.1f} um, at least {PORT_BAND_MIN}")
 
     # Check the SRAMs face up
@@ -258,10 +233,11 @@ def check_top(odb_path, plan_path, config):
     check(len(macros) == 1, "serializer placed")
     if macros:
         box = macros[0].getBBox()
-        centre = microns((box.xMin() + box.xMax()) / 2 - die.xMin())
-        check(abs(centre - microns(die.dx()) / 2) < 50, f"serializer centred ({centre:.1f} um)")
+        centre = ((box.xMin() + box.xMax()) / 2 - die.xMin()) / units
+        check(abs(centre - die.dx() / units / 2) < 50, f"serializer centred ({centre:.1f} um)")
         check(macros[0].getOrient() == "R0", "serializer is N")
-        grown = [box.xMin() - int(KEEP_OUT * 1000), box.yMin(), box.xMax() + int(KEEP_OUT * 1000), box.yMax() + int(KEEP_OUT * 1000)]
+        keep_out = int(KEEP_OUT * units)
+        grown = [box.xMin() - keep_out, box.yMin(), box.xMax() + keep_out, box.yMax() + keep_out]
         placement = [blockage.getBBox() for blockage in block.getBlockages()]
         covered = any(b.xMin() <= grown[0] and b.xMax() >= grown[2] and b.yMax() >= grown[3] for b in placement)
         check(covered, "placement blockage covers the serializer's 40 um keep-out")
@@ -272,7 +248,9 @@ def check_top(odb_path, plan_path, config):
     # Check pins, layers and chains
     check_pins(block, REGION_COLUMNS, {"VPWR", "VGND", "avdd", "avss"})
     check(flow_setting(config, "MAX_ROUTING_LAYER") == "met5", "flow routes on met1 to met5")
-    start = strip.get("top_utilization")
+    with open(plan_path) as stream:
+        plan = json.load(stream)
+    start = plan["strip"].get("top_utilization")
     if start is not None:
         check(abs(start - TOP_UTILIZATION) <= UTILIZATION_TOLERANCE, f"top starting utilization {start:.3f} against {TOP_UTILIZATION}")
     else:
@@ -284,19 +262,16 @@ def check_top(odb_path, plan_path, config):
     trace_chains(block, 2)
 
 
-def main():
-    if len(sys.argv) != 5 or sys.argv[1] not in ("colgroup", "quokka_eoc"):
-        print("usage: openroad -python checks/floorplan_check.py colgroup|quokka_eoc DATABASE PLAN_JSON CONFIG_MK")
-        sys.exit(2)
-    level, odb_path, plan_path, config = sys.argv[1:]
-    if level == "colgroup":
-        check_partition(odb_path, plan_path, config)
-    else:
-        check_top(odb_path, plan_path, config)
-    if failures:
-        print(f"FLOORPLAN CHECK FAIL: {len(failures)} failed")
-        sys.exit(1)
-    print("FLOORPLAN CHECK PASS")
-
-
-main()
+# Check the level named on the command line
+if len(sys.argv) != 5 or sys.argv[1] not in ("colgroup", "quokka_eoc"):
+    print("usage: openroad -python checks/floorplan_check.py colgroup|quokka_eoc DATABASE PLAN_JSON CONFIG_MK")
+    sys.exit(2)
+level, odb_path, plan_path, config = sys.argv[1:]
+if level == "colgroup":
+    check_partition(odb_path, plan_path, config)
+else:
+    check_top(odb_path, plan_path, config)
+if failures:
+    print(f"FLOORPLAN CHECK FAIL: {len(failures)} failed")
+    sys.exit(1)
+print("FLOORPLAN CHECK PASS")

@@ -2,13 +2,13 @@
 
 # Keep the tie cell padding
 source $::env(PROJECT_ROOT)/flow/common/padding.tcl
-set block [ord::get_db_block]
 
 # Take the non-default rules off the clock nets
 # Clear the tree's rule, because the incremental route after repair_design
 # stopped with GRT-0183 (heap underflow during 3D maze routing) on a gated clock
 # net that had it.
-foreach net [[ord::get_db_block] getNets] {
+set block [ord::get_db_block]
+foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
@@ -60,35 +60,6 @@ foreach bterm [$block getBTerms] {
 set ::crossing_net [[[$block findInst u_serializer] findITerm clk_out] getNet]
 $::crossing_net setSpecial
 
-# Add a guide box, in gcells
-proc add_crossing_guide {layer_name column_1 row_1 column_2 row_2 tile} {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set box [odb::Rect]
-  $box init [expr {min($column_1, $column_2) * $tile}] [expr {min($row_1, $row_2) * $tile}] \
-    [expr {(max($column_1, $column_2) + 1) * $tile}] [expr {(max($row_1, $row_2) + 1) * $tile}]
-  odb::dbGuide_create $::crossing_net $layer $layer $box 0
-}
-
-# Read the shift-hold lists
-# Each corner's file gives the delay of one cell of each kind and the delay
-# that each pin needs. A pin missing from a corner's file needs none there.
-proc read_shift_hold {files} {
-  set delays {}
-  set needs {}
-  foreach file $files {
-    set corner [file rootname [file tail $file]]
-    set stream [open $file]
-    foreach line [split [read $stream] \n] {
-      switch -- [lindex $line 0] {
-        cell {dict set delays [lindex $line 1] $corner [lindex $line 2]}
-        pin {dict set needs [lindex $line 1] $corner [lindex $line 2]}
-      }
-    }
-    close $stream
-  }
-  return [list $delays $needs]
-}
-
 # Pick the shortest chain that covers a pin at every corner
 proc shift_hold_chain {delays need} {
   set short sky130_fd_sc_hd__dlygate4sd1_1
@@ -117,16 +88,38 @@ proc shift_hold_chain {delays need} {
   error "route: no chain of six delay cells covers $need"
 }
 
-# Delay the pins that miss shift-mode hold
-# Insert delay chains at the pins that quokka_eoc-shift-hold lists from the
-# shift SDC after the tree, because the flow times shift from a stand-in
-# test_clk on the clock sources and misses the real clock's path through the
-# muxes on the crossings between the trees and on the port paths. Hold the
-# chains, so that the repairs below, which see only the flow SDC, keep them.
-proc shift_hold_delays {} {
-  lassign [read_shift_hold $::env(SHIFT_HOLD_FILES)] delays needs
-  set cells {}
+# Repair ahead of the antenna repair
+# The antenna repair after global routing calls this before it inserts the
+# diodes, which are then the last placement change. Lift the flow's case
+# analysis on test_mode for the repair, because repair skips a constant net, and
+# buffer the port first, because repair left the port's own net at 2.1 ns of
+# slew. The 50% slew margin leaves room for the diodes' load.
+proc route_repair_level {} {
+  # Read the shift-hold lists
+  # Each corner's file gives the delay of one cell of each kind and the delay
+  # that each pin needs. A pin missing from a corner's file needs none there.
+  set delays {}
+  set needs {}
+  foreach file $::env(SHIFT_HOLD_FILES) {
+    set corner [file rootname [file tail $file]]
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+      switch -- [lindex $line 0] {
+        cell {dict set delays [lindex $line 1] $corner [lindex $line 2]}
+        pin {dict set needs [lindex $line 1] $corner [lindex $line 2]}
+      }
+    }
+    close $stream
+  }
+
+  # Delay the pins that miss shift-mode hold
+  # Insert delay chains at the pins that quokka_eoc-shift-hold lists from the
+  # shift SDC after the tree, because the flow times shift from a stand-in
+  # test_clk on the clock sources and misses the real clock's path through the
+  # muxes on the crossings between the trees and on the port paths. Hold the
+  # chains, so that the repairs below, which see only the flow SDC, keep them.
   global_route -start_incremental
+  set cells {}
   dict for {pin need} $needs {
     set chain [shift_hold_chain $delays $need]
     foreach master $chain {
@@ -145,27 +138,15 @@ proc shift_hold_delays {} {
   foreach inst $cells {
     set_dont_touch $inst
   }
-  set cells [llength $cells]
-  puts "route: $cells shift-hold delay cells at [dict size $needs] pins"
-}
-
-# Repair ahead of the antenna repair
-# The antenna repair after global routing calls this before it inserts the
-# diodes, which are then the last placement change. Lift the flow's case
-# analysis on test_mode for the repair, because repair skips a constant net, and
-# buffer the port first, because repair left the port's own net at 2.1 ns of
-# slew. The 50% slew margin leaves room for the diodes' load.
-proc route_repair_level {} {
-  set block [ord::get_db_block]
-
-  # Delay the shift-hold pins
-  shift_hold_delays
+  puts "route: [llength $cells] shift-hold delay cells at [dict size $needs] pins"
 
   # Buffer test_mode at its port
   unset_case_analysis [get_ports test_mode]
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set port [[$block findBTerm test_mode] getBBox]
   insert_buffer -net test_mode -buffer_cell sky130_fd_sc_hd__buf_8 \
-    -location [list [expr {[$port xCenter] / 1000.0}] 6.0] -buffer_name test_mode_port_buffer \
+    -location [list [expr {[$port xCenter] / double($units)}] 6.0] -buffer_name test_mode_port_buffer \
     -net_name test_mode_buffered
   puts "route: test_mode buffered at its port"
 
@@ -187,14 +168,23 @@ proc route_repair_level {} {
   global_connect
 }
 
+# Add a guide box, in gcells
+proc add_crossing_guide {layer_name column_1 row_1 column_2 row_2 tile} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set box [odb::Rect]
+  $box init [expr {min($column_1, $column_2) * $tile}] [expr {min($row_1, $row_2) * $tile}] \
+    [expr {(max($column_1, $column_2) + 1) * $tile}] [expr {(max($row_1, $row_2) + 1) * $tile}]
+  odb::dbGuide_create $::crossing_net $layer $layer $box 0
+}
+
 # Guide clk_out after the last incremental route
 proc route_finish_level {} {
-  set block [ord::get_db_block]
   set net $::crossing_net
   $net clearSpecial
   $net clearGuides
 
   # Find the gcells of both pins
+  set block [ord::get_db_block]
   set grid_x [[$block getGCellGrid] getGridX]
   set tile [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
   set source [[[$block findInst u_serializer] findITerm clk_out] getBBox]
