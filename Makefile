@@ -238,7 +238,7 @@ arbiter-equivalence:
 late-pending-equivalence:
 	checks/late_pending_equivalence.sh
 
-own-checks: arbiter-equivalence late-pending-equivalence scan-check four-state-check flat-timing ir-total
+own-checks: arbiter-equivalence late-pending-equivalence scan-check four-state-check flat-timing ir-total quokka_eoc-eco-again
 
 # Sign off both levels
 # Every step runs, and the target fails at the end if any of them failed. The
@@ -252,7 +252,7 @@ signoff:
 	$(MAKE) --no-print-directory quokka_eoc-final || failed="$$failed quokka_eoc-final"; \
 	wait $$partition || failed="$$failed run-colgroup"; \
 	tail -3 build/signoff-colgroup.log; \
-	for step in "run quokka_eoc" arbiter-equivalence late-pending-equivalence scan-check four-state-check flat-timing ir-total; do \
+	for step in "run quokka_eoc" arbiter-equivalence late-pending-equivalence scan-check four-state-check flat-timing ir-total quokka_eoc-eco-again; do \
 	  case "$$step" in \
 	    run*) set -- $$step; signoff run signoff/$$2.toml -j $(NUM_CORES) || failed="$$failed $$step" ;; \
 	    *) $(MAKE) --no-print-directory $$step || failed="$$failed $$step" ;; \

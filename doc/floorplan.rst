@@ -113,6 +113,30 @@ buffers. A gate whose registers lie in clumps more than 150 um apart is copied
 once for each clump, which is the case for every hit-buffer writer: part of
 its registers sits at its partition's word bus and part beside the merge.
 
+Above the gates, the top's tree is the builder's H-tree with its branch
+buffers moved to the centre of their loads. Each tree net that still has more
+than 0.4 ns of slew at the tree step gets a second ``clkbuf_16`` at the same
+place, and its loads are shared between the two by position. That takes about
+1 ns off the top's registers at ss_100C_1v60, so a delay cell between the main
+mux and the tree then brings the mean of the top's registers back to within
+0.3 ns of the partitions' registers (their clock pin plus the middle of the
+view's internal insertion). The port budgets of the partition count from its
+own registers, so the two levels must stay aligned. The ring tree gets delay
+cells until the mean of its registers is within 0.3 ns of the main tree's in
+shift mode, where ``test_clk`` runs both trees and reaches the main mux about
+0.55 ns later than the ring mux. ``ring_clk`` is asynchronous to ``clk``, so
+this delay costs nothing in the functional modes.
+
+The clock ECO stage works on the routed top. It extracts the top at the three
+corners, times each mode, and gives a port register outside its clock's window
+at ss_100C_1v60 (0.35 ns for ``clk``, 1.1 ns for ``test_clk``, 2.5 ns for
+``ring_clk``) a delay cell on its clock pin, with a hold delay at any input that
+would keep less than 0.1 ns of hold at ff_n40C_1v95. A late port register gets
+its clock from above its leaf buffer. A leaf whose register pins see more than
+135 ps at tt_025C_1v80 loses its dummy loads and gets a ``clkbuf_16`` if it has
+a smaller buffer, and one more than 5 ps over is also split in two. The stage stops on a measurement that it cannot read and
+on a register that no single shift can place inside every window.
+
 Insertion budget
 ~~~~~~~~~~~~~~~~
 

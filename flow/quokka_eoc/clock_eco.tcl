@@ -1,22 +1,211 @@
 # Clock ECO on the routed top
 
-# Load the routed top
+# Read the measurements
+# Each report holds one mode at one corner. A report without its mode, corner,
+# clock or end line stops the stage, because a missing figure must not read as
+# a register inside its window.
+set skew_corner $::env(ECO_SKEW_CORNER)
+set hold_corner $::env(ECO_HOLD_CORNER)
+set slew_corner $::env(ECO_SLEW_CORNER)
+set offsets {}
+set hold {}
+set setup {}
+set directions {}
+set slews {}
+set seen {}
+foreach file $::env(ECO_MEASURES) {
+  set stream [open $file]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  if {[lindex $lines end] ne "end"} {
+    error "clock eco: $file has no end line"
+  }
+  set mode ""
+  set corner ""
+  set means {}
+  foreach line $lines {
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+      mode {
+        set mode [lindex $fields 1]
+      }
+      corner {
+        set corner [lindex $fields 1]
+      }
+      clock {
+        dict set means [lindex $fields 1] [lindex $fields 2]
+      }
+      port {
+        lassign $fields - clock pin arrival
+        if {![dict exists $means $clock]} {
+          error "clock eco: $file lists $pin on $clock before the clock's mean"
+        }
+        if {$corner eq $skew_corner} {
+          dict lappend offsets $pin [list $mode $clock [expr {$arrival - [dict get $means $clock]}]]
+        }
+      }
+      slack {
+        lassign $fields - pin direction min max
+        dict set directions $pin $direction
+        if {$corner eq $hold_corner} {
+          dict set hold $pin [expr {[dict exists $hold $pin] ? min($min, [dict get $hold $pin]) : $min}]
+        }
+        if {$corner eq $skew_corner} {
+          dict set setup $pin [expr {[dict exists $setup $pin] ? min($max, [dict get $setup $pin]) : $max}]
+        }
+      }
+      slew {
+        lassign $fields - pin slew driver
+        if {$corner eq $slew_corner && $slew > $::env(ECO_SLEW_LIMIT)} {
+          dict set slews $driver $pin $slew
+        }
+      }
+      end {
+      }
+      default {
+        error "clock eco: $file has an unknown line: $line"
+      }
+    }
+  }
+  if {$mode eq "" || $corner eq "" || [dict size $means] == 0} {
+    error "clock eco: $file has no mode, corner or clock section"
+  }
+  lappend seen $mode/$corner
+}
+foreach mode $::env(ECO_MODES) {
+  foreach corner [list $skew_corner $hold_corner $slew_corner] {
+    if {"$mode/$corner" ni $seen} {
+      error "clock eco: no report for $mode at $corner"
+    }
+  }
+}
+
+# Delay cells and their delay at the skew and hold corners
+# Liberty cell_rise of each cell at 8 fF, with 0.3 ns of input slew at
+# ss_100C_1v60 and 0.1 ns at ff_n40C_1v95.
+set delay_cells {
+  sky130_fd_sc_hd__clkbuf_1 0.30 0.09
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.47 0.15
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.62 0.20
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 0.36
+}
+set hold_cell sky130_fd_sc_hd__dlygate4sd3_1
+set hold_cell_slow 1.33
+set leaf_buffer_slow 0.31
+set leaf_buffer_fast 0.10
+set margin $::env(ECO_MARGIN)
+
+# Place every port register within its clock's window
+# A register counts in every mode and clock where it is a port register, and one
+# shift of its clock pin must bring all of them inside. An early register gets
+# the delay cell nearest the middle of the allowed shift, a late one its clock
+# from above its leaf buffer.
+set windows $::env(ECO_WINDOWS)
+set edits {}
+dict for {pin entries} $offsets {
+  set low -1e9
+  set high 1e9
+  foreach entry $entries {
+    lassign $entry mode clock offset
+    if {![dict exists $windows $clock]} {
+      error "clock eco: no window for $clock"
+    }
+    set window [dict get $windows $clock]
+    set low [expr {max($low, -$window - $offset)}]
+    set high [expr {min($high, $window - $offset)}]
+  }
+  if {$low > $high} {
+    error "clock eco: no shift of $pin puts it inside every window ($entries)"
+  }
+  if {$low <= 0.0 && $high >= 0.0} {
+    continue
+  }
+  set instance [file dirname $pin]
+  if {$high < 0.0} {
+
+    # Check the slack that an earlier clock takes
+    # Taking the clock from above the leaf buffer gains about that buffer's
+    # delay, which setup at the register's inputs and hold after its outputs
+    # lose.
+    dict for {other direction} $directions {
+      if {[file dirname $other] ne $instance} {
+        continue
+      }
+      if {$direction eq "input" && [dict get $setup $other] - $leaf_buffer_slow < $margin} {
+        error [format "clock eco: %s is late, and setup at %s would keep less than %.2f ns" $pin $other $margin]
+      }
+      if {$direction eq "output" && [dict get $hold $other] - $leaf_buffer_fast < $margin} {
+        error [format "clock eco: %s is late, and hold after %s would keep less than %.2f ns" $pin $other $margin]
+      }
+    }
+    lappend edits [list hoist $pin]
+    puts [format "clock eco: %s late by %.3f ns (%s)" $pin [expr {-$high}] $entries]
+    continue
+  }
+  set best ""
+  set target [expr {($low + $high) / 2.0}]
+  foreach {cell slow fast} $delay_cells {
+    if {$slow >= $low && $slow <= $high && ($best eq "" || abs($slow - $target) < abs([lindex $best 1] - $target))} {
+      set best [list $cell $slow $fast]
+    }
+  }
+  if {$best eq ""} {
+    error [format "clock eco: no delay cell gives %s %.3f to %.3f ns" $pin $low $high]
+  }
+  lassign $best cell slow fast
+  lappend edits [list delay $pin $cell]
+  puts [format "clock eco: %s early by %.3f ns (%s), %s" $pin $low $entries $cell]
+
+  # Keep hold at the register's inputs and setup after its outputs
+  # The later clock takes its fast-corner delay off the hold slack of every
+  # input. A hold delay goes where less than the margin would be left, and only
+  # where setup keeps the margin after it. Paths that the register launches lose
+  # the slow-corner delay of setup.
+  dict for {other direction} $directions {
+    if {[file dirname $other] ne $instance} {
+      continue
+    }
+    if {$direction eq "output"} {
+      if {[dict get $setup $other] - $slow < $margin} {
+        error [format "clock eco: %s is early, and setup after %s would keep less than %.2f ns" $pin $other $margin]
+      }
+      continue
+    }
+    set slack [dict get $hold $other]
+    if {$slack - $fast >= $margin} {
+      continue
+    }
+    set left [expr {[dict get $setup $other] + $slow - $hold_cell_slow}]
+    if {$left < $margin} {
+      error [format "clock eco: %s needs a hold delay, and setup would keep only %.3f ns" $other $left]
+    }
+    lappend edits [list delay $other $hold_cell]
+    puts [format "clock eco: %s hold %.3f ns, %s" $other $slack $hold_cell]
+  }
+}
+
+# Repair clock-pin slew at its leaf
+# Remove the leaf's dummy loads, and give it a clkbuf_16 where it has a smaller
+# buffer. Split a leaf in two where it is more than 5 ps over, because a dummy
+# load is worth only a few picoseconds (a 7.4 fF clkbuf_16 input took 150.26 ps
+# under 150 ps in top run 26).
+dict for {driver pins} $slews {
+  set worst [tcl::mathfunc::max {*}[dict values $pins]]
+  lappend edits [list leaf $driver [expr {$worst > $::env(ECO_SLEW_LIMIT) + 0.005}]]
+  puts [format "clock eco: leaf %s drives %d pins up to %.1f ps" $driver [dict size $pins] [expr {1000.0 * $worst}]]
+}
+
+# Stop here when nothing is outside its window
 read_liberty $::env(ECO_LIBERTY)
 read_db $::env(ECO_IN)
+if {[llength $edits] == 0} {
+  write_db $::env(ECO_OUT)
+  puts "clock eco: 0 edits, written to $::env(ECO_OUT)"
+  exit
+}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 set_thread_count $::env(ECO_THREADS)
-
-# Read the cells to insert
-# Each line names a pin and the cell that goes in front of it.
-set edits {}
-set stream [open $::env(ECO_LIST)]
-foreach line [split [read $stream] \n] {
-  if {[llength $line] == 2 && [string index $line 0] ne "#"} {
-    lappend edits $line
-  }
-}
-close $stream
 
 # Note the placed cells
 remove_fillers
@@ -31,27 +220,125 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal met1-met5 -clock met1-met5
 global_route -start_incremental
 
-# Insert each cell beside its pin
+# Make each edit
 set nets {}
+set unlocked {}
 foreach edit $edits {
-  lassign $edit pin_name master
-  set pin [get_pins $pin_name]
-  if {[llength $pin] != 1} {
-    error "clock eco: no pin $pin_name"
+  lassign $edit kind name argument
+  switch -- $kind {
+    delay {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        error "clock eco: no pin $name"
+      }
+      lappend nets [[sta::sta_to_db_pin $pin] getNet]
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set buffer [insert_buffer -load_pins $pin -buffer_cell $argument \
+        -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
+        -buffer_name eco_delay -net_name eco_delay_net]
+      lappend nets [[sta::sta_to_db_pin [get_pins [get_full_name $buffer]/X]] getNet]
+    }
+    hoist {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        error "clock eco: no pin $name"
+      }
+      set clock_pin [sta::sta_to_db_pin $pin]
+      set leaf_net [$clock_pin getNet]
+      set driver [[$leaf_net getFirstOutput] getInst]
+      if {![string match *clkbuf* [[$driver getMaster] getName]]} {
+        error "clock eco: $name hangs on [$driver getName], no clock buffer"
+      }
+      set source [[$driver findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $source
+      lappend nets $source
+      set loads 0
+      foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        set placed [lsearch -all -inline -not -exact $placed $driver]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf_net
+      } else {
+        lappend nets $leaf_net
+      }
+    }
+    leaf {
+      set driver [$block findInst $name]
+      if {$driver eq "NULL"} {
+        error "clock eco: no leaf buffer $name"
+      }
+      set net [[$driver findITerm X] getNet]
+      set source [[$driver findITerm A] getNet]
+      lappend nets $net $source
+      set dummies {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkload* [[$iterm getInst] getName]]} {
+          lappend dummies [$iterm getInst]
+        }
+      }
+      set master [[$driver getMaster] getName]
+      if {![regexp {clkbuf_(\d+)$} $master - size]} {
+        error "clock eco: leaf $name is a $master, which the stage does not repair"
+      }
+      foreach dummy $dummies {
+        set placed [lsearch -all -inline -not -exact $placed $dummy]
+        odb::dbInst_destroy $dummy
+      }
+      puts "clock eco: $name loses [llength $dummies] dummy loads"
+      if {$size < 16} {
+        $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+        lappend unlocked $driver
+        puts "clock eco: $name from $master to clkbuf_16"
+      }
+      if {$argument} {
+
+        # Split the leaf by position along its longer side
+        set points {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            lappend points [list $iterm [$box xCenter] [$box yCenter]]
+          }
+        }
+        set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+        set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $points]
+        set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        set split [odb::dbInst_create $block [$driver getMaster] ${name}_split]
+        [$split findITerm A] connect $source
+        set split_net [odb::dbNet_create $block ${name}_split_net]
+        $split_net setSigType CLOCK
+        [$split findITerm X] connect $split_net
+        foreach point $half {
+          set iterm [lindex $point 0]
+          $iterm disconnect
+          $iterm connect $split_net
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap point $half {lindex $point 1}]] / [llength $half])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $half {lindex $point 2}]] / [llength $half])}]
+        $split setLocation $x $y
+        $split setPlacementStatus PLACED
+        lappend unlocked $split
+        lappend nets $split_net
+        puts "clock eco: $name split, [llength $half] of [llength $points] pins to ${name}_split"
+      }
+    }
   }
-  lappend nets [[sta::sta_to_db_pin $pin] getNet]
-  set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-  set buffer [insert_buffer -load_pins $pin -buffer_cell $master \
-    -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
-    -buffer_name eco_delay -net_name eco_delay_net]
-  lappend nets [[sta::sta_to_db_pin [get_pins [get_full_name $buffer]/X]] getNet]
-  puts "clock eco: $master in front of $pin_name"
 }
 
-# Place the new cells only
+# Place the new and resized cells only
 foreach inst $placed {
-  $inst setPlacementStatus LOCKED
+  if {$inst ni $unlocked} {
+    $inst setPlacementStatus LOCKED
+  }
 }
+global_connect
 detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED
@@ -59,7 +346,7 @@ foreach inst $placed {
 check_placement
 
 # Route the changed nets again
-foreach net $nets {
+foreach net [lsort -unique $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -93,4 +380,4 @@ foreach inst $held {
 # Check and save
 check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
 write_db $::env(ECO_OUT)
-puts "clock eco: [llength $edits] cells, written to $::env(ECO_OUT)"
+puts "clock eco: [llength $edits] edits, written to $::env(ECO_OUT)"

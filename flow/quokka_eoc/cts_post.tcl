@@ -435,57 +435,158 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
-# Delay the top's ring tree
-# Add delay cells ahead of the ring tree's root until the mean of its registers
-# is within 0.35 ns of the main tree's. Every register runs on test_clk in shift
-# mode, and the ring segment's port registers came up to 2.49 ns before the mean
-# of all port registers at ss_100C_1v60 (routed top run 22, limit 1.5 ns),
-# because the ring tree has three levels and the main tree six.
-set ring_root [$block findInst clkbuf_0_ring_clock]
-set main_root [$block findInst clkbuf_0_clk]
-set ::main_registers [tree_registers [[$main_root findITerm X] getNet]]
-set ring_registers [tree_registers [[$ring_root findITerm X] getNet]]
-set ring_box [$ring_root getBBox]
-set ring_delays 0
-while {$ring_delays < 8} {
-  set gap [expr {[mean_arrival $::main_registers] - [mean_arrival $ring_registers]}]
-  puts [format "cts: ring tree %.3f ns ahead of the main tree after %d delay cells" $gap $ring_delays]
-  if {$gap < 0.35} {
-    break
+# Split the heavy tree nets
+# Give each tree buffer of clk with more than 0.4 ns of output slew a second
+# buffer beside it, and share its loads between the two by place. In routed top
+# run 24 the four clkbuf_16 levels above the clock gates drove 0.34 to 0.55 pF
+# each and took 3.3 ns at ss_100C_1v60, and the latest flop came at 5.491 ns
+# flat against the aim of 5.2 ns.
+set heavy {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_\d+_(.*_)?clk$} [$inst getName]]
+      && [get_property [get_pins [sta_name $inst]/X] slew_max] > 0.4} {
+    lappend heavy $inst
   }
-  insert_buffer -load_pins [get_pins clkbuf_0_ring_clock/A] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 \
-    -location [list [expr {[$ring_box xMin] / $dbu - 10.0}] [expr {[$ring_box yMin] / $dbu}]] \
-    -buffer_name ring_tree_delay -net_name ring_tree_delay_net
-  incr ring_delays
-  estimate_parasitics -placement
 }
-
-# Delay early port registers
-# Give a main-tree port register more than 0.3 ns early a delay cell on its
-# clock pin, and take the clock of one more than 0.3 ns late from above its
-# buffer, in up to two rounds. Port budgets count from the mean clock arrival at
-# the registers on port paths, and each must lie within 0.5 ns of it. In routed
-# top run 22 a scan chain's first register came 0.61 ns early at ss_100C_1v60.
-set ::port_registers {}
-proc add_port_registers {pins} {
-  foreach pin $pins {
-    set register [get_full_name [$pin instance]]/CLK
-    if {$register in $::main_registers && $register ni $::port_registers} {
-      lappend ::port_registers $register
+set splits 0
+foreach inst $heavy {
+  set points {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend points [list $iterm [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}]]
     }
   }
+  set groups [sink_groups $points 2]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set name [$inst getName]_split
+  set split [odb::dbInst_create $block [$inst getMaster] $name]
+  [$split findITerm A] connect [[$inst findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$split findITerm X] connect $net
+  foreach point [lindex $groups 1] {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $split setLocation {*}[$inst getLocation]
+  $split setPlacementStatus PLACED
+  puts "cts: split [$inst getName] into [llength [lindex $groups 0]] and [llength [lindex $groups 1]] loads"
+  incr splits
 }
-foreach path [find_timing_paths -from [get_ports {cmd_trigger cmd_valid cmd_code[*] scan_in[*]}] \
-    -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  add_port_registers [list [$path pin]]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $splits of [llength $heavy] heavy tree nets split"
+
+# Add tree delay cells by the gap left
+# Put one delay cell ahead of the given root pins, sized for the gap at
+# ss_100C_1v60 (about 0.9, 0.5 and 0.35 ns in the placement estimate).
+proc add_tree_delay {pins gap name} {
+  if {$gap >= 0.8} {
+    set cell sky130_fd_sc_hd__clkdlybuf4s50_2
+  } elseif {$gap >= 0.5} {
+    set cell sky130_fd_sc_hd__clkdlybuf4s25_2
+  } else {
+    set cell sky130_fd_sc_hd__clkdlybuf4s15_2
+  }
+  set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation]
+  set dbu [expr {double([[ord::get_db_block] getDefUnits])}]
+  insert_buffer -load_pins $pins -buffer_cell $cell \
+    -location [list [expr {[lindex $location 0] / $dbu - 10.0}] [expr {[lindex $location 1] / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  estimate_parasitics -placement
+  return $cell
 }
-foreach path [find_timing_paths -to [get_ports {scan_out[*]}] -group_path_count 1000 -endpoint_path_count 1000] {
-  add_port_registers [list [lindex [[$path path] pins] 0]]
+
+# Delay the main tree towards the partitions
+# Add delay cells between the main clock mux and the main tree, trunks aside,
+# until the mean of the top's registers is within 0.3 ns of the partitions'
+# (their clock pins plus the mean of the view's internal insertion). Split tree
+# nets took the top's registers about 1 ns before the partitions' at
+# ss_100C_1v60 (top run 26), and the bunch and column budgets of the partition
+# count from its own registers.
+set main_net [[[$block findInst clkbuf_0_clk] findITerm A] getNet]
+set main_roots {}
+foreach iterm [$main_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
+    lappend main_roots [sta_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+  }
+}
+set ::main_registers [tree_registers $main_net]
+set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) */colgroup_*.lib]
+set stream [open $view]
+set text [read $stream]
+close $stream
+if {![regexp {pin\("clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text - internal_min internal_max]} {
+  error "cts: no clock tree path for clk in $view"
+}
+set partition_pins [get_pins -of_objects $partitions -filter "name == clk"]
+set partition_mean [expr {[mean_arrival [lmap pin $partition_pins {get_full_name $pin}]] + ($internal_min + $internal_max) / 2.0}]
+for {set main_delays 0} {$main_delays < 6} {incr main_delays} {
+  set gap [expr {$partition_mean - [mean_arrival $::main_registers]}]
+  puts [format "cts: main tree %.3f ns ahead of the partitions (%.3f ns) after %d delay cells" $gap $partition_mean $main_delays]
+  if {$gap < 0.3} {
+    break
+  }
+  set cell [add_tree_delay [get_pins $main_roots] $gap main_tree_delay]
+  puts "cts: $cell ahead of the main tree"
+}
+
+# Delay the top's ring tree in shift
+# Time both trees on test_clk through the muxes, and add delay cells ahead of
+# the ring tree's root until the mean of its registers is within 0.3 ns of the
+# main tree's. In shift every register runs on test_clk, which reached the main
+# mux 0.55 ns later than the ring mux at ss_100C_1v60, and the ring segment's
+# port registers came 1.41 ns before the mean of the test_clk port registers
+# (top run 24, limit 1.5 ns). The ring clock is asynchronous to clk, so the
+# delay costs nothing in func and ring modes.
+set ring_registers [tree_registers [[[$block findInst clkbuf_0_ring_clock] findITerm X] getNet]]
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name shift_probe -period 50.0 -add [get_ports test_clk]
+set_propagated_clock [get_clocks shift_probe]
+for {set ring_delays 0} {$ring_delays < 8} {incr ring_delays} {
+  set gap [expr {[mean_arrival $::main_registers] - [mean_arrival $ring_registers]}]
+  puts [format "cts: ring tree %.3f ns ahead of the main tree in shift after %d delay cells" $gap $ring_delays]
+  if {$gap < 0.3} {
+    break
+  }
+  set cell [add_tree_delay [get_pins clkbuf_0_ring_clock/A] $gap ring_tree_delay]
+  puts "cts: $cell ahead of the ring tree"
+}
+delete_clock [get_clocks shift_probe]
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+
+# Delay early port registers
+# Give a main-tree port register more than 0.3 ns before the mean of the main
+# tree a delay cell on its clock pin, and take the clock of one more than
+# 0.35 ns late from above its buffer, in up to two rounds. Port budgets count from the
+# mean clock arrival at the clock's registers, and each port register must lie
+# within 0.5 ns of it. In routed top run 22 a scan chain's first register came
+# 0.61 ns early at ss_100C_1v60. The registers are found along enabled timing
+# arcs, because a path search from the scan inputs did not end in 40 minutes
+# with scan_en free.
+set ::port_registers {}
+foreach pin [concat \
+    [get_fanout -from [get_ports {cmd_trigger cmd_valid cmd_code[*] scan_in[*]}] -endpoints_only -flat -trace_arcs enabled] \
+    [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only -flat -trace_arcs enabled]] {
+  set register [get_full_name [$pin instance]]/CLK
+  if {$register in $::main_registers && $register ni $::port_registers} {
+    lappend ::port_registers $register
+  }
 }
 set port_delays 0
 set port_hoists 0
+set taken_up {}
 for {set round 1} {$round <= 2} {incr round} {
-  set port_mean [mean_arrival $::port_registers]
+  set port_mean [mean_arrival $::main_registers]
+  set late {}
   foreach register $::port_registers {
     set offset [expr {[get_property [get_pins $register] arrival_max_rise] - $port_mean}]
     if {$offset < -0.3} {
@@ -495,25 +596,35 @@ for {set round 1} {$round <= 2} {incr round} {
         -buffer_name port_clock_delay -net_name port_clock_delay_net
       puts [format "cts: %s %.3f ns early, delayed" $register [expr {-$offset}]]
       incr port_delays
-    } elseif {$offset > 0.3} {
+    } elseif {$offset > 0.35 && $register ni $taken_up} {
+      lappend late $register
+      puts [format "cts: %s %.3f ns late" $register $offset]
+    }
+  }
 
-      # Take a late register's clock from above its buffer
-      set clock_pin [sta::sta_to_db_pin [get_pins $register]]
-      set driver [[$clock_pin getNet] getFirstOutput]
-      if {$driver ne "NULL" && [string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
-        set source [[[$driver getInst] findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $source
-        puts [format "cts: %s %.3f ns late, taken from above its buffer" $register $offset]
-        incr port_hoists
+  # Take late registers' clocks from above their buffers
+  # Move them after the timing queries, because a query between an edit and the
+  # next parasitics estimate stops with EST-0104. A buffer left without loads
+  # goes.
+  foreach register $late {
+    set leaf_net [get_nets -of_objects [get_pins $register]]
+    set driver [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
+    if {[string match *clkbuf* [get_property $driver ref_name]]} {
+      disconnect_pin $leaf_net [get_pins $register]
+      connect_pin [get_nets -of_objects [get_pins [get_full_name $driver]/A]] [get_pins $register]
+      lappend taken_up $register
+      incr port_hoists
+      if {[llength [get_pins -of_objects $leaf_net -filter "direction == input"]] == 0} {
+        delete_instance $driver
+        delete_net $leaf_net
       }
     }
   }
   estimate_parasitics -placement
 }
 set arrivals [lsort -real [lmap register $::port_registers {get_property [get_pins $register] arrival_max_rise}]]
-puts [format "cts: %d port registers, %d delay cells, %d taken from above, now from %.3f to %.3f ns about a mean of %.3f ns" \
-  [llength $::port_registers] $port_delays $port_hoists [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $::port_registers]]
+puts [format "cts: %d port registers, %d delay cells, %d taken from above, now from %.3f to %.3f ns against a tree mean of %.3f ns" \
+  [llength $::port_registers] $port_delays $port_hoists [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $::main_registers]]
 
 # Connect and legalize the new cells
 global_connect

@@ -1,7 +1,7 @@
 # Quokka-EOC top level
 
 .PHONY: quokka_eoc-supply-eco quokka_eoc quokka_eoc-synth quokka_eoc-floorplan quokka_eoc-place quokka_eoc-cts quokka_eoc-shift-hold quokka_eoc-shift-hold-report quokka_eoc-grt quokka_eoc-route \
-  quokka_eoc-eco quokka_eoc-final quokka_eoc-early \
+  quokka_eoc-eco quokka_eoc-eco-again quokka_eoc-final quokka_eoc-early \
   quokka_eoc-picture quokka_eoc-clean
 
 QUOKKA_WORK = $(CURDIR)/build/quokka_eoc
@@ -172,18 +172,60 @@ quokka_eoc-route: quokka_eoc-grt
 	  && cp $(QUOKKA_RESULTS)/5_route.odb $(QUOKKA_RESULTS)/5_route_routed.odb)
 
 # Apply the clock ECO
-# Insert the listed cells in front of their pins on the routed database and route
-# only the changed nets again. The final stage reads the result.
-QUOKKA_ECO_LIST = flow/quokka_eoc/clock_eco.txt
-quokka_eoc-eco: quokka_eoc-route
-	$(call run_stage,$(QUOKKA_STAMPS)/eco,$(QUOKKA_STAMPS)/route flow/quokka_eoc/clock_eco.tcl $(QUOKKA_ECO_LIST) \
-	  flow/quokka_eoc/route_post_detail.tcl flow/common/antenna_rounds.tcl,ROUTE_CORES=$(ROUTE_CORES),$(QUOKKA_RESULTS)/5_route.odb,\
-	  PROJECT_ROOT=$(CURDIR) REPORTS_DIR=$(QUOKKA_REPORTS) RESULTS_DIR=$(QUOKKA_RESULTS) DETAILED_ROUTE_END_ITERATION=$(QUOKKA_ROUTE_ITERATIONS) \
-	  ECO_IN=$(QUOKKA_RESULTS)/5_route_routed.odb ECO_OUT=$(QUOKKA_RESULTS)/5_route.odb ECO_LIST=$(QUOKKA_ECO_LIST) \
-	  ECO_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib ECO_REPORTS=$(QUOKKA_REPORTS) ECO_THREADS=$(ROUTE_CORES) \
+# Extract the routed top at each corner and time it in each mode, one session
+# each, then place the port registers inside their clock's window at the skew
+# corner, keep hold at their inputs at the hold corner, and repair leaves over
+# the clock-pin slew aim at the typical corner. Only the changed nets are
+# routed again, and the final stage reads the result. The windows and the slew
+# limit sit under the aims of 0.4 ns (clk), 1.2 ns (test_clk) and 140 ps by the
+# difference seen between this extraction and sign-off's. ring_clk has the
+# Specification's 3 ns.
+QUOKKA_ECO = $(QUOKKA_WORK)/clock_eco/$(QUOKKA_VARIANT)
+QUOKKA_ECO_MODES = func ring shift
+QUOKKA_ECO_CORNERS = ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+QUOKKA_ECO_RC = ss_100C_1v60 $(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
+  ff_n40C_1v95 $(RCX_DIR)/rules.openrcx.sky130A.min.calibre tt_025C_1v80 $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+QUOKKA_ECO_SETTINGS = ECO_SKEW_CORNER=ss_100C_1v60 ECO_HOLD_CORNER=ff_n40C_1v95 ECO_SLEW_CORNER=tt_025C_1v80 \
+  ECO_WINDOWS="clk 0.35 ring_clk 2.5 test_clk 1.1" ECO_SLEW_LIMIT=0.135 ECO_MARGIN=0.1
+QUOKKA_ECO_SCRIPTS = flow/quokka_eoc/clock_eco.tcl flow/quokka_eoc/clock_eco_measure.tcl flow/quokka_eoc/clock_eco_extract.tcl
+QUOKKA_ECO_INPUTS = $(QUOKKA_STAMPS)/route $(QUOKKA_ECO_SCRIPTS) $(foreach mode,$(QUOKKA_ECO_MODES),constraints/quokka_eoc/$(mode).sdc) \
+  constraints/quokka_eoc/main.sdc $(QUOKKA_SRAM_VIEWS) $(wildcard views/eoc_serializer/eoc_serializer_*.lib) \
+  $(foreach corner,$(QUOKKA_ECO_CORNERS),$(QUOKKA_COLGROUP_VIEWS)/colgroup_$(corner).lib) \
+  flow/quokka_eoc/route_post_detail.tcl flow/common/antenna_rounds.tcl
+define eco_measure
+	ECO_MODE=$(2) ECO_CORNER=$(3) ECO_ODB=$(1) ECO_SDC=constraints/quokka_eoc/$(2).sdc ECO_SPEF=$(4)/$(3).spef \
+	  ECO_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(3).lib $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	    views/eoc_serializer/eoc_serializer_$(3).lib $(QUOKKA_COLGROUP_VIEWS)/colgroup_$(3).lib" \
+	  ECO_REPORT=$(4)/$(2)_$(3).txt ECO_THREADS=$(NUM_CORES) \
+	  openroad -no_init -no_splash -exit flow/quokka_eoc/clock_eco_measure.tcl > $(4)/$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(4)/$(2)_$(3).log; exit 1; }
+endef
+# Arguments: routed database in, database out, folder for reports and logs
+define clock_eco
+	rm -rf $(3) && mkdir -p $(3) \
+	&& ECO_ODB=$(1) ECO_DIR=$(3) ECO_THREADS=$(NUM_CORES) ECO_RC_CORNERS="$(QUOKKA_ECO_RC)" \
+	  openroad -no_init -no_splash -exit flow/quokka_eoc/clock_eco_extract.tcl > $(3)/extract.log 2>&1 \
+	  || { tail -20 $(3)/extract.log; exit 1; }; \
+	$(foreach mode,$(QUOKKA_ECO_MODES),$(foreach corner,$(QUOKKA_ECO_CORNERS),$(call eco_measure,$(1),$(mode),$(corner),$(3)) &&)) true \
+	&& $(QUOKKA_ECO_SETTINGS) ECO_MODES="$(QUOKKA_ECO_MODES)" ECO_MEASURES="$(foreach mode,$(QUOKKA_ECO_MODES),$(foreach corner,$(QUOKKA_ECO_CORNERS),$(3)/$(mode)_$(corner).txt))" \
+	  PROJECT_ROOT=$(CURDIR) REPORTS_DIR=$(3) RESULTS_DIR=$(QUOKKA_RESULTS) DETAILED_ROUTE_END_ITERATION=$(QUOKKA_ROUTE_ITERATIONS) \
+	  ECO_IN=$(1) ECO_OUT=$(2) ECO_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib ECO_REPORTS=$(3) ECO_THREADS=$(ROUTE_CORES) \
 	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	  openroad -no_init -no_splash -exit flow/quokka_eoc/clock_eco.tcl > $(QUOKKA_WORK)/logs/clock_eco_$(QUOKKA_VARIANT).log 2>&1 \
-	  || { tail -20 $(QUOKKA_WORK)/logs/clock_eco_$(QUOKKA_VARIANT).log; exit 1; })
+	  openroad -no_init -no_splash -exit flow/quokka_eoc/clock_eco.tcl > $(3)/clock_eco.log 2>&1 \
+	  || { tail -20 $(3)/clock_eco.log; exit 1; }; \
+	grep "^clock eco: .*edits" $(3)/clock_eco.log
+endef
+quokka_eoc-eco: quokka_eoc-route
+	$(call run_stage,$(QUOKKA_STAMPS)/eco,$(QUOKKA_ECO_INPUTS),$(QUOKKA_ECO_SETTINGS) $(QUOKKA_ECO_RC) ROUTE_CORES=$(ROUTE_CORES),$(QUOKKA_RESULTS)/5_route.odb,\
+	  $(call clock_eco,$(QUOKKA_RESULTS)/5_route_routed.odb,$(QUOKKA_RESULTS)/5_route.odb,$(QUOKKA_ECO)))
+
+# Run the clock ECO on its own result
+# A second pass over the ECO's output must find nothing to change. Its database
+# goes to a scratch folder and is not used.
+quokka_eoc-eco-again: quokka_eoc-eco
+	$(call clock_eco,$(QUOKKA_RESULTS)/5_route.odb,$(QUOKKA_ECO)_again/again.odb,$(QUOKKA_ECO)_again)
+	grep -q "^clock eco: 0 edits" $(QUOKKA_ECO)_again/clock_eco.log \
+	  || { echo "quokka_eoc-eco-again: the second pass changed the design"; exit 1; }
 
 # Finish and copy for sign-off
 QUOKKA_FINAL = $(QUOKKA_WORK)/final

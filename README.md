@@ -168,7 +168,8 @@ run shared the machine.
 | `make model` | The Murphi models (outside CI, about 8 minutes) |
 | `bash tb/run_bench.sh [RUN ...]` | The testbench runs, without sign-off |
 | `make colgroup-final`, `make quokka_eoc-final` | A level through clock tree, routing and GDS, into `build/LEVEL/final/` |
-| `make quokka_eoc-eco` | The clock ECO on the routed top, from the list in `flow/quokka_eoc/clock_eco.txt` (run by `make quokka_eoc-final`) |
+| `make quokka_eoc-eco` | The clock ECO on the routed top, computed from its own extraction and timing of every mode (run by `make quokka_eoc-final`) |
+| `make quokka_eoc-eco-again` | The clock ECO once more on its own result, which must find nothing to change (run by `make own-checks` and `make signoff`) |
 | `make quokka_eoc-shift-hold`, `make quokka_eoc-shift-hold-report` | The top's shift-mode hold pins after the clock tree (the global-routing stage delays them), and the same sessions on the global routes |
 | `make signoff` | Both levels to GDS, both `signoff run`s and the own checks; fails at the end if any step failed |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
