@@ -73,5 +73,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/colgroup/route_pre.tcl
 # Leave antenna repair to the hook, because the stock repair has no margin.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_post.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
