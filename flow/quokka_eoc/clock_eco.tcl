@@ -89,8 +89,6 @@ set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.62 0.20
   sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 0.36
 }
-set hold_cell sky130_fd_sc_hd__dlygate4sd3_1
-set hold_cell_slow 1.33
 set leaf_buffer_slow 0.31
 set leaf_buffer_fast 0.10
 set margin $::env(ECO_MARGIN)
@@ -102,6 +100,7 @@ set margin $::env(ECO_MARGIN)
 # from above its leaf buffer.
 set windows $::env(ECO_WINDOWS)
 set edits {}
+set shifted {}
 dict for {pin entries} $offsets {
   set low -1e9
   set high 1e9
@@ -154,34 +153,55 @@ dict for {pin entries} $offsets {
   }
   lassign $best cell slow fast
   lappend edits [list delay $pin $cell]
+  dict set shifted $instance [list $slow $fast]
   puts [format "clock eco: %s early by %.3f ns (%s), %s" $pin $low $entries $cell]
 
-  # Keep hold at the register's inputs and setup after its outputs
-  # The later clock takes its fast-corner delay off the hold slack of every
-  # input. A hold delay goes where less than the margin would be left, and only
-  # where setup keeps the margin after it. Paths that the register launches lose
-  # the slow-corner delay of setup.
+  # Keep setup after the register's outputs
+  # Paths that the register launches lose the slow-corner delay of setup.
   dict for {other direction} $directions {
-    if {[file dirname $other] ne $instance} {
-      continue
+    if {[file dirname $other] eq $instance && $direction eq "output" && [dict get $setup $other] - $slow < $margin} {
+      error [format "clock eco: %s is early, and setup after %s would keep less than %.2f ns" $pin $other $margin]
     }
-    if {$direction eq "output"} {
-      if {[dict get $setup $other] - $slow < $margin} {
-        error [format "clock eco: %s is early, and setup after %s would keep less than %.2f ns" $pin $other $margin]
-      }
-      continue
-    }
-    set slack [dict get $hold $other]
-    if {$slack - $fast >= $margin} {
-      continue
-    }
-    set left [expr {[dict get $setup $other] + $slow - $hold_cell_slow}]
-    if {$left < $margin} {
-      error [format "clock eco: %s needs a hold delay, and setup would keep only %.3f ns" $other $left]
-    }
-    lappend edits [list delay $other $hold_cell]
-    puts [format "clock eco: %s hold %.3f ns, %s" $other $slack $hold_cell]
   }
+}
+
+# Repair hold at register inputs
+# Give every input that keeps less than the hold margin at the hold corner,
+# after its own register's clock delay, the smaller hold delay that leaves it
+# 0.05 ns more than the margin, where setup at the skew corner keeps its margin.
+# Delays by Liberty cell_rise at ff_n40C_1v95 with 8 fF and at ss_100C_1v60
+# with 20 fF.
+set hold_cells {
+  sky130_fd_sc_hd__dlygate4sd1_1 0.64 0.16
+  sky130_fd_sc_hd__dlygate4sd3_1 1.33 0.41
+}
+set hold_margin $::env(ECO_HOLD_MARGIN)
+dict for {pin slack} $hold {
+  if {[dict get $directions $pin] ne "input"} {
+    continue
+  }
+  lassign [expr {[dict exists $shifted [file dirname $pin]] ? [dict get $shifted [file dirname $pin]] : {0.0 0.0}}] slow_shift fast_shift
+  set left [expr {$slack - $fast_shift}]
+  if {$left >= $hold_margin} {
+    continue
+  }
+  set best ""
+  foreach {cell slow fast} $hold_cells {
+    if {$left + $fast >= $hold_margin + 0.05} {
+      set best [list $cell $slow]
+      break
+    }
+  }
+  if {$best eq ""} {
+    error [format "clock eco: no hold delay gives %s %.3f ns more" $pin [expr {$hold_margin - $left}]]
+  }
+  lassign $best cell slow
+  set kept [expr {[dict get $setup $pin] + $slow_shift - $slow}]
+  if {$kept < $margin} {
+    error [format "clock eco: %s needs a hold delay, and setup would keep only %.3f ns" $pin $kept]
+  }
+  lappend edits [list delay $pin $cell]
+  puts [format "clock eco: %s hold %.3f ns, %s" $pin $left $cell]
 }
 
 # Repair clock-pin slew at its leaf

@@ -68,22 +68,24 @@ foreach pin [concat $endpoints $startpoints] {
   }
 }
 
-# Write their arrivals and the slack at their pins
+# Write the port registers' arrivals
 dict for {pin clocks} $port_registers {
-  set instance [get_full_name [get_cells -of_objects [get_pins $pin]]]
-  set master [get_property [get_cells $instance] ref_name]
   set arrival [expr {([get_property [get_pins $pin] arrival_max_rise] + [get_property [get_pins $pin] arrival_min_rise]) / 2.0}]
   foreach clock [dict keys $clocks] {
-    puts $report [format "port\t%s\t%s\t%.4f\t%s" $clock $pin $arrival $master]
+    puts $report [format "port\t%s\t%s\t%.4f" $clock $pin $arrival]
   }
-  foreach data [get_pins -of_objects [get_cells $instance]] {
-    if {[get_full_name $data] eq $pin} {
+}
+
+# Write the slack at every register pin
+foreach clock_pin $register_pins {
+  foreach pin [get_pins -of_objects [$clock_pin instance]] {
+    if {$pin eq $clock_pin} {
       continue
     }
-    set hold [get_property $data slack_min]
-    set setup [get_property $data slack_max]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
     if {$hold ne "" && $hold < 1e6 && $setup ne "" && $setup < 1e6} {
-      puts $report [format "slack\t%s\t%s\t%.4f\t%.4f" [get_full_name $data] [get_property $data direction] $hold $setup]
+      puts $report [format "slack\t%s\t%s\t%.4f\t%.4f" [get_full_name $pin] [get_property $pin direction] $hold $setup]
     }
   }
 }

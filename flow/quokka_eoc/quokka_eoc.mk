@@ -174,8 +174,8 @@ quokka_eoc-route: quokka_eoc-grt
 # Apply the clock ECO
 # Extract the routed top at each corner and time it in each mode, one session
 # each, then place the port registers inside their clock's window at the skew
-# corner, keep hold at their inputs at the hold corner, and repair leaves over
-# the clock-pin slew aim at the typical corner. Only the changed nets are
+# corner, repair hold at register inputs at the hold corner, and repair leaves
+# over the clock-pin slew aim at the typical corner. Only the changed nets are
 # routed again, and the final stage reads the result. The windows and the slew
 # limit sit under the aims of 0.4 ns (clk), 1.2 ns (test_clk) and 140 ps by the
 # difference seen between this extraction and sign-off's. ring_clk has the
@@ -186,7 +186,7 @@ QUOKKA_ECO_CORNERS = ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 QUOKKA_ECO_RC = ss_100C_1v60 $(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
   ff_n40C_1v95 $(RCX_DIR)/rules.openrcx.sky130A.min.calibre tt_025C_1v80 $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 QUOKKA_ECO_SETTINGS = ECO_SKEW_CORNER=ss_100C_1v60 ECO_HOLD_CORNER=ff_n40C_1v95 ECO_SLEW_CORNER=tt_025C_1v80 \
-  ECO_WINDOWS="clk 0.35 ring_clk 2.5 test_clk 1.1" ECO_SLEW_LIMIT=0.135 ECO_MARGIN=0.1
+  ECO_WINDOWS="clk 0.35 ring_clk 2.5 test_clk 1.1" ECO_SLEW_LIMIT=0.135 ECO_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
 QUOKKA_ECO_SCRIPTS = flow/quokka_eoc/clock_eco.tcl flow/quokka_eoc/clock_eco_measure.tcl flow/quokka_eoc/clock_eco_extract.tcl
 QUOKKA_ECO_INPUTS = $(QUOKKA_STAMPS)/route $(QUOKKA_ECO_SCRIPTS) $(foreach mode,$(QUOKKA_ECO_MODES),constraints/quokka_eoc/$(mode).sdc) \
   constraints/quokka_eoc/main.sdc $(QUOKKA_SRAM_VIEWS) $(wildcard views/eoc_serializer/eoc_serializer_*.lib) \
