@@ -141,58 +141,53 @@ Insertion budget
 ~~~~~~~~~~~~~~~~
 
 The limit is 5.5 ns from the serializer's ``clk_out`` to any flop, and the
-flow aims at 5.2 ns. Flat and extracted, top run 24 on partition run 9 reaches
-its latest flop at 5.491 ns at ss_100C_1v60 (``u_hit_buffer_2/read_data[27]_reg``),
-and the partitions' latest at 4.716 ns. The aim is missed at 469 flops (391
-in head engine 2, 46 read registers of hit buffers 2 and 3, and 32 in event
-queue 1). Top run 22 reached 5.015 ns. Run 23 moved the branch buffers to the
-centre of their loads to meet the clock-pin slew limit, and that lengthened the
-paths to these registers. All figures below are at ss_100C_1v60, and
-the measured ones come from run 6 in the section "Gated branches" of the run
-record "Top clock tree and global routing". Routing adds to the placement
-estimate that the clock-tree step sees. At commit ``427e812`` the latest top
-flop went from 6.33 ns at the tree step to 6.67 ns flat after routing, and the
-latest partition flop from 5.15 ns to 5.31 ns. The top's tree is therefore
-budgeted 0.35 ns below the aim, and the trunk 0.15 ns.
+flow aims at 5.2 ns, so that a later ECO does not start at the limit. The
+budget below shares the aim between the levels. Its figures are flat and
+extracted at ss_100C_1v60 with the 5% late derate (``make flat-timing``),
+except the trunk, which is the tree step's estimate, and the partition's own
+tree, which is its view's ``min_clock_tree_path`` and ``max_clock_tree_path``
+without derate. Release 1.0 is top run 24
+and release 1.1 is top run 29, both on partition run 9.
 
 .. list-table:: Insertion budget per level at ss_100C_1v60
    :header-rows: 1
 
-   * - Level
+   * - Part of the clock path
      - Budget (ns)
-     - Measured at the tree step (ns)
-   * - Serializer pin to mux output
-     - 0.45
-     - 0.41
-   * - Serializer pin to partition pin, through the trunk
-     - 2.15
-     - 1.68 (inner), 2.30 (outer)
-   * - Partition tree (its view's ``max_clock_tree_path``)
-     - 2.9
-     - 2.84
-   * - Partition flops
-     - 5.05
-     - 5.15
-   * - Top tree, mux output to a clock gate's input
-     - 2.6
-     - 2.56
-   * - Clock gate and its buffers
-     - 1.4
-     - 1.40
-   * - Top flops
-     - 4.85
-     - 3.10 to 4.83
+     - Release 1.0 (ns)
+     - Release 1.1 (ns)
+   * - Serializer pin to partition clock pin, through the trunk
+     - 2.2
+     - 1.55 to 2.15
+     - 1.53 to 2.13
+   * - Inside the partition, pin to flop (the view's clock tree path)
+     - 2.7
+     - 1.90 to 2.34
+     - 1.90 to 2.34
+   * - Serializer pin to the partitions' flops
+     - 4.9
+     - 3.66 to 4.72
+     - 3.61 to 4.68
+   * - Serializer pin to the top's flops
+     - 5.0
+     - 3.62 to 5.49
+     - 3.33 to 4.90
+   * - Mean of the top's flops less the partitions' mean
+     - -0.3 to +0.3
+     - +0.40
+     - -0.02
 
-The top's figures are those of the latest ``clk`` path (4.37 ns in all)
-except the last row, which is the range of arrivals at the top's register
-clock pins over every clock that reaches them. The partition rows come from
-the view of the partition's earlier stock tree. The tree that the partition
-now builds along the strip takes 1.98 to 2.47 ns from the pin (mean 2.27 ns
-with global-route parasitics, run 3 of the run record "Partition clock tree"),
-about 0.4 ns less. The outer partitions miss their share by 0.15 ns, because
-each of their trunk segments carries about 1.2 mm of wire, but they stay
-within the limit. The share can be won back only by a faster trunk (wider
-wire on the trunk nets) or a faster tree inside the partition.
+The partitions set the budget. Their trunk and their own tree leave about
+0.3 ns under the aim for routing and ECO growth, and the top's tree is built to
+arrive at the partitions' mean, because the port budgets of the partition
+(bunch and column inputs, word outputs) count from its own registers and the
+top's from the top's. The top's tree may spread its flops over the same range
+as the partitions', and its latest flop stays under 5.0 ns. In release 1.0 the
+top's loaded tree levels put 469 flops over the aim (at most 5.491 ns) and its
+registers 0.40 ns after the partitions'. In release 1.1 the split tree nets
+and the delay ahead of the tree give the top 3.33 to 4.90 ns with no flop over
+the aim, and the two means lie 0.02 ns apart (``runs/quokka_eoc/clock_tree.rst``,
+top runs 28 and 29).
 
 Inside the partition, ``clk`` goes from the pin to two ``clkbuf_16`` roots
 beside it, one for each half of the strip. Each root drives two group buffers

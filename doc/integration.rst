@@ -78,7 +78,7 @@ gives 0.31 ns at that corner.
 
 Every port budget of the strip counts from the mean ``clk`` arrival at the
 top's own registers, as the sign-off tool measures it (``at_mean_arrival``).
-The top's sign-off run on top run 24 (2026-12-25) measured:
+The top's sign-off run on top run 29 (release 1.1) measured:
 
 .. list-table:: Mean clock arrival at the top's registers, after the source edge
    :header-rows: 1
@@ -88,24 +88,27 @@ The top's sign-off run on top run 24 (2026-12-25) measured:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk`` (after ``clk_out``)
-     - 4.321 ns
-     - 2.374 ns
-     - 1.538 ns
+     - 3.884 ns
+     - 2.134 ns
+     - 1.403 ns
    * - ``ring_clk``
-     - 3.829 ns
-     - 2.044 ns
-     - 1.327 ns
+     - 4.434 ns
+     - 2.363 ns
+     - 1.530 ns
    * - ``test_clk`` (shift)
-     - 5.031 ns
-     - 2.761 ns
-     - 1.784 ns
+     - 4.573 ns
+     - 2.515 ns
+     - 1.650 ns
+
+In release 1.0 (top run 24) the ``clk`` mean was 4.321 ns at ss_100C_1v60,
+so a chip that was timed against that release must move its column and command
+windows 0.437 ns earlier.
 
 The Specification limits the ``clk`` insertion to 5.5 ns at any flop. Flat
-timing across both levels on top run 24 and partition run 9 finds 3.275 to
-5.491 ns at ss_100C_1v60. The latest flop is a hit buffer's read register
-(``u_hit_buffer_2/read_data[27]_reg``), and the partitions' flops reach at most
-4.716 ns. The limit is met with 9 ps to spare, so any change to the top's tree
-must be checked against it again.
+timing across both levels on top run 29 and partition run 9 finds 3.004 to
+4.895 ns at ss_100C_1v60. The latest flop is a hit-buffer writer's register
+(``u_hb_writer_3/write_data[8]_reg``), and the partitions' flops reach at most
+4.683 ns. That leaves 0.6 ns under the limit (0.009 ns in release 1.0).
 
 Column bus
 ----------
@@ -118,7 +121,7 @@ pins no earlier than 0.0 ns and no later than 5.6 ns after the mean ``clk``
 arrival. ``col_ready`` leaves the pins no earlier than 0.0 ns after that
 arrival, and the matrix gets 5.6 ns before the next one for its wire and setup.
 
-.. list-table:: Column bus windows, ns after the ``clk_out`` edge (top sign-off run on top run 24)
+.. list-table:: Column bus windows, ns after the ``clk_out`` edge (top sign-off run on top run 29)
    :header-rows: 1
 
    * - Corner
@@ -126,17 +129,17 @@ arrival, and the matrix gets 5.6 ns before the next one for its wire and setup.
      - ``col_data``, ``col_valid`` change
      - ``col_ready`` changes
    * - ss_100C_1v60
-     - 4.321
-     - 4.321 to 9.921
-     - 4.321 to 11.196
+     - 3.884
+     - 3.884 to 9.484
+     - 3.884 to 10.759
    * - tt_025C_1v80
-     - 2.374
-     - 2.374 to 7.974
-     - 2.374 to 9.249
+     - 2.134
+     - 2.134 to 7.734
+     - 2.134 to 9.009
    * - ff_n40C_1v95
-     - 1.538
-     - 1.538 to 7.138
-     - 1.538 to 8.413
+     - 1.403
+     - 1.403 to 7.003
+     - 1.403 to 8.278
 
 The ``col_ready`` window ends one period (12.475 ns) after the mean arrival,
 less the 5.6 ns that the matrix takes. The command inputs (``cmd_trigger``,
@@ -209,11 +212,12 @@ variation derates. The lanes have no other constraint in the SDC.
 
 In ``func`` and ``ring`` the lane paths are the same, because the ring mode
 holds only the column and command inputs. The slacks below come from the top's
-sign-off run on top run 24, and the launch insertion from flat timing on top
-run 24 with partition run 9. The release record gives the commands that read
-them.
+sign-off run on top run 29 (release 1.1), and the launch insertion from flat
+timing on top run 29 with partition run 9. The release record gives the
+commands that read them. Release 1.0 (top run 24) had +4.409 ns of setup at
+ss_100C_1v60 and +0.916 ns of hold at ff_n40C_1v95.
 
-.. list-table:: Lane checks, ``func`` and ``ring`` (top run 24)
+.. list-table:: Lane checks, ``func`` and ``ring`` (top run 29)
    :header-rows: 1
 
    * - Check
@@ -222,22 +226,22 @@ them.
      - Slack
    * - Setup
      - ss_100C_1v60
-     - 3.649 to 4.360 ns (late)
-     - +4.409 ns at ``lane_data[0]``
+     - 3.441 to 4.098 ns (late)
+     - +4.660 ns at ``lane_data[0]``
    * - Hold
      - ss_100C_1v60
-     - 3.298 to 3.941 ns (early)
-     - +3.577 ns at ``lane_data[12]``
+     - 3.109 to 3.704 ns (early)
+     - +3.362 ns at ``lane_data[34]``
    * - Setup
      - ff_n40C_1v95
-     - 1.315 to 1.575 ns (late)
-     - +8.099 ns at ``lane_data[0]``
+     - 1.252 to 1.489 ns (late)
+     - +8.181 ns at ``lane_data[0]``
    * - Hold
      - ff_n40C_1v95
-     - 1.188 to 1.423 ns (early)
-     - +0.916 ns at ``lane_data[13]``
+     - 1.132 to 1.346 ns (early)
+     - +0.854 ns at ``lane_data[34]``
 
-At tt_025C_1v80 the same run gives +6.988 ns of setup and +1.700 ns of hold.
+At tt_025C_1v80 the same run gives +7.146 ns of setup and +1.584 ns of hold.
 Note that the lane setup margin shrinks one for one with any later ``clk``
 insertion at the lane registers, and the hold margin with any earlier one.
 
@@ -266,8 +270,11 @@ inside the budgets.
 
 The flat figures are the external delays at the partitions' pins, counted the
 same way as the budgets. Each is the worst of the four partitions. The
-rebudget run was read at ss_100C_1v60, and the run-24 figures are the worst of
-ss_100C_1v60 and ff_n40C_1v95 (``port_delays.tsv`` of each func session).
+rebudget run was read at ss_100C_1v60, and the figures of runs 24 and 29 are
+the worst of ss_100C_1v60 and ff_n40C_1v95 (``port_delays.tsv`` of each func
+session). Run 29 (release 1.1) has the split top tree with its delay towards
+the partitions, and every figure still lies inside the budgets, so the
+partition was not rebudgeted again.
 
 .. list-table:: ``colgroup`` budgets against ``clk`` (ns), before (commit 55710a8) and after the rebudget
    :header-rows: 1
@@ -282,6 +289,8 @@ ss_100C_1v60 and ff_n40C_1v95 (``port_delays.tsv`` of each func session).
      - Run 18 earliest
      - Run 24 latest
      - Run 24 earliest
+     - Run 29 latest
+     - Run 29 earliest
    * - ``col_data``, ``col_valid``
      - input
      - 6.1
@@ -292,6 +301,8 @@ ss_100C_1v60 and ff_n40C_1v95 (``port_delays.tsv`` of each func session).
      - -0.437
      - 6.675
      - -0.213
+     - 6.593
+     - -0.295
    * - ``col_ready``
      - output
      - 6.1
@@ -302,6 +313,8 @@ ss_100C_1v60 and ff_n40C_1v95 (``port_delays.tsv`` of each func session).
      - 0.606
      - 6.733
      - 0.138
+     - 6.828
+     - 0.150
    * - ``word_data``, ``word_valid``, ``word_first``
      - output
      - 4.0
@@ -312,6 +325,8 @@ ss_100C_1v60 and ff_n40C_1v95 (``port_delays.tsv`` of each func session).
      - -0.873
      - 5.452
      - -0.759
+     - 5.677
+     - -0.445
    * - ``word_hold``
      - input
      - 3.0
@@ -322,6 +337,8 @@ ss_100C_1v60 and ff_n40C_1v95 (``port_delays.tsv`` of each func session).
      - -0.372
      - 2.058
      - 0.237
+     - 1.592
+     - 0.092
    * - ``bunch_count``, ``bunch_locked``
      - input
      - 4.0
@@ -332,12 +349,16 @@ ss_100C_1v60 and ff_n40C_1v95 (``port_delays.tsv`` of each func session).
      - -0.530
      - 1.337
      - -0.080
+     - 1.024
+     - -0.278
    * - ``test_mode``, ``scan_en``, ``scan_in``
      - input
      - 4.0
      - 4.0
      - 0.0
      - 0.0
+     -
+     -
      -
      -
      -
@@ -352,12 +373,14 @@ ss_100C_1v60 and ff_n40C_1v95 (``port_delays.tsv`` of each func session).
      -
      -
      -
+     -
+     -
 
 The column inputs are the hold case of the Design review. At the routed top
-they arrive no earlier than -0.213 ns against the -0.5 ns budget that the
-partition was repaired against, and the top's sign-off run on top run 24 gives
-their worst hold slack as +0.657 ns at ff_n40C_1v95 (``col_data[2163]`` into
-``u_colgroup_3``).
+they arrive no earlier than -0.295 ns (run 29) against the -0.5 ns budget that
+the partition was repaired against, and the top's sign-off run on top run 29
+gives their worst hold slack as +0.544 ns at ff_n40C_1v95 (``col_data[435]``
+into ``u_colgroup_0``).
 
 The ring ports keep 45.0 ns and 0.0 ns against ``ring_clk``, and in shift mode
 every data and scan port has 0.0 to 15.0 ns against ``test_clk``. Both resets
@@ -411,10 +434,11 @@ with ``test_mode`` and ``scan_en`` high. In test mode the reset synchronizers
 pass ``rst_n`` and ``rst_ring_n`` straight through and the clock muxes select
 ``test_clk``.
 
-The top's sign-off run on top run 24 meets shift timing at every corner. Its
-least margin is the output hold at ``scan_out[1]``, +0.120 ns at ff_n40C_1v95
-and +0.583 ns at ss_100C_1v60, against the 0.0 ns minimum output delay of the
-shift constraints.
+The top's sign-off run on top run 29 meets shift timing at every corner. The
+output hold at ``scan_out[1]`` is +0.391 ns at ff_n40C_1v95 (+0.120 ns in top
+run 24), against the 0.0 ns minimum output delay of the shift constraints, and
+the least shift hold of the top is +0.098 ns at the first stage of the status
+request synchronizer in its ring segment.
 
 Supplies
 --------

@@ -391,7 +391,7 @@ last column gives the tool's lines, the cause and the fix.
      - 325,812
      - ``quokka_eoc/route.rst``, ``release.rst``, ``flat_timing.rst``
    * - quokka_eoc
-     - 25 (tree step of e9ec159, heavy tree nets split; ECO list of v1.0), sign-off
+     - 25 (tree step of e9ec159, heavy tree nets split; ECO list of release 1.0), sign-off
      - GDS, full ``signoff run`` (FAIL: clock-pin slew 150.26 ps at five pins)
      - +0.636 (ss)
      - 0
@@ -421,7 +421,7 @@ last column gives the tool's lines, the cause and the fix.
      - 326,250
      - ``quokka_eoc/clock_tree.rst``
    * - both
-     - release (fresh clone of ``v1.0``, ``make signoff`` from an empty build)
+     - release 1.0 (fresh clone at 8036c5b, ``make signoff`` from an empty build)
      - GDS, both ``signoff run``\ s and ``--release`` (PASS), own checks (PASS)
      - +0.063 partition, +0.592 top (ss)
      - 0
@@ -430,3 +430,23 @@ last column gives the tool's lines, the cause and the fix.
      - 0
      - 211,151 partition, 325,812 top
      - ``make_signoff.rst``, ``release.rst``, ``flat_timing.rst``
+   * - quokka_eoc
+     - 28 (889a8e3, split tree delayed to the partitions, computed clock ECO), sign-off
+     - GDS, full ``signoff run`` (FAIL: shift hold -0.013 ns at ``config_word[20]``, ff; record)
+     - +0.383 (ss)
+     - 0
+     - -0.013 (ff, shift)
+     - 0
+     - 0
+     - 325,252
+     - ``quokka_eoc/clock_tree.rst``
+   * - quokka_eoc
+     - 29 (4884a9c, ECO hold repair at register inputs), sign-off
+     - GDS, full ``signoff run`` (PASS but the record of release 1.0's figures); flat timing PASS
+     - +0.383 (ss)
+     - 0
+     - +0.098 (ff, shift)
+     - 0
+     - 0
+     - 325,260
+     - ``quokka_eoc/clock_tree.rst``

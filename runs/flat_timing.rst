@@ -5,7 +5,7 @@ Flat timing of the release
 parasitics of their sign-off runs as one design, with the partition's netlist
 and SPEF placed at each of its four instances, and times it with each mode's
 constraints at ss_100C_1v60 and ff_n40C_1v95. The figures below come from the
-release run of 2026-12-25 (fresh clone of ``v1.0``, partition run 9 and top
+release run of 2026-12-25 (fresh clone at 8036c5b, partition run 9 and top
 run 24, ``runs/release.rst``). ``make handoff`` copies the full reports into
 ``build/handoff/flat/``.
 

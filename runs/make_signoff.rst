@@ -4,8 +4,8 @@ make signoff from an empty build
 Release run of 2026-12-25, uninterrupted
 ----------------------------------------
 
-``make signoff`` was started at 03:42 UTC in a fresh clone of tag ``v1.0``
-(commit 8036c5b, whose build inputs are those of c99b721), with an empty
+``make signoff`` was started at 03:42 UTC in a fresh clone at commit 8036c5b (release 1.0,
+whose build inputs are those of c99b721), with an empty
 ``build/`` folder, an empty HOME and only ``PATH``, ``PDK_ROOT``,
 ``FLOW_HOME``, ``PDK`` and ``PYTHON_EXE`` in the environment. It ran at
 ``nice`` 5 with 4 threads for every step and 8 for detailed routing, and no

@@ -1,20 +1,140 @@
-Release record
-==============
+Release records
+===============
 
-This record stands for release 1.0 of Quokka-EOC to chip integration. Every
-entry is filled from the release run below and from nothing else. Figures from
+Each release is named by its commit, and ``git checkout COMMIT`` in a fresh
+clone followed by ``make signoff`` rebuilds it. Every entry of a release's
+record is filled from its release run and from nothing else. Figures from
 earlier runs are in the run records they came from.
 
-Release commit
---------------
+Release 1.1
+-----------
+
+Release 1.1 changes the top's clock tree and its clock ECO stage. RTL, model,
+testbench and the partition's flow inputs are those of release 1.0, and the
+testbench equals the locked copy. Its build inputs are those of commit
+4884a9c.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Tag
-     - ``v1.0`` on commit 8036c5b
+   * - Release commit
+     - 4884a9c
+   * - Changes against release 1.0
+     - the top's tree hook (split nets, delay towards the partitions, ring
+       tree aligned in shift), the computed clock ECO stage and its second
+       pass, script style, ``MAX_REPAIR_ANTENNAS_ITER_DRT`` dropped from both
+       ``config.mk``
+   * - RTL freeze commit
+     - ``fa859cd``
+
+Figures
+~~~~~~~
+
+Release 1.0 is top run 24 on partition run 9, read from its release run.
+Release 1.1 is top run 29 on partition run 9, read from the development
+folder's ``signoff run`` and flat timing of that run (``--out
+build/signoff-r29``, ``build/flat/r29``). The clean run below rebuilds it. All
+figures are at ss_100C_1v60 unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or aim
+     - Release 1.0
+     - Release 1.1
+   * - Flat main-clock insertion, latest flop
+     - 5.5 ns, aim 5.2 ns
+     - 5.491 ns
+     - 4.895 ns
+   * - Flops later than 5.2 ns, flat
+     - aim 0
+     - 469
+     - 0
+   * - ``clk`` port skew, func / ring
+     - 0.5 ns, aim 0.4 ns
+     - 0.342 / 0.342 ns
+     - 0.225 / 0.095 ns
+   * - ``test_clk`` port skew, shift
+     - 1.5 ns, aim 1.2 ns
+     - 1.413 ns
+     - 1.019 ns
+   * - Clock-pin slew, tt_025C_1v80, top / partition
+     - 150 ps, aim 140 ps
+     - 147.99 / 125.9 ps
+     - 133.46 / 125.9 ps
+   * - Top setup / hold, worst of every mode
+     - 0 ns
+     - +0.592 / +0.120 ns
+     - +0.383 / +0.098 ns
+   * - Partition setup / hold
+     - 0 ns
+     - +0.063 / +0.029 ns
+     - the same partition
+   * - Flat timing, six sessions
+     - every session passes
+     - PASS, least hold +0.031 ns (shift, ff)
+     - PASS, least hold +0.009 ns (shift, ff)
+   * - Top less partition flop mean, flat
+     - -0.3 to +0.3 ns
+     - +0.40 ns
+     - -0.02 ns
+   * - Bunch inputs, earliest external delay
+     - budget -0.6 ns
+     - -0.080 ns
+     - -0.278 ns
+   * - Column inputs, earliest / top hold at ff
+     - budget -0.5 ns / 0 ns
+     - -0.213 / +0.657 ns
+     - -0.295 / +0.544 ns
+   * - Lane setup (ss) / hold (ff)
+     - 0 ns
+     - +4.409 / +0.916 ns
+     - +4.660 / +0.854 ns
+   * - Top clock power, workload, tt_025C_1v80
+     -
+     - 9.94 mW
+     - 10.24 mW
+   * - Strip power, workload
+     -
+     - 129.6 mW
+     - 129.9 mW
+
+Release run
+~~~~~~~~~~~
+
+The release run is one ``make signoff`` in a fresh clone at 4884a9c beside
+the development checkout, so that the lock check finds the locked limits, with
+an empty ``build/`` folder, an empty HOME and only ``PATH``, ``PDK_ROOT``,
+``FLOW_HOME``, ``PDK`` and ``PYTHON_EXE`` in the environment, at ``nice`` 5,
+followed by ``make handoff`` and ``signoff run --release --record`` on both
+levels in the same clone::
+
+   git clone REPOSITORY quokka-eoc && cd quokka-eoc && git checkout 4884a9c
+   HOME=$(mktemp -d) make signoff > make_signoff.log 2>&1
+   make handoff > make_handoff.log 2>&1
+   signoff run signoff/colgroup.toml --release --record -j 4 --out build/release/colgroup
+   signoff run signoff/quokka_eoc.toml --release --record -j 4 --out build/release/quokka_eoc
+
+The run started at 19:00 UTC on 2026-12-25. Its result is not yet entered
+here.
+
+
+Release 1.0
+-----------
+
+Release commit
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Release commit
+     - 8036c5b
    * - Build inputs
      - those of commit c99b721. The commits between c99b721 and 8036c5b
        change only records and documents
@@ -26,14 +146,14 @@ Release commit
      - none
 
 Release run
------------
+~~~~~~~~~~~
 
-The release stands on one ``make signoff`` in a fresh clone of the tag, with
+The release stands on one ``make signoff`` in a fresh clone at the release commit, with
 an empty ``build/`` folder and an empty HOME, followed by ``make handoff`` and
 ``signoff run --release`` on both levels in the same clone, with no file
 changed in between::
 
-   git clone REPOSITORY quokka-eoc && cd quokka-eoc && git checkout v1.0
+   git clone REPOSITORY quokka-eoc && cd quokka-eoc && git checkout 8036c5b
    HOME=$(mktemp -d) make signoff > make_signoff.log 2>&1
    make handoff > make_handoff.log 2>&1
    signoff run signoff/colgroup.toml --release -j 4 --out build/release/colgroup
@@ -83,7 +203,7 @@ in SIGNOFF PASS and every script below passes. Otherwise a release goes out
 from the best routed database, and the README says that it is not signed off.
 
 Own scripts
------------
+~~~~~~~~~~~
 
 ``make signoff`` runs the first four after both ``signoff run``\ s. ``make
 handoff`` runs after it.
@@ -117,7 +237,7 @@ handoff`` runs after it.
      - 31 files and the flat timing reports, 366 MB, manifest of 129 lines naming commit 8036c5b with no tracked file modified
 
 Lane interface
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 The Integration notes list the lane checks. Take the slacks from the top's
 sign-off run and the launch insertion from the flat timing run, in ``func``
@@ -159,7 +279,7 @@ nothing, because ``test_mode`` holds the lanes at zero, and it printed nothing.
      - as in func
 
 Hand-off script on bad inputs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``make handoff`` was run on 2026-12-24 on copies of that day's data in a
 scratch build folder: the routed partition of ``make signoff`` from an empty
@@ -191,7 +311,7 @@ and ``ref_clk``, because ``clk`` starts inside the top. The manifest counts
 these arcs for every Liberty of both levels.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` on both levels in the release clone, after ``make
 handoff``:
@@ -207,7 +327,7 @@ handoff``:
      - ``SIGNOFF PASS quokka_eoc: 30 passed; not applicable: lock, frozen, rebuilt, faults``
 
 Not run
--------
+~~~~~~~
 
 The release run left out the following, or could not run it. A check that
 could not run counts as failed.

@@ -501,5 +501,162 @@ tree. Bringing the insertion down in a form that keeps those budgets needs the
 top's main tree delayed towards the partitions' mean after the split (as the
 ring tree is delayed towards the main tree), or the partitions' trunks made
 earlier, and then a new check of every budget in ``doc/integration.rst``.
-Neither was tried in this session.
+Neither was tried in that session. Top runs 28 and 29 below do the first.
 
+
+Aligned split tree and computed clock ECO (top runs 28 and 29)
+---------------------------------------------------------------
+
+Runs 28 and 29 keep the split of runs 25 to 27 and remove the offset that it
+left between the levels. Both start from the placement of the release (the same
+synthesis, floorplan and placement, whose stage hashes match) and the partition
+of run 9.
+
+Cause and choice
+~~~~~~~~~~~~~~~~
+
+After the split the top's registers came 0.72 ns before the partitions' in the
+tree step's estimate at ss_100C_1v60 (the partitions' clock pins plus the middle
+of the view's internal insertion, 4.104 ns). Two ways close that gap. The
+partitions' trunks could be made earlier, but they already run one
+``clkbuf_16`` for about every 0.9 mm of wire from the mux at 0.41 ns to the pins
+at 1.53 to 2.13 ns, so only wider trunk wires or more repeaters could win time,
+at most a few tenths of a nanosecond, which is less than the gap. A delay cell
+ahead of the top's tree costs the top's flops its own delay, but the latest top
+flop after the split (4.023 ns in run 25) lies below the partitions' latest
+(pin plus the view's 2.34 ns, about 4.47 ns), so the delay adds nothing to the
+flat insertion as long as the top stays under the partitions. The tree hook
+therefore delays the main tree.
+
+Tree step
+~~~~~~~~~
+
+``flow/quokka_eoc/cts_post.tcl`` now runs, after the branch buffers are moved:
+
+1. the split of every ``clk`` tree net over 0.4 ns of slew (18 of 18 nets),
+2. delay cells between the main mux and the tree, trunks aside, until the mean
+   of the top's ``clk`` registers is within 0.3 ns of the partitions' (one
+   ``clkdlybuf4s25_2``, 0.719 ns to 0.147 ns),
+3. delay cells ahead of the ring tree until its registers' mean is within
+   0.3 ns of the main tree's in shift mode, timed with a probe clock on the
+   ``test_clk`` port and ``test_mode`` at 1 (one ``clkdlybuf4s50_2`` and one
+   ``clkdlybuf4s25_2``, 1.469 ns to 0.055 ns). The release aligned the ring
+   tree in the functional estimate, where ``test_clk``'s longer way to the main
+   mux (about 0.55 ns at ss) does not show, and its ring segment's port
+   registers came 1.41 ns before the mean in shift.
+4. the port registers' alignment against the mean of every main-tree register,
+   which is what the port budgets count from (before, against the port
+   registers' own mean). The port registers are now found along enabled timing
+   arcs from the command and scan inputs and back from the scan outputs. The
+   earlier path search from the scan inputs did not end in 40 minutes with
+   ``scan_en`` free, and it had missed the chain-0 tail. Five registers got a
+   delay cell, and 18 (17 of ``bunch_number`` and ``write_data[19]``) their
+   clock from above their leaf buffer, which put the 25 port registers at
+   3.740 to 4.112 ns about a tree mean of 3.956 ns.
+
+The top's ``clk`` flops in the same estimate (``4_cts.odb``, func constraints
+without derate, ss_100C_1v60)::
+
+   Tree step                 flops  earliest  latest  mean   later than 4.4 ns
+   release (run 24)          4259   3.301     5.037   4.081  926
+   run 28                    4259   3.094     4.376   3.768  0
+
+The flow's own report after the tree step gives setup +0.502 ns and hold
++0.051 ns with 163 hold buffers, and after global routing +0.216 ns and
++0.202 ns. Detailed routing ended with zero markers after the antenna rounds.
+
+Clock ECO computed from the run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage no longer reads a list. ``flow/quokka_eoc/clock_eco_extract.tcl``
+extracts the routed top at the three corners, ``clock_eco_measure.tcl`` times
+each mode at each corner in a session of its own, and ``clock_eco.tcl`` reads
+the nine reports and decides the edits (``doc/floorplan.rst``, Clock
+structure). On the routed database of release run 23, whose sign-off the
+release's hand list had fixed, the stage found the same two registers without
+being told: ``bits[123]_reg`` 0.700 ns early for ``clk`` (sign-off 0.701 ns)
+and ``config_request_reg`` 1.891 ns early for ``test_clk`` in shift (sign-off
+1.893 ns). A first version of the measurement, which also counted clock-gate
+pins as clock pins, made 24 edits there and routed them with zero markers and
+no antenna violation.
+
+Run 28 (commit 889a8e3) found no port register outside its window and
+repaired three leaves over 135 ps at tt_025C_1v80 (139.4, 149.8 and 147.1 ps):
+each lost its dummy load, and the two more than 5 ps over were split. Its
+``signoff run`` failed one item besides the record: shift hold at
+ff_n40C_1v95 from ``shadow_register[20]`` to ``config_word[20]`` in the top's
+ring segment, -0.013 ns. That path goes from the ring tree to the main tree,
+and the ring tree's new delay in shift took it from the release's margin. The
+flow's repair times shift with a stand-in clock on the clock sources, which
+does not see that delay. Run 29 (commit 4884a9c) adds hold repair at every
+register input to the ECO stage: an input under 0.05 ns at ff_n40C_1v95 in
+any mode gets the smaller hold delay that leaves it 0.05 ns more, where setup
+at ss_100C_1v60 keeps 0.1 ns. On run 28's routed database it gave
+``config_word[20]_reg/D`` a ``dlygate4sd1_1`` (-0.005 ns in its own
+extraction), besides the same three leaves::
+
+   clock eco: u_ring_controller/u_ring_segment/config_word[20]_reg/D hold -0.005 ns, sky130_fd_sc_hd__dlygate4sd1_1
+   clock eco: leaf clkbuf_leaf_64_clk drives 8 pins up to 149.8 ps
+   clock eco: clkbuf_leaf_64_clk loses 1 dummy loads
+   clock eco: clkbuf_leaf_64_clk split, 6 of 11 pins to clkbuf_leaf_64_clk_split
+   clock eco: 4 edits, written to .../5_route.odb
+
+The stage's second pass on its own output (``make quokka_eoc-eco-again``)
+found nothing to change on run 28 and on run 29 (``clock eco: 0 edits``). The
+stage and the check were seen to fail on bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - A skew report without its ``end`` line
+     - ``clock eco: .../func_ss_100C_1v60.txt has no end line``, exit 1, no database written
+   * - A port register that is not in the database (``bits[923]_reg``)
+     - ``clock eco: no pin u_merge_unit/u_trigger_store/bits[923]_reg/CLK``, exit 1, no database written
+   * - The second-pass check on the routed database before the ECO
+     - ``quokka_eoc-eco-again: the second pass changed the design`` (3 edits), exit 1
+
+Sign-off
+~~~~~~~~
+
+``signoff run`` on run 29 (development folder, ``--out build/signoff-r29``)
+passed every check but the record, whose figures are those of release 1.0 in
+``runs/signoff.csv``. Flat timing on run 29 and partition run 9 passed all six
+sessions. Release 1.0 is run 24, with the same partition::
+
+   Figure                                       run 24      run 28      run 29
+   setup, worst (ss)                            +0.592 ns   +0.383 ns   +0.383 ns
+   hold, worst (ff)                             +0.120 ns   -0.013 ns   +0.098 ns
+   clk port skew, func (ss, limit 0.5 ns)       0.342 ns    0.226 ns    0.225 ns
+   clk port skew, ring (ss)                     0.342 ns    0.095 ns    0.095 ns
+   test_clk port skew, shift (limit 1.5 ns)     1.413 ns    1.019 ns    1.019 ns
+   clock-pin slew, tt (limit 150 ps)            147.99 ps   133.46 ps   133.46 ps
+   clk mean arrival at the registers (ss)       4.325 ns    3.884 ns    3.884 ns
+   flat main-clock insertion (ss, limit 5.5)    5.491 ns    -           4.895 ns
+   flops later than 5.2 ns, flat (ss)           469         -           0
+   top less partition flop mean, flat (ss)      +0.40 ns    -           -0.02 ns
+   bunch inputs, earliest delay (budget -0.6)   -0.080 ns   -           -0.278 ns
+   flat hold, shift (ff)                        +0.031 ns   -           +0.009 ns
+   clock power, top, workload (tt)              9.94 mW     10.24 mW    10.24 mW
+
+The split, the delay cells and the ECO's leaf splits cost 0.30 mW of clock
+power at the top (3%), out of 129.9 mW for the whole strip. The top's worst
+setup path is the same as in run 24 (head engine 0's ``front[0]`` to the
+merge unit's ``marked_start_held[0][6]``), 0.21 ns shorter of slack, since the
+split put the two registers on different branches of the new tree. The cause
+was not traced further. The least flat hold
+in shift, +0.009 ns at ff_n40C_1v95, lies inside partition 3's ring segment
+(``status_holding[2]`` to ``status_register[2]``), between the partition's
+``clk`` and ``ring_clk`` pins, which the top's trunks feed. It was +0.031 ns
+in run 24, and the top's ECO cannot reach it.
+
+
+Not done or unchecked
+~~~~~~~~~~~~~~~~~~~~~
+
+- The ECO's delays of its cells are Liberty table values at one load and slew,
+  not a timing of the edited database. The second pass is what checks them.
+- The hold repair covers register inputs. Macro inputs keep the flow's repair.
+- The own extraction read hold at ``config_word[20]`` 8 ps more optimistic
+  than sign-off's, which the 0.05 ns hold margin covers.

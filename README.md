@@ -10,67 +10,58 @@ and the serializer macro, and four copies of the hardened partition `colgroup`.
 
 ![Routed top: four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
 
-**Status: both levels are signed off.** The RTL was frozen at commit
-`fa859cd`, and two partition changes for routing followed (`doc/specification.rst`,
-RTL freeze). The partition `colgroup` passes its `signoff run` (SIGNOFF PASS,
-recorded in `runs/signoff.csv`) with the flow of commit `08305f9`: no router
-marker, DRC and LVS clean, no antenna violation, setup +0.063 ns and hold
-+0.029 ns (`runs/colgroup/detailed_route.rst`, run 9). The top `quokka_eoc`
-passes its `signoff run --record` (SIGNOFF PASS) on run 24, built with the
-flow of commit `19c49cd` on that partition's views: setup +0.592 ns, hold
-+0.120 ns, antennas, slew, port skew and clock slew within their limits, no
-router marker, DRC and LVS clean (`runs/quokka_eoc/route.rst`). Run 24 is run
-23's routed database after the clock ECO stage, which `make quokka_eoc-final`
-runs between detailed routing and the final stage.
+**Status: release 1.1 is built at commit `4884a9c`; its clean `make signoff`
+is recorded in `runs/release.rst`.** The RTL was frozen at commit `fa859cd`,
+and two partition changes for routing followed (`doc/specification.rst`, RTL
+freeze). Release 1.1 keeps the RTL, testbench and partition of release 1.0 and
+changes the top's clock tree and clock ECO stage. The top's tree splits its
+heavy nets and is delayed to arrive with the partitions' registers, and the
+ECO stage now finds its own work on the routed top from its own extraction and
+timing of every mode (`doc/floorplan.rst`, Clock structure). In the
+development folder, top run 29 on partition run 9 passed every check of its
+`signoff run` but the record, which still held release 1.0's figures, and
+flat timing passed all six sessions: setup +0.383 ns, hold +0.098 ns, `clk`
+port skew 0.225 ns, `test_clk` port skew 1.019 ns, clock-pin slew 133.46 ps,
+and 4.895 ns of flat main-clock insertion (`runs/quokka_eoc/clock_tree.rst`,
+top runs 28 and 29). The partition `colgroup` is run 9, signed off with the
+flow of commit `08305f9` (`runs/colgroup/detailed_route.rst`).
 
-Release 1.0 is tagged `v1.0` (commit `8036c5b`, with the build inputs of
-commit `c99b721`). In a fresh clone of the tag with an empty build folder,
-one uninterrupted `make signoff` ended with `make signoff: every step passed`
-in 2 h 21 min, and `make handoff` and `signoff run --release` on both levels
-passed after it (`runs/release.rst`). Its netlists are identical to those of
-partition run 9 and top run 24. To rebuild it:
+Each release is named by its commit. To rebuild one, check it out in a fresh
+clone with an empty build folder:
 
-    git clone REPOSITORY quokka-eoc && cd quokka-eoc && git checkout v1.0
+    git clone REPOSITORY quokka-eoc && cd quokka-eoc && git checkout 4884a9c
     make signoff && make handoff
 
+Release 1.0 is commit `8036c5b` (build inputs of commit `c99b721`, top run 24
+on partition run 9). Its clean `make signoff` ended with `make signoff: every
+step passed` in 2 h 21 min, and `make handoff` and `signoff run --release` on
+both levels passed after it (`runs/release.rst`). `git checkout 8036c5b`
+rebuilds it the same way.
+
 With 8 threads for detailed routing and 4 for the rest, the partition takes
-about 50 min to its views and the top about 45 min to GDS, followed by both
+about 50 min to its views and the top about 50 min to GDS, followed by both
 sign-off runs and the own checks.
 
 ### Weak points
 
-- Four figures sit close to their limits: flat main-clock insertion 5.491 ns
-  (limit 5.5 ns, at a hit buffer's read register), port skew for `test_clk`
-  in shift 1.413 ns (limit 1.5 ns), clock-pin slew 147.99 ps (limit 150 ps),
-  and the top's hold +0.120 ns at ff_n40C_1v95 in shift.
-- The ECO stage's list (`flow/quokka_eoc/clock_eco.txt`) names two registers
-  from run 23's figures. The tree step's own port-register alignment did not
-  find the chain-0 tail register and does not align the ring tree's port
-  registers, so a changed placement needs the list renewed.
+- The least flat hold is +0.009 ns in shift at ff_n40C_1v95, inside
+  partition 3's ring segment (`status_holding[2]` to `status_register[2]`),
+  between the partition's `clk` and `ring_clk` pins. Release 1.0 had
+  +0.031 ns there. The top's ECO cannot reach a path inside a partition, and
+  the top's trunks were not changed for it.
+- The top's worst setup is +0.383 ns (+0.592 ns in release 1.0) on the same
+  path in the merge unit, whose two registers now sit on different branches of
+  the split tree. The cause was not traced further.
+- `config_request_reg` in the top's ring segment sits 0.81 ns before the mean
+  of the ring tree (limit 3 ns) and sets the `test_clk` port skew of 1.019 ns
+  in shift. It is within the aim of 1.2 ns, and the ECO leaves it.
+- The ECO stage takes its cells' delays from Liberty tables at one load and
+  slew, and its own extraction read one hold 8 ps more optimistic than
+  sign-off's. Its second pass (`make quokka_eoc-eco-again`) is what checks
+  the result, and its hold margin of 0.05 ns covers the difference seen.
 - The top's timing rests on the SRAMs' typical-only view with 10% derates.
-- The flow aims at 5.2 ns of main-clock insertion so that the limit holds
-  from run to run. Run 24 misses that aim at 469 flops (head engine 2, the
-  read registers of hit buffers 2 and 3, event queue 1), since the branch
-  buffers that run 23 moved to meet the clock-pin slew limit lengthened those
-  paths (`doc/floorplan.rst`, Insertion budget). Four loaded tree levels
-  above the clock gates take 3.3 ns of it (`runs/quokka_eoc/clock_tree.rst`,
-  Insertion of top run 24). Top runs 25 to 27 split those nets and met the
-  aim (flat latest flop 4.778 ns, inside a partition), but the top's
-  registers then ran about 1 ns ahead of the partitions' at ss_100C_1v60.
-  The bunch inputs' earliest arrival fell outside the partition's -0.6 ns
-  budget (-0.963 ns), so the change was reverted. Delaying the top's main
-  tree towards the partitions' mean would be the next step
-  (`runs/quokka_eoc/clock_tree.rst`, Split tree nets, top runs 25 to 27).
-- Run 24 was made in the development folder by calling the ECO script and the
-  final stage by hand on a copy of run 23's folder. The clean `make signoff`
-  of the release rebuilt it with an identical netlist.
-- Some scripts keep procs that serve one call, variables set far from their
-  first use, and the 1000 database units per micron of sky130hd written as a
-  constant (`flow/quokka_eoc/route_pre.tcl`, `checks/floorplan_check.py`).
-  `MAX_REPAIR_ANTENNAS_ITER_DRT` in both levels' `config.mk` has no effect,
-  because the route stages pass `SKIP_ANTENNA_REPAIR_POST_DRT=1` and run the
-  project's own antenna rounds. They were not changed after the release,
-  because a change of code would need both levels built and signed off again.
+- The tree hook takes 18 port registers off their leaf buffers, 17 of them the
+  command decoder's `bunch_number`, which then hang on a branch net.
 - The mutant survivor at the top (`late_pending` never reset) is proved
   equivalent by the project's own check (`make late-pending-equivalence`,
   SBY k-induction on the counters' cone of the merge unit). The proof keeps
@@ -78,17 +69,20 @@ sign-off runs and the own checks.
   fan-out assertions in the script and a written argument
   (`checks/README.rst`, `runs/mutants.rst`). The sign-off's own mutant proof
   did not finish, so its figure still counts the mutant as a survivor.
+- Some hook scripts keep procs that a loop calls once for each object
+  (`outside_macros` in the top's tree hook), which the style of the project
+  allows as repeated work.
 
 ## Targets
 
 The partition's figures come from its `signoff run --record` of 2026-12-24
 (SIGNOFF PASS), on run 9 of `runs/colgroup/detailed_route.rst`, built with the
-flow of commit `08305f9`. The top's come from its `signoff run --record` of
-2026-12-25 (SIGNOFF PASS) on run 24 (`runs/quokka_eoc/route.rst`), built with
-the flow of commit `19c49cd` on that partition's views, and `make own-checks`
-ran on those outputs (`runs/checks.rst`). The top's timing rests on the SRAMs'
-typical-only model and the partition's Liberty views, so its figures are
-estimates in that sense.
+flow of commit `08305f9`. The top's come from its `signoff run` on run 29
+(`runs/quokka_eoc/clock_tree.rst`, top runs 28 and 29), built with the flow of
+commit `4884a9c` on that partition's views, and from flat timing and the IR
+total on those outputs. The top's timing rests on the SRAMs' typical-only
+model and the partition's Liberty views, so its figures are estimates in that
+sense. The aims of release 1.1 are the project's own margins, not limits.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -99,20 +93,21 @@ estimates in that sense.
 | Partition starting utilization | 50% | 50% (84 rows, 1565.38 x 233.92 um) | floorplan generator | met |
 | Top starting utilization | 45% | 45% (6340 x 946.56 um) | floorplan generator | met |
 | Channels between partitions | 20 um | 19.32 to 19.78 um | floorplan check | met |
-| Setup, func and ring, ss, extracted | 0 ns | partition +0.063 ns, top +0.592 ns | both sign-off runs | met |
-| Hold, func and ring, every corner, extracted | 0 ns | partition +0.029 ns, top +0.139 ns (ff) | both sign-off runs | met |
-| Shift mode, extracted | 0 ns | partition hold +0.050 ns (ff); top hold +0.120 ns (ff), setup +3.44 ns | both sign-off runs | met |
-| Port skew at the port registers | 0.3 ns (0.5 ns with macros; 1.5 ns for test_clk) | partition 0.181 ns; top 0.342 ns (clk), 1.413 ns (test_clk in shift) | both sign-off runs | met |
-| Clock-pin slew, tt | 150 ps | partition 125.9 ps; top 147.99 ps | both sign-off runs | met |
+| Setup, func and ring, ss, extracted | 0 ns | partition +0.063 ns, top +0.383 ns | both sign-off runs | met |
+| Hold, func and ring, every corner, extracted | 0 ns | partition +0.029 ns, top +0.165 ns (ff) | both sign-off runs | met |
+| Shift mode, extracted | 0 ns | partition hold +0.050 ns (ff); top hold +0.098 ns (ff), setup +3.632 ns | both sign-off runs | met |
+| Port skew at the port registers | 0.3 ns (0.5 ns with macros; 1.5 ns for test_clk) | partition 0.181 ns; top 0.225 ns (clk, func), 0.095 ns (clk, ring), 1.019 ns (test_clk in shift) | both sign-off runs | met |
+| Port skew, aim of release 1.1 | 0.4 ns (clk), 1.2 ns (test_clk) | top 0.225 ns, 1.019 ns | top sign-off run | met |
+| Clock-pin slew, tt | 150 ps (aim 140 ps) | partition 125.9 ps; top 133.46 ps | both sign-off runs | met, aim met |
 | Routing markers | 0 | partition 0; top 0 | both sign-off runs | met |
 | Antennas | clean | partition clean; top clean | both sign-off runs | met |
 | LVS | clean | partition clean; top clean | both sign-off runs | met |
 | DRC | clean | partition clean; top clean | both sign-off runs | met |
 | Slew and load, ss | 1.5 ns | partition met (worst 1.388 ns); top met | both sign-off runs | met |
 | Supply grid and IR | 1% partition, 2% top | partition 0.007%; top 0.778% (VPWR), 0.786% with the partition's added by `make ir-total` | both sign-off runs, `make ir-total` | met |
-| Main-clock insertion to any flop, flat | 5.5 ns | 5.491 ns at ss_100C_1v60 at a hit buffer's read register (partitions 4.716 ns) | `make flat-timing`, `runs/checks.rst` | met |
-| Flat timing across both levels, extracted | 0 ns | every mode passes: func and ring setup +0.072 ns (ss), hold +0.053 ns (ff); shift setup +1.855 ns (ss), hold +0.031 ns (ff) | `make flat-timing`, `runs/checks.rst` | met |
-| Power, workload | | partition 9.45 mW; top with four partitions 129.6 mW | both sign-off runs | |
+| Main-clock insertion to any flop, flat | 5.5 ns (aim 5.2 ns) | 4.895 ns at ss_100C_1v60 at a hit-buffer writer's register (partitions 4.683 ns), no flop over 5.2 ns | `make flat-timing` on run 29 | met, aim met |
+| Flat timing across both levels, extracted | 0 ns | every mode passes: func and ring setup +0.072 ns (ss), hold +0.053 ns (ff); shift setup +1.927 ns (ss), hold +0.009 ns (ff) | `make flat-timing` on run 29 | met |
+| Power, workload | | partition 9.45 mW; top with four partitions 129.9 mW, of which the top's clock 10.24 mW (9.94 mW in release 1.0) | both sign-off runs | |
 | Scan shift through all ten chains | pass | pass on the final netlists of both levels (2,177 flops a chain) | `make scan-check` | met |
 | No unknown control output after reset | pass | pass | `make four-state-check` | met |
 | Mutants, all / control | | partition 100% / 95%, top 96.7% / 100% (the survivor: `late_pending` in the merge unit never reset, proved equivalent by `make late-pending-equivalence`) | both sign-off runs; the project's proof | met |
@@ -176,10 +171,7 @@ run shared the machine.
 | `make arbiter-equivalence`, `make late-pending-equivalence` | The project's own proofs on the RTL (arbiter ranking, the top's surviving mutant) |
 | `make scan-check`, `make four-state-check`, `make flat-timing`, `make ir-total` | The project's own checks on the final data |
 
-`make signoff` last ran from an empty build folder in fresh clones of `v1.0`
-and of commit `67695ed` on 2026-12-25, and both ended with `make signoff:
-every step passed` with identical netlists (`runs/make_signoff.rst`,
-`runs/release.rst`). The commits after `67695ed` leave every stage input of
-both flows as it was. They add the late_pending proof to `make signoff`,
-`make own-checks` and CI, change `.ci/run`, records and documents, and
-contain the split-tree attempt of top runs 25 to 27 together with its revert.
+`make signoff` ran from an empty build folder in a fresh clone of release
+1.0 (commit `8036c5b`) on 2026-12-25 and ended with `make signoff: every step
+passed` (`runs/make_signoff.rst`). The run of release 1.1 (commit `4884a9c`)
+is recorded in `runs/release.rst`.
