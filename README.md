@@ -148,9 +148,8 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the partition's flow through global placement with the floorplan, scan
 and supply checks, the partition's placement and its abstract from it, the top's
 synthesis, and `signoff run --early` on both levels. From a clean clone with an
-empty HOME it passed in 16 min 13 s at commit `369e183`, and in 23 min 56 s
-at commit `f026a4b`, which adds the late_pending proof, while a top sign-off
-run shared the machine.
+empty HOME it passed in 14 min 47 s at commit `4884a9c` (release 1.1),
+while the release's clean `make signoff` shared the machine.
 
 | Command | Does |
 |---|---|
