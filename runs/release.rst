@@ -118,9 +118,49 @@ levels in the same clone::
    signoff run signoff/colgroup.toml --release --record -j 4 --out build/release/colgroup
    signoff run signoff/quokka_eoc.toml --release --record -j 4 --out build/release/quokka_eoc
 
-The run started at 19:00 UTC on 2026-12-25. Its result is not yet entered
-here.
+The run of 2026-12-25 followed this procedure without a stop and with no
+file of the clone changed, at ``nice`` 5 with 4 threads for every step and 8
+for detailed routing. CI ran beside it from 19:32 to 19:47.
 
+.. list-table:: ``make signoff`` of 4884a9c
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+     - Result
+   * - Partition to GDS and views
+     - 19:37
+     - netlist and LEF identical to partition run 9
+   * - Partition ``signoff run``, beside the top's flow
+     - 19:49
+     - ``SIGNOFF PASS colgroup: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults``
+   * - Top to GDS (tree step, global and detailed routing, clock ECO with 4 edits, final)
+     - 20:24
+     - netlist identical to top run 29
+   * - Top ``signoff run``
+     - 20:54
+     - ``SIGNOFF FAIL quokka_eoc (not signed off): 30 passed; failed: record``
+   * - Arbiter and late_pending proofs, scan shift, four-state, flat timing, IR total, ECO second pass
+     - 21:05
+     - all PASS; flat timing 6 sessions, 4.895 ns insertion; ``clock eco: 0 edits``
+   * - Whole pass
+     - 21:05 (2:05:52)
+     - ``make signoff: failed: run quokka_eoc``
+   * - ``make handoff``
+     - 21:13
+     - ``HANDOFF PASS``, manifest naming commit 4884a9c with no tracked file modified
+
+The top's only failed check is the record: its figures were compared with
+``runs/signoff.csv`` at 4884a9c, which still held release 1.0's (the first
+item out was ``excepted_endpoints: 3922, recorded as 3912``). The release's
+figures were not recorded in the development folder before the clean run, so
+the clean run itself had to record them. ``signoff run --release --record``
+on both levels in the clone, after ``make handoff``, writes the figures and
+applies the release bars; its result follows.
+
+The two ``signoff run --release --record`` runs were started at 21:14 UTC.
+Until their result is entered here, release 1.1 is not signed off by its
+release run.
 
 Release 1.0
 -----------

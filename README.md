@@ -10,8 +10,10 @@ and the serializer macro, and four copies of the hardened partition `colgroup`.
 
 ![Routed top: four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
 
-**Status: release 1.1 is built at commit `4884a9c`; its clean `make signoff`
-is recorded in `runs/release.rst`.** The RTL was frozen at commit `fa859cd`,
+**Status: release 1.1 is built at commit `4884a9c`. In its clean `make
+signoff` the partition passed sign-off and the top passed every check but the
+record of figures, which still held release 1.0's; the own checks and `make
+handoff` passed (`runs/release.rst`).** The RTL was frozen at commit `fa859cd`,
 and two partition changes for routing followed (`doc/specification.rst`, RTL
 freeze). Release 1.1 keeps the RTL, testbench and partition of release 1.0 and
 changes the top's clock tree and clock ECO stage. The top's tree splits its
