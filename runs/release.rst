@@ -35,7 +35,8 @@ Figures
 Release 1.0 is top run 24 on partition run 9, read from its release run.
 Release 1.1 is top run 29 on partition run 9, read from the development
 folder's ``signoff run`` and flat timing of that run (``--out
-build/signoff-r29``, ``build/flat/r29``). The clean run below rebuilds it. All
+build/signoff-r29``, ``build/flat/r29``). The clean run below rebuilt it with
+identical netlists, and its flat timing and sign-off gave the same figures. All
 figures are at ss_100C_1v60 unless a corner is named.
 
 .. list-table::
@@ -154,13 +155,54 @@ The top's only failed check is the record: its figures were compared with
 ``runs/signoff.csv`` at 4884a9c, which still held release 1.0's (the first
 item out was ``excepted_endpoints: 3922, recorded as 3912``). The release's
 figures were not recorded in the development folder before the clean run, so
-the clean run itself had to record them. ``signoff run --release --record``
-on both levels in the clone, after ``make handoff``, writes the figures and
-applies the release bars; its result follows.
+the clean run itself had to record them. The sign-off tool refuses
+``--release`` and ``--record`` in one run (``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``), so each
+level got a ``--record`` run and then a ``--release`` run in the clone, with
+4 threads for the partition and 8 for the top:
 
-The two ``signoff run --release --record`` runs were started at 21:14 UTC.
-Until their result is entered here, release 1.1 is not signed off by its
-release run.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Ended (UTC)
+     - Last line
+   * - ``colgroup``
+     - ``--record``
+     - 21:42
+     - ``SIGNOFF PASS colgroup: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record``
+   * - ``quokka_eoc``
+     - ``--record``
+     - 21:46
+     - ``SIGNOFF PASS quokka_eoc: 30 passed; not applicable: frozen, rebuilt, faults, record``
+   * - ``colgroup``
+     - ``--release``
+     - 21:54
+     - ``SIGNOFF PASS colgroup: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults``
+   * - ``quokka_eoc``
+     - ``--release``
+     - 22:06
+     - ``SIGNOFF PASS quokka_eoc: 31 passed; not applicable: frozen, rebuilt, faults``
+
+The record changed only the top's rows of ``runs/signoff.csv`` (cell area,
+excepted and timed endpoints, hold and setup slack, power, wire length), and
+that file is committed from the clone. The lock check applied and passed in
+every run, because the clone stood beside the development checkout. No row of
+``signoff/pending`` or ``tb/pending`` is open. Both levels are therefore
+signed off for release 1.1 at commit 4884a9c, with ``runs/signoff.csv`` of the
+record commit.
+
+Not run or open for release 1.1:
+
+* The ``make signoff`` of the clone reports the top as failed, because it ran
+  before the record. The release rests on the ``--release`` runs that
+  followed in the same clone, with no other file changed.
+* No ``[[fault]]`` is listed, so the sign-off's fault check did not apply.
+* The least flat hold is +0.009 ns (shift, ff_n40C_1v95, inside partition 3),
+  and the top's worst setup +0.383 ns.
+* The top's Liberty has no arcs for ``clk``, and the SRAMs have a typical view
+  only, as in release 1.0.
 
 Release 1.0
 -----------

@@ -22,16 +22,16 @@ quokka_eoc,bench_cycles,5156
 quokka_eoc,bench_cycles_per_record,4
 quokka_eoc,bench_hit_buffer_peak_words,213
 quokka_eoc,bench_latency_cycles,11
-quokka_eoc,cell_area_um2,325812
+quokka_eoc,cell_area_um2,325261
 quokka_eoc,core_area_um2,5.96297e+06
 quokka_eoc,die_area_um2,6.00119e+06
-quokka_eoc,excepted_endpoints,3912
+quokka_eoc,excepted_endpoints,3922
 quokka_eoc,exceptions,12
-quokka_eoc,hold_slack_ns,0.119831
+quokka_eoc,hold_slack_ns,0.09839
 quokka_eoc,max_delays_ns,10
 quokka_eoc,period_ns,12.475
-quokka_eoc,power_mw,129.611
-quokka_eoc,setup_slack_ns,0.592133
+quokka_eoc,power_mw,129.859
+quokka_eoc,setup_slack_ns,0.382811
 quokka_eoc,synth_cells,22911
-quokka_eoc,timed_endpoints,40298
-quokka_eoc,wire_length_um,2.24465e+06
+quokka_eoc,timed_endpoints,40303
+quokka_eoc,wire_length_um,2.24176e+06

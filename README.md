@@ -10,10 +10,14 @@ and the serializer macro, and four copies of the hardened partition `colgroup`.
 
 ![Routed top: four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
 
-**Status: release 1.1 is built at commit `4884a9c`. In its clean `make
-signoff` the partition passed sign-off and the top passed every check but the
-record of figures, which still held release 1.0's; the own checks and `make
-handoff` passed (`runs/release.rst`).** The RTL was frozen at commit `fa859cd`,
+**Status: both levels are signed off for release 1.1 (commit `4884a9c`).**
+In a fresh clone with an empty build folder, `make signoff` rebuilt both
+levels with netlists identical to the development runs below and passed every
+own check, `make handoff` passed, and after `signoff run --record` on both
+levels `signoff run --release` gave SIGNOFF PASS for `colgroup` and
+`quokka_eoc` (`runs/release.rst`). The `make signoff` itself reported the top
+as failed, only because its record check compared the new figures with
+release 1.0's in `runs/signoff.csv`. The RTL was frozen at commit `fa859cd`,
 and two partition changes for routing followed (`doc/specification.rst`, RTL
 freeze). Release 1.1 keeps the RTL, testbench and partition of release 1.0 and
 changes the top's clock tree and clock ECO stage. The top's tree splits its
@@ -81,7 +85,8 @@ The partition's figures come from its `signoff run --record` of 2026-12-24
 (SIGNOFF PASS), on run 9 of `runs/colgroup/detailed_route.rst`, built with the
 flow of commit `08305f9`. The top's come from its `signoff run` on run 29
 (`runs/quokka_eoc/clock_tree.rst`, top runs 28 and 29), built with the flow of
-commit `4884a9c` on that partition's views, and from flat timing and the IR
+commit `4884a9c` on that partition's views and rebuilt identically by the
+release run, whose `--record` wrote them to `runs/signoff.csv`, and from flat timing and the IR
 total on those outputs. The top's timing rests on the SRAMs' typical-only
 model and the partition's Liberty views, so its figures are estimates in that
 sense. The aims of release 1.1 are the project's own margins, not limits.
