@@ -450,3 +450,13 @@ last column gives the tool's lines, the cause and the fix.
      - 0
      - 325,260
      - ``quokka_eoc/clock_tree.rst``
+   * - both
+     - release 1.1 (fresh clone at 4884a9c, ``make signoff`` from an empty build, then ``--record`` and ``--release``)
+     - GDS, both ``--release`` runs (PASS), own checks (PASS), ``make handoff`` (PASS)
+     - +0.063 partition, +0.383 top (ss)
+     - 0
+     - +0.029 partition, +0.098 top
+     - 0
+     - 0
+     - 211,151 partition, 325,261 top
+     - ``release.rst``, ``quokka_eoc/clock_tree.rst``
