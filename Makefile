@@ -8,7 +8,7 @@ export NUM_CORES
 QUEUE_DEPTH ?= 2
 
 .DEFAULT_GOAL := colgroup-place
-.PHONY: ci quokka_eoc-ci colgroup-ci colgroup-checks colgroup-views colgroup-place-views colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-grt colgroup-route colgroup-final colgroup-picture colgroup-congestion colgroup-wires colgroup-early colgroup-counts colgroup-clean
+.PHONY: ci quokka_eoc-ci colgroup-ci colgroup-checks colgroup-views colgroup-place-views colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-grt colgroup-route colgroup-antenna colgroup-final colgroup-picture colgroup-congestion colgroup-wires colgroup-early colgroup-counts colgroup-clean
 
 # Rerun stages on changed inputs
 # Arguments: stamp file, input files, settings, result, command. The stage runs
@@ -38,7 +38,8 @@ COLGROUP_SDC = constraints/colgroup/main.sdc
 COLGROUP_SYNTH_INPUTS = $(COLGROUP_RTL) $(COLGROUP_SDC) flow/colgroup/config.mk flow/common/synth.tcl
 COLGROUP_FLOORPLAN_INPUTS = $(COLGROUP_STAMPS)/synth flow/common/floorplan.py flow/colgroup/pins.tcl \
   flow/colgroup/pdn.tcl flow/common/scan_replace.tcl
-COLGROUP_GLOBAL_PLACE_INPUTS = $(COLGROUP_STAMPS)/floorplan flow/common/scan_stitch.tcl
+COLGROUP_GLOBAL_PLACE_INPUTS = $(COLGROUP_STAMPS)/floorplan flow/common/global_place_post.tcl flow/common/scan_stitch.tcl \
+  flow/common/spare_cells.tcl
 COLGROUP_PLACE_INPUTS = $(COLGROUP_STAMPS)/global_place flow/colgroup/port_buffers.tcl flow/common/place_repair.tcl flow/common/padding.tcl \
   flow/common/report_timing.tcl
 
@@ -85,12 +86,28 @@ COLGROUP_ROUTE_ITERATIONS = 20
 colgroup-route: colgroup-grt
 	$(call run_stage,$(COLGROUP_STAMPS)/route,$(COLGROUP_STAMPS)/grt flow/common/antenna_rounds.tcl,ROUTE_CORES=$(ROUTE_CORES) ITER=$(COLGROUP_ROUTE_ITERATIONS),$(COLGROUP_RESULTS)/5_route.odb,\
 	  $(COLGROUP_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(COLGROUP_ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
-	  POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/antenna_rounds.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/antenna_rounds.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  && cp $(COLGROUP_RESULTS)/5_route.odb $(COLGROUP_RESULTS)/5_route_routed.odb)
+
+# Split the nets that the antenna rounds leave
+# A buffer halfway along each net that still breaks the rule, placed and routed
+# incrementally on the routed partition. The final stage reads the result.
+COLGROUP_ANTENNA = $(COLGROUP_WORK)/antenna_eco/$(COLGROUP_VARIANT)
+FILL_CELL_LIST = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+colgroup-antenna: colgroup-route
+	$(call run_stage,$(COLGROUP_STAMPS)/antenna,$(COLGROUP_STAMPS)/route flow/colgroup/antenna_eco.tcl flow/common/eco_steps.tcl,ROUTE_CORES=$(ROUTE_CORES),$(COLGROUP_RESULTS)/5_route.odb,\
+	  rm -rf $(COLGROUP_ANTENNA) && mkdir -p $(COLGROUP_ANTENNA) \
+	  && PROJECT_ROOT=$(CURDIR) ECO_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib ECO_IN=$(COLGROUP_RESULTS)/5_route_routed.odb \
+	    ECO_OUT=$(COLGROUP_RESULTS)/5_route.odb ECO_REPORTS=$(COLGROUP_ANTENNA) ECO_THREADS=$(ROUTE_CORES) \
+	    DETAILED_ROUTE_END_ITERATION=$(COLGROUP_ROUTE_ITERATIONS) FILL_CELLS="$(FILL_CELL_LIST)" \
+	    openroad -no_init -no_splash -exit flow/colgroup/antenna_eco.tcl > $(COLGROUP_ANTENNA)/antenna_eco.log 2>&1 \
+	  || { tail -20 $(COLGROUP_ANTENNA)/antenna_eco.log; exit 1; })
+	@grep "^antenna eco:" $(COLGROUP_ANTENNA)/antenna_eco.log
 
 # Finish and copy for sign-off
 COLGROUP_FINAL = $(COLGROUP_WORK)/final
-colgroup-final: colgroup-route
-	$(call run_stage,$(COLGROUP_STAMPS)/final,$(COLGROUP_STAMPS)/route,,$(COLGROUP_RESULTS)/6_final.gds,\
+colgroup-final: colgroup-antenna
+	$(call run_stage,$(COLGROUP_STAMPS)/final,$(COLGROUP_STAMPS)/antenna,,$(COLGROUP_RESULTS)/6_final.gds,\
 	  $(COLGROUP_ORFS) do-finish do-gds)
 	@mkdir -p $(COLGROUP_FINAL)
 	cp $(COLGROUP_RESULTS)/6_final.odb $(COLGROUP_FINAL)/colgroup.odb
@@ -238,7 +255,8 @@ arbiter-equivalence:
 late-pending-equivalence:
 	checks/late_pending_equivalence.sh
 
-own-checks: arbiter-equivalence late-pending-equivalence scan-check four-state-check flat-timing ir-total quokka_eoc-eco-again
+own-checks: arbiter-equivalence late-pending-equivalence colgroup-checks quokka_eoc-checks scan-check four-state-check flat-timing \
+  ir-total quokka_eoc-eco-again
 
 # Sign off both levels
 # Every step runs, and the target fails at the end if any of them failed. The
@@ -252,7 +270,8 @@ signoff:
 	$(MAKE) --no-print-directory quokka_eoc-final || failed="$$failed quokka_eoc-final"; \
 	wait $$partition || failed="$$failed run-colgroup"; \
 	tail -3 build/signoff-colgroup.log; \
-	for step in "run quokka_eoc" arbiter-equivalence late-pending-equivalence scan-check four-state-check flat-timing ir-total quokka_eoc-eco-again; do \
+	for step in "run quokka_eoc" arbiter-equivalence late-pending-equivalence colgroup-checks quokka_eoc-checks scan-check \
+	  four-state-check flat-timing ir-total quokka_eoc-eco-again; do \
 	  case "$$step" in \
 	    run*) set -- $$step; signoff run signoff/$$2.toml -j $(NUM_CORES) || failed="$$failed $$step" ;; \
 	    *) $(MAKE) --no-print-directory $$step || failed="$$failed $$step" ;; \

@@ -16,6 +16,11 @@ REGION_COLUMNS = 48
 PARTITIONS = 4
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SERIALIZER = "eoc_serializer"
+SPARE_TYPES = ["conb_1", "nand2_1", "nand2_1", "nor2_1", "inv_2", "mux2_1", "xor2_1", "a21oi_1", "o21ai_1",
+               "buf_2", "dfrtp_1", "dfrtp_1"]
+SPARE_SHARE = (0.015, 0.03)
+SPARE_TIE_SPAN = 40.0
+MACRO_CLEARANCE = 10.0
 
 failures = []
 
@@ -137,7 +142,8 @@ def trace_chains(block, chains):
             outputs = [iterm for iterm in stage.getITerms() if iterm.isOutputSignal()]
             net = outputs[0].getNet() if outputs else None
         check(ended and flops > 0, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {flops} scan flops")
-    registers = [inst for inst in block.getInsts() if re.search(r"__(s?df|s?edf|dfr|dfx)", inst.getMaster().getName())]
+    registers = [inst for inst in block.getInsts() if re.search(r"__(s?df|s?edf|dfr|dfx)", inst.getMaster().getName())
+                 and not inst.getName().startswith("spare_")]
     plain = [inst.getName() for inst in registers if "__sdf" not in inst.getMaster().getName()]
     missing = [inst.getName() for inst in registers if "__sdf" in inst.getMaster().getName() and inst.getName() not in visited]
     check(not plain, f"every flip-flop is a scan flop ({len(plain)} plain: {plain[:3]})")
@@ -193,6 +199,7 @@ def check_partition(odb_path, plan_path, config):
                      for bpin in block.findBTerm(name).getBPins() for box in bpin.getBoxes()}
     check(supply_layers == {"met4"}, f"power pins on met4 (found {sorted(supply_layers)})")
     trace_chains(block, 2)
+    check_spares(block, float(flow_setting(config, "SPARE_RADIUS_UM")))
 
 
 # Check the top
@@ -260,6 +267,103 @@ def check_top(odb_path, plan_path, config):
     placed = core_utilization(block, set())
     print(f"info  placed utilization {placed:.3f} (partitions counted as macros)")
     trace_chains(block, 2)
+    check_spares(block, float(flow_setting(config, "SPARE_RADIUS_UM")))
+
+
+# Check the spare clusters
+# Each cluster is complete, close to every register, clear of macros, channels
+# and the serializer keep-out, tied by its own tie cell and left off the chains.
+def check_spares(block, radius):
+    units = block.getTech().getDbUnitsPerMicron()
+    clusters = {}
+    cells = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() != "CORE":
+            continue
+        found = re.match(r"spare_(\d+)_", inst.getName())
+        if found:
+            clusters.setdefault(int(found.group(1)), []).append(inst)
+        else:
+            cells += 1
+    spares = sum(len(members) for members in clusters.values())
+    share = spares / max(cells, 1)
+    core = block.getCoreArea()
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for members in clusters.values() for inst in members)
+    print(f"info  spare area {area / units ** 2:.0f} um2, {100 * area / (core.dx() * core.dy()):.2f}% of the core")
+    check(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+          f"{len(clusters)} spare clusters, {spares} cells, {100 * share:.2f}% of {cells} cells")
+
+    # Check each cluster's cells and ties
+    complete = []
+    for index, members in sorted(clusters.items()):
+        types = sorted(inst.getMaster().getName().replace("sky130_fd_sc_hd__", "") for inst in members)
+        if types != sorted(SPARE_TYPES):
+            check(False, f"spare cluster {index} is complete ({types})")
+            continue
+        tie = next(inst for inst in members if inst.getMaster().getName().endswith("conb_1"))
+        tie_nets = {iterm.getNet().getName() for iterm in tie.getITerms() if iterm.isOutputSignal() and iterm.getNet()}
+        loose = []
+        for inst in members:
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                if inst is not tie and iterm.isOutputSignal() and net is not None:
+                    loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives {net.getName()}")
+                if iterm.isInputSignal() and (net is None or net.getName() not in tie_nets):
+                    loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()} not on the cluster's tie")
+            if not inst.getMaster().getName().endswith("dfrtp_1") and not inst.isDoNotTouch():
+                loose.append(f"{inst.getName()} not dont_touch")
+        box = [min(inst.getBBox().xMin() for inst in members), min(inst.getBBox().yMin() for inst in members),
+               max(inst.getBBox().xMax() for inst in members), max(inst.getBBox().yMax() for inst in members)]
+        span = max(box[2] - box[0], box[3] - box[1]) / units
+        if span > SPARE_TIE_SPAN:
+            loose.append(f"spans {span:.1f} um")
+        if loose:
+            check(False, f"spare cluster {index} tied by its own tie cell with open outputs ({loose[:3]})")
+            continue
+        complete.append(members)
+    check(len(complete) == len(clusters) and complete, f"{len(complete)} of {len(clusters)} spare clusters complete, tied and compact")
+
+    # Check the reach from every register
+    points = [[((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2, (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2)
+               for inst in members] for members in complete]
+    worst = 0.0
+    worst_name = ""
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") or not re.search(r"__(s?df|s?edf|dfr|dfx)", inst.getMaster().getName()):
+            continue
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) / 2
+        y = (box.yMin() + box.yMax()) / 2
+        reach = min((max(((x - px) ** 2 + (y - py) ** 2) ** 0.5 for px, py in cluster) for cluster in points), default=float("inf"))
+        if reach > worst:
+            worst = reach
+            worst_name = inst.getName()
+    check(worst / units <= radius, f"every register within {radius:.0f} um of a complete cluster (farthest {worst / units:.1f} um, {worst_name})")
+
+    # Check the spares' surroundings
+    clearance = int(MACRO_CLEARANCE * units)
+    keep_out = int(KEEP_OUT * units)
+    forbidden = []
+    blocks = sorted([inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "colgroup"], key=lambda box: box.xMin())
+    for left, right in zip(blocks, blocks[1:]):
+        forbidden.append(("channel", left.xMax(), min(left.yMin(), right.yMin()), right.xMin(), block.getDieArea().yMax()))
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        if inst.getMaster().getName() == SERIALIZER:
+            forbidden.append(("keep-out", box.xMin() - keep_out, box.yMin() - keep_out, box.xMax() + keep_out, box.yMax() + keep_out))
+        elif inst.getMaster().getName() == SRAM:
+            forbidden.append(("halo", box.xMin() - clearance, box.yMin() - clearance, box.xMax() + clearance, box.yMax() + clearance))
+    crowded = []
+    for members in clusters.values():
+        for inst in members:
+            box = inst.getBBox()
+            for kind, x0, y0, x1, y1 in forbidden:
+                if box.xMax() > x0 and box.xMin() < x1 and box.yMax() > y0 and box.yMin() < y1:
+                    crowded.append(f"{inst.getName()} in a {kind}")
+    check(not crowded, f"no spare in a channel, the keep-out or within {MACRO_CLEARANCE:.0f} um of an SRAM ({crowded[:3]})")
 
 
 # Check the level named on the command line

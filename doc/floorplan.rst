@@ -202,6 +202,74 @@ root at 0.48 ns, the group buffer at 0.93 ns, the tap at 1.25 ns, the gate's
 output at 1.60 ns and the two levels of the builder's tree at 2.27 ns.
 ``ring_clk`` keeps the builder's tree.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers, so that a
+functional change after the base masks are frozen needs new metal only. A
+cluster holds 12 cells, chosen for the changes that this design is most likely
+to need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Serves
+   * - ``nand2_1`` x2, ``a21oi_1``
+     - A comparator or counter bit with its carry, or a gated enable
+   * - ``xor2_1``
+     - A comparator or counter bit, or an inverted polarity under a control
+   * - ``nor2_1``, ``o21ai_1``
+     - A gated or combined enable
+   * - ``inv_2``
+     - An inverted polarity
+   * - ``mux2_1``
+     - A new select on a data or control path
+   * - ``dfrtp_1`` x2
+     - One more register stage, with its asynchronous reset
+   * - ``buf_2``
+     - A long wire or a new load on a busy net
+   * - ``conb_1``
+     - The cluster's own tie cell
+
+A cluster is about 2% of a level's standard cells, taps and fill aside, when
+one is counted for every 600 or so. The partition has 33 clusters (396 cells,
+3,427 um2, 0.96% of its core), so its starting utilization is 50% without the
+spares and 51% with them. The top has 47 clusters (564 cells).
+
+The clusters follow the placed registers, not a grid. The flow adds them
+after global placement and scan stitching (``flow/common/spare_cells.tcl``).
+One cluster sits at the centre of the registers of each named unit: the packer,
+the tree encoder, the arbiter and each of the twelve column queues in the
+partition, and the merge unit, each head engine, the trigger store, the lane
+framer, the command decoder and each hit-buffer writer at the top. The others
+are spread over the registers by k-means, and a register that is still out of
+reach gets a cluster of its own. Every register must lie within 100 um of every
+cell of a cluster in the partition and within 150 um at the top, and the script
+aims 15 um short of that to leave room for legalization. A cluster is placed on
+a register or on a 40 um grid point that is at least 25 um from an SRAM, 55 um
+from the serializer (its 40 um keep-out and 15 um more) and 15 um from a
+channel between partitions.
+
+Every input of a cluster is tied to its own ``conb_1``, half to the high and half
+to the low output, and every output is left open. The combinational cells, the
+tie cell and the tie nets are dont_touch. The flip-flops cannot be dont_touch,
+because the tree builder stops on a dont_touch flip-flop, so they are held in
+reset with their clock, data and reset pins tied low. The spares are added after
+the scan chains are stitched and are plain flip-flops, so no chain and no data
+path passes through them.
+
+A spare flip-flop gets its clock in an ECO from the nearest leaf net of its
+domain, joined in metal. Until then it costs no clock power and does not enter
+the clock tree, its insertion, skew or slew. When it is used, the leaf buffer
+takes one more sink of about 2 fF and a short wire, a few picoseconds on that
+leaf, which the ECO's own timing run must show.
+
+``make colgroup-checks`` and ``make quokka_eoc-checks`` check the clusters on
+the placed database: complete, tied by their own tie cell, no wider than 40 um,
+about 2% of the cells, within reach of every register, and clear of the
+channels, the keep-out and 10 um round each SRAM.
+
 Routing layers
 --------------
 

@@ -29,6 +29,45 @@ and on the placed top it lost the chain where placement repair had buffered a
 scan net that also fed functional logic. The trace now searches every buffer on
 the net for the next scan input.
 
+Spare-cell check
+~~~~~~~~~~~~~~~~
+
+The spare-cell part of the floorplan check was run on scratch databases made
+from the globally placed databases of release 1.1 with the spare step applied.
+Its first run, on the top, failed every cluster, because the spare step left
+the flip-flops' clock pins unconnected (it tied only pins of signal type, and
+``CLK`` is of clock type)::
+
+   FAIL  spare cluster 38 tied by its own tie cell with open outputs (["spare_38_dfrtp_1_13/CLK not on the cluster's tie", ...])
+   FAIL  every register within 150 um of a complete cluster (farthest inf um, partition_bunch_count\[0\]_reg)
+   FAIL  no spare in a channel, the keep-out or within 10 um of an SRAM (['spare_30_buf_2_11 in a halo', ...])
+
+The spare step now ties clock pins too and keeps its anchors 25 um from the
+SRAMs. A partition database with one inverter of cluster 3 removed, the output
+of a NAND gate of cluster 4 connected to a new net, and one cell of cluster 7
+moved 300 um away::
+
+   FAIL  spare cluster 3 is complete (['a21oi_1', 'buf_2', 'conb_1', 'dfrtp_1', 'dfrtp_1', 'mux2_1', 'nand2_1', 'nand2_1', 'nor2_1', 'o21ai_1', 'xor2_1'])
+   FAIL  spare cluster 4 tied by its own tie cell with open outputs (['spare_4_buf_2_8 not dont_touch', 'spare_4_o21ai_1_7 not dont_touch', 'spare_4_a21oi_1_6 not dont_touch'])
+   FAIL  spare cluster 7 tied by its own tie cell with open outputs (['spans 316.1 um'])
+   FAIL  30 of 33 spare clusters complete, tied and compact
+   FAIL  every register within 100 um of a complete cluster (farthest 136.4 um, g_column\[10\].u_col_receiver/record\[35\]_reg)
+   FLOORPLAN CHECK FAIL: 5 failed
+
+A top database with one tie cell moved into the channel between the first two
+partitions and one buffer moved next to an SRAM::
+
+   FAIL  spare cluster 0 tied by its own tie cell with open outputs (['spans 1089.1 um'])
+   FAIL  spare cluster 1 tied by its own tie cell with open outputs (['spans 1687.1 um'])
+   FAIL  every register within 150 um of a complete cluster (farthest 167.6 um, u_merge_unit/g_engine\[0\].u_head_engine/current\[0\]_reg)
+   FAIL  no spare in a channel, the keep-out or within 10 um of an SRAM (['spare_1_buf_2_8 in a halo', 'spare_0_tie in a channel'])
+   FLOORPLAN CHECK FAIL: 5 failed
+
+The check reads the damaged cluster 4's dont_touch flags, which the damaging
+script had to clear before it could edit the cluster, so that line names the
+flags and not the driven net. The first of these runs had clusters of 15
+cells, before the mix was cut to 12.
+
 Supply check
 ------------
 

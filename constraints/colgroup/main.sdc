@@ -114,17 +114,25 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The handshake holds the data, so no hold check applies towards ring_clk.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Shift clock for the flow's repair
+# Shift clocks for the flow's repair
 # In shift the top sends test_clk to both clock ports, so the crossing paths get a
 # hold check there that the two functional clocks never see. The flow adds it on
 # the built tree only (two clocks on one port would stop the tree builder), and
-# sign-off times shift mode from its own constraints.
+# sign-off times shift mode from its own constraints. Each port gets a clock of
+# its own, so that paths between the two ports can carry more hold margin.
 if {[info exists ::env(FLOW_SHIFT_CLOCK)] && [info exists ::clock_tree_built] && $::clock_tree_built
     && !([info exists ::timing_view] && $::timing_view)} {
-    create_clock -name test_clk -period 50.0 -add [get_ports {clk ring_clk}]
-    set_propagated_clock [get_clocks test_clk]
-    set_clock_uncertainty -setup 0.35 [get_clocks test_clk]
-    set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
+    create_clock -name test_clk -period 50.0 -add [get_ports clk]
+    create_clock -name test_ring_clk -period 50.0 -add [get_ports ring_clk]
+    set shift_clocks [get_clocks {test_clk test_ring_clk}]
+    set_propagated_clock $shift_clocks
+    set_clock_uncertainty -setup 0.35 $shift_clocks
+    set_clock_uncertainty -hold 0.05 $shift_clocks
+    # Flat timing of the strip found ring_clk 0.21 ns after clk at a partition's
+    # pins in shift at ff_n40C_1v95. Repair the paths between the two pins with
+    # 0.30 ns added, so that either pin may lead by that much.
+    set_clock_uncertainty -hold 0.35 -from [get_clocks test_clk] -to [get_clocks test_ring_clk]
+    set_clock_uncertainty -hold 0.35 -from [get_clocks test_ring_clk] -to [get_clocks test_clk]
     # test_clk and the functional clocks never run on the ports together.
-    set_clock_groups -physically_exclusive -group [get_clocks test_clk] -group [get_clocks {clk ring_clk}]
+    set_clock_groups -physically_exclusive -group $shift_clocks -group [get_clocks {clk ring_clk}]
 }

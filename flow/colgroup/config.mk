@@ -50,7 +50,12 @@ export GND_NETS_VOLTAGES = VGND 0.0
 # Placement
 # Spread the cells over the whole strip, because its buses congest the middle.
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/global_place_post.tcl
+# Spare clusters within 100 um of every register, beside the packer, tree
+# encoder, arbiter and each column queue
+export SPARE_RADIUS_UM = 100
+export SPARE_SHARE = 0.02
+export SPARE_UNITS = ^u_record_packer/ ^u_tree_encoder/ ^u_column_arbiter/ ^g_column.[0-9]+..u_col_queue/
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/colgroup/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/report_timing.tcl

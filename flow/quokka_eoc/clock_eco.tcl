@@ -216,6 +216,7 @@ dict for {driver pins} $slews {
 }
 
 # Stop here when nothing is outside its window
+source $::env(PROJECT_ROOT)/flow/common/eco_steps.tcl
 read_liberty $::env(ECO_LIBERTY)
 read_db $::env(ECO_IN)
 if {[llength $edits] == 0} {
@@ -353,17 +354,7 @@ foreach edit $edits {
 }
 
 # Place the new and resized cells only
-foreach inst $placed {
-  if {$inst ni $unlocked} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-global_connect
-detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+place_changed_cells $placed $unlocked
 
 # Route the changed nets again
 foreach net [lsort -unique $nets] {
@@ -382,20 +373,8 @@ detailed_route -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -output_maze $::e
 source $::env(PROJECT_ROOT)/flow/quokka_eoc/route_post_detail.tcl
 
 # Fill and connect the supplies
-# Lift dont_touch around global_connect, because it passes over cells that are
-# dont_touch.
 filler_placement $::env(FILL_CELLS)
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held $inst
-    $inst setDoNotTouch 0
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
+connect_supplies
 
 # Check and save
 check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log

@@ -17,10 +17,12 @@ puts $report "corner\t$::env(ECO_CORNER)"
 
 # Average each clock over its registers
 # The mean of the early and late arrival of the rising edge stands for each
-# register, as in the constraints' port budgets.
+# register, as in the constraints' port budgets. Spare flops have their clock
+# pins tied and are left out.
 set register_pins {}
 foreach pin [all_registers -clock_pins] {
-  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+  set instance [sta::sta_to_db_inst [$pin instance]]
+  if {![[$instance getMaster] isBlock] && ![string match spare_* [$instance getName]]} {
     lappend register_pins $pin
   }
 }

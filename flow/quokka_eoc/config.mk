@@ -67,7 +67,14 @@ export GND_NETS_VOLTAGES = VGND 0.0
 # Use a low density to spread the top's logic along the SRAM row, because it
 # gathers round the serializer, whose keep-out blocks routing below met5.
 export PLACE_DENSITY = 0.40
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/global_place_post.tcl
+# Spare clusters within 150 um of every register, beside each head engine, the
+# trigger store, the merge unit's own registers, the lane framer, the command
+# decoder and each hit-buffer writer
+export SPARE_RADIUS_UM = 150
+export SPARE_SHARE = 0.02
+export SPARE_UNITS = ^u_merge_unit/g_engine.[0-9]+..u_head_engine/ ^u_merge_unit/u_trigger_store/ \
+  ^(u_merge_unit/)[^/]+$$ ^u_lane_framer/ ^u_command_decoder/ ^u_hb_writer_[0-9]/
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/place_report.tcl
 

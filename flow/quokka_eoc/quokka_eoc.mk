@@ -1,7 +1,7 @@
 # Quokka-EOC top level
 
 .PHONY: quokka_eoc-supply-eco quokka_eoc quokka_eoc-synth quokka_eoc-floorplan quokka_eoc-place quokka_eoc-cts quokka_eoc-shift-hold quokka_eoc-shift-hold-report quokka_eoc-grt quokka_eoc-route \
-  quokka_eoc-eco quokka_eoc-eco-again quokka_eoc-final quokka_eoc-early \
+  quokka_eoc-eco quokka_eoc-eco-again quokka_eoc-final quokka_eoc-checks quokka_eoc-early \
   quokka_eoc-picture quokka_eoc-clean
 
 QUOKKA_WORK = $(CURDIR)/build/quokka_eoc
@@ -48,7 +48,7 @@ QUOKKA_SYNTH_INPUTS = $(QUOKKA_RTL) constraints/quokka_eoc/flow.sdc constraints/
   flow/quokka_eoc/config.mk flow/common/synth.tcl
 QUOKKA_FLOORPLAN_INPUTS = $(QUOKKA_STAMPS)/synth $(QUOKKA_FLOORPLAN) flow/quokka_eoc/floorplan.tcl \
   flow/quokka_eoc/pdn.tcl flow/quokka_eoc/pdn_pins.tcl flow/common/scan_replace.tcl
-QUOKKA_PLACE_INPUTS = $(QUOKKA_STAMPS)/floorplan flow/common/scan_stitch.tcl flow/quokka_eoc/detail_place_pre.tcl flow/common/padding.tcl \
+QUOKKA_PLACE_INPUTS = $(QUOKKA_STAMPS)/floorplan flow/common/global_place_post.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/quokka_eoc/detail_place_pre.tcl flow/common/padding.tcl \
   flow/common/place_repair.tcl flow/quokka_eoc/place_report.tcl flow/common/report_timing.tcl
 
 quokka_eoc: quokka_eoc-place
@@ -187,7 +187,8 @@ QUOKKA_ECO_RC = ss_100C_1v60 $(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
   ff_n40C_1v95 $(RCX_DIR)/rules.openrcx.sky130A.min.calibre tt_025C_1v80 $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 QUOKKA_ECO_SETTINGS = ECO_SKEW_CORNER=ss_100C_1v60 ECO_HOLD_CORNER=ff_n40C_1v95 ECO_SLEW_CORNER=tt_025C_1v80 \
   ECO_WINDOWS="clk 0.35 ring_clk 2.5 test_clk 1.1" ECO_SLEW_LIMIT=0.135 ECO_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
-QUOKKA_ECO_SCRIPTS = flow/quokka_eoc/clock_eco.tcl flow/quokka_eoc/clock_eco_measure.tcl flow/quokka_eoc/clock_eco_extract.tcl
+QUOKKA_ECO_SCRIPTS = flow/quokka_eoc/clock_eco.tcl flow/quokka_eoc/clock_eco_measure.tcl flow/quokka_eoc/clock_eco_extract.tcl \
+  flow/common/eco_steps.tcl
 QUOKKA_ECO_INPUTS = $(QUOKKA_STAMPS)/route $(QUOKKA_ECO_SCRIPTS) $(foreach mode,$(QUOKKA_ECO_MODES),constraints/quokka_eoc/$(mode).sdc) \
   constraints/quokka_eoc/main.sdc $(QUOKKA_SRAM_VIEWS) $(wildcard views/eoc_serializer/eoc_serializer_*.lib) \
   $(foreach corner,$(QUOKKA_ECO_CORNERS),$(QUOKKA_COLGROUP_VIEWS)/colgroup_$(corner).lib) \
@@ -237,6 +238,10 @@ quokka_eoc-final: quokka_eoc-eco
 	cp $(QUOKKA_RESULTS)/6_final.gds $(QUOKKA_FINAL)/quokka_eoc.gds
 	cp $(QUOKKA_RESULTS)/6_final.v $(QUOKKA_FINAL)/quokka_eoc.v
 
+# Check floorplan, scan and spares
+quokka_eoc-checks: quokka_eoc-place
+	openroad -python -exit checks/floorplan_check.py quokka_eoc $(QUOKKA_PLACED) $(QUOKKA_FLOORPLAN) flow/quokka_eoc/config.mk
+
 # Sign off placement early
 quokka_eoc-early: quokka_eoc-place
 	signoff run signoff/quokka_eoc.toml --early $(QUOKKA_PLACED)
@@ -255,4 +260,4 @@ quokka_eoc-clean:
 # This repairs in place a top routed before the flow connected the shift-hold
 # cells.
 quokka_eoc-supply-eco:
-	ECO_ODB=$(QUOKKA_FINAL)/quokka_eoc.odb openroad -no_init -no_splash -exit flow/quokka_eoc/supply_eco.tcl
+	PROJECT_ROOT=$(CURDIR) ECO_ODB=$(QUOKKA_FINAL)/quokka_eoc.odb openroad -no_init -no_splash -exit flow/quokka_eoc/supply_eco.tcl

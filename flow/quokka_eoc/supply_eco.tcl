@@ -19,17 +19,8 @@ foreach inst [$block getInsts] {
 # dont_touch, and run 21's shift-hold delay cells were placed without supply
 # connections. The cells already abut the row rails, so only the database's
 # connections change, and the GDS stays as written.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held $inst
-    $inst setDoNotTouch 0
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
+source $::env(PROJECT_ROOT)/flow/common/eco_steps.tcl
+connect_supplies
 
 # Check and save
 set after 0

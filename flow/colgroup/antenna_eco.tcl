@@ -1,0 +1,110 @@
+# Antenna ECO on the routed partition
+
+source $::env(PROJECT_ROOT)/flow/common/eco_steps.tcl
+read_liberty $::env(ECO_LIBERTY)
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set_thread_count $::env(ECO_THREADS)
+
+# List the nets that still break the rule
+check_antennas -report_violating_nets -report_file $::env(ECO_REPORTS)/antenna_before.log
+set names {}
+set report [open $::env(ECO_REPORTS)/antenna_before.log]
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s*Net:\s+(\S+)} $line - name]} {
+    lappend names $name
+  }
+}
+close $report
+set names [lsort -unique $names]
+if {[llength $names] == 0} {
+  write_db $::env(ECO_OUT)
+  puts "antenna eco: 0 nets, written to $::env(ECO_OUT)"
+  exit
+}
+
+# Note the placed cells
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+  }
+}
+set_routing_layers -signal met1-met4 -clock met1-met4
+global_route -start_incremental
+
+# Split each net halfway along its span
+# A net that keeps its violation after the diode rounds is a long wire that
+# already has diodes, and the repair adds no second round of them. A buffer at
+# the middle of the span from the driver to the farthest load halves the metal
+# that each gate sees.
+set nets {}
+set index 0
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "antenna eco: net $name is not in the database"
+  }
+  set driver ""
+  set farthest ""
+  set farthest_distance -1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "antenna eco: net $name has no driver"
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $farthest_distance} {
+      set farthest_distance $distance
+      set farthest [list $x $y]
+    }
+  }
+  set x [expr {($driver_x + [lindex $farthest 0]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {($driver_y + [lindex $farthest 1]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set buffer [sta::sta_to_db_inst [insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+    -buffer_name antenna_buffer_$index -net_name antenna_net_$index]]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  puts [format "antenna eco: %s split at (%.1f, %.1f) um, %.0f um from its driver to its farthest load" \
+    $name $x $y [expr {$farthest_distance / double([$block getDbUnitsPerMicron])}]]
+  incr index
+}
+
+# Place the new buffers only
+place_changed_cells $placed {}
+
+# Route the changed nets again
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -output_maze $::env(ECO_REPORTS)/eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+
+# Check and save
+set left [check_antennas -report_violating_nets -report_file $::env(ECO_REPORTS)/antenna_after.log]
+if {$left > 0} {
+  error "antenna eco: $left nets still break the rule"
+}
+write_db $::env(ECO_OUT)
+puts "antenna eco: [llength $names] nets, written to $::env(ECO_OUT)"
