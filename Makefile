@@ -214,6 +214,9 @@ quokka_eoc quokka_eoc-%:
 	@echo "flow/quokka_eoc/quokka_eoc.mk is missing"; exit 1
 endif
 
+# Metal-only ECO of the partition
+include flow/colgroup/metal_eco.mk
+
 # Protocol models
 ifneq ($(wildcard model/murphi/murphi.mk),)
 include model/murphi/murphi.mk
