@@ -232,10 +232,13 @@ to need:
    * - ``conb_1``
      - The cluster's own tie cell
 
-A cluster is about 2% of a level's standard cells, taps and fill aside, when
-one is counted for every 600 or so. The partition has 33 clusters (396 cells,
-3,427 um2, 0.96% of its core), so its starting utilization is 50% without the
-spares and 51% with them. The top has 47 clusters (564 cells).
+The spare step aims at 2% of a level's standard cells, taps and fill aside,
+and adds clusters until every register is within reach. The partition has 33
+clusters (396 cells, 2.3% of its 17,047 cells at global placement, 3,427 um2,
+0.96% of its core), so its starting utilization is 50% without the spares and
+51% with them. The top has 49 clusters (588 cells, 2.2% of 26,869 cells,
+5,089 um2), which add 2.4% to its 216,007 um2 of own cells and take its
+starting utilization from 45% to about 46%.
 
 The clusters follow the placed registers, not a grid. The flow adds them
 after global placement and scan stitching (``flow/common/spare_cells.tcl``).
@@ -264,6 +267,13 @@ domain, joined in metal. Until then it costs no clock power and does not enter
 the clock tree, its insertion, skew or slew. When it is used, the leaf buffer
 takes one more sink of about 2 fF and a short wire, a few picoseconds on that
 leaf, which the ECO's own timing run must show.
+
+A change after the base layers are frozen goes through the metal-only ECO
+stage (``make colgroup-eco`` in a copy that holds the changed RTL, described
+with its rehearsal in ``runs/colgroup/metal_eco.rst``). It maps each changed
+cone onto free spares within 100 um of the register that the cone feeds,
+routes only the nets that it touches, and fails when a cone does not fit. It
+does not yet use the spare flip-flops.
 
 ``make colgroup-checks`` and ``make quokka_eoc-checks`` check the clusters on
 the placed database: complete, tied by their own tie cell, no wider than 40 um,

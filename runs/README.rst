@@ -460,3 +460,33 @@ last column gives the tool's lines, the cause and the fix.
      - 0
      - 211,151 partition, 325,261 top
      - ``release.rst``, ``quokka_eoc/clock_tree.rst``
+   * - colgroup
+     - 10 (540297a, spare clusters, shift hold margin between the clock pins, antenna ECO stage)
+     - GDS, full ``signoff run --record`` (PASS)
+     - +0.400 (ss)
+     - 0
+     - +0.033 (ff)
+     - 0
+     - 0
+     - 214,467
+     - ``spare_cells.rst``
+   * - quokka_eoc
+     - 30 (540297a, spare clusters, on partition run 10)
+     - GDS, full ``signoff run`` (PASS); ECO second pass FAIL (1 edit)
+     - +0.424 (ss)
+     - 0
+     - +0.063 (ff, shift)
+     - 0
+     - 0
+     - 333,670
+     - ``spare_cells.rst``
+   * - quokka_eoc
+     - 31 (clock ECO splits a clkbuf_16 leaf without dummy loads)
+     - GDS, full ``signoff run --record`` (PASS), flat timing PASS, ECO second pass 0 edits
+     - +0.425 (ss)
+     - 0
+     - +0.063 (ff, shift)
+     - 0
+     - 0
+     - 333,696
+     - ``spare_cells.rst``

@@ -6,6 +6,111 @@ clone followed by ``make signoff`` rebuilds it. Every entry of a release's
 record is filled from its release run and from nothing else. Figures from
 earlier runs are in the run records they came from.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the base layers of both levels, a metal-only
+ECO stage with its rehearsal, the partition's hold margin between its clock
+pins in shift, the partition's antenna ECO stage and a fix of the top's clock
+ECO (``runs/spare_cells.rst``, ``runs/colgroup/metal_eco.rst``). RTL, model
+and testbench are those of release 1.1, and the testbench equals the locked
+copy. Its record of figures was written by ``signoff run --record`` on both
+levels of the development folder before the release commit, and the release
+commit carries it.
+
+Figures
+~~~~~~~
+
+Release 1.1 is top run 29 on partition run 9. Release 1.2 is top run 31 on
+partition run 10, read from the development folder's ``signoff run --record``
+of each level, from flat timing on those runs' netlists and parasitics
+(``build/flat/r31``) and from ``make ir-total``. All figures are at
+ss_100C_1v60 unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or aim
+     - Release 1.1
+     - Release 1.2
+   * - Spare clusters, partition / top
+     - about 2% of the cells
+     - none
+     - 33 (396 cells, 2.3%) / 49 (588 cells, 2.2%)
+   * - Farthest register from a complete cluster, partition / top
+     - 100 / 150 um
+     -
+     - 95.1 / 133.6 um
+   * - Setup, worst of func and ring, partition / top
+     - 0 ns
+     - +0.063 / +0.383 ns
+     - +0.400 / +0.425 ns
+   * - Hold, worst of every mode and corner, partition / top
+     - 0 ns
+     - +0.029 / +0.098 ns
+     - +0.033 / +0.063 ns
+   * - Flat timing, six sessions
+     - every session passes
+     - PASS, least hold +0.009 ns (shift, ff)
+     - PASS, least hold +0.048 ns (func and shift, ff)
+   * - Flat shift hold, ``status_holding[2]`` to ``status_register[2]``, partition 3, ff
+     - aim +0.031 ns (release 1.0)
+     - +0.009 ns
+     - above +0.048 ns, not among the 20 worst hold endpoints; +0.558 ns in the partition alone
+   * - Flat main-clock insertion, latest flop
+     - 5.5 ns, aim 5.2 ns
+     - 4.895 ns
+     - 5.058 ns
+   * - Flops later than 5.2 ns, flat
+     - aim 0
+     - 0
+     - 0
+   * - ``clk`` port skew, func / ring
+     - 0.5 ns, aim 0.4 ns
+     - 0.225 / 0.095 ns
+     - 0.284 / 0.139 ns
+   * - ``test_clk`` port skew, shift
+     - 1.5 ns, aim 1.2 ns
+     - 1.019 ns
+     - 0.977 ns
+   * - Clock-pin slew, tt_025C_1v80, top / partition
+     - 150 ps, aim 140 ps
+     - 133.46 / 125.9 ps
+     - 132.28 / 128.8 ps
+   * - Partition port budgets, flat (column earliest, bunch earliest, word latest)
+     - -0.5, -0.6, 6.6 ns
+     - -0.295, -0.278, 5.677 ns
+     - -0.316, -0.525, 5.981 ns
+   * - Lane setup (ss) / hold (ff)
+     - 0 ns
+     - +4.660 / +0.854 ns
+     - +4.737 / +0.810 ns
+   * - IR drop, VPWR, top with the partition's added
+     - 2%
+     - 0.786%
+     - 0.789%
+   * - Top clock power, workload, tt_025C_1v80
+     -
+     - 10.24 mW
+     - 10.43 mW
+   * - Partition power / strip power, workload
+     -
+     - 9.45 / 129.9 mW
+     - 9.50 / 130.3 mW
+   * - Routing, antennas, DRC, LVS
+     - clean
+     - clean
+     - clean at both levels
+
+The release run, one ``make signoff`` in a fresh clone of the release commit
+followed by ``make handoff`` and ``signoff run --release`` on both levels, is
+recorded in the commit after it.
+
+The spares hold 396 cells and 3,427 um2 in the partition (0.96% of its core)
+and 588 cells and 5,089 um2 at the top. Their power is leakage only, because
+every input is tied, and the workload power above includes it.
+
 Release 1.1
 -----------
 

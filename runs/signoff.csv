@@ -4,34 +4,34 @@ colgroup,bench_cycles,5156
 colgroup,bench_cycles_per_record,4
 colgroup,bench_hit_buffer_peak_words,213
 colgroup,bench_latency_cycles,11
-colgroup,cell_area_um2,211151
+colgroup,cell_area_um2,214467
 colgroup,core_area_um2,356817
 colgroup,die_area_um2,366174
 colgroup,excepted_endpoints,1086
 colgroup,exceptions,12
-colgroup,hold_slack_ns,0.029388
+colgroup,hold_slack_ns,0.032516
 colgroup,max_delays_ns,10
 colgroup,period_ns,12.475
-colgroup,power_mw,9.45229
-colgroup,setup_slack_ns,0.062802
+colgroup,power_mw,9.49543
+colgroup,setup_slack_ns,0.399652
 colgroup,synth_cells,16664
 colgroup,timed_endpoints,24805
-colgroup,wire_length_um,854014
+colgroup,wire_length_um,856197
 quokka_eoc,bench_backlog_bunches,355
 quokka_eoc,bench_cycles,5156
 quokka_eoc,bench_cycles_per_record,4
 quokka_eoc,bench_hit_buffer_peak_words,213
 quokka_eoc,bench_latency_cycles,11
-quokka_eoc,cell_area_um2,325261
+quokka_eoc,cell_area_um2,333696
 quokka_eoc,core_area_um2,5.96297e+06
 quokka_eoc,die_area_um2,6.00119e+06
-quokka_eoc,excepted_endpoints,3922
+quokka_eoc,excepted_endpoints,3972
 quokka_eoc,exceptions,12
-quokka_eoc,hold_slack_ns,0.09839
+quokka_eoc,hold_slack_ns,0.063143
 quokka_eoc,max_delays_ns,10
 quokka_eoc,period_ns,12.475
-quokka_eoc,power_mw,129.859
-quokka_eoc,setup_slack_ns,0.382811
+quokka_eoc,power_mw,130.316
+quokka_eoc,setup_slack_ns,0.42517
 quokka_eoc,synth_cells,22911
-quokka_eoc,timed_endpoints,40303
-quokka_eoc,wire_length_um,2.24176e+06
+quokka_eoc,timed_endpoints,40327
+quokka_eoc,wire_length_um,2.26691e+06

@@ -316,7 +316,9 @@ foreach edit $edits {
         lappend unlocked $driver
         puts "clock eco: $name from $master to clkbuf_16"
       }
-      if {$argument} {
+      # Split as well a clkbuf_16 leaf without dummy loads, because nothing
+      # else here would change it, and a second pass would find it again.
+      if {$argument || ([llength $dummies] == 0 && $size >= 16)} {
 
         # Split the leaf by position along its longer side
         set points {}

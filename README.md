@@ -10,63 +10,59 @@ and the serializer macro, and four copies of the hardened partition `colgroup`.
 
 ![Routed top: four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
 
-**Status: both levels are signed off for release 1.1 (commit `4884a9c`).**
-In a fresh clone with an empty build folder, `make signoff` rebuilt both
-levels with netlists identical to the development runs below and passed every
-own check, `make handoff` passed, and after `signoff run --record` on both
-levels `signoff run --release` gave SIGNOFF PASS for `colgroup` and
-`quokka_eoc` (`runs/release.rst`). The `make signoff` itself reported the top
-as failed, only because its record check compared the new figures with
-release 1.0's in `runs/signoff.csv`. The RTL was frozen at commit `fa859cd`,
-and two partition changes for routing followed (`doc/specification.rst`, RTL
-freeze). Release 1.1 keeps the RTL, testbench and partition of release 1.0 and
-changes the top's clock tree and clock ECO stage. The top's tree splits its
-heavy nets and is delayed to arrive with the partitions' registers, and the
-ECO stage now finds its own work on the routed top from its own extraction and
-timing of every mode (`doc/floorplan.rst`, Clock structure). In the
-development folder, top run 29 on partition run 9 passed every check of its
-`signoff run` but the record, which still held release 1.0's figures, and
-flat timing passed all six sessions: setup +0.383 ns, hold +0.098 ns, `clk`
-port skew 0.225 ns, `test_clk` port skew 1.019 ns, clock-pin slew 133.46 ps,
-and 4.895 ns of flat main-clock insertion (`runs/quokka_eoc/clock_tree.rst`,
-top runs 28 and 29). The partition `colgroup` is run 9, signed off with the
-flow of commit `08305f9` (`runs/colgroup/detailed_route.rst`).
+**Status: release 1.2 is signed off in the development folder; its clean
+release run is described in `runs/release.rst`.** Release 1.2 keeps the RTL,
+model and testbench of release 1.1 (the RTL was frozen at commit `fa859cd`,
+`doc/specification.rst`, RTL freeze) and adds spare cells to the base layers of
+both levels: 33 clusters of 12 cells in the partition and 49 at the top, each
+within 100 um (partition) or 150 um (top) of every register
+(`doc/floorplan.rst`, Spare cells). A metal-only ECO stage maps a changed
+RTL's cones onto those spares, and its rehearsal on the partition passed the
+sign-off's frozen (base layers), equivalence, routing, antenna, DRC, LVS and
+slack checks (`runs/colgroup/metal_eco.rst`). The partition's flow now repairs
+hold between its two clock pins with 0.30 ns more margin, which took the least
+flat hold in shift from +0.009 ns to +0.048 ns, and a new stage splits the one
+long net that its antenna rounds left (`runs/spare_cells.rst`). Partition run
+10 and top run 31 both gave SIGNOFF PASS with their `--record`, and flat timing
+passed all six sessions: top setup +0.425 ns, hold +0.063 ns, `clk` port skew
+0.284 ns, `test_clk` port skew 0.977 ns, clock-pin slew 132.28 ps, and
+5.058 ns of flat main-clock insertion.
 
 Each release is named by its commit. To rebuild one, check it out in a fresh
-clone with an empty build folder:
-
-    git clone REPOSITORY quokka-eoc && cd quokka-eoc && git checkout 4884a9c
-    make signoff && make handoff
-
-Release 1.0 is commit `8036c5b` (build inputs of commit `c99b721`, top run 24
-on partition run 9). Its clean `make signoff` ended with `make signoff: every
-step passed` in 2 h 21 min, and `make handoff` and `signoff run --release` on
-both levels passed after it (`runs/release.rst`). `git checkout 8036c5b`
-rebuilds it the same way.
+clone with an empty build folder and run `make signoff && make handoff`.
+Release 1.1 has the build inputs of commit `4884a9c`, and its record of
+figures is in commit `6ceb596`: `git checkout 6ceb596` rebuilds release 1.1
+with its record check passing. No clean `make signoff` of `6ceb596` itself was
+made. Release 1.0 is commit `8036c5b` (build inputs of commit `c99b721`, top
+run 24 on partition run 9), and its clean `make signoff` ended with `make
+signoff: every step passed` (`runs/release.rst`).
 
 With 8 threads for detailed routing and 4 for the rest, the partition takes
-about 50 min to its views and the top about 50 min to GDS, followed by both
+about 45 min to its views and the top about 50 min to GDS, followed by both
 sign-off runs and the own checks.
 
 ### Weak points
 
-- The least flat hold is +0.009 ns in shift at ff_n40C_1v95, inside
-  partition 3's ring segment (`status_holding[2]` to `status_register[2]`),
-  between the partition's `clk` and `ring_clk` pins. Release 1.0 had
-  +0.031 ns there. The top's ECO cannot reach a path inside a partition, and
-  the top's trunks were not changed for it.
-- The top's worst setup is +0.383 ns (+0.592 ns in release 1.0) on the same
-  path in the merge unit, whose two registers now sit on different branches of
-  the split tree. The cause was not traced further.
-- `config_request_reg` in the top's ring segment sits 0.81 ns before the mean
-  of the ring tree (limit 3 ns) and sets the `test_clk` port skew of 1.019 ns
+- The metal-only ECO stage maps combinational cones only. A change that adds a
+  register stage, touches a clock gate, a reset or an output port directly
+  fails in its cone step, so the spare flip-flops are not used by any script
+  yet. The cells that drove a changed register's old input stay in place and
+  drive nothing. Reach is measured between cell centres.
+- The spare flip-flops are held in reset with their clock pins tied. An ECO
+  that uses one must join its clock to a leaf net of the tree by hand.
+- The least flat hold is +0.048 ns in shift and in func at ff_n40C_1v95,
+  inside partition paths that the partition's own flow repaired to its common
+  0.05 ns margin. The top's latest flop takes 5.058 ns of flat insertion
+  (4.895 ns in release 1.1), under the aim of 5.2 ns.
+- `config_request_reg` in the top's ring segment sits 0.80 ns before the mean
+  of the ring tree (limit 3 ns) and sets the `test_clk` port skew of 0.977 ns
   in shift. It is within the aim of 1.2 ns, and the ECO leaves it.
-- The ECO stage takes its cells' delays from Liberty tables at one load and
-  slew, and its own extraction read one hold 8 ps more optimistic than
-  sign-off's. Its second pass (`make quokka_eoc-eco-again`) is what checks
-  the result, and its hold margin of 0.05 ns covers the difference seen.
+- The top's clock ECO takes its cells' delays from Liberty tables at one load
+  and slew, and its own extraction differs from sign-off's by a few
+  picoseconds. Its second pass (`make quokka_eoc-eco-again`) is what checks
+  the result.
 - The top's timing rests on the SRAMs' typical-only view with 10% derates.
-- The tree hook takes 18 port registers off their leaf buffers, 17 of them the
+- The tree hook takes port registers off their leaf buffers, most of them the
   command decoder's `bunch_number`, which then hang on a branch net.
 - The mutant survivor at the top (`late_pending` never reset) is proved
   equivalent by the project's own check (`make late-pending-equivalence`,
@@ -81,15 +77,14 @@ sign-off runs and the own checks.
 
 ## Targets
 
-The partition's figures come from its `signoff run --record` of 2026-12-24
-(SIGNOFF PASS), on run 9 of `runs/colgroup/detailed_route.rst`, built with the
-flow of commit `08305f9`. The top's come from its `signoff run` on run 29
-(`runs/quokka_eoc/clock_tree.rst`, top runs 28 and 29), built with the flow of
-commit `4884a9c` on that partition's views and rebuilt identically by the
-release run, whose `--record` wrote them to `runs/signoff.csv`, and from flat timing and the IR
-total on those outputs. The top's timing rests on the SRAMs' typical-only
-model and the partition's Liberty views, so its figures are estimates in that
-sense. The aims of release 1.1 are the project's own margins, not limits.
+The partition's figures come from its `signoff run --record` of 2026-12-26
+(SIGNOFF PASS) on run 10, and the top's from its `signoff run --record` of the
+same day (SIGNOFF PASS) on run 31 built on that partition's views, both in the
+development folder with the flow of commit `540297a` and the clock ECO fix that
+followed it (`runs/spare_cells.rst`). The flat figures come from flat timing
+and the IR total on those runs' outputs. The top's timing rests on the SRAMs'
+typical-only model and the partition's Liberty views, so its figures are
+estimates in that sense. The aims are the project's own margins, not limits.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -97,24 +92,26 @@ sense. The aims of release 1.1 are the project's own margins, not limits.
 | Record to hit buffer, no contention | 12 cycles | 11 | testbench `latency` | met |
 | Partition cells (planned 32,000) | 48,000 | 15,714, buffers and ties aside (16,664 synthesized) | partition sign-off, `size` | met |
 | Top own cells (planned 26,000) | 39,000 | 21,887, buffers and ties aside (22,911 synthesized) | top sign-off, `size` | met |
-| Partition starting utilization | 50% | 50% (84 rows, 1565.38 x 233.92 um) | floorplan generator | met |
-| Top starting utilization | 45% | 45% (6340 x 946.56 um) | floorplan generator | met |
+| Partition starting utilization | 50% | 50% without the spares, 51% with them (84 rows, 1565.38 x 233.92 um) | floorplan generator, `make colgroup-checks` | met |
+| Top starting utilization | 45% | 45% without the spares, about 46% with them (6340 x 946.56 um) | floorplan generator, `make quokka_eoc-checks` | met |
 | Channels between partitions | 20 um | 19.32 to 19.78 um | floorplan check | met |
-| Setup, func and ring, ss, extracted | 0 ns | partition +0.063 ns, top +0.383 ns | both sign-off runs | met |
-| Hold, func and ring, every corner, extracted | 0 ns | partition +0.029 ns, top +0.165 ns (ff) | both sign-off runs | met |
-| Shift mode, extracted | 0 ns | partition hold +0.050 ns (ff); top hold +0.098 ns (ff), setup +3.632 ns | both sign-off runs | met |
-| Port skew at the port registers | 0.3 ns (0.5 ns with macros; 1.5 ns for test_clk) | partition 0.181 ns; top 0.225 ns (clk, func), 0.095 ns (clk, ring), 1.019 ns (test_clk in shift) | both sign-off runs | met |
-| Port skew, aim of release 1.1 | 0.4 ns (clk), 1.2 ns (test_clk) | top 0.225 ns, 1.019 ns | top sign-off run | met |
-| Clock-pin slew, tt | 150 ps (aim 140 ps) | partition 125.9 ps; top 133.46 ps | both sign-off runs | met, aim met |
+| Spare cells, about 2% of the cells | within 100 um (partition) and 150 um (top) of every register | partition 33 clusters, 396 cells, farthest register 95.1 um; top 49 clusters, 588 cells, 133.6 um | `make colgroup-checks`, `make quokka_eoc-checks` | met |
+| Metal-only ECO rehearsal | frozen, equiv, routing, antenna, DRC, LVS, slack pass | all seven pass, 2 registers on 4 spares, 28 nets rerouted | `make colgroup-eco-rehearsal` | met |
+| Setup, func and ring, ss, extracted | 0 ns | partition +0.400 ns, top +0.425 ns | both sign-off runs | met |
+| Hold, func and ring, every corner, extracted | 0 ns | partition +0.033 ns, top +0.137 ns (ff) | both sign-off runs | met |
+| Shift mode, extracted | 0 ns | partition hold +0.045 ns (ff); top hold +0.063 ns (ff), setup +3.004 ns | both sign-off runs | met |
+| Port skew at the port registers | 0.3 ns (0.5 ns with macros; 1.5 ns for test_clk) | partition 0.193 ns (clk), 0.255 ns (test_clk); top 0.284 ns (clk, func), 0.139 ns (clk, ring), 0.977 ns (test_clk in shift) | both sign-off runs | met |
+| Port skew, aim | 0.4 ns (clk), 1.2 ns (test_clk) | top 0.284 ns, 0.977 ns | top sign-off run | met |
+| Clock-pin slew, tt | 150 ps (aim 140 ps) | partition 128.8 ps; top 132.28 ps | both sign-off runs | met, aim met |
 | Routing markers | 0 | partition 0; top 0 | both sign-off runs | met |
 | Antennas | clean | partition clean; top clean | both sign-off runs | met |
 | LVS | clean | partition clean; top clean | both sign-off runs | met |
 | DRC | clean | partition clean; top clean | both sign-off runs | met |
-| Slew and load, ss | 1.5 ns | partition met (worst 1.388 ns); top met | both sign-off runs | met |
-| Supply grid and IR | 1% partition, 2% top | partition 0.007%; top 0.778% (VPWR), 0.786% with the partition's added by `make ir-total` | both sign-off runs, `make ir-total` | met |
-| Main-clock insertion to any flop, flat | 5.5 ns (aim 5.2 ns) | 4.895 ns at ss_100C_1v60 at a hit-buffer writer's register (partitions 4.683 ns), no flop over 5.2 ns | `make flat-timing` on run 29 | met, aim met |
-| Flat timing across both levels, extracted | 0 ns | every mode passes: func and ring setup +0.072 ns (ss), hold +0.053 ns (ff); shift setup +1.927 ns (ss), hold +0.009 ns (ff) | `make flat-timing` on run 29 | met |
-| Power, workload | | partition 9.45 mW; top with four partitions 129.9 mW, of which the top's clock 10.24 mW (9.94 mW in release 1.0) | both sign-off runs | |
+| Slew and load, ss | 1.5 ns | partition met (worst 1.441 ns against 1.486 ns at that pin); top met | both sign-off runs | met |
+| Supply grid and IR | 1% partition, 2% top | partition 0.007%; top 0.782% (VPWR), 0.789% with the partition's added by `make ir-total` | both sign-off runs, `make ir-total` | met |
+| Main-clock insertion to any flop, flat | 5.5 ns (aim 5.2 ns) | 5.058 ns at ss_100C_1v60 at a head engine's register (partitions 4.773 ns), no flop over 5.2 ns | flat timing on run 31 | met, aim met |
+| Flat timing across both levels, extracted | 0 ns | every mode passes: func and ring setup +0.425 ns (ss), hold +0.048 ns (ff); shift setup +1.719 ns (ss), hold +0.048 ns (ff) | flat timing on run 31 | met |
+| Power, workload | | partition 9.50 mW; top with four partitions 130.3 mW, of which the top's clock 10.43 mW and the spares leakage only | both sign-off runs | |
 | Scan shift through all ten chains | pass | pass on the final netlists of both levels (2,177 flops a chain) | `make scan-check` | met |
 | No unknown control output after reset | pass | pass | `make four-state-check` | met |
 | Mutants, all / control | | partition 100% / 95%, top 96.7% / 100% (the survivor: `late_pending` in the merge unit never reset, proved equivalent by `make late-pending-equivalence`) | both sign-off runs; the project's proof | met |
@@ -163,12 +160,15 @@ while the release's clean `make signoff` shared the machine.
 | `make colgroup-place`, `make quokka_eoc-place` | Synthesis, floorplan and placement of a level, a database after each stage |
 | `make colgroup-views` | The routed partition's LEF, Liberty and SPEF, one corner per session |
 | `make colgroup-place-views` | The partition's LEF and Liberty from placement, for CI |
-| `make colgroup-checks` | Floorplan, scan-chain and supply checks of the placed partition |
+| `make colgroup-checks`, `make quokka_eoc-checks` | Floorplan, scan-chain, spare-cell (and at the partition supply) checks of a placed level |
 | `make colgroup-early`, `make quokka_eoc-early` | `signoff run --early` on the placed database |
 | `make colgroup-counts` | Cell counts of the partition at each queue depth |
 | `make model` | The Murphi models (outside CI, about 8 minutes) |
 | `bash tb/run_bench.sh [RUN ...]` | The testbench runs, without sign-off |
 | `make colgroup-final`, `make quokka_eoc-final` | A level through clock tree, routing and GDS, into `build/LEVEL/final/` |
+| `make colgroup-antenna` | Splits each net that the partition's antenna rounds leave with a buffer halfway (run by `make colgroup-final`) |
+| `make colgroup-eco COLGROUP_VARIANT=NAME` | In a copy that holds a changed RTL: the metal-only ECO of the released partition on its spare cells, with its GDS |
+| `make colgroup-eco-rehearsal`, `make colgroup-eco-unmappable` | The ECO rehearsal from `tests/cases/eco_rehearsal.patch` in a scratch copy with its `signoff run --only` of seven checks, and the change that must fail on the spares |
 | `make quokka_eoc-eco` | The clock ECO on the routed top, computed from its own extraction and timing of every mode (run by `make quokka_eoc-final`) |
 | `make quokka_eoc-eco-again` | The clock ECO once more on its own result, which must find nothing to change (run by `make own-checks` and `make signoff`) |
 | `make quokka_eoc-shift-hold`, `make quokka_eoc-shift-hold-report` | The top's shift-mode hold pins after the clock tree (the global-routing stage delays them), and the same sessions on the global routes |
