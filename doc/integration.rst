@@ -215,7 +215,10 @@ holds only the column and command inputs. The slacks below come from the top's
 sign-off run on top run 29 (release 1.1), and the launch insertion from flat
 timing on top run 29 with partition run 9. The release record gives the
 commands that read them. Release 1.0 (top run 24) had +4.409 ns of setup at
-ss_100C_1v60 and +0.916 ns of hold at ff_n40C_1v95.
+ss_100C_1v60 and +0.916 ns of hold at ff_n40C_1v95. Release 1.2 (top run 31
+on partition run 10) has +4.737 ns of setup at ss_100C_1v60 (``lane_data[0]``,
+launch insertion 3.276 to 4.106 ns late) and +0.810 ns of hold at
+ff_n40C_1v95 (``lane_data[40]``, 1.084 to 1.356 ns early).
 
 .. list-table:: Lane checks, ``func`` and ``ring`` (top run 29)
    :header-rows: 1
@@ -274,7 +277,8 @@ rebudget run was read at ss_100C_1v60, and the figures of runs 24 and 29 are
 the worst of ss_100C_1v60 and ff_n40C_1v95 (``port_delays.tsv`` of each func
 session). Run 29 (release 1.1) has the split top tree with its delay towards
 the partitions, and every figure still lies inside the budgets, so the
-partition was not rebudgeted again.
+partition was not rebudgeted again. Run 31 (release 1.2) on partition run 10
+has spare cells in both levels, and its figures also lie inside the budgets.
 
 .. list-table:: ``colgroup`` budgets against ``clk`` (ns), before (commit 55710a8) and after the rebudget
    :header-rows: 1
@@ -291,6 +295,8 @@ partition was not rebudgeted again.
      - Run 24 earliest
      - Run 29 latest
      - Run 29 earliest
+     - Run 31 latest
+     - Run 31 earliest
    * - ``col_data``, ``col_valid``
      - input
      - 6.1
@@ -303,6 +309,8 @@ partition was not rebudgeted again.
      - -0.213
      - 6.593
      - -0.295
+     - 6.653
+     - -0.316
    * - ``col_ready``
      - output
      - 6.1
@@ -315,6 +323,8 @@ partition was not rebudgeted again.
      - 0.138
      - 6.828
      - 0.150
+     - 6.818
+     - 0.140
    * - ``word_data``, ``word_valid``, ``word_first``
      - output
      - 4.0
@@ -327,6 +337,8 @@ partition was not rebudgeted again.
      - -0.759
      - 5.677
      - -0.445
+     - 5.981
+     - -0.379
    * - ``word_hold``
      - input
      - 3.0
@@ -339,6 +351,8 @@ partition was not rebudgeted again.
      - 0.237
      - 1.592
      - 0.092
+     - 1.702
+     - 0.070
    * - ``bunch_count``, ``bunch_locked``
      - input
      - 4.0
@@ -351,6 +365,8 @@ partition was not rebudgeted again.
      - -0.080
      - 1.024
      - -0.278
+     - 0.945
+     - -0.525
    * - ``test_mode``, ``scan_en``, ``scan_in``
      - input
      - 4.0
@@ -363,12 +379,16 @@ partition was not rebudgeted again.
      -
      -
      -
+     -
+     -
    * - ``scan_out``
      - output
      - 4.0
      - 4.0
      - 0.0
      - 0.0
+     -
+     -
      -
      -
      -

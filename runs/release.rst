@@ -109,7 +109,11 @@ recorded in the commit after it.
 
 The spares hold 396 cells and 3,427 um2 in the partition (0.96% of its core)
 and 588 cells and 5,089 um2 at the top. Their power is leakage only, because
-every input is tied, and the workload power above includes it.
+every input is tied, and the workload power above includes it. By cell count
+they take about 2% of each level's leakage, which is 0.09 uW for the whole
+partition at tt_025C_1v80, so their share of the workload power is far below
+0.01 mW. The partition's 0.05 mW and the strip's 0.4 mW more than in release
+1.1 come from the new placement, tree and hold buffers.
 
 Release 1.1
 -----------
@@ -117,7 +121,9 @@ Release 1.1
 Release 1.1 changes the top's clock tree and its clock ECO stage. RTL, model,
 testbench and the partition's flow inputs are those of release 1.0, and the
 testbench equals the locked copy. Its build inputs are those of commit
-4884a9c.
+4884a9c. Its record of figures is in commit 6ceb596, so ``git checkout
+6ceb596`` rebuilds release 1.1 with its record check passing. No clean ``make
+signoff`` of 6ceb596 itself was made.
 
 .. list-table::
    :header-rows: 1
