@@ -490,3 +490,13 @@ last column gives the tool's lines, the cause and the fix.
      - 0
      - 333,696
      - ``spare_cells.rst``
+   * - both
+     - release 1.2 (fresh clone at bf880e0, ``make signoff`` from an empty build, then ``make handoff`` and ``--release``)
+     - GDS, ``make signoff: every step passed``, both ``--release`` runs (PASS), ``make handoff`` (PASS)
+     - +0.400 partition, +0.425 top (ss)
+     - 0
+     - +0.033 partition, +0.063 top
+     - 0
+     - 0
+     - 214,467 partition, 333,696 top
+     - ``release.rst``, ``spare_cells.rst``

@@ -103,10 +103,6 @@ ss_100C_1v60 unless a corner is named.
      - clean
      - clean at both levels
 
-The release run, one ``make signoff`` in a fresh clone of the release commit
-followed by ``make handoff`` and ``signoff run --release`` on both levels, is
-recorded in the commit after it.
-
 The spares hold 396 cells and 3,427 um2 in the partition (0.96% of its core)
 and 588 cells and 5,089 um2 at the top. Their power is leakage only, because
 every input is tied, and the workload power above includes it. By cell count
@@ -114,6 +110,77 @@ they take about 2% of each level's leakage, which is 0.09 uW for the whole
 partition at tt_025C_1v80, so their share of the workload power is far below
 0.01 mW. The partition's 0.05 mW and the strip's 0.4 mW more than in release
 1.1 come from the new placement, tree and hold buffers.
+
+Release run
+~~~~~~~~~~~
+
+The release commit is bf880e0, which carries the record. The release run is
+one ``make signoff`` in a fresh clone at bf880e0 beside the development
+checkout, so that the lock check finds the locked limits, with an empty
+``build/`` folder, an empty HOME and only ``PATH``, ``PDK_ROOT``,
+``FLOW_HOME``, ``PDK`` and ``PYTHON_EXE`` in the environment, at ``nice`` 5,
+then ``make handoff``, and ``signoff run --release`` on both levels in the
+same clone::
+
+   git clone REPOSITORY quokka-eoc && cd quokka-eoc && git checkout bf880e0
+   HOME=$(mktemp -d) make signoff > make_signoff.log 2>&1
+   make handoff > make_handoff.log 2>&1
+   signoff run signoff/colgroup.toml --release -j 4 --out build/release/colgroup
+   signoff run signoff/quokka_eoc.toml --release -j 8 --out build/release/quokka_eoc
+
+The run of 2026-12-26 followed this procedure without a stop and with no file
+of the clone changed. The partition's ``--release`` run started once the
+partition's sign-off inside ``make signoff`` had passed, and the top's once the
+top's had, so both ran beside the own checks. CI ran beside the clean run from
+01:47 to 02:02 (``.ci/run`` at bf880e0, 907 s, passed).
+
+.. list-table:: ``make signoff`` of bf880e0
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+     - Result
+   * - Partition to GDS and views
+     - 02:20
+     - netlist, LEF and the three Liberty views identical to partition run 10;
+       ``antenna eco: 1 nets`` (net1368, as in run 10)
+   * - Partition ``signoff run``, beside the top's flow
+     - 02:33
+     - ``SIGNOFF PASS colgroup: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults``, record 20 of 20
+   * - Top to GDS (49 spare clusters, clock ECO with 6 edits, final)
+     - 03:10
+     - netlist identical to top run 31
+   * - Top ``signoff run``
+     - 03:41
+     - ``SIGNOFF PASS quokka_eoc: 31 passed; not applicable: frozen, rebuilt, faults``, record 20 of 20
+   * - Proofs, floorplan and spare checks of both levels, scan shift, four-state, flat timing, IR total, ECO second pass
+     - 03:54
+     - all PASS; flat timing 6 sessions as in the figures above; ``clock eco: 0 edits``
+   * - Whole pass
+     - 03:54 (2:12:05)
+     - ``make signoff: every step passed``
+   * - ``make handoff``
+     - 03:56
+     - ``HANDOFF PASS``, 369 MB, manifest of 129 lines naming commit bf880e0 with no tracked file modified
+
+.. list-table:: Release runs
+   :header-rows: 1
+
+   * - Level
+     - Ended (UTC)
+     - Last line
+   * - ``colgroup``
+     - 03:53
+     - ``SIGNOFF PASS colgroup: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults``
+   * - ``quokka_eoc``
+     - 04:08
+     - ``SIGNOFF PASS quokka_eoc: 31 passed; not applicable: frozen, rebuilt, faults``
+
+The lock check applied and passed in every run. No row of ``signoff/pending``
+or ``tb/pending`` is open. The metal-only ECO rehearsal is not part of ``make
+signoff``. It ran as ``make colgroup-eco-rehearsal`` in the development
+checkout on partition run 10, whose netlist and views the release run rebuilt
+identically.
 
 Release 1.1
 -----------

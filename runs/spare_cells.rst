@@ -95,7 +95,10 @@ and 0.05 ns within each. The tree step's hold repair then met those paths with
      - 9.50 mW
 
 The row of run 9's hold buffers is empty, because its tree-step log was not
-kept. The setup gain comes from the new placement, not from the margin.
+kept. The setup gain comes from the new placement, not from the margin. The
+cell area rose by 3,316 um2, less than the spares' own 3,427 um2, so the
+larger hold repair shows no net cost in area against run 9's placement, and
+the workload power rose by 0.05 mW.
 
 Antenna ECO of the partition
 ----------------------------
@@ -143,3 +146,11 @@ nothing else it does would change it. Run 31 is run 30 with that ECO::
    clock eco: 6 edits
 
 and its second pass ends ``clock eco: 0 edits``.
+
+The first ``signoff run --record`` of run 31 failed ``lvs`` and ``levels``
+(``nothing shows that this macro is clean``, ``no run of its own has judged
+this GDS``), because a ``signoff run --only record`` of the partition without
+its own ``--out``, started by mistake at the same time, had emptied
+``build/signoff/colgroup``. The partition's full run was repeated (SIGNOFF
+PASS), and the top's run after it ended ``SIGNOFF PASS quokka_eoc: 30
+passed``.

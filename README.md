@@ -10,9 +10,13 @@ and the serializer macro, and four copies of the hardened partition `colgroup`.
 
 ![Routed top: four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
 
-**Status: release 1.2 is signed off in the development folder; its clean
-release run is described in `runs/release.rst`.** Release 1.2 keeps the RTL,
-model and testbench of release 1.1 (the RTL was frozen at commit `fa859cd`,
+**Status: both levels are signed off for release 1.2 (commit `bf880e0`).**
+In a fresh clone with an empty build folder, `make signoff` rebuilt both
+levels with netlists identical to the development runs and ended with `make
+signoff: every step passed`, `make handoff` passed, and `signoff run
+--release` gave SIGNOFF PASS for `colgroup` and `quokka_eoc`
+(`runs/release.rst`). Release 1.2 keeps the RTL, model and testbench of
+release 1.1 (the RTL was frozen at commit `fa859cd`,
 `doc/specification.rst`, RTL freeze) and adds spare cells to the base layers of
 both levels: 33 clusters of 12 cells in the partition and 49 at the top, each
 within 100 um (partition) or 150 um (top) of every register
@@ -23,10 +27,11 @@ slack checks (`runs/colgroup/metal_eco.rst`). The partition's flow now repairs
 hold between its two clock pins with 0.30 ns more margin, which took the least
 flat hold in shift from +0.009 ns to +0.048 ns, and a new stage splits the one
 long net that its antenna rounds left (`runs/spare_cells.rst`). Partition run
-10 and top run 31 both gave SIGNOFF PASS with their `--record`, and flat timing
-passed all six sessions: top setup +0.425 ns, hold +0.063 ns, `clk` port skew
-0.284 ns, `test_clk` port skew 0.977 ns, clock-pin slew 132.28 ps, and
-5.058 ns of flat main-clock insertion.
+10 and top run 31 both gave SIGNOFF PASS with their `--record` in the
+development folder, and flat timing passed all six sessions: top setup
++0.425 ns, hold +0.063 ns, `clk` port skew 0.284 ns, `test_clk` port skew
+0.977 ns, clock-pin slew 132.28 ps, and 5.058 ns of flat main-clock
+insertion.
 
 Each release is named by its commit. To rebuild one, check it out in a fresh
 clone with an empty build folder and run `make signoff && make handoff`.
@@ -152,7 +157,7 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the partition's flow through global placement with the floorplan, scan
 and supply checks, the partition's placement and its abstract from it, the top's
 synthesis, and `signoff run --early` on both levels. From a clean clone with an
-empty HOME it passed in 14 min 47 s at commit `4884a9c` (release 1.1),
+empty HOME it passed in 15 min 7 s at commit `bf880e0` (release 1.2),
 while the release's clean `make signoff` shared the machine.
 
 | Command | Does |
@@ -178,6 +183,6 @@ while the release's clean `make signoff` shared the machine.
 | `make scan-check`, `make four-state-check`, `make flat-timing`, `make ir-total` | The project's own checks on the final data |
 
 `make signoff` ran from an empty build folder in a fresh clone of release
-1.0 (commit `8036c5b`) on 2026-12-25 and ended with `make signoff: every step
-passed` (`runs/make_signoff.rst`). The run of release 1.1 (commit `4884a9c`)
-is recorded in `runs/release.rst`.
+1.2 (commit `bf880e0`) on 2026-12-26 and ended with `make signoff: every step
+passed` in 2 h 12 min (`runs/release.rst`). The runs of releases 1.0 and 1.1
+are recorded there and in `runs/make_signoff.rst`.
