@@ -216,6 +216,8 @@ endif
 
 # Metal-only ECO of the partition
 include flow/colgroup/metal_eco.mk
+include flow/quokka_eoc/sram_read_margin.mk
+include flow/common/power_idle.mk
 
 # Protocol models
 ifneq ($(wildcard model/murphi/murphi.mk),)
@@ -249,6 +251,22 @@ flat-timing:
 # Add both levels' IR drop
 ir-total:
 	$(PYTHON_EXE) checks/ir_total.py build/signoff/quokka_eoc/report.json build/signoff/colgroup/report.json
+
+# Break down each level's sign-off power
+# Read the sign-off runs' instance table, activity and parasitics, and the
+# routed database for wire lengths.
+POWER_BREAKDOWN = build/power/breakdown
+.PHONY: power-breakdown
+power-breakdown:
+	@for level in colgroup quokka_eoc; do \
+	  mkdir -p $(POWER_BREAKDOWN)/$$level && \
+	  POWER_ODB=build/signoff/$$level/layout/final.odb POWER_OUT=$(POWER_BREAKDOWN)/$$level \
+	    openroad -no_init -no_splash -exit flow/common/power_nets.tcl > $(POWER_BREAKDOWN)/$$level/connectivity.log 2>&1 \
+	    || { tail -5 $(POWER_BREAKDOWN)/$$level/connectivity.log; echo "POWER BREAKDOWN FAIL"; exit 1; }; \
+	  $(PYTHON_EXE) flow/common/power_breakdown.py $$level build/signoff/$$level $(POWER_BREAKDOWN)/$$level \
+	    flow/common/power_units.json > $(POWER_BREAKDOWN)/$$level.log || { tail -5 $(POWER_BREAKDOWN)/$$level.log; exit 1; }; \
+	  echo "power breakdown: $(POWER_BREAKDOWN)/$$level/breakdown.txt"; \
+	done
 
 # Prove the arbiter ranking
 arbiter-equivalence:

@@ -1,0 +1,357 @@
+Power
+=====
+
+The sign-off's power check runs the testbench's ``workload`` test on each
+level's final netlist, annotates every pin with its activity and takes the
+power at tt_025C_1v80 from Liberty and the extracted parasitics. The top counts
+each partition with the figure of the partition's own run and adds 6.0 mW of
+static power to each SRAM, on top of what the SRAM view states. This record
+breaks those figures down by group, by unit and by cause, first for release
+1.2 (partition run 10, top run 31) and then for release 1.3.
+
+You can repeat the breakdown on any signed-off build with ``make
+power-breakdown``. It reads each level's ``power/instances.tsv``,
+``activity/activity.tcl``, ``parasitics/tt_025C_1v80.spef`` and routed
+database from the sign-off folders, and writes
+``build/power/breakdown/LEVEL/breakdown.txt``. Its group totals equal the
+sign-off's ``clock_``, ``sequential_`` and ``combinational_power_mw`` figures
+to the last digit at both levels, because the clock network is traced from
+the clock ports and the serializer's clock output through every gate ahead of
+a register, as the sign-off's own grouping does. Top-level buffers are traced
+back through buffer chains to the unit, port or macro output that drives them.
+Glitches are not counted, as in the sign-off.
+
+Breakdown of release 1.2
+------------------------
+
+Of the strip's 130.3 mW, the SRAMs take 62.7 mW: the 36.0 mW that the limits
+add, and 26.7 mW that their view charges for clock edges. The view gives each
+clock pin 13.8 pJ a rising and a falling edge, whether the port is selected or
+not, so each of the twelve SRAM clock pins took 2.21 mW while the ports were
+selected in 19% to 95% of the cycles.
+
+.. list-table:: Strip power at the workload, release 1.2
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - Four partitions, 9.495 mW each (partition run 10)
+     - 37.98
+   * - SRAM static power added by the limits, 6 x 6.0 mW
+     - 36.00
+   * - SRAM clock edges by the SRAM view, 6 x 4.45 mW
+     - 26.72
+   * - Top's own cells: clock network 10.43, sequential 8.20, combinational 10.92
+     - 29.55
+   * - Serializer view
+     - 0.07
+   * - Total (top run 31, ``power_mw``)
+     - 130.32
+
+.. list-table:: Groups, release 1.2 (mW)
+   :header-rows: 1
+
+   * - Level and group
+     - Cells
+     - Internal
+     - Switching
+     - Total
+   * - Partition, clock network
+     - 863
+     - 1.390
+     - 1.354
+     - 2.745
+   * - Partition, sequential
+     - 4,355
+     - 2.131
+     - 0.186
+     - 2.318
+   * - Partition, combinational
+     - 13,862
+     - 2.063
+     - 2.370
+     - 4.433
+   * - Top, clock network
+     - 995
+     - 4.587
+     - 5.844
+     - 10.431
+   * - Top, sequential
+     - 4,358
+     - 7.425
+     - 0.773
+     - 8.198
+   * - Top, combinational
+     - 25,712
+     - 3.983
+     - 6.938
+     - 10.920
+   * - Top, SRAMs (view only)
+     - 6
+     - 26.56
+     - 0.05
+     - 26.72
+
+Leakage is below 0.2 uW a level at tt_025C_1v80, apart from the SRAM view's
+0.1 mW. Cell counts leave out tap, decap, fill and diode cells and the spare
+clusters, which draw nothing at the workload.
+
+The top's own cells draw 0.95 uW each against the partition's 0.50. The top's
+clock network alone is 35% of its cells' power: its tree spans the 6.3 mm die
+and reaches the partitions' clock pins through trunks of 1.3 mm, and its
+heaviest nets carry 0.19 to 0.28 pF each.
+
+.. list-table:: Partition by unit, release 1.2
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - mW
+     - uW a cell
+   * - Clock network
+     - 863
+     - 2.745
+     - 3.18
+   * - Column bus, port and hold delay cells
+     - 1,624
+     - 2.726
+     - 1.68
+   * - Column arbiter
+     - 4,601
+     - 1.093
+     - 0.24
+   * - Column queues (12)
+     - 6,512
+     - 0.841
+     - 0.13
+   * - Word sender
+     - 518
+     - 0.681
+     - 1.32
+   * - Tree encoder
+     - 1,881
+     - 0.612
+     - 0.33
+   * - Column receivers (12)
+     - 1,431
+     - 0.417
+     - 0.29
+   * - Record packer
+     - 962
+     - 0.211
+     - 0.22
+   * - Ring segment
+     - 313
+     - 0.048
+     - 0.15
+   * - Other ports, resets and top-level registers
+     - 248
+     - 0.122
+     - 0.49
+
+.. list-table:: Top by unit, release 1.2
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - mW
+     - uW a cell
+   * - Clock network
+     - 995
+     - 10.431
+     - 10.48
+   * - Head engines (4)
+     - 15,798
+     - 3.935
+     - 0.25
+   * - Column bus port buffers
+     - 2,304
+     - 3.887
+     - 1.69
+   * - Trigger store
+     - 2,962
+     - 2.317
+     - 0.78
+   * - Merge unit, other
+     - 3,223
+     - 2.103
+     - 0.65
+   * - Hit-buffer writers (4)
+     - 1,678
+     - 2.078
+     - 1.24
+   * - Hit buffers (4), logic around the SRAMs
+     - 747
+     - 1.642
+     - 2.20
+   * - SRAM read bus buffers
+     - 558
+     - 1.101
+     - 1.97
+   * - Lane framer
+     - 1,029
+     - 0.869
+     - 0.84
+   * - Event queues (2), logic around the SRAMs
+     - 371
+     - 0.547
+     - 1.48
+   * - Command decoder
+     - 324
+     - 0.393
+     - 1.21
+   * - Ring controller
+     - 551
+     - 0.137
+     - 0.25
+   * - Word bus repeaters from the partitions
+     - 113
+     - 0.066
+     - 0.59
+   * - Other ports and reset synchronizers
+     - 187
+     - 0.043
+     - 0.23
+
+Activity behind the largest items
+---------------------------------
+
+The workload drives a new value onto every column bus bit in every cycle,
+0.500 toggles a cycle, while ``col_valid`` is high in 3% of the cycles, so at
+most 6% of the cycles carry a beat that a receiver takes. Each of the 2,304
+bits passes a delay cell at the top's port (``clkdlybuf4s15_1``, which hold
+repair chose) and, inside the partition, a second one and on average 1.6
+``dlygate4sd3_1`` cells before the receiver's beat registers, which are
+clock-gated and ignore it. These chains take 3.89 mW at the top and 2.73 mW in
+each partition, 14.8 mW of the strip, nearly all for data that nobody reads.
+The word buses from the partitions carry a word in 95% of the cycles, so they
+toggle for data that is used.
+
+.. list-table:: SRAM port selects at the workload, release 1.2
+   :header-rows: 1
+
+   * - SRAMs
+     - Write port selected
+     - Read port selected
+   * - Hit buffers (4)
+     - 95.3% of cycles
+     - 31.1%
+   * - Event queues (2)
+     - 18.7%
+     - 18.7%
+
+.. list-table:: Registers on a free-running clock that seldom change, release 1.2
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Free-running
+     - Changing in under 5% of cycles
+     - mW of those
+   * - Top, trigger store
+     - 513
+     - 513
+     - 512 (0.03% of cycles)
+     - 1.939
+   * - Top, head engines
+     - 2,488
+     - 512
+     - 440
+     - 1.591
+   * - Top, merge unit other
+     - 456
+     - 258
+     - 168
+     - 0.565
+   * - Top, lane framer
+     - 176
+     - 141
+     - 62
+     - 0.236
+   * - Partition, column arbiter
+     - 234
+     - 219
+     - 216
+     - 0.802
+
+Behind a clock gate are 60.3% of the top's registers (2,626 of 4,358) and
+92.2% of the partition's (4,014 of 4,355). The trigger store holds one bit for
+each of the 512 bunches and sets or clears one bit at a time, so synthesis saw
+one enable for each register and gave none of them a gate. The head engines'
+slot flags and window pointers, the merge unit's pipeline stages and the
+arbiter's per-column keys are reloaded in every cycle and change in 0.7% to 5%
+of them. The busiest gates, those of the hit-buffer writers and the lane
+framer, are enabled in 95% to 100% of the cycles, because those units take a
+word in almost every cycle of the workload.
+
+The nets with the most switching power are all clock nets: at the top the
+branch and trunk nets of 0.5 to 1.9 mm (0.05 to 0.09 mW each at 2 toggles a
+cycle and 0.10 to 0.28 pF), in the partition its trunks and the free-running
+clock's first levels (0.02 to 0.04 mW each).
+
+Idle power
+----------
+
+The strip spends every beam gap idle, with its clocks running and no hits or
+triggers. ``make colgroup-power-idle`` and ``make quokka_eoc-power-idle`` (see
+``tests/power/README.rst``) simulate the final netlists in Icarus with the
+PDK's cell models, fill every register through the scan chains, apply both
+resets and one BCR, and dump 2,400 cycles with every input held after 400
+cycles of settling. OpenSTA then reads the dump, with the sign-off's
+parasitics, at tt_025C_1v80. Every pin was annotated at both levels. The top
+counts each partition with its own idle figure and each SRAM with its 6.0 mW,
+as the sign-off does at the workload.
+
+.. list-table:: Idle power, release 1.2 (mW)
+   :header-rows: 1
+
+   * - Part
+     - Idle
+     - Workload
+   * - Partition: clock network, sequential, combinational
+     - 1.950, 1.167, 0.113
+     - 2.745, 2.318, 4.433
+   * - Partition total
+     - 3.230
+     - 9.495
+   * - Top's own cells: clock network, sequential, combinational
+     - 9.027, 5.749, 1.663
+     - 10.431, 8.198, 10.920
+   * - SRAM clock edges by the SRAM view
+     - 26.67
+     - 26.72
+   * - SRAM static power added by the limits
+     - 36.00
+     - 36.00
+   * - Four partitions
+     - 12.92
+     - 37.98
+   * - Strip total
+     - 92.09
+     - 130.32
+
+Idle, the SRAM clocks are 68% of the strip, because the view charges their
+edges whether or not a port is selected. The top's clock network and its
+free-running registers make up most of the rest.
+
+Causes ranked by measured power
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - mW in release 1.2
+     - Where
+   * - SRAM clock edges while the port is not selected
+     - 13.7 of 26.7
+     - top
+   * - Column bus data toggling through hold delays outside the beats
+     - 14.8
+     - top 3.9, partitions 4 x 2.7
+   * - Free-running registers that seldom change
+     - 4.3 at the top, 0.8 in each partition
+     - trigger store, head engines, merge, arbiter
+   * - Clock network of the top, trunks and branches across the die
+     - 10.4
+     - top
