@@ -41,6 +41,7 @@
     "top": "quokka_eoc_tb",
     "files": [
       "rtl/clock_mux.sv",
+      "rtl/clock_gate.sv",
       "rtl/sram_512x32.sv",
       "rtl/hit_buffer.sv",
       "rtl/event_queue.sv",

@@ -12,6 +12,7 @@
     "rtl/word_sender.sv",
     "rtl/colgroup.sv",
     "rtl/clock_mux.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_512x32.sv",
     "rtl/hit_buffer.sv",
     "rtl/event_queue.sv",

@@ -33,6 +33,11 @@ um core that is 346 rows, so the die is 6340 x 946.56 um, 6.7:1. The
 partitions stand under a 70 um band at the top edge, which holds the input
 buffers and hold buffers of the 2,400 column ports.
 
+The core has been held at these 346 rows since release 1.2
+(``QUOKKA_CORE_ROWS`` in the top's make file), because the partition
+positions, the pins and the hand-off rest on them. Release 1.3's clock gates
+would have added a row, and its cells fill the same core to 45.1%.
+
 .. list-table:: Placement of the top's objects
    :header-rows: 1
 
@@ -236,9 +241,10 @@ The spare step aims at 2% of a level's standard cells, taps and fill aside,
 and adds clusters until every register is within reach. The partition has 33
 clusters (396 cells, 2.3% of its 17,047 cells at global placement, 3,427 um2,
 0.96% of its core), so its starting utilization is 50% without the spares and
-51% with them. The top has 49 clusters (588 cells, 2.2% of 26,869 cells,
-5,089 um2), which add 2.4% to its 216,007 um2 of own cells and take its
-starting utilization from 45% to about 46%.
+51% with them. The top had 49 clusters in release 1.2 (588 cells, 2.2% of
+26,869 cells, 5,089 um2), which add 2.4% to its 216,007 um2 of own cells and
+take its starting utilization from 45% to about 46%. In release 1.3 it has 51
+(612 cells, 2.3% of 26,990 cells, 5,296 um2).
 
 The clusters follow the placed registers, not a grid. The flow adds them
 after global placement and scan stitching (``flow/common/spare_cells.tcl``).

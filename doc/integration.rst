@@ -200,6 +200,59 @@ OpenSTA warns about the lane checks (``STA-1214 timing group from output
 port``), because their related pin is the macro's own output. The warning does
 not drop them, and every sign-off session reports them.
 
+SRAM macros
+-----------
+
+The six SRAMs are ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros from the kit,
+written on port 0 and read on port 1. The kit gives them one typical view
+(TT_1p8V_25C). The flow and the sign-off read that view at every corner, and
+the constraints derate the SRAM cells by 0.90 (early) and 1.10 (late). The
+flow reads a copy of the view without its 0.04 ns pin slew limit, which no
+driver of the kit meets, and the constraints hold those pins to 1.5 ns.
+
+Since release 1.3 each SRAM clock pin is driven by a clock gate in the SRAM
+wrapper (``sky130_fd_sc_hd__sdlclkp_4``, enabled in the cycles that use the
+port), except the hit buffers' write ports, which write in nearly every cycle
+and keep a free clock. The write port of an event queue is clocked in every
+read as well. The gates sit beside the clock pins, on a leaf of the top's tree.
+
+A read launches at the falling edge of the port clock, and a capture register
+under each data pin takes the word at the next rising edge, half a cycle
+later. The table gives the worst setup slack of these paths at ss_100C_1v60
+with the 1.10 derate, and the SRAM delay multiplier at which the first of them
+reaches zero slack, from a timing session on the routed top and the sign-off's
+parasitics. The header reads that follow start at the capture registers and do
+not depend on the SRAM delay.
+
+.. list-table:: SRAM read margin at ss_100C_1v60
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (top run 31)
+     - Release 1.3 (top run 35)
+   * - Worst read capture slack at derate 1.10
+     - +2.265 ns (``u_hit_buffer_3``, ``dout1[22]``)
+     - +4.987 ns (``u_hit_buffer_0``)
+   * - SRAM delay multiplier at zero slack
+     - 6.70 (``u_hit_buffer_3/read_data[22]``)
+     - 13.82 (``u_event_queue_0/read_data[13]``)
+   * - Worst header read from a capture register
+     - +2.896 ns
+     - +2.864 ns
+
+In release 1.2 global placement left some capture registers up to 300 um from
+their pins, and the wire took 3.07 ns of the worst path. The flow now places
+each one under its data pin after global placement. You repeat the session
+with::
+
+    make quokka_eoc-sram-margin
+
+It reads ``build/signoff/quokka_eoc/layout/final.odb`` and the sign-off's
+ss_100C_1v60 parasitics, one corner in the session, and writes every read path
+and the search to ``build/sram_margin/report.txt``. It fails if a read path is
+missing or unconstrained, or if derates of 1.10 and 20 do not bracket zero
+slack.
+
 Lane interface
 --------------
 

@@ -630,6 +630,8 @@ Every register is a scan flop. There are ten chains: chains 0 and 1 in the top,
 chains ``2 + 2p`` and ``3 + 2p`` in partition ``p``. In shift mode the chains are
 clocked by ``test_clk`` through the clock muxes. Clock gates are inserted by
 synthesis as sky130_fd_sc_hd__sdlclkp cells, whose test enable is ``scan_en``.
+The SRAM wrapper's port gates are instances of the ``clock_gate`` wrapper,
+which synthesis maps to the same cell.
 
 Shift mode overwrites every register, so no state is kept through it. After
 shift mode you must apply both resets together before functional use, and the
@@ -668,3 +670,21 @@ its pins. Neither change alters a grant or a word.
 ``checks/arbiter_equivalence.sh`` proves the arbiter against the matrix form,
 and an OR gives the same result in any order. The reference model and the
 testbench are unchanged.
+
+Two changes have been made for power in release 1.3, each called for by a
+figure of the power breakdown of release 1.2 (run record Power, section Causes
+ranked by measured power). Neither alters a port, a word or a cycle count, and
+the reference model and the testbench are unchanged.
+
+* The SRAM wrapper clocks each port only in the cycles that use it, through a
+  clock gate for each port. The SRAM view charges every clock edge alike, and
+  the twelve SRAM clock pins took 26.7 mW of the strip's 130.3 mW, 13.7 mW of
+  it in cycles in which the port was not selected. The write port is also
+  clocked in every read, so that the macro has registered its deselect before a
+  read can meet the address of the last write. The hit buffers' write ports,
+  selected in 95% of the cycles, keep a free clock (parameter ``GATE_WRITE``),
+  because their gate would save 0.1 mW each and its enable took the head
+  engines' late read request.
+* The trigger store loads each 32-bit word only in a cycle that sets or clears
+  one of its bits, so that synthesis gives every word a clock gate. Its 512
+  registers took every clock edge and changed in 0.03% of the cycles, 1.94 mW.

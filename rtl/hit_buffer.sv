@@ -13,7 +13,12 @@ module hit_buffer (
   logic [31:0] macro_data;
   logic        read_pending;
 
-  sram_512x32 u_sram (
+  // Keep the write port's clock free
+  // The writer fills a word in 95% of the workload's cycles, and the gate's
+  // enable would take the head engines' late read request.
+  sram_512x32 #(
+    .GATE_WRITE(1'b0)
+  ) u_sram (
     .clk(clk),
     .write_enable(write_enable),
     .write_address(write_address),

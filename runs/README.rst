@@ -500,3 +500,65 @@ last column gives the tool's lines, the cause and the fix.
      - 0
      - 214,467 partition, 333,696 top
      - ``release.rst``, ``spare_cells.rst``
+
+   * - colgroup
+     - 11 (column receivers gate the bus by their beat window)
+     - GDS, full ``signoff run`` (PASS but for the record check)
+     - +0.309 (ss)
+     - 0
+     - +0.021 (ff)
+     - 0
+     - 0
+     - 217,610
+     - ``power.rst``; outline grew by two rows, not kept
+   * - colgroup
+     - 12 (run 11 with the outline held at 84 rows and the bus nets held up to the gates)
+     - global routing, stopped
+     - +0.190 (ss, estimate)
+     - 0
+     - -0.376 (column 7's beat registers)
+     -
+     -
+     -
+     - ``power.rst``; not kept
+   * - quokka_eoc
+     - 32 (SRAM port clock gates, trigger store in gated words)
+     - detailed routing, stopped to take the partition of run 11
+     - +0.271 (ss, global routing)
+     - 0
+     - +0.249 (global routing)
+     -
+     -
+     -
+     - ``power.rst``
+   * - quokka_eoc
+     - 33 (run 32 on partition run 10, SRAM capture registers placed under their data pins)
+     - GDS; sign-off stopped at its antenna check (one net, 461 against 400 on met1, left by five rounds); the outline had grown by one row
+     - +0.100 (ss, global routing)
+     - 0
+     - +0.209 (global routing)
+     -
+     -
+     -
+     - ``power.rst``; not kept
+
+   * - quokka_eoc
+     - 34 (run 33 with the top's core held at 346 rows and the top's antenna stage)
+     - detailed routing; the antenna stage stopped on the serializer's met5 pins (its incremental router was limited to met4)
+     - -0.161 (ss, global routing, a hit buffer's write-port gate enable)
+     - 
+     - +0.234 (global routing)
+     -
+     -
+     -
+     - ``power.rst``; not kept
+   * - quokka_eoc
+     - 35 (hit buffers' write ports ungated, SRAM port gates left on their leaf buffers, antenna stage on met1 to met5)
+     - GDS, full ``signoff run --record`` (PASS), flat timing, ECO second pass 0 edits
+     - +0.174 (ss)
+     - 0
+     - +0.112 (ff, shift)
+     - 0
+     - 0
+     - 330,488
+     - ``power.rst``, ``release.rst``

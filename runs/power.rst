@@ -334,6 +334,16 @@ Idle, the SRAM clocks are 68% of the strip, because the view charges their
 edges whether or not a port is selected. The top's clock network and its
 free-running registers make up most of the rest.
 
+On release 1.3 (top run 35) the partition's idle figure is 3.230 mW as before,
+since the partition is unchanged. The top's idle target failed its check for
+unknowns: 140 changes to or from X on nets of the lane framer during the ten
+sync frames of the stretch, where release 1.2 had none. The cause is not found
+yet. The power step, run by hand on that dump, gave the top's cells 12.78 mW
+(clock network 7.23, sequential 3.87, combinational 1.68) and the SRAMs' view
+8.96 mW, in which the hit buffers' free write ports take 8.86 mW. With the
+static 36 mW and four partitions at 3.230 mW that is about 70.7 mW against
+92.09 mW, an estimate from a failed run, not a result.
+
 Causes ranked by measured power
 -------------------------------
 
@@ -355,3 +365,100 @@ Causes ranked by measured power
    * - Clock network of the top, trunks and branches across the die
      - 10.4
      - top
+
+Attempts in release 1.3
+-----------------------
+
+Every attempt was judged by the sign-off's power check on a complete run of
+the level it changes, against release 1.2's figures.
+
+SRAM port clocks and the trigger store (top)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM wrapper gates each port's clock with its access (a ``clock_gate``
+instance, mapped to ``sky130_fd_sc_hd__sdlclkp_4``), and the trigger store
+loads its 512 bits as 16 gated words. The first form gated the write port with
+its own enable alone. The macro's model then kept the port selected after the
+last write and returned X for a later read of that address, so every testbench
+run failed. A register that gave the write port one more edge after each write
+was placed in the 60 um channel between two SRAMs, where no spare cluster can
+reach it. The write port is therefore clocked in every read as well.
+
+In top run 33 global placement left a hit buffer's read capture register 300
+um from its SRAM pin, in the same channel, so the flow now places the capture
+registers under their data pins after global placement. That run also left
+one net over the antenna rule after five rounds, so the top now has the
+partition's antenna stage (``make quokka_eoc-antenna``). Its outline had grown
+by one row with the new cells, so the top's core is now held at release 1.2's
+346 rows. In top run 34 the hit buffers' write-port gates missed setup by 0.16
+ns at global routing: their enable takes the head engines' read request late in
+the cycle, and the tree hook had hoisted the gates' clock pins above their leaf
+buffers, 0.85 ns ahead of the registers. The hit buffers write in 95% of the
+cycles, so their write ports keep a free clock, and the SRAM port gates stay on
+their leaf buffers. Top run 35 is the result.
+
+.. list-table:: Top at the workload, top run 31 (release 1.2) against top run 35 (release 1.3), tt_025C_1v80 (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2
+     - Release 1.3
+   * - SRAM clock edges, hit buffers (4)
+     - 17.82
+     - 11.71
+   * - SRAM clock edges, event queues (2)
+     - 8.90
+     - 2.52
+   * - Top's clock network
+     - 10.43
+     - 8.64
+   * - Top's sequential cells
+     - 8.20
+     - 6.42
+   * - Top's combinational cells
+     - 10.92
+     - 10.13
+   * - Trigger store (all groups but its clock)
+     - 2.32
+     - 0.49
+   * - Strip total (``power_mw``)
+     - 130.32
+     - 113.47
+
+The SRAM ports now take a clock edge only in the cycles that use them: the
+event queues' write ports in 37% of the cycles and their read ports in 19%, the
+hit buffers' read ports in 31%, while the hit buffers' write ports run free.
+The trigger store's registers take 0.033 edges a cycle in place of 1, and
+72.0% of the top's registers are behind a clock gate (60.3% in release 1.2).
+The strip draws 113.47 mW, 16.85 mW (12.9%) less than release 1.2 and under
+the aim of 117 mW, with the partition unchanged at 9.495 mW.
+
+Column bus gating in the receivers (partition)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each column receiver was given an AND of the bus with its beat window
+(``accept`` or ``beat_pending``) ahead of its beat registers, so that the
+delay cells behind the window would stop switching between beats. Synthesis
+mapped it to an inverter and a NOR gate for each bit, 1,164 cells and
+4,910 um2 more in the partition.
+
+In partition run 11 the outline followed the larger cell area and grew by two
+rows (233.92 to 239.36 um), which release 1.3 may not change, and hold repair
+still put its delay cells ahead of the gate: each bit kept its port delay cell
+and gained a ``dlygate4sd3_1`` on the port net. The partition's sign-off gave
+8.771 mW against 9.495 (the column bus's delay cells 1.672 mW against 2.726,
+the receivers 0.886 mW against 0.417) with hold +0.021 ns at ff_n40C_1v95.
+
+Partition run 12 held the outline at 84 rows (51% starting utilization) and
+kept the column nets dont_touch from the port up to each receiver's gate, so
+that hold repair had to delay the gated bus. With only the port nets held, the
+delay cells moved in between the inverter and the NOR gate and still switched.
+With the inverter outputs held too, hold repair left the beat registers of
+column 7 up to 0.38 ns short at ff after global routing (RSZ-0064), and the run
+was stopped there.
+
+Neither form is kept, and the partition is release 1.2's (run 10). What limits
+the fix is that hold repair chooses where its delay goes, and the gain needs
+it behind the gate. Placing the delay cells behind each receiver's gate by
+script, or clocking the beat registers earlier so that the bus needs less
+hold delay, is left for a later release.

@@ -6,6 +6,133 @@ clone followed by ``make signoff`` rebuilds it. Every entry of a release's
 record is filled from its release run and from nothing else. Figures from
 earlier runs are in the run records they came from.
 
+Release 1.3
+-----------
+
+Release 1.3 lowers the strip's power at the workload (``runs/power.rst``). Its
+RTL changes the SRAM wrapper and the trigger store (``doc/specification.rst``,
+RTL freeze), its flow places the SRAM read capture registers under their data
+pins, holds both outlines at release 1.2's rows, keeps the SRAM port gates on
+their leaf buffers and runs the antenna stage on the top too. The testbench
+equals the locked copy, and the partition is release 1.2's run 10. Its record
+of figures was written by ``signoff run --record`` on both levels of the
+development folder before the release commit, and the release commit carries
+it. The clean ``make signoff`` of the release commit, ``make handoff`` and
+``signoff run --release`` are not run yet.
+
+Figures
+~~~~~~~
+
+Release 1.2 is top run 31 on partition run 10. Release 1.3 is top run 35 on
+partition run 10, read from the development folder's ``signoff run --record``
+of each level, from flat timing on those runs' netlists and parasitics
+(``build/flat/final``), from ``make ir-total``, the power breakdown, the idle
+targets and ``make quokka_eoc-sram-margin``. All figures are at ss_100C_1v60
+unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or aim
+     - Release 1.2
+     - Release 1.3
+   * - Strip power, workload, tt_025C_1v80
+     - aim 117 mW
+     - 130.32 mW
+     - 113.47 mW
+   * - Partition power, workload
+     -
+     - 9.495 mW
+     - 9.495 mW
+   * - SRAM view's clock-edge power, six SRAMs
+     -
+     - 26.72 mW
+     - 14.23 mW
+   * - Top's own cells: clock network, sequential, combinational
+     -
+     - 10.43, 8.20, 10.92 mW
+     - 8.64, 6.42, 10.13 mW
+   * - Strip power, idle / partition power, idle
+     -
+     - 92.09 / 3.230 mW
+     - not measured (the top's idle run failed its check for unknowns; about 70.7 mW from that run) / 3.230 mW
+   * - Setup, worst of func and ring, partition / top
+     - 0 ns
+     - +0.400 / +0.425 ns
+     - +0.400 / +0.174 ns
+   * - Hold, worst of every mode and corner, partition / top
+     - 0 ns
+     - +0.033 / +0.063 ns
+     - +0.033 / +0.112 ns
+   * - Flat timing, six sessions
+     - every session passes, least hold +0.031 ns
+     - PASS, least hold +0.048 ns (func and shift, ff)
+     - PASS, least hold +0.049 ns (func, ring and shift, ff)
+   * - Flat main-clock insertion, latest flop
+     - 5.5 ns, aim 5.2 ns
+     - 5.058 ns
+     - 5.012 ns, no flop over 5.2 ns (SRAM clock pins up to 4.530 ns)
+   * - ``clk`` port skew, func / ring
+     - 0.5 ns, aim 0.4 ns
+     - 0.284 / 0.139 ns
+     - 0.334 / 0.136 ns
+   * - ``test_clk`` port skew, shift
+     - 1.5 ns, aim 1.2 ns
+     - 0.977 ns
+     - 0.383 ns
+   * - Clock-pin slew, tt_025C_1v80, top / partition
+     - 150 ps, aim 140 ps
+     - 132.28 / 128.8 ps
+     - 135.0 / 128.8 ps
+   * - Partition port budgets, flat (column earliest, bunch earliest, word latest)
+     - -0.5, -0.6, 6.6 ns
+     - -0.316, -0.525, 5.981 ns
+     - -0.202, -0.203, 6.003 ns
+   * - Lane setup (ss) / hold (ff)
+     - 0 ns
+     - +4.737 / +0.810 ns
+     - +4.722 / +0.911 ns
+   * - IR drop, VPWR, top with the partition's added
+     - 2%
+     - 0.789%
+     - 0.757%
+   * - Spare clusters, partition / top
+     - about 2% of the cells
+     - 33 (396 cells, 2.3%) / 49 (588 cells, 2.2%)
+     - 33 (396 cells, 2.3%) / 51 (612 cells, 2.3%)
+   * - Farthest register from a complete cluster, partition / top
+     - 100 / 150 um
+     - 95.1 / 133.6 um
+     - 95.1 / 137.4 um
+   * - ``make colgroup-eco-rehearsal`` / ``make colgroup-eco-unmappable``
+     - seven checks pass / the stage fails
+     - pass (2 registers on 4 spares) / fails, nearest mux2 106.6 um
+     - pass (7 checks, setup +0.401 ns, hold +0.033 ns) / fails, nearest mux2 106.6 um
+   * - SRAM read capture slack at derate 1.10 / multiplier at zero slack
+     -
+     - +2.265 ns / 6.70
+     - +4.987 ns / 13.82
+   * - Mutants all / control, partition and top
+     - 85% / 70%
+     - 100 / 95%, 96.7 / 100%
+     - 100 / 95%, 96.7 / 100%
+   * - Coverage lines / branches, top
+     - 90%
+     - 100 / 98.3%
+     - 100 / 98.3%
+   * - Routing, antennas, DRC, LVS
+     - clean
+     - clean
+     - clean at both levels
+
+The bench's ``hit_buffer_peak_words`` figure is 214 in both sign-off runs of
+release 1.3 against 213 in release 1.2. The write port's clock now comes
+through its gate, and the bench counts a write and a release in the same time
+step in the other order. This rests on reading the bench's counting code; every
+run still passes and the cycle counts (11 cycles to the hit buffer, 4.000
+cycles per record) are unchanged.
+
 Release 1.2
 -----------
 

@@ -2,7 +2,7 @@ name,figure,value
 colgroup,bench_backlog_bunches,355
 colgroup,bench_cycles,5156
 colgroup,bench_cycles_per_record,4
-colgroup,bench_hit_buffer_peak_words,213
+colgroup,bench_hit_buffer_peak_words,214
 colgroup,bench_latency_cycles,11
 colgroup,cell_area_um2,214467
 colgroup,core_area_um2,356817
@@ -20,18 +20,18 @@ colgroup,wire_length_um,856197
 quokka_eoc,bench_backlog_bunches,355
 quokka_eoc,bench_cycles,5156
 quokka_eoc,bench_cycles_per_record,4
-quokka_eoc,bench_hit_buffer_peak_words,213
+quokka_eoc,bench_hit_buffer_peak_words,214
 quokka_eoc,bench_latency_cycles,11
-quokka_eoc,cell_area_um2,333696
+quokka_eoc,cell_area_um2,330488
 quokka_eoc,core_area_um2,5.96297e+06
 quokka_eoc,die_area_um2,6.00119e+06
-quokka_eoc,excepted_endpoints,3972
+quokka_eoc,excepted_endpoints,4008
 quokka_eoc,exceptions,12
-quokka_eoc,hold_slack_ns,0.063143
+quokka_eoc,hold_slack_ns,0.112286
 quokka_eoc,max_delays_ns,10
 quokka_eoc,period_ns,12.475
-quokka_eoc,power_mw,130.316
-quokka_eoc,setup_slack_ns,0.42517
-quokka_eoc,synth_cells,22911
-quokka_eoc,timed_endpoints,40327
-quokka_eoc,wire_length_um,2.26691e+06
+quokka_eoc,power_mw,113.467
+quokka_eoc,setup_slack_ns,0.173773
+quokka_eoc,synth_cells,23611
+quokka_eoc,timed_endpoints,40343
+quokka_eoc,wire_length_um,2.26603e+06

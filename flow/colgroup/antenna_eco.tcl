@@ -31,7 +31,8 @@ foreach inst [$block getInsts] {
     lappend placed $inst
   }
 }
-set_routing_layers -signal met1-met4 -clock met1-met4
+set layers [expr {[info exists ::env(ECO_LAYERS)] ? $::env(ECO_LAYERS) : "met1-met4"}]
+set_routing_layers -signal $layers -clock $layers
 global_route -start_incremental
 
 # Split each net halfway along its span

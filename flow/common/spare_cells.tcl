@@ -121,6 +121,7 @@ proc assign {registers centres} {
     set members [lrepeat [llength $centres] {}]
     set farthest {}
     set farthest_distance -1
+    set farthest_name ""
     foreach register $registers {
         lassign $register name x y
         set best 0
@@ -138,9 +139,10 @@ proc assign {registers centres} {
         if {$best_distance > $farthest_distance} {
             set farthest_distance $best_distance
             set farthest [list $x $y]
+            set farthest_name $name
         }
     }
-    return [list $members $farthest $farthest_distance]
+    return [list $members $farthest $farthest_distance $farthest_name]
 }
 
 # Seed a cluster beside each named unit
@@ -203,14 +205,14 @@ for {set round 0} {$round < 30} {incr round} {
 # The moving centres can keep leaving a sparse corner, so here each register out
 # of reach gets a centre at its nearest anchor that no longer moves.
 while 1 {
-    lassign [assign $registers [concat $fixed $free]] - farthest farthest_distance
+    lassign [assign $registers [concat $fixed $free]] - farthest farthest_distance farthest_name
     if {$farthest_distance <= $reach} {
         break
     }
     set anchor [nearest_anchor $anchors {*}$farthest]
     set gap [expr {hypot([lindex $anchor 0] - [lindex $farthest 0], [lindex $anchor 1] - [lindex $farthest 1])}]
     if {$gap > $reach} {
-        error "spares: the register at [lmap value $farthest {ord::dbu_to_microns [expr {round($value)}]}] um has no anchor within reach"
+        error "spares: $farthest_name at [lmap value $farthest {ord::dbu_to_microns [expr {round($value)}]}] um has no anchor within reach"
     }
     lappend free $anchor
 }

@@ -5,6 +5,16 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map the clock gate wrapper to the kit's gate
+# The wrapper's latch and AND are for simulation only. Its test enable is tied
+# low here, like that of the gates that synthesis inserts below. The reader
+# gives each instance a module of its own, so the types are renamed first.
+if {[info exists ::env(CLOCK_GATE_MAP)]} {
+  chtype -set clock_gate t:clock_gate*
+  techmap -map $::env(CLOCK_GATE_MAP)
+  hierarchy -top $::env(DESIGN_NAME)
+}
+
 # Map register arrays to flops before synth can widen them
 # A widened array names its flops by word (column_choice[0][5] would hold the
 # RTL's column_choice[1][2]), and the RTL comparison pairs registers by name.

@@ -46,6 +46,7 @@ export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 12475
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_GATE_MIN_FLOPS = 4
+export CLOCK_GATE_MAP = $(PROJECT_ROOT)/flow/common/clock_gate_map.v
 export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Floorplan

@@ -83,9 +83,14 @@ dict for {source pins} $::partition_clock_pins {
 # Move each gate's clock pin to its leaf buffer's input net, which reaches within
 # 50 um of it. The builder clusters each gate with registers behind a leaf
 # buffer, so a gated register waited for that buffer, the gate and the gate's own
-# tree, up to 2 ns after its ungated neighbours at ss_100C_1v60.
+# tree, up to 2 ns after its ungated neighbours at ss_100C_1v60. The SRAM port
+# gates stay on their leaf, so that the macro's clock comes near the registers'
+# and the gate's enable, the head engines' late read request, keeps its cycle.
 set hoisted 0
 foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+  if {[string match */u_sram/* [get_full_name $gate]]} {
+    continue
+  }
   set clock_pin [sta::sta_to_db_pin [get_pins [get_full_name $gate]/CLK]]
   set leaf_net [$clock_pin getNet]
   set driver [[$leaf_net getFirstOutput] getInst]
@@ -269,7 +274,8 @@ puts "cts: $rebuilt gated trees rebuilt with $group_buffers buffers"
 # Buffer sinks far from their tree buffer
 # Give each clump of such sinks a buffer of its own. The builder hangs SRAM
 # clock pins and a few registers straight on its upper branches, up to 1.2 mm
-# from the driving buffer, with 0.8 ns of slew at tt_025C_1v80.
+# from the driving buffer, with 0.8 ns of slew at tt_025C_1v80. The SRAM port
+# gates stand in for the SRAM clock pins here.
 set far_nets {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -284,8 +290,9 @@ foreach inst [$block getInsts] {
   set far {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
+    set sram_gate [string match */u_sram/* [[$iterm getInst] getName]]
     if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]
-        || [string match *clkbuf* [$master getName]] || [string match *dlclkp* [$master getName]]} {
+        || [string match *clkbuf* [$master getName]] || ([string match *dlclkp* [$master getName]] && !$sram_gate)} {
       continue
     }
     set box [$iterm getBBox]

@@ -88,6 +88,8 @@ def generate(arguments):
     core_width = die_width - 2 * CORE_MARGIN_X
     footprints = 4 * partition_width * partition_height
     rows = math.ceil((top_area + footprints) / core_width / ROW_HEIGHT)
+    if arguments.rows:
+        rows = arguments.rows
     core_height = rows * ROW_HEIGHT
     die_height = snap(core_height + 2 * CORE_MARGIN_Y)
     core = [snap(CORE_MARGIN_X), snap(CORE_MARGIN_Y), snap(die_width - CORE_MARGIN_X), snap(CORE_MARGIN_Y + core_height)]
@@ -177,6 +179,7 @@ def main():
     generate_command.add_argument("serializer_lef")
     generate_command.add_argument("partition_lef")
     generate_command.add_argument("output", help="folder for quokka_eoc.json and quokka_eoc.tcl")
+    generate_command.add_argument("--rows", type=int, help="hold the core at this many rows")
     get_command = commands.add_parser("get")
     get_command.add_argument("json")
     get_command.add_argument("key", help="for example top.die_area")

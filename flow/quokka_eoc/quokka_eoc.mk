@@ -1,6 +1,6 @@
 # Quokka-EOC top level
 
-.PHONY: quokka_eoc-supply-eco quokka_eoc quokka_eoc-synth quokka_eoc-floorplan quokka_eoc-place quokka_eoc-cts quokka_eoc-shift-hold quokka_eoc-shift-hold-report quokka_eoc-grt quokka_eoc-route \
+.PHONY: quokka_eoc-supply-eco quokka_eoc quokka_eoc-synth quokka_eoc-floorplan quokka_eoc-place quokka_eoc-cts quokka_eoc-shift-hold quokka_eoc-shift-hold-report quokka_eoc-grt quokka_eoc-route quokka_eoc-antenna \
   quokka_eoc-eco quokka_eoc-eco-again quokka_eoc-final quokka_eoc-checks quokka_eoc-early \
   quokka_eoc-picture quokka_eoc-clean
 
@@ -14,7 +14,7 @@ QUOKKA_PLACED = $(QUOKKA_WORK)/place/quokka_eoc.odb
 
 # Top sources
 QUOKKA_MODULES = quokka_eoc clock_mux reset_sync sync_bits ring_segment ring_controller \
-  command_decoder hb_writer hit_buffer sram_512x32 merge_unit head_engine trigger_store \
+  command_decoder hb_writer hit_buffer sram_512x32 clock_gate merge_unit head_engine trigger_store \
   event_queue lane_framer
 QUOKKA_RTL = $(foreach module,$(QUOKKA_MODULES),$(CURDIR)/rtl/$(module).sv)
 QUOKKA_SDC = $(wildcard constraints/quokka_eoc/*.sdc)
@@ -45,7 +45,7 @@ QUOKKA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 QUOKKA_VIEWS = $(QUOKKA_SRAM_VIEWS) $(QUOKKA_COLGROUP_FILES) $(wildcard views/eoc_serializer/eoc_serializer*)
 QUOKKA_SYNTH_INPUTS = $(QUOKKA_RTL) constraints/quokka_eoc/flow.sdc constraints/quokka_eoc/main.sdc $(QUOKKA_VIEWS) \
-  flow/quokka_eoc/config.mk flow/common/synth.tcl
+  flow/quokka_eoc/config.mk flow/common/synth.tcl flow/common/clock_gate_map.v
 QUOKKA_FLOORPLAN_INPUTS = $(QUOKKA_STAMPS)/synth $(QUOKKA_FLOORPLAN) flow/quokka_eoc/floorplan.tcl \
   flow/quokka_eoc/pdn.tcl flow/quokka_eoc/pdn_pins.tcl flow/common/scan_replace.tcl
 QUOKKA_PLACE_INPUTS = $(QUOKKA_STAMPS)/floorplan flow/common/global_place_post.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/quokka_eoc/detail_place_pre.tcl flow/common/padding.tcl \
@@ -91,12 +91,15 @@ quokka_eoc-synth: $(QUOKKA_SRAM_VIEWS) $(QUOKKA_COLGROUP_FILES)
 	cp $(QUOKKA_RESULTS)/1_2_yosys.v $(QUOKKA_WORK)/synth/quokka_eoc.v
 
 # Derive the top outline
-# It follows from the top's synthesis and the partition's floorplan.
+# It follows from the top's synthesis and the partition's floorplan. The core
+# is held at release 1.2's 346 rows (6340 x 946.56 um), on which the partition
+# positions and the strip's hand-off rest. Later cells must fit in it.
+QUOKKA_CORE_ROWS = 346
 $(QUOKKA_FLOORPLAN): quokka_eoc-synth flow/quokka_eoc/outline.py
 	@test -f $(QUOKKA_PARTITION_PLAN) || { echo "quokka_eoc: $(QUOKKA_PARTITION_PLAN) is missing; run the colgroup floorplan first"; exit 1; }
 	$(PYTHON_EXE) flow/quokka_eoc/outline.py generate $(QUOKKA_REPORTS)/synth_stat.json $(QUOKKA_PARTITION_PLAN) \
 	  $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef views/eoc_serializer/eoc_serializer.lef \
-	  $(QUOKKA_COLGROUP_VIEWS)/colgroup.lef $(dir $@)
+	  $(QUOKKA_COLGROUP_VIEWS)/colgroup.lef $(dir $@) --rows $(QUOKKA_CORE_ROWS)
 
 # Run stages to the clock tree
 quokka_eoc-floorplan: $(QUOKKA_FLOORPLAN)
@@ -171,6 +174,20 @@ quokka_eoc-route: quokka_eoc-grt
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  && cp $(QUOKKA_RESULTS)/5_route.odb $(QUOKKA_RESULTS)/5_route_routed.odb)
 
+# Split the nets that the antenna rounds leave
+# The partition's antenna stage, on the routed top. Top run 33's five rounds
+# left hb_read_data[7], 461 against 400 on met1. The clock ECO reads the result.
+QUOKKA_ANTENNA = $(QUOKKA_WORK)/antenna_eco/$(QUOKKA_VARIANT)
+quokka_eoc-antenna: quokka_eoc-route
+	$(call run_stage,$(QUOKKA_STAMPS)/antenna,$(QUOKKA_STAMPS)/route flow/colgroup/antenna_eco.tcl flow/common/eco_steps.tcl,ROUTE_CORES=$(ROUTE_CORES),$(QUOKKA_RESULTS)/5_route_antenna.odb,\
+	  rm -rf $(QUOKKA_ANTENNA) && mkdir -p $(QUOKKA_ANTENNA) \
+	  && PROJECT_ROOT=$(CURDIR) ECO_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib ECO_IN=$(QUOKKA_RESULTS)/5_route_routed.odb \
+	    ECO_OUT=$(QUOKKA_RESULTS)/5_route_antenna.odb ECO_REPORTS=$(QUOKKA_ANTENNA) ECO_THREADS=$(ROUTE_CORES) \
+	    DETAILED_ROUTE_END_ITERATION=$(QUOKKA_ROUTE_ITERATIONS) FILL_CELLS="$(FILL_CELL_LIST)" ECO_LAYERS=met1-met5 \
+	    openroad -no_init -no_splash -exit flow/colgroup/antenna_eco.tcl > $(QUOKKA_ANTENNA)/antenna_eco.log 2>&1 \
+	  || { tail -20 $(QUOKKA_ANTENNA)/antenna_eco.log; exit 1; })
+	@grep "^antenna eco:" $(QUOKKA_ANTENNA)/antenna_eco.log
+
 # Apply the clock ECO
 # Extract the routed top at each corner and time it in each mode, one session
 # each, then place the port registers inside their clock's window at the skew
@@ -189,7 +206,7 @@ QUOKKA_ECO_SETTINGS = ECO_SKEW_CORNER=ss_100C_1v60 ECO_HOLD_CORNER=ff_n40C_1v95 
   ECO_WINDOWS="clk 0.35 ring_clk 2.5 test_clk 1.1" ECO_SLEW_LIMIT=0.135 ECO_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
 QUOKKA_ECO_SCRIPTS = flow/quokka_eoc/clock_eco.tcl flow/quokka_eoc/clock_eco_measure.tcl flow/quokka_eoc/clock_eco_extract.tcl \
   flow/common/eco_steps.tcl
-QUOKKA_ECO_INPUTS = $(QUOKKA_STAMPS)/route $(QUOKKA_ECO_SCRIPTS) $(foreach mode,$(QUOKKA_ECO_MODES),constraints/quokka_eoc/$(mode).sdc) \
+QUOKKA_ECO_INPUTS = $(QUOKKA_STAMPS)/antenna $(QUOKKA_ECO_SCRIPTS) $(foreach mode,$(QUOKKA_ECO_MODES),constraints/quokka_eoc/$(mode).sdc) \
   constraints/quokka_eoc/main.sdc $(QUOKKA_SRAM_VIEWS) $(wildcard views/eoc_serializer/eoc_serializer_*.lib) \
   $(foreach corner,$(QUOKKA_ECO_CORNERS),$(QUOKKA_COLGROUP_VIEWS)/colgroup_$(corner).lib) \
   flow/quokka_eoc/route_post_detail.tcl flow/common/antenna_rounds.tcl
@@ -216,9 +233,9 @@ define clock_eco
 	  || { tail -20 $(3)/clock_eco.log; exit 1; }; \
 	grep "^clock eco: .*edits" $(3)/clock_eco.log
 endef
-quokka_eoc-eco: quokka_eoc-route
+quokka_eoc-eco: quokka_eoc-antenna
 	$(call run_stage,$(QUOKKA_STAMPS)/eco,$(QUOKKA_ECO_INPUTS),$(QUOKKA_ECO_SETTINGS) $(QUOKKA_ECO_RC) ROUTE_CORES=$(ROUTE_CORES),$(QUOKKA_RESULTS)/5_route.odb,\
-	  $(call clock_eco,$(QUOKKA_RESULTS)/5_route_routed.odb,$(QUOKKA_RESULTS)/5_route.odb,$(QUOKKA_ECO)))
+	  $(call clock_eco,$(QUOKKA_RESULTS)/5_route_antenna.odb,$(QUOKKA_RESULTS)/5_route.odb,$(QUOKKA_ECO)))
 
 # Run the clock ECO on its own result
 # A second pass over the ECO's output must find nothing to change. Its database

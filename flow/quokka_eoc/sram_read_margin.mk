@@ -8,7 +8,7 @@
 SRAM_MARGIN_DIR = build/sram_margin
 SRAM_MARGIN_ODB ?= build/signoff/quokka_eoc/layout/final.odb
 SRAM_MARGIN_SPEF ?= build/signoff/quokka_eoc/parasitics/ss_100C_1v60.spef
-SRAM_MARGIN_LIMIT ?= 10.00
+SRAM_MARGIN_LIMIT ?= 20.00
 SRAM_MARGIN_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_VIEW).lib \
   views/eoc_serializer/eoc_serializer_ss_100C_1v60.lib $(COLGROUP_VIEWS)/colgroup_ss_100C_1v60.lib
 quokka_eoc-sram-margin:

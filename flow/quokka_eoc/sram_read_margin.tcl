@@ -16,7 +16,7 @@ foreach file $inputs {
     error "sram margin: $file is missing"
   }
 }
-set limit 10.00
+set limit 20.00
 if {[info exists ::env(SRAM_MARGIN_LIMIT)]} {
   set limit $::env(SRAM_MARGIN_LIMIT)
 }

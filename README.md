@@ -10,37 +10,43 @@ and the serializer macro, and four copies of the hardened partition `colgroup`.
 
 ![Routed top: four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
 
-**Status: both levels are signed off for release 1.2 (commit `bf880e0`).**
-In a fresh clone with an empty build folder, `make signoff` rebuilt both
-levels with netlists identical to the development runs and ended with `make
-signoff: every step passed`, `make handoff` passed, and `signoff run
---release` gave SIGNOFF PASS for `colgroup` and `quokka_eoc`
-(`runs/release.rst`). Release 1.2 keeps the RTL, model and testbench of
-release 1.1 (the RTL was frozen at commit `fa859cd`,
-`doc/specification.rst`, RTL freeze) and adds spare cells to the base layers of
-both levels: 33 clusters of 12 cells in the partition and 49 at the top, each
-within 100 um (partition) or 150 um (top) of every register
-(`doc/floorplan.rst`, Spare cells). A metal-only ECO stage maps a changed
-RTL's cones onto those spares, and its rehearsal on the partition passed the
-sign-off's frozen (base layers), equivalence, routing, antenna, DRC, LVS and
-slack checks (`runs/colgroup/metal_eco.rst`). The partition's flow now repairs
-hold between its two clock pins with 0.30 ns more margin, which took the least
-flat hold in shift from +0.009 ns to +0.048 ns, and a new stage splits the one
-long net that its antenna rounds left (`runs/spare_cells.rst`). Partition run
-10 and top run 31 both gave SIGNOFF PASS with their `--record` in the
-development folder, and flat timing passed all six sessions: top setup
-+0.425 ns, hold +0.063 ns, `clk` port skew 0.284 ns, `test_clk` port skew
-0.977 ns, clock-pin slew 132.28 ps, and 5.058 ns of flat main-clock
-insertion.
+**Status: release 1.3 is signed off in the development folder, and its clean
+rebuild has not been run yet.** Partition run 10 (unchanged from release 1.2)
+and top run 35 both gave SIGNOFF PASS with `signoff run --record`, and the
+release commit carries that record (`runs/release.rst`, Release 1.3). The
+clean `make signoff` of the release commit in a fresh clone, `make handoff` and
+`signoff run --release` on both levels are still to be run, so release 1.3 is
+not yet released by this project's rule. Release 1.2 (commit `bf880e0`) is the
+last release that passed them.
+
+Release 1.3 lowers the strip's power at the sign-off workload from 130.3 mW to
+113.5 mW (aim 117 mW) and keeps the testbench, cycle counts, ports, outlines,
+pins and partition positions of release 1.2 (`runs/power.rst`). A breakdown of
+release 1.2 by group, unit and activity (`make power-breakdown`) found that
+the SRAM view charges every clock edge, selected or not (26.7 mW), that the
+column bus drives its hold delay cells in every cycle while a beat comes in 3%
+of them (14.8 mW), and that 512 trigger-store registers took every edge. The
+SRAM wrapper now gates each port's clock with its access, except the hit
+buffers' write ports, which write in 95% of the cycles, and the trigger store
+loads in gated 32-bit words (`doc/specification.rst`, RTL freeze). Two forms
+of gating the column bus in the partition were tried and not kept: hold repair
+placed its delay cells ahead of the gate, or left hold unmet when kept behind
+it. The flow now places the SRAM read capture registers under their data pins,
+which doubled the SRAM read margin (`doc/integration.rst`, SRAM macros), holds
+both outlines at release 1.2's rows, and runs the partition's antenna stage on
+the top too. Idle, with clocks running and no hits or triggers, the strip drew
+92.1 mW in release 1.2 (`make quokka_eoc-power-idle`). On release 1.3 that
+target failed its own check for unknowns (140 moves to or from X in the lane
+framer during the sync frames), so its figure of about 70.7 mW is an estimate
+from that failed run and not a result (`runs/power.rst`, Idle power).
 
 Each release is named by its commit. To rebuild one, check it out in a fresh
 clone with an empty build folder and run `make signoff && make handoff`.
-Release 1.1 has the build inputs of commit `4884a9c`, and its record of
-figures is in commit `6ceb596`: `git checkout 6ceb596` rebuilds release 1.1
-with its record check passing. No clean `make signoff` of `6ceb596` itself was
-made. Release 1.0 is commit `8036c5b` (build inputs of commit `c99b721`, top
-run 24 on partition run 9), and its clean `make signoff` ended with `make
-signoff: every step passed` (`runs/release.rst`).
+Release 1.2 is commit `bf880e0` (partition run 10, top run 31), whose clean
+`make signoff` ended with `make signoff: every step passed`. Release 1.1 has
+the build inputs of commit `4884a9c`, and its record of figures is in commit
+`6ceb596`, of which no clean `make signoff` was made. Release 1.0 is commit
+`8036c5b` (`runs/release.rst`).
 
 With 8 threads for detailed routing and 4 for the rest, the partition takes
 about 45 min to its views and the top about 50 min to GDS, followed by both
@@ -48,6 +54,28 @@ sign-off runs and the own checks.
 
 ### Weak points
 
+- Release 1.3's clean `make signoff`, `make handoff` and `--release` runs are
+  not done yet (see Status).
+- The column bus still switches its hold delay cells in every cycle: 3.9 mW at
+  the top's ports and 2.7 mW in each partition, 14.8 mW of the strip, the
+  largest cause left. Gating the bus in the receivers saved 0.72 mW a partition
+  only with the delays ahead of the gate, and left hold unmet with them behind
+  it (`runs/power.rst`).
+- The head engines' slot flags and window pointers, the merge unit's pipeline
+  stages and the arbiter's column keys are reloaded in every cycle and change
+  in under 5% of them (1.6 mW, 0.6 mW and 0.8 mW a partition).
+- The top's setup slack at ss is +0.174 ns (+0.425 ns in release 1.2), on a
+  head engine's path to the merge unit's marked-slot registers.
+- `make quokka_eoc-power-idle` fails on release 1.3: 140 nets of the lane
+  framer move to or from X during the ten sync frames of the idle stretch,
+  which the target does not accept. The cause is not found yet.
+- The idle figure reads the macros through the sign-off's own power views of
+  the SRAM and serializer, in which their clocked arcs pass activity, and
+  counts the SRAMs' unknown outputs as still.
+- The testbench's `hit_buffer_peak_words` reads 214 in place of 213, because
+  the write port's clock now comes through its gate, and the testbench counts
+  a write and a release in the same time step in the other order. No word,
+  cycle count or output changed, as every run passes.
 - The metal-only ECO stage maps combinational cones only. A change that adds a
   register stage, touches a clock gate, a reset or an output port directly
   fails in its cone step, so the spare flip-flops are not used by any script
@@ -55,13 +83,6 @@ sign-off runs and the own checks.
   drive nothing. Reach is measured between cell centres.
 - The spare flip-flops are held in reset with their clock pins tied. An ECO
   that uses one must join its clock to a leaf net of the tree by hand.
-- The least flat hold is +0.048 ns in shift and in func at ff_n40C_1v95,
-  inside partition paths that the partition's own flow repaired to its common
-  0.05 ns margin. The top's latest flop takes 5.058 ns of flat insertion
-  (4.895 ns in release 1.1), under the aim of 5.2 ns.
-- `config_request_reg` in the top's ring segment sits 0.80 ns before the mean
-  of the ring tree (limit 3 ns) and sets the `test_clk` port skew of 0.977 ns
-  in shift. It is within the aim of 1.2 ns, and the ECO leaves it.
 - The top's clock ECO takes its cells' delays from Liberty tables at one load
   and slew, and its own extraction differs from sign-off's by a few
   picoseconds. Its second pass (`make quokka_eoc-eco-again`) is what checks
@@ -76,7 +97,8 @@ sign-off runs and the own checks.
   fan-out assertions in the script and a written argument
   (`checks/README.rst`, `runs/mutants.rst`). The sign-off's own mutant proof
   did not finish, so its figure still counts the mutant as a survivor.
-- Some hook scripts keep procs that a loop calls once for each object
+- The two idle testbenches repeat their scan-fill and reset steps, and some
+  hook scripts keep procs that a loop calls once for each object
   (`outside_macros` in the top's tree hook), which the style of the project
   allows as repeated work.
 
@@ -84,10 +106,11 @@ sign-off runs and the own checks.
 
 The partition's figures come from its `signoff run --record` of 2026-12-26
 (SIGNOFF PASS) on run 10, and the top's from its `signoff run --record` of the
-same day (SIGNOFF PASS) on run 31 built on that partition's views, both in the
-development folder with the flow of commit `540297a` and the clock ECO fix that
-followed it (`runs/spare_cells.rst`). The flat figures come from flat timing
-and the IR total on those runs' outputs. The top's timing rests on the SRAMs'
+same day (SIGNOFF PASS) on run 35 built on that partition's views, both in the
+development folder with the flow of the release 1.3 commit
+(`runs/release.rst`). The flat figures come from flat timing and the IR total
+on those runs' outputs, and the power figures from `make power-breakdown` and
+the idle targets on them. The top's timing rests on the SRAMs'
 typical-only model and the partition's Liberty views, so its figures are
 estimates in that sense. The aims are the project's own margins, not limits.
 
@@ -95,28 +118,34 @@ estimates in that sense. The aims are the project's own margins, not limits.
 |---|---|---|---|---|
 | Throughput per partition | 4.0 cycles per record | 4.000 | testbench `workload` | met |
 | Record to hit buffer, no contention | 12 cycles | 11 | testbench `latency` | met |
-| Partition cells (planned 32,000) | 48,000 | 15,714, buffers and ties aside (16,664 synthesized) | partition sign-off, `size` | met |
-| Top own cells (planned 26,000) | 39,000 | 21,887, buffers and ties aside (22,911 synthesized) | top sign-off, `size` | met |
+| Partition cells, the specification's estimate | about 16,000 | 15,714, buffers and ties aside (16,664 synthesized) | partition sign-off, `size` | met |
+| Partition cells, the sign-off's planned size and its 1.5x ceiling | planned 32,000, ceiling 48,000 | 15,714 | partition sign-off, `size` | met |
+| Top own cells, the specification's estimate | about 13,000 | 22,506, buffers and ties aside (23,611 synthesized) | top sign-off, `size` | over the estimate |
+| Top own cells, the sign-off's planned size and its 1.5x ceiling | planned 26,000, ceiling 39,000 | 22,506 | top sign-off, `size` | met |
 | Partition starting utilization | 50% | 50% without the spares, 51% with them (84 rows, 1565.38 x 233.92 um) | floorplan generator, `make colgroup-checks` | met |
-| Top starting utilization | 45% | 45% without the spares, about 46% with them (6340 x 946.56 um) | floorplan generator, `make quokka_eoc-checks` | met |
+| Top starting utilization | 45% | 45.1% without the spares, about 46% with them (6340 x 946.56 um, held at 346 core rows since release 1.2) | floorplan generator, `make quokka_eoc-checks` | met |
 | Channels between partitions | 20 um | 19.32 to 19.78 um | floorplan check | met |
-| Spare cells, about 2% of the cells | within 100 um (partition) and 150 um (top) of every register | partition 33 clusters, 396 cells, farthest register 95.1 um; top 49 clusters, 588 cells, 133.6 um | `make colgroup-checks`, `make quokka_eoc-checks` | met |
-| Metal-only ECO rehearsal | frozen, equiv, routing, antenna, DRC, LVS, slack pass | all seven pass, 2 registers on 4 spares, 28 nets rerouted | `make colgroup-eco-rehearsal` | met |
-| Setup, func and ring, ss, extracted | 0 ns | partition +0.400 ns, top +0.425 ns | both sign-off runs | met |
-| Hold, func and ring, every corner, extracted | 0 ns | partition +0.033 ns, top +0.137 ns (ff) | both sign-off runs | met |
-| Shift mode, extracted | 0 ns | partition hold +0.045 ns (ff); top hold +0.063 ns (ff), setup +3.004 ns | both sign-off runs | met |
-| Port skew at the port registers | 0.3 ns (0.5 ns with macros; 1.5 ns for test_clk) | partition 0.193 ns (clk), 0.255 ns (test_clk); top 0.284 ns (clk, func), 0.139 ns (clk, ring), 0.977 ns (test_clk in shift) | both sign-off runs | met |
-| Port skew, aim | 0.4 ns (clk), 1.2 ns (test_clk) | top 0.284 ns, 0.977 ns | top sign-off run | met |
-| Clock-pin slew, tt | 150 ps (aim 140 ps) | partition 128.8 ps; top 132.28 ps | both sign-off runs | met, aim met |
+| Spare cells, about 2% of the cells | within 100 um (partition) and 150 um (top) of every register | partition 33 clusters, 396 cells, farthest register 95.1 um; top 51 clusters, 612 cells (2.3%), 137.4 um | `make colgroup-checks`, `make quokka_eoc-checks` | met |
+| Metal-only ECO rehearsal | frozen, equiv, routing, antenna, DRC, LVS, slack pass; the unmappable change fails | all seven pass, 2 registers on 4 spares; the 32-bit adder change fails (nearest free mux2 106.6 um away) | `make colgroup-eco-rehearsal`, `make colgroup-eco-unmappable` | met |
+| Setup, func and ring, ss, extracted | 0 ns | partition +0.400 ns, top +0.174 ns | both sign-off runs | met |
+| Hold, func and ring, every corner, extracted | 0 ns | partition +0.033 ns, top +0.156 ns (ff) | both sign-off runs | met |
+| Shift mode, extracted | 0 ns | partition hold +0.045 ns (ff); top hold +0.112 ns (ff), setup +3.898 ns | both sign-off runs | met |
+| Port skew at the port registers | 0.3 ns (0.5 ns with macros; 1.5 ns for test_clk) | partition 0.193 ns (clk), 0.255 ns (test_clk); top 0.334 ns (clk, func), 0.136 ns (clk, ring), 0.383 ns (test_clk in shift) | both sign-off runs | met |
+| Port skew, aim | 0.4 ns (clk), 1.2 ns (test_clk) | top 0.334 ns, 0.383 ns | top sign-off run | met |
+| Clock-pin slew, tt | 150 ps (aim 140 ps) | partition 128.8 ps; top 135.0 ps | both sign-off runs | met, aim met |
 | Routing markers | 0 | partition 0; top 0 | both sign-off runs | met |
 | Antennas | clean | partition clean; top clean | both sign-off runs | met |
 | LVS | clean | partition clean; top clean | both sign-off runs | met |
 | DRC | clean | partition clean; top clean | both sign-off runs | met |
 | Slew and load, ss | 1.5 ns | partition met (worst 1.441 ns against 1.486 ns at that pin); top met | both sign-off runs | met |
-| Supply grid and IR | 1% partition, 2% top | partition 0.007%; top 0.782% (VPWR), 0.789% with the partition's added by `make ir-total` | both sign-off runs, `make ir-total` | met |
-| Main-clock insertion to any flop, flat | 5.5 ns (aim 5.2 ns) | 5.058 ns at ss_100C_1v60 at a head engine's register (partitions 4.773 ns), no flop over 5.2 ns | flat timing on run 31 | met, aim met |
-| Flat timing across both levels, extracted | 0 ns | every mode passes: func and ring setup +0.425 ns (ss), hold +0.048 ns (ff); shift setup +1.719 ns (ss), hold +0.048 ns (ff) | flat timing on run 31 | met |
-| Power, workload | | partition 9.50 mW; top with four partitions 130.3 mW, of which the top's clock 10.43 mW and the spares leakage only | both sign-off runs | |
+| Supply grid and IR | 1% partition, 2% top | partition 0.007%; top 0.749% (VPWR), 0.757% with the partition's added by `make ir-total` | both sign-off runs, `make ir-total` | met |
+| Main-clock insertion to any flop, flat | 5.5 ns (aim 5.2 ns) | 5.012 ns at ss_100C_1v60 at a merge unit register (partitions 4.751 ns, SRAM clock pins 4.530 ns), no flop over 5.2 ns | flat timing on run 35 | met, aim met |
+| Flat timing across both levels, extracted | 0 ns (least hold aim +0.031 ns) | every mode passes: func and ring setup +0.174 ns (ss), hold +0.049 ns (ff); shift setup +1.541 ns (ss), hold +0.049 ns (ff) | flat timing on run 35 | met |
+| Partition port budgets, flat | column earliest -0.5 ns, bunch earliest -0.6 ns, word latest 6.6 ns | -0.202, -0.203, 6.003 ns | flat timing on run 35 | met |
+| Lanes against the serializer's window | 0 ns | setup +4.722 ns (ss), hold +0.911 ns (ff) | top sign-off run | met |
+| Power, workload, tt | aim 117 mW for the strip (10% under release 1.2's 130.3 mW) | partition 9.495 mW; strip 113.47 mW, of which the SRAM view's clock edges 14.23 mW and the top's clock 8.64 mW | both sign-off runs, `make power-breakdown` | aim met |
+| Power, idle (clocks running, no hits or triggers) | | partition 3.230 mW; strip not measured: the top's idle run failed its check for unknowns (about 70.7 mW from that run; 92.09 mW in release 1.2) | `make colgroup-power-idle`, `make quokka_eoc-power-idle` | open |
+| SRAM read margin, ss | | worst capture slack +4.987 ns at the 1.10 derate; zero slack at an SRAM delay multiplier of 13.82 | `make quokka_eoc-sram-margin` | |
 | Scan shift through all ten chains | pass | pass on the final netlists of both levels (2,177 flops a chain) | `make scan-check` | met |
 | No unknown control output after reset | pass | pass | `make four-state-check` | met |
 | Mutants, all / control | | partition 100% / 95%, top 96.7% / 100% (the survivor: `late_pending` in the merge unit never reset, proved equivalent by `make late-pending-equivalence`) | both sign-off runs; the project's proof | met |
@@ -171,7 +200,7 @@ while the release's clean `make signoff` shared the machine.
 | `make model` | The Murphi models (outside CI, about 8 minutes) |
 | `bash tb/run_bench.sh [RUN ...]` | The testbench runs, without sign-off |
 | `make colgroup-final`, `make quokka_eoc-final` | A level through clock tree, routing and GDS, into `build/LEVEL/final/` |
-| `make colgroup-antenna` | Splits each net that the partition's antenna rounds leave with a buffer halfway (run by `make colgroup-final`) |
+| `make colgroup-antenna`, `make quokka_eoc-antenna` | Splits each net that a level's antenna rounds leave with a buffer halfway (run by `make colgroup-final` and `make quokka_eoc-final`) |
 | `make colgroup-eco COLGROUP_VARIANT=NAME` | In a copy that holds a changed RTL: the metal-only ECO of the released partition on its spare cells, with its GDS |
 | `make colgroup-eco-rehearsal`, `make colgroup-eco-unmappable` | The ECO rehearsal from `tests/cases/eco_rehearsal.patch` in a scratch copy with its `signoff run --only` of seven checks, and the change that must fail on the spares |
 | `make quokka_eoc-eco` | The clock ECO on the routed top, computed from its own extraction and timing of every mode (run by `make quokka_eoc-final`) |
@@ -181,6 +210,9 @@ while the release's clean `make signoff` shared the machine.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make arbiter-equivalence`, `make late-pending-equivalence` | The project's own proofs on the RTL (arbiter ranking, the top's surviving mutant) |
 | `make scan-check`, `make four-state-check`, `make flat-timing`, `make ir-total` | The project's own checks on the final data |
+| `make power-breakdown` | Each level's sign-off power by group, unit, register activity, gate duty and net, into `build/power/breakdown/` |
+| `make colgroup-power-idle`, `make quokka_eoc-power-idle` | Idle power of the final netlists: clocks running, no hits and no triggers (`tests/power/`) |
+| `make quokka_eoc-sram-margin` | Setup slack of every SRAM read path at ss and the SRAM delay multiplier at zero slack, into `build/sram_margin/` |
 
 `make signoff` ran from an empty build folder in a fresh clone of release
 1.2 (commit `bf880e0`) on 2026-12-26 and ended with `make signoff: every step
