@@ -17,8 +17,10 @@ their leaf buffers and runs the antenna stage on the top too. The testbench
 equals the locked copy, and the partition is release 1.2's run 10. Its record
 of figures was written by ``signoff run --record`` on both levels of the
 development folder before the release commit, and the release commit carries
-it. The clean ``make signoff`` of the release commit, ``make handoff`` and
-``signoff run --release`` are not run yet.
+it. The release commit is e402ca7. Its clean ``make signoff`` in a fresh clone
+was started on 2026-12-26 at 09:33 and had not ended when this record was
+written, so ``make handoff`` and ``signoff run --release`` are not done yet.
+CI passed at e402ca7 in 981 s.
 
 Figures
 ~~~~~~~

@@ -68,7 +68,10 @@ sign-off runs and the own checks.
   head engine's path to the merge unit's marked-slot registers.
 - `make quokka_eoc-power-idle` fails on release 1.3: 140 nets of the lane
   framer move to or from X during the ten sync frames of the idle stretch,
-  which the target does not accept. The cause is not found yet.
+  which the target does not accept. The X reaches them from an event queue's
+  read capture registers (`u_event_queue_1/read_data`), which hold X in the
+  idle simulation. Why they do in release 1.3 and did not in release 1.2 is not
+  found yet.
 - The idle figure reads the macros through the sign-off's own power views of
   the SRAM and serializer, in which their clocked arcs pass activity, and
   counts the SRAMs' unknown outputs as still.
@@ -186,8 +189,8 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the partition's flow through global placement with the floorplan, scan
 and supply checks, the partition's placement and its abstract from it, the top's
 synthesis, and `signoff run --early` on both levels. From a clean clone with an
-empty HOME it passed in 15 min 7 s at commit `bf880e0` (release 1.2),
-while the release's clean `make signoff` shared the machine.
+empty HOME it passed in 16 min 21 s at commit `e402ca7` (release 1.3's
+record), while that commit's clean `make signoff` shared the machine.
 
 | Command | Does |
 |---|---|
