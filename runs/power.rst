@@ -339,8 +339,10 @@ since the partition is unchanged. The top's idle target failed its check for
 unknowns: 140 changes to or from X on nets of the lane framer during the ten
 sync frames of the stretch, where release 1.2 had none. The X comes from the
 event queue's read capture registers (``u_event_queue_1/read_data``), which
-the lane framer mixes in when it changes the frame kind. Why they hold X in
-this simulation and did not in release 1.2 is not found yet. The power step, run by hand on that dump, gave the top's cells 12.78 mW
+the lane framer mixes in when it changes the frame kind. Their clock gate is
+closed through the stretch, and they hold X from a read of an unwritten SRAM
+word before it. Whether that read comes from the scan fill's random register
+contents, and why release 1.2's run had none, is not found yet. The power step, run by hand on that dump, gave the top's cells 12.78 mW
 (clock network 7.23, sequential 3.87, combinational 1.68) and the SRAMs' view
 8.96 mW, in which the hit buffers' free write ports take 8.86 mW. With the
 static 36 mW and four partitions at 3.230 mW that is about 70.7 mW against

@@ -69,9 +69,11 @@ sign-off runs and the own checks.
 - `make quokka_eoc-power-idle` fails on release 1.3: 140 nets of the lane
   framer move to or from X during the ten sync frames of the idle stretch,
   which the target does not accept. The X reaches them from an event queue's
-  read capture registers (`u_event_queue_1/read_data`), which hold X in the
-  idle simulation. Why they do in release 1.3 and did not in release 1.2 is not
-  found yet.
+  read capture registers (`u_event_queue_1/read_data`). Their clock gate is
+  closed through the stretch, and they hold X from a read of an unwritten SRAM
+  word before it (the SRAM's port-1 registers show a read). Whether that read
+  comes from the scan fill's random register contents, and why release 1.2's
+  run had none, is not found yet.
 - The idle figure reads the macros through the sign-off's own power views of
   the SRAM and serializer, in which their clocked arcs pass activity, and
   counts the SRAMs' unknown outputs as still.
