@@ -335,18 +335,69 @@ edges whether or not a port is selected. The top's clock network and its
 free-running registers make up most of the rest.
 
 On release 1.3 (top run 35) the partition's idle figure is 3.230 mW as before,
-since the partition is unchanged. The top's idle target failed its check for
-unknowns: 140 changes to or from X on nets of the lane framer during the ten
-sync frames of the stretch, where release 1.2 had none. The X comes from the
-event queue's read capture registers (``u_event_queue_1/read_data``), which
-the lane framer mixes in when it changes the frame kind. Their clock gate is
-closed through the stretch, and they hold X from a read of an unwritten SRAM
-word before it. Whether that read comes from the scan fill's random register
-contents, and why release 1.2's run had none, is not found yet. The power step, run by hand on that dump, gave the top's cells 12.78 mW
-(clock network 7.23, sequential 3.87, combinational 1.68) and the SRAMs' view
-8.96 mW, in which the hit buffers' free write ports take 8.86 mW. With the
-static 36 mW and four partitions at 3.230 mW that is about 70.7 mW against
-92.09 mW, an estimate from a failed run, not a result.
+since the partition is unchanged. The top's idle target first failed its check
+for unknowns: 140 changes to or from X on nets of the lane framer during the
+ten sync frames of the stretch, where release 1.2 had none. The cause, traced
+with a probe in the simulation: the scan fill clocks the SRAMs while the
+registers that drive them are still X or random, so it writes X into some
+words and reads unwritten ones, and the SRAM model leaves X on its outputs.
+The event queue's ``read_pending`` register came out of the fill at 1, so
+``u_event_queue_1/read_data`` loaded the macro's X at the first functional
+edge and, behind its closed clock gate, held it through the stretch. The lane
+framer mixes those bits in when it changes the frame kind. In release 1.2 the
+same register came out of the fill at another value, since the chains'
+order differs. The top's copy of the SRAM model now gives each word a random
+power-up value and gives every word and output still X a random value when the
+testbench leaves test mode (``tests/power/sram_power_up.svh``), as on silicon,
+where SRAM words and registers hold definite data.
+
+.. list-table:: Idle power, top, with the power-up contents (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2 (top run 31)
+     - Release 1.3 (top run 35)
+   * - Top's own cells: clock network, sequential, combinational
+     - 9.027, 5.749, 1.663
+     - 7.226, 3.871, 1.679
+   * - SRAM clock edges by the SRAM view
+     - 26.672
+     - 8.961
+   * - SRAM static power added by the limits
+     - 36.000
+     - 36.000
+   * - Serializer view
+     - 0.061
+     - 0.062
+   * - Four partitions
+     - 12.921
+     - 12.921
+   * - Strip total
+     - 92.092
+     - 70.721
+   * - Signals X throughout the stretch / moves to or from X
+     - 1,704 / 0
+     - 132 / 0
+
+Both columns come from ``make quokka_eoc-power-idle`` with the current
+testbench and model copy, run on 2026-12-26: release 1.3 in the development
+folder on top run 35, release 1.2 in a scratch copy pointed at the clean
+rebuild of release 1.2 (``POWER_IDLE_QUOKKA_FINAL``,
+``POWER_IDLE_COLGROUP_FINAL`` and ``POWER_IDLE_SIGNOFF`` on make's command
+line). Release 1.2's total is the same as in its first run without the
+power-up contents (92.092 mW), and so is release 1.3's against the hand-run
+step on the failed dump (70.721 mW): the registers that held X hold still
+either way. The signals still X are, in release 1.3, the hit buffers'
+unused port-0 outputs, which the model sets to X at every write clock and
+which drive nothing; in release 1.2 also every read port's output and what it
+feeds, because the ports were clocked in every cycle and the model sets an
+output to X at every clock edge without a read.
+
+Idle, release 1.3 saves 21.4 mW against release 1.2, 17.7 of it in the SRAM
+view, whose ports are now clocked only with an access. Of the 8.96 mW left
+there, 8.86 mW is internal power of clock edges, which the per-instance
+figures of the hand-run step on the failed dump put on the hit buffers' free
+write ports; 0.11 mW is leakage.
 
 Causes ranked by measured power
 -------------------------------

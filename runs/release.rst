@@ -58,7 +58,7 @@ unless a corner is named.
    * - Strip power, idle / partition power, idle
      -
      - 92.09 / 3.230 mW
-     - not measured (the top's idle run failed its check for unknowns; about 70.7 mW from that run) / 3.230 mW
+     - 70.72 / 3.230 mW (with the SRAM model's power-up contents, ``runs/power.rst``, Idle power)
    * - Setup, worst of func and ring, partition / top
      - 0 ns
      - +0.400 / +0.425 ns

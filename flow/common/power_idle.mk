@@ -62,7 +62,11 @@ colgroup-power-idle: $(POWER_IDLE_COLGROUP)/summary.json
 
 # Top
 # Icarus does not parse a package function called as a statement, so the SRAM
-# model is copied with the probe package imported and the call made plain.
+# model is copied with the probe package imported and the call made plain. The
+# copy also gets power-up contents (tests/power/sram_power_up.svh): the scan
+# fill's random register contents start reads of unwritten words, and a capture
+# register that the fill leaves enabled would otherwise hold X through the
+# stretch.
 # The partitions are checked a second time with the top's own activity.
 POWER_IDLE_TOP = $(POWER_IDLE_DIR)/quokka_eoc
 POWER_IDLE_TOP_SCOPE = idle_quokka_eoc_tb/dut
@@ -70,15 +74,19 @@ POWER_IDLE_TOP_INPUTS = $(POWER_IDLE_QUOKKA_FINAL)/quokka_eoc.v $(POWER_IDLE_QUO
   $(POWER_IDLE_SIGNOFF)/quokka_eoc/parasitics/tt_025C_1v80.spef $(POWER_IDLE_SIGNOFF)/quokka_eoc/report.json \
   $(POWER_IDLE_MACRO_LIBERTY) signoff/quokka_eoc.limits.toml tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
   tb/bench_probe_pkg.sv views/eoc_serializer/eoc_serializer_model.sv tests/power/idle_quokka_eoc_tb.sv \
+  tests/power/sram_power_up.svh \
   $(POWER_IDLE_COLGROUP)/summary.json $(POWER_IDLE_COLGROUP_INPUTS)
 
 $(POWER_IDLE_TOP)/summary.json: $(POWER_IDLE_TOP_INPUTS)
 	@mkdir -p $(POWER_IDLE_TOP)
 	rm -f $@
 	sed -e 's/bench_probe_pkg::record_write(/record_write(/' -e 's/^  timeprecision 1ps;$$/&\n  import bench_probe_pkg::*;/' \
+	  -e '/^  int          memory_id;$$/r tests/power/sram_power_up.svh' \
 	  tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv > $(POWER_IDLE_TOP)/sram_model.sv
 	@grep -q "import bench_probe_pkg" $(POWER_IDLE_TOP)/sram_model.sv && ! grep -q "bench_probe_pkg::record_write" $(POWER_IDLE_TOP)/sram_model.sv \
 	  || { echo "power idle: FAILED: the SRAM model no longer has the probe call that the copy rewrites"; exit 1; }
+	@grep -q "begin : power_up_contents" $(POWER_IDLE_TOP)/sram_model.sv \
+	  || { echo "power idle: FAILED: the SRAM model no longer has the memory_id line after which the copy adds power-up contents"; exit 1; }
 	$(call power_idle_step,compiling the top's testbench,$(POWER_IDLE_TOP)/compile.log,\
 	  $(POWER_IDLE_SIMULATE) -s idle_quokka_eoc_tb -o $(POWER_IDLE_TOP)/idle.vvp $(POWER_IDLE_CELL_MODELS) \
 	  tb/bench_probe_pkg.sv $(POWER_IDLE_TOP)/sram_model.sv views/eoc_serializer/eoc_serializer_model.sv \

@@ -34,11 +34,11 @@ placed its delay cells ahead of the gate, or left hold unmet when kept behind
 it. The flow now places the SRAM read capture registers under their data pins,
 which doubled the SRAM read margin (`doc/integration.rst`, SRAM macros), holds
 both outlines at release 1.2's rows, and runs the partition's antenna stage on
-the top too. Idle, with clocks running and no hits or triggers, the strip drew
-92.1 mW in release 1.2 (`make quokka_eoc-power-idle`). On release 1.3 that
-target failed its own check for unknowns (140 moves to or from X in the lane
-framer during the sync frames), so its figure of about 70.7 mW is an estimate
-from that failed run and not a result (`runs/power.rst`, Idle power).
+the top too. Idle, with clocks running and no hits or triggers, the strip
+draws 70.7 mW in release 1.3 against 92.1 mW in release 1.2 (`make
+quokka_eoc-power-idle`, both on the current testbench, whose SRAM model copy
+now starts every word at a random power-up value; `runs/power.rst`, Idle
+power).
 
 Each release is named by its commit. To rebuild one, check it out in a fresh
 clone with an empty build folder and run `make signoff && make handoff`.
@@ -66,17 +66,12 @@ sign-off runs and the own checks.
   in under 5% of them (1.6 mW, 0.6 mW and 0.8 mW a partition).
 - The top's setup slack at ss is +0.174 ns (+0.425 ns in release 1.2), on a
   head engine's path to the merge unit's marked-slot registers.
-- `make quokka_eoc-power-idle` fails on release 1.3: 140 nets of the lane
-  framer move to or from X during the ten sync frames of the idle stretch,
-  which the target does not accept. The X reaches them from an event queue's
-  read capture registers (`u_event_queue_1/read_data`). Their clock gate is
-  closed through the stretch, and they hold X from a read of an unwritten SRAM
-  word before it (the SRAM's port-1 registers show a read). Whether that read
-  comes from the scan fill's random register contents, and why release 1.2's
-  run had none, is not found yet.
 - The idle figure reads the macros through the sign-off's own power views of
   the SRAM and serializer, in which their clocked arcs pass activity, and
-  counts the SRAMs' unknown outputs as still.
+  counts the SRAMs' unknown outputs as still. Its copy of the SRAM model
+  starts every word at a random power-up value and replaces what is still X
+  when the testbench leaves test mode; without that, the scan fill left X in
+  an event queue's capture registers on release 1.3 and the target failed.
 - The testbench's `hit_buffer_peak_words` reads 214 in place of 213, because
   the write port's clock now comes through its gate, and the testbench counts
   a write and a release in the same time step in the other order. No word,
@@ -149,7 +144,7 @@ estimates in that sense. The aims are the project's own margins, not limits.
 | Partition port budgets, flat | column earliest -0.5 ns, bunch earliest -0.6 ns, word latest 6.6 ns | -0.202, -0.203, 6.003 ns | flat timing on run 35 | met |
 | Lanes against the serializer's window | 0 ns | setup +4.722 ns (ss), hold +0.911 ns (ff) | top sign-off run | met |
 | Power, workload, tt | aim 117 mW for the strip (10% under release 1.2's 130.3 mW) | partition 9.495 mW; strip 113.47 mW, of which the SRAM view's clock edges 14.23 mW and the top's clock 8.64 mW | both sign-off runs, `make power-breakdown` | aim met |
-| Power, idle (clocks running, no hits or triggers) | | partition 3.230 mW; strip not measured: the top's idle run failed its check for unknowns (about 70.7 mW from that run; 92.09 mW in release 1.2) | `make colgroup-power-idle`, `make quokka_eoc-power-idle` | open |
+| Power, idle (clocks running, no hits or triggers) | | partition 3.230 mW; strip 70.72 mW (92.09 mW in release 1.2, same testbench) | `make colgroup-power-idle`, `make quokka_eoc-power-idle` on run 35 | reported |
 | SRAM read margin, ss | | worst capture slack +4.987 ns at the 1.10 derate; zero slack at an SRAM delay multiplier of 13.82 | `make quokka_eoc-sram-margin` | |
 | Scan shift through all ten chains | pass | pass on the final netlists of both levels (2,177 flops a chain) | `make scan-check` | met |
 | No unknown control output after reset | pass | pass | `make four-state-check` | met |
