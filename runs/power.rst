@@ -208,10 +208,10 @@ heaviest nets carry 0.19 to 0.28 pF each.
      - 113
      - 0.066
      - 0.59
-   * - Other ports and reset synchronizers
-     - 187
+   * - Other ports, reset synchronizers and top-level logic
+     - 195
      - 0.043
-     - 0.23
+     - 0.22
 
 Activity behind the largest items
 ---------------------------------
@@ -288,6 +288,145 @@ The nets with the most switching power are all clock nets: at the top the
 branch and trunk nets of 0.5 to 1.9 mm (0.05 to 0.09 mW each at 2 toggles a
 cycle and 0.10 to 0.28 pF), in the partition its trunks and the free-running
 clock's first levels (0.02 to 0.04 mW each).
+
+Breakdown of release 1.3
+------------------------
+
+``make power-breakdown`` on partition run 10 and top run 35, the runs of
+release 1.3's record, on 2026-12-26. The partition is release 1.2's run 10,
+and its breakdown is the same line for line. At the top, the group totals
+equal the sign-off's figures of top run 35 to the last digit, as for release
+1.2.
+
+.. list-table:: Top by group, release 1.2 (top run 31) and release 1.3 (top run 35), tt_025C_1v80 (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.2: internal, switching, total
+     - Release 1.3: internal, switching, total
+   * - Clock network
+     - 4.587, 5.844, 10.431
+     - 3.779, 4.865, 8.644
+   * - Sequential
+     - 7.425, 0.773, 8.198
+     - 5.554, 0.861, 6.415
+   * - Combinational
+     - 3.983, 6.938, 10.920
+     - 3.595, 6.536, 10.131
+   * - SRAMs (view only)
+     - 26.56, 0.05, 26.72
+     - 14.10, 0.09, 14.23
+   * - Serializer (view only)
+     - 0.07
+     - 0.07
+   * - Strip total (``power_mw``), with four partitions and the SRAMs' static 36 mW
+     - 130.32
+     - 113.47
+
+Each hit buffer's SRAM takes 2.91 to 2.94 mW in release 1.3 (4.45 mW in
+release 1.2), with its write port free and its read port gated, and each event
+queue's 1.26 mW, with both ports gated.
+
+.. list-table:: Top by unit, release 1.2 (top run 31) and release 1.3 (top run 35)
+   :header-rows: 1
+
+   * - Unit
+     - Cells, 1.2
+     - mW, 1.2
+     - Cells, 1.3
+     - mW, 1.3
+     - uW a cell, 1.3
+   * - Clock network
+     - 995
+     - 10.431
+     - 920
+     - 8.644
+     - 9.40
+   * - Column bus port buffers (``col_data``)
+     - 2,304
+     - 3.887
+     - 2,304
+     - 3.895
+     - 1.69
+   * - Head engines (4)
+     - 15,798
+     - 3.935
+     - 15,576
+     - 3.823
+     - 0.25
+   * - Hit-buffer writers (4)
+     - 1,678
+     - 2.078
+     - 1,706
+     - 2.271
+     - 1.33
+   * - Merge unit, other
+     - 3,223
+     - 2.103
+     - 3,222
+     - 2.186
+     - 0.68
+   * - Hit buffers (4), logic around the SRAMs
+     - 747
+     - 1.642
+     - 745
+     - 1.646
+     - 2.21
+   * - SRAM read bus buffers
+     - 558
+     - 1.101
+     - 0
+     - 0
+     -
+   * - Lane framer
+     - 1,029
+     - 0.869
+     - 1,019
+     - 0.847
+     - 0.83
+   * - Event queues (2), logic around the SRAMs
+     - 371
+     - 0.547
+     - 351
+     - 0.564
+     - 1.61
+   * - Trigger store
+     - 2,962
+     - 2.317
+     - 3,716
+     - 0.492
+     - 0.13
+   * - Command decoder
+     - 324
+     - 0.393
+     - 330
+     - 0.400
+     - 1.21
+   * - Word bus repeaters from the partitions
+     - 113
+     - 0.066
+     - 149
+     - 0.230
+     - 1.55
+   * - Ring controller
+     - 551
+     - 0.137
+     - 546
+     - 0.138
+     - 0.25
+   * - Other ports, reset synchronizers and top-level logic
+     - 195
+     - 0.043
+     - 202
+     - 0.055
+     - 0.27
+
+The SRAM read bus buffers are gone in release 1.3, since the capture registers
+now sit under the SRAMs' data pins. The trigger store has 754 more cells (its
+word gates and their enables) and draws 1.83 mW less. The hit-buffer writers
+draw 0.19 mW more and the word bus repeaters from the partitions 0.16 mW more
+(36 more cells); the causes of these two rises were not traced. The ranked
+causes and the attempts follow below.
 
 Idle power
 ----------

@@ -55,6 +55,14 @@ unless a corner is named.
      -
      - 10.43, 8.20, 10.92 mW
      - 8.64, 6.42, 10.13 mW
+   * - Top's largest units: clock network, column bus port buffers, head engines, hit-buffer writers, merge unit, trigger store
+     -
+     - 10.43, 3.89, 3.94, 2.08, 2.10, 2.32 mW
+     - 8.64, 3.90, 3.82, 2.27, 2.19, 0.49 mW
+   * - Partition's largest units: clock network, column bus delay cells, arbiter, queues
+     -
+     - 2.75, 2.73, 1.09, 0.84 mW
+     - the same (partition run 10)
    * - Strip power, idle / partition power, idle
      -
      - 92.09 / 3.230 mW
