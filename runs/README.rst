@@ -562,3 +562,13 @@ last column gives the tool's lines, the cause and the fix.
      - 0
      - 330,488
      - ``power.rst``, ``release.rst``
+   * - both
+     - release 1.3 (fresh clone at e402ca7, ``make signoff`` from an empty build, then ``make handoff`` and ``--release``)
+     - GDS, ``make signoff: every step passed``, both ``--release`` runs (PASS), ``make handoff`` (PASS)
+     - +0.400 partition, +0.174 top (ss)
+     - 0
+     - +0.033 partition, +0.112 top
+     - 0
+     - 0
+     - 214,467 partition, 330,488 top
+     - ``release.rst``, ``power.rst``

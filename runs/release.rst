@@ -18,9 +18,9 @@ equals the locked copy, and the partition is release 1.2's run 10. Its record
 of figures was written by ``signoff run --record`` on both levels of the
 development folder before the release commit, and the release commit carries
 it. The release commit is e402ca7. Its clean ``make signoff`` in a fresh clone
-was started on 2026-12-26 at 09:33 and had not ended when this record was
-written, so ``make handoff`` and ``signoff run --release`` are not done yet.
-CI passed at e402ca7 in 981 s.
+ended with every step passed, and ``make handoff`` and ``signoff run
+--release`` on both levels passed after it (Release run, below). CI passed at
+e402ca7 in 981 s.
 
 Figures
 ~~~~~~~
@@ -142,6 +142,72 @@ through its gate, and the bench counts a write and a release in the same time
 step in the other order. This rests on reading the bench's counting code; every
 run still passes and the cycle counts (11 cycles to the hit buffer, 4.000
 cycles per record) are unchanged.
+
+Release run
+~~~~~~~~~~~
+
+The release commit is e402ca7, which carries the record. The release run
+followed the procedure of release 1.2 (below) at e402ca7: one ``make signoff``
+in a fresh clone beside the development checkout, with an empty ``build/``
+folder, an empty HOME and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME``, ``PDK``
+and ``PYTHON_EXE`` in the environment, at ``nice`` 5, then ``make handoff``,
+and ``signoff run --release`` on both levels in the same clone. A first
+attempt, started on 2026-12-26 at 09:33, ended with the session that started
+it before the top's flow had finished, and was not used. The run of
+2026-12-26 started at 10:34 and ran without a stop, with no file of the clone
+changed. The partition's ``--release`` run started at 12:10, after the
+partition's sign-off inside ``make signoff`` had passed, and the top's at
+12:40, once the top's had; ``make handoff`` followed ``make signoff``. The
+idle targets and the ECO rehearsal are not part of ``make signoff``.
+
+.. list-table:: ``make signoff`` of e402ca7 (times from the files' dates)
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+     - Result
+   * - Partition to GDS and views
+     - 11:15
+     - netlist, LEF and the three Liberty views identical to partition run 10;
+       33 spare clusters; ``antenna eco: 1 nets`` (net1368, as in run 10)
+   * - Partition ``signoff run``, beside the top's flow
+     - 11:30
+     - ``SIGNOFF PASS colgroup: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults``, record 20 of 20
+   * - Top to GDS (51 spare clusters, antenna stage 0 nets, clock ECO with 12 edits, final)
+     - 12:07
+     - netlist identical to top run 35
+   * - Top ``signoff run``
+     - 12:40
+     - ``SIGNOFF PASS quokka_eoc: 31 passed; not applicable: frozen, rebuilt, faults``, record 20 of 20
+   * - Proofs, floorplan and supply checks, scan shift, four-state, flat timing, IR total, ECO second pass
+     - 12:52
+     - all PASS; flat timing 6 sessions as in the figures above (setup +0.174 ns, hold +0.049 ns, insertion 5.012 ns); ``clock eco: 0 edits``
+   * - Whole pass
+     - 12:52 (2:18:43)
+     - ``make signoff: every step passed``
+   * - ``make handoff``
+     - 12:54
+     - ``HANDOFF PASS``, 367 MB, manifest of 129 lines naming commit e402ca7 with no tracked file modified
+
+.. list-table:: Release runs of e402ca7
+   :header-rows: 1
+
+   * - Level
+     - Ended (UTC)
+     - Last line
+   * - ``colgroup``
+     - 12:22
+     - ``SIGNOFF PASS colgroup: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults``
+   * - ``quokka_eoc``
+     - 12:58
+     - ``SIGNOFF PASS quokka_eoc: 31 passed; not applicable: frozen, rebuilt, faults``
+
+The lock check applied and passed in every run, and each ``record`` check
+passed 20 of 20 items. No row of ``signoff/pending`` or ``tb/pending`` is
+open. The development checkout's ``signoff run --record`` runs of partition
+run 10 and top run 35 gave 28 and 30 passed with the record check not
+applicable, since they wrote the record; the clean runs judge it against the
+committed record and count 29 and 31.
 
 Release 1.2
 -----------

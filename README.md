@@ -10,14 +10,14 @@ and the serializer macro, and four copies of the hardened partition `colgroup`.
 
 ![Routed top: four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
 
-**Status: release 1.3 is signed off in the development folder, and its clean
-rebuild has not been run yet.** Partition run 10 (unchanged from release 1.2)
-and top run 35 both gave SIGNOFF PASS with `signoff run --record`, and the
-release commit carries that record (`runs/release.rst`, Release 1.3). The
-clean `make signoff` of the release commit in a fresh clone, `make handoff` and
-`signoff run --release` on both levels are still to be run, so release 1.3 is
-not yet released by this project's rule. Release 1.2 (commit `bf880e0`) is the
-last release that passed them.
+**Status: release 1.3 (commit `e402ca7`) is signed off and released.** Its
+clean `make signoff` in a fresh clone of the release commit ended with `make
+signoff: every step passed`, with netlists identical to partition run 10
+(unchanged from release 1.2) and top run 35, and `make handoff` and `signoff
+run --release` on both levels passed after it (SIGNOFF PASS, 29 and 31
+checks passed; `runs/release.rst`, Release 1.3). Commits after `e402ca7`
+change documents and the idle power target (`flow/common/power_idle.mk`,
+`tests/power/`), which `make signoff` does not run.
 
 Release 1.3 lowers the strip's power at the sign-off workload from 130.3 mW to
 113.5 mW (aim 117 mW) and keeps the testbench, cycle counts, ports, outlines,
@@ -42,6 +42,8 @@ power).
 
 Each release is named by its commit. To rebuild one, check it out in a fresh
 clone with an empty build folder and run `make signoff && make handoff`.
+Release 1.3 is commit `e402ca7` (partition run 10, top run 35), whose clean
+`make signoff` took 2:18:43 and ended with `make signoff: every step passed`.
 Release 1.2 is commit `bf880e0` (partition run 10, top run 31), whose clean
 `make signoff` ended with `make signoff: every step passed`. Release 1.1 has
 the build inputs of commit `4884a9c`, and its record of figures is in commit
@@ -54,8 +56,6 @@ sign-off runs and the own checks.
 
 ### Weak points
 
-- Release 1.3's clean `make signoff`, `make handoff` and `--release` runs are
-  not done yet (see Status).
 - The column bus still switches its hold delay cells in every cycle: 3.9 mW at
   the top's ports and 2.7 mW in each partition, 14.8 mW of the strip, the
   largest cause left. Gating the bus in the receivers saved 0.72 mW a partition
@@ -108,7 +108,10 @@ The partition's figures come from its `signoff run --record` of 2026-12-26
 (SIGNOFF PASS) on run 10, and the top's from its `signoff run --record` of the
 same day (SIGNOFF PASS) on run 35 built on that partition's views, both in the
 development folder with the flow of the release 1.3 commit
-(`runs/release.rst`). The flat figures come from flat timing and the IR total
+(`runs/release.rst`). The clean release run of that commit rebuilt both
+netlists identically, and its sign-off runs passed the record check against
+these figures (20 of 20 items at each level); its flat timing gave the same
+six sessions. The flat figures come from flat timing and the IR total
 on those runs' outputs, and the power figures from `make power-breakdown` and
 the idle targets on them. The top's timing rests on the SRAMs'
 typical-only model and the partition's Liberty views, so its figures are
