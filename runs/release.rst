@@ -203,8 +203,8 @@ idle targets and the ECO rehearsal are not part of ``make signoff``.
      - ``SIGNOFF PASS quokka_eoc: 31 passed; not applicable: frozen, rebuilt, faults``
 
 The lock check applied and passed in every run, and each ``record`` check
-passed 20 of 20 items. No row of ``signoff/pending`` or ``tb/pending`` is
-open. The development checkout's ``signoff run --record`` runs of partition
+passed 20 of 20 items. ``signoff/pending`` is empty and the repository has
+no ``tb/pending``, so no item stands open. The development checkout's ``signoff run --record`` runs of partition
 run 10 and top run 35 gave 28 and 30 passed with the record check not
 applicable, since they wrote the record; the clean runs judge it against the
 committed record and count 29 and 31.
