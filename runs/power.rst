@@ -425,7 +425,13 @@ The SRAM read bus buffers are gone in release 1.3, since the capture registers
 now sit under the SRAMs' data pins. The trigger store has 754 more cells (its
 word gates and their enables) and draws 1.83 mW less. The hit-buffer writers
 draw 0.19 mW more and the word bus repeaters from the partitions 0.16 mW more
-(36 more cells); the causes of these two rises were not traced. The ranked
+(36 more cells). Both rises sit in top-level buffers that the breakdown
+traces to those units: on the writers' address and data nets to the SRAMs
+0.18 mW in run 31 against 0.33 mW in run 35 (buf_12 drivers on write-address
+bits among them), and on the word buses 0.07 against 0.23 mW, where run 35's
+repair during placement put buffers (named ``place*``) of about 0.01 mW each
+in front of the writers' data registers in place of run 31's wire buffers of
+about 0.003 mW. Why placement chose them was not traced further. The ranked
 causes and the attempts follow below.
 
 Idle power
