@@ -20,7 +20,8 @@ development folder before the release commit, and the release commit carries
 it. The release commit is e402ca7. Its clean ``make signoff`` in a fresh clone
 ended with every step passed, and ``make handoff`` and ``signoff run
 --release`` on both levels passed after it (Release run, below). CI passed at
-e402ca7 in 981 s.
+e402ca7 in 981 s, and again at 65d3cb1, after the idle target's change and
+the release record, in 931 s.
 
 Figures
 ~~~~~~~
