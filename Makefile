@@ -5,7 +5,16 @@ PYTHON_EXE ?= python3
 export FLOW_HOME PYTHON_EXE
 override NUM_CORES := 4
 export NUM_CORES
-QUEUE_DEPTH ?= 2
+
+# Select the queue depth
+# Depth 2 is the released strip. DEPTH=4 builds the derivative's levels,
+# colgroup_d4 and quokka_eoc_d4, in build folders of their own. The depth itself
+# is the define that the level's design file sets.
+DEPTH ?= 2
+LEVEL_SUFFIX := $(if $(filter-out 2,$(DEPTH)),_d$(DEPTH))
+COLGROUP_LEVEL := colgroup$(LEVEL_SUFFIX)
+QUOKKA_LEVEL := quokka_eoc$(LEVEL_SUFFIX)
+QUEUE_DEPTH ?= $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("designs/$(COLGROUP_LEVEL).json"))["defines"]["QUEUE_DEPTH"])' 2>/dev/null)
 
 .DEFAULT_GOAL := colgroup-place
 .PHONY: ci quokka_eoc-ci colgroup-ci colgroup-checks colgroup-views colgroup-place-views colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-grt colgroup-route colgroup-antenna colgroup-final colgroup-picture colgroup-congestion colgroup-wires colgroup-early colgroup-counts colgroup-clean
@@ -24,12 +33,12 @@ define run_stage
 endef
 
 # Colgroup partition
-COLGROUP_WORK = $(CURDIR)/build/colgroup
+COLGROUP_WORK = $(CURDIR)/build/$(COLGROUP_LEVEL)
 COLGROUP_VARIANT ?= base
 COLGROUP_RESULTS = $(COLGROUP_WORK)/results/sky130hd/colgroup/$(COLGROUP_VARIANT)
 COLGROUP_STAMPS = $(COLGROUP_WORK)/stamps/$(COLGROUP_VARIANT)
 COLGROUP_FLOORPLAN = $(COLGROUP_WORK)/floorplan/colgroup.json
-COLGROUP_RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/colgroup.json"))["files"]))' 2>/dev/null)
+COLGROUP_RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/$(COLGROUP_LEVEL).json"))["files"]))' 2>/dev/null)
 COLGROUP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/colgroup/config.mk WORK_HOME=$(COLGROUP_WORK) \
   FLOW_VARIANT=$(COLGROUP_VARIANT) QUEUE_DEPTH=$(QUEUE_DEPTH) NUM_CORES=$(NUM_CORES) \
@@ -45,7 +54,8 @@ COLGROUP_PLACE_INPUTS = $(COLGROUP_STAMPS)/global_place flow/colgroup/port_buffe
 
 # Synthesize the partition
 colgroup-synth:
-	@test -n "$(COLGROUP_RTL)" || { echo "colgroup: no RTL listed in designs/colgroup.json"; exit 1; }
+	@test -n "$(COLGROUP_RTL)" || { echo "colgroup: no RTL listed in designs/$(COLGROUP_LEVEL).json"; exit 1; }
+	@test -n "$(QUEUE_DEPTH)" || { echo "colgroup: no QUEUE_DEPTH define in designs/$(COLGROUP_LEVEL).json"; exit 1; }
 	$(call run_stage,$(COLGROUP_STAMPS)/synth,$(COLGROUP_SYNTH_INPUTS),QUEUE_DEPTH=$(QUEUE_DEPTH),$(COLGROUP_RESULTS)/1_synth.odb,\
 	  $(COLGROUP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 	@mkdir -p $(COLGROUP_WORK)/synth
@@ -165,7 +175,7 @@ colgroup-picture: colgroup-place
 
 # Sign off placement early
 colgroup-early: colgroup-place
-	signoff run signoff/colgroup.toml --early $(COLGROUP_RESULTS)/3_place.odb
+	signoff run signoff/$(COLGROUP_LEVEL).toml --early $(COLGROUP_RESULTS)/3_place.odb
 
 # Run continuous integration
 ci:
@@ -192,7 +202,7 @@ colgroup-ci:
 # Check floorplan, scan and supplies
 COLGROUP_CHECKED ?= $(COLGROUP_RESULTS)/3_place.odb
 colgroup-checks:
-	openroad -python -exit checks/floorplan_check.py colgroup $(COLGROUP_CHECKED) $(COLGROUP_FLOORPLAN) flow/colgroup/config.mk
+	openroad -python -exit checks/floorplan_check.py colgroup $(COLGROUP_CHECKED) $(COLGROUP_FLOORPLAN) flow/colgroup/config.mk $(QUEUE_DEPTH)
 	CHECK_DATABASE=$(COLGROUP_CHECKED) openroad -no_init -exit checks/supply_check.tcl
 
 # Count cells per queue depth
@@ -228,14 +238,14 @@ model model-%:
 endif
 
 # Own checks on the final netlists
-COLGROUP_NETLIST = build/colgroup/final/colgroup.v
-QUOKKA_NETLIST = build/quokka_eoc/final/quokka_eoc.v
+COLGROUP_NETLIST = build/$(COLGROUP_LEVEL)/final/colgroup.v
+QUOKKA_NETLIST = build/$(QUOKKA_LEVEL)/final/quokka_eoc.v
 .PHONY: arbiter-equivalence late-pending-equivalence scan-check four-state-check own-checks signoff handoff quokka_eoc-views flat-timing ir-total
 
 # Shift every scan chain
 scan-check:
-	$(PYTHON_EXE) checks/scan_shift.py colgroup $(COLGROUP_NETLIST)
-	$(PYTHON_EXE) checks/scan_shift.py quokka_eoc $(QUOKKA_NETLIST) $(COLGROUP_NETLIST)
+	$(PYTHON_EXE) checks/scan_shift.py colgroup $(COLGROUP_NETLIST) --depth $(QUEUE_DEPTH) --out build/scan_shift/$(COLGROUP_LEVEL)
+	$(PYTHON_EXE) checks/scan_shift.py quokka_eoc $(QUOKKA_NETLIST) $(COLGROUP_NETLIST) --depth $(QUEUE_DEPTH) --out build/scan_shift/$(QUOKKA_LEVEL)
 
 # Check reset from unknown state
 four-state-check:
@@ -245,12 +255,12 @@ four-state-check:
 # Time both levels flat
 # The netlists and parasitics are the sign-off runs' own.
 flat-timing:
-	$(PYTHON_EXE) checks/flat_timing.py build/signoff/quokka_eoc/layout/final.v build/signoff/colgroup/layout/final.v \
-	  build/signoff/quokka_eoc/parasitics build/signoff/colgroup/parasitics build/flat/final --threads $(NUM_CORES)
+	$(PYTHON_EXE) checks/flat_timing.py build/signoff/$(QUOKKA_LEVEL)/layout/final.v build/signoff/$(COLGROUP_LEVEL)/layout/final.v \
+	  build/signoff/$(QUOKKA_LEVEL)/parasitics build/signoff/$(COLGROUP_LEVEL)/parasitics build/flat/final$(LEVEL_SUFFIX) --threads $(NUM_CORES)
 
 # Add both levels' IR drop
 ir-total:
-	$(PYTHON_EXE) checks/ir_total.py build/signoff/quokka_eoc/report.json build/signoff/colgroup/report.json
+	$(PYTHON_EXE) checks/ir_total.py build/signoff/$(QUOKKA_LEVEL)/report.json build/signoff/$(COLGROUP_LEVEL)/report.json
 
 # Break down each level's sign-off power
 # Read the sign-off runs' instance table, activity and parasitics, and the
@@ -286,12 +296,12 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory colgroup-views || failed=" colgroup-views"; \
 	mkdir -p build; \
-	echo "make signoff: partition sign-off beside the top's flow, log in build/signoff-colgroup.log"; \
-	signoff run signoff/colgroup.toml -j $(NUM_CORES) > build/signoff-colgroup.log 2>&1 & partition=$$!; \
+	echo "make signoff: partition sign-off beside the top's flow, log in build/signoff-$(COLGROUP_LEVEL).log"; \
+	signoff run signoff/$(COLGROUP_LEVEL).toml -j $(NUM_CORES) > build/signoff-$(COLGROUP_LEVEL).log 2>&1 & partition=$$!; \
 	$(MAKE) --no-print-directory quokka_eoc-final || failed="$$failed quokka_eoc-final"; \
-	wait $$partition || failed="$$failed run-colgroup"; \
-	tail -3 build/signoff-colgroup.log; \
-	for step in "run quokka_eoc" arbiter-equivalence late-pending-equivalence colgroup-checks quokka_eoc-checks scan-check \
+	wait $$partition || failed="$$failed run-$(COLGROUP_LEVEL)"; \
+	tail -3 build/signoff-$(COLGROUP_LEVEL).log; \
+	for step in "run $(QUOKKA_LEVEL)" arbiter-equivalence late-pending-equivalence colgroup-checks quokka_eoc-checks scan-check \
 	  four-state-check flat-timing ir-total quokka_eoc-eco-again; do \
 	  case "$$step" in \
 	    run*) set -- $$step; signoff run signoff/$$2.toml -j $(NUM_CORES) || failed="$$failed $$step" ;; \

@@ -170,7 +170,7 @@ def core_utilization(block, excluded_masters):
 
 
 # Check the partition
-def check_partition(odb_path, plan_path, config):
+def check_partition(odb_path, plan_path, config, chains):
     block = load(odb_path)
     with open(plan_path) as stream:
         plan = json.load(stream)
@@ -198,7 +198,9 @@ def check_partition(odb_path, plan_path, config):
     supply_layers = {box.getTechLayer().getName() for name in ("VPWR", "VGND") if block.findBTerm(name)
                      for bpin in block.findBTerm(name).getBPins() for box in bpin.getBoxes()}
     check(supply_layers == {"met4"}, f"power pins on met4 (found {sorted(supply_layers)})")
-    trace_chains(block, 2)
+    scan_ports = sum(1 for bterm in block.getBTerms() if bterm.getName().startswith("scan_in["))
+    check(scan_ports == chains, f"{chains} scan chains for the queue depth (found {scan_ports} scan inputs)")
+    trace_chains(block, chains)
     check_spares(block, float(flow_setting(config, "SPARE_RADIUS_UM")))
 
 
@@ -367,12 +369,13 @@ def check_spares(block, radius):
 
 
 # Check the level named on the command line
-if len(sys.argv) != 5 or sys.argv[1] not in ("colgroup", "quokka_eoc"):
-    print("usage: openroad -python checks/floorplan_check.py colgroup|quokka_eoc DATABASE PLAN_JSON CONFIG_MK")
+# The partition's chain count follows the queue depth: 2 up to depth 2, else 3.
+if len(sys.argv) != 6 or sys.argv[1] not in ("colgroup", "quokka_eoc") or not sys.argv[5].isdigit():
+    print("usage: openroad -python checks/floorplan_check.py colgroup|quokka_eoc DATABASE PLAN_JSON CONFIG_MK QUEUE_DEPTH")
     sys.exit(2)
-level, odb_path, plan_path, config = sys.argv[1:]
+level, odb_path, plan_path, config, depth = sys.argv[1:]
 if level == "colgroup":
-    check_partition(odb_path, plan_path, config)
+    check_partition(odb_path, plan_path, config, 2 if int(depth) <= 2 else 3)
 else:
     check_top(odb_path, plan_path, config)
 if failures:

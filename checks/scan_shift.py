@@ -15,7 +15,7 @@ KIT = "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SRAM_MODEL = "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"
 PROBE_PACKAGE = "tb/bench_probe_pkg.sv"
 SERIALIZER_MODEL = "views/eoc_serializer/eoc_serializer_model.sv"
-CHAINS = {"colgroup": 2, "quokka_eoc": 10}
+LEVELS = ("colgroup", "quokka_eoc")
 PERIOD_NS = 50
 PATTERN_CYCLES = 200
 RUN_LONGEST = 16
@@ -420,10 +420,11 @@ def icarus_sram_model(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
-    parser.add_argument("level", choices=sorted(CHAINS))
+    parser.add_argument("level", choices=LEVELS)
     parser.add_argument("netlists", nargs="+", help="colgroup: its netlist; quokka_eoc: the top's netlist, then colgroup's")
     parser.add_argument("--out", default=None, help="work folder (default build/scan_shift/LEVEL)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--depth", type=int, default=2, help="queue depth, which sets the chain count")
     arguments = parser.parse_args()
     failures = []
 
@@ -454,7 +455,13 @@ def main():
     top = modules[arguments.level]
 
     # Trace every chain
-    chains = CHAINS[arguments.level]
+    # A partition has 2 chains up to depth 2, else 3, and the top adds its own 2.
+    partition_chains = 2 if arguments.depth <= 2 else 3
+    chains = partition_chains if arguments.level == "colgroup" else 4 * partition_chains + 2
+    say(f"{chains} chains expected at queue depth {arguments.depth}")
+    ports = len(top.port_bits("scan_in"))
+    if ports != chains:
+        failures.append(f"{ports} scan inputs, expected {chains}")
     cache = {}
     results = [trace(top, modules, chain, cache) for chain in range(chains)]
     for chain, result in enumerate(results):

@@ -13,6 +13,9 @@
     "rtl/colgroup.sv"
   ],
   "inc": [],
+  "defines": {
+    "QUEUE_DEPTH": "2"
+  },
   "clocks": [
     {
       "port": "clk",
@@ -60,6 +63,9 @@
       "tb/quokka_eoc_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "QUEUE_DEPTH": "2"
+    },
     "data": [
       "tests/cases/*.hex"
     ],

@@ -26,6 +26,9 @@
     "rtl/quokka_eoc.sv"
   ],
   "inc": [],
+  "defines": {
+    "QUEUE_DEPTH": "2"
+  },
   "clocks": [
     {
       "port": "ref_clk",
@@ -63,6 +66,9 @@
       "tb/quokka_eoc_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "QUEUE_DEPTH": "2"
+    },
     "data": [
       "tests/cases/*.hex"
     ],

@@ -148,3 +148,70 @@ Second review
      - After a ring reset, each segment requests the transfer of its shadow
        register again, so the two domains agree once the reset ends.
      - ``ring_resets``; Murphi model ``ring_handshake``
+
+Depth-4 derivative
+------------------
+
+The plan for the depth-4 derivative was reviewed in one pass against the
+requirements and the built depth-2 design. None of the tests and runs below
+had been made on the depth-4 levels when these rows were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - D1. The least ``C`` at depth 4 was taken as 106 BX, which leaves out
+       the 6 BX of the pipeline that the depth-2 figure counts (50 + 6 + 8 =
+       64). A record delivered 8 BX after its bunch waits up to 196 cycles and
+       is committed by cycle 225, but at ``C`` = 106 its bunch closes at cycle
+       214 and the record is counted late. The ``least_c`` case hid this by
+       allowing no delivery time at depths 3 and 4.
+     - serious
+     - The least ``C`` is 112 BX at depth 4 (88 at depth 3). The ring
+       controller takes it from the depth and raises a smaller configured
+       ``C`` to it.
+     - ``least_c`` at depth 4 with ``C`` = 112 and the same delivery time as
+       at depth 2, no late record. ``C`` = 106 configured gives a main-domain
+       ``C`` of 112.
+   * - D2. The reference model and the stored pass-over vectors are fixed at
+       depth 2. At depth 4 the column of the held record still has two free
+       slots, so the record is not held back and is found, and the status word
+       differs from the stored one. Vectors regenerated at depth 4 alone would
+       pass while no record is held back.
+     - serious
+     - The model takes the depth. Every depth-dependent vector set exists for
+       each built depth, and the pass-over case fills every slot of its column
+       at that depth.
+     - ``pass_over`` at depth 4 with the held record counted late, and every
+       depth-2 run unchanged
+   * - D3. Depth 4 adds about 2,400 flops to each partition. With two chains
+       a partition each chain holds about 3,380 flops, 55% more than the
+       top's chains, which fails the 10% chain balance and lengthens every
+       pattern's shift by 55%.
+     - serious
+     - Three chains a partition at depth 4 (about 2,250 flops each), and 14
+       scan inputs and outputs at the top.
+     - Scan shift through all 14 chains on the depth-4 netlists, chain spread
+       within 10%
+   * - D4. The first outline estimate used the scan growth of depth 2. At
+       about 6.3 um2 a scan flop, 6,800 flops need a partition of about 140
+       rows (1565.38 x 386 um) and a die of about 6340 x 1100 um, not 133 rows
+       and 1080 um. An outline target written from that estimate would fail.
+     - serious
+     - The rows come from the floorplan generator on the depth-4 synthesis.
+       The outline joins the depth-4 limits at the derivative's RTL freeze.
+     - Floorplan check on the first depth-4 floorplan (50% and 45% starting
+       utilization, channels at most 20 um)
+   * - D5. The arbiter was given four cycles to rank 60 candidates. The
+       uncontended pipeline registers the column key at edge 1 and the grant
+       at edge 2, so an extra stage or a multicycle path would break the
+       12-cycle latency.
+     - serious
+     - Both ranking stages close in one cycle each, with no timing exception.
+       The arbiter is checked first at placement.
+     - Placed timing of ``colgroup_d4`` at ss, and ``latency`` at depth 4 (11
+       cycles)

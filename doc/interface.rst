@@ -7,6 +7,10 @@ on the rising edge of ``clk``, and all ring ports on the rising edge of
 to verify the design from them. The behaviour behind them is in the
 Specification.
 
+The ports and registers are the same at ``QUEUE_DEPTH`` 2 and 4, except the
+scan ports and the least closing delay, which are given for each depth in
+Values by depth below.
+
 Top ports
 ---------
 
@@ -71,9 +75,9 @@ Top ports
      - Scan clock (20 MHz), test mode and scan enable.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10, 10
+     - 10 or 14 each
      - bottom
-     - Scan chains 0 to 9.
+     - Scan chains 0 to 9 at depth 2, 0 to 13 at depth 4.
    * - ``ref_clk``
      - in
      - 1
@@ -152,9 +156,60 @@ Partition ports
      - Test controls.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 2, 2
+     - 2 or 3 each
      - bottom
-     - The partition's two chains.
+     - The partition's own chains, two at depth 2 and three at depth 4.
+
+Values by depth
+---------------
+
+The main domain raises a configured ``C`` below the least ``C`` of its depth
+to that value. The derivation is in the Specification (Closing delay).
+
+.. list-table:: Least closing delay
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - Levels
+     - Least ``C``
+     - Range of ``C``
+   * - 2
+     - ``colgroup``, ``quokka_eoc``
+     - 64 BX
+     - 64 to 240 BX
+   * - 4
+     - ``colgroup_d4``, ``quokka_eoc_d4``
+     - 112 BX
+     - 112 to 240 BX
+
+Bit ``j`` of a partition's ``scan_in`` and ``scan_out`` is top chain
+``2 + Nk + j`` in partition ``k``, where ``N`` is the number of chains per
+partition.
+
+.. list-table:: Scan chains at the top ports
+   :header-rows: 1
+
+   * - Chains of
+     - Depth 2
+     - Depth 4
+   * - the top
+     - 0, 1
+     - 0, 1
+   * - ``u_colgroup_0``
+     - 2, 3
+     - 2 to 4
+   * - ``u_colgroup_1``
+     - 4, 5
+     - 5 to 7
+   * - ``u_colgroup_2``
+     - 6, 7
+     - 8 to 10
+   * - ``u_colgroup_3``
+     - 8, 9
+     - 11 to 13
+   * - ``scan_in`` and ``scan_out`` width
+     - 10
+     - 14
 
 Serializer macro
 ----------------
@@ -219,7 +274,8 @@ the last bits shifted) followed by partitions 0 to 3. Bit 0 of partition 3 is
    * - [15:8]
      - ``closing_delay`` ``C``
      - 128
-     - Clamped to 64 to 240 BX, then raised to ``L``
+     - Clamped to the least ``C`` (Values by depth) to 240 BX, then raised
+       to ``L``
    * - [23:16]
      - ``sync_interval``
      - 16
@@ -276,9 +332,9 @@ fall behind records of later bunches (Specification, Pass-over limit). For
 every record to be found when its bunch closes, the matrix must keep this
 column order: from the bunch of a record to the cycle in which its column sends
 its beat 0, the same column sends at most ``QUEUE_DEPTH - 1`` records of later
-bunches, one at the built depth of 2. Whenever the matrix then holds a record
-back, its column's slots hold a record of the same or an older bunch, and no
-record of a later bunch passes over the held one.
+bunches, one at depth 2 and three at depth 4. Whenever the matrix then holds a
+record back, its column's slots hold a record of the same or an older bunch,
+and no record of a later bunch passes over the held one.
 
 The delivery time and the number of records of one bunch that the merge's
 window allows are given in the Specification (Window and disorder).

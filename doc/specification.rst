@@ -8,7 +8,8 @@ holds them for the trigger latency and sends the triggered bunches over four
 (12.475 ns) as two levels: the top ``quokka_eoc`` and four copies of the
 hardened partition ``colgroup`` (``u_colgroup_0`` to ``u_colgroup_3``, left to
 right). Every port and register that you can observe is listed in the
-Interface document.
+Interface document. The strip is built at a queue depth of 2 and of 4 from the
+same source, and the two differ only as given in Depth-4 derivative below.
 
 A bunch crossing (BX) lasts two ``clk`` cycles. Bit numbering is little-endian
 throughout, and a field ``[a:b]`` of a word has its least significant bit at
@@ -215,10 +216,10 @@ held one. If all of them hold records of later bunches, the column frees only
 when the oldest of these is granted, and the arbiter first grants every older
 record of the partition. With the other 11 columns full,
 ``(12 - 1) x QUEUE_DEPTH + 1`` records pass over the held record, 23 at depth
-2. The held record is then sampled two edges after that grant, in time for the
-next one. Every record that the matrix sends to the other columns meanwhile and
-that is older than the column's own adds one more, and the partition has no
-bound on these.
+2 and 45 at depth 4. The held record is then sampled two edges after that
+grant, in time for the next one. Every record that the matrix sends to the
+other columns meanwhile and that is older than the column's own adds one more,
+and the partition has no bound on these.
 
 .. list-table:: Records of later bunches that pass over a record
    :header-rows: 1
@@ -234,7 +235,8 @@ bound on these.
      - 0
      - the arbiter rule
    * - In the matrix, with records of later bunches in all its column's slots
-     - no bound (23 with the other columns full and nothing older sent)
+     - no bound (23 at depth 2 and 45 at depth 4 with the other columns full
+       and nothing older sent)
      - excluded by the matrix's column order
 
 The window of the merge covers fewer than 13 records ahead of a record (Window
@@ -439,16 +441,37 @@ closes, and counted.
 Closing delay
 ~~~~~~~~~~~~~
 
-``L`` (16 to 240 BX) and ``C`` (64 to 240 BX) come from the ring. The main
-domain takes ``L`` and ``C`` clamped to their ranges, and ``C`` raised to ``L``
-if it is smaller. The least ``C`` must cover a record that waits behind full
-queues. With 12 columns of ``QUEUE_DEPTH`` slots and one grant every four
-cycles, a record waits at most ``(12 x QUEUE_DEPTH + 1) x 4`` cycles in its
-partition (100 cycles or 50 BX at depth 2, 196 cycles or 98 BX at depth 4). The
-12-cycle pipeline adds to this, and so does the matrix's delivery time, in
-which a record waits while its column is full. ``C`` = 64 covers depth 2 with 8
-BX left for the matrix. At depth 3 or 4 the least usable ``C`` would be 82 or
-106 BX. The design is built at depth 2.
+``L`` (16 to 240 BX) and ``C`` (least ``C`` to 240 BX) come from the ring.
+The main domain takes ``L`` and ``C`` clamped to their ranges, and ``C`` raised
+to ``L`` if it is smaller.
+
+The least ``C`` must cover a record that the matrix delivers late and that
+then waits behind full queues. With 12 columns of ``QUEUE_DEPTH`` slots and one
+grant every four cycles, a record waits at most ``(12 x QUEUE_DEPTH + 1) x 4``
+cycles in its partition (100 cycles or 50 BX at depth 2, 196 cycles or 98 BX at
+depth 4). The 12-cycle pipeline adds 6 BX, and the matrix's delivery time, in
+which a record waits while its column is full, is allowed 8 BX. The least
+usable ``C`` is therefore ``(12 x QUEUE_DEPTH + 1) x 2 + 6 + 8`` BX, and never
+less than 64:
+
+.. list-table:: Least usable closing delay
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - Wait in the partition
+     - Least ``C``
+   * - 2
+     - 50 BX
+     - 64 BX
+   * - 3
+     - 74 BX
+     - 88 BX
+   * - 4
+     - 98 BX
+     - 112 BX
+
+The ring controller takes the least ``C`` from the depth and raises a smaller
+configured ``C`` to it, so a ``C`` of 106 configured at depth 4 acts as 112.
 
 Lane framer
 ~~~~~~~~~~~
@@ -626,12 +649,13 @@ that follows the main reset.
 Scan
 ~~~~
 
-Every register is a scan flop. There are ten chains: chains 0 and 1 in the top,
-chains ``2 + 2p`` and ``3 + 2p`` in partition ``p``. In shift mode the chains are
-clocked by ``test_clk`` through the clock muxes. Clock gates are inserted by
-synthesis as sky130_fd_sc_hd__sdlclkp cells, whose test enable is ``scan_en``.
-The SRAM wrapper's port gates are instances of the ``clock_gate`` wrapper,
-which synthesis maps to the same cell.
+Every register is a scan flop. Chains 0 and 1 are in the top. At depth 2 each
+partition ``p`` has two chains, ``2 + 2p`` and ``3 + 2p``, ten in all. At depth
+4 it has three, ``2 + 3p`` to ``4 + 3p``, fourteen in all. In shift mode the
+chains are clocked by ``test_clk`` through the clock muxes. Clock gates are
+inserted by synthesis as sky130_fd_sc_hd__sdlclkp cells, whose test enable is
+``scan_en``. The SRAM wrapper's port gates are instances of the ``clock_gate``
+wrapper, which synthesis maps to the same cell.
 
 Shift mode overwrites every register, so no state is kept through it. After
 shift mode you must apply both resets together before functional use, and the
@@ -647,6 +671,84 @@ At ``QUEUE_DEPTH`` 2 the partition synthesizes to 16,664 cells (15,714 without
 buffers and ties) and the top to 22,911 of its own (21,887), counted by the
 sign-off runs of partition run 9 and top run 21. These counts are the planned
 sizes, neither padded nor cut.
+
+Depth-4 derivative
+------------------
+
+The derivative is the same strip with four slots in every column queue, for a
+matrix whose region-columns must hold more records while their column waits.
+Both depths are built from one commit. You select the depth with the define
+``QUEUE_DEPTH`` in each level's design file, and ``colgroup``, ``quokka_eoc``
+and the ring controller read it (default 2). The top instantiates the hardened
+partition with no parameter override, because a hardened partition's
+parameters cannot be set from the top.
+
+.. list-table:: Built levels
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - Partition level
+     - Top level
+   * - 2 (release 1.3)
+     - ``colgroup``
+     - ``quokka_eoc``
+   * - 4
+     - ``colgroup_d4``
+     - ``quokka_eoc_d4``
+
+The depth-4 levels contain the modules ``colgroup`` and ``quokka_eoc``, so the
+depth-4 top's sign-off reads the views and the report of ``colgroup_d4``.
+
+Function, word formats, cycle counts, clocks, modes and every port other than
+the scan ports are the same at both depths. The depth changes only the items
+below.
+
+.. list-table:: What changes with the depth
+   :header-rows: 1
+
+   * - Item
+     - Depth 2
+     - Depth 4
+   * - Queue slots per region-column
+     - 2
+     - 4
+   * - Arbiter candidates per partition, ``12 x (QUEUE_DEPTH + 1)``
+     - 36
+     - 60
+   * - Longest wait in the partition (Closing delay)
+     - 50 BX
+     - 98 BX
+   * - Least usable ``C`` (Closing delay)
+     - 64 BX
+     - 112 BX
+   * - Scan chains per partition (Scan)
+     - 2
+     - 3
+   * - Scan ports at the top
+     - 10
+     - 14
+   * - Partition cells, estimate
+     - about 16,000
+     - about 29,000
+   * - Partition flops, estimate
+     - about 4,400
+     - about 6,800
+
+Depth 4 adds about 2,400 flops to each partition. With two chains a partition
+its chains would be 55% longer than the top's, so each partition takes a third
+chain.
+
+The arbiter ranks 60 candidates in place of 36. The uncontended pipeline
+registers the column key at edge 1 and the grant at edge 2, and both ranking
+stages must each close in one cycle with no timing exception.
+
+The partition grows in height only. Its width (1565.38 um), its x position, the
+channels, the column pins and every bottom-edge pin stay as at depth 2, because
+the matrix's region-column pitch and the pads set them. The first estimate of
+the partition outline is about 140 rows (1565.38 x 386 um), which makes the die
+about 6340 x 1100 um. The outline is taken from the floorplan generator's run
+on the depth-4 synthesis, and the Floorplan document derives it. The cell and
+flop counts above remain estimates until the depth-4 synthesis is counted.
 
 RTL freeze
 ----------
@@ -688,3 +790,17 @@ the reference model and the testbench are unchanged.
 * The trigger store loads each 32-bit word only in a cycle that sets or clears
   one of its bits, so that synthesis gives every word a clock gate. Its 512
   registers took every clock edge and changed in 0.03% of the cycles, 1.94 mW.
+
+Three changes have been made for the depth-4 derivative. Each is written so
+that the depth-2 netlists stay identical to those of release 1.3, which the
+depth-2 rebuild is to show. The derivative's own RTL freeze follows its first
+full pass at depth 4.
+
+* ``colgroup``, ``quokka_eoc`` and the ring controller read the depth from the
+  ``QUEUE_DEPTH`` define, which each level's design file sets. The top cannot
+  override a hardened partition's parameters, and one define in the design
+  files sets the depth of both levels.
+* The widths of ``scan_in`` and ``scan_out`` follow the depth at both levels,
+  for the third partition chain (Design review, Depth-4 derivative, D3).
+* The ring controller derives its least ``C`` from the depth in place of the
+  fixed 64 (Design review, Depth-4 derivative, D1).

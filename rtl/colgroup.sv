@@ -1,7 +1,13 @@
 // Column-group partition
 
+// Take the queue depth from the level's design file
+`ifndef QUEUE_DEPTH
+`define QUEUE_DEPTH 2
+`endif
+
 module colgroup #(
-  parameter int QUEUE_DEPTH = 2
+  parameter int QUEUE_DEPTH = `QUEUE_DEPTH,
+  localparam int SCAN_CHAINS = (QUEUE_DEPTH > 2) ? 3 : 2
 ) (
   input  logic [575:0] col_data,
   input  logic [11:0]  col_valid,
@@ -22,9 +28,9 @@ module colgroup #(
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  input  logic [1:0]   scan_in,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [1:0]   scan_out
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int COLUMNS = 12;
@@ -264,6 +270,6 @@ module colgroup #(
   );
 
   // Scan chains are stitched by the flow
-  assign scan_out = 2'b00;
+  assign scan_out = '0;
 
 endmodule

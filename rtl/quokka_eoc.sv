@@ -1,6 +1,14 @@
 // Quokka-EOC top level
 
-module quokka_eoc (
+// Take the queue depth from the level's design file
+`ifndef QUEUE_DEPTH
+`define QUEUE_DEPTH 2
+`endif
+
+module quokka_eoc #(
+  localparam int PARTITION_CHAINS = (`QUEUE_DEPTH > 2) ? 3 : 2,
+  localparam int SCAN_CHAINS = 4 * PARTITION_CHAINS + 2
+) (
   input  logic [2303:0] col_data,
   input  logic [47:0]   col_valid,
   output logic [47:0]   col_ready,
@@ -21,9 +29,9 @@ module quokka_eoc (
   input  logic          scan_en,
   // Chains 0 and 1 are stitched at scan insertion
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [9:0]    scan_in,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [9:0]    scan_out,
+  output logic [SCAN_CHAINS-1:0] scan_out,
   input  logic          ref_clk,
   output logic [3:0]    link_p,
   output logic [3:0]    link_n
@@ -212,8 +220,8 @@ module quokka_eoc (
     .ring_out(ring_link[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[3:2]),
-    .scan_out(scan_out[3:2])
+    .scan_in(scan_in[2+0*PARTITION_CHAINS +: PARTITION_CHAINS]),
+    .scan_out(scan_out[2+0*PARTITION_CHAINS +: PARTITION_CHAINS])
   );
 
   hb_writer #(
@@ -263,8 +271,8 @@ module quokka_eoc (
     .ring_out(ring_link[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[5:4]),
-    .scan_out(scan_out[5:4])
+    .scan_in(scan_in[2+1*PARTITION_CHAINS +: PARTITION_CHAINS]),
+    .scan_out(scan_out[2+1*PARTITION_CHAINS +: PARTITION_CHAINS])
   );
 
   hb_writer #(
@@ -314,8 +322,8 @@ module quokka_eoc (
     .ring_out(ring_link[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:6]),
-    .scan_out(scan_out[7:6])
+    .scan_in(scan_in[2+2*PARTITION_CHAINS +: PARTITION_CHAINS]),
+    .scan_out(scan_out[2+2*PARTITION_CHAINS +: PARTITION_CHAINS])
   );
 
   hb_writer #(
@@ -365,8 +373,8 @@ module quokka_eoc (
     .ring_out(ring_link[4]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[9:8]),
-    .scan_out(scan_out[9:8])
+    .scan_in(scan_in[2+3*PARTITION_CHAINS +: PARTITION_CHAINS]),
+    .scan_out(scan_out[2+3*PARTITION_CHAINS +: PARTITION_CHAINS])
   );
 
   hb_writer #(

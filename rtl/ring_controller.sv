@@ -1,5 +1,10 @@
 // Top configuration ring segment
 
+// Take the queue depth from the level's design file
+`ifndef QUEUE_DEPTH
+`define QUEUE_DEPTH 2
+`endif
+
 module ring_controller (
   input  logic        ring_clk,
   input  logic        clk,
@@ -25,7 +30,13 @@ module ring_controller (
 
   localparam logic [7:0] LATENCY_MIN = 8'd16;
   localparam logic [7:0] LATENCY_MAX = 8'd240;
-  localparam logic [7:0] CLOSING_MIN = 8'd64;
+  // Derive the least closing delay from the queue depth
+  // A record waits up to (12 x depth + 1) x 4 cycles in its partition, which is
+  // twice as many bunch crossings, then 6 more in the pipeline and 8 in the
+  // matrix delivery. Below depth 2 the configured range still starts at 64.
+  localparam int QUEUE_WAIT = (12 * `QUEUE_DEPTH + 1) * 2;
+  localparam int CLOSING_LEAST = QUEUE_WAIT + 6 + 8;
+  localparam logic [7:0] CLOSING_MIN = (CLOSING_LEAST > 64) ? 8'(CLOSING_LEAST) : 8'd64;
   localparam logic [7:0] CLOSING_MAX = 8'd240;
 
   // Reserved bits are stored in the segment only

@@ -8,10 +8,11 @@ export DESIGN_NAME = colgroup
 export DESIGN_NICKNAME = colgroup
 
 # Sources
+# The make call passes the level's files and its QUEUE_DEPTH define.
 QUEUE_DEPTH ?= 2
 COLGROUP_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/colgroup.json"))["files"]))' 2>/dev/null))
 export VERILOG_FILES = $(COLGROUP_RTL)
-export VERILOG_TOP_PARAMS = QUEUE_DEPTH $(QUEUE_DEPTH)
+export VERILOG_DEFINES = -D QUEUE_DEPTH=$(QUEUE_DEPTH)
 export PROJECT_SDC = $(PROJECT_ROOT)/constraints/colgroup/main.sdc
 export SDC_FILE = $(PROJECT_SDC)
 

@@ -40,9 +40,13 @@ place_pin -pin_name ring_clk -layer met2 -location [list [expr {$middle + $clock
 set word_ports [get_ports {word_data[*] word_valid word_first word_hold bunch_count[*] bunch_locked}]
 set_io_pin_constraint -pin_names $word_ports -region bottom:[expr {$middle - 150}]-[expr {$middle + 150}]
 
-# Place scan ports at the quarters
-set_io_pin_constraint -pin_names [get_ports {scan_in[0] scan_out[0]}] -region bottom:[expr {$width / 4 - 20}]-[expr {$width / 4 + 20}]
-set_io_pin_constraint -pin_names [get_ports {scan_in[1] scan_out[1]}] -region bottom:[expr {3 * $width / 4 - 20}]-[expr {3 * $width / 4 + 20}]
+# Place scan ports under the middle of their chains
+# The chains split the partition from left to right in equal parts.
+set chain_count [llength [get_ports {scan_in[*]}]]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set center [expr {(2 * $chain + 1) * $width / (2 * $chain_count)}]
+    set_io_pin_constraint -pin_names [get_ports "scan_in\[$chain\] scan_out\[$chain\]"] -region bottom:[expr {$center - 20}]-[expr {$center + 20}]
+}
 
 # Place controls right of the clocks
 set control_ports [get_ports {rst_n rst_ring_n ring_in ring_load ring_out test_mode scan_en}]

@@ -1,9 +1,19 @@
 # Scan chain stitching
 
-puts "scan: stitching two chains by location"
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
+
+# Count the level's own chains
+# A scan input that nothing reads yet starts one of this level's chains. At the
+# top, the other scan inputs already lead into the partitions.
+set chain_count 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]] && [llength [[$bterm getNet] getITerms]] == 0} {
+        incr chain_count
+    }
+}
+puts "scan: stitching $chain_count chains by location"
 
 # Trace a clock pin to its port
 # Follow a cell with a CLK pin through that pin alone, and any other cell through
@@ -140,19 +150,24 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $main] clk flops, [llength $ring] ring_clk flops"
 
-# Split one serpentine into equal halves
-# Chain 0 takes half of all flops from the left, and chain 1 the other clk flops
-# with the ring flops last. The halves are equal because every pattern shifts for
-# the longest chain.
+# Split one serpentine into equal parts
+# Each chain but the last takes its share of all flops from the left, and the
+# last chain the other clk flops with the ring flops at its end. The parts are
+# equal because every pattern shifts for the longest chain.
 set ordered [serpentine $main]
-set half [expr {min(([llength $main] + [llength $ring] + 1) / 2, [llength $main])}]
-set first [lrange $ordered 0 [expr {$half - 1}]]
-set second [concat [lrange $ordered $half end] [serpentine $ring]]
-set chains [list [settle_end $first] [settle_end $second]]
+set share [expr {([llength $main] + [llength $ring] + $chain_count - 1) / $chain_count}]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
+    set end [expr {min($start + $share, [llength $main])}]
+    lappend chains [settle_end [lrange $ordered $start [expr {$end - 1}]]]
+    set start $end
+}
+lappend chains [settle_end [concat [lrange $ordered $start end] [serpentine $ring]]]
 
 # Stitch each chain
 set lockups 0
-for {set chain 0} {$chain < 2} {incr chain} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [lindex $chains $chain]
 
     # Connect the input port

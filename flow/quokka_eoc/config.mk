@@ -10,6 +10,8 @@ export DESIGN_NICKNAME = quokka_eoc
 # Sources
 # The partitions, SRAMs and serializer come in as black boxes from their views.
 export VERILOG_FILES = $(QUOKKA_RTL)
+QUEUE_DEPTH ?= 2
+export VERILOG_DEFINES = -D QUEUE_DEPTH=$(QUEUE_DEPTH)
 export PROJECT_SDC = $(PROJECT_ROOT)/constraints/quokka_eoc/flow.sdc
 export SDC_FILE = $(PROJECT_SDC)
 

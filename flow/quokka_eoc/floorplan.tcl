@@ -153,11 +153,12 @@ set right_ports [get_ports {ring_clk ring_in ring_load ring_out rst_ring_n scan_
 set_io_pin_constraint -pin_names $right_ports -region bottom:$right_edge-[expr {$right_edge + 150}]
 
 # Put each partition's chains under it
+# Chains 0 and 1 are the top's own, and each partition has an equal run of the rest.
+set partition_chains [expr {([llength [get_ports {scan_in[*]}]] - 2) / 4}]
 foreach {name inst} [macros_of colgroup] {
     regexp {_(\d+)$} $name -> index
-    set chains [list [expr {2 * $index + 2}] [expr {2 * $index + 3}]]
     set names {}
-    foreach chain $chains {
+    for {set chain [expr {2 + $partition_chains * $index}]} {$chain < 2 + $partition_chains * ($index + 1)} {incr chain} {
         lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
     }
     set left [lindex $::floorplan(top.partition_x_um) $index]

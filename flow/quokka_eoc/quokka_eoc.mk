@@ -4,7 +4,7 @@
   quokka_eoc-eco quokka_eoc-eco-again quokka_eoc-final quokka_eoc-checks quokka_eoc-early \
   quokka_eoc-picture quokka_eoc-clean
 
-QUOKKA_WORK = $(CURDIR)/build/quokka_eoc
+QUOKKA_WORK = $(CURDIR)/build/$(QUOKKA_LEVEL)
 QUOKKA_VARIANT ?= base
 QUOKKA_RESULTS = $(QUOKKA_WORK)/results/sky130hd/quokka_eoc/$(QUOKKA_VARIANT)
 QUOKKA_REPORTS = $(QUOKKA_WORK)/reports/sky130hd/quokka_eoc/$(QUOKKA_VARIANT)
@@ -20,8 +20,8 @@ QUOKKA_RTL = $(foreach module,$(QUOKKA_MODULES),$(CURDIR)/rtl/$(module).sv)
 QUOKKA_SDC = $(wildcard constraints/quokka_eoc/*.sdc)
 
 # Partition abstract from its own flow
-QUOKKA_COLGROUP_VIEWS ?= $(CURDIR)/build/colgroup/views
-QUOKKA_PARTITION_PLAN = $(CURDIR)/build/colgroup/floorplan/colgroup.json
+QUOKKA_COLGROUP_VIEWS ?= $(CURDIR)/build/$(COLGROUP_LEVEL)/views
+QUOKKA_PARTITION_PLAN = $(CURDIR)/build/$(COLGROUP_LEVEL)/floorplan/colgroup.json
 QUOKKA_COLGROUP_FILES = $(addprefix $(QUOKKA_COLGROUP_VIEWS)/,colgroup.lef colgroup_ss_100C_1v60.lib colgroup_ff_n40C_1v95.lib)
 
 # Run-time SRAM views
@@ -38,9 +38,9 @@ QUOKKA_SRAM_VIEWS = $(QUOKKA_MACROS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(QUO
 # of the budgets' reference pins.
 QUOKKA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/quokka_eoc/config.mk WORK_HOME=$(QUOKKA_WORK) \
-  FLOW_VARIANT=$(QUOKKA_VARIANT) NUM_CORES=$(NUM_CORES) QUOKKA_RTL="$(QUOKKA_RTL)" \
+  FLOW_VARIANT=$(QUOKKA_VARIANT) NUM_CORES=$(NUM_CORES) QUOKKA_RTL="$(QUOKKA_RTL)" QUEUE_DEPTH=$(QUEUE_DEPTH) \
   MACRO_VIEWS=$(QUOKKA_MACROS) COLGROUP_VIEWS=$(QUOKKA_COLGROUP_VIEWS) \
-  ADDITIONAL_GDS="$(QUOKKA_SRAM)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds $(CURDIR)/build/colgroup/final/colgroup.gds" \
+  ADDITIONAL_GDS="$(QUOKKA_SRAM)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds $(CURDIR)/build/$(COLGROUP_LEVEL)/final/colgroup.gds" \
   SKIP_REPORT_METRICS=1 GDS_ALLOW_EMPTY=eoc_serializer
 
 QUOKKA_VIEWS = $(QUOKKA_SRAM_VIEWS) $(QUOKKA_COLGROUP_FILES) $(wildcard views/eoc_serializer/eoc_serializer*)
@@ -257,11 +257,11 @@ quokka_eoc-final: quokka_eoc-eco
 
 # Check floorplan, scan and spares
 quokka_eoc-checks: quokka_eoc-place
-	openroad -python -exit checks/floorplan_check.py quokka_eoc $(QUOKKA_PLACED) $(QUOKKA_FLOORPLAN) flow/quokka_eoc/config.mk
+	openroad -python -exit checks/floorplan_check.py quokka_eoc $(QUOKKA_PLACED) $(QUOKKA_FLOORPLAN) flow/quokka_eoc/config.mk $(QUEUE_DEPTH)
 
 # Sign off placement early
 quokka_eoc-early: quokka_eoc-place
-	signoff run signoff/quokka_eoc.toml --early $(QUOKKA_PLACED)
+	signoff run signoff/$(QUOKKA_LEVEL).toml --early $(QUOKKA_PLACED)
 
 # Draw the placed top
 quokka_eoc-picture: quokka_eoc-place
