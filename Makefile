@@ -17,7 +17,7 @@ QUOKKA_LEVEL := quokka_eoc$(LEVEL_SUFFIX)
 QUEUE_DEPTH ?= $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("designs/$(COLGROUP_LEVEL).json"))["defines"]["QUEUE_DEPTH"])' 2>/dev/null)
 
 .DEFAULT_GOAL := colgroup-place
-.PHONY: ci quokka_eoc-ci colgroup-ci colgroup-checks colgroup-views colgroup-place-views colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-grt colgroup-route colgroup-antenna colgroup-final colgroup-picture colgroup-congestion colgroup-wires colgroup-early colgroup-counts colgroup-clean
+.PHONY: ci ci-levels quokka_eoc-ci colgroup-ci colgroup-checks colgroup-views colgroup-place-views colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-grt colgroup-route colgroup-antenna colgroup-final colgroup-picture colgroup-congestion colgroup-wires colgroup-early colgroup-counts colgroup-clean
 
 # Rerun stages on changed inputs
 # Arguments: stamp file, input files, settings, result, command. The stage runs
@@ -178,7 +178,20 @@ colgroup-early: colgroup-place
 	signoff run signoff/$(COLGROUP_LEVEL).toml --early $(COLGROUP_RESULTS)/3_place.odb
 
 # Run continuous integration
+# Both depths run side by side. The depth-4 half writes its own log, which is
+# printed when it ends, and either half failing fails the run.
 ci:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci-levels DEPTH=4 > build/ci-depth4.log 2>&1 & derivative=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-levels DEPTH=2 || status=1; \
+	wait $$derivative || status=1; \
+	echo "CI: depth-4 levels, log build/ci-depth4.log"; \
+	cat build/ci-depth4.log; \
+	if [ $$status -ne 0 ]; then echo "CI: failed"; exit 1; fi; \
+	echo "CI: both depths passed"
+
+ci-levels:
 	$(MAKE) --no-print-directory colgroup-ci
 	$(MAKE) --no-print-directory quokka_eoc-ci
 
@@ -186,18 +199,18 @@ ci:
 # Function and mutants come first, then early sign-off on the synthesized netlist.
 quokka_eoc-ci:
 	checks/late_pending_equivalence.sh
-	signoff run signoff/quokka_eoc.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/quokka_eoc.function
+	signoff run signoff/$(QUOKKA_LEVEL).toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/$(QUOKKA_LEVEL).function
 	$(MAKE) --no-print-directory colgroup-place-views
 	$(MAKE) --no-print-directory quokka_eoc-synth
-	signoff run signoff/quokka_eoc.toml --early build/quokka_eoc/synth/quokka_eoc.v
+	signoff run signoff/$(QUOKKA_LEVEL).toml --early build/$(QUOKKA_LEVEL)/synth/quokka_eoc.v
 
 # Check the partition in CI
 colgroup-ci:
-	checks/arbiter_equivalence.sh
-	signoff run signoff/colgroup.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/colgroup.function
+	checks/arbiter_equivalence.sh rtl/column_arbiter.sv $(QUEUE_DEPTH)
+	signoff run signoff/$(COLGROUP_LEVEL).toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/$(COLGROUP_LEVEL).function
 	$(MAKE) --no-print-directory colgroup-global-place
 	$(MAKE) --no-print-directory colgroup-checks COLGROUP_CHECKED=$(COLGROUP_RESULTS)/3_3_place_gp.odb
-	signoff run signoff/colgroup.toml --early $(COLGROUP_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/$(COLGROUP_LEVEL).toml --early $(COLGROUP_RESULTS)/3_3_place_gp.odb
 
 # Check floorplan, scan and supplies
 COLGROUP_CHECKED ?= $(COLGROUP_RESULTS)/3_place.odb
@@ -249,8 +262,8 @@ scan-check:
 
 # Check reset from unknown state
 four-state-check:
-	checks/four_state.sh
-	checks/four_state.sh --top $(QUOKKA_NETLIST) --colgroup $(COLGROUP_NETLIST)
+	checks/four_state.sh --depth $(QUEUE_DEPTH)
+	checks/four_state.sh --top $(QUOKKA_NETLIST) --colgroup $(COLGROUP_NETLIST) --depth $(QUEUE_DEPTH)
 
 # Time both levels flat
 # The netlists and parasitics are the sign-off runs' own.
@@ -280,7 +293,7 @@ power-breakdown:
 
 # Prove the arbiter ranking
 arbiter-equivalence:
-	checks/arbiter_equivalence.sh
+	checks/arbiter_equivalence.sh rtl/column_arbiter.sv $(QUEUE_DEPTH)
 
 # Prove the late pending mutant equivalent
 late-pending-equivalence:

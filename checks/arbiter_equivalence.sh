@@ -5,6 +5,7 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 tree=${1:-$root/rtl/column_arbiter.sv}
+depth=${2:-2}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 command -v yosys > /dev/null || { echo "ARBITER EQUIVALENCE FAIL: yosys not found"; exit 1; }
@@ -21,7 +22,7 @@ sed 's/ or negedge rst_n//' "$tree" > "$work/tree.sv"
 # the logic between registers, and hide the wires inside generate blocks, so that
 # each register keeps the name of its own array.
 cat > "$work/proof.ys" <<YOSYS
-read_slang $work/matrix.sv $work/tree.sv -top column_arbiter_matrix -top column_arbiter
+read_slang $work/matrix.sv $work/tree.sv -top column_arbiter_matrix -top column_arbiter -G QUEUE_DEPTH=$depth
 proc
 memory
 opt_clean
@@ -35,7 +36,7 @@ hierarchy -top miter
 flatten
 sat -verify -prove trigger 0 -show-ports -timeout 600 miter
 YOSYS
-echo "arbiter equivalence: proving $tree against the matrix form"
+echo "arbiter equivalence: proving $tree against the matrix form at queue depth $depth"
 if yosys -q -l "$work/proof.log" "$work/proof.ys" > /dev/null 2>&1 && grep -q "SAT proof finished - no model found: SUCCESS" "$work/proof.log"; then
   echo "ARBITER EQUIVALENCE PASS"
 else

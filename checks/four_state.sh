@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 usage() {
-  echo "usage: checks/four_state.sh [--rtl DIR] [--colgroup NETLIST] [--top NETLIST] [--out DIR]"
+  echo "usage: checks/four_state.sh [--rtl DIR] [--colgroup NETLIST] [--top NETLIST] [--out DIR] [--depth N]"
   exit 2
 }
 
@@ -14,12 +14,14 @@ rtl="$root/rtl"
 colgroup=""
 top=""
 out=""
+depth=2
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl=$(cd "$2" && pwd) || usage; shift 2 ;;
     --colgroup) colgroup=$(realpath "$2"); shift 2 ;;
     --top) top=$(realpath "$2"); shift 2 ;;
     --out) out=$(realpath -m "$2"); shift 2 ;;
+    --depth) depth="$2"; shift 2 ;;
     *) usage ;;
   esac
 done
@@ -36,9 +38,13 @@ elif [ -n "$colgroup" ]; then
 else
   level="rtl"
 fi
+# Name a derivative's folder by its depth
+if [ "$depth" != 2 ]; then
+  level="${level}_d$depth"
+fi
 out=${out:-$root/build/four_state/$level}
 mkdir -p "$out"
-echo "four_state: top as ${top:-RTL from $rtl}, partitions as ${colgroup:-RTL}"
+echo "four_state: top as ${top:-RTL from $rtl}, partitions as ${colgroup:-RTL}, queue depth $depth"
 
 # Check tools and inputs
 kit="${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
@@ -70,10 +76,10 @@ fi
 files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/designs/quokka_eoc.json") || {
   echo "FOUR STATE FAIL: cannot read the top's file list"; exit 1; }
 sources=""
-defines=""
+defines="-DQUEUE_DEPTH=$depth"
 if [ -n "$colgroup" ]; then
   sources="$kit/primitives.v $kit/sky130_fd_sc_hd.v"
-  defines="-DFUNCTIONAL -DUNIT_DELAY=#1"
+  defines="$defines -DFUNCTIONAL -DUNIT_DELAY=#1"
 fi
 sources="$sources $root/tb/bench_probe_pkg.sv $out/sram_model.sv $root/views/eoc_serializer/eoc_serializer_model.sv"
 if [ -n "$top" ]; then

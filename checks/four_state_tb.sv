@@ -2,6 +2,11 @@
 
 `timescale 1ns / 1ps
 
+// Take the queue depth of the checked level
+`ifndef QUEUE_DEPTH
+`define QUEUE_DEPTH 2
+`endif
+
 module four_state_tb;
 
   localparam real    CLK_PERIOD = 12.475;
@@ -17,6 +22,7 @@ module four_state_tb;
   localparam integer RING_LOAD_CYCLE = 340;
   localparam integer END_CYCLE = 640;
   localparam integer SIGNALS = 12;
+  localparam integer SCAN_CHAINS = 4 * ((`QUEUE_DEPTH > 2) ? 3 : 2) + 2;
 
   logic [2303:0] col_data;
   logic [47:0]   col_valid;
@@ -33,8 +39,8 @@ module four_state_tb;
   logic          test_clk;
   logic          test_mode;
   logic          scan_en;
-  logic [9:0]    scan_in;
-  wire  [9:0]    scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire  [SCAN_CHAINS-1:0] scan_out;
   logic          ref_clk;
   wire  [3:0]    link_p;
   wire  [3:0]    link_n;

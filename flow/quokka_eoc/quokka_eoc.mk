@@ -91,10 +91,15 @@ quokka_eoc-synth: $(QUOKKA_SRAM_VIEWS) $(QUOKKA_COLGROUP_FILES)
 	cp $(QUOKKA_RESULTS)/1_2_yosys.v $(QUOKKA_WORK)/synth/quokka_eoc.v
 
 # Derive the top outline
-# It follows from the top's synthesis and the partition's floorplan. The core
-# is held at release 1.2's 346 rows (6340 x 946.56 um), on which the partition
-# positions and the strip's hand-off rest. Later cells must fit in it.
-QUOKKA_CORE_ROWS = 346
+# It follows from the top's synthesis and the partition's floorplan. At depth 2
+# the core is held at release 1.2's 346 rows (6340 x 946.56 um), on which the
+# partition positions and the strip's hand-off rest. Later cells must fit in it.
+# At depth 4 it is held at the 390 rows that the generator gave on the first
+# depth-4 synthesis: the partitions' 44 more rows, with everything below them
+# where it is at depth 2.
+QUOKKA_CORE_ROWS_2 = 346
+QUOKKA_CORE_ROWS_4 = 390
+QUOKKA_CORE_ROWS = $(QUOKKA_CORE_ROWS_$(DEPTH))
 $(QUOKKA_FLOORPLAN): quokka_eoc-synth flow/quokka_eoc/outline.py
 	@test -f $(QUOKKA_PARTITION_PLAN) || { echo "quokka_eoc: $(QUOKKA_PARTITION_PLAN) is missing; run the colgroup floorplan first"; exit 1; }
 	$(PYTHON_EXE) flow/quokka_eoc/outline.py generate $(QUOKKA_REPORTS)/synth_stat.json $(QUOKKA_PARTITION_PLAN) \
