@@ -17,7 +17,7 @@ QUOKKA_LEVEL := quokka_eoc$(LEVEL_SUFFIX)
 QUEUE_DEPTH ?= $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("designs/$(COLGROUP_LEVEL).json"))["defines"]["QUEUE_DEPTH"])' 2>/dev/null)
 
 .DEFAULT_GOAL := colgroup-place
-.PHONY: ci ci-levels quokka_eoc-ci colgroup-ci colgroup-checks colgroup-views colgroup-place-views colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-grt colgroup-route colgroup-antenna colgroup-final colgroup-picture colgroup-congestion colgroup-wires colgroup-early colgroup-counts colgroup-clean
+.PHONY: ci ci-levels quokka_eoc-ci colgroup-ci colgroup-checks colgroup-views colgroup-place-views colgroup-synth colgroup-floorplan colgroup-global-place colgroup-place colgroup-cts colgroup-grt colgroup-route colgroup-antenna colgroup-final colgroup-picture colgroup-congestion colgroup-wires colgroup-early colgroup-counts colgroup-unit-counts colgroup-clean
 
 # Rerun stages on changed inputs
 # Arguments: stamp file, input files, settings, result, command. The stage runs
@@ -224,6 +224,12 @@ colgroup-counts:
 	  $(MAKE) --no-print-directory colgroup-synth QUEUE_DEPTH=$$depth COLGROUP_VARIANT=depth$$depth || exit 1; \
 	done
 	$(PYTHON_EXE) flow/common/cell_counts.py $(foreach depth,1 2 3 4,$(COLGROUP_WORK)/reports/sky130hd/colgroup/depth$(depth)/synth_stat.json)
+
+# Count cells by unit at both built depths
+# Each level's own synthesis is read, so run colgroup-synth at DEPTH=2 and 4 first.
+colgroup-unit-counts:
+	$(PYTHON_EXE) flow/common/cell_counts.py --units build/colgroup/reports/sky130hd/colgroup/base/synth_stat.json \
+	  build/colgroup_d4/reports/sky130hd/colgroup/base/synth_stat.json
 
 # Remove the partition build
 colgroup-clean:

@@ -116,3 +116,104 @@ holds both records, the arbiter ranks every slot, and the 101 record leaves
 first. Every run passes at depth 2, so ``QUEUE_DEPTH`` is 2 (18,510 cells, 16%
 over the estimate). The cell count is an estimate in the requirements and
 nothing was added to reach it.
+
+Depth-4 derivative
+------------------
+
+The derivative's first synthesis ran on commit ``593d024``, whose RTL takes the
+depth from the ``QUEUE_DEPTH`` define of ``designs/colgroup_d4.json``. It has
+24,511 cells, 6,794 flip-flops and 228,568 um2, 15% under the plan's estimate
+of 29,000 cells. The depth-2 column is release 1.3's synthesis (partition run
+10). ``make colgroup-unit-counts`` prints the table below from both levels'
+own synthesis reports. Cells are kit cells, flip-flops are counted before the
+scan flops are swapped in, and each unit is summed over its instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells, depth 2
+     - Cells, depth 4
+     - Flip-flops, depth 2
+     - Flip-flops, depth 4
+     - Area (um2), depth 4
+   * - ``col_queue``
+     - 12
+     - 6,744
+     - 11,016
+     - 2,340
+     - 4,668
+     - 130,310
+   * - ``column_arbiter``
+     - 1
+     - 4,572
+     - 8,144
+     - 234
+     - 306
+     - 43,885
+   * - ``tree_encoder``
+     - 1
+     - 1,899
+     - 1,901
+     - 280
+     - 280
+     - 13,049
+   * - ``col_receiver``
+     - 12
+     - 1,464
+     - 1,464
+     - 1,176
+     - 1,176
+     - 25,209
+   * - ``record_packer``
+     - 1
+     - 1,017
+     - 1,017
+     - 118
+     - 118
+     - 6,651
+   * - ``word_sender``
+     - 1
+     - 393
+     - 393
+     - 38
+     - 38
+     - 2,431
+   * - ``ring_segment``
+     - 1
+     - 292
+     - 292
+     - 165
+     - 165
+     - 4,880
+   * - ``colgroup`` (own cells)
+     - 1
+     - 247
+     - 248
+     - 27
+     - 27
+     - 1,678
+   * - ``reset_sync`` and ``sync_bits``
+     - 8
+     - 36
+     - 36
+     - 16
+     - 16
+     - 475
+   * - Total
+     -
+     - 16,664
+     - 24,511
+     - 4,394
+     - 6,794
+     - 228,568
+
+The queues and the arbiter carry the whole growth. The queues double with
+their slots (2,328 more flip-flops, 4,272 more cells). The arbiter grows by
+3,572 cells for its 60 candidates in place of 36, but only by 72 flip-flops,
+because its column keys and grants are per column and per slot. The
+earlier count of 33,144 cells at depth 4 in Finished partition RTL above was
+made on the partition RTL and synthesis script of commit ``6c1f23a``. Both
+have changed since (depth 2 then gave 18,510 cells against 16,664 now), and
+that table is kept as it was.
