@@ -65,6 +65,31 @@ record "Top clock tree and global routing", section Global routing). The long
 wires from the outer head engines to the centre are on the merge's side, whose
 latency is free.
 
+Depth-4 outline
+---------------
+
+The depth-4 levels use the same generators on their own synthesis, and every
+width, x position, pin and object below the partitions stays as at depth 2.
+Only the partitions grow, in height, and the die grows upward with them.
+
+The depth-4 partition synthesizes to 228,568 um2 of cells, and its scan flops
+add 42,536 um2. At 50% across the 1561.7 um core width that is 128 rows, so
+the partition is 1565.38 x 353.6 um, 44 rows taller than at depth 2. The
+floorplan check reads a starting utilization of 0.499 on the first depth-4
+placement.
+
+The top's own cells are those of depth 2 (193,146 um2, and 27,376 um2 more
+once the scan flops are in), with the same 1,807,231 um2 of macros, so at 45%
+they need 4.51 mm2 as before. The four taller partitions add 2.21 mm2. Across
+the 6336 um core that is 390 rows, so the die is 6340 x 1066.24 um, 5.9:1, and
+the top's own starting utilization stays at 0.45. The partitions stand at y
+639.2 under the same 70 um band, the SRAMs at y 115.56, and the bands above
+and below the SRAM row are 112.84 and 107.1 um, as at depth 2. The word buses
+and the hit-buffer writers therefore see the same distances.
+
+The top's core is held at these 390 rows (``QUOKKA_CORE_ROWS_4`` in the top's
+make file), which the generator gave on the first depth-4 synthesis.
+
 Keep-out of the serializer
 --------------------------
 
