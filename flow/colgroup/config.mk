@@ -57,6 +57,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/global_place_post.tcl
 export SPARE_RADIUS_UM = 100
 export SPARE_SHARE = 0.02
 export SPARE_UNITS = ^u_record_packer/ ^u_tree_encoder/ ^u_column_arbiter/ ^g_column.[0-9]+..u_col_queue/
+# Put a scan lockup latch at the flop that launches into it, because at depth 4
+# the capturing flop stood 490 um from the latch's clock leaf and the leaf's slew
+# reached 172 ps at tt_025C_1v80, over 150 ps. Depth 2 keeps its released place.
+export SCAN_LOCKUP_AT = $(if $(filter 1 2,$(QUEUE_DEPTH)),capture,launch)
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/colgroup/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/report_timing.tcl

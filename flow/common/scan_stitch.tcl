@@ -165,6 +165,16 @@ for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
 }
 lappend chains [settle_end [concat [lrange $ordered $start end] [serpentine $ring]]]
 
+# Choose where lockup latches stand
+# A latch at the launching flop shares that flop's clock leaf. At the capturing
+# flop its clock pin can lie far from its leaf, which the released depth-2
+# partition keeps.
+set lockup_at [expr {[info exists ::env(SCAN_LOCKUP_AT)] ? $::env(SCAN_LOCKUP_AT) : "capture"}]
+if {$lockup_at ni {launch capture}} {
+    error "scan: SCAN_LOCKUP_AT must be launch or capture, not $lockup_at"
+}
+puts "scan: lockup latches at the $lockup_at flop"
+
 # Stitch each chain
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -190,7 +200,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             [$latch findITerm D] connect $previous
             [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
             [$latch findITerm Q] connect $held
-            $latch setLocation {*}[$inst getLocation]
+            $latch setLocation {*}[[expr {$lockup_at eq "launch" ? $previous_inst : $inst}] getLocation]
             $latch setPlacementStatus PLACED
             set previous $held
             incr lockups
