@@ -9,7 +9,6 @@ WINDOW_SLOTS = 16
 TAG_MODULUS = 512
 BUNCH_MODULUS = 1 << 17
 GRANT_INTERVAL = 4
-QUEUE_DEPTH = 2
 MAX_BLOCK_FRAMES = 256
 
 IDLE_FRAME = 0x3C3C_3C3C_3C3C_3C3C
@@ -114,9 +113,15 @@ def is_older(first, second):
 
 # Configuration fields
 
-def clamp_config(latency, closing):
+# Longest wait in a partition, then 6 BX of pipeline and 8 BX of matrix delivery
+def least_closing(depth):
+    queue_wait = (COLUMNS_PER_PARTITION * depth + 1) * GRANT_INTERVAL // 2
+    return max(64, queue_wait + 6 + 8)
+
+
+def clamp_config(latency, closing, depth):
     latency = min(max(latency, 16), 240)
-    closing = min(max(closing, 64), 240)
+    closing = min(max(closing, least_closing(depth)), 240)
     closing = max(closing, latency)
     return latency, closing
 
@@ -235,7 +240,7 @@ def age(bunch_count, tag):
 
 # Offers are (earliest cycle of beat 0, record), each column's in its own order
 # Writes are (header cycle, last cycle, record); accepts maps id(record) to its beat-0 cycle
-def partition_writes(offers, end_cycle, accepts):
+def partition_writes(offers, end_cycle, accepts, depth):
     columns = [[] for _ in range(COLUMNS_PER_PARTITION)]
     for offer in sorted(offers, key=lambda offer: offer[0]):
         columns[offer[1].local_column].append(offer)
@@ -293,7 +298,7 @@ def partition_writes(offers, end_cycle, accepts):
                     used += 1
             if last_accept[column] == cycle:
                 used += 1
-            ready[column] = QUEUE_DEPTH - used >= 1
+            ready[column] = depth - used >= 1
     assert not any(columns) and not present
     return writes
 
@@ -311,12 +316,12 @@ class MergeResult:
 
 
 # Cycle 0 is the first cycle of bunch 0
-def merge(offers, triggers, latency, closing, end_cycle):
+def merge(offers, triggers, latency, closing, end_cycle, depth):
     accepts = {}
     buffers = []
     for partition in range(PARTITIONS):
         own = [offer for offer in offers if offer[1].partition == partition]
-        buffers.append(partition_writes(own, end_cycle, accepts))
+        buffers.append(partition_writes(own, end_cycle, accepts, depth))
     heads = [0] * PARTITIONS
     live = [[True] * len(buffer) for buffer in buffers]
     triggered = set()
