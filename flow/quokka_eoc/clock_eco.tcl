@@ -12,6 +12,7 @@ set hold {}
 set setup {}
 set directions {}
 set slews {}
+set loads {}
 set seen {}
 foreach file $::env(ECO_MEASURES) {
   set stream [open $file]
@@ -59,6 +60,9 @@ foreach file $::env(ECO_MEASURES) {
         if {$corner eq $slew_corner && $slew > $::env(ECO_SLEW_LIMIT)} {
           dict set slews $driver $pin $slew
         }
+      }
+      load {
+        dict set loads [lindex $fields 1] 1
       }
       end {
       }
@@ -215,6 +219,14 @@ dict for {driver pins} $slews {
   puts [format "clock eco: leaf %s drives %d pins up to %.1f ps" $driver [dict size $pins] [expr {1000.0 * $worst}]]
 }
 
+# Split the signal nets over their slew or load limit
+# A buffer halfway from the driver to the farthest load halves the wire that
+# each side drives, as in the antenna stage.
+foreach net [dict keys $loads] {
+  lappend edits [list split $net]
+  puts "clock eco: $net is over its slew or load limit"
+}
+
 # Stop here when nothing is outside its window
 source $::env(PROJECT_ROOT)/flow/common/eco_steps.tcl
 read_liberty $::env(ECO_LIBERTY)
@@ -287,6 +299,41 @@ foreach edit $edits {
       } else {
         lappend nets $leaf_net
       }
+    }
+    split {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "clock eco: no net $name"
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "clock eco: net $name has no driving cell"
+      }
+      lassign [$driver getAvgXY] - driver_x driver_y
+      set farthest [list $driver_x $driver_y]
+      set farthest_distance -1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] - x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $farthest_distance} {
+          set farthest_distance $distance
+          set farthest [list $x $y]
+        }
+      }
+      set x [expr {($driver_x + [lindex $farthest 0]) / 2.0 / $dbu}]
+      set y [expr {($driver_y + [lindex $farthest 1]) / 2.0 / $dbu}]
+      set buffer [sta::sta_to_db_inst [insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+        -buffer_name eco_split -net_name eco_split_net]]
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      puts [format "clock eco: %s split at (%.1f, %.1f) um, %.0f um from its driver to its farthest load" \
+        $name $x $y [expr {$farthest_distance / $dbu}]]
     }
     leaf {
       set driver [$block findInst $name]

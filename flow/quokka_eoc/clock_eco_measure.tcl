@@ -97,6 +97,31 @@ foreach pin $register_pins {
   set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
   puts $report [format "slew\t%s\t%.4f\t%s" [get_full_name $pin] [get_property $pin slew_max] [get_full_name [get_cells -of_objects $driver]]]
 }
+# Write the signal nets over the slew and load limits
+# Antenna diodes that the routing stage adds after the last repair can load a
+# long net past its limit. Clock nets are left to the slew repair above.
+set checks_file $::env(ECO_REPORT).checks
+report_check_types -max_slew -max_capacitance -violators -digits 4 > $checks_file
+set stream [open $checks_file]
+set over {}
+foreach line [split [read $stream] \n] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line - name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "clock eco measure: no pin $name in the check report"
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  dict set over [$net getName] 1
+}
+close $stream
+foreach net [dict keys $over] {
+  puts $report "load\t$net"
+}
 puts $report "end"
 close $report
-puts "clock eco measure: [dict size $port_registers] port registers written to $::env(ECO_REPORT)"
+puts "clock eco measure: [dict size $port_registers] port registers and [dict size $over] overloaded nets written to $::env(ECO_REPORT)"
