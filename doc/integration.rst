@@ -489,20 +489,24 @@ Ring and scan ports
      -
      - static in each mode
      - Held by case analysis, 1 and 1 in shift, 0 and 0 otherwise
-   * - ``scan_in[9:0]``
+   * - ``scan_in[9:0]`` (``[13:0]`` at depth 4)
      - ``test_clk``
      - input 0.0 to 10 ns
-     - Chains 0 to 9
-   * - ``scan_out[9:0]``
+     - Chains 0 to 9 (0 to 13)
+   * - ``scan_out[9:0]`` (``[13:0]`` at depth 4)
      - ``test_clk``
      - output 0.0 to 10 ns
-     - Chains 0 to 9
+     - Chains 0 to 9 (0 to 13)
 
 Chains 0 and 1 are the top's and chains ``2 + 2p`` and ``3 + 2p`` are partition
 ``p``'s. On the final netlists of top run 24 and partition run 9, chains 0 and
 1 hold 2179 and 2178 scan flops, and every partition chain holds 2177. Chains
 1, 3, 5, 7 and 9 each contain one negative-level lockup latch where they pass
-from one clock domain to the other, which adds no shift cycle. Shift at 20 MHz
+from one clock domain to the other, which adds no shift cycle. At depth 4 the
+partition ``p`` has chains ``2 + 3p`` to ``4 + 3p`` (Interface, Values by
+depth). On the final netlists of depth-4 top run 3 and partition run 2 they
+hold 2,250 to 2,252 scan flops and the top's two 2,179 and 2,178, and the
+last chain of each partition holds its lockup latch. Shift at 20 MHz
 with ``test_mode`` and ``scan_en`` high. In test mode the reset synchronizers
 pass ``rst_n`` and ``rst_ring_n`` straight through and the clock muxes select
 ``test_clk``.

@@ -792,9 +792,10 @@ the reference model and the testbench are unchanged.
   registers took every clock edge and changed in 0.03% of the cycles, 1.94 mW.
 
 Three changes have been made for the depth-4 derivative. Each is written so
-that the depth-2 netlists stay identical to those of release 1.3, which the
-depth-2 rebuild is to show. The derivative's own RTL freeze follows its first
-full pass at depth 4.
+that the depth-2 netlists stay identical to those of release 1.3. The depth-2
+rebuilds of commits ``593d024`` and ``3cb7ba5`` gave final netlists and
+partition views identical to release 1.3's, and synthesized netlists that
+differ from them only in the line numbers of their ``src`` attributes.
 
 * ``colgroup``, ``quokka_eoc`` and the ring controller read the depth from the
   ``QUEUE_DEPTH`` define, which each level's design file sets. The top cannot
@@ -804,3 +805,8 @@ full pass at depth 4.
   for the third partition chain (Design review, Depth-4 derivative, D3).
 * The ring controller derives its least ``C`` from the depth in place of the
   fixed 64 (Design review, Depth-4 derivative, D1).
+
+The derivative's RTL was frozen at commit ``593d024``, which holds the three
+changes above. Its first full pass at depth 4 (partition runs 1 and 2, top runs
+1 to 3) called for no further RTL change: the arbiter met its placed timing
+with 1.15 ns to spare, and the misses found were fixed in the flow.

@@ -572,3 +572,53 @@ last column gives the tool's lines, the cause and the fix.
      - 0
      - 214,467 partition, 330,488 top
      - ``release.rst``, ``power.rst``
+   * - colgroup_d4
+     - 1 (depth 4, commit ``593d024``)
+     - GDS and views; physical sign-off failed ``clocks`` (lockup latch leaf 172.1 ps at tt against 150 ps)
+     - +0.267 (ss)
+     - 0
+     - +0.034 (ff)
+     - 0
+     - 0
+     - 319,245
+     - ``colgroup_d4/first_pass.rst``
+   * - colgroup_d4
+     - 2 (run 1 with the lockup latch at its launching flop, ``9bfbdf5``)
+     - GDS and views; full ``signoff run --record`` (PASS)
+     - +0.234 (ss)
+     - 0
+     - +0.028 (ff)
+     - 0
+     - 0
+     - 319,415
+     - ``colgroup_d4/first_pass.rst``
+   * - quokka_eoc_d4
+     - 1 (depth 4 on partition run 1)
+     - GDS; physical sign-off failed ``electrical`` (two merge nets over the slew and load limits)
+     - +0.403 (ss)
+     - 0
+     - +0.058 (ff)
+     - 0
+     - 0
+     - 330,738
+     - ``quokka_eoc_d4/first_pass.rst``
+   * - quokka_eoc_d4
+     - 2 (depth 4 on partition run 2)
+     - detailed routing; the antenna stage stopped on DRT-1231 in its incremental route
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``quokka_eoc_d4/first_pass.rst``
+   * - quokka_eoc_d4
+     - 3 (run 1's clock ECO and final stage on partition run 2, with the ECO's net splitting, ``3dc63f8``)
+     - GDS; full ``signoff run``: 29 passed, ``macros`` (the abstract it was routed on) and ``record`` failed, both pending; flat timing PASS
+     - +0.396 (ss)
+     - 0
+     - +0.056 (ff)
+     - 0
+     - 0
+     - 330,753
+     - ``quokka_eoc_d4/first_pass.rst``

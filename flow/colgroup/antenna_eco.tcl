@@ -48,8 +48,6 @@ foreach name $names {
     error "antenna eco: net $name is not in the database"
   }
   set driver ""
-  set farthest ""
-  set farthest_distance -1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
@@ -58,20 +56,7 @@ foreach name $names {
   if {$driver eq ""} {
     error "antenna eco: net $name has no driver"
   }
-  lassign [$driver getAvgXY] - driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] - x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance > $farthest_distance} {
-      set farthest_distance $distance
-      set farthest [list $x $y]
-    }
-  }
-  set x [expr {($driver_x + [lindex $farthest 0]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {($driver_y + [lindex $farthest 1]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  lassign [span_middle $net $driver] x y span
   set buffer [sta::sta_to_db_inst [insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
     -buffer_name antenna_buffer_$index -net_name antenna_net_$index]]
   foreach iterm [$buffer getITerms] {
@@ -79,8 +64,7 @@ foreach name $names {
       lappend nets [$iterm getNet]
     }
   }
-  puts [format "antenna eco: %s split at (%.1f, %.1f) um, %.0f um from its driver to its farthest load" \
-    $name $x $y [expr {$farthest_distance / double([$block getDbUnitsPerMicron])}]]
+  puts [format "antenna eco: %s split at (%.1f, %.1f) um, %.0f um from its driver to its farthest load" $name $x $y $span]
   incr index
 }
 

@@ -31,3 +31,26 @@ proc connect_supplies {} {
     $inst setDoNotTouch 1
   }
 }
+
+# Find the middle of a net's span
+# Give the point halfway from the driver to the farthest load, in microns, and
+# the span itself. Antenna diodes do not count as loads.
+proc span_middle {net driver} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set farthest [list $driver_x $driver_y]
+  set farthest_distance -1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $farthest_distance} {
+      set farthest_distance $distance
+      set farthest [list $x $y]
+    }
+  }
+  return [list [expr {($driver_x + [lindex $farthest 0]) / 2.0 / $dbu}] [expr {($driver_y + [lindex $farthest 1]) / 2.0 / $dbu}] \
+    [expr {$farthest_distance / double($dbu)}]]
+}

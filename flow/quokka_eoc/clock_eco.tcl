@@ -309,22 +309,7 @@ foreach edit $edits {
       if {$driver eq "NULL"} {
         error "clock eco: net $name has no driving cell"
       }
-      lassign [$driver getAvgXY] - driver_x driver_y
-      set farthest [list $driver_x $driver_y]
-      set farthest_distance -1
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
-          continue
-        }
-        lassign [$iterm getAvgXY] - x y
-        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        if {$distance > $farthest_distance} {
-          set farthest_distance $distance
-          set farthest [list $x $y]
-        }
-      }
-      set x [expr {($driver_x + [lindex $farthest 0]) / 2.0 / $dbu}]
-      set y [expr {($driver_y + [lindex $farthest 1]) / 2.0 / $dbu}]
+      lassign [span_middle $net $driver] x y span
       set buffer [sta::sta_to_db_inst [insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
         -buffer_name eco_split -net_name eco_split_net]]
       foreach iterm [$buffer getITerms] {
@@ -332,8 +317,7 @@ foreach edit $edits {
           lappend nets [$iterm getNet]
         }
       }
-      puts [format "clock eco: %s split at (%.1f, %.1f) um, %.0f um from its driver to its farthest load" \
-        $name $x $y [expr {$farthest_distance / $dbu}]]
+      puts [format "clock eco: %s split at (%.1f, %.1f) um, %.0f um from its driver to its farthest load" $name $x $y $span]
     }
     leaf {
       set driver [$block findInst $name]

@@ -17,7 +17,14 @@ signoff: every step passed`, with netlists identical to partition run 10
 run --release` on both levels passed after it (SIGNOFF PASS, 29 and 31
 checks passed; `runs/release.rst`, Release 1.3). Commits after `e402ca7`
 change documents and the idle power target (`flow/common/power_idle.mk`,
-`tests/power/`), which `make signoff` does not run.
+`tests/power/`), which `make signoff` does not run, and add the depth-4
+derivative below. The derivative's changes to shared RTL and scripts keep the
+depth-2 design as released: the depth-2 rebuilds of commits `593d024` and
+`3cb7ba5` gave final netlists and partition views identical to release 1.3's, and
+synthesized netlists that differ only in the line numbers of their `src`
+attributes, and
+the clock ECO's new net splitting, added later in `3dc63f8`, finds no net to
+split on release 1.3's routed top.
 
 Release 1.3 lowers the strip's power at the sign-off workload from 130.3 mW to
 113.5 mW (aim 117 mW) and keeps the testbench, cycle counts, ports, outlines,
@@ -53,6 +60,55 @@ the build inputs of commit `4884a9c`, and its record of figures is in commit
 With 8 threads for detailed routing and 4 for the rest, the partition takes
 about 45 min to its views and the top about 50 min to GDS, followed by both
 sign-off runs and the own checks.
+
+### Depth-4 derivative
+
+The same strip at `QUEUE_DEPTH` 4 is built from the same commit as the levels
+`colgroup_d4` and `quokka_eoc_d4` (for example `make colgroup-views DEPTH=4`),
+for a matrix whose columns must hold more records while they wait. Its function,
+words and cycle counts are those of depth 2. The least closing delay rises to
+112 BX, and each partition has a third scan chain, so the top has 14 scan ports
+(Specification, Depth-4 derivative). It is not released. Its first
+full pass is recorded in `runs/colgroup_d4/first_pass.rst` and
+`runs/quokka_eoc_d4/first_pass.rst`, and its figures come from commit
+`3dc63f8`, partition run 2 and top run 3.
+
+| Target at depth 4 | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Least closing delay, read back | 112 BX; 106 configured reads 112 | 112, and no late record at 112 with 8 BX of delivery | testbench `least_c` at depth 4 | met |
+| Throughput and latency | 4.0 cycles per record, 12 cycles | 4.000, 11 | testbench `workload`, `latency` | met |
+| Partition cells, the specification's estimate | about 29,000 | 22,985, buffers and ties aside (24,511 synthesized) | partition sign-off, `size` | met |
+| Outline | 50% partition, 45% top starting utilization, channels 20 um | 128 rows (1565.38 x 353.6 um) at 0.499; die 6340 x 1066.24 um (390 rows) at 0.450; channels 19.32 to 19.78 um | floorplan generators, `make colgroup-checks DEPTH=4`, `make quokka_eoc-checks DEPTH=4` | met |
+| Arbiter, both ranking stages in one cycle | no exception | +1.501 ns (column keys) and +1.154 ns (grants), placed, ss | partition run 1 placement | met |
+| Setup, func and ring, ss, extracted | 0 ns | partition +0.234 ns, top +0.396 ns | both sign-off runs | met |
+| Hold, every corner, extracted | 0 ns | partition +0.028 ns, top +0.056 ns (ff) | both sign-off runs | met |
+| Flat timing, every mode | 0 ns | setup +0.378 ns (ss), hold +0.056 ns (ff) | `make flat-timing DEPTH=4` | met |
+| Main-clock insertion, flat | 5.5 ns (aim 5.2 ns) | 5.466 ns at a lane-framer register | `make flat-timing DEPTH=4` | met, aim missed |
+| Scan shift through all 14 chains, spread | 10% | pass, 2,178 to 2,252 flops a chain (3.4%) | `make scan-check DEPTH=4` | met |
+| No unknown control output after reset | pass | pass on RTL and on both netlists | `make four-state-check DEPTH=4` | met |
+| Supply IR, both levels | 3% | 0.753% (VPWR) | `make ir-total DEPTH=4` | met |
+| Mutants, all / control | 85% / 70% | partition 100% / 95%, top 96.7% / 100% | both sign-off runs | met |
+| Coverage, lines / branches | 90% | partition 100% / 100%, top 100% / 98.3% | both sign-off runs | met |
+| Power, workload, tt | | partition 10.55 mW; strip 118.27 mW | both sign-off runs | reported |
+| Sign-off verdicts | SIGNOFF PASS | partition PASS (recorded); top 29 passed, `macros` and `record` on the pending list | `signoff run` on both levels | partition met, top open |
+
+Open at depth 4:
+
+- The top built from an empty build on partition run 2 stops in its antenna
+  stage, whose incremental route ends on a router error (DRT-1231, a flop's
+  reset pin without an access point). Top run 3 is run 1's routed database
+  with the clock ECO and final stage run again on partition run 2's views,
+  so its database keeps run 1's abstract, whose obstructions start 5 nm
+  further left, and the sign-off's `macros` check fails on that.
+- The top's figures are not recorded, because make does not rebuild run 3.
+- The flat main-clock insertion of 5.466 ns misses the project's 5.2 ns aim.
+  The top's tree was not changed for the 120 um taller die.
+- The idle power, power breakdown, SRAM read margin, metal-only ECO rehearsal,
+  `make handoff` and `make signoff DEPTH=4` have not been run at depth 4.
+- CI now runs both depths side by side and took 26 min 44 s at `3dc63f8`,
+  over the 20 min aim, beside other runs on the machine.
+- The outline is not yet among the depth-4 locked limits, which take it at the
+  derivative's release.
 
 ### Weak points
 
@@ -185,12 +241,20 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-levels, the partition's flow through global placement with the floorplan, scan
+It runs, at depth 2 and at depth 4 side by side, `signoff run --only
+lock,design,bench,mutants,coverage` on both levels, the arbiter proof at the
+depth, the partition's flow through global placement with the floorplan, scan
 and supply checks, the partition's placement and its abstract from it, the top's
 synthesis, and `signoff run --early` on both levels. From a clean clone with an
-empty HOME it passed in 16 min 21 s at commit `e402ca7` (release 1.3's
-record), while that commit's clean `make signoff` shared the machine.
+empty HOME it passed in 26 min 44 s at commit `3dc63f8`, beside the depth-4
+sign-off runs (16 min 21 s at commit `e402ca7`, depth 2 alone).
+
+The flow targets, `make signoff` and the own checks (`scan-check`,
+`four-state-check`, `flat-timing`, `ir-total`, the floorplan checks and the
+arbiter proof) take `DEPTH=4` to work on the depth-4 levels (`colgroup_d4`,
+`quokka_eoc_d4`) in their own build folders, for example `make
+colgroup-views DEPTH=4`. The idle power, power breakdown, SRAM margin,
+metal-only ECO and hand-off targets read the depth-2 builds only.
 
 | Command | Does |
 |---|---|
