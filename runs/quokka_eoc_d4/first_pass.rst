@@ -133,9 +133,10 @@ partition's recorded sign-off (SIGNOFF PASS), ended::
    SIGNOFF FAIL quokka_eoc_d4 (not signed off): 29 passed; failed: macros, record
 
 The ``lef/colgroup`` item is the 5 nm obstruction edge above: the database
-keeps the abstract it was routed on. Both misses stand in ``signoff/pending``,
-with the rebuild that stops in run 2's antenna stage, so that the verdict is
-OPEN until a top built on partition run 2 passes. Every other check passed,
+keeps the abstract it was routed on. Both misses now stand in
+``signoff/pending``, with the rebuild that stops in run 2's antenna stage. The
+run above was made before those rows were written, and no run has been made
+since. Every other check passed,
 among them ``levels`` (the partition's report says PASS), DRC, LVS, antennas,
 routing, IR and the timing of all three modes.
 

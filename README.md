@@ -22,9 +22,10 @@ derivative below. The derivative's changes to shared RTL and scripts keep the
 depth-2 design as released: the depth-2 rebuilds of commits `593d024` and
 `3cb7ba5` gave final netlists and partition views identical to release 1.3's, and
 synthesized netlists that differ only in the line numbers of their `src`
-attributes, and
-the clock ECO's new net splitting, added later in `3dc63f8`, finds no net to
-split on release 1.3's routed top.
+attributes. The clock ECO's net splitting, added later in `3dc63f8`, finds
+no net to split on release 1.3's routed top (func and shift, three corners),
+and the antenna stage, whose split point moved into a shared procedure in
+`822e859`, splits release 1.3's partition net at the same point.
 
 Release 1.3 lowers the strip's power at the sign-off workload from 130.3 mW to
 113.5 mW (aim 117 mW) and keeps the testbench, cycle counts, ports, outlines,
