@@ -614,7 +614,7 @@ last column gives the tool's lines, the cause and the fix.
      - ``quokka_eoc_d4/first_pass.rst``
    * - quokka_eoc_d4
      - 3 (run 1's clock ECO and final stage on partition run 2, with the ECO's net splitting, ``3dc63f8``)
-     - GDS; full ``signoff run``: 29 passed, ``macros`` (the abstract it was routed on) and ``record`` failed, both pending; flat timing PASS
+     - GDS; full ``signoff run``: SIGNOFF OPEN, 29 passed, ``macros`` (the abstract it was routed on) and ``record`` on the pending list; flat timing PASS
      - +0.396 (ss)
      - 0
      - +0.056 (ff)

@@ -134,9 +134,15 @@ partition's recorded sign-off (SIGNOFF PASS), ended::
 
 The ``lef/colgroup`` item is the 5 nm obstruction edge above: the database
 keeps the abstract it was routed on. Both misses now stand in
-``signoff/pending``, with the rebuild that stops in run 2's antenna stage. The
-run above was made before those rows were written, and no run has been made
-since. Every other check passed,
+``signoff/pending``, with the rebuild that stops in run 2's antenna stage. A
+second full run of the same command on the same database, after the rows were
+written, ended::
+
+   OPEN  macros       14 of 15 items passed, 1692 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN quokka_eoc_d4 (not signed off): 29 passed; open: macros, record; not applicable: frozen, rebuilt, faults
+
+Every other check passed,
 among them ``levels`` (the partition's report says PASS), DRC, LVS, antennas,
 routing, IR and the timing of all three modes.
 

@@ -91,7 +91,7 @@ full pass is recorded in `runs/colgroup_d4/first_pass.rst` and
 | Mutants, all / control | 85% / 70% | partition 100% / 95%, top 96.7% / 100% | both sign-off runs | met |
 | Coverage, lines / branches | 90% | partition 100% / 100%, top 100% / 98.3% | both sign-off runs | met |
 | Power, workload, tt | | partition 10.55 mW; strip 118.27 mW | both sign-off runs | reported |
-| Sign-off verdicts | SIGNOFF PASS | partition PASS (recorded); top 29 passed, `macros` and `record` on the pending list | `signoff run` on both levels | partition met, top open |
+| Sign-off verdicts | SIGNOFF PASS | partition SIGNOFF PASS (recorded); top SIGNOFF OPEN, 29 passed, `macros` and `record` on the pending list | `signoff run` on both levels | partition met, top open |
 
 Open at depth 4:
 
@@ -106,8 +106,8 @@ Open at depth 4:
   The top's tree was not changed for the 120 um taller die.
 - The idle power, power breakdown, SRAM read margin, metal-only ECO rehearsal,
   `make handoff` and `make signoff DEPTH=4` have not been run at depth 4.
-- CI now runs both depths side by side and took 26 min 44 s at `3dc63f8`,
-  over the 20 min aim, beside other runs on the machine.
+- CI now runs both depths side by side and took 23 min 15 s at `822e859`,
+  over the 20 min aim, beside a sign-off run on the machine.
 - The outline is not yet among the depth-4 locked limits, which take it at the
   derivative's release.
 
@@ -247,8 +247,9 @@ lock,design,bench,mutants,coverage` on both levels, the arbiter proof at the
 depth, the partition's flow through global placement with the floorplan, scan
 and supply checks, the partition's placement and its abstract from it, the top's
 synthesis, and `signoff run --early` on both levels. From a clean clone with an
-empty HOME it passed in 26 min 44 s at commit `3dc63f8`, beside the depth-4
-sign-off runs (16 min 21 s at commit `e402ca7`, depth 2 alone).
+empty HOME it passed in 23 min 15 s at commit `822e859` and in 26 min 44 s at
+`3dc63f8`, each beside a depth-4 sign-off run (16 min 21 s at commit
+`e402ca7`, depth 2 alone).
 
 The flow targets, `make signoff` and the own checks (`scan-check`,
 `four-state-check`, `flat-timing`, `ir-total`, the floorplan checks and the
