@@ -729,7 +729,7 @@ below.
      - 14
    * - Partition cells, estimate
      - about 16,000
-     - about 29,000
+     - about 24,500
    * - Partition flops, estimate
      - about 4,400
      - about 6,800
@@ -747,8 +747,10 @@ channels, the column pins and every bottom-edge pin stay as at depth 2, because
 the matrix's region-column pitch and the pads set them. The first estimate of
 the partition outline is about 140 rows (1565.38 x 386 um), which makes the die
 about 6340 x 1100 um. The outline is taken from the floorplan generator's run
-on the depth-4 synthesis, and the Floorplan document derives it. The cell and
-flop counts above remain estimates until the depth-4 synthesis is counted.
+on the depth-4 synthesis, and the Floorplan document derives it. The cell
+estimate of 24,500 comes from the first depth-4 synthesis (24,511 cells), in
+place of the first estimate of 29,000 that scaled depth 2's counts, and the
+partition's cell ceiling is twice that figure.
 
 RTL freeze
 ----------

@@ -78,7 +78,7 @@ full pass is recorded in `runs/colgroup_d4/first_pass.rst` and
 |---|---|---|---|---|
 | Least closing delay, read back | 112 BX; 106 configured reads 112 | 112, and no late record at 112 with 8 BX of delivery | testbench `least_c` at depth 4 | met |
 | Throughput and latency | 4.0 cycles per record, 12 cycles | 4.000, 11 | testbench `workload`, `latency` | met |
-| Partition cells, the specification's estimate | about 29,000 | 22,985, buffers and ties aside (24,511 synthesized) | partition sign-off, `size` | met |
+| Partition cells, the specification's estimate | about 24,500 (ceiling 49,000) | 22,985, buffers and ties aside (24,511 synthesized) | partition sign-off, `size` | met |
 | Outline | 50% partition, 45% top starting utilization, channels 20 um | 128 rows (1565.38 x 353.6 um) at 0.499; die 6340 x 1066.24 um (390 rows) at 0.450; channels 19.32 to 19.78 um | floorplan generators, `make colgroup-checks DEPTH=4`, `make quokka_eoc-checks DEPTH=4` | met |
 | Arbiter, both ranking stages in one cycle | no exception | +1.501 ns (column keys) and +1.154 ns (grants), placed, ss | partition run 1 placement | met |
 | Setup, func and ring, ss, extracted | 0 ns | partition +0.234 ns, top +0.396 ns | both sign-off runs | met |
