@@ -105,12 +105,12 @@ colgroup-route: colgroup-grt
 COLGROUP_ANTENNA = $(COLGROUP_WORK)/antenna_eco/$(COLGROUP_VARIANT)
 FILL_CELL_LIST = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 colgroup-antenna: colgroup-route
-	$(call run_stage,$(COLGROUP_STAMPS)/antenna,$(COLGROUP_STAMPS)/route flow/colgroup/antenna_eco.tcl flow/common/eco_steps.tcl,ROUTE_CORES=$(ROUTE_CORES),$(COLGROUP_RESULTS)/5_route.odb,\
+	$(call run_stage,$(COLGROUP_STAMPS)/antenna,$(COLGROUP_STAMPS)/route flow/colgroup/antenna_eco.tcl flow/common/eco_steps.tcl flow/common/eco_session.sh flow/common/antenna_rounds.tcl,ROUTE_CORES=$(ROUTE_CORES),$(COLGROUP_RESULTS)/5_route.odb,\
 	  rm -rf $(COLGROUP_ANTENNA) && mkdir -p $(COLGROUP_ANTENNA) \
 	  && PROJECT_ROOT=$(CURDIR) ECO_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib ECO_IN=$(COLGROUP_RESULTS)/5_route_routed.odb \
 	    ECO_OUT=$(COLGROUP_RESULTS)/5_route.odb ECO_REPORTS=$(COLGROUP_ANTENNA) ECO_THREADS=$(ROUTE_CORES) \
 	    DETAILED_ROUTE_END_ITERATION=$(COLGROUP_ROUTE_ITERATIONS) FILL_CELLS="$(FILL_CELL_LIST)" \
-	    openroad -no_init -no_splash -exit flow/colgroup/antenna_eco.tcl > $(COLGROUP_ANTENNA)/antenna_eco.log 2>&1 \
+	    flow/common/eco_session.sh $(COLGROUP_ANTENNA)/antenna_eco.log openroad -no_init -no_splash -exit flow/colgroup/antenna_eco.tcl \
 	  || { tail -20 $(COLGROUP_ANTENNA)/antenna_eco.log; exit 1; })
 	@grep "^antenna eco:" $(COLGROUP_ANTENNA)/antenna_eco.log
 

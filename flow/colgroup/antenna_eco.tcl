@@ -39,7 +39,8 @@ global_route -start_incremental
 # A net that keeps its violation after the diode rounds is a long wire that
 # already has diodes, and the repair adds no second round of them. A buffer at
 # the middle of the span from the driver to the farthest load halves the metal
-# that each gate sees.
+# that each gate sees. A clock net gets a clkbuf_16, because the buf_4 that
+# depth-4 top run 1 put in clknet_3_4_0_clk drove 229 fF at 0.99 ns of slew.
 set nets {}
 set index 0
 foreach name $names {
@@ -57,7 +58,8 @@ foreach name $names {
     error "antenna eco: net $name has no driver"
   }
   lassign [span_middle $net $driver] x y span
-  set buffer [sta::sta_to_db_inst [insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+  set cell [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_4"}]
+  set buffer [sta::sta_to_db_inst [insert_buffer -net $name -buffer_cell $cell -location [list $x $y] \
     -buffer_name antenna_buffer_$index -net_name antenna_net_$index]]
   foreach iterm [$buffer getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
@@ -72,7 +74,7 @@ foreach name $names {
 place_changed_cells $placed {}
 
 # Route the changed nets again
-foreach net $nets {
+foreach net [concat $nets [reroute_pin_nets]] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -81,6 +83,13 @@ foreach net $nets {
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -output_maze $::env(ECO_REPORTS)/eco_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Give the new buffers' inputs diodes
+# A split beside a macro leaves the longer half at the buffer's input (530 um
+# over an SRAM in depth-4 top run 2), which the diode rounds then repair.
+set ::env(REPORTS_DIR) $::env(ECO_REPORTS)
+set ::env(RESULTS_DIR) $::env(ECO_REPORTS)
+source $::env(PROJECT_ROOT)/flow/common/antenna_rounds.tcl
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)

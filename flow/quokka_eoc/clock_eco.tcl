@@ -390,7 +390,7 @@ foreach edit $edits {
 place_changed_cells $placed $unlocked
 
 # Route the changed nets again
-foreach net [lsort -unique $nets] {
+foreach net [lsort -unique [concat $nets [reroute_pin_nets]]] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

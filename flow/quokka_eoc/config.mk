@@ -92,8 +92,12 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/cts_pre.tcl
 # ss_100C_1v60 from 2.7 to 1.9 ns. Buffers 800 um apart on the H-tree, against
 # about 450 um by the builder's choice, took a path from seven clkbuf_16 to four
 # and the top's latest flop from 5.27 to 4.83 ns.
+# Above depth 2 the builder adds no dummy loads, because the legalizer moved one
+# 890 um from its driver, above partition 2, which put 409 flops up to 5.439 ns
+# (depth-4 top run 3).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 50 -distance_between_buffers 800
+  -sink_clustering_size 20 -sink_clustering_max_diameter 50 -distance_between_buffers 800 \
+  $(if $(filter 1 2,$(QUEUE_DEPTH)),,-dont_use_dummy_load)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.05

@@ -184,12 +184,12 @@ quokka_eoc-route: quokka_eoc-grt
 # left hb_read_data[7], 461 against 400 on met1. The clock ECO reads the result.
 QUOKKA_ANTENNA = $(QUOKKA_WORK)/antenna_eco/$(QUOKKA_VARIANT)
 quokka_eoc-antenna: quokka_eoc-route
-	$(call run_stage,$(QUOKKA_STAMPS)/antenna,$(QUOKKA_STAMPS)/route flow/colgroup/antenna_eco.tcl flow/common/eco_steps.tcl,ROUTE_CORES=$(ROUTE_CORES),$(QUOKKA_RESULTS)/5_route_antenna.odb,\
+	$(call run_stage,$(QUOKKA_STAMPS)/antenna,$(QUOKKA_STAMPS)/route flow/colgroup/antenna_eco.tcl flow/common/eco_steps.tcl flow/common/eco_session.sh flow/common/antenna_rounds.tcl,ROUTE_CORES=$(ROUTE_CORES),$(QUOKKA_RESULTS)/5_route_antenna.odb,\
 	  rm -rf $(QUOKKA_ANTENNA) && mkdir -p $(QUOKKA_ANTENNA) \
 	  && PROJECT_ROOT=$(CURDIR) ECO_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib ECO_IN=$(QUOKKA_RESULTS)/5_route_routed.odb \
 	    ECO_OUT=$(QUOKKA_RESULTS)/5_route_antenna.odb ECO_REPORTS=$(QUOKKA_ANTENNA) ECO_THREADS=$(ROUTE_CORES) \
 	    DETAILED_ROUTE_END_ITERATION=$(QUOKKA_ROUTE_ITERATIONS) FILL_CELLS="$(FILL_CELL_LIST)" ECO_LAYERS=met1-met5 \
-	    openroad -no_init -no_splash -exit flow/colgroup/antenna_eco.tcl > $(QUOKKA_ANTENNA)/antenna_eco.log 2>&1 \
+	    flow/common/eco_session.sh $(QUOKKA_ANTENNA)/antenna_eco.log openroad -no_init -no_splash -exit flow/colgroup/antenna_eco.tcl \
 	  || { tail -20 $(QUOKKA_ANTENNA)/antenna_eco.log; exit 1; })
 	@grep "^antenna eco:" $(QUOKKA_ANTENNA)/antenna_eco.log
 
@@ -210,7 +210,7 @@ QUOKKA_ECO_RC = ss_100C_1v60 $(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
 QUOKKA_ECO_SETTINGS = ECO_SKEW_CORNER=ss_100C_1v60 ECO_HOLD_CORNER=ff_n40C_1v95 ECO_SLEW_CORNER=tt_025C_1v80 \
   ECO_WINDOWS="clk 0.35 ring_clk 2.5 test_clk 1.1" ECO_SLEW_LIMIT=0.135 ECO_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
 QUOKKA_ECO_SCRIPTS = flow/quokka_eoc/clock_eco.tcl flow/quokka_eoc/clock_eco_measure.tcl flow/quokka_eoc/clock_eco_extract.tcl \
-  flow/common/eco_steps.tcl
+  flow/common/eco_steps.tcl flow/common/eco_session.sh
 QUOKKA_ECO_INPUTS = $(QUOKKA_STAMPS)/antenna $(QUOKKA_ECO_SCRIPTS) $(foreach mode,$(QUOKKA_ECO_MODES),constraints/quokka_eoc/$(mode).sdc) \
   constraints/quokka_eoc/main.sdc $(QUOKKA_SRAM_VIEWS) $(wildcard views/eoc_serializer/eoc_serializer_*.lib) \
   $(foreach corner,$(QUOKKA_ECO_CORNERS),$(QUOKKA_COLGROUP_VIEWS)/colgroup_$(corner).lib) \
@@ -234,7 +234,7 @@ define clock_eco
 	  PROJECT_ROOT=$(CURDIR) REPORTS_DIR=$(3) RESULTS_DIR=$(QUOKKA_RESULTS) DETAILED_ROUTE_END_ITERATION=$(QUOKKA_ROUTE_ITERATIONS) \
 	  ECO_IN=$(1) ECO_OUT=$(2) ECO_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib ECO_REPORTS=$(3) ECO_THREADS=$(ROUTE_CORES) \
 	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	  openroad -no_init -no_splash -exit flow/quokka_eoc/clock_eco.tcl > $(3)/clock_eco.log 2>&1 \
+	  flow/common/eco_session.sh $(3)/clock_eco.log openroad -no_init -no_splash -exit flow/quokka_eoc/clock_eco.tcl \
 	  || { tail -20 $(3)/clock_eco.log; exit 1; }; \
 	grep "^clock eco: .*edits" $(3)/clock_eco.log
 endef
