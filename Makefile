@@ -297,6 +297,12 @@ power-breakdown:
 	  echo "power breakdown: $(POWER_BREAKDOWN)/$$level/breakdown.txt"; \
 	done
 
+# Check the queue slots' clock gates
+# Every slot register must sit behind a clock gate that serves its slot alone,
+# so that a slot that is not written draws no clock power.
+colgroup-queue-gating:
+	$(PYTHON_EXE) checks/queue_gating.py $(COLGROUP_NETLIST) $(QUEUE_DEPTH)
+
 # Prove the arbiter ranking
 arbiter-equivalence:
 	checks/arbiter_equivalence.sh rtl/column_arbiter.sv $(QUEUE_DEPTH)
@@ -306,7 +312,7 @@ late-pending-equivalence:
 	checks/late_pending_equivalence.sh
 
 own-checks: arbiter-equivalence late-pending-equivalence colgroup-checks quokka_eoc-checks scan-check four-state-check flat-timing \
-  ir-total quokka_eoc-eco-again
+  ir-total quokka_eoc-eco-again colgroup-queue-gating
 
 # Sign off both levels
 # Every step runs, and the target fails at the end if any of them failed. The
@@ -321,7 +327,7 @@ signoff:
 	wait $$partition || failed="$$failed run-$(COLGROUP_LEVEL)"; \
 	tail -3 build/signoff-$(COLGROUP_LEVEL).log; \
 	for step in "run $(QUOKKA_LEVEL)" arbiter-equivalence late-pending-equivalence colgroup-checks quokka_eoc-checks scan-check \
-	  four-state-check flat-timing ir-total quokka_eoc-eco-again; do \
+	  four-state-check flat-timing ir-total quokka_eoc-eco-again colgroup-queue-gating; do \
 	  case "$$step" in \
 	    run*) set -- $$step; signoff run signoff/$$2.toml -j $(NUM_CORES) || failed="$$failed $$step" ;; \
 	    *) $(MAKE) --no-print-directory $$step || failed="$$failed $$step" ;; \
