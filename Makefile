@@ -287,7 +287,7 @@ ir-total:
 POWER_BREAKDOWN = build/power/breakdown
 .PHONY: power-breakdown
 power-breakdown:
-	@for level in colgroup quokka_eoc; do \
+	@for level in $(COLGROUP_LEVEL) $(QUOKKA_LEVEL); do \
 	  mkdir -p $(POWER_BREAKDOWN)/$$level && \
 	  POWER_ODB=build/signoff/$$level/layout/final.odb POWER_OUT=$(POWER_BREAKDOWN)/$$level \
 	    openroad -no_init -no_splash -exit flow/common/power_nets.tcl > $(POWER_BREAKDOWN)/$$level/connectivity.log 2>&1 \
@@ -341,11 +341,11 @@ signoff:
 # or a view they read is newer, because each session extracts the whole top.
 HANDOFF_CORNERS = ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 VIEW_THREADS ?= $(NUM_CORES)
-QUOKKA_VIEWS_DIR = build/quokka_eoc/views
-QUOKKA_VIEW_ODB = build/quokka_eoc/final/quokka_eoc.odb
+QUOKKA_VIEWS_DIR = build/$(QUOKKA_LEVEL)/views
+QUOKKA_VIEW_ODB = build/$(QUOKKA_LEVEL)/final/quokka_eoc.odb
 QUOKKA_VIEW_ENV = VIEW_DESIGN=quokka_eoc VIEW_ODB=$(QUOKKA_VIEW_ODB) VIEW_DIR=$(QUOKKA_VIEWS_DIR) \
   VIEW_SDC=constraints/quokka_eoc/func.sdc
-SRAM_VIEW = build/quokka_eoc/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C
+SRAM_VIEW = build/$(QUOKKA_LEVEL)/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C
 define top_view_corner
 	$(QUOKKA_VIEW_ENV) VIEW_CORNER=$(1) VIEW_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib \
 	  VIEW_MACRO_LIBS="$(2) views/eoc_serializer/eoc_serializer_$(1).lib $(COLGROUP_VIEWS)/colgroup_$(1).lib" \
@@ -366,7 +366,7 @@ $(QUOKKA_VIEW_ODB) $(COLGROUP_VIEWS)/colgroup_tt_025C_1v80.lib:
 
 $(QUOKKA_VIEW_FILES) &: $(QUOKKA_VIEW_INPUTS)
 	@mkdir -p $(QUOKKA_VIEWS_DIR)
-	@echo "views: quokka_eoc at $(HANDOFF_CORNERS), logs in $(QUOKKA_VIEWS_DIR)"
+	@echo "views: $(QUOKKA_LEVEL) at $(HANDOFF_CORNERS), logs in $(QUOKKA_VIEWS_DIR)"
 	$(call top_view_corner,ss_100C_1v60,$(SRAM_VIEW).lib,max,1)
 	$(call top_view_corner,ff_n40C_1v95,$(SRAM_VIEW)_fast.lib,min,0)
 	$(call top_view_corner,tt_025C_1v80,$(SRAM_VIEW).lib,nom,0)
@@ -378,6 +378,6 @@ quokka_eoc-views: $(QUOKKA_VIEW_FILES)
 # make signoff left it, so that the partition's abstract is the one that the top
 # was built and signed off on. The script fails on any file that is missing or
 # differs from what the sign-off runs read.
-HANDOFF = build/handoff
+HANDOFF = build/handoff$(LEVEL_SUFFIX)
 handoff: $(QUOKKA_VIEW_FILES)
-	$(PYTHON_EXE) flow/common/handoff.py $(HANDOFF)
+	$(PYTHON_EXE) flow/common/handoff.py $(HANDOFF)$(if $(LEVEL_SUFFIX), --suffix $(LEVEL_SUFFIX))

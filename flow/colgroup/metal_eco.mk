@@ -39,30 +39,33 @@ colgroup-eco:
 # Argument: the case in tests/cases/eco_CASE.patch. The copy takes the
 # checkout's files as they are, and the released level's files at their usual
 # paths, so that the stage's defaults and the sign-off configuration hold there.
-COLGROUP_ECO_WORK ?= $(CURDIR)/build/colgroup_eco
+# The stage in the copy inherits DEPTH, so it works on the same level.
+COLGROUP_ECO_WORK ?= $(CURDIR)/build/$(COLGROUP_LEVEL)_eco
 COLGROUP_ECO_CHECKS = frozen,equiv,routing,antenna,drc,lvs,slack
+COLGROUP_ECO_LEVEL = build/$(COLGROUP_LEVEL)
 define eco_tree
 	@test -n "$(COLGROUP_ECO_WORK)" && rm -rf $(COLGROUP_ECO_WORK)/$(1)
-	mkdir -p $(COLGROUP_ECO_WORK)/$(1)/tree/build/colgroup/final $(COLGROUP_ECO_WORK)/$(1)/tree/build/colgroup/synth \
-	  $(COLGROUP_ECO_WORK)/$(1)/tree/build/colgroup/results/sky130hd/colgroup/base
+	mkdir -p $(COLGROUP_ECO_WORK)/$(1)/tree/$(COLGROUP_ECO_LEVEL)/final $(COLGROUP_ECO_WORK)/$(1)/tree/$(COLGROUP_ECO_LEVEL)/synth \
+	  $(COLGROUP_ECO_WORK)/$(1)/tree/$(COLGROUP_ECO_LEVEL)/results/sky130hd/colgroup/base
 	git ls-files -z -co --exclude-standard | tar --null -T - -cf - | tar -xf - -C $(COLGROUP_ECO_WORK)/$(1)/tree
 	patch -p1 -d $(COLGROUP_ECO_WORK)/$(1)/tree < tests/cases/eco_$(1).patch
-	cp $(COLGROUP_ECO_START) $(basename $(COLGROUP_ECO_START)).v $(COLGROUP_ECO_WORK)/$(1)/tree/build/colgroup/final/
-	cp $(COLGROUP_ECO_SYNTH) $(COLGROUP_ECO_WORK)/$(1)/tree/build/colgroup/synth/colgroup.v
-	cp $(COLGROUP_ECO_SDC) $(COLGROUP_ECO_WORK)/$(1)/tree/build/colgroup/results/sky130hd/colgroup/base/6_final.sdc
+	cp $(COLGROUP_ECO_START) $(basename $(COLGROUP_ECO_START)).v $(COLGROUP_ECO_WORK)/$(1)/tree/$(COLGROUP_ECO_LEVEL)/final/
+	cp $(COLGROUP_ECO_SYNTH) $(COLGROUP_ECO_WORK)/$(1)/tree/$(COLGROUP_ECO_LEVEL)/synth/colgroup.v
+	cp $(COLGROUP_ECO_SDC) $(COLGROUP_ECO_WORK)/$(1)/tree/$(COLGROUP_ECO_LEVEL)/results/sky130hd/colgroup/base/6_final.sdc
 endef
 define eco_stage
 	$(MAKE) -C $(COLGROUP_ECO_WORK)/$(1)/tree --no-print-directory -f Makefile -f flow/colgroup/metal_eco.mk colgroup-eco \
-	  COLGROUP_VARIANT=eco_$(1) COLGROUP_ECO_START=build/colgroup/final/$(notdir $(COLGROUP_ECO_START)) \
-	  COLGROUP_ECO_SYNTH=build/colgroup/synth/colgroup.v COLGROUP_ECO_SDC=build/colgroup/results/sky130hd/colgroup/base/6_final.sdc
+	  COLGROUP_VARIANT=eco_$(1) COLGROUP_ECO_START=$(COLGROUP_ECO_LEVEL)/final/$(notdir $(COLGROUP_ECO_START)) \
+	  COLGROUP_ECO_SYNTH=$(COLGROUP_ECO_LEVEL)/synth/colgroup.v COLGROUP_ECO_SDC=$(COLGROUP_ECO_LEVEL)/results/sky130hd/colgroup/base/6_final.sdc
 endef
 
 # Rehearse the ECO and sign it off
+COLGROUP_ECO_SIGNOFF = signoff/$(COLGROUP_LEVEL)_eco.toml
 colgroup-eco-rehearsal:
 	$(call eco_tree,rehearsal)
 	$(call eco_stage,rehearsal)
-	cd $(COLGROUP_ECO_WORK)/rehearsal/tree && signoff validate signoff/colgroup_eco.toml
-	cd $(COLGROUP_ECO_WORK)/rehearsal/tree && signoff run signoff/colgroup_eco.toml --only $(COLGROUP_ECO_CHECKS) \
+	cd $(COLGROUP_ECO_WORK)/rehearsal/tree && signoff validate $(COLGROUP_ECO_SIGNOFF)
+	cd $(COLGROUP_ECO_WORK)/rehearsal/tree && signoff run $(COLGROUP_ECO_SIGNOFF) --only $(COLGROUP_ECO_CHECKS) \
 	  -j $(NUM_CORES) --out $(COLGROUP_ECO_WORK)/rehearsal/signoff
 
 # Show that a change beyond the spares fails

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Hand-off folder and manifest
 
+import argparse
 import datetime
 import hashlib
 import json
@@ -10,39 +11,38 @@ import subprocess
 import sys
 from pathlib import Path
 
-LEVELS = ["colgroup", "quokka_eoc"]
+DESIGNS = ["colgroup", "quokka_eoc"]
 MODES = ["func", "ring", "shift"]
 CORNERS = {"ss_100C_1v60": "max", "ff_n40C_1v95": "min", "tt_025C_1v80": "nom"}
-FLAT = Path("build/flat/final")
 FLAT_CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
 FLAT_REPORTS = ["flat.log", "setup.rpt", "hold.rpt", "setup_end.rpt", "hold_end.rpt"]
 SERIALIZER = Path("views/eoc_serializer")
 # Line that the top's flow adds under every input of its partition LEF
 # It is taken out again before the two copies are compared.
 ANTENNA_LINE = "      ANTENNAGATEAREA 0.06 ;\n"
-TOP_PARTITION_LEF = Path("build/quokka_eoc/macros/colgroup.lef")
-TOP_DATABASE = Path("build/quokka_eoc/final/quokka_eoc.odb")
 
 
-def level_files(level):
+# Take a design's files from its level's build folder
+# The hand-off names them by design at every depth.
+def level_files(design, level):
     final = Path("build") / level / "final"
     views = Path("build") / level / "views"
-    constraints = Path("constraints") / level
+    constraints = Path("constraints") / design
     files = [
-        (final / f"{level}.gds", f"{level}/{level}.gds", "GDS of the routed layout"),
-        (views / f"{level}.lef", f"{level}/{level}.lef", "abstract LEF, written from the routed layout"),
-        (final / f"{level}.v", f"{level}/{level}.v", "final netlist, without power pins or physical-only cells"),
+        (final / f"{design}.gds", f"{design}/{design}.gds", "GDS of the routed layout"),
+        (views / f"{design}.lef", f"{design}/{design}.lef", "abstract LEF, written from the routed layout"),
+        (final / f"{design}.v", f"{design}/{design}.v", "final netlist, without power pins or physical-only cells"),
     ]
     for corner in CORNERS:
-        files.append((views / f"{level}_{corner}.lib", f"{level}/{level}_{corner}.lib",
+        files.append((views / f"{design}_{corner}.lib", f"{design}/{design}_{corner}.lib",
                       f"Liberty timing model at {corner}, written in a session with this corner alone"))
     for corner, rules in CORNERS.items():
-        files.append((views / f"{level}_{corner}.spef", f"{level}/{level}_{corner}.spef",
+        files.append((views / f"{design}_{corner}.spef", f"{design}/{design}_{corner}.spef",
                       f"parasitics for {corner}, extracted by OpenRCX with the kit's {rules} rules"))
     for mode in MODES:
-        files.append((constraints / f"{mode}.sdc", f"{level}/constraints/{level}/{mode}.sdc",
+        files.append((constraints / f"{mode}.sdc", f"{design}/constraints/{design}/{mode}.sdc",
                       f"constraints of mode {mode}"))
-    files.append((constraints / "main.sdc", f"{level}/constraints/{level}/main.sdc",
+    files.append((constraints / "main.sdc", f"{design}/constraints/{design}/main.sdc",
                   "clocks, port budgets and exceptions, sourced by func.sdc and ring.sdc"))
     return files
 
@@ -57,11 +57,11 @@ def serializer_files():
     return files
 
 
-def flat_files():
-    files = [FLAT / "summary.txt"]
+def flat_files(flat):
+    files = [flat / "summary.txt"]
     for mode in MODES:
         for corner in FLAT_CORNERS:
-            files += [FLAT / mode / corner / name for name in FLAT_REPORTS]
+            files += [flat / mode / corner / name for name in FLAT_REPORTS]
     return files
 
 
@@ -83,10 +83,15 @@ def git(*arguments):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: flow/common/handoff.py OUT")
-        return 2
-    out = Path(sys.argv[1])
+    parser = argparse.ArgumentParser(description="Hand-off folder and manifest")
+    parser.add_argument("out", type=Path, help="hand-off folder, emptied first")
+    parser.add_argument("--suffix", default="", help="level suffix of the queue depth, _d4 at depth 4")
+    args = parser.parse_args()
+    out = args.out
+    levels = {design: design + args.suffix for design in DESIGNS}
+    flat = Path("build/flat/final" + args.suffix)
+    top_partition_lef = Path("build") / levels["quokka_eoc"] / "macros" / "colgroup.lef"
+    top_database = Path("build") / levels["quokka_eoc"] / "final" / "quokka_eoc.odb"
     failures = []
 
     # Clear the old hand-off
@@ -95,10 +100,10 @@ def main():
         shutil.rmtree(out)
 
     # Gather the inputs
-    files = [item for level in LEVELS for item in level_files(level)] + serializer_files()
-    reports = {level: Path("build/signoff") / level / "report.json" for level in LEVELS}
-    needed = [source for source, _, _ in files] + flat_files() + list(reports.values())
-    needed += [TOP_PARTITION_LEF, TOP_DATABASE]
+    files = [item for design, level in levels.items() for item in level_files(design, level)] + serializer_files()
+    reports = {level: Path("build/signoff") / level / "report.json" for level in levels.values()}
+    needed = [source for source, _, _ in files] + flat_files(flat) + list(reports.values())
+    needed += [top_partition_lef, top_database]
     print(f"handoff: checking {len(needed)} inputs")
     for path in needed:
         if not path.is_file():
@@ -109,7 +114,7 @@ def main():
     # Hash the inputs
     print("handoff: hashing the files")
     hashes = {str(source): digest(source) for source, _, _ in files}
-    hashes[str(TOP_DATABASE)] = digest(TOP_DATABASE)
+    hashes[str(top_database)] = digest(top_database)
 
     # Compare with what each sign-off run read
     # A file outside build must be in this checkout, and every file at hand must
@@ -131,10 +136,10 @@ def main():
     print(f"handoff: compared with the inputs of {len(reports)} sign-off runs")
 
     # Check the partition abstract under the top
-    partition_lef = Path("build/colgroup/views/colgroup.lef")
-    top_copy = TOP_PARTITION_LEF.read_text().replace(ANTENNA_LINE, "")
+    partition_lef = Path("build") / levels["colgroup"] / "views" / "colgroup.lef"
+    top_copy = top_partition_lef.read_text().replace(ANTENNA_LINE, "")
     if top_copy != partition_lef.read_text():
-        failures.append(f"{TOP_PARTITION_LEF} was not made from {partition_lef}: the top was built on another abstract")
+        failures.append(f"{top_partition_lef} was not made from {partition_lef}: the top was built on another abstract")
     if failures:
         return finish(failures)
 
@@ -144,16 +149,16 @@ def main():
         destination = out / target
         destination.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(source, destination)
-    shutil.copytree(FLAT, out / "flat")
+    shutil.copytree(flat, out / "flat")
 
     # Write the manifest
     manifest = out / "MANIFEST.txt"
-    manifest.write_text(manifest_text(files, hashes, runs, read_by))
+    manifest.write_text(manifest_text(files, hashes, runs, read_by, levels, flat))
     print(f"handoff: wrote {manifest}")
     return finish(failures)
 
 
-def manifest_text(files, hashes, runs, read_by):
+def manifest_text(files, hashes, runs, read_by, levels, flat):
     commit = git("rev-parse", "HEAD") or "unknown (not a git checkout)"
     modified = [line for line in git("status", "--porcelain", "--untracked-files=no").splitlines() if line]
     state = f"{len(modified)} tracked file(s) modified" if modified else "no tracked file modified"
@@ -177,27 +182,28 @@ def manifest_text(files, hashes, runs, read_by):
 
     # Note constraints changed after a run
     # Sign-off lists the mode files only, not the main.sdc that they source.
-    for level, (folder, _, _) in runs.items():
-        changed = git("log", "-1", "--format=%h %ct", "--", f"constraints/{level}")
+    for design, level in levels.items():
+        folder = runs[level][0]
+        changed = git("log", "-1", "--format=%h %ct", "--", f"constraints/{design}")
         if changed:
             short, seconds = changed.split()
             report_time = (folder / "report.json").stat().st_mtime
             if int(seconds) > report_time:
                 lines += [
                     "",
-                    f"Note: constraints/{level} changed at commit {short} ({stamp(int(seconds))}), after the",
+                    f"Note: constraints/{design} changed at commit {short} ({stamp(int(seconds))}), after the",
                     f"sign-off run {folder}. The {level} layout and views predate that change.",
                 ]
 
     # List the flat timing run
-    flat_log = (FLAT / "func" / FLAT_CORNERS[0] / "flat.log").read_text().splitlines()
+    flat_log = (flat / "func" / FLAT_CORNERS[0] / "flat.log").read_text().splitlines()
     netlists = next((line for line in flat_log if "final.v" in line), "netlists not stated in flat.log")
     netlists = re.sub(r"^flat: | \(\d+ s\)$", "", netlists)
-    summary = (FLAT / "summary.txt").read_text().splitlines()
+    summary = (flat / "summary.txt").read_text().splitlines()
     table = [line for line in summary[2:] if line.strip()][:7]
     lines += [
         "",
-        f"Flat timing: flat/ is {FLAT} in full, summary of {stamp((FLAT / 'summary.txt').stat().st_mtime)}",
+        f"Flat timing: flat/ is {flat} in full, summary of {stamp((flat / 'summary.txt').stat().st_mtime)}",
         f"({netlists}).",
         "",
     ]

@@ -184,23 +184,28 @@ def main():
     parser.add_argument("level")
     parser.add_argument("signoff_dir", type=Path)
     parser.add_argument("out_dir", type=Path)
-    parser.add_argument("units", type=Path, help="JSON file: per level, the clock port and the unit prefixes")
+    parser.add_argument("units", type=Path, help="JSON file: per design, the clock port and the unit prefixes")
     args = parser.parse_args()
-    try:
-        setting = json.loads(args.units.read_text())[args.level]
-        args.clock = setting["clock"]
-        unit_list = setting["units"]
-    except (OSError, ValueError, KeyError) as error:
-        fail(f"{args.units}: no settings for {args.level} ({error})")
 
     print(f"power breakdown: reading {args.signoff_dir}")
     report_path = args.signoff_dir / "report.json"
     if not report_path.is_file():
         fail(f"{report_path} is missing")
-    figures = json.loads(report_path.read_text()).get("figures", {})
+    report = json.loads(report_path.read_text())
+    figures = report.get("figures", {})
     for key in ("power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw"):
         if key not in figures:
             fail(f"{report_path} has no {key}")
+
+    # Take the units of the run's design, which both depths share
+    design = report.get("top", args.level)
+    try:
+        setting = json.loads(args.units.read_text())[design]
+        args.clock = setting["clock"]
+        unit_list = setting["units"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"{args.units}: no settings for {design} ({error})")
+
     instances = read_instances(args.signoff_dir / "power" / "instances.tsv")
     activity = read_activity(args.signoff_dir / "activity" / "activity.tcl")
     pins, loads, drivers, nets = read_connectivity(args.out_dir / "connectivity.tsv")

@@ -14,7 +14,9 @@ POWER_IDLE_SIGNOFF ?= $(CURDIR)/build/signoff
 POWER_IDLE_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 POWER_IDLE_CELL_MODELS = $(POWER_IDLE_KIT)/verilog/primitives.v $(POWER_IDLE_KIT)/verilog/sky130_fd_sc_hd.v
 POWER_IDLE_CELL_LIBERTY = $(POWER_IDLE_KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-POWER_IDLE_MACRO_LIBERTY = $(addprefix $(POWER_IDLE_SIGNOFF)/quokka_eoc/power/,macro0.lib macro1.lib macro2.lib)
+POWER_IDLE_COLGROUP_SIGNOFF = $(POWER_IDLE_SIGNOFF)/$(COLGROUP_LEVEL)
+POWER_IDLE_TOP_SIGNOFF = $(POWER_IDLE_SIGNOFF)/$(QUOKKA_LEVEL)
+POWER_IDLE_MACRO_LIBERTY = $(addprefix $(POWER_IDLE_TOP_SIGNOFF)/power/,macro0.lib macro1.lib macro2.lib)
 
 # Settings
 POWER_IDLE_DIR = $(CURDIR)/build/power/idle
@@ -22,7 +24,9 @@ POWER_IDLE_CYCLES ?= 2400
 POWER_IDLE_LEAST_ANNOTATED ?= 95
 POWER_IDLE_TOLERANCE ?= 2
 POWER_IDLE_SCRIPTS = flow/common/power_idle.tcl flow/common/power_idle.py flow/common/power_idle.mk
-POWER_IDLE_SIMULATE = iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
+# Define the queue depth for the derivative only, because the testbenches
+# default to depth 2.
+POWER_IDLE_SIMULATE = iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1$(if $(LEVEL_SUFFIX), -DQUEUE_DEPTH=$(QUEUE_DEPTH))
 
 # Run one step into its log
 # Arguments: what the step does, log file, command.
@@ -34,9 +38,9 @@ define power_idle_step
 endef
 
 # Partition
-POWER_IDLE_COLGROUP = $(POWER_IDLE_DIR)/colgroup
+POWER_IDLE_COLGROUP = $(POWER_IDLE_DIR)/$(COLGROUP_LEVEL)
 POWER_IDLE_COLGROUP_INPUTS = $(POWER_IDLE_COLGROUP_FINAL)/colgroup.v $(POWER_IDLE_COLGROUP_FINAL)/colgroup.odb \
-  $(POWER_IDLE_SIGNOFF)/colgroup/parasitics/tt_025C_1v80.spef $(POWER_IDLE_SIGNOFF)/colgroup/report.json \
+  $(POWER_IDLE_COLGROUP_SIGNOFF)/parasitics/tt_025C_1v80.spef $(POWER_IDLE_COLGROUP_SIGNOFF)/report.json \
   $(POWER_IDLE_CELL_MODELS) $(POWER_IDLE_CELL_LIBERTY) tests/power/idle_colgroup_tb.sv $(POWER_IDLE_SCRIPTS)
 
 $(POWER_IDLE_COLGROUP)/summary.json: $(POWER_IDLE_COLGROUP_INPUTS)
@@ -50,12 +54,12 @@ $(POWER_IDLE_COLGROUP)/summary.json: $(POWER_IDLE_COLGROUP_INPUTS)
 	$(PYTHON_EXE) flow/common/power_idle.py simulation colgroup $(POWER_IDLE_COLGROUP)/simulation.log $(POWER_IDLE_COLGROUP)/idle.vcd
 	$(call power_idle_step,finding the partition's power,$(POWER_IDLE_COLGROUP)/power.log,\
 	  POWER_DESIGN=colgroup POWER_ODB=$(POWER_IDLE_COLGROUP_FINAL)/colgroup.odb \
-	  POWER_SPEF=$(POWER_IDLE_SIGNOFF)/colgroup/parasitics/tt_025C_1v80.spef POWER_LIBERTY="$(POWER_IDLE_CELL_LIBERTY)" \
+	  POWER_SPEF=$(POWER_IDLE_COLGROUP_SIGNOFF)/parasitics/tt_025C_1v80.spef POWER_LIBERTY="$(POWER_IDLE_CELL_LIBERTY)" \
 	  POWER_VCD=$(POWER_IDLE_COLGROUP)/idle.vcd POWER_SCOPES=idle_colgroup_tb/dut POWER_JSON=$(POWER_IDLE_COLGROUP)/power.json \
 	  POWER_MIN_ANNOTATED=$(POWER_IDLE_LEAST_ANNOTATED) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/common/power_idle.tcl)
 	$(PYTHON_EXE) flow/common/power_idle.py colgroup --power $(POWER_IDLE_COLGROUP)/power.json --scope idle_colgroup_tb/dut \
-	  --odb $(POWER_IDLE_COLGROUP_FINAL)/colgroup.odb --signoff $(POWER_IDLE_SIGNOFF)/colgroup/report.json \
+	  --odb $(POWER_IDLE_COLGROUP_FINAL)/colgroup.odb --signoff $(POWER_IDLE_COLGROUP_SIGNOFF)/report.json \
 	  --least-annotated $(POWER_IDLE_LEAST_ANNOTATED) --out $(POWER_IDLE_COLGROUP)
 
 colgroup-power-idle: $(POWER_IDLE_COLGROUP)/summary.json
@@ -68,11 +72,11 @@ colgroup-power-idle: $(POWER_IDLE_COLGROUP)/summary.json
 # register that the fill leaves enabled would otherwise hold X through the
 # stretch.
 # The partitions are checked a second time with the top's own activity.
-POWER_IDLE_TOP = $(POWER_IDLE_DIR)/quokka_eoc
+POWER_IDLE_TOP = $(POWER_IDLE_DIR)/$(QUOKKA_LEVEL)
 POWER_IDLE_TOP_SCOPE = idle_quokka_eoc_tb/dut
 POWER_IDLE_TOP_INPUTS = $(POWER_IDLE_QUOKKA_FINAL)/quokka_eoc.v $(POWER_IDLE_QUOKKA_FINAL)/quokka_eoc.odb \
-  $(POWER_IDLE_SIGNOFF)/quokka_eoc/parasitics/tt_025C_1v80.spef $(POWER_IDLE_SIGNOFF)/quokka_eoc/report.json \
-  $(POWER_IDLE_MACRO_LIBERTY) signoff/quokka_eoc.limits.toml tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
+  $(POWER_IDLE_TOP_SIGNOFF)/parasitics/tt_025C_1v80.spef $(POWER_IDLE_TOP_SIGNOFF)/report.json \
+  $(POWER_IDLE_MACRO_LIBERTY) signoff/$(QUOKKA_LEVEL).limits.toml tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
   tb/bench_probe_pkg.sv views/eoc_serializer/eoc_serializer_model.sv tests/power/idle_quokka_eoc_tb.sv \
   tests/power/sram_power_up.svh \
   $(POWER_IDLE_COLGROUP)/summary.json $(POWER_IDLE_COLGROUP_INPUTS)
@@ -96,21 +100,21 @@ $(POWER_IDLE_TOP)/summary.json: $(POWER_IDLE_TOP_INPUTS)
 	$(PYTHON_EXE) flow/common/power_idle.py simulation quokka_eoc $(POWER_IDLE_TOP)/simulation.log $(POWER_IDLE_TOP)/idle.vcd
 	$(call power_idle_step,finding the top's power,$(POWER_IDLE_TOP)/power.log,\
 	  POWER_DESIGN=quokka_eoc POWER_ODB=$(POWER_IDLE_QUOKKA_FINAL)/quokka_eoc.odb \
-	  POWER_SPEF=$(POWER_IDLE_SIGNOFF)/quokka_eoc/parasitics/tt_025C_1v80.spef \
+	  POWER_SPEF=$(POWER_IDLE_TOP_SIGNOFF)/parasitics/tt_025C_1v80.spef \
 	  POWER_LIBERTY="$(POWER_IDLE_CELL_LIBERTY) $(POWER_IDLE_MACRO_LIBERTY)" \
 	  POWER_VCD=$(POWER_IDLE_TOP)/idle.vcd POWER_SCOPES=$(POWER_IDLE_TOP_SCOPE) POWER_JSON=$(POWER_IDLE_TOP)/power.json \
 	  POWER_MIN_ANNOTATED=$(POWER_IDLE_LEAST_ANNOTATED) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/common/power_idle.tcl)
 	$(call power_idle_step,finding the partitions' power with the top's activity,$(POWER_IDLE_TOP)/partitions.log,\
 	  POWER_DESIGN=colgroup POWER_ODB=$(POWER_IDLE_COLGROUP_FINAL)/colgroup.odb \
-	  POWER_SPEF=$(POWER_IDLE_SIGNOFF)/colgroup/parasitics/tt_025C_1v80.spef POWER_LIBERTY="$(POWER_IDLE_CELL_LIBERTY)" \
+	  POWER_SPEF=$(POWER_IDLE_COLGROUP_SIGNOFF)/parasitics/tt_025C_1v80.spef POWER_LIBERTY="$(POWER_IDLE_CELL_LIBERTY)" \
 	  POWER_VCD=$(POWER_IDLE_TOP)/idle.vcd POWER_SCOPES="$(foreach index,0 1 2 3,$(POWER_IDLE_TOP_SCOPE)/u_colgroup_$(index))" \
 	  POWER_JSON=$(POWER_IDLE_TOP)/partitions.json POWER_MIN_ANNOTATED=$(POWER_IDLE_LEAST_ANNOTATED) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/common/power_idle.tcl)
 	$(PYTHON_EXE) flow/common/power_idle.py quokka_eoc --power $(POWER_IDLE_TOP)/power.json --scope $(POWER_IDLE_TOP_SCOPE) \
-	  --odb $(POWER_IDLE_QUOKKA_FINAL)/quokka_eoc.odb --signoff $(POWER_IDLE_SIGNOFF)/quokka_eoc/report.json \
+	  --odb $(POWER_IDLE_QUOKKA_FINAL)/quokka_eoc.odb --signoff $(POWER_IDLE_TOP_SIGNOFF)/report.json \
 	  --cross $(POWER_IDLE_TOP)/partitions.json --partition $(POWER_IDLE_COLGROUP)/summary.json \
-	  --limits signoff/quokka_eoc.limits.toml --tolerance $(POWER_IDLE_TOLERANCE) \
+	  --limits signoff/$(QUOKKA_LEVEL).limits.toml --tolerance $(POWER_IDLE_TOLERANCE) \
 	  --least-annotated $(POWER_IDLE_LEAST_ANNOTATED) --out $(POWER_IDLE_TOP)
 
 quokka_eoc-power-idle: $(POWER_IDLE_TOP)/summary.json

@@ -201,8 +201,9 @@ def signoff_figures(path, design, odb):
         return None
 
     # The parasitics come from this sign-off run, so it must have read the same
-    # database. A copy elsewhere is compared with the level's final database.
-    released = f"build/{design}/final/{design}.odb"
+    # database. A copy elsewhere is compared with the level's final database,
+    # which is in the build folder named after the run (colgroup_d4 at depth 4).
+    released = f"build/{report.get('name', design)}/final/{design}.odb"
     recorded = report.get("inputs", {}).get(released)
     if check(recorded is not None, f"the sign-off run lists {released} among its inputs"):
         check(recorded == digest(odb), f"{relative(odb)} is the database that the sign-off run read (sha256 {recorded[:12]})")

@@ -2,6 +2,11 @@
 
 `timescale 1ns / 100fs
 
+// Take the queue depth from the level's design file
+`ifndef QUEUE_DEPTH
+`define QUEUE_DEPTH 2
+`endif
+
 module idle_colgroup_tb;
 
   localparam real    CLK_PERIOD = 12.475;
@@ -13,6 +18,7 @@ module idle_colgroup_tb;
   localparam integer FILL_CYCLES = 2500;
   localparam integer LOCK_CYCLE = 40;
   localparam integer SETTLE_CYCLES = 400;
+  localparam integer SCAN_CHAINS = (`QUEUE_DEPTH > 2) ? 3 : 2;
 
   logic [575:0] col_data;
   logic [11:0]  col_valid;
@@ -32,8 +38,8 @@ module idle_colgroup_tb;
   wire          ring_out;
   logic         test_mode;
   logic         scan_en;
-  logic [1:0]   scan_in;
-  wire  [1:0]   scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire  [SCAN_CHAINS-1:0] scan_out;
 
   colgroup dut (
     .col_data(col_data),
@@ -169,6 +175,15 @@ module idle_colgroup_tb;
     end
     if (!$value$plusargs("idle_cycles=%d", idle_cycles)) begin
       idle_cycles = 2400;
+    end
+
+    // Check the scan ports against the netlist
+    // Icarus only warns on a port of another width and pads it with zeros, which
+    // would leave a chain without random contents.
+    if ($bits(dut.scan_in) != SCAN_CHAINS) begin
+      $display("idle_colgroup: FAIL the netlist has %0d scan chains, the testbench %0d (QUEUE_DEPTH %0d)",
+               $bits(dut.scan_in), SCAN_CHAINS, `QUEUE_DEPTH);
+      $finish;
     end
 
     // Fill every register through the scan chains

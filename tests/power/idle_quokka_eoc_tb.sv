@@ -2,6 +2,11 @@
 
 `timescale 1ns / 100fs
 
+// Take the queue depth from the level's design file
+`ifndef QUEUE_DEPTH
+`define QUEUE_DEPTH 2
+`endif
+
 module idle_quokka_eoc_tb;
 
   localparam real    CLK_PERIOD = 12.475;
@@ -14,6 +19,8 @@ module idle_quokka_eoc_tb;
   localparam integer SETTLE_CYCLES = 400;
   localparam logic [63:0] IDLE_FRAME = 64'h3C3C_3C3C_3C3C_3C3C;
   localparam logic [63:0] SYNC_FRAME = 64'hA5A3_A5A2_A5A1_A5A0;
+  localparam integer PARTITION_CHAINS = (`QUEUE_DEPTH > 2) ? 3 : 2;
+  localparam integer SCAN_CHAINS = 4 * PARTITION_CHAINS + 2;
 
   logic [2303:0] col_data;
   logic [47:0]   col_valid;
@@ -30,8 +37,8 @@ module idle_quokka_eoc_tb;
   logic          test_clk;
   logic          test_mode;
   logic          scan_en;
-  logic [9:0]    scan_in;
-  wire  [9:0]    scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire  [SCAN_CHAINS-1:0] scan_out;
   logic          ref_clk;
   wire  [3:0]    link_p;
   wire  [3:0]    link_n;
@@ -156,6 +163,15 @@ module idle_quokka_eoc_tb;
     end
     if (!$value$plusargs("idle_cycles=%d", idle_cycles)) begin
       idle_cycles = 2400;
+    end
+
+    // Check the scan ports against the netlist
+    // Icarus only warns on a port of another width and pads it with zeros, which
+    // would leave a chain without random contents.
+    if ($bits(dut.scan_in) != SCAN_CHAINS) begin
+      $display("idle_quokka_eoc: FAIL the netlist has %0d scan chains, the testbench %0d (QUEUE_DEPTH %0d)",
+               $bits(dut.scan_in), SCAN_CHAINS, `QUEUE_DEPTH);
+      $finish;
     end
 
     // Fill every register through the scan chains
