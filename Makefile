@@ -272,9 +272,10 @@ four-state-check:
 	checks/four_state.sh --top $(QUOKKA_NETLIST) --colgroup $(COLGROUP_NETLIST) --depth $(QUEUE_DEPTH)
 
 # Time both levels flat
-# The netlists and parasitics are the sign-off runs' own.
+# The netlists and parasitics are the sign-off runs' own, and the SRAM view is
+# the level's own copy.
 flat-timing:
-	$(PYTHON_EXE) checks/flat_timing.py build/signoff/$(QUOKKA_LEVEL)/layout/final.v build/signoff/$(COLGROUP_LEVEL)/layout/final.v \
+	FLAT_SRAM_LIB=$(CURDIR)/$(SRAM_VIEW).lib $(PYTHON_EXE) checks/flat_timing.py build/signoff/$(QUOKKA_LEVEL)/layout/final.v build/signoff/$(COLGROUP_LEVEL)/layout/final.v \
 	  build/signoff/$(QUOKKA_LEVEL)/parasitics build/signoff/$(COLGROUP_LEVEL)/parasitics build/flat/final$(LEVEL_SUFFIX) --threads $(NUM_CORES)
 
 # Add both levels' IR drop
