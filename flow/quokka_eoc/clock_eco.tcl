@@ -405,6 +405,38 @@ detailed_route -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -output_maze $::e
 # the reference clock and link pins to the serializer.
 source $::env(PROJECT_ROOT)/flow/quokka_eoc/route_post_detail.tcl
 
+# Route the nets of any violation left again
+# Depth-4 top run 4's route ended with a met5 short between two untouched merge
+# nets beside the new wires over the serializer's keep-out, which 20 iterations
+# did not clear. Their wires are destroyed and routed again, at most three
+# times, and the stage fails on any violation left.
+set drc_report $::env(ECO_REPORTS)/5_route_drc.rpt
+for {set round 1} {1} {incr round} {
+  set report [open $drc_report]
+  set text [read $report]
+  close $report
+  set count [regexp -all -line {^violation type:} $text]
+  if {$count == 0} {
+    break
+  }
+  set names [lsort -unique [regexp -all -inline -line {net:\S+} $text]]
+  if {$round > 3 || [llength $names] == 0} {
+    error "clock eco: $count routing violations left, on [join $names]"
+  }
+  puts "clock eco: $count routing violations, [llength $names] nets routed again"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -output_maze $::env(ECO_REPORTS)/eco_maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  source $::env(PROJECT_ROOT)/flow/quokka_eoc/route_post_detail.tcl
+}
+
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
 connect_supplies
