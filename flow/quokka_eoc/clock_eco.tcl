@@ -310,6 +310,38 @@ foreach edit $edits {
         error "clock eco: net $name has no driving cell"
       }
       lassign [span_middle $net $driver] x y span
+
+      # Size up a buffer whose net has nowhere to split
+      # A middle that stays over a macro or a hard blockage puts the new buffer
+      # beside it, where its wires crowded met5 over the serializer's keep-out
+      # into a short that rerouting did not clear (depth-4 top run 5). A buffer
+      # that drives such a net becomes a buf_12 in place.
+      set macros {}
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+          lappend macros [$inst getBBox]
+        }
+      }
+      foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+          lappend macros [$blockage getBBox]
+        }
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set driver_inst [$driver getInst]
+      if {![placeable $block $macros [expr {$x * $dbu}] [expr {$y * $dbu}]] \
+        && [regexp {^sky130_fd_sc_hd__buf_[1-8]$} [[$driver_inst getMaster] getName]]} {
+        $driver_inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_12]
+        $driver_inst setPlacementStatus PLACED
+        lappend unlocked $driver_inst
+        foreach iterm [$driver_inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+        puts [format "clock eco: %s has no free point to split, its driver %s sized up to buf_12" $name [$driver_inst getName]]
+        continue
+      }
       set buffer [sta::sta_to_db_inst [insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
         -buffer_name eco_split -net_name eco_split_net]]
       foreach iterm [$buffer getITerms] {
