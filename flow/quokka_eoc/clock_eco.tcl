@@ -440,9 +440,13 @@ source $::env(PROJECT_ROOT)/flow/quokka_eoc/route_post_detail.tcl
 # Route the nets of any violation left again
 # Depth-4 top run 4's route ended with a met5 short between two untouched merge
 # nets beside the new wires over the serializer's keep-out, which 20 iterations
-# did not clear. Their wires are destroyed and routed again, at most three
-# times, and the stage fails on any violation left.
+# did not clear, and routing those two nets again left it (runs 5 and 6). The
+# first round routes the violation's nets again, and later rounds every net
+# whose pins span a point within 20 um of a violation, so that the crossing
+# nets are routed together. The stage fails on any violation left after three
+# rounds.
 set drc_report $::env(ECO_REPORTS)/5_route_drc.rpt
+set dbu [$block getDbUnitsPerMicron]
 for {set round 1} {1} {incr round} {
   set report [open $drc_report]
   set text [read $report]
@@ -455,10 +459,45 @@ for {set round 1} {1} {incr round} {
   if {$round > 3 || [llength $names] == 0} {
     error "clock eco: $count routing violations left, on [join $names]"
   }
-  puts "clock eco: $count routing violations, [llength $names] nets routed again"
-  global_route -start_incremental
+  set rerouted {}
   foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
+    lappend rerouted [$block findNet [string range $name 4 end]]
+  }
+  if {$round > 1} {
+    set points {}
+    foreach {- x_min y_min x_max y_max} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+      lappend points [expr {($x_min + $x_max) / 2.0 * $dbu}] [expr {($y_min + $y_max) / 2.0 * $dbu}]
+    }
+    set reach [expr {20 * $dbu}]
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[llength $xs] < 2} {
+        continue
+      }
+      set xs [lsort -real $xs]
+      set ys [lsort -real $ys]
+      foreach {x y} $points {
+        if {$x >= [lindex $xs 0] - $reach && $x <= [lindex $xs end] + $reach
+          && $y >= [lindex $ys 0] - $reach && $y <= [lindex $ys end] + $reach} {
+          lappend rerouted $net
+          break
+        }
+      }
+    }
+  }
+  set rerouted [lsort -unique $rerouted]
+  puts "clock eco: $count routing violations, [llength $rerouted] nets routed again in round $round"
+  global_route -start_incremental
+  foreach net $rerouted {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
