@@ -444,10 +444,11 @@ source $::env(PROJECT_ROOT)/flow/quokka_eoc/route_post_detail.tcl
 # first round routes the violation's nets again, and later rounds every net
 # whose pins span a point within 20 um of a violation, so that the crossing
 # nets are routed together. The stage fails on any violation left after three
-# rounds.
+# rounds. The count is not named round, because the antenna rounds sourced in
+# the loop set that variable.
 set drc_report $::env(ECO_REPORTS)/5_route_drc.rpt
 set dbu [$block getDbUnitsPerMicron]
-for {set round 1} {1} {incr round} {
+for {set reroute 1} {1} {incr reroute} {
   set report [open $drc_report]
   set text [read $report]
   close $report
@@ -456,14 +457,14 @@ for {set round 1} {1} {incr round} {
     break
   }
   set names [lsort -unique [regexp -all -inline -line {net:\S+} $text]]
-  if {$round > 3 || [llength $names] == 0} {
+  if {$reroute > 3 || [llength $names] == 0} {
     error "clock eco: $count routing violations left, on [join $names]"
   }
   set rerouted {}
   foreach name $names {
     lappend rerouted [$block findNet [string range $name 4 end]]
   }
-  if {$round > 1} {
+  if {$reroute > 1} {
     set points {}
     foreach {- x_min y_min x_max y_max} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
       lappend points [expr {($x_min + $x_max) / 2.0 * $dbu}] [expr {($y_min + $y_max) / 2.0 * $dbu}]
@@ -495,7 +496,7 @@ for {set round 1} {1} {incr round} {
     }
   }
   set rerouted [lsort -unique $rerouted]
-  puts "clock eco: $count routing violations, [llength $rerouted] nets routed again in round $round"
+  puts "clock eco: $count routing violations, [llength $rerouted] nets routed again in round $reroute"
   global_route -start_incremental
   foreach net $rerouted {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
