@@ -622,3 +622,53 @@ last column gives the tool's lines, the cause and the fix.
      - 0
      - 330,753
      - ``quokka_eoc_d4/first_pass.rst``
+   * - colgroup
+     - rebuild at ``e2f54a1`` (flow changes of the depth-4 rebuild, on release 1.3's build folder)
+     - GDS and views, byte-identical netlist and views to partition run 10; full ``signoff run`` PASS with release 1.3's figures
+     - +0.400 (ss)
+     - 0
+     - +0.033 (ff)
+     - 0
+     - 0
+     - 214,467
+     - ``quokka_eoc_d4/rebuild.rst``
+   * - quokka_eoc
+     - rebuild at ``e2f54a1``, clock ECO again at ``5ac3e05``, ``af81082`` and ``7122b79``
+     - GDS, final netlist identical to top run 35 after each; full ``signoff run`` PASS with release 1.3's figures (``e2f54a1``)
+     - +0.174 (ss)
+     - 0
+     - +0.112 (ff)
+     - 0
+     - 0
+     - 330,488
+     - ``quokka_eoc_d4/rebuild.rst``
+   * - colgroup_d4
+     - 3 (``e2f54a1``, fresh clone, empty build folder)
+     - GDS and views, byte-identical to run 2; full ``signoff run --record`` (PASS, the same 18 figures)
+     - +0.234 (ss)
+     - 0
+     - +0.028 (ff)
+     - 0
+     - 0
+     - 319,415
+     - ``quokka_eoc_d4/rebuild.rst``
+   * - quokka_eoc_d4
+     - 4 (``e2f54a1`` on partition run 3, no dummy clock loads)
+     - GDS; full ``signoff run`` stopped after ``routing`` and ``lvs`` failed on a met5 short left by the clock ECO (``macros`` passed but for its stale pending row)
+     -
+     -
+     -
+     - 0
+     - 1 short
+     -
+     - ``quokka_eoc_d4/rebuild.rst``
+   * - quokka_eoc_d4
+     - 5 to 7 (run 4's antenna database, clock ECO at ``5ac3e05``, ``af81082``, ``7122b79``)
+     - clock ECO; the same short after every reroute, the stage stops on it
+     -
+     -
+     -
+     -
+     - 1 short
+     -
+     - ``quokka_eoc_d4/rebuild.rst``

@@ -544,6 +544,96 @@ there, 8.86 mW is internal power of clock edges, which the per-instance
 figures of the hand-run step on the failed dump put on the hit buffers' free
 write ports; 0.11 mW is leakage.
 
+Depth 4
+-------
+
+``make power-breakdown DEPTH=4``, ``make colgroup-power-idle DEPTH=4`` and
+``make quokka_eoc-power-idle DEPTH=4`` ran on partition run 2 and top run 3,
+the runs of the depth-4 first pass. Partition run 3, which make rebuilds from
+an empty build, is byte-identical to run 2, and its own idle run gave the same
+4.364 mW. The top's figures are those of run 3, which keeps run 1's routed
+database (``runs/quokka_eoc_d4/first_pass.rst``). No top that make rebuilds
+has signed off yet, so they stand for that run only.
+
+.. list-table:: Workload power by level and group, depth 2 (release 1.3) and depth 4, tt_025C_1v80 (mW)
+   :header-rows: 1
+
+   * - Part
+     - Depth 2
+     - Depth 4
+     - Change
+   * - Partition: clock network
+     - 2.745
+     - 3.455
+     - +0.710
+   * - Partition: sequential
+     - 2.318
+     - 2.666
+     - +0.348
+   * - Partition: combinational
+     - 4.433
+     - 4.425
+     - -0.008
+   * - Partition total
+     - 9.495
+     - 10.546
+     - +1.051
+   * - Four partitions
+     - 37.98
+     - 42.18
+     - +4.20
+   * - Top: clock network, sequential, combinational
+     - 8.644, 6.415, 10.131
+     - 8.908, 6.674, 9.945
+     - +0.264, +0.259, -0.186
+   * - SRAMs and serializer, instance table
+     - 14.295
+     - 14.557
+     - +0.262
+   * - Strip
+     - 113.47
+     - 118.27
+     - +4.80
+
+The partitions carry 4.20 mW of the 4.80 mW rise. In each partition the clock
+network takes 0.710 mW of its 1.051 mW: 447 more clock cells (1,314 against
+867) drive 2,400 more registers, 2,328 of them in the two added queue slots of
+each column. The arbiter, which ranks 60 candidates in place of 36, takes
+0.332 mW more (1.425 against 1.093), most of it in its 72 added column-key
+registers, which load in every cycle as at depth 2. The queues themselves take
+0.106 mW more (0.947 against 0.841), because their slot registers are gated:
+the 4,668 queue registers take 0.018 clock edges a cycle against 0.025 at
+depth 2. ``make colgroup-queue-gating DEPTH=4`` shows that every slot register
+(1,152 a slot) sits behind one of 12 gates of its own slot, none shared, so an
+unwritten slot takes no clock edge. The word sender draws 0.101 mW less.
+Registers behind a clock gate rise from 92.2% to 93.5% of the partition's.
+
+At the top, run 3's clock network has 17 more cells and 0.264 mW more, part of
+it the buf_4 that run 1's antenna stage put into ``clknet_3_4_0_clk``. The
+SRAMs' instance-table power rises by 0.262 mW and the top's registers' by
+0.259 mW, which were not traced further. In the partitions, which carry the
+rise, no part was found that the added registers do not explain.
+
+.. list-table:: Idle power (clocks running, no hits or triggers), tt_025C_1v80 (mW)
+   :header-rows: 1
+
+   * - Part
+     - Depth 2 (release 1.3)
+     - Depth 4
+   * - Partition: clock network, sequential, combinational
+     - 1.950, 1.167, 0.113
+     - 2.680, 1.498, 0.186
+   * - Partition total
+     - 3.230
+     - 4.364
+   * - Strip
+     - 70.72
+     - 75.52 (top run 3)
+
+The depth-4 top's idle run counted 132 signals that stay unknown through the
+stretch, none of which moves to or from X, and with the top's own activity the
+four partitions came within 2% of the partition's own figure.
+
 Causes ranked by measured power
 -------------------------------
 

@@ -242,20 +242,42 @@ Flat timing
 The ring mode gives the func figures. The main-clock insertion, 5.466 ns at a
 lane-framer register, is within the 5.5 ns limit but over the project's
 5.2 ns aim, against 5.012 ns at depth 2. The partitions' own flops reach 4.838
-ns (4.751 ns at depth 2). The top's tree was not changed for the taller die,
-and its latest flop moved 0.45 ns later, which was not traced further here.
+ns (4.751 ns at depth 2). The top's tree was not changed for the taller die.
+Its latest flop moved 0.45 ns later, through a buf_4 that the antenna stage
+put into a clock net and a dummy load 890 um from its driver, both traced in
+``rebuild.rst`` (Insertion).
 
 Across the boundaries, the column inputs' earliest arrival is -0.289 ns
 (budget -0.5 ns), the bunch inputs' -0.444 ns (-0.6 ns), and the word
 outputs' latest 5.252 ns (6.6 ns). ``make ir-total DEPTH=4`` adds the
 levels' drops: VPWR 0.753% of the 3% limit, IR TOTAL PASS.
 
-Not run at depth 4
-------------------
+Later runs on run 3
+-------------------
 
-The idle power targets, the power breakdown, the SRAM read margin, the
-metal-only ECO rehearsal, ``make handoff`` and ``make signoff DEPTH=4`` were
-not run at depth 4 in this pass.
+Once the targets took ``DEPTH=4``, they were run on partition run 2 and top
+run 3. The power figures are in ``runs/power.rst`` (Depth 4). The metal-only
+ECO rehearsal passed its seven checks and the unmappable change failed as
+expected, which partition run 3 repeated. The SRAM read margin at the 1.10
+derate and the multiplier at zero slack::
+
+   sram margin: derate 1.10, worst read slack 1.9036 ns
+   sram margin: zero slack at derate 5.61, u_hit_buffer_3/u_sram/u_macro/dout1[26] to u_hit_buffer_3/read_data[26]_reg/D
+
+Depth 2 gives +4.987 ns and 13.82. The other five SRAMs keep 5.1 to 5.7 ns at
+depth 4. The two worst bits of ``u_hit_buffer_3`` (``dout1[26]`` at 1.904 ns
+and ``dout1[23]`` at 2.152 ns) pass through repair buffers (``wire10591`` and
+``wire10592``, clkbuf_2) with 86 to 92 um of output wire, where their
+neighbours run about 10 um straight to the capture register.
+
+``make handoff DEPTH=4`` wrote the top's three views and then failed, as it
+must on this run: the top was routed on partition run 1's abstract, and the
+testbench had changed since both sign-off runs read it::
+
+   FAIL  build/quokka_eoc_d4/macros/colgroup.lef was not made from build/colgroup_d4/views/colgroup.lef: the top was built on another abstract
+   HANDOFF FAIL: 3 failed
+
+``make signoff DEPTH=4`` was not run in this pass.
 
 The clock ECO's second pass on run 3 (``make quokka_eoc-eco-again DEPTH=4 -o
 quokka_eoc-antenna``) made 0 edits, so the two net splits left no net over a

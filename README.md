@@ -25,7 +25,12 @@ synthesized netlists that differ only in the line numbers of their `src`
 attributes. The clock ECO's net splitting, added later in `3dc63f8`, finds
 no net to split on release 1.3's routed top (func and shift, three corners),
 and the antenna stage, whose split point moved into a shared procedure in
-`822e859`, splits release 1.3's partition net at the same point.
+`822e859`, splits release 1.3's partition net at the same point. The later
+changes to the ECO stages (`e2f54a1` to `7122b79`) keep it too: depth 2 built
+again on them gave a partition netlist and views identical to release 1.3's
+and, after each change to the clock ECO, a top netlist identical to top run
+35, and both levels' `signoff run` passed with release 1.3's figures (SIGNOFF
+PASS, 29 and 31 checks; `runs/quokka_eoc_d4/rebuild.rst`, Depth 2).
 
 Release 1.3 lowers the strip's power at the sign-off workload from 130.3 mW to
 113.5 mW (aim 117 mW) and keeps the testbench, cycle counts, ports, outlines,
@@ -69,47 +74,52 @@ The same strip at `QUEUE_DEPTH` 4 is built from the same commit as the levels
 for a matrix whose columns must hold more records while they wait. Its function,
 words and cycle counts are those of depth 2. The least closing delay rises to
 112 BX, and each partition has a third scan chain, so the top has 14 scan ports
-(Specification, Depth-4 derivative). It is not released. Its first
-full pass is recorded in `runs/colgroup_d4/first_pass.rst` and
-`runs/quokka_eoc_d4/first_pass.rst`, and its figures come from commit
-`3dc63f8`, partition run 2 and top run 3.
+(Specification, Depth-4 derivative). It is not released. Its first full pass
+is recorded in `runs/colgroup_d4/first_pass.rst` and
+`runs/quokka_eoc_d4/first_pass.rst`, and its rebuild from an empty build
+folder in `runs/quokka_eoc_d4/rebuild.rst`.
+
+In a fresh clone of `e2f54a1` with an empty build folder, `make colgroup-views
+DEPTH=4` gave partition run 3, byte-identical to partition run 2 in its final
+netlist and views, and its `signoff run --record` passed with the same 18
+recorded figures. `make quokka_eoc-final DEPTH=4` then took the top through
+every stage on those views (top run 4): the antenna stage that stopped run 2
+now passes, and sign-off's `macros` check passes on the abstract that the top
+was routed on. The top is not signed off, because its clock ECO leaves a met5
+short between two merge-unit nets over the serializer's keep-out, which three
+versions of the ECO's reroute (runs 5 to 7) did not clear. The partition's
+figures below come from partition run 3, the top's from the runs named.
 
 | Target at depth 4 | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Least closing delay, read back | 112 BX; 106 configured reads 112 | 112, and no late record at 112 with 8 BX of delivery | testbench `least_c` at depth 4 | met |
 | Throughput and latency | 4.0 cycles per record, 12 cycles | 4.000, 11 | testbench `workload`, `latency` | met |
+| Backlog of a second workload seed | 90 bunches | 84, but a late flag in the first event (a start-up bunch with 16 records in one partition, above the specification's 13) | testbench `workload_seed2` | miss, listed in `tb/README.rst` |
 | Partition cells, the specification's estimate | about 24,500 (ceiling 49,000) | 22,985, buffers and ties aside (24,511 synthesized) | partition sign-off, `size` | met |
-| Outline | 50% partition, 45% top starting utilization, channels 20 um | 128 rows (1565.38 x 353.6 um) at 0.499; die 6340 x 1066.24 um (390 rows) at 0.450; channels 19.32 to 19.78 um | floorplan generators, `make colgroup-checks DEPTH=4`, `make quokka_eoc-checks DEPTH=4` | met |
+| Outline | partition 1565.38 x 353.6 um, die 6340 x 1066.24 um, one row of allowance each | partition 128 rows, 553,518 um2 (aspect 4.43:1); die 390 rows, 6,759,962 um2 (aspect 5.95:1, against 6.70:1 at depth 2) | both sign-off runs, `goals`; floorplan checks | met |
 | Arbiter, both ranking stages in one cycle | no exception | +1.501 ns (column keys) and +1.154 ns (grants), placed, ss | partition run 1 placement | met |
-| Setup, func and ring, ss, extracted | 0 ns | partition +0.234 ns, top +0.396 ns | both sign-off runs | met |
-| Hold, every corner, extracted | 0 ns | partition +0.028 ns, top +0.056 ns (ff) | both sign-off runs | met |
-| Flat timing, every mode | 0 ns | setup +0.378 ns (ss), hold +0.056 ns (ff) | `make flat-timing DEPTH=4` | met |
-| Main-clock insertion, flat | 5.5 ns (aim 5.2 ns) | 5.466 ns at a lane-framer register | `make flat-timing DEPTH=4` | met, aim missed |
-| Scan shift through all 14 chains, spread | 10% | pass, 2,178 to 2,252 flops a chain (3.4%) | `make scan-check DEPTH=4` | met |
-| No unknown control output after reset | pass | pass on RTL and on both netlists | `make four-state-check DEPTH=4` | met |
-| Supply IR, both levels | 3% | 0.753% (VPWR) | `make ir-total DEPTH=4` | met |
-| Mutants, all / control | 85% / 70% | partition 100% / 95%, top 96.7% / 100% | both sign-off runs | met |
-| Coverage, lines / branches | 90% | partition 100% / 100%, top 100% / 98.3% | both sign-off runs | met |
-| Power, workload, tt | | partition 10.55 mW; strip 118.27 mW | both sign-off runs | reported |
-| Sign-off verdicts | SIGNOFF PASS | partition SIGNOFF PASS (recorded); top SIGNOFF OPEN, 29 passed, `macros` and `record` on the pending list | `signoff run` on both levels | partition met, top open |
+| Setup and hold, partition, extracted | 0 ns | setup +0.234 ns (ss), hold +0.028 ns (ff); both lower than at depth 2 for local causes (`runs/colgroup_d4/timing.rst`) | partition run 3 sign-off | met |
+| Routing and LVS, top | clean | one met5 short, `u_merge_unit/net8091` to `net8107` | top run 4 sign-off; runs 5 to 7 | open |
+| Main-clock insertion, top's tree after the clock tree | aim 5.2 ns (flat) | 4.703 ns estimated at the tree stage without dummy loads, against 5.012 ns in run 3; flat timing of a signed-off top not yet run | top run 4, `clock_latency_cts.rpt` | not measured |
+| Slot registers behind their own clock gates | every slot | 1,152 registers a slot, 12 gates a slot, no gate shared | `make colgroup-queue-gating DEPTH=4` | met |
+| Scan shift through all 14 chains, spread | 10% | pass, 2,178 to 2,252 flops a chain (3.4%) | `make scan-check DEPTH=4` on top run 4 | met |
+| No unknown control output after reset | pass | pass on RTL and on both netlists | `make four-state-check DEPTH=4` on top run 4 | met |
+| Partition power, workload and idle, tt | | 10.546 mW and 4.364 mW (9.495 and 3.230 mW at depth 2) | partition run 3 sign-off, `make colgroup-power-idle DEPTH=4` | reported |
+| Metal-only ECO rehearsal | the seven checks pass; the unmappable change fails | pass, 2 registers on 4 spares; fails, nearest free mux2 131.6 um away | `make colgroup-eco-rehearsal DEPTH=4`, `make colgroup-eco-unmappable DEPTH=4` on partition run 3 | met |
+| Sign-off verdicts | SIGNOFF PASS | partition SIGNOFF PASS (recorded); top SIGNOFF FAIL on `routing` and `lvs` (run 4) | `signoff run` on both levels | partition met, top open |
 
 Open at depth 4:
 
-- The top built from an empty build on partition run 2 stops in its antenna
-  stage, whose incremental route ends on a router error (DRT-1231, a flop's
-  reset pin without an access point). Top run 3 is run 1's routed database
-  with the clock ECO and final stage run again on partition run 2's views,
-  so its database keeps run 1's abstract, whose obstructions start 5 nm
-  further left, and the sign-off's `macros` check fails on that.
-- The top's figures are not recorded, because make does not rebuild run 3.
-- The flat main-clock insertion of 5.466 ns misses the project's 5.2 ns aim.
-  The top's tree was not changed for the 120 um taller die.
-- The idle power, power breakdown, SRAM read margin, metal-only ECO rehearsal,
-  `make handoff` and `make signoff DEPTH=4` have not been run at depth 4.
-- CI now runs both depths side by side and took 23 min 15 s at `822e859`,
-  over the 20 min aim, beside a sign-off run on the machine.
-- The outline is not yet among the depth-4 locked limits, which take it at the
-  derivative's release.
+- The top's clock ECO leaves the met5 short above, and `make
+  quokka_eoc-final DEPTH=4` now stops in that stage on it. Its electrical
+  repair of two long merge nets, by a split (run 4) or by sizing their drivers
+  (runs 6 and 7), rips up wires over the serializer's keep-out, where the
+  incremental route has not placed `net8091` and `net8107` apart again.
+- Until the top signs off, its figures are not recorded, flat timing, the
+  IR total, the top's idle power, the power breakdown, the SRAM read margin
+  and `make handoff DEPTH=4` have no depth-4 run on what make rebuilds. The
+  figures of top run 3 stay in `runs/quokka_eoc_d4/first_pass.rst`.
+- Release 1.4 has not been made.
 
 ### Weak points
 
@@ -154,6 +164,25 @@ Open at depth 4:
   fan-out assertions in the script and a written argument
   (`checks/README.rst`, `runs/mutants.rst`). The sign-off's own mutant proof
   did not finish, so its figure still counts the mutant as a survivor.
+- At depth 4 the testbench's second workload seed (`workload_seed2`) fails:
+  at start-up a partition holds 16 records of one bunch, above the
+  specification's bound of 13, and the records beyond the window are released
+  late as specified. The bench's matrix bound is left at 16, because 13 would
+  change the stimulus of `workload` (`tb/README.rst`, Known misses). The run
+  is in `tb/run_bench.sh` but not in the sign-off's bench, which takes twelve
+  runs at most.
+- An ECO stage whose incremental route stops on DRT-1231 runs again from its
+  input with that pin's net routed anew (`flow/common/eco_session.sh`). The
+  router's reason for losing the pin's access in a fresh session was not
+  found. The partition's metal-only ECO does not go through it.
+- The top's clock ECO routes the nets of a violation left after its route
+  again, and fails when three rounds leave it. It does not yet avoid the
+  met5 crowding over the serializer's keep-out that depth-4 top runs 4 to 7
+  met.
+- On depth-4 top run 3, the SRAM read margin's worst bits (`u_hit_buffer_3`,
+  `dout1[26]` and `[23]`) run through repair buffers with 86 to 92 um of
+  wire, and reach zero slack at an SRAM delay multiplier of 5.61 against
+  13.82 at depth 2. No top that make rebuilds has been measured yet.
 - The two idle testbenches repeat their scan-fill and reset steps, and some
   hook scripts keep procs that a loop calls once for each object
   (`outside_macros` in the top's tree hook), which the style of the project
@@ -255,8 +284,10 @@ The flow targets, `make signoff` and the own checks (`scan-check`,
 `four-state-check`, `flat-timing`, `ir-total`, the floorplan checks and the
 arbiter proof) take `DEPTH=4` to work on the depth-4 levels (`colgroup_d4`,
 `quokka_eoc_d4`) in their own build folders, for example `make
-colgroup-views DEPTH=4`. The idle power, power breakdown, SRAM margin,
-metal-only ECO and hand-off targets read the depth-2 builds only.
+colgroup-views DEPTH=4`. So do the idle power, power breakdown, SRAM
+margin, metal-only ECO rehearsal and hand-off targets, whose depth-4 results go
+to folders of their own (`build/power/idle/colgroup_d4`, `build/sram_margin_d4`,
+`build/handoff_d4` and so on).
 
 | Command | Does |
 |---|---|
@@ -277,6 +308,7 @@ metal-only ECO and hand-off targets read the depth-2 builds only.
 | `make quokka_eoc-shift-hold`, `make quokka_eoc-shift-hold-report` | The top's shift-mode hold pins after the clock tree (the global-routing stage delays them), and the same sessions on the global routes |
 | `make signoff` | Both levels to GDS, both `signoff run`s and the own checks; fails at the end if any step failed |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make colgroup-queue-gating` | Every queue slot register of the final partition behind a clock gate of its own slot (run by `make own-checks` and `make signoff`) |
 | `make arbiter-equivalence`, `make late-pending-equivalence` | The project's own proofs on the RTL (arbiter ranking, the top's surviving mutant) |
 | `make scan-check`, `make four-state-check`, `make flat-timing`, `make ir-total` | The project's own checks on the final data |
 | `make power-breakdown` | Each level's sign-off power by group, unit, register activity, gate duty and net, into `build/power/breakdown/` |
