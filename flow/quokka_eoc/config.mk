@@ -100,6 +100,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
   $(if $(filter 1 2,$(QUEUE_DEPTH)),,-dont_use_dummy_load)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/cts_post.tcl
+# Above depth 2, repair slew and load with margins, because the antenna diodes
+# that routing adds later put two long merge nets 5% over both limits, and the
+# clock ECO's repair of them left a met5 short over the serializer's keep-out
+# (depth-4 top runs 4 to 7).
+ifeq ($(filter 1 2,$(QUEUE_DEPTH)),)
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
+endif
 export HOLD_SLACK_MARGIN = 0.05
 # Repair setup with 0.2 ns to spare, because the merge's closing path missed by
 # 0.12 ns after routing.
