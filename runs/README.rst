@@ -672,3 +672,13 @@ last column gives the tool's lines, the cause and the fix.
      - 1 short
      -
      - ``quokka_eoc_d4/rebuild.rst``
+   * - quokka_eoc_d4
+     - 8 (``ee626a0``: slew and load repair margins above depth 2, on partition run 3)
+     - GDS; full ``signoff run --record`` (PASS, 30 passed); clock ECO second pass 0 edits
+     - +0.295 (ss)
+     - 0
+     - +0.189 (ff)
+     - 0
+     - 0
+     - 331,527
+     - ``quokka_eoc_d4/rebuild.rst``

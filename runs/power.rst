@@ -628,11 +628,49 @@ rise, no part was found that the added registers do not explain.
      - 4.364
    * - Strip
      - 70.72
-     - 75.52 (top run 3)
+     - 75.52 (top run 3), 74.28 (top run 8)
 
 The depth-4 top's idle run counted 132 signals that stay unknown through the
 stretch, none of which moves to or from X, and with the top's own activity the
 four partitions came within 2% of the partition's own figure.
+
+Top run 8, the depth-4 top that make rebuilds and that signed off, was broken
+down the same way (``make power-breakdown DEPTH=4`` on its sign-off run):
+
+.. list-table:: Top by group, depth 2 (top run 35), depth 4 (top runs 3 and 8), tt_025C_1v80 (mW)
+   :header-rows: 1
+
+   * - Group
+     - Depth 2
+     - Depth 4, run 3
+     - Depth 4, run 8
+   * - Clock network
+     - 8.644
+     - 8.908
+     - 7.708
+   * - Sequential
+     - 6.415
+     - 6.674
+     - 6.553
+   * - Combinational
+     - 10.131
+     - 9.945
+     - 10.065
+   * - SRAMs and serializer, instance table
+     - 14.295
+     - 14.557
+     - 14.555
+   * - Strip
+     - 113.47
+     - 118.27
+     - 117.06
+
+Against depth 2, run 8's strip draws 3.59 mW more: the four partitions' 4.20
+mW, less 0.94 mW in the top's clock network, which has 89 fewer cells (874
+against 963) without dummy loads. Idle, run 8 draws 74.28 mW: top cells
+11.80 mW (clock 6.29), SRAM views 8.96 mW, SRAM static 36.0 mW and the four
+partitions 17.46 mW, each within 2% of its own idle figure with the top's
+activity.
 
 Causes ranked by measured power
 -------------------------------

@@ -10,8 +10,8 @@ is run 1's routed database with its clock ECO and final stage run again on
 partition run 2's views, and it is the one signed off below
 (``runs/colgroup_d4/first_pass.rst`` has the partition runs).
 
-.. image:: routed.png
-   :alt: Routed depth-4 top, 6340 x 1066.24 um
+.. image:: routed_run3.png
+   :alt: Routed depth-4 top run 3, 6340 x 1066.24 um
 
 Outline
 -------

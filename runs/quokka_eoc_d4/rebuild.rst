@@ -170,11 +170,98 @@ sources count in a variable of the same name, so its third round ran twice
 and would not have stopped. The loop's count has its own name since, and on a
 copy of run 6's violation report it stops with ``clock eco: 1 routing
 violations left, on net:u_merge_unit/net8091 net:u_merge_unit/net8107``.
-``make quokka_eoc-final DEPTH=4`` therefore now stops in the clock ECO on
-this short. A fix must keep the two merge nets' neighbourhood over the
-keep-out out of the ECO's route, or give the top's routing stage enough slew
-and load margin that the diodes do not put the two long nets over their
-limits, and was not tried in this pass.
+With the reroute alone, ``make quokka_eoc-final DEPTH=4`` stopped in the clock
+ECO on this short.
+
+Run 8: repair margins
+---------------------
+
+The two nets that the ECO repaired were only 5% over their limits (slew
+1.581 ns against 1.5 ns, load 0.366 pF against 0.353 pF at ss), and only
+because the routing stage's antenna diodes were added after the last repair.
+Above depth 2 the top's flow configuration now gives repair_design a slew
+margin of 50% and a load margin of 20% (``SLEW_MARGIN``, ``CAP_MARGIN``), at
+placement and at global routing, so that no net is left near its limits for
+the diodes to push over. Depth 2 keeps its settings.
+
+Run 8 was built from commit ``ee626a0`` in the clone of ``e2f54a1`` on
+partition run 3. The flow configuration is an input of the top's synthesis,
+so every top stage ran again. The placement repair now found 973 slew
+violations and inserted 415 buffers. Global routing gave setup +0.004 ns and
+hold +0.153 ns, the antenna stage found no net, and the clock ECO made one
+edit (it split the leaf ``clkbuf_leaf_90_clk``), with no net over a limit and
+no routing violation. The latest register after the clock tree was 4.634 ns.
+Its ``signoff run --record`` passed every check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top run 3 (open)
+     - Top run 8
+   * - Verdict
+     - SIGNOFF OPEN, 29 passed
+     - SIGNOFF PASS, 30 passed (recorded)
+   * - Setup, func and ring, ss
+     - +0.396 ns
+     - +0.295 ns
+   * - Hold, every mode, ff
+     - +0.056 ns
+     - +0.189 ns
+   * - Strip power, workload, tt
+     - 118.27 mW
+     - 117.06 mW
+   * - ``clk`` port skew, func / ring, ss
+     - 0.357 ns (worst of all)
+     - 0.293 / 0.199 ns
+   * - ``test_clk`` port skew, shift, ss
+     -
+     - 0.921 ns
+   * - Clock-pin slew, tt
+     - 130.4 ps
+     - 134.7 ps
+   * - IR drop, VPWR
+     -
+     - 0.743%
+   * - Cells, buffers and ties aside
+     -
+     - 22,497 (ceiling 39,000)
+   * - Die area goal
+     -
+     - 6,759,962 um2 (at most 6,777,300)
+
+The clock ECO's second pass (``make quokka_eoc-eco-again DEPTH=4``) made 0
+edits. ``make scan-check``, ``make four-state-check`` and ``make
+colgroup-queue-gating`` passed at ``DEPTH=4`` on run 8's netlists (14 chains of
+2,178 to 2,252 flops).
+
+.. image:: routed.png
+   :alt: Routed depth-4 top run 8, 6340 x 1066.24 um
+
+Flat timing of run 8 with partition run 3 (``make flat-timing DEPTH=4``)
+passed all six sessions, and the main clock's latest register is now under the
+project's 5.2 ns aim::
+
+   func   ss_100C_1v60  extracted   0.295     0.316    0.000      0.000     clk       3.144        4.836        1.355  PASS
+   func   ff_n40C_1v95  extracted   3.896     0.083    0.000      0.000     clk       1.157        1.744        0.465  PASS
+   shift  ss_100C_1v60  extracted   3.088     0.463    0.000      0.000     test_clk  4.319        6.338        1.514  PASS
+   shift  ff_n40C_1v95  extracted   7.586     0.083    0.000      0.000     test_clk  1.502        2.228        0.550  PASS
+   func ss_100C_1v60: 4.836 ns at u_hit_buffer_3/read_data[15]_reg/CLK; top 4.836, partitions 4.727; 30926 flops, 0 stopped by case analysis
+
+The ring mode repeats the func figures. Across the partition boundaries the
+column inputs' earliest arrival is -0.266 ns (budget -0.5 ns), the bunch
+inputs' -0.340 ns (-0.6 ns) and the word outputs' latest 5.174 ns (6.6 ns).
+``make ir-total DEPTH=4`` gives 0.751% on VPWR of the 3% shared limit.
+
+The SRAM read margin (``make quokka_eoc-sram-margin DEPTH=4``)::
+
+   sram margin: derate 1.10, worst read slack 1.0744 ns
+   sram margin: zero slack at derate 3.69, u_hit_buffer_3/u_sram/u_macro/dout1[31] to u_hit_buffer_3/read_data[31]_reg/D
+
+Depth 2 gives +4.987 ns and 13.82, and run 3 gave +1.904 ns and 5.61. The path
+was not traced. ``make handoff DEPTH=4`` passed on run 8 and partition run 3
+(31 files and the flat reports in ``build/handoff_d4``, every input equal to
+what the two sign-off runs read).
 
 Depth 2
 -------

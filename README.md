@@ -84,11 +84,14 @@ DEPTH=4` gave partition run 3, byte-identical to partition run 2 in its final
 netlist and views, and its `signoff run --record` passed with the same 18
 recorded figures. `make quokka_eoc-final DEPTH=4` then took the top through
 every stage on those views (top run 4): the antenna stage that stopped run 2
-now passes, and sign-off's `macros` check passes on the abstract that the top
-was routed on. The top is not signed off, because its clock ECO leaves a met5
-short between two merge-unit nets over the serializer's keep-out, which three
-versions of the ECO's reroute (runs 5 to 7) did not clear. The partition's
-figures below come from partition run 3, the top's from the runs named.
+passes, and sign-off's `macros` check passes on the abstract that the top was
+routed on, but the clock ECO's repair of two long merge nets left a met5 short
+over the serializer's keep-out, which three versions of the ECO's reroute
+(runs 5 to 7) did not clear. Run 8, with slew and load repair margins above
+depth 2 (commit `ee626a0`, whose flow files are those of `9e4caa6` on main),
+left no net for the ECO to repair, and its `signoff run --record` passed (SIGNOFF
+PASS, 30 checks). Both depth-4 levels are now recorded. The partition's figures
+below come from partition run 3 and the top's from top run 8, on that build.
 
 | Target at depth 4 | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -96,30 +99,38 @@ figures below come from partition run 3, the top's from the runs named.
 | Throughput and latency | 4.0 cycles per record, 12 cycles | 4.000, 11 | testbench `workload`, `latency` | met |
 | Backlog of a second workload seed | 90 bunches | 84, but a late flag in the first event (a start-up bunch with 16 records in one partition, above the specification's 13) | testbench `workload_seed2` | miss, listed in `tb/README.rst` |
 | Partition cells, the specification's estimate | about 24,500 (ceiling 49,000) | 22,985, buffers and ties aside (24,511 synthesized) | partition sign-off, `size` | met |
+| Top own cells, the sign-off's ceiling | 39,000 | 22,497, buffers and ties aside (23,605 synthesized) | top sign-off, `size` | met |
 | Outline | partition 1565.38 x 353.6 um, die 6340 x 1066.24 um, one row of allowance each | partition 128 rows, 553,518 um2 (aspect 4.43:1); die 390 rows, 6,759,962 um2 (aspect 5.95:1, against 6.70:1 at depth 2) | both sign-off runs, `goals`; floorplan checks | met |
 | Arbiter, both ranking stages in one cycle | no exception | +1.501 ns (column keys) and +1.154 ns (grants), placed, ss | partition run 1 placement | met |
-| Setup and hold, partition, extracted | 0 ns | setup +0.234 ns (ss), hold +0.028 ns (ff); both lower than at depth 2 for local causes (`runs/colgroup_d4/timing.rst`) | partition run 3 sign-off | met |
-| Routing and LVS, top | clean | one met5 short, `u_merge_unit/net8091` to `net8107` | top run 4 sign-off; runs 5 to 7 | open |
-| Main-clock insertion, top's tree after the clock tree | aim 5.2 ns (flat) | 4.703 ns estimated at the tree stage without dummy loads, against 5.012 ns in run 3; flat timing of a signed-off top not yet run | top run 4, `clock_latency_cts.rpt` | not measured |
+| Setup, func and ring, ss, extracted | 0 ns | partition +0.234 ns, top +0.295 ns (the partition's loss against depth 2 in `runs/colgroup_d4/timing.rst`) | both sign-off runs | met |
+| Hold, every mode and corner, extracted | 0 ns | partition +0.028 ns, top +0.189 ns (ff) | both sign-off runs | met |
+| Flat timing, six sessions | 0 ns | PASS: func and ring setup +0.295 ns (ss), hold +0.083 ns (ff); shift setup +3.088 ns, hold +0.083 ns | `make flat-timing DEPTH=4` on run 8 | met |
+| Main-clock insertion, flat | 5.5 ns (aim 5.2 ns) | 4.836 ns at a hit-buffer read register (partitions 4.727 ns, SRAM clock pins 4.393 ns), 5.466 ns in run 3 | `make flat-timing DEPTH=4` on run 8 | met, aim met |
+| Port skew, aim | 0.4 ns (`clk`, func and ring), 1.2 ns (`test_clk`, shift) | 0.293 / 0.199 ns; 0.921 ns | top sign-off run | met |
+| Clock-pin slew, tt | 150 ps (aim 140 ps) | partition 116.3 ps; top 134.7 ps | both sign-off runs | met, aim met |
+| Partition port budgets, flat | column earliest -0.5 ns, bunch earliest -0.6 ns, word latest 6.6 ns | -0.266, -0.340, 5.174 ns | `make flat-timing DEPTH=4` on run 8 | met |
+| Supply IR, both levels | 3% | 0.751% (VPWR, the top's 0.743% and the partition's 0.008% added) | `make ir-total DEPTH=4` | met |
 | Slot registers behind their own clock gates | every slot | 1,152 registers a slot, 12 gates a slot, no gate shared | `make colgroup-queue-gating DEPTH=4` | met |
-| Scan shift through all 14 chains, spread | 10% | pass, 2,178 to 2,252 flops a chain (3.4%) | `make scan-check DEPTH=4` on top run 4 | met |
-| No unknown control output after reset | pass | pass on RTL and on both netlists | `make four-state-check DEPTH=4` on top run 4 | met |
-| Partition power, workload and idle, tt | | 10.546 mW and 4.364 mW (9.495 and 3.230 mW at depth 2) | partition run 3 sign-off, `make colgroup-power-idle DEPTH=4` | reported |
+| Scan shift through all 14 chains, spread | 10% | pass, 2,178 to 2,252 flops a chain (3.4%) | `make scan-check DEPTH=4` on run 8 | met |
+| No unknown control output after reset | pass | pass on RTL and on both netlists | `make four-state-check DEPTH=4` on run 8 | met |
+| Power, workload, tt | | partition 10.546 mW (9.495 at depth 2); strip 117.06 mW (113.47 at depth 2), the partitions carrying 4.20 mW of the rise | both sign-off runs, `make power-breakdown DEPTH=4`; `runs/power.rst`, Depth 4 | reported |
+| Power, idle, tt | | partition 4.364 mW (3.230 at depth 2); strip 74.28 mW (70.72 at depth 2) | `make colgroup-power-idle DEPTH=4`, `make quokka_eoc-power-idle DEPTH=4` on run 8 | reported |
+| SRAM read margin, ss | | worst capture slack +1.074 ns at the 1.10 derate (+4.987 ns at depth 2); zero slack at an SRAM delay multiplier of 3.69 (13.82 at depth 2), at `u_hit_buffer_3` `dout1[31]` | `make quokka_eoc-sram-margin DEPTH=4` on run 8 | reported |
 | Metal-only ECO rehearsal | the seven checks pass; the unmappable change fails | pass, 2 registers on 4 spares; fails, nearest free mux2 131.6 um away | `make colgroup-eco-rehearsal DEPTH=4`, `make colgroup-eco-unmappable DEPTH=4` on partition run 3 | met |
-| Sign-off verdicts | SIGNOFF PASS | partition SIGNOFF PASS (recorded); top SIGNOFF FAIL on `routing` and `lvs` (run 4) | `signoff run` on both levels | partition met, top open |
+| Mutants, all / control | 85% / 70% | partition 100% / 95%, top 96.7% / 100% | both sign-off runs | met |
+| Coverage, lines / branches | 90% | partition 100% / 100%, top 100% / 98.3% | both sign-off runs | met |
+| Hand-off views | pass | `make handoff DEPTH=4` PASS (31 files and the flat reports) | on run 8 and partition run 3 | met |
+| Sign-off verdicts | SIGNOFF PASS | partition and top SIGNOFF PASS, both recorded | `signoff run --record` on both levels | met |
 
 Open at depth 4:
 
-- The top's clock ECO leaves the met5 short above, and `make
-  quokka_eoc-final DEPTH=4` now stops in that stage on it. Its electrical
-  repair of two long merge nets, by a split (run 4) or by sizing their drivers
-  (runs 6 and 7), rips up wires over the serializer's keep-out, where the
-  incremental route has not placed `net8091` and `net8107` apart again.
-- Until the top signs off, its figures are not recorded, flat timing, the
-  IR total, the top's idle power, the power breakdown, the SRAM read margin
-  and `make handoff DEPTH=4` have no depth-4 run on what make rebuilds. The
-  figures of top run 3 stay in `runs/quokka_eoc_d4/first_pass.rst`.
-- Release 1.4 has not been made.
+- Release 1.4 has not been made: no clean `make signoff DEPTH=4` or `make
+  signoff` of a release commit, no `signoff run --release`, and no release
+  table in `runs/release.rst`.
+- `make handoff DEPTH=4` passed on run 8, but the integration notes do not
+  yet give the depth-4 figures beside depth 2's.
+- The SRAM read margin at depth 4 is a quarter of depth 2's, on one
+  hit-buffer read path; its cause was not traced.
 
 ### Weak points
 
@@ -176,13 +187,16 @@ Open at depth 4:
   router's reason for losing the pin's access in a fresh session was not
   found. The partition's metal-only ECO does not go through it.
 - The top's clock ECO routes the nets of a violation left after its route
-  again, and fails when three rounds leave it. It does not yet avoid the
-  met5 crowding over the serializer's keep-out that depth-4 top runs 4 to 7
-  met.
-- On depth-4 top run 3, the SRAM read margin's worst bits (`u_hit_buffer_3`,
-  `dout1[26]` and `[23]`) run through repair buffers with 86 to 92 um of
-  wire, and reach zero slack at an SRAM delay multiplier of 5.61 against
-  13.82 at depth 2. No top that make rebuilds has been measured yet.
+  again, and fails when three rounds leave it. On depth-4 top run 4 its
+  repair of two long nets across the serializer's keep-out left a met5 short
+  that no reroute cleared; run 8 avoided the repair with slew and load
+  margins at placement and global routing above depth 2. An ECO that must
+  reroute nets across the keep-out can meet the same short again.
+- The SRAM read margin at depth 4 (run 8) is +1.074 ns at the 1.10 derate
+  and reaches zero at a multiplier of 3.69, against +4.987 ns and 13.82 at
+  depth 2, on `u_hit_buffer_3`'s `dout1[31]`. On run 3 the worst bits ran
+  through repair buffers with 86 to 92 um of wire. Run 8's path was not
+  traced.
 - The two idle testbenches repeat their scan-fill and reset steps, and some
   hook scripts keep procs that a loop calls once for each object
   (`outside_macros` in the top's tree hook), which the style of the project
