@@ -290,12 +290,12 @@ lock,design,bench,mutants,coverage` on both levels, the arbiter proof at the
 depth, the partition's flow through global placement with the floorplan, scan
 and supply checks, the partition's placement and its abstract from it, the top's
 synthesis, and `signoff run --early` on both levels. From a clean clone with an
-empty HOME it passed in 30 min 25 s at commit `7122b79`, beside the depth-4
-top's clock ECO (8 threads) and a depth-2 clock ECO run, in 23 min 15 s at
+empty HOME it passed in 30 min 53 s at commit `76e3159`, beside a depth-2
+top rebuild, in 30 min 25 s at `7122b79`, beside the depth-4 top's clock ECO
+(8 threads) and a depth-2 clock ECO run, in 23 min 15 s at
 `822e859` and in 26 min 44 s at `3dc63f8`, each beside a depth-4 sign-off run
-(16 min 21 s at commit `e402ca7`, depth 2 alone). The commits after
-`7122b79` change the clock ECO's reroute loop, which CI does not run, and
-documents.
+(16 min 21 s at commit `e402ca7`, depth 2 alone). Each of these runs was
+over the 20 min aim because flow runs shared the machine.
 
 The flow targets, `make signoff` and the own checks (`scan-check`,
 `four-state-check`, `flat-timing`, `ir-total`, the floorplan checks and the
