@@ -10,7 +10,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SESSION = ROOT / "checks" / "flat_timing.tcl"
-MODES = ["func", "ring", "shift"]
+MODES = ["func", "ring", "shift", "capture"]
 CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
 ESTIMATE_MARK = "estimate_parasitics"
 
@@ -183,6 +183,13 @@ def main():
     for mode in arguments.modes.split(","):
         for corner in arguments.corners.split(","):
             runs[(mode, corner)] = session(arguments, mode, corner)
+
+    # Fail every session that was not run
+    for mode in MODES:
+        for corner in CORNERS:
+            if (mode, corner) not in runs:
+                print(f"flat: {mode} {corner} FAIL: not run", flush=True)
+                runs[(mode, corner)] = ("FAIL", {"parasitics": "not run"}, ["session not run"])
 
     # Report the verdict
     text = summary(runs)

@@ -376,7 +376,7 @@ proc pin_times {pins property} {
 }
 
 # Measure each interface's delays
-# Shift mode has no clk, so it gets no period and no port delays.
+# The test modes have no clk, so they get no period and no port delays.
 set main_clock [get_clocks -quiet clk]
 set period [expr {[llength $main_clock] ? [get_property [lindex $main_clock 0] period] : ""}]
 set interfaces {

@@ -75,6 +75,7 @@ module late_pending_miter (
     .\g_engine[1].u_head_engine.older_count (older_count[9:5]),
     .\g_engine[2].u_head_engine.older_count (older_count[14:10]),
     .\g_engine[3].u_head_engine.older_count (older_count[19:15]),
+    .older_count(older_count),
     .late_pending(gold_pending), .late_flag(gold_flag),
     .late_count(gold_count), .late_engine_count(gold_engine_count)
   );
@@ -85,6 +86,7 @@ module late_pending_miter (
     .\g_engine[1].u_head_engine.older_count (older_count[9:5]),
     .\g_engine[2].u_head_engine.older_count (older_count[14:10]),
     .\g_engine[3].u_head_engine.older_count (older_count[19:15]),
+    .older_count(older_count),
     .late_pending(mutant_pending), .late_flag(mutant_flag),
     .late_count(mutant_count), .late_engine_count(mutant_engine_count)
   );
@@ -107,8 +109,8 @@ VERILOG
 # but the counters and late_flag, and no output but late_count. Every other
 # register and output is therefore the same logic of the same values in both
 # copies, from the same start, as long as late_flag agrees. After flattening,
-# the older counts are carried by the engines' port wires, so the cut is made
-# there. clk2fflogic models the asynchronous resets, so rst_n can fall and
+# the older counts are carried by the engines' port wires and by the merge's
+# own array, which can stay separate nets, so the cut is made at both. clk2fflogic models the asynchronous resets, so rst_n can fall and
 # rise between clock edges as well as at them.
 cat > "$work/late_pending.sby" <<'SBY'
 [options]
@@ -134,7 +136,7 @@ select -assert-none @late_state %co*:-$aldff,$adff,$dff,$dffe[Q] t:*dff* %i merg
 select -assert-none @late_state %co*:-$aldff,$adff,$dff,$dffe[Q] o:* %i merge_unit*/w:late_count %d
 
 # Cut out the counters' cone
-expose -input merge_unit*/w:close merge_unit*/w:emit_trailer merge_unit*/w:g_engine[*].u_head_engine.older_count
+expose -input merge_unit*/w:close merge_unit*/w:emit_trailer merge_unit*/w:g_engine[*].u_head_engine.older_count merge_unit*/w:older_count
 delete -output merge_unit*/o:* merge_unit*/o:late_count %d
 expose merge_unit*/w:late_pending merge_unit*/w:late_flag merge_unit*/w:late_engine_count
 opt_clean

@@ -22,10 +22,12 @@ First review
        own. A merge that reads only the buffer's head stops at 101 when closing
        100 and drops the 100 record as late.
      - serious
-     - Each hit buffer has a head engine with a 16-slot window of headers.
-       Closing a bunch takes every slot of that bunch.
-     - ``disorder`` (101 ahead of 100 across columns and within one, window
-       overflow counted late); Murphi model ``merge_order``
+     - Each hit buffer has a head engine with a 40-slot window of headers.
+       Closing a bunch takes every slot of that bunch among the first 27 from
+       the first live one.
+     - ``disorder`` (101 ahead of 100 across columns and within one),
+       ``window_bound`` (records at the window bound); Murphi model
+       ``merge_order``
    * - At saturation a merge that skips records by reading their headers one
        buffer at a time retires 0.5 records per cycle, below the one record per
        cycle that four partitions write, so ``word_hold`` throttles the
@@ -106,13 +108,14 @@ Second review
        the young 114 record, so the depth stays 2. A column whose slots all
        hold younger records still holds an older record back, and with the
        other columns full 23 or more records of later bunches pass over it,
-       beyond the window. The Specification now bounds what passes over a
+       and 34 or more are beyond the window. The Specification now bounds what passes over a
        record (Pass-over limit), and the Interface document requires the
        matrix to send at most one record of a later bunch in a column ahead of
        an older one.
      - ``disorder`` (this exact case, passes at depth 2, failed at depth 1);
-       ``pass_over`` (one younger record ahead: found; two: 23 and 34 records
-       pass over it, released as late in the model and the RTL)
+       ``pass_over`` (one younger record ahead: found; two: 23 records pass
+       over it, found at depth 2; 34, and 45 and 56 at depth 4, released as
+       late in the model and the RTL)
    * - A long copy lets the close pointer fall over 256 bunches behind. The
        9-bit age of a waiting record wraps and it is dropped as late. Closing
        on time instead would drop records outside the window.

@@ -22,8 +22,8 @@ Start-up sequence
 3. Release both resets. ``col_ready`` stays low.
 4. Program the ring (below) if the defaults do not suit you.
 5. Send BCR on the command bus in the bunch in which the matrix restarts its
-   tag at 0. From the next cycle the counter runs, ``col_ready`` rises for
-   every enabled column and triggers are taken.
+   tag at 0. From the next cycle the counter runs and triggers are taken,
+   and three cycles later ``col_ready`` rises for every enabled column.
 
 .. list-table:: Reset lengths
    :header-rows: 1
@@ -36,10 +36,13 @@ Start-up sequence
      - Send BCR again. The configuration in use is kept.
    * - ``rst_ring_n`` alone
      - 4 ``ring_clk`` cycles (400 ns)
-     - Nothing. The shadow registers are sent to the main domain again.
+     - The shadow registers are sent to the main domain again. Leave 16
+       ``ring_clk`` cycles before the first ``ring_load``, because the repeated
+       transfer ignores it as any transfer does.
    * - Both together
      - 400 ns with both low at the same time
-     - Program the ring if needed, then send BCR.
+     - Program the ring if needed, with the first ``ring_load`` at least 16
+       ``ring_clk`` cycles after the release, then send BCR.
 
 Both resets are asynchronous on assertion and released through two-stage
 synchronizers in each domain, at both levels, so their release needs no timing
@@ -455,9 +458,9 @@ the partition was repaired against, and the top's sign-off run on top run 29
 gives their worst hold slack as +0.544 ns at ff_n40C_1v95 (``col_data[435]``
 into ``u_colgroup_0``).
 
-The ring ports keep 45.0 ns and 0.0 ns against ``ring_clk``, and in shift mode
-every data and scan port has 0.0 to 15.0 ns against ``test_clk``. Both resets
-count from the pin and have a 10 ns bound on their spread.
+The ring ports keep 45.0 ns and 0.0 ns against ``ring_clk``, and in shift and
+capture mode every data and scan port has 0.0 to 15.0 ns against ``test_clk``.
+Both resets count from the pin and have a 10 ns bound on their spread.
 
 Ring and scan ports
 -------------------
@@ -487,8 +490,10 @@ Ring and scan ports
      - Scan clock, through both clock muxes in test mode
    * - ``test_mode``, ``scan_en``
      -
-     - static in each mode
-     - Held by case analysis, 1 and 1 in shift, 0 and 0 otherwise
+     - static in each mode but capture
+     - Held by case analysis, 1 and 1 in shift, 0 and 0 otherwise. In capture
+       ``test_mode`` is held at 1 and ``scan_en`` has input 0.0 to 10 ns
+       against ``test_clk`` and a 40 ns bound
    * - ``scan_in[9:0]`` (``[13:0]`` at depth 4)
      - ``test_clk``
      - input 0.0 to 10 ns

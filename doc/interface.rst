@@ -363,6 +363,10 @@ Outcomes where requests meet
        flag.
    * - Two triggers select the same bunch
      - One event.
+   * - ECR and the closing of a triggered bunch
+     - An event takes its number when its bunch closes. An ECR presented in
+       cycle ``x`` counts for every event whose bunch closes from cycle ``x+1``
+       on.
    * - ``ring_load`` while a configuration transfer runs
      - Ignored. No segment copies or loads its status word, and the ring keeps
        shifting afterwards.
@@ -376,10 +380,12 @@ Outcomes where requests meet
      - The merge waits. Nothing is dropped.
    * - BCR while locked
      - Ignored.
-   * - A record reaches its bunch's closing outside the window
+   * - A record reaches its bunch's closing with 27 or more records, live or
+       released, between the first live record of its buffer and it (for
+       example behind 14 records of later bunches and 13 of its own)
      - It is released as late when a later bunch closes, and counted.
-   * - A record just beyond the window bound (for example the 14th of one
-       bunch in one partition) at its bunch's closing
+   * - The last word of a record is written less than four cycles before its
+       bunch's closing
      - Found or counted late, depending on the cycle in which its header
        lands. Either outcome is correct.
    * - The matrix holds a record back while every slot of its column holds a

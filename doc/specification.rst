@@ -68,8 +68,7 @@ value ``tot[p]`` (4 bits). The column bus carries a record in two beats:
 next cycle without a handshake, and ``col_valid[c]`` in that cycle is ignored.
 Beat 0 is accepted only in a cycle in which ``col_ready[c]`` is high. The
 earliest next beat 0 of the same column is two cycles after the previous one.
-A record with an empty hit map is accepted and discarded. ToT values of pixels
-without a hit are ignored.
+ToT values of pixels without a hit are ignored.
 
 Word format
 -----------
@@ -146,7 +145,8 @@ The counter runs only once it is aligned (``bunch_locked``).
      - The event counter returns to 0.
    * - 3
      - SYNC
-     - The framer sends a sync frame at its next gap.
+     - The framer sends a sync frame (timing in Lane framer). Ignored while
+       not locked.
    * - others
      - none
      - Ignored.
@@ -176,11 +176,13 @@ Column receiver and queue
 
 Each region-column has a receiver (two beat registers) and a queue of
 ``QUEUE_DEPTH`` slots. A record is written into a free slot two edges after its
-beat 0 was sampled. ``col_ready[c]`` is registered. It is high in a cycle only
-when the slots that are free, less the one claimed by a record in the receiver
-or accepted in the cycle before, leave one slot for a new record. It is low
-while the column is masked in the ring configuration, while the main domain is
-in reset and while ``bunch_locked`` is low.
+beat 0 was sampled. A record with an empty hit map is accepted and discarded by
+the receiver. It takes no slot, is never granted and is not counted.
+``col_ready[c]`` is registered. It is low while the column is masked in the ring
+configuration, while the main domain is in reset and while ``bunch_locked`` is
+low. Otherwise it is high in a cycle exactly when the slots that are free, less
+the one claimed by a record in the receiver or accepted in the cycle before,
+leave one slot for a new record.
 
 Column arbiter
 ~~~~~~~~~~~~~~
@@ -192,7 +194,8 @@ in any slot or receiver of the partition. Age is ``(bunch_count + 8 - tag) mod
 512`` against the partition's registered ``bunch_count``, and a larger value is
 older. The offset of 8 keeps a tag up to 8 bunches ahead of the lagging count
 from wrapping. Between columns with the same oldest age, the first column after
-the last granted one wins (round robin, in increasing column index). Between
+the last granted one wins (round robin, in increasing column index). After a
+main reset the lowest column index wins a tie at the first grant. Between
 slots of one column with the same age, the order is free.
 
 Because every slot competes, a record that waits behind younger records of its
@@ -239,10 +242,12 @@ and the partition has no bound on these.
        and nothing older sent)
      - excluded by the matrix's column order
 
-The window of the merge covers fewer than 13 records ahead of a record (Window
-and disorder below), so it cannot cover the third row even at its least. The
-matrix must therefore keep the column order given in the Interface document
-(Matrix delivery order), which leaves the first two rows only.
+The window of the merge covers fewer than 27 records ahead of a record (Window
+and disorder below). It covers the third row at its least at depth 2 (23
+records), but no further: one more older record sent to each other column
+makes it 34, and at depth 4 the least is 45. The matrix must therefore keep
+the column order given in the Interface document (Matrix delivery order), which
+leaves the first two rows only.
 
 The limit is kept in the matrix and not by the arbiter. A grant that frees a
 column for a held record has to send one of the column's younger records ahead
@@ -331,24 +336,32 @@ All bunch comparisons in the merge use 17-bit extended bunch numbers modulo
 2^17, with ``x`` older than ``y`` when ``(y - x) mod 2^17`` is between 1 and
 65535.
 
-Head engine. It keeps a window of 16 slots, each with the header of one record
+Head engine. It keeps a window of 40 slots, each with the header of one record
 (extended bunch number, start address, word count) and a live bit. The window
-always covers consecutive records from the buffer's head. It fetches the next
-header from its scan address while it has a free slot and the scan address is
-not the committed pointer. A header read takes two cycles, because its read data
-arrives half a cycle after the edge and the next address depends on its word
-count. An engine is settled when at least 13 landed headers lie in its window
-from the first live slot on, or when every record committed four cycles ago or
-earlier has its header in a slot. A header in flight is not seen by a closing,
-so it never counts. The window keeps three slots above the 13 as slack. A
-closing that releases up to three records then leaves the engine settled while
-the refill runs, and the close pointer keeps up at saturation. The head
-advances over slots that are no longer live, one slot per cycle, and the hit
-buffer's space up to the head is free again.
+always covers consecutive records from the buffer's first live record. Slots
+released ahead of it are free in the same cycle, and the head pointer is the
+start address of the first live record, or the address after the last landed
+header when no slot is live. The hit buffer's space up to the head pointer is
+free again. The engine fetches the next header from its scan address while it
+has a free slot and the scan address is not the committed pointer. A header
+read takes two cycles, because its read data arrives half a cycle after the
+edge and the next address depends on its word count.
+
+A closing acts on the first 27 slots from the first live one, which the window
+rule below covers. An engine is settled when at least 27 landed headers lie in
+its window from the first slot that the closing leaves live, or when every
+record committed four cycles ago or earlier has its header in a slot. A header
+in flight is not seen by a closing, so it never counts. The 13 slots above the
+27 are slack for the largest release that the bounds allow, the 13 records of
+one bunch in one partition. A closing that releases up to 13 records of an
+engine therefore leaves it settled while the refill runs. Two such releases in
+a row can make the next closing wait for up to 26 cycles of refill, but the
+partition needs 52 cycles to bring 13 records, so the closings keep pace on
+average.
 
 Closing. Bunch ``m`` is closed when ``bunch_number - m`` is more than ``C``,
 all four engines are settled and no copy is running. The close pointer then
-moves on by one. At closing, in every window:
+moves on by one. At closing, in the first 27 slots of every window:
 
 * a live slot of bunch ``m`` is copied if ``m`` was triggered and released if
   not;
@@ -363,15 +376,16 @@ The closing decision is registered, and the trigger store and the windows act
 on that register. The decision is computed in the cycle before the closing from
 the values that the windows, the bunch age and the copy state take at the next
 edge. A bunch therefore closes in the cycle in which the conditions above hold,
-and the settled rules (13 landed slots, records committed four cycles ago) refer
+and the settled rules (27 landed slots, records committed four cycles ago) refer
 to that cycle. A new ``C`` governs the closings from the second cycle after the
 main domain loads it.
 
 Triggers. The trigger store has one bit for each of 512 bunches, indexed by the
 9-bit tag. A trigger for bunch ``t`` sets its bit if ``t`` is not older than
 the close pointer and is less than 512 bunches ahead of it. Otherwise the
-trigger is lost. The lost-trigger counter counts it, and the next event's
-trailer has its overflow flag set. The bit is read and cleared when ``t``
+trigger is lost. The lost-trigger counter counts every lost trigger, also a
+second one that selects the same bunch, and the next event's trailer has its
+overflow flag set. The bit is read and cleared when ``t``
 closes. A trigger and the closing of its own bunch can never fall in one cycle,
 because ``L`` is at most ``C`` and a bunch closes only after its age exceeds
 ``C``.
@@ -393,7 +407,7 @@ when its last pair is written.
    * - [16:0]
      - extended bunch number
    * - [23:17]
-     - record count (0 to 64)
+     - record count (0 to 108)
    * - [31:24]
      - event counter, bits [7:0]: the number of events sent since the last ECR
        or main reset before this one, so the first event after either carries
@@ -416,27 +430,60 @@ when its last pair is written.
      - 8'hEE
 
 Rates. The four engines release in parallel, so a closing takes one cycle and
-releases up to 64 records. Header fetches give each engine one record every two
-cycles, two records per cycle in all, against one record per cycle from four
+releases up to 108 records. Header fetches give each engine one record every
+two cycles, two records per cycle in all, against one record per cycle from four
 saturated partitions. A copy costs one cycle per word. At saturation a bunch
-brings two records (one per two cycles in each partition), four words each at
-full occupancy, so a triggered bunch costs 1 + 10 cycles against the 2 cycles
-that the bunch lasts. The merge keeps up when ``1 + 10f`` is at most 2, where
-``f`` is the fraction of triggered bunches. The sustained trigger fraction at
-saturation with full regions is therefore one bunch in ten. With two-word
-records it is one in six. Above it, the close pointer falls behind, the hit
-buffers fill and ``word_hold`` throttles the partitions.
+brings two records on average (one per two cycles in each partition), four
+words each at full occupancy, so a triggered bunch costs 1 + 10 cycles against
+the 2 cycles that the bunch lasts. The merge keeps up when ``1 + 10f`` is at
+most 2, where ``f`` is the fraction of triggered bunches. The sustained trigger
+fraction at saturation with full regions is therefore one bunch in ten. With
+two-word records it is one in six. The slack of the windows keeps these rates
+with every distribution of records over bunches within the bounds of Window and
+disorder (Head engine above).
+
+Each sustained fraction is a long-term average. While more bunches are
+triggered, the close pointer falls behind and the hit buffers hold the backlog.
+A buffer holds 511 words, and a saturated partition with full regions writes
+one word a cycle, of which the buffer already holds about ``2C`` words while
+the close pointer is on time. ``word_hold`` rises when fewer than 16 words are
+free, so the close pointer can fall about ``495 - 2C`` cycles behind first:
+367 cycles at ``C`` = 64, the copies of about 36 triggered bunches beyond the
+average, and none at ``C`` = 240. With two-word records the buffers take twice
+as many cycles. Beyond that, ``word_hold`` throttles the partitions until the
+close pointer catches up.
 
 Window and disorder. A record of bunch ``m`` is found when its bunch closes if
-fewer than 13 records, live or released, lie between the first live record of
+fewer than 27 records, live or released, lie between the first live record of
 its buffer and it, and its last word was written at least four cycles before
-the closing. Records leave a partition in age order of the records present
-(arbiter rule), so this holds whenever the matrix keeps its column order
-(Pass-over limit above), delivers each record within 26 BX of the earliest
-record of a later bunch in the same partition (in 26 BX, 52 cycles, a partition
-grants at most 13 records), and a bunch has at most 13 records in one
-partition. Records beyond these bounds are released as late when a later bunch
-closes, and counted.
+the closing. A record with 27 or more records ahead of it is released as late
+when a later bunch closes, and counted. A record written less than four cycles
+before the closing is found if its header has landed, and released as late
+otherwise.
+
+The count of 27 comes from the bounds on the matrix. Records leave a partition
+in age order of the records present (arbiter rule), so a record of a later bunch
+goes ahead of a record of bunch ``m`` only if it is granted before that record
+competes, or as the one record that passes over it (Pass-over limit above). If
+the matrix keeps its column order, delivers each record within 26 BX of the
+earliest record of a later bunch in the same partition, and a bunch has at most
+13 records in one partition, then:
+
+* at most 13 records of later bunches are granted before the record competes,
+  because they are granted in the 26 BX (52 cycles, one grant every four)
+  after the earliest of them arrives;
+* at most one more passes over it;
+* at most 12 records of its own bunch go ahead of it.
+
+At most 26 records that are live at the closing therefore lie ahead of the
+record, and it is at position 26 at most.
+
+The bounds do not limit the records of older bunches that a partition grants
+behind a record of a later bunch and ahead of the record, for example when the
+matrix sends a record of a later bunch first and records of older bunches
+within the next 26 BX. Earlier closings release these records, but they still
+take window positions, up to the records that the partition's slots hold, so
+such a record can lie beyond position 26 and is then released as late.
 
 Closing delay
 ~~~~~~~~~~~~~
@@ -499,9 +546,13 @@ Between blocks, the framer sends a sync frame when one is due, else a block
 header when the event queues hold committed pairs, else an idle frame. A block
 carries the committed pairs present when its header is sent, at most 256, and
 its data frames follow the header without a gap. A sync frame is due when the
-frames sent since the last sync reach 16 times the configured sync interval
-(interval 0 sends none), and after a SYNC command. The block sequence number
-counts blocks from the main reset.
+frames sent since the last sync, the sync frame included, reach 16 times the
+configured sync interval (interval 0 sends none). A SYNC command presented in
+cycle ``x`` turns the first frame between blocks that ``lane_data`` carries in
+cycle ``x+5`` or later into a sync frame. SYNC commands close together, and a
+periodic sync due at the same gap, may share it. The block sequence number
+counts blocks from the main reset, and the first block after a main reset
+carries 0.
 
 The lane registers change only on a ``clk`` edge. Their reset is synchronous
 and loads the idle frame, because an asynchronous reset would switch
@@ -596,13 +647,18 @@ and hold uncertainty 50 ps on every clock.
    * - ``shift``
      - ``test_clk``
      - ``test_mode`` 1, ``scan_en`` 1
+   * - ``capture``
+     - ``test_clk``
+     - ``test_mode`` 1, ``scan_en`` free and timed within 40 ns
 
 Resets
 ~~~~~~
 
 ``rst_n`` resets the main domain and ``rst_ring_n`` the ring domain. Both are
 asynchronous, active low, and are synchronized at each level (assertion at once,
-release after two edges of the domain's clock).
+release after two edges of the domain's clock). A domain acts from the third
+edge of its clock after its reset rises (in silicon the third or fourth), so a
+command, beat 0 or ``ring_load`` sampled at the first two edges is ignored.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -812,3 +868,18 @@ The derivative's RTL was frozen at commit ``593d024``, which holds the three
 changes above. Its first full pass at depth 4 (partition runs 1 and 2, top runs
 1 to 3) called for no further RTL change: the arbiter met its placed timing
 with 1.15 ns to spare, and the misses found were fixed in the flow.
+
+One change has been made for the merge's rate and window, because two
+testbench runs failed on the frozen RTL. In ``close_pace`` the close pointer
+fell behind at 80% of the partition rate with four records of a bunch in each
+partition: the events left 132 cycles apart for triggers 100 cycles apart, and
+17 of 58 triggers were lost. With 13 records of a bunch at the full rate and no
+trigger, ``word_hold`` held the partitions to one record in about 8.6 cycles.
+In ``window_bound`` records within the bounds of Window and disorder were
+released as late (one of 13 in case A, nine of 13 in case B). The head engine's
+window grows from 16 to 40 slots, a closing acts on the first 27 from the first
+live slot, an engine is settled with 27 landed headers in place of 13, and the
+window's front moves to the first live slot at once. The event header's record
+count can then reach 108. The reference model's window count is 27, and the
+``disorder`` and ``pass_over`` vectors were generated again from it. The change
+adds about 13,700 cells to the top's synthesis.

@@ -222,7 +222,7 @@ def disorder_case(generator):
         for index in range(6):
             offers.append((326 + 2 * (index % 2), make_record(generator, rows, base + 6 + index, 163)))
 
-    # Push 199 out of the window with twenty later records
+    # Send 199 behind twenty later records
     for index in range(20):
         column = 25 + index // 2
         bunch = 200 + index // 2
@@ -263,18 +263,19 @@ def disorder_case(generator):
 
         # Check the expected outcomes
         late = result.late_records
-        assert len(late) == 1 and late[0].bunch == 199
+        assert not late
         events = {event[0]: event for event in result.events}
         assert any(record.column == 36 for record in events[101][1])
         assert len(events[140][1]) == 3 and len(events[141][1]) == 2
         assert len(events[160][1]) == 20 and len(events[161][1]) == 52
+        assert any(record.bunch == 199 for record in events[199][1])
         assert trailer(events[199][2]) >> 12 & 1 == 0
-        assert trailer(events[215][2]) >> 12 & 1 == 1
+        assert trailer(events[215][2]) >> 12 & 1 == 0
         assert any(record is behind for record in events[241][1])
         assert len(events[241][1]) == 1 and len(events[253][1]) == 13
         assert trailer(events[241][2]) >> 12 & 1 == 0 and trailer(events[253][2]) >> 12 & 1 == 0
         write_hex(depth_name("disorder", depth),
-                  depth_title("scenario: bunch disorder, queue overtaking, window overflow and refill", depth),
+                  depth_title("scenario: bunch disorder, queue overtaking, a record behind twenty later ones, and refill", depth),
                   lines, 32)
 
 
@@ -307,8 +308,7 @@ def pass_over_case(depth):
         offers.append((arrival, held[base]))
 
     # Queue one more record older than 199 behind each other column of partition 2
-    # The extra records are younger than the first ones, so every bunch leaves in one run and none
-    # of them lands 13 to 15 records behind the first live one, where either outcome is correct.
+    # The extra records are younger than the first ones, so every bunch leaves in one run.
     for index in range(11):
         offers.append((arrival, make_record(generator, rows, 25 + index, 195 + index % 4, 16)))
 
@@ -333,8 +333,9 @@ def pass_over_case(depth):
 
     # Check the outcomes
     events = {event[0]: event for event in result.events}
-    assert [record.column for record in events[190][1]] == [0]
-    assert sorted(record.column for record in result.late_records) == [12, 24]
+    late = [base for base in (12, 24) if len(passed[base]) >= model.WINDOW_FOUND]
+    assert sorted(record.column for record in events[190][1]) == [0] + [base for base in (12, 24) if base not in late]
+    assert sorted(record.column for record in result.late_records) == late
     assert trailer(events[190][2]) >> 12 & 1 == 0 and trailer(events[199][2]) >> 12 & 1 == 1
     assert len(events[199][1]) == 3 * depth - 1 and not events[230][1]
     write_hex(depth_name("pass_over", depth),

@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 COLUMNS = 48
 COLUMNS_PER_PARTITION = 12
 PARTITIONS = 4
-WINDOW_SLOTS = 16
+WINDOW_FOUND = 27
 TAG_MODULUS = 512
 BUNCH_MODULUS = 1 << 17
 GRANT_INTERVAL = 4
@@ -357,7 +357,7 @@ def merge(offers, triggers, latency, closing, end_cycle, depth):
         for partition in range(PARTITIONS):
             # Released records inside the window keep their slots until the head passes them.
             slots = []
-            window_end = min(heads[partition] + WINDOW_SLOTS, len(buffers[partition]))
+            window_end = min(heads[partition] + WINDOW_FOUND, len(buffers[partition]))
             for index in range(heads[partition], window_end):
                 if buffers[partition][index][1] + 2 > cycle:
                     break

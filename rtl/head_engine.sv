@@ -17,34 +17,52 @@ module head_engine (
   input  logic        copy_read,
   input  logic [8:0]  copy_address,
   input  logic        copy_pick,
-  input  logic [3:0]  pick_slot,
+  input  logic [5:0]  pick_slot,
   input  logic        copy_release,
-  input  logic [3:0]  release_slot,
+  input  logic [5:0]  release_slot,
   output logic        settled_next,
   output logic [4:0]  current_count,
   output logic [4:0]  older_count,
   output logic        marked_any,
-  output logic [3:0]  marked_slot,
+  output logic [5:0]  marked_slot,
   output logic [8:0]  marked_start,
   output logic [1:0]  marked_length
 );
 
-  logic [16:0] slot_bunch [16];
-  logic [8:0]  slot_start [16];
-  logic [1:0]  slot_length [16];
-  logic [15:0] live;
-  logic [15:0] marked;
-  logic [15:0] older;
-  logic [15:0] current;
-  logic [15:0] following;
-  logic [15:0] following_match;
-  logic [3:0]  front;
-  logic [4:0]  occupied;
-  logic [3:0]  tail;
-  logic        advance;
-  logic [15:0] live_closing;
+  // Window size
+  // A closing sees the first WINDOW_FOUND slots from the first live one. The
+  // slots above them are slack, so that a closing that releases up to
+  // WINDOW_SLOTS - WINDOW_FOUND records still leaves the engine settled.
+  localparam int WINDOW_SLOTS = 40;
+  localparam int WINDOW_FOUND = 27;
+
+  logic [16:0] slot_bunch [WINDOW_SLOTS];
+  logic [8:0]  slot_start [WINDOW_SLOTS];
+  logic [1:0]  slot_length [WINDOW_SLOTS];
+  logic [WINDOW_SLOTS-1:0] live;
+  logic [WINDOW_SLOTS-1:0] marked;
+  logic [WINDOW_SLOTS-1:0] older;
+  logic [WINDOW_SLOTS-1:0] current;
+  logic [WINDOW_SLOTS-1:0] following;
+  logic [WINDOW_SLOTS-1:0] following_match;
+  logic [WINDOW_SLOTS-1:0] found_range;
+  logic [WINDOW_SLOTS-1:0] settled_range;
+  logic [WINDOW_SLOTS-1:0] closing_release;
+  logic [WINDOW_SLOTS-1:0] live_closing;
+  logic [WINDOW_SLOTS-1:0] live_next;
+  logic [WINDOW_SLOTS-1:0] tail_bit;
+  logic [WINDOW_SLOTS-1:0] release_bit;
+  logic [5:0]  front;
+  logic [5:0]  occupied;
+  logic [5:0]  tail;
+  logic [5:0]  tail_next;
+  logic [5:0]  found_end;
+  logic [5:0]  settled_end;
   logic [5:0]  filled_next;
   logic        window_full_next;
+  logic        any_live_next;
+  logic [5:0]  front_next;
+  logic [5:0]  occupied_next;
   logic [8:0]  scan_address;
   logic [8:0]  next_address;
   logic        fetch_wait;
@@ -60,23 +78,63 @@ module head_engine (
   logic        landing_current;
   logic        landing_following;
   logic        landing_after;
-  logic [15:0] marked_rotated;
-  localparam int WINDOW_SETTLED = 13;
   logic [8:0]  landed_address;
   logic [8:0]  landed_next;
   logic [8:0]  commit_delay [3];
   logic [8:0]  unlanded;
   logic [8:0]  recent;
-  logic [3:0]  marked_offset;
 
   // Count set bits
-  function automatic logic [4:0] count_ones(input logic [15:0] bits);
-    logic [4:0] total;
+  function automatic logic [5:0] count_ones(input logic [WINDOW_SLOTS-1:0] bits);
+    logic [5:0] total;
     total = '0;
-    for (int i = 0; i < 16; i++) begin
-      total = total + {4'd0, bits[i]};
+    for (int i = 0; i < WINDOW_SLOTS; i++) begin
+      total = total + {5'd0, bits[i]};
     end
     return total;
+  endfunction
+
+  // Add two slot indices around the window
+  function automatic logic [5:0] wrap_add(input logic [5:0] index, input logic [5:0] step);
+    logic [6:0] sum;
+    sum = {1'b0, index} + {1'b0, step};
+    if (sum >= 7'(WINDOW_SLOTS)) begin
+      sum = sum - 7'(WINDOW_SLOTS);
+    end
+    return sum[5:0];
+  endfunction
+
+  // Mark the slots from one index up to the one before another, around the window
+  // Equal indices give no slot.
+  function automatic logic [WINDOW_SLOTS-1:0] wrap_range(input logic [5:0] first, input logic [5:0] last);
+    logic [WINDOW_SLOTS-1:0] from_first;
+    logic [WINDOW_SLOTS-1:0] below_last;
+    for (int i = 0; i < WINDOW_SLOTS; i++) begin
+      from_first[i] = 6'(i) >= first;
+      below_last[i] = 6'(i) < last;
+    end
+    return (first <= last) ? (from_first & below_last) : (from_first | below_last);
+  endfunction
+
+  // Find the first set bit from one index on, around the window
+  function automatic logic [5:0] first_from(input logic [WINDOW_SLOTS-1:0] bits, input logic [5:0] start);
+    logic [WINDOW_SLOTS-1:0] upper;
+    logic [5:0] index;
+    for (int i = 0; i < WINDOW_SLOTS; i++) begin
+      upper[i] = bits[i] && (6'(i) >= start);
+    end
+    index = '0;
+    for (int i = WINDOW_SLOTS - 1; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 6'(i);
+      end
+    end
+    for (int i = WINDOW_SLOTS - 1; i >= 0; i--) begin
+      if (upper[i]) begin
+        index = 6'(i);
+      end
+    end
+    return index;
   endfunction
 
   // Compute the next header address
@@ -86,7 +144,7 @@ module head_engine (
 
   // Issue a header fetch
   // Copies own the read port in the cycles they use it.
-  assign room = ({1'b0, occupied} + {5'd0, fetch_ready} + {5'd0, landing}) < (6'd16 + {5'd0, advance});
+  assign room = ({1'b0, occupied} + {6'd0, fetch_ready} + {6'd0, landing}) < 7'(WINDOW_SLOTS);
   assign fetch_issue = !fetch_wait && !copy_read && room && (next_address != commit_pointer);
   assign read_enable = copy_read || fetch_issue;
   assign read_address = copy_read ? copy_address : next_address;
@@ -116,30 +174,29 @@ module head_engine (
   end
 
   // Locate the window ends
-  assign tail = front + occupied[3:0];
-  assign advance = (occupied != 5'd0) && !live[front];
+  // The front is always the first live slot, or the tail when none is live.
+  assign tail = wrap_add(front, occupied);
+  assign tail_next = wrap_add(tail, {5'd0, landing});
+
+  // Limit a closing to the first slots from the front
+  // Only the records that the window rule covers take part, so the outcome
+  // never depends on how far the fetch has run ahead into the slack.
+  assign found_end = wrap_add(front, 6'(WINDOW_FOUND));
+  assign found_range = wrap_range(front, found_end);
+  assign closing_release = close ? found_range & (older | (current & {WINDOW_SLOTS{!triggered}})) : '0;
+  assign live_closing = live & ~closing_release;
 
   // Report a settled window for the next cycle
   // The closing decision is registered, so it sees the window as this edge
   // leaves it. Only landed headers count, because a closing cannot see a
-  // header in flight. Three of the 16 slots are slack above the settled
-  // count, so a closing that releases up to three records does not wait for
-  // the refill.
-  assign live_closing = close ? live & ~(older | (current & {16{!triggered}})) : live;
-  assign filled_next = {1'b0, occupied} + {5'd0, landing};
-
-  // A landing header is never the first live slot of a settled window, and
-  // the head passes released slots only, so the count can start at the
-  // present front. Copy releases are left out, because no closing follows a
-  // cycle in which a copy runs.
-  always_comb begin
-    window_full_next = 1'b0;
-    for (int i = 0; i < 5; i++) begin
-      if (live_closing[4'(front + 4'(i))] && (filled_next >= 6'(WINDOW_SETTLED + i))) begin
-        window_full_next = 1'b1;
-      end
-    end
-  end
+  // header in flight. The count runs from the first slot left live, so the
+  // window holds WINDOW_FOUND landed headers from there when a live slot
+  // lies within filled - WINDOW_FOUND slots of the front. Copy releases are
+  // left out, because no closing follows a cycle in which a copy runs.
+  assign filled_next = occupied + {5'd0, landing};
+  assign settled_end = wrap_add(front, filled_next - 6'(WINDOW_FOUND - 1));
+  assign settled_range = wrap_range(front, settled_end);
+  assign window_full_next = (filled_next >= 6'(WINDOW_FOUND)) && ((live_closing & settled_range) != '0);
 
   // Track what has landed and what was committed four cycles ago
   // A header takes three cycles from its fetch to its slot, so every record
@@ -178,28 +235,35 @@ module head_engine (
 
   // Compare every slot with the bunch after next
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < WINDOW_SLOTS; i++) begin
       following_match[i] = slot_bunch[i] == close_after_next;
     end
   end
 
-  // Advance the head over released slots
+  // Move the front to the first live slot
+  // Released slots ahead of it are free at once, and the hit buffer's space
+  // up to the first live record with them.
+  always_comb begin
+    for (int i = 0; i < WINDOW_SLOTS; i++) begin
+      tail_bit[i] = landing && (6'(i) == tail);
+      release_bit[i] = copy_release && (6'(i) == release_slot);
+    end
+  end
+
+  assign live_next = (live_closing & ~release_bit) | tail_bit;
+  assign any_live_next = live_next != '0;
+  assign front_next = any_live_next ? first_from(live_next, front) : tail_next;
+  assign occupied_next = any_live_next ? wrap_add(tail_next, 6'(WINDOW_SLOTS) - front_next - 6'd1) + 6'd1 : '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front <= '0;
       occupied <= '0;
       head_pointer <= '0;
     end else begin
-      if (advance) begin
-        front <= front + 4'd1;
-        head_pointer <= slot_start[front] + {7'd0, slot_length[front]} + 9'd1;
-      end
-      if (landing && !advance) begin
-        occupied <= occupied + 5'd1;
-      end
-      if (!landing && advance) begin
-        occupied <= occupied - 5'd1;
-      end
+      front <= front_next;
+      occupied <= occupied_next;
+      head_pointer <= ((occupied != '0) && live[front]) ? slot_start[front] : landed_address;
     end
   end
 
@@ -239,45 +303,26 @@ module head_engine (
       live <= '0;
       marked <= '0;
     end else begin
+      live <= live_next;
       if (close) begin
-        live <= live & ~(older | (current & {16{!triggered}}));
-        marked <= marked | (live & current & {16{triggered}});
+        marked <= marked | (found_range & live & current & {WINDOW_SLOTS{triggered}});
       end
       if (copy_pick) begin
         marked[pick_slot] <= 1'b0;
       end
-      if (copy_release) begin
-        live[release_slot] <= 1'b0;
-      end
       if (landing) begin
-        live[tail] <= 1'b1;
         marked[tail] <= 1'b0;
       end
     end
   end
 
   // Count slots for the closing
-  assign current_count = count_ones(live & current);
-  assign older_count = count_ones(live & older);
+  assign current_count = 5'(count_ones(found_range & live & current));
+  assign older_count = 5'(count_ones(found_range & live & older));
 
   // Find the first marked slot in buffer order
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      marked_rotated[i] = marked[4'(front + 4'(i))];
-    end
-  end
-
-  always_comb begin
-    marked_offset = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (marked_rotated[i]) begin
-        marked_offset = 4'(i);
-      end
-    end
-  end
-
-  assign marked_any = marked != 16'd0;
-  assign marked_slot = front + marked_offset;
+  assign marked_any = marked != '0;
+  assign marked_slot = first_from(marked, front);
   assign marked_start = slot_start[marked_slot];
   assign marked_length = slot_length[marked_slot];
 

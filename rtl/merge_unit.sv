@@ -57,7 +57,7 @@ module merge_unit (
 
   logic [3:0]  settled_next;
   logic [3:0]  marked_any;
-  logic [3:0]  marked_slot [4];
+  logic [5:0]  marked_slot [4];
   logic [8:0]  marked_start [4];
   logic [1:0]  marked_length [4];
   logic [4:0]  current_count [4];
@@ -66,7 +66,7 @@ module merge_unit (
   logic [3:0]  copy_pick;
   logic [3:0]  copy_release;
   logic [3:0]  marked_any_held;
-  logic [3:0]  marked_slot_held [4];
+  logic [5:0]  marked_slot_held [4];
   logic [8:0]  marked_start_held [4];
   logic [1:0]  marked_length_held [4];
 
@@ -87,7 +87,7 @@ module merge_unit (
   copy_state_t copy_state_next;
   logic [1:0]  record_left;
   logic [1:0]  record_engine;
-  logic [3:0]  record_slot;
+  logic [5:0]  record_slot;
   logic [8:0]  record_address;
   logic        pick_any;
   logic [1:0]  pick_engine;
@@ -106,7 +106,7 @@ module merge_unit (
   logic [31:0] emit_value;
   logic        release_record;
   logic [1:0]  release_engine;
-  logic [3:0]  release_slot;
+  logic [5:0]  release_slot;
 
   logic        stage1_valid;
   logic        stage1_record;

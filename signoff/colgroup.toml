@@ -22,6 +22,10 @@ sdc = ["constraints/colgroup/ring.sdc"]
 name = "shift"
 sdc = ["constraints/colgroup/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/colgroup/capture.sdc"]
+
 # Scan added by the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -35,6 +39,12 @@ scheme = "reset"
 from = ["rst_n", "rst_ring_n"]
 modes = ["func", "ring"]
 reason = "asynchronous resets of both domains, synchronized inside"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_ring_n"]
+modes = ["shift", "capture"]
+reason = "in the test modes the reset bypass sends both resets straight to the registers, and a tester releases them away from any test_clk edge, so the constraints bound only their spread"
 
 # Ring handshakes
 [[crossing]]

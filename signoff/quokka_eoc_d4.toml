@@ -22,6 +22,10 @@ sdc = ["constraints/quokka_eoc/ring.sdc"]
 name = "shift"
 sdc = ["constraints/quokka_eoc/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/quokka_eoc/capture.sdc"]
+
 # Hit buffers and event queues
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -65,6 +69,12 @@ from = ["rst_n", "rst_ring_n"]
 modes = ["func", "ring"]
 reason = "asynchronous resets of both domains, synchronized at each level"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_ring_n"]
+modes = ["shift", "capture"]
+reason = "in the test modes the reset bypass at each level sends both resets straight to the registers, and a tester releases them away from any test_clk edge, so the constraints bound only their spread"
+
 # Ring handshakes of the top's own segment
 [[crossing]]
 scheme = "synchroniser"
@@ -105,7 +115,7 @@ uncertainty_ns = [0.05, 0.35]
 # The project's own port budgets
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_4"

@@ -2,6 +2,8 @@
 
 const
   ENGINES : 2;
+  -- A closing acts on the first SETTLED_SLOTS slots from the first live
+  -- one, and the slots above them are slack.
   SLOTS : 3;
   SETTLED_SLOTS : 2;
   CAPACITY : 3;
@@ -75,6 +77,32 @@ begin
   return (engines[e].head + position) % CAPACITY;
 end;
 
+-- first live slot, or the fetched count when none is live
+function first_live_slot(e : Engine) : 0..SLOTS;
+begin
+  for i : Slot do
+    if i < engines[e].fetched then
+      if engines[e].window[i].live then
+        return i;
+      end;
+    end;
+  end;
+  return engines[e].fetched;
+end;
+
+-- first stored record, or the stored count when none is held
+function first_held_position(e : Engine) : 0..CAPACITY;
+begin
+  for p : 0..CAPACITY-1 do
+    if p < engines[e].stored then
+      if records[engines[e].buffer[address_of(e, p)]].state = STORED then
+        return p;
+      end;
+    end;
+  end;
+  return engines[e].stored;
+end;
+
 function settled(e : Engine) : boolean;
 var
   landed : 0..SLOTS + 1;
@@ -119,25 +147,24 @@ begin
 end;
 
 -- check the window rule for the closing bunch
+-- A record that is not recent and lies within SETTLED_SLOTS records of the
+-- first held one must be in the slots that the closing acts on.
 procedure check_window_rule(e : Engine; m : Bunch);
 var
   first_held : 0..CAPACITY;
+  first_live : 0..SLOTS;
   id : RecordId;
 begin
-  first_held := engines[e].stored;
-  for p : 0..CAPACITY-1 do
-    if p < engines[e].stored & first_held = engines[e].stored then
-      if records[engines[e].buffer[address_of(e, p)]].state = STORED then
-        first_held := p;
-      end;
-    end;
-  end;
+  first_held := first_held_position(e);
+  first_live := first_live_slot(e);
 
   for p : 0..CAPACITY-1 do
     if p < engines[e].stored - engines[e].recent - engines[e].recent_before then
       id := engines[e].buffer[address_of(e, p)];
-      if records[id].state = STORED & p >= engines[e].fetched then
-        if records[id].bunch = m then
+      if records[id].state = STORED & records[id].bunch = m then
+        if p < first_live
+           | p >= engines[e].fetched
+           | p >= first_live + SETTLED_SLOTS then
           assert p - first_held >= SETTLED_SLOTS
             "record of the closing bunch near the first live record is outside the window";
         end;
@@ -266,6 +293,9 @@ ruleset e : Engine do
 end;
 
 -- head passes a released slot
+-- The RTL frees every released slot ahead of the first live one in the same
+-- cycle. Here they go one at a time in any interleaving, and a closing acts
+-- from the first live slot wherever the head is.
 ruleset e : Engine do
   rule "head advances"
     engines[e].fetched > 0
@@ -306,6 +336,8 @@ rule "bunch closes"
 var
   m : Bunch;
   id : RecordId;
+  first_live : 0..SLOTS;
+  first_held : 0..CAPACITY;
 begin
   m := close_pointer;
 
@@ -322,12 +354,18 @@ begin
     end;
   end;
 
-  -- copy, release or count late
+  -- copy, release or count late in the found slots
   for e : Engine do
+    first_live := first_live_slot(e);
+    first_held := first_held_position(e);
     for i : Slot do
-      if i < engines[e].fetched then
+      if i < engines[e].fetched & i >= first_live & i < first_live + SETTLED_SLOTS then
         if engines[e].window[i].live then
           id := engines[e].window[i].id;
+          if engines[e].window[i].bunch <= m then
+            assert i < first_held + SETTLED_SLOTS
+              "closing acts on a record beyond the found range";
+          end;
           if engines[e].window[i].bunch = m then
             records[id].seen := true;
             records[id].missed := false;

@@ -2,6 +2,8 @@
 
 const
   ENGINES : 2;
+  -- A closing acts on the first SETTLED_SLOTS slots from the front, and the
+  -- slots above them are slack.
   SLOTS : 2;
   SETTLED_SLOTS : 1;
   WORDS : 5;
@@ -113,8 +115,8 @@ begin
   return (head + offset) % WORDS;
 end;
 
--- records from the head to the committed pointer
-function committed_records(e : Engine) : 0..WORDS;
+-- records from the head to an offset
+function records_to(e : Engine; limit : Offset) : 0..WORDS;
 var
   offset : Offset;
   count : 0..WORDS;
@@ -122,13 +124,49 @@ var
 begin
   offset := 0;
   count := 0;
-  while offset < engines[e].committed do
+  while offset < limit do
     word := engines[e].buffer[address_of(engines[e].head, offset)];
     assert word.index = 0 "record walk lost the header";
     offset := offset + records[word.id].words;
     count := count + 1;
   end;
   return count;
+end;
+
+function committed_records(e : Engine) : 0..WORDS;
+begin
+  return records_to(e, engines[e].committed);
+end;
+
+-- records from the head to the front
+-- Released records stay in the hit buffer for one cycle after the front has
+-- passed them, because the head is registered from the front.
+function front_position(e : Engine) : 0..WORDS;
+begin
+  if engines[e].fetched = 0 then
+    return records_to(e, engines[e].scan);
+  end;
+  return records_to(e, (engines[e].window[0].start + WORDS - engines[e].head) % WORDS);
+end;
+
+-- first committed record that is not released
+function first_held_position(e : Engine) : 0..WORDS;
+var
+  offset : Offset;
+  position : 0..WORDS;
+  word : BufferWord;
+begin
+  offset := 0;
+  position := 0;
+  while offset < engines[e].committed do
+    word := engines[e].buffer[address_of(engines[e].head, offset)];
+    if records[word.id].state = STORED then
+      return position;
+    end;
+    offset := offset + records[word.id].words;
+    position := position + 1;
+  end;
+  return position;
 end;
 
 -- committed records that are not recent
@@ -142,27 +180,25 @@ end;
 
 function settled(e : Engine) : boolean;
 var
-  landed : 0..SLOTS + 1;
-  first_live : 0..SLOTS;
+  landed : 0..WORDS + 1;
+  from_front : 0..WORDS + 1;
 begin
-  landed := engines[e].fetched;
+  landed := records_to(e, engines[e].scan);
+  from_front := engines[e].fetched;
+  if !COUNT_FROM_FIRST_LIVE then
+    from_front := landed;
+  end;
   if COUNT_IN_FLIGHT & !isundefined(engines[e].reading) then
     landed := landed + 1;
+    from_front := from_front + 1;
   end;
 
-  -- landed headers from the first live slot on
-  first_live := SLOTS;
-  for i : Slot do
-    if i < engines[e].fetched & first_live = SLOTS then
-      if engines[e].window[i].live | !COUNT_FROM_FIRST_LIVE then
-        first_live := i;
-      end;
-    end;
-  end;
-  if first_live < SLOTS then
-    if landed - first_live >= SETTLED_SLOTS then
-      return true;
-    end;
+  -- landed headers from the front, which is the first live slot
+  -- The RTL does not take a header that lands in the same cycle as the first
+  -- live slot. That matters only when SETTLED_SLOTS is 1, and there it delays
+  -- a closing by a cycle.
+  if from_front >= SETTLED_SLOTS then
+    return true;
   end;
 
   -- every record that is not recent has landed
@@ -188,26 +224,32 @@ begin
 end;
 
 -- check the window rule for the closing bunch
+-- A record that is not recent and lies within SETTLED_SLOTS records of the
+-- first held one must be in the slots that the closing acts on.
 procedure check_window_rule(e : Engine; m : Bunch);
 var
   offset : Offset;
   position : 0..WORDS;
   first_held : 0..WORDS;
   old_count : 0..WORDS;
+  front : 0..WORDS;
   word : BufferWord;
 begin
   offset := 0;
   position := 0;
   first_held := WORDS;
   old_count := old_records(e);
+  front := front_position(e);
   while position < old_count do
     word := engines[e].buffer[address_of(engines[e].head, offset)];
 
     if records[word.id].state = STORED & first_held = WORDS then
       first_held := position;
     end;
-    if records[word.id].state = STORED & position >= engines[e].fetched then
-      if records[word.id].bunch = m then
+    if records[word.id].state = STORED & records[word.id].bunch = m then
+      if position < front
+         | position >= front + engines[e].fetched
+         | position >= front + SETTLED_SLOTS then
         assert position - first_held >= SETTLED_SLOTS
           "record of the closing bunch near the first live record is outside the window";
       end;
@@ -223,6 +265,8 @@ procedure close_bunch();
 var
   m : Bunch;
   id : RecordId;
+  front : 0..WORDS;
+  first_held : 0..WORDS;
 begin
   m := close_pointer;
 
@@ -230,12 +274,18 @@ begin
     check_window_rule(e, m);
   end;
 
-  -- copy, release or count late
+  -- copy, release or count late in the found slots
   for e : Engine do
+    front := front_position(e);
+    first_held := first_held_position(e);
     for i : Slot do
-      if i < engines[e].fetched then
+      if i < engines[e].fetched & i < SETTLED_SLOTS then
         if engines[e].window[i].live then
           id := engines[e].window[i].id;
+          if engines[e].window[i].bunch <= m then
+            assert front + i < first_held + SETTLED_SLOTS
+              "closing acts on a record beyond the found range";
+          end;
           if engines[e].window[i].bunch = m then
             records[id].seen := true;
             if triggered[m] then
@@ -376,36 +426,34 @@ end;
 -- one engine for one edge
 procedure engine_edge(e : Engine; old : HeadEngine; choice : 0..ARRIVALS);
 var
-  shift : 0..MAX_WORDS;
+  shift : Offset;
+  released : 0..SLOTS;
   index : Slot;
   word : BufferWord;
   id : RecordId;
   address : Address;
 begin
-  -- head passes a released slot
-  shift := 0;
+  -- head moves to the front, or past the landed records when none is live
   if old.fetched > 0 then
-    if !old.window[0].live then
-      shift := old.window[0].words;
-      id := old.window[0].id;
-      undefine records[id];
-      records[id].state := GONE;
-      for k : 0..MAX_WORDS-1 do
-        if k < shift then
-          undefine engines[e].buffer[address_of(old.head, k)];
-        end;
+    shift := (old.window[0].start + WORDS - old.head) % WORDS;
+  else
+    shift := old.scan;
+  end;
+  for k : 0..WORDS-1 do
+    if k < shift then
+      address := address_of(old.head, k);
+      if old.buffer[address].index = 0 then
+        id := old.buffer[address].id;
+        undefine records[id];
+        records[id].state := GONE;
       end;
-      engines[e].head := address_of(old.head, shift);
-      engines[e].scan := engines[e].scan - shift;
-      engines[e].committed := engines[e].committed - shift;
-      engines[e].written := engines[e].written - shift;
-      engines[e].fetched := engines[e].fetched - 1;
-      for i : 0..SLOTS-2 do
-        engines[e].window[i] := engines[e].window[i + 1];
-      end;
-      undefine engines[e].window[SLOTS - 1];
+      undefine engines[e].buffer[address];
     end;
   end;
+  engines[e].head := address_of(old.head, shift);
+  engines[e].scan := engines[e].scan - shift;
+  engines[e].committed := engines[e].committed - shift;
+  engines[e].written := engines[e].written - shift;
 
   -- header read data returns
   if !isundefined(old.reading) then
@@ -434,7 +482,29 @@ begin
     undefine engines[e].reading;
   end;
 
+  -- front moves to the first live slot
+  released := 0;
+  for i : Slot do
+    if i = released & i < engines[e].fetched then
+      if !engines[e].window[i].live then
+        released := i + 1;
+      end;
+    end;
+  end;
+  if released > 0 then
+    for i : Slot do
+      if i + released < SLOTS then
+        engines[e].window[i] := engines[e].window[i + released];
+      else
+        undefine engines[e].window[i];
+      end;
+    end;
+    engines[e].fetched := engines[e].fetched - released;
+  end;
+
   -- header read issued
+  -- The RTL also holds the read back in a cycle in which the copy reads the
+  -- same hit buffer, which is left out.
   if isundefined(old.reading)
      & old.fetched < SLOTS
      & old.scan != old.committed then
@@ -589,7 +659,7 @@ ruleset arrive0 : 0..ARRIVALS; arrive1 : 0..ARRIVALS; ready : boolean; trigger :
 end;
 
 -- right header in each slot
-invariant "window holds consecutive records from the head"
+invariant "window holds consecutive records from the first live one"
   forall e : Engine do
     forall i : Slot do
       (i < engines[e].fetched
@@ -598,9 +668,12 @@ invariant "window holds consecutive records from the head"
            & engines[e].buffer[engines[e].window[i].start].index = 0
            & engines[e].window[i].bunch = records[engines[e].window[i].id].bunch
            & engines[e].window[i].words = records[engines[e].window[i].id].words
-           & (i = 0 -> engines[e].window[i].start = engines[e].head)
+           & (i = 0 -> engines[e].window[i].live)
            & (i > 0 -> engines[e].window[i].start
-                       = address_of(engines[e].window[i - 1].start, engines[e].window[i - 1].words)))
+                       = address_of(engines[e].window[i - 1].start, engines[e].window[i - 1].words))
+           & (i + 1 = engines[e].fetched
+              -> address_of(engines[e].window[i].start, engines[e].window[i].words)
+                 = address_of(engines[e].head, engines[e].scan)))
       & (i >= engines[e].fetched -> isundefined(engines[e].window[i].id))
     end
   end;

@@ -57,9 +57,16 @@ endef
 $(eval $(call model_variant,merge_order_two_slots,merge_order,s/^  SLOTS : 3;/  SLOTS : 2;/;s/^  SETTLED_SLOTS : 2;/  SETTLED_SLOTS : 1;/;s/^  CAPACITY : 3;/  CAPACITY : 2;/;s/^  BUNCHES : 2;/  BUNCHES : 3;/;s/^  RECORDS : 4;/  RECORDS : 3;/))
 $(eval $(call model_variant,merge_order_three_bunches,merge_order,s/^  BUNCHES : 2;/  BUNCHES : 3;/;s/^  RECORDS : 4;/  RECORDS : 3;/))
 
+# Pipeline with more found slots than slack
+# A closing can then release more slots than the slack refills, so the
+# settled count decides closings. Records are cut to one word to fit the time.
+PIPELINE_THREE_SLOTS := s/^  SLOTS : 2;/  SLOTS : 3;/;s/^  SETTLED_SLOTS : 1;/  SETTLED_SLOTS : 2;/;s/^  RECORDS : 3;/  RECORDS : 4;/;s/^  WORDS : 5;/  WORDS : 6;/;s/^  MAX_WORDS : 2;/  MAX_WORDS : 1;/
+$(eval $(call model_variant,merge_pipeline_three_slots,merge_pipeline,$(PIPELINE_THREE_SLOTS)))
+
 # Check a mutation of a model
-# Each mutation changes one line of a model and must make it fail with the
-# expected message. The arguments are name, model, sed expression and message.
+# Each mutation changes one line of a model, at its own size or a variant's,
+# and must make it fail with the expected message. The arguments are name,
+# model, sed expression and message.
 define model_mutation
 $(MODEL_BUILD)/mutation/$(1).m: $(MODEL_SOURCE)/$(2).m
 	@mkdir -p $$(@D)
@@ -86,9 +93,12 @@ endef
 $(eval $(call model_mutation,order_copied_released,merge_order,s/KEEP_COPIED_LIVE : true/KEEP_COPIED_LIVE : false/,copy reads a free hit-buffer address))
 $(eval $(call model_mutation,order_count_from_head,merge_order,s/COUNT_FROM_FIRST_LIVE : true/COUNT_FROM_FIRST_LIVE : false/,near the first live record is outside the window))
 $(eval $(call model_mutation,order_count_in_flight,merge_order,s/COUNT_IN_FLIGHT : false/COUNT_IN_FLIGHT : true/,near the first live record is outside the window))
+$(eval $(call model_mutation,order_found_range,merge_order,s/ & i >= first_live & i < first_live + SETTLED_SLOTS then/ \& i >= first_live then/,closing acts on a record beyond the found range))
 $(eval $(call model_mutation,pipeline_copied_released,merge_pipeline,s/KEEP_COPIED_LIVE : true/KEEP_COPIED_LIVE : false/,copy reads a free hit-buffer address))
-$(eval $(call model_mutation,pipeline_count_from_head,merge_pipeline,s/COUNT_FROM_FIRST_LIVE : true/COUNT_FROM_FIRST_LIVE : false/,near the first live record is outside the window))
-$(eval $(call model_mutation,pipeline_count_in_flight,merge_pipeline,s/COUNT_IN_FLIGHT : false/COUNT_IN_FLIGHT : true/,near the first live record is outside the window))
+$(eval $(call model_mutation,pipeline_count_from_head,merge_pipeline,$(PIPELINE_THREE_SLOTS);s/COUNT_FROM_FIRST_LIVE : true/COUNT_FROM_FIRST_LIVE : false/,near the first live record is outside the window))
+$(eval $(call model_mutation,pipeline_count_in_flight,merge_pipeline,$(PIPELINE_THREE_SLOTS);s/COUNT_IN_FLIGHT : false/COUNT_IN_FLIGHT : true/,near the first live record is outside the window))
+$(eval $(call model_mutation,pipeline_found_range,merge_pipeline,s/      if i < engines\[e\].fetched & i < SETTLED_SLOTS then/      if i < engines[e].fetched then/,closing acts on a record beyond the found range))
+$(eval $(call model_mutation,pipeline_head_past_live,merge_pipeline,s/^    shift := .old\.window.*/    shift := old.scan;/,window holds consecutive records))
 $(eval $(call model_mutation,pipeline_slot_start,merge_pipeline,s/    engines\[e\].window\[index\].start := old.reading;/    engines[e].window[index].start := old.head;/,window holds consecutive records))
 $(eval $(call model_mutation,pipeline_short_hold,merge_pipeline,s/HOLD_WORDS : 3;/HOLD_WORDS : 1;/,writer overwrites a held word))
 $(eval $(call model_mutation,pipeline_settled_only_full,merge_pipeline,s/  return old_records(e) <= landed;/  return false;/,liveness property))

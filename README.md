@@ -264,7 +264,7 @@ estimates in that sense. The aims are the project's own margins, not limits.
 | `model/` | Python reference model and vector generator; Murphi models in `model/murphi/` |
 | `tests/cases/` | Vectors written by `model/make_cases.py` |
 | `views/eoc_serializer/` | Serializer LEF, Liberty (three corners) and model, written by `make_views.py` |
-| `constraints/` | SDC by level and mode (`func`, `ring`, `shift`) |
+| `constraints/` | SDC by level and mode (`func`, `ring`, `shift`, `capture`) |
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks, floorplan generators |
 | `checks/` | The project's own floorplan, scan and supply checks, the scan shift simulation and the four-state reset check |
 | `signoff/` | Sign-off configurations, the locked limits and the open items |
