@@ -624,7 +624,7 @@ Clocks, resets and modes
    * - ``test_clk``
      - port ``test_clk``
      - 50 ns
-     - every register in scan shift, through the clock muxes at the top
+     - every register in scan shift and capture, through the clock muxes at the top
 
 ``clk`` and ``ring_clk`` are asynchronous. The macro takes ``ref_clk`` and
 returns ``clk_out`` in phase with it. The top's two clock muxes select

@@ -53,16 +53,16 @@ module head_engine (
   logic [WINDOW_SLOTS-1:0] tail_bit;
   logic [WINDOW_SLOTS-1:0] release_bit;
   logic [5:0]  front;
-  logic [5:0]  occupied;
   logic [5:0]  tail;
+  logic        full;
+  logic [5:0]  occupied;
+  logic [6:0]  occupied_span;
   logic [5:0]  tail_next;
-  logic [5:0]  found_end;
-  logic [5:0]  settled_end;
-  logic [5:0]  filled_next;
+  logic        full_next;
+  logic [WINDOW_SLOTS-1:0] found_range_next;
   logic        window_full_next;
   logic        any_live_next;
   logic [5:0]  front_next;
-  logic [5:0]  occupied_next;
   logic [8:0]  scan_address;
   logic [8:0]  next_address;
   logic        fetch_wait;
@@ -85,13 +85,43 @@ module head_engine (
   logic [8:0]  recent;
 
   // Count set bits
+  // Pairs are added level by level, so the sum is a tree and not a chain.
   function automatic logic [5:0] count_ones(input logic [WINDOW_SLOTS-1:0] bits);
-    logic [5:0] total;
-    total = '0;
-    for (int i = 0; i < WINDOW_SLOTS; i++) begin
-      total = total + {5'd0, bits[i]};
+    logic [5:0] sums [7][64];
+    for (int i = 0; i < 64; i++) begin
+      sums[0][i] = (i < WINDOW_SLOTS) ? {5'd0, bits[i]} : 6'd0;
     end
-    return total;
+    for (int level = 1; level < 7; level++) begin
+      for (int i = 0; i < 64; i++) begin
+        sums[level][i] = (i < (64 >> level)) ? sums[level - 1][2 * i] + sums[level - 1][2 * i + 1] : 6'd0;
+      end
+    end
+    return sums[6][0];
+  endfunction
+
+  // Find the lowest set bit
+  // Pairs are merged level by level, the lower one winning, so the search is
+  // a tree of six levels and not a chain. Bit 6 of the result says whether
+  // any bit is set.
+  function automatic logic [6:0] lowest_set(input logic [WINDOW_SLOTS-1:0] bits);
+    logic       found [7][64];
+    logic [5:0] index [7][64];
+    for (int i = 0; i < 64; i++) begin
+      found[0][i] = (i < WINDOW_SLOTS) ? bits[i] : 1'b0;
+      index[0][i] = 6'(i);
+    end
+    for (int level = 1; level < 7; level++) begin
+      for (int i = 0; i < 64; i++) begin
+        if (i < (64 >> level)) begin
+          found[level][i] = found[level - 1][2 * i] || found[level - 1][2 * i + 1];
+          index[level][i] = found[level - 1][2 * i] ? index[level - 1][2 * i] : index[level - 1][2 * i + 1];
+        end else begin
+          found[level][i] = 1'b0;
+          index[level][i] = '0;
+        end
+      end
+    end
+    return {found[6][0], index[6][0]};
   endfunction
 
   // Add two slot indices around the window
@@ -119,22 +149,46 @@ module head_engine (
   // Find the first set bit from one index on, around the window
   function automatic logic [5:0] first_from(input logic [WINDOW_SLOTS-1:0] bits, input logic [5:0] start);
     logic [WINDOW_SLOTS-1:0] upper;
-    logic [5:0] index;
+    logic [6:0] upper_first;
+    logic [6:0] any_first;
     for (int i = 0; i < WINDOW_SLOTS; i++) begin
       upper[i] = bits[i] && (6'(i) >= start);
     end
-    index = '0;
-    for (int i = WINDOW_SLOTS - 1; i >= 0; i--) begin
-      if (bits[i]) begin
-        index = 6'(i);
+    upper_first = lowest_set(upper);
+    any_first = lowest_set(bits);
+    return upper_first[6] ? upper_first[5:0] : any_first[5:0];
+  endfunction
+
+  // Mark the slots within WINDOW_FOUND of a front, around the window
+  // Each slot compares the front with constants, so the mask follows the
+  // front without index arithmetic.
+  function automatic logic [WINDOW_SLOTS-1:0] found_from(input logic [5:0] start);
+    logic [WINDOW_SLOTS-1:0] range;
+    for (int i = 0; i < WINDOW_SLOTS; i++) begin
+      if (i >= WINDOW_FOUND - 1) begin
+        range[i] = (start >= 6'(i - WINDOW_FOUND + 1)) && (start <= 6'(i));
+      end else begin
+        range[i] = (start <= 6'(i)) || (start >= 6'(i - WINDOW_FOUND + 1 + WINDOW_SLOTS));
       end
     end
-    for (int i = WINDOW_SLOTS - 1; i >= 0; i--) begin
-      if (upper[i]) begin
-        index = 6'(i);
+    return range;
+  endfunction
+
+  // Mark the WINDOW_FOUND - 1 slots that were filled last before a tail
+  function automatic logic [WINDOW_SLOTS-1:0] recent_before(input logic [5:0] last);
+    logic [WINDOW_SLOTS-1:0] range;
+    int first;
+    int final_slot;
+    for (int i = 0; i < WINDOW_SLOTS; i++) begin
+      first = (i + 1) % WINDOW_SLOTS;
+      final_slot = (i + WINDOW_FOUND - 1) % WINDOW_SLOTS;
+      if (first <= final_slot) begin
+        range[i] = (last >= 6'(first)) && (last <= 6'(final_slot));
+      end else begin
+        range[i] = (last >= 6'(first)) || (last <= 6'(final_slot));
       end
     end
-    return index;
+    return range;
   endfunction
 
   // Compute the next header address
@@ -175,14 +229,15 @@ module head_engine (
 
   // Locate the window ends
   // The front is always the first live slot, or the tail when none is live.
-  assign tail = wrap_add(front, occupied);
+  // Front and tail are equal in an empty and in a full window.
+  assign occupied_span = {1'b0, tail} - {1'b0, front};
+  assign occupied = full ? 6'(WINDOW_SLOTS) : (occupied_span[6] ? occupied_span[5:0] + 6'(WINDOW_SLOTS) : occupied_span[5:0]);
   assign tail_next = wrap_add(tail, {5'd0, landing});
 
   // Limit a closing to the first slots from the front
   // Only the records that the window rule covers take part, so the outcome
-  // never depends on how far the fetch has run ahead into the slack.
-  assign found_end = wrap_add(front, 6'(WINDOW_FOUND));
-  assign found_range = wrap_range(front, found_end);
+  // never depends on how far the fetch has run ahead into the slack. The
+  // mask is registered with the front that it belongs to.
   assign closing_release = close ? found_range & (older | (current & {WINDOW_SLOTS{!triggered}})) : '0;
   assign live_closing = live & ~closing_release;
 
@@ -191,12 +246,11 @@ module head_engine (
   // leaves it. Only landed headers count, because a closing cannot see a
   // header in flight. The count runs from the first slot left live, so the
   // window holds WINDOW_FOUND landed headers from there when a live slot
-  // lies within filled - WINDOW_FOUND slots of the front. Copy releases are
-  // left out, because no closing follows a cycle in which a copy runs.
-  assign filled_next = occupied + {5'd0, landing};
-  assign settled_end = wrap_add(front, filled_next - 6'(WINDOW_FOUND - 1));
-  assign settled_range = wrap_range(front, settled_end);
-  assign window_full_next = (filled_next >= 6'(WINDOW_FOUND)) && ((live_closing & settled_range) != '0);
+  // lies outside the WINDOW_FOUND - 1 slots filled last, the landing one
+  // included. Copy releases are left out, because no closing follows a
+  // cycle in which a copy runs.
+  assign settled_range = ~recent_before(tail_next);
+  assign window_full_next = (live_closing & settled_range) != '0;
 
   // Track what has landed and what was committed four cycles ago
   // A header takes three cycles from its fetch to its slot, so every record
@@ -253,16 +307,21 @@ module head_engine (
   assign live_next = (live_closing & ~release_bit) | tail_bit;
   assign any_live_next = live_next != '0;
   assign front_next = any_live_next ? first_from(live_next, front) : tail_next;
-  assign occupied_next = any_live_next ? wrap_add(tail_next, 6'(WINDOW_SLOTS) - front_next - 6'd1) + 6'd1 : '0;
+  assign full_next = any_live_next && (front_next == tail_next);
+  assign found_range_next = found_from(front_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front <= '0;
-      occupied <= '0;
+      tail <= '0;
+      full <= 1'b0;
+      found_range <= found_from(6'd0);
       head_pointer <= '0;
     end else begin
       front <= front_next;
-      occupied <= occupied_next;
+      tail <= tail_next;
+      full <= full_next;
+      found_range <= found_range_next;
       head_pointer <= ((occupied != '0) && live[front]) ? slot_start[front] : landed_address;
     end
   end

@@ -304,8 +304,8 @@ Flat timing across both levels
 ------------------------------
 
 ``checks/flat_timing.py`` runs ``checks/flat_timing.tcl`` in ``sta`` once for
-each mode (``func``, ``ring``, ``shift``) and corner (ss_100C_1v60,
-ff_n40C_1v95). A session reads the corner's cell Liberty, the SRAM's typical
+each mode (``func``, ``ring``, ``shift``, ``capture``) and corner
+(ss_100C_1v60, ff_n40C_1v95), eight sessions in all. A session reads the corner's cell Liberty, the SRAM's typical
 view with a 10% derate on each instance, the serializer's view of the corner,
 the partition netlist and the top netlist, and links the partition netlist into
 ``u_colgroup_0`` to ``u_colgroup_3``. The top's SPEF is read at the top and the
