@@ -11,7 +11,6 @@ module head_engine (
   input  logic [1:0]  header_length,
   input  logic [16:0] close_pointer,
   input  logic [16:0] close_next,
-  input  logic [16:0] close_after_next,
   input  logic        close,
   input  logic        triggered,
   input  logic        copy_read,
@@ -43,8 +42,7 @@ module head_engine (
   logic [WINDOW_SLOTS-1:0] marked;
   logic [WINDOW_SLOTS-1:0] older;
   logic [WINDOW_SLOTS-1:0] current;
-  logic [WINDOW_SLOTS-1:0] following;
-  logic [WINDOW_SLOTS-1:0] following_match;
+  logic [WINDOW_SLOTS-1:0] next_match;
   logic [WINDOW_SLOTS-1:0] found_range;
   logic [WINDOW_SLOTS-1:0] settled_range;
   logic [WINDOW_SLOTS-1:0] closing_release;
@@ -76,8 +74,7 @@ module head_engine (
   logic [16:0] landing_age;
   logic        landing_older;
   logic        landing_current;
-  logic        landing_following;
-  logic        landing_after;
+  logic        landing_next;
   logic [8:0]  landed_address;
   logic [8:0]  landed_next;
   logic [8:0]  commit_delay [3];
@@ -284,13 +281,12 @@ module head_engine (
   assign landing_age = close_pointer - landing_bunch;
   assign landing_older = (landing_age != 17'd0) && !landing_age[16];
   assign landing_current = landing_bunch == close_pointer;
-  assign landing_following = landing_bunch == close_next;
-  assign landing_after = landing_bunch == close_after_next;
+  assign landing_next = landing_bunch == close_next;
 
-  // Compare every slot with the bunch after next
+  // Compare every slot with the next bunch
   always_comb begin
     for (int i = 0; i < WINDOW_SLOTS; i++) begin
-      following_match[i] = slot_bunch[i] == close_after_next;
+      next_match[i] = slot_bunch[i] == close_next;
     end
   end
 
@@ -341,18 +337,15 @@ module head_engine (
   always_ff @(posedge clk) begin
     if (close) begin
       older <= older | current;
-      current <= following;
-      following <= following_match;
+      current <= next_match;
     end
     if (landing && close) begin
       older[tail] <= landing_older || landing_current;
-      current[tail] <= landing_following;
-      following[tail] <= landing_after;
+      current[tail] <= landing_next;
     end
     if (landing && !close) begin
       older[tail] <= landing_older;
       current[tail] <= landing_current;
-      following[tail] <= landing_following;
     end
   end
 

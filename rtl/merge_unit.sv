@@ -36,7 +36,6 @@ module merge_unit (
   logic        active;
   logic [16:0] close_pointer;
   logic [16:0] close_next;
-  logic [16:0] close_after_next;
   logic        bunch_parity;
   logic        bunch_step;
   logic [16:0] age;
@@ -144,7 +143,6 @@ module merge_unit (
 
   // Advance the close pointer
   assign close_next = close_pointer + 17'd1;
-  assign close_after_next = close_pointer + 17'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -232,7 +230,6 @@ module merge_unit (
       .header_length(hb_read_data[32 * engine + 22 +: 2]),
       .close_pointer(close_pointer),
       .close_next(close_next),
-      .close_after_next(close_after_next),
       .close(close),
       .triggered(triggered),
       .copy_read(copy_read[engine]),
