@@ -44,6 +44,36 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
 }
 set partitions [lsort -integer -index 0 $partitions]
+
+# Take registers left over a macro at the macro's nearest edge
+# Global placement can leave a crowded unit's registers over a macro, and
+# legalization moves them out to its edge. A cluster then needs to be in reach
+# of that edge, not of a point inside the macro.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set moved_registers 0
+set placed_registers {}
+foreach register $registers {
+    lassign $register name x y
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            set edges [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+            lassign [lindex [lsort -real -index 0 $edges] 0] - x y
+            incr moved_registers
+            break
+        }
+    }
+    lappend placed_registers [list $name $x $y]
+}
+set registers $placed_registers
+puts "spares: $moved_registers registers over a macro taken at its nearest edge"
 set margin [ord::microns_to_dbu 15]
 for {set index 1} {$index < [llength $partitions]} {incr index} {
     lassign [lindex $partitions [expr {$index - 1}]] left_start left_edge left_bottom
@@ -87,6 +117,27 @@ for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitc
     for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
         if {[clear_of $blocked $x $y]} {
             lappend anchors [list grid $x $y]
+        }
+    }
+}
+
+# Add anchors down the middle of the channels between macros
+# The grid rarely meets the narrow clear strip of a 60 um channel, and a unit
+# that fills a channel would then have no anchor within reach.
+foreach left_box $macro_boxes {
+    foreach right_box $macro_boxes {
+        lassign $left_box - left_bottom left_edge left_top
+        lassign $right_box right_edge right_bottom - right_top
+        set bottom [expr {max($left_bottom, $right_bottom)}]
+        set top [expr {min($left_top, $right_top)}]
+        if {$right_edge <= $left_edge || $right_edge - $left_edge > [ord::microns_to_dbu 100] || $top <= $bottom} {
+            continue
+        }
+        set x [expr {($left_edge + $right_edge) / 2}]
+        for {set y [expr {$bottom + $pitch / 2}]} {$y < $top} {incr y $pitch} {
+            if {[clear_of $blocked $x $y]} {
+                lappend anchors [list grid $x $y]
+            }
         }
     }
 }
