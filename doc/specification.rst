@@ -881,5 +881,8 @@ window grows from 16 to 40 slots, a closing acts on the first 27 from the first
 live slot, an engine is settled with 27 landed headers in place of 13, and the
 window's front moves to the first live slot at once. The event header's record
 count can then reach 108. The reference model's window count is 27, and the
-``disorder`` and ``pass_over`` vectors were generated again from it. The change
-adds about 13,700 cells to the top's synthesis.
+``disorder`` and ``pass_over`` vectors were generated again from it. A slot's
+current flag is loaded at each closing from its compare with the next bunch, in
+place of a separate flag one bunch ahead. The top's synthesis grows from 23,611
+to 39,349 cells at depth 2 (37,516 logic cells against the sign-off's ceiling of
+39,000), and its starting utilization from 0.45 to 0.485.

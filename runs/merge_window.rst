@@ -104,21 +104,42 @@ cycles after its closing and 4.000 cycles a record in every partition, and the
 whole bench passes (15 runs at each depth). ``workload_seed2``, which failed at
 depth 4 with 16 records of one bunch in a partition, now passes.
 
-.. list-table:: Top synthesis in the flow, depth 2
+.. list-table:: Top synthesis in the flow
    :header-rows: 1
 
    * - Figure
-     - Frozen RTL
-     - 40 slots
-   * - Cells (logic cells, buffers and ties aside)
-     - 23,605 at depth 4 (22,497)
-     - 40,125 (38,220, against the sign-off's 39,000)
-   * - Head engine, cells
-     - about 3,400
-     - 7,587
-   * - Top's starting utilization
-     - 0.45
-     - 0.485 (target 0.45, tolerance 0.02)
+     - Frozen RTL, depth 2
+     - 40 slots, depth 2
+     - 40 slots, depth 4
+   * - Cells
+     - 23,611
+     - 39,349
+     - 39,458
+   * - Logic cells, buffers and ties aside (ceiling 39,000)
+     - 22,506
+     - 37,516
+     - 37,615
+   * - Top's starting utilization (target 0.45, tolerance 0.02)
+     - 0.451
+     - 0.485
+     - 0.484
+
+Two more changes came from the first top runs on the new engine. The first
+placement at depth 4 read -21.2 ns at the engines' occupancy registers,
+because the first-live search and the counts had been written as 40-step
+chains and the found and settled ranges came from index arithmetic on the new
+front::
+
+   0* |  0 |  0 |  0 |  0 |  0 |  +0.0% |  -21.210 |  -7051.6 |  -1761.6 |  320 | u_merge_unit/g_engine\[0\].u_head_engine/occupied\[4\]_reg/D
+
+The searches and counts are now trees, the found range is registered with its
+front, the window keeps its tail in place of its occupancy, and the settled
+test looks for a live slot outside the 26 slots filled last. The engine's
+longest path fell from 53 to 31 two-input levels (28 in the frozen engine).
+That synthesis then gave 39,159 logic cells at depth 4, over the ceiling, and
+the slots lost the flag that held their compare with the bunch after next,
+which saved about 350 cells an engine. The bench passed at both depths after
+each change.
 
 Open after this record:
 

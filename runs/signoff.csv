@@ -2,20 +2,20 @@ name,figure,value
 colgroup,bench_backlog_bunches,355
 colgroup,bench_cycles,5156
 colgroup,bench_cycles_per_record,4
-colgroup,bench_hit_buffer_peak_words,214
+colgroup,bench_hit_buffer_peak_words,197
 colgroup,bench_latency_cycles,11
 colgroup,cell_area_um2,214467
 colgroup,core_area_um2,356817
 colgroup,die_area_um2,366174
-colgroup,excepted_endpoints,1086
-colgroup,exceptions,12
+colgroup,excepted_endpoints,6322
+colgroup,exceptions,16
 colgroup,hold_slack_ns,0.032516
-colgroup,max_delays_ns,10
+colgroup,max_delays_ns,50
 colgroup,period_ns,12.475
 colgroup,power_mw,9.49543
 colgroup,setup_slack_ns,0.399652
 colgroup,synth_cells,16664
-colgroup,timed_endpoints,24805
+colgroup,timed_endpoints,38425
 colgroup,wire_length_um,856197
 colgroup_d4,bench_backlog_bunches,355
 colgroup_d4,bench_cycles,5211
