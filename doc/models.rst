@@ -126,7 +126,9 @@ edge. The RTL registers the same condition one edge earlier from the values
 that this edge loads, which gives the same closings. The RTL does not take a
 header as the first live slot in the edge in which it lands. That can delay a
 closing by a cycle only at a settled count of 1, as in the two-slot size. The
-copy writes one word per cycle (header, record words, trailer and a pad when
+RTL's front also passes a slot that a copy releases one edge later than the
+model's, which only frees the hit buffer a cycle later, because no closing
+falls in the two cycles after a copy's last release. The copy writes one word per cycle (header, record words, trailer and a pad when
 the count is odd) and waits in any cycle in which the event queues have no
 space. These are the only stalls. Each writer starts a record of 1 or 2 words
 at most every four cycles, only while the registered ``word_hold`` is low, and

@@ -48,6 +48,7 @@ module head_engine (
   logic [WINDOW_SLOTS-1:0] closing_release;
   logic [WINDOW_SLOTS-1:0] live_closing;
   logic [WINDOW_SLOTS-1:0] live_next;
+  logic [WINDOW_SLOTS-1:0] held_next;
   logic [WINDOW_SLOTS-1:0] tail_bit;
   logic [WINDOW_SLOTS-1:0] release_bit;
   logic [5:0]  front;
@@ -225,8 +226,9 @@ module head_engine (
   end
 
   // Locate the window ends
-  // The front is always the first live slot, or the tail when none is live.
-  // Front and tail are equal in an empty and in a full window.
+  // The front is the first live slot, or the tail when none is live, except
+  // for a slot that a copy released in the cycle before. Front and tail are
+  // equal in an empty and in a full window.
   assign occupied_span = {1'b0, tail} - {1'b0, front};
   assign occupied = full ? 6'(WINDOW_SLOTS) : (occupied_span[6] ? occupied_span[5:0] + 6'(WINDOW_SLOTS) : occupied_span[5:0]);
   assign tail_next = wrap_add(tail, {5'd0, landing});
@@ -301,8 +303,14 @@ module head_engine (
   end
 
   assign live_next = (live_closing & ~release_bit) | tail_bit;
-  assign any_live_next = live_next != '0;
-  assign front_next = any_live_next ? first_from(live_next, front) : tail_next;
+
+  // Leave a copy's release to the next cycle's search
+  // The release comes late from the copy's word logic. A slot that it frees
+  // can only hold the front one cycle longer, and the closing that follows a
+  // copy comes at least two cycles after its last release.
+  assign held_next = live_closing | tail_bit;
+  assign any_live_next = held_next != '0;
+  assign front_next = any_live_next ? first_from(held_next, front) : tail_next;
   assign full_next = any_live_next && (front_next == tail_next);
   assign found_range_next = found_from(front_next);
 
@@ -318,7 +326,7 @@ module head_engine (
       tail <= tail_next;
       full <= full_next;
       found_range <= found_range_next;
-      head_pointer <= ((occupied != '0) && live[front]) ? slot_start[front] : landed_address;
+      head_pointer <= (occupied != '0) ? slot_start[front] : landed_address;
     end
   end
 
