@@ -17,23 +17,23 @@ colgroup,setup_slack_ns,0.399652
 colgroup,synth_cells,16664
 colgroup,timed_endpoints,38425
 colgroup,wire_length_um,856197
-colgroup_d4,bench_backlog_bunches,355
-colgroup_d4,bench_cycles,5211
+colgroup_d4,bench_backlog_bunches,356
+colgroup_d4,bench_cycles,5222
 colgroup_d4,bench_cycles_per_record,4
-colgroup_d4,bench_hit_buffer_peak_words,223
+colgroup_d4,bench_hit_buffer_peak_words,188
 colgroup_d4,bench_latency_cycles,11
 colgroup_d4,cell_area_um2,319415
 colgroup_d4,core_area_um2,543721
 colgroup_d4,die_area_um2,553518
-colgroup_d4,excepted_endpoints,1184
-colgroup_d4,exceptions,12
+colgroup_d4,excepted_endpoints,8943
+colgroup_d4,exceptions,16
 colgroup_d4,hold_slack_ns,0.02796
-colgroup_d4,max_delays_ns,10
+colgroup_d4,max_delays_ns,50
 colgroup_d4,period_ns,12.475
-colgroup_d4,power_mw,10.5458
+colgroup_d4,power_mw,10.539
 colgroup_d4,setup_slack_ns,0.234182
 colgroup_d4,synth_cells,24511
-colgroup_d4,timed_endpoints,38274
+colgroup_d4,timed_endpoints,59193
 colgroup_d4,wire_length_um,1.09624e+06
 quokka_eoc,bench_backlog_bunches,355
 quokka_eoc,bench_cycles,5156
