@@ -682,3 +682,73 @@ last column gives the tool's lines, the cause and the fix.
      - 0
      - 331,527
      - ``quokka_eoc_d4/rebuild.rst``
+   * - quokka_eoc
+     - 36 (``779df42``, head engine of 40 slots)
+     - global placement; the spare step stopped (a register over a hit buffer)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``merge_window.rst``
+   * - quokka_eoc_d4
+     - 9 (``779df42``)
+     - placement repair, stopped at -21.2 ns
+     - -21.2 (placed)
+     -
+     -
+     -
+     -
+     -
+     - ``merge_window.rst``
+   * - quokka_eoc_d4
+     - 10 (``87d4d93``, tree searches)
+     - synthesis, 39,159 logic cells over the ceiling; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``merge_window.rst``
+   * - quokka_eoc_d4
+     - 11 (``d080575``, no following flag)
+     - global placement; the spare step stopped (a register in an SRAM channel)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``merge_window.rst``
+   * - quokka_eoc
+     - 39 (``f254100``, spare anchors in channels)
+     - placement, stopped
+     - -3.04 (placed)
+     -
+     -
+     -
+     -
+     -
+     - ``merge_window.rst``
+   * - quokka_eoc
+     - 40 (``386e383``, copy release to the front a cycle later)
+     - global routing, GRT-0116
+     - +0.165 (clock tree)
+     - 0
+     - +0.050 (clock tree)
+     - 26,062
+     -
+     -
+     - ``merge_window.rst``
+   * - quokka_eoc_d4
+     - 12 (``386e383``)
+     - global routing, GRT-0116
+     - +0.203 (clock tree)
+     - 0
+     - +0.051 (clock tree)
+     - 48,877
+     -
+     -
+     - ``merge_window.rst``

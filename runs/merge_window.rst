@@ -141,8 +141,72 @@ the slots lost the flag that held their compare with the bunch after next,
 which saved about 350 cells an engine. The bench passed at both depths after
 each change.
 
+Layout
+------
+
+Both tops were laid out again on the partitions' recorded views (partition run
+10 at depth 2 and run 3 at depth 4, each rebuilt on this machine with its
+recorded figures and recorded again with the capture mode). The top runs and
+what stopped them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run (commit)
+     - Depth 2
+     - Depth 4
+   * - 36 and 9 (``779df42``)
+     - global placement's spare step stopped: an event-queue register left
+       over a hit buffer (1174.2, 239.6 um) had no anchor within reach
+     - placement repair at -21.2 ns on the engines' occupancy registers,
+       stopped
+   * - 37 and 10 (``87d4d93``)
+     - 38,852 logic cells; stopped for the change below
+     - 39,159 logic cells, over the ceiling of 39,000; stopped
+   * - 38 and 11 (``d080575``)
+     - stopped for the spare-cell change below
+     - spare step stopped on a head-engine register in the 60 um channel
+       between ``u_event_queue_1`` and ``u_hit_buffer_2`` (4471.5, 250.4 um)
+   * - 39 (``f254100``)
+     - placement -3.04 ns at ``found_range`` registers, from the copy's
+       event-queue space test through a copied slot's release; stopped
+     -
+   * - 40 and 12 (``386e383``)
+     - placement -0.051 ns, clock tree +0.165 ns setup and +0.050 ns hold;
+       global routing ends with 26,062 overflows (GRT-0116)
+     - placement +0.228 ns, clock tree +0.203 ns and +0.051 ns; global
+       routing ends with 48,877 overflows (GRT-0116)
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            412121        199569           48.42%             6 /  1 / 7949
+   met2            430795        195959           45.49%             2 /  4 / 13362
+   met3            462642        163437           35.33%             5 /  1 / 2729
+   met4            293518         47725           16.26%             2 /  2 / 1736
+   met5             82417         16751           20.32%             2 /  0 / 286
+   Total          1681493        623441           37.08%            17 /  8 / 26062
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow of depth-2 run 40 lies around the event queues and the pocket
+above the serializer (the most crowded 200 x 100 um tiles of the congestion
+report are at x 2200 to 2600 um and 3800 to 4200 um, y 100 to 700 um), where
+the head engines' nets to the central merge logic pass the event-queue SRAMs.
+The global placement of run 40 spread the merge unit's cells, the engines
+among them, from x 1200 to 5200 um and from the bottom of the die to the band
+under the partitions, and inflated the cell area by 80% for routability. The
+top's floorplan was sized for 193,000 um2 of own cells and now holds 337,000.
+No change to the floorplan or the placement has been tried yet.
+
 Open after this record:
 
+- Neither top routes. The head engines need room that the floorplan gives
+  them near their hit buffers and the merge, or fewer cells.
+- The top's two scan chains hold 3,776 and 3,775 flops on run 40's placement
+  (floorplan check) against the partitions' 2,177, 73% over the shortest,
+  where the project allows 10%. ``make scan-check`` was not run, since no top
+  reached GDS. Evening the chains out takes more top chains, and so more scan
+  ports.
 - The top's starting utilization is 0.485, above the specification's 0.45 and
   the floorplan check's tolerance of 0.02. The outline is held at its rows,
   which the partitions' positions and the strip's hand-off rest on, and the
