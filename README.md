@@ -8,29 +8,32 @@ over four 16-bit lanes to the serializer macro. It is built in sky130hd at
 80.16 MHz (12.475 ns) as two levels: the top `quokka_eoc`, with six 512x32 SRAMs
 and the serializer macro, and four copies of the hardened partition `colgroup`.
 
-![Routed top: four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
+![Routed top of release 1.3 (top run 35): four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
 
-**Status: release 1.3 (commit `e402ca7`) is signed off and released.** Its
-clean `make signoff` in a fresh clone of the release commit ended with `make
-signoff: every step passed`, with netlists identical to partition run 10
-(unchanged from release 1.2) and top run 35, and `make handoff` and `signoff
-run --release` on both levels passed after it (SIGNOFF PASS, 29 and 31
-checks passed; `runs/release.rst`, Release 1.3). Commits after `e402ca7`
-change documents and the idle power target (`flow/common/power_idle.mk`,
-`tests/power/`), which `make signoff` does not run, and add the depth-4
-derivative below. The derivative's changes to shared RTL and scripts keep the
-depth-2 design as released: the depth-2 rebuilds of commits `593d024` and
-`3cb7ba5` gave final netlists and partition views identical to release 1.3's, and
-synthesized netlists that differ only in the line numbers of their `src`
-attributes. The clock ECO's net splitting, added later in `3dc63f8`, finds
-no net to split on release 1.3's routed top (func and shift, three corners),
-and the antenna stage, whose split point moved into a shared procedure in
-`822e859`, splits release 1.3's partition net at the same point. The later
-changes to the ECO stages (`e2f54a1` to `7122b79`) keep it too: depth 2 built
-again on them gave a partition netlist and views identical to release 1.3's
-and, after each change to the clock ECO, a top netlist identical to top run
-35, and both levels' `signoff run` passed with release 1.3's figures (SIGNOFF
-PASS, 29 and 31 checks; `runs/quokka_eoc_d4/rebuild.rst`, Depth 2).
+**Status: not signed off.** The merge's head engines were changed so that the
+closings keep pace with bursts of up to 13 records of one bunch in a partition,
+and so that a record is found within the 27 window positions that the
+specification now derives from the matrix's bounds (Specification, Merge unit;
+`runs/merge_window.rst`). A scan capture mode joined both levels' sign-off
+and flat timing. The new testbench runs `close_pace` and `window_bound` fail on
+the frozen RTL and pass at both depths, and so does every other run
+(`tb/README.rst`). The partitions are unchanged: rebuilt from an empty build on
+this machine, partition run 10 (depth 2) and run 3 (depth 4) gave their
+recorded timing, area and wire figures, and their `signoff run --record` passed with the capture mode
+(SIGNOFF PASS, 28 checks each). Neither top routes yet. With the larger
+engines the top synthesizes to 39,349 cells (37,516 logic cells against the
+sign-off's ceiling of 39,000) and a starting utilization of 0.485 against 0.45,
+and top run 40 (depth 2) and depth-4 run 12 stop in global routing with
+26,062 and 48,877 overflows around the event queues and the pocket above the
+serializer. The open items are in `signoff/pending`. The top figures in the
+tables below come from the last routed tops (run 35 at depth 2, depth-4 run 8)
+of the frozen head engines, not from the current RTL.
+
+The picture above and the figures of release 1.3 below describe commit
+`e402ca7`, whose clean `make signoff` in a fresh clone ended with `make
+signoff: every step passed`, with netlists identical to partition run 10 and
+top run 35, and whose `make handoff` and `signoff run --release` passed on
+both levels (`runs/release.rst`, Release 1.3).
 
 Release 1.3 lowers the strip's power at the sign-off workload from 130.3 mW to
 113.5 mW (aim 117 mW) and keeps the testbench, cycle counts, ports, outlines,
@@ -90,14 +93,17 @@ over the serializer's keep-out, which three versions of the ECO's reroute
 (runs 5 to 7) did not clear. Run 8, with slew and load repair margins above
 depth 2 (commit `ee626a0`, whose flow files are those of `9e4caa6` on main),
 left no net for the ECO to repair, and its `signoff run --record` passed (SIGNOFF
-PASS, 30 checks). Both depth-4 levels are now recorded. The partition's figures
-below come from partition run 3 and the top's from top run 8, on that build.
+PASS, 30 checks). The partition's figures below come from partition run 3 and
+the top's from top run 8, on that build, with the frozen head engines. With the
+head engines of 40 slots the depth-4 top (run 12) stops in global routing, as
+at depth 2 (Status above), and partition run 3, rebuilt on this machine, was
+recorded again with the capture mode.
 
 | Target at depth 4 | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Least closing delay, read back | 112 BX; 106 configured reads 112 | 112, and no late record at 112 with 8 BX of delivery | testbench `least_c` at depth 4 | met |
 | Throughput and latency | 4.0 cycles per record, 12 cycles | 4.000, 11 | testbench `workload`, `latency` | met |
-| Backlog of a second workload seed | 90 bunches | 84, but a late flag in the first event (a start-up bunch with 16 records in one partition, above the specification's 13) | testbench `workload_seed2` | miss, listed in `tb/README.rst` |
+| Backlog of a second workload seed | 90 bunches | 66, with the window of 27 positions (84 and a late flag on the frozen RTL) | testbench `workload_seed2` | met |
 | Partition cells, the specification's estimate | about 24,500 (ceiling 49,000) | 22,985, buffers and ties aside (24,511 synthesized) | partition sign-off, `size` | met |
 | Top own cells, the sign-off's ceiling | 39,000 | 22,497, buffers and ties aside (23,605 synthesized) | top sign-off, `size` | met |
 | Outline | partition 1565.38 x 353.6 um, die 6340 x 1066.24 um, one row of allowance each | partition 128 rows, 553,518 um2 (aspect 4.43:1); die 390 rows, 6,759,962 um2 (aspect 5.95:1, against 6.70:1 at depth 2) | both sign-off runs, `goals`; floorplan checks | met |
@@ -124,6 +130,7 @@ below come from partition run 3 and the top's from top run 8, on that build.
 
 Open at depth 4:
 
+- The top of the current RTL does not route (run 12, `signoff/pending`).
 - Release 1.4 has not been made: no clean `make signoff DEPTH=4` or `make
   signoff` of a release commit, no `signoff run --release`, and no release
   table in `runs/release.rst`.
@@ -142,8 +149,8 @@ Open at depth 4:
 - The head engines' slot flags and window pointers, the merge unit's pipeline
   stages and the arbiter's column keys are reloaded in every cycle and change
   in under 5% of them (1.6 mW, 0.6 mW and 0.8 mW a partition).
-- The top's setup slack at ss is +0.174 ns (+0.425 ns in release 1.2), on a
-  head engine's path to the merge unit's marked-slot registers.
+- The top's setup slack at ss was +0.174 ns on run 35 (+0.425 ns in release
+  1.2), on a head engine's path to the merge unit's marked-slot registers.
 - The idle figure reads the macros through the sign-off's own power views of
   the SRAM and serializer, in which their clocked arcs pass activity, and
   counts the SRAMs' unknown outputs as still. Its copy of the SRAM model
@@ -175,13 +182,18 @@ Open at depth 4:
   fan-out assertions in the script and a written argument
   (`checks/README.rst`, `runs/mutants.rst`). The sign-off's own mutant proof
   did not finish, so its figure still counts the mutant as a survivor.
-- At depth 4 the testbench's second workload seed (`workload_seed2`) fails:
-  at start-up a partition holds 16 records of one bunch, above the
-  specification's bound of 13, and the records beyond the window are released
-  late as specified. The bench's matrix bound is left at 16, because 13 would
-  change the stimulus of `workload` (`tb/README.rst`, Known misses). The run
-  is in `tb/run_bench.sh` but not in the sign-off's bench, which takes twelve
-  runs at most.
+- The window rule counts released records between the first live record and
+  a record. The bounds on the matrix do not limit records of older bunches
+  that a partition grants behind a record of a later bunch and ahead of the
+  record, so such a record can lie beyond position 26 and be released as late
+  although every bound holds (Specification, Window and disorder). No run
+  shows this case.
+- `close_pace` keeps every triggered bunch empty. While an event with records
+  is copied, its engine's header fetch stops, and the closings after it can
+  wait for that engine's refill, so its events leave later than an isolated
+  bunch's.
+- `close_pace` and `window_bound` are in `tb/run_bench.sh` but not in the
+  sign-off's bench, which takes twelve runs at most.
 - An ECO stage whose incremental route stops on DRT-1231 runs again from its
   input with that pin's net routed anew (`flow/common/eco_session.sh`). The
   router's reason for losing the pin's access in a fresh session was not
@@ -204,9 +216,12 @@ Open at depth 4:
 
 ## Targets
 
-The partition's figures come from its `signoff run --record` of 2026-12-26
-(SIGNOFF PASS) on run 10, and the top's from its `signoff run --record` of the
-same day (SIGNOFF PASS) on run 35 built on that partition's views, both in the
+The current RTL's figures come from the testbench, the top's synthesis and its
+placement (top run 40), and the partition's from its `signoff run --record` of
+2026-12-27 (SIGNOFF PASS) on run 10 rebuilt. The other top figures come from
+release 1.3: the partition's `signoff run --record` of 2026-12-26 on run 10,
+and the top's of the same day (SIGNOFF PASS) on run 35 built on that
+partition's views, both in the
 development folder with the flow of the release 1.3 commit
 (`runs/release.rst`). The clean release run of that commit rebuilt both
 netlists identically, and its sign-off runs passed the record check against
@@ -221,6 +236,14 @@ estimates in that sense. The aims are the project's own margins, not limits.
 |---|---|---|---|---|
 | Throughput per partition | 4.0 cycles per record | 4.000 | testbench `workload` | met |
 | Record to hit buffer, no contention | 12 cycles | 11 | testbench `latency` | met |
+| Closings keep pace with bursts of one bunch | every event at the isolated delay, no trigger lost, no record late | every event 14 cycles after its closing; 4.000 cycles a record with 13 records of a bunch at the full rate (8.5 to 9.2 on the frozen RTL) | testbench `close_pace` at both depths | met |
+| Records within the window bound found | 27 positions | cases A, B and C: 13 of 13, 13 of 13, position 26 found and 27 late (12, 4 and 0 found on the frozen RTL) | testbench `window_bound` at both depths | met |
+| Top own cells, current RTL, the sign-off's ceiling | 39,000 | 37,516 logic cells (39,349 synthesized), 37,615 at depth 4 | top synthesis, runs 40 and 12 | met |
+| Top starting utilization, current RTL | 45% | 48.5% (48.4% at depth 4), outline held at its rows | floorplan generator, `make quokka_eoc-checks` on run 40 | miss, listed in `signoff/pending` |
+| Scan chain spread, current RTL | 10% | top chains 3,776 and 3,775 flops against the partitions' 2,177 (73%) | floorplan check on run 40's placement; `make scan-check` not run | miss, listed in `signoff/pending` |
+| Capture mode, partition, extracted | 0 ns | setup +17.792 ns (ss), hold +0.045 ns (ff); depth 4 +8.295 ns and +0.075 ns | partition sign-off runs of 2026-12-27 | met |
+| Capture mode, top | 0 ns | not measured: no top of the current RTL is routed | | open |
+| Top layout, current RTL | routed and signed off | global routing stops with 26,062 overflows (48,877 at depth 4) | top runs 40 and 12 | open, listed in `signoff/pending` |
 | Partition cells, the specification's estimate | about 16,000 | 15,714, buffers and ties aside (16,664 synthesized) | partition sign-off, `size` | met |
 | Partition cells, the sign-off's planned size and its 1.5x ceiling | planned 32,000, ceiling 48,000 | 15,714 | partition sign-off, `size` | met |
 | Top own cells, the specification's estimate | about 13,000 | 22,506, buffers and ties aside (23,611 synthesized) | top sign-off, `size` | over the estimate |
