@@ -5,6 +5,11 @@ These notes tell you what the chip around Quokka-EOC must do for the strip to
 work as the Specification states. The ports themselves are listed in the
 Interface document.
 
+The timing figures below come from the layouts named beside them, all of
+release 1.3 or earlier. The current RTL, whose head engines hold 40 slots, has
+no routed top yet, so none of them was measured on it. Its ports, pins, clocks
+and cycle counts are those of release 1.3.
+
 The strip is a hard block of 6340 x 957.44 um. Its column ports lie on the top
 edge under the pixel matrix, and its command, ring, scan, clock and supply pins
 on the bottom edge above the pad periphery. The serializer macro sits at the

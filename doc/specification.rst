@@ -339,10 +339,11 @@ All bunch comparisons in the merge use 17-bit extended bunch numbers modulo
 Head engine. It keeps a window of 40 slots, each with the header of one record
 (extended bunch number, start address, word count) and a live bit. The window
 always covers consecutive records from the buffer's first live record. Slots
-released ahead of it are free in the same cycle, and the head pointer is the
-start address of the first live record, or the address after the last landed
-header when no slot is live. The hit buffer's space up to the head pointer is
-free again. The engine fetches the next header from its scan address while it
+released ahead of it by a closing are free in the same cycle, and those that a
+copy releases in the next cycle. The head pointer, registered, is the start
+address of the window's first record, or the address after the last landed
+header when the window is empty. The hit buffer's space up to the head pointer
+is free again. The engine fetches the next header from its scan address while it
 has a free slot and the scan address is not the committed pointer. A header
 read takes two cycles, because its read data arrives half a cycle after the
 edge and the next address depends on its word count.
