@@ -192,11 +192,36 @@ The overflow of depth-2 run 40 lies around the event queues and the pocket
 above the serializer (the most crowded 200 x 100 um tiles of the congestion
 report are at x 2200 to 2600 um and 3800 to 4200 um, y 100 to 700 um), where
 the head engines' nets to the central merge logic pass the event-queue SRAMs.
-The global placement of run 40 spread the merge unit's cells, the engines
-among them, from x 1200 to 5200 um and from the bottom of the die to the band
-under the partitions, and inflated the cell area by 80% for routability. The
-top's floorplan was sized for 193,000 um2 of own cells and now holds 337,000.
-No change to the floorplan or the placement has been tried yet.
+The global placement of run 40 inflated the cell area by 80% for routability
+and pulled every engine towards the merge logic in the pocket beside the
+serializer, away from its hit buffer. Cells of run 40's clock-tree database, by
+400 x 200 um tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Its hit buffer (x, um)
+     - Where most of its cells lie
+   * - 0
+     - 401 to 1084
+     - x 1600 to 3200, y 0 to 400, the band under the SRAM row
+   * - 1
+     - 1144 to 1827
+     - x 1200 to 3200, y 400 to 800, the band above the SRAM row
+   * - 2
+     - 4513 to 5196
+     - x 3200 to 4800, y 0 to 400
+   * - 3
+     - 5256 to 5939
+     - x 3200 to 5200, y 400 to 800
+
+The bands above and below the SRAM row are 112.84 and 107.1 um tall, sized
+with the top's own cells of 193,000 um2 for the frozen engines, and the top now
+holds 337,000 um2. Each engine fills a band across an event queue's column,
+where its own nets, its nets to its hit buffer and those to the merge logic
+meet, while the SRAMs and partitions around the bands block met1 to met4. No change to
+the floorplan or the placement has been tried yet.
 
 Open after this record:
 
