@@ -313,8 +313,9 @@ lock,design,bench,mutants,coverage` on both levels, the arbiter proof at the
 depth, the partition's flow through global placement with the floorplan, scan
 and supply checks, the partition's placement and its abstract from it, the top's
 synthesis, and `signoff run --early` on both levels. From a clean clone with an
-empty HOME it passed in 37 min 31 s at commit `c555745`, beside two top
-flow runs (4 and 8 threads) and testbench runs, in 30 min 53 s at commit
+empty HOME it passed in 37 min 31 s at commit `c555745`, beside the end of a
+depth-4 global route, a congestion map (4 threads) and testbench runs, in
+30 min 53 s at commit
 `76e3159`, beside a depth-2
 top rebuild, in 30 min 25 s at `7122b79`, beside the depth-4 top's clock ECO
 (8 threads) and a depth-2 clock ECO run, in 23 min 15 s at
