@@ -241,6 +241,7 @@ estimates in that sense. The aims are the project's own margins, not limits.
 | Top own cells, current RTL, the sign-off's ceiling | 39,000 | 37,516 logic cells (39,349 synthesized), 37,615 at depth 4 | top synthesis, runs 40 and 12 | met |
 | Top starting utilization, current RTL | 45% | 48.5% (48.4% at depth 4), outline held at its rows | floorplan generator, `make quokka_eoc-checks` on run 40 | miss, listed in `signoff/pending` |
 | Scan chain spread, current RTL | 10% | top chains 3,776 and 3,775 flops against the partitions' 2,177 (73%) | floorplan check on run 40's placement; `make scan-check` not run | miss, listed in `signoff/pending` |
+| Mutants, all / control, current RTL | 85% / 70% | top 90% / 100% (27 of 30: `late_pending`, proved equivalent, and two `found_from` survivors that `window_bound` case D catches in `tb/run_bench.sh`, a run outside the sign-off's twelve) | `signoff run --only mutants` in CI at `40cee49` | met |
 | Capture mode, partition, extracted | 0 ns | setup +17.792 ns (ss), hold +0.045 ns (ff); depth 4 +8.295 ns and +0.075 ns | partition sign-off runs of 2026-12-27 | met |
 | Capture mode, top | 0 ns | not measured: no top of the current RTL is routed | | open |
 | Top layout, current RTL | routed and signed off | global routing stops with 26,062 overflows (48,877 at depth 4) | top runs 40 and 12 | open, listed in `signoff/pending` |
