@@ -314,7 +314,8 @@ lock,design,bench,mutants,coverage` on both levels, the arbiter proof at the
 depth, the partition's flow through global placement with the floorplan, scan
 and supply checks, the partition's placement and its abstract from it, the top's
 synthesis, and `signoff run --early` on both levels. From a clean clone with an
-empty HOME it passed in 37 min 31 s at commit `c555745`, beside the end of a
+empty HOME it passed in 30 min 4 s at commit `40cee49`, with no flow run beside
+it (over the 20 min aim even so), in 37 min 31 s at commit `c555745`, beside the end of a
 depth-4 global route, a congestion map (4 threads) and testbench runs, in
 30 min 53 s at commit
 `76e3159`, beside a depth-2
