@@ -48,22 +48,36 @@ would have added a row, and its cells fill the same core to 45.1%.
      - x 9.66, 1594.82, 3179.98, 4764.68; y 639.2
      - N
    * - Hit buffers and event queues
-     - y 115.56, 60 um apart, hit buffer ``p`` under partition ``p``, the
-       event queues 360 um clear of the serializer's keep-out on each side
+     - y 115.56; from the left ``u_hit_buffer_0`` at x 22.08,
+       ``u_hit_buffer_1`` at 765.44 and ``u_event_queue_0`` at 1508.8, and
+       mirrored on the right ``u_event_queue_1`` at 4147.82, ``u_hit_buffer_2``
+       at 4891.18 and ``u_hit_buffer_3`` at 5634.54; 60 um apart and 20 um
+       from the core's ends
      - FS (write port up, read port down)
    * - ``u_serializer``
      - x 2970, y 40, with a 40 um keep-out
      - N
 
-Each hit buffer lies under its partition, so the word buses, which carry
-the fixed 12-cycle latency, drop straight from the partition's bottom edge to
-the hit buffer's write port. The merge's head engines sit in the band under the
-read ports and the central merge and framer between the event queues, in the
-pocket above the serializer and the 360 um either side of its keep-out. With
-60 um channels there instead, the first routed top overflowed in them (run
-record "Top clock tree and global routing", section Global routing). The long
-wires from the outer head engines to the centre are on the merge's side, whose
-latency is free.
+The SRAMs stand near the core's two ends, the hit buffers outermost and the
+event queues inward, and the middle of the core, 1955.9 um between the event
+queues, holds the merge unit with its four head engines, the trigger store
+and the lane framer round the serializer. Each head engine holds 40 header
+slots (about 7,900 cells and 76,000 um2) and is tied to the merge by its
+closing inputs and outputs more than to its hit buffer's read port, so the
+engines lie in the middle beside the merge, two on each side of the
+serializer (run record "Top floorplan with the SRAMs at the ends").
+
+The word buses run from each partition's bottom edge through the band above
+the SRAM row to its hit buffer's write port: about 0.6 mm for partitions 0
+and 3, and about 1.4 mm for partitions 1 and 2, whose hit buffers lie under
+the neighbouring partition. Only wire length changes on these paths, not the
+cycle count, so the fixed 12-cycle latency stays. The head engines read their
+hit buffers over up to 2 mm, on the merge's side, whose latency is free.
+
+Soft placement blockages cover the column-port band above the partitions and
+the channels between them, so the global placer keeps the top's logic below
+the partitions; the column ports' buffers are moved into the band after
+global placement, under their ports (``flow/quokka_eoc/global_place_post.tcl``).
 
 Depth-4 outline
 ---------------

@@ -70,7 +70,7 @@ export GND_NETS_VOLTAGES = VGND 0.0
 # Use a low density to spread the top's logic along the SRAM row, because it
 # gathers round the serializer, whose keep-out blocks routing below met5.
 export PLACE_DENSITY = 0.40
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/global_place_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/quokka_eoc/global_place_post.tcl
 # Spare clusters within 150 um of every register, beside each head engine, the
 # trigger store, the merge unit's own registers, the lane framer, the command
 # decoder and each hit-buffer writer

@@ -48,22 +48,32 @@ set serializer_height [ord::dbu_to_microns [[$serializer getMaster] getHeight]]
 
 # Place the SRAM row
 # Mirror the SRAMs about x (FS), so that the write port faces the partitions
-# above and the read port the head engines below. The event queues flank the
-# serializer with room for the central logic between, and the hit buffers go
-# under their own partitions as far as the 60 um channels allow.
+# above and the read port the band below. The SRAMs stand near the core's two
+# ends, 60 um apart, the hit buffers outermost and the event queues inward,
+# so that the whole middle of the core, about 2 mm wide between the event
+# queues, holds the merge with its four head engines, the trigger store and
+# the framer round the serializer.
 puts "floorplan: placing the SRAMs"
 set sram_y $::floorplan(top.sram_y_um)
 foreach {name inst} [macros_of sky130_sram_2kbyte_1rw1r_32x512_8] {
     set sram_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     set srams($name) $inst
 }
-set centre $::floorplan(top.centre_logic_um)
-set event_left [expr {$serializer_x - $keepout - $centre - $sram_width}]
-set event_right [expr {$serializer_x + $serializer_width + $keepout + $centre}]
-set hit_inner_left [expr {$event_left - $gap - $sram_width}]
-set hit_inner_right [expr {$event_right + $sram_width + $gap}]
-set hit_outer_left [expr {min([lindex $::floorplan(top.partition_x_um) 0] + ($partition_width - $sram_width) / 2, $hit_inner_left - $gap - $sram_width)}]
-set hit_outer_right [expr {$die_width - $hit_outer_left - $sram_width}]
+set site_width 0.46
+set core_box [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core_box xMin]]
+set core_right [ord::dbu_to_microns [$core_box xMax]]
+set step [expr {ceil(($sram_width + $gap) / $site_width) * $site_width}]
+# Keep the outer two 20 um inside the core's ends, because the write port's
+# control pins lie on an SRAM's left edge and the read port's on its right
+# edge, and the clock tree step buffers each of them a few um outside it.
+set edge_margin [expr {ceil(20.0 / $site_width) * $site_width}]
+set hit_outer_left [expr {$core_left + $edge_margin}]
+set hit_inner_left [expr {$hit_outer_left + $step}]
+set event_left [expr {$hit_inner_left + $step}]
+set hit_outer_right [expr {floor(($core_right - $edge_margin - $sram_width) / $site_width + 1e-6) * $site_width}]
+set hit_inner_right [expr {$hit_outer_right - $step}]
+set event_right [expr {$hit_inner_right - $step}]
 set sram_x [dict create \
     u_hit_buffer_0 $hit_outer_left \
     u_hit_buffer_1 $hit_inner_left \
@@ -98,6 +108,32 @@ set clearance [ord::microns_to_dbu 2.0]
 lassign $keepout_box left bottom right top
 set keepout_box [list [expr {$left - $clearance}] $bottom [expr {$right + $clearance}] [expr {$top + $clearance}]]
 odb::dbBlockage_create $block {*}$keepout_box
+
+# Keep the global placer below the partitions
+# Soft blockages cover the column-port band above the partitions and the
+# channels between them. Without them the placer pushed 425 head-engine cells
+# past a partition into the band, whose nets can cross the partition only on
+# met5. The port buffers that the flow adds after global placement still go
+# there, because the detailed placer takes no soft blockage into account. The
+# blockages leave the partitions out, because the macro placer subtracts a
+# blockage's area and the partitions' area both.
+set partition_bottom [ord::microns_to_dbu $::floorplan(top.partition_y_um)]
+set partition_top [expr {$partition_bottom + [ord::microns_to_dbu $partition_height]}]
+set soft_boxes [list [list [$core_box xMin] $partition_top [$core_box xMax] [$core_box yMax]]]
+set channel_left [$core_box xMin]
+foreach x [concat $::floorplan(top.partition_x_um) [ord::dbu_to_microns [$core_box xMax]]] {
+    set channel_right [ord::microns_to_dbu $x]
+    if {$channel_right > $channel_left} {
+        lappend soft_boxes [list $channel_left $partition_bottom $channel_right $partition_top]
+    }
+    set channel_left [expr {$channel_right + [ord::microns_to_dbu $partition_width]}]
+}
+
+foreach box $soft_boxes {
+    set soft_blockage [odb::dbBlockage_create $block {*}$box]
+    $soft_blockage setSoft
+}
+puts "floorplan: [llength $soft_boxes] soft blockages over the port band and the partition channels"
 
 # Split the rows at the keep-out, so no tap cell lands in it
 lassign $keepout_box keepout_left keepout_bottom keepout_right keepout_top

@@ -23,8 +23,6 @@ SRAM_GAP = 60.0
 # Make the band 70 um, because the ports' input buffers and the column inputs'
 # hold buffers stand there, and a 35 um band overflowed in global routing.
 TOP_PORT_BAND = 70.0
-# Room for the merge and the framer between each event queue and the keep-out
-CENTRE_LOGIC = 360.0
 
 # Put SRAM top edges 0.8 um above a multiple of 6.9 um, where they route cleanly
 SRAM_TOP_PITCH = 6.9
@@ -131,7 +129,6 @@ def generate(arguments):
             "partition_size_um": [partition_width, partition_height],
             "sram_y_um": sram_y,
             "sram_gap_um": SRAM_GAP,
-            "centre_logic_um": CENTRE_LOGIC,
             "lower_band_um": lower_band,
             "upper_band_um": upper_band,
             "serializer_x_um": serializer_x,

@@ -48,7 +48,7 @@ QUOKKA_SYNTH_INPUTS = $(QUOKKA_RTL) constraints/quokka_eoc/flow.sdc constraints/
   flow/quokka_eoc/config.mk flow/common/synth.tcl flow/common/clock_gate_map.v
 QUOKKA_FLOORPLAN_INPUTS = $(QUOKKA_STAMPS)/synth $(QUOKKA_FLOORPLAN) flow/quokka_eoc/floorplan.tcl \
   flow/quokka_eoc/pdn.tcl flow/quokka_eoc/pdn_pins.tcl flow/common/scan_replace.tcl
-QUOKKA_PLACE_INPUTS = $(QUOKKA_STAMPS)/floorplan flow/common/global_place_post.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/quokka_eoc/detail_place_pre.tcl flow/common/padding.tcl \
+QUOKKA_PLACE_INPUTS = $(QUOKKA_STAMPS)/floorplan flow/quokka_eoc/global_place_post.tcl flow/common/global_place_post.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/quokka_eoc/detail_place_pre.tcl flow/common/padding.tcl \
   flow/common/place_repair.tcl flow/quokka_eoc/place_report.tcl flow/common/report_timing.tcl
 
 quokka_eoc: quokka_eoc-place

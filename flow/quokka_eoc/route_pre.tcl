@@ -17,10 +17,13 @@ foreach net [$block getNets] {
 # Adjust layer capacity
 # The lower layers keep more of their capacity here than in the partition,
 # because the SRAMs and partitions block met1 to met4 over most of the die.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# met3 and met4 keep all of it, because the top uses a third and a tenth of
+# them, and the overflows that were left with 0.1 lay where the hit buffers'
+# read buses turn into the middle at the event queues' inner ends.
+set_global_routing_layer_adjustment met1 0.4
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 set_global_routing_layer_adjustment met5 0.0
 
 # Route without timing weights
