@@ -130,6 +130,18 @@ proc route_repair_level {} {
         -buffer_name shift_hold_delay -net_name shift_hold_net]
     }
     puts "route: $pin delayed by [llength $chain] cells for [dict values $need] ns"
+
+    # Lead a chain at a partition pin through a free buffer
+    # Such a pin takes its scan input from a port on the bottom edge, across
+    # the SRAM row, and repair_design stopped on that long net (RSZ-3006),
+    # since it could not buffer ahead of a held delay cell (depth-4 top run
+    # 19). The buffer ends the long net on a cell that the repair may buffer.
+    if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] eq "colgroup"} {
+      set first [lindex $cells end-[expr {[llength $chain] - 1}]]
+      insert_buffer -load_pins [get_pins [get_full_name $first]/A] -buffer_cell sky130_fd_sc_hd__buf_2 \
+        -buffer_name shift_hold_lead -net_name shift_hold_lead_net
+      puts "route: $pin chain led by a free buffer"
+    }
   }
   detailed_placement
   global_route -end_incremental

@@ -80,7 +80,21 @@ Runs
    * - 47 / 19
      - the floorplan of run 43; global-routing layer adjustments met1 0.4,
        met2 0.3, met3 and met4 0 (from 0.45, 0.35, 0.1 and 0.1)
-     - (running)
+     - global routing 0 overflows at both depths. Depth 2: placement +0.302
+       ns, clock tree +0.166 / +0.050 ns, +0.006 / +0.206 ns after the global
+       route's repairs, then detailed routing. Depth 4 stopped in the global
+       route's repair: ``[ERROR RSZ-3006] Failed to insert buffer before loads
+       for net net12855``, after ``Load pin 'shift_hold_delay20436/A' is
+       dont_touch``. At depth 4 six partition scan inputs need a shift-hold
+       delay cell, which the stage holds, and their nets from the bottom-edge
+       scan ports cross the SRAM row. Fix: a chain at a partition pin is led
+       through a plain buffer that the repair may buffer ahead of. Depth 2
+       has no such chain (its 28 chains end on top registers), so the change
+       leaves its global route as run 47 made it
+   * - 19, continued
+     - that fix, from the global route on
+     - 0 overflows, +0.174 / +0.195 ns after the global route's repairs, then
+       detailed routing
 
 Layer adjustments
 -----------------
