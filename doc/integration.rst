@@ -6,9 +6,12 @@ work as the Specification states. The ports themselves are listed in the
 Interface document.
 
 The timing figures below come from the layouts named beside them, all of
-release 1.3 or earlier. The current RTL, whose head engines hold 40 slots, has
-no routed top yet, so none of them was measured on it. Its ports, pins, clocks
-and cycle counts are those of release 1.3.
+release 1.3 or earlier. The current RTL, whose head engines hold 40 slots, is
+routed in top run 47 (depth 2) and depth-4 run 19, with the SRAMs moved to the
+ends of their row (Floorplan document), but neither is signed off: both miss
+setup by about 0.05 ns inside the merge unit. None of the figures below was
+measured on these layouts. The ports, pins, clocks and cycle counts are those
+of release 1.3.
 
 The strip is a hard block of 6340 x 957.44 um. Its column ports lie on the top
 edge under the pixel matrix, and its command, ring, scan, clock and supply pins

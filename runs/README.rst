@@ -752,3 +752,143 @@ last column gives the tool's lines, the cause and the fix.
      -
      -
      - ``merge_window.rst``
+   * - quokka_eoc
+     - 41 (``386e383`` RTL, SRAMs at the core's ends)
+     - clock tree, stopped (RSZ-0086)
+     - +0.087 (placed)
+     -
+     -
+     -
+     -
+     -
+     - ``quokka_eoc/floorplan_ends.rst``
+   * - quokka_eoc_d4
+     - 13 (as run 41)
+     - clock tree, stopped (RSZ-0086)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``quokka_eoc/floorplan_ends.rst``
+   * - quokka_eoc
+     - 42 (soft blockage over the partition row and port band)
+     - global routing, stopped by hand
+     - +0.054 (clock tree)
+     - 0
+     - +0.050 (clock tree)
+     - about 34,000
+     -
+     -
+     - ``quokka_eoc/floorplan_ends.rst``
+   * - quokka_eoc_d4
+     - 14 (as run 42)
+     - macro placement, MPL-0065
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``quokka_eoc/floorplan_ends.rst``
+   * - quokka_eoc
+     - 43 (column-port buffers moved into the band)
+     - global routing, GRT-0116
+     - +0.166 (clock tree)
+     - 0
+     - +0.050 (clock tree)
+     - 154
+     -
+     -
+     - ``quokka_eoc/floorplan_ends.rst``
+   * - quokka_eoc_d4
+     - 15 (as run 43)
+     - global routing, GRT-0116
+     - +0.208 (clock tree)
+     - 0
+     - +0.051 (clock tree)
+     - 76
+     -
+     -
+     - ``quokka_eoc/floorplan_ends.rst``
+   * - quokka_eoc
+     - 44 (blockages over the event queues' bands)
+     - global placement; the spare step stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``quokka_eoc/floorplan_ends.rst``
+   * - quokka_eoc_d4
+     - 16 (as run 44)
+     - global placement; the spare step stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``quokka_eoc/floorplan_ends.rst``
+   * - quokka_eoc
+     - 45 (as 44, spares allowed in soft blockages; not kept)
+     - global routing, GRT-0116
+     - +0.061 (clock tree)
+     - 0
+     - +0.050 (clock tree)
+     - 1,900
+     -
+     -
+     - ``quokka_eoc/floorplan_ends.rst``
+   * - quokka_eoc_d4
+     - 17 (as run 45; not kept)
+     - global routing, GRT-0116
+     - -0.001 (clock tree)
+     -
+     - +0.051 (clock tree)
+     - 281
+     -
+     -
+     - ``quokka_eoc/floorplan_ends.rst``
+   * - quokka_eoc
+     - 46 (corner blockages at the event queues; not kept)
+     - global routing, GRT-0116
+     - +0.208 (clock tree)
+     - 0
+     - +0.050 (clock tree)
+     - 1,929
+     -
+     -
+     - ``quokka_eoc/floorplan_ends.rst``
+   * - quokka_eoc_d4
+     - 18 (as run 46; not kept)
+     - global routing, GRT-0116
+     -
+     -
+     -
+     - 864
+     -
+     -
+     - ``quokka_eoc/floorplan_ends.rst``
+   * - quokka_eoc
+     - 47 (``2f3bbb5``, run 43's floorplan, met3 and met4 kept whole in global routing)
+     - sign-off, FAIL on setup only
+     - -0.050
+     - -0.050
+     - +0.173 (ff)
+     - 0
+     - 0
+     -
+     - ``quokka_eoc/floorplan_ends.rst``
+   * - quokka_eoc_d4
+     - 19 (``815ee9c``)
+     - sign-off, FAIL on setup
+     - -0.052
+     - -0.070
+     - +0.096 (ff)
+     - 0
+     - 0
+     -
+     - ``quokka_eoc/floorplan_ends.rst``

@@ -38,21 +38,21 @@ colgroup_d4,wire_length_um,1.09624e+06
 quokka_eoc,bench_backlog_bunches,355
 quokka_eoc,bench_cycles,5156
 quokka_eoc,bench_cycles_per_record,4
-quokka_eoc,bench_hit_buffer_peak_words,214
+quokka_eoc,bench_hit_buffer_peak_words,197
 quokka_eoc,bench_latency_cycles,11
-quokka_eoc,cell_area_um2,330488
+quokka_eoc,cell_area_um2,569197
 quokka_eoc,core_area_um2,5.96297e+06
 quokka_eoc,die_area_um2,6.00119e+06
-quokka_eoc,excepted_endpoints,4008
-quokka_eoc,exceptions,12
-quokka_eoc,hold_slack_ns,0.112286
-quokka_eoc,max_delays_ns,10
+quokka_eoc,excepted_endpoints,17739
+quokka_eoc,exceptions,16
+quokka_eoc,hold_slack_ns,0.126219
+quokka_eoc,max_delays_ns,50
 quokka_eoc,period_ns,12.475
-quokka_eoc,power_mw,113.467
-quokka_eoc,setup_slack_ns,0.173773
-quokka_eoc,synth_cells,23611
-quokka_eoc,timed_endpoints,40343
-quokka_eoc,wire_length_um,2.26603e+06
+quokka_eoc,power_mw,122.226
+quokka_eoc,setup_slack_ns,-0.05041
+quokka_eoc,synth_cells,39539
+quokka_eoc,timed_endpoints,90111
+quokka_eoc,wire_length_um,3.66398e+06
 quokka_eoc_d4,bench_backlog_bunches,355
 quokka_eoc_d4,bench_cycles,5211
 quokka_eoc_d4,bench_cycles_per_record,4

@@ -126,3 +126,60 @@ does not report, and those are left out here:
 Runs 47 and 19 take the last, which keeps met1 and met2 headroom for the
 detailed router where the cells are, and gives up the reserve on the two
 layers that the top barely uses.
+
+To GDS
+------
+
+Both tops went on with ``make quokka_eoc-final`` (8 threads for the routing
+steps). Depth 2 (run 47): detailed routing ended with 0 violations after 10
+iterations, five antenna rounds followed, the antenna stage split 6 nets, and
+the clock ECO made 15 edits. Its stamp for the global route predates the
+change for chains at partition pins, which adds no cell at depth 2, so a
+rebuild from the commit runs that stage again. Depth 4 (run 19): 0 violations,
+the antenna stage split no net, and the clock ECO made 8 edits.
+
+Sign-off
+--------
+
+``signoff run --record`` on each top, beside the other's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Depth 2 (run 47)
+     - Depth 4 (run 19)
+   * - Verdict
+     - SIGNOFF FAIL: 28 passed; failed slack (above) and levels (the partition's report predates the last head-engine change, which its bench simulates)
+     - D4_VERDICT
+   * - Setup, func and ring, ss
+     - -0.050 ns at 1 of 18,399 endpoints: ``u_merge_unit/g_engine[2].u_head_engine/landing_reg/Q``
+       to ``u_merge_unit/close_reg/D``
+     - -0.052 ns at 2 of 18,341 endpoints (0.070 ns in all):
+       ``u_merge_unit/g_engine[3].u_head_engine/front[4]_reg/Q`` to
+       ``u_merge_unit/marked_start_held[3][4]_reg/D``
+   * - Hold, func and ring, ff
+     - +0.173 ns
+     - +0.096 ns
+   * - Shift and capture, setup (ss) / hold (ff)
+     - +1.346 / +0.126 ns
+     - +3.117 / +0.096 ns
+
+The depth-2 path leaves head engine 2's clock leaf at 4.458 ns and reaches
+``close_reg``, whose leaf arrives 3.374 ns after the edge, 1.084 ns earlier:
+the launch register sits on a deep branch of the tree in the middle, and the
+closing register on a short one. Its logic runs through the engine's settled
+test and the merge unit's four-engine decision (14 cells, 10.48 ns from the
+clock pin). The global route's repair had left it +0.006 ns on estimated
+wires, under its 0.2 ns margin.
+
+Open after these runs:
+
+- Setup at both depths misses by about 0.05 ns on the engines' paths into the
+  merge unit's registers. A setup round on the routed databases (repair or
+  resizing of these paths with the sign-off's parasitics, as the clock ECO
+  does for hold) was not written in this session.
+- ``make quokka_eoc-checks`` on run 47: ``u_hit_buffer_1/read_pending_reg``
+  lies 158.6 um from the nearest complete spare cluster (limit 150 um).
+- Flat timing (eight sessions), ``make ir-total`` and ``make
+  quokka_eoc-eco-again`` were not run on these tops.

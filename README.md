@@ -8,7 +8,7 @@ over four 16-bit lanes to the serializer macro. It is built in sky130hd at
 80.16 MHz (12.475 ns) as two levels: the top `quokka_eoc`, with six 512x32 SRAMs
 and the serializer macro, and four copies of the hardened partition `colgroup`.
 
-![Routed top of release 1.3 (top run 35): four partitions along the top edge, SRAMs and the serializer below, the central logic beside the serializer](runs/quokka_eoc/routed.png)
+![Routed top run 47 of the current RTL: four partitions along the top edge, the SRAMs at both ends of the row below them, the merge unit, its head engines and the framer in the middle round the serializer](runs/quokka_eoc/routed_run47.png)
 
 **Status: not signed off.** The merge's head engines were changed so that the
 closings keep pace with bursts of up to 13 records of one bunch in a partition,
@@ -20,16 +20,27 @@ the frozen RTL and pass at both depths, and so does every other run
 (`tb/README.rst`). The partitions are unchanged: rebuilt from an empty build on
 this machine, partition run 10 (depth 2) and run 3 (depth 4) gave their
 recorded timing, area and wire figures, and their `signoff run --record` passed with the capture mode
-(SIGNOFF PASS, 28 checks each). Neither top routes yet. With the larger
-engines the top synthesizes to 39,349 cells (37,516 logic cells against the
-sign-off's ceiling of 39,000) and a starting utilization of 0.485 against 0.45,
-and top run 40 (depth 2) and depth-4 run 12 stop in global routing with
-26,062 and 48,877 overflows around the event queues and the pocket above the
-serializer. The open items are in `signoff/pending`. The top figures in the
-tables below come from the last routed tops (run 35 at depth 2, depth-4 run 8)
-of the frozen head engines, not from the current RTL.
+(SIGNOFF PASS, 28 checks each). With the larger engines the top synthesizes to
+39,349 cells (37,516 logic cells against the sign-off's ceiling of 39,000) and
+a starting utilization of 0.485 against 0.45. The top's floorplan now puts the
+SRAMs at the core's two ends, so that the head engines lie in the 2 mm middle
+beside the merge (Floorplan document; `runs/quokka_eoc/floorplan_ends.rst`):
+global routing, which stopped with 26,062 and 48,877 overflows on the old
+floorplan, ends with none at both depths (top run 47, depth-4 run 19). Both
+tops then reached GDS with no routing marker. The depth-2 top's `signoff run
+--record` (top run 47) fails on setup alone: one path of the closing decision,
+from head engine 2's `landing` register to the merge unit's `close` register,
+misses by 0.050 ns at ss in `func` and `ring`, with the capture clock 1.08 ns
+earlier than the launch clock; every other timing item, the capture mode
+included, passes (`runs/quokka_eoc/floorplan_ends.rst`). The depth-4 top's
+(run 19) fails the same way, by 0.052 ns at two endpoints of head engine 3's
+marked-slot path. No setup round on the routed tops was written yet.
+The open items are in `signoff/pending`. The target tables below give the
+current RTL's figures where a row names run 47 or run 19; the other top rows
+are from the last routed tops of the frozen head engines (run 35 at depth 2,
+depth-4 run 8).
 
-The picture above and the figures of release 1.3 below describe commit
+The figures of release 1.3 below describe commit
 `e402ca7`, whose clean `make signoff` in a fresh clone ended with `make
 signoff: every step passed`, with netlists identical to partition run 10 and
 top run 35, and whose `make handoff` and `signoff run --release` passed on
@@ -95,8 +106,9 @@ depth 2 (commit `ee626a0`, whose flow files are those of `9e4caa6` on main),
 left no net for the ECO to repair, and its `signoff run --record` passed (SIGNOFF
 PASS, 30 checks). The partition's figures below come from partition run 3 and
 the top's from top run 8, on that build, with the frozen head engines. With the
-head engines of 40 slots the depth-4 top (run 12) stops in global routing, as
-at depth 2 (Status above), and partition run 3, rebuilt on this machine, was
+head engines of 40 slots and the SRAMs at the ends of their row, the depth-4
+top (run 19) reaches GDS, and its `signoff run --record` fails on setup only,
+as at depth 2 (Status above); partition run 3, rebuilt on this machine, was
 recorded again with the capture mode.
 
 | Target at depth 4 | Limit | Measured | Run | State |
@@ -130,7 +142,8 @@ recorded again with the capture mode.
 
 Open at depth 4:
 
-- The top of the current RTL does not route (run 12, `signoff/pending`).
+- The top of the current RTL (run 19) misses setup by 0.052 ns at two
+  endpoints inside the merge unit (`signoff/pending`).
 - Release 1.4 has not been made: no clean `make signoff DEPTH=4` or `make
   signoff` of a release commit, no `signoff run --release`, and no release
   table in `runs/release.rst`.
@@ -149,8 +162,11 @@ Open at depth 4:
 - The head engines' slot flags and window pointers, the merge unit's pipeline
   stages and the arbiter's column keys are reloaded in every cycle and change
   in under 5% of them (1.6 mW, 0.6 mW and 0.8 mW a partition).
-- The top's setup slack at ss was +0.174 ns on run 35 (+0.425 ns in release
-  1.2), on a head engine's path to the merge unit's marked-slot registers.
+- The top's setup slack at ss is -0.050 ns on run 47 (-0.052 ns on depth-4
+  run 19), against +0.174 ns on release 1.3's run 35, on the head engines'
+  paths into the merge unit's registers, and the global route's repair left
+  +0.006 ns of its 0.2 ns margin on estimated wires. The closing register's
+  clock leaf arrives 1.08 ns before that of the launching engine register.
 - The idle figure reads the macros through the sign-off's own power views of
   the SRAM and serializer, in which their clocked arcs pass activity, and
   counts the SRAMs' unknown outputs as still. Its copy of the SRAM model
@@ -216,9 +232,10 @@ Open at depth 4:
 
 ## Targets
 
-The current RTL's figures come from the testbench, the top's synthesis and its
-placement (top run 40), and the partition's from its `signoff run --record` of
-2026-12-27 (SIGNOFF PASS) on run 10 rebuilt. The other top figures come from
+The current RTL's figures come from the testbench, the top's synthesis, top
+run 47 (its placement, its final netlist and its `signoff run --record` of
+2026-12-27, which fails on one setup path), and the partition's from its
+`signoff run --record` of 2026-12-27 (SIGNOFF PASS) on run 10 rebuilt. The other top figures come from
 release 1.3: the partition's `signoff run --record` of 2026-12-26 on run 10,
 and the top's of the same day (SIGNOFF PASS) on run 35 built on that
 partition's views, both in the
@@ -239,12 +256,17 @@ estimates in that sense. The aims are the project's own margins, not limits.
 | Closings keep pace with bursts of one bunch | every event at the isolated delay, no trigger lost, no record late | every event 14 cycles after its closing; 4.000 cycles a record with 13 records of a bunch at the full rate (8.5 to 9.2 on the frozen RTL) | testbench `close_pace` at both depths | met |
 | Records within the window bound found | 27 positions | cases A, B and C: 13 of 13, 13 of 13, position 26 found and 27 late (12, 4 and 0 found on the frozen RTL) | testbench `window_bound` at both depths | met |
 | Top own cells, current RTL, the sign-off's ceiling | 39,000 | 37,516 logic cells (39,349 synthesized), 37,615 at depth 4 | top synthesis, runs 40 and 12 | met |
-| Top starting utilization, current RTL | 45% | 48.5% (48.4% at depth 4), outline held at its rows | floorplan generator, `make quokka_eoc-checks` on run 40 | miss, listed in `signoff/pending` |
-| Scan chain spread, current RTL | 10% | top chains 3,776 and 3,775 flops against the partitions' 2,177 (73%) | floorplan check on run 40's placement; `make scan-check` not run | miss, listed in `signoff/pending` |
+| Top starting utilization, current RTL | 45% | 48.5% (48.4% at depth 4), outline held at its rows; 50.9% placed | floorplan generator, `make quokka_eoc-checks` on run 47 | miss, listed in `signoff/pending` |
+| Spare cells, current RTL | within 150 um of every register | 79 clusters, 948 cells (2.11%); `u_hit_buffer_1/read_pending_reg` 158.6 um from the nearest | `make quokka_eoc-checks` on run 47 | miss, listed in `signoff/pending` |
+| Scan shift through all ten chains, current RTL | pass, spread 10% | every chain shifts; top chains 3,776 and 3,775 flops against the partitions' 2,177 (73.4%) | `make scan-check` on run 47 | shift met, spread miss, listed in `signoff/pending` |
+| No unknown control output after reset, current RTL | pass | pass on RTL and on both netlists | `make four-state-check` on run 47 | met |
 | Mutants, all / control, current RTL | 85% / 70% | top 90% / 100% (27 of 30: `late_pending`, proved equivalent, and two `found_from` survivors that `window_bound` case D catches in `tb/run_bench.sh`, a run outside the sign-off's twelve) | `signoff run --only mutants` in CI at `40cee49` | met |
 | Capture mode, partition, extracted | 0 ns | setup +17.792 ns (ss), hold +0.045 ns (ff); depth 4 +8.295 ns and +0.075 ns | partition sign-off runs of 2026-12-27 | met |
-| Capture mode, top | 0 ns | not measured: no top of the current RTL is routed | | open |
-| Top layout, current RTL | routed and signed off | global routing stops with 26,062 overflows (48,877 at depth 4) | top runs 40 and 12 | open, listed in `signoff/pending` |
+| Setup and hold, func and ring, extracted, current RTL | 0 ns | setup -0.050 ns at ss (one endpoint: head engine 2's `landing` to the merge unit's `close`), +3.015 ns at tt; hold +0.173 ns (ff) | top sign-off run 47 | setup miss, listed in `signoff/pending` |
+| Shift and capture modes, top, extracted, current RTL | 0 ns | setup +1.346 ns (ss), hold +0.126 ns (ff), in both modes | top sign-off run 47 | met |
+| Flat timing, func and ring, current RTL | 0 ns | setup -0.050 ns (ss), hold +0.048 ns (ff), as the top's own figure | `make flat-timing` on run 47, four of its eight sessions | setup miss |
+| Power, workload, tt, current RTL | aim 117 mW for the strip | 122.23 mW | top sign-off run 47 | aim missed |
+| Top layout, current RTL | routed and signed off | global routing 0 overflows at both depths; run 47 to GDS, sign-off fails on the setup path above only | top runs 47 and 19 | open, listed in `signoff/pending` |
 | Partition cells, the specification's estimate | about 16,000 | 15,714, buffers and ties aside (16,664 synthesized) | partition sign-off, `size` | met |
 | Partition cells, the sign-off's planned size and its 1.5x ceiling | planned 32,000, ceiling 48,000 | 15,714 | partition sign-off, `size` | met |
 | Top own cells, the specification's estimate | about 13,000 | 22,506, buffers and ties aside (23,611 synthesized) | top sign-off, `size` | over the estimate |
