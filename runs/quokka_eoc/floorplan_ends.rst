@@ -151,7 +151,7 @@ Sign-off
      - Depth 4 (run 19)
    * - Verdict
      - SIGNOFF FAIL: 28 passed; failed slack (above) and levels (the partition's report predates the last head-engine change, which its bench simulates)
-     - D4_VERDICT
+     - SIGNOFF FAIL: 28 passed; failed slack (above) and levels (as at depth 2)
    * - Setup, func and ring, ss
      - -0.050 ns at 1 of 18,399 endpoints: ``u_merge_unit/g_engine[2].u_head_engine/landing_reg/Q``
        to ``u_merge_unit/close_reg/D``
@@ -164,6 +164,13 @@ Sign-off
    * - Shift and capture, setup (ss) / hold (ff)
      - +1.346 / +0.126 ns
      - +3.117 / +0.096 ns
+
+The partition's report that ``levels`` read came from a sign-off run before
+the last head-engine change (commit ``386e383``), and the partition's bench
+simulates the top's RTL. The partition's ``signoff run --record`` on the
+current RTL passed again with the same recorded figures (SIGNOFF PASS, 28
+checks), and ``signoff run signoff/quokka_eoc.toml --only levels`` then
+passes on top run 47. LEVELS_D4
 
 The depth-2 path leaves head engine 2's clock leaf at 4.458 ns and reaches
 ``close_reg``, whose leaf arrives 3.374 ns after the edge, 1.084 ns earlier:
@@ -181,5 +188,10 @@ Open after these runs:
   does for hold) was not written in this session.
 - ``make quokka_eoc-checks`` on run 47: ``u_hit_buffer_1/read_pending_reg``
   lies 158.6 um from the nearest complete spare cluster (limit 150 um).
-- Flat timing (eight sessions), ``make ir-total`` and ``make
-  quokka_eoc-eco-again`` were not run on these tops.
+- ``make flat-timing`` on run 47 (after the partition's sign-off was run
+  again; the first pass lost its shift and capture sessions while that run
+  emptied the partition's sign-off folder): func and ring setup -0.050 ns at
+  ss, hold +0.048 ns at ff; shift and capture setup +1.021 ns, hold +0.048 ns;
+  main-clock insertion 5.061 ns at most. ``make ir-total`` and ``make
+  quokka_eoc-eco-again`` were not run on these tops, nor flat timing at
+  depth 4.

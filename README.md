@@ -28,7 +28,11 @@ beside the merge (Floorplan document; `runs/quokka_eoc/floorplan_ends.rst`):
 global routing, which stopped with 26,062 and 48,877 overflows on the old
 floorplan, ends with none at both depths (top run 47, depth-4 run 19). Both
 tops then reached GDS with no routing marker. The depth-2 top's `signoff run
---record` (top run 47) fails on setup alone: one path of the closing decision,
+--record` (top run 47) fails on setup, and on `levels`, because the
+partition's sign-off report predated the last head-engine change, which the
+partition's bench simulates. The partition's `signoff run --record` on the
+current RTL then passed again with the same recorded figures (SIGNOFF PASS, 28
+checks), and `signoff run --only levels` on top run 47 passes on it. On setup, one path of the closing decision,
 from head engine 2's `landing` register to the merge unit's `close` register,
 misses by 0.050 ns at ss in `func` and `ring`, with the capture clock 1.08 ns
 earlier than the launch clock; every other timing item, the capture mode
@@ -107,12 +111,17 @@ left no net for the ECO to repair, and its `signoff run --record` passed (SIGNOF
 PASS, 30 checks). The partition's figures below come from partition run 3 and
 the top's from top run 8, on that build, with the frozen head engines. With the
 head engines of 40 slots and the SRAMs at the ends of their row, the depth-4
-top (run 19) reaches GDS, and its `signoff run --record` fails on setup only,
-as at depth 2 (Status above); partition run 3, rebuilt on this machine, was
+top (run 19) reaches GDS, and its `signoff run --record` fails on setup and on
+`levels`, as at depth 2 (Status above); partition run 3, rebuilt on this machine, was
 recorded again with the capture mode.
 
 | Target at depth 4 | Limit | Measured | Run | State |
 |---|---|---|---|---|
+| Setup and hold, func and ring, extracted, current RTL | 0 ns | setup -0.052 ns at ss (two endpoints, head engine 3's `front` to the merge unit's `marked_start_held`); hold +0.096 ns (ff) | top sign-off run 19 | setup miss, listed in `signoff/pending` |
+| Shift and capture modes, top, extracted, current RTL | 0 ns | setup +3.117 ns (ss), hold +0.096 ns (ff) | top sign-off run 19 | met |
+| Scan shift through all 14 chains, current RTL | pass, spread 10% | every chain shifts; top chains 3,776 and 3,775 flops against the partitions' 2,250 to 2,252 (67.8%) | `make scan-check DEPTH=4` on run 19 | shift met, spread miss, listed in `signoff/pending` |
+| No unknown control output after reset, current RTL | pass | pass on RTL and on both netlists | `make four-state-check DEPTH=4` on run 19 | met |
+| Power, workload, tt, current RTL | | strip 125.44 mW | top sign-off run 19 | reported |
 | Least closing delay, read back | 112 BX; 106 configured reads 112 | 112, and no late record at 112 with 8 BX of delivery | testbench `least_c` at depth 4 | met |
 | Throughput and latency | 4.0 cycles per record, 12 cycles | 4.000, 11 | testbench `workload`, `latency` | met |
 | Backlog of a second workload seed | 90 bunches | 66, with the window of 27 positions (84 and a late flag on the frozen RTL) | testbench `workload_seed2` | met |
@@ -260,13 +269,14 @@ estimates in that sense. The aims are the project's own margins, not limits.
 | Spare cells, current RTL | within 150 um of every register | 79 clusters, 948 cells (2.11%); `u_hit_buffer_1/read_pending_reg` 158.6 um from the nearest | `make quokka_eoc-checks` on run 47 | miss, listed in `signoff/pending` |
 | Scan shift through all ten chains, current RTL | pass, spread 10% | every chain shifts; top chains 3,776 and 3,775 flops against the partitions' 2,177 (73.4%) | `make scan-check` on run 47 | shift met, spread miss, listed in `signoff/pending` |
 | No unknown control output after reset, current RTL | pass | pass on RTL and on both netlists | `make four-state-check` on run 47 | met |
-| Mutants, all / control, current RTL | 85% / 70% | top 90% / 100% (27 of 30: `late_pending`, proved equivalent, and two `found_from` survivors that `window_bound` case D catches in `tb/run_bench.sh`, a run outside the sign-off's twelve) | `signoff run --only mutants` in CI at `40cee49` | met |
+| Mutants, all / control, current RTL | 85% / 70% | top 90% / 100% (27 of 30: `late_pending`, proved equivalent, and two `found_from` survivors that `window_bound` case D catches in `tb/run_bench.sh`, a run outside the sign-off's twelve) | `signoff run --only mutants` in CI at `40cee49`; the same three survivors in top sign-off run 47 | met |
 | Capture mode, partition, extracted | 0 ns | setup +17.792 ns (ss), hold +0.045 ns (ff); depth 4 +8.295 ns and +0.075 ns | partition sign-off runs of 2026-12-27 | met |
 | Setup and hold, func and ring, extracted, current RTL | 0 ns | setup -0.050 ns at ss (one endpoint: head engine 2's `landing` to the merge unit's `close`), +3.015 ns at tt; hold +0.173 ns (ff) | top sign-off run 47 | setup miss, listed in `signoff/pending` |
 | Shift and capture modes, top, extracted, current RTL | 0 ns | setup +1.346 ns (ss), hold +0.126 ns (ff), in both modes | top sign-off run 47 | met |
-| Flat timing, func and ring, current RTL | 0 ns | setup -0.050 ns (ss), hold +0.048 ns (ff), as the top's own figure | `make flat-timing` on run 47, four of its eight sessions | setup miss |
+| Flat timing, eight sessions, current RTL | 0 ns | func and ring setup -0.050 ns (ss), hold +0.048 ns (ff); shift and capture setup +1.021 ns (ss), hold +0.048 ns (ff); 2 of 8 sessions fail | `make flat-timing` on run 47 | setup miss |
+| Main-clock insertion to any flop, flat, current RTL | 5.5 ns (aim 5.2 ns) | 5.061 ns at ss at a head-engine register (partitions 5.055 ns, SRAM clock pins 4.414 ns) | `make flat-timing` on run 47 | met, aim met |
 | Power, workload, tt, current RTL | aim 117 mW for the strip | 122.23 mW | top sign-off run 47 | aim missed |
-| Top layout, current RTL | routed and signed off | global routing 0 overflows at both depths; run 47 to GDS, sign-off fails on the setup path above only | top runs 47 and 19 | open, listed in `signoff/pending` |
+| Top layout, current RTL | routed and signed off | global routing 0 overflows at both depths; run 47 to GDS, sign-off fails on the setup path above and on `levels`, which passes once the partition's sign-off is run again on the current RTL | top runs 47 and 19 | open, listed in `signoff/pending` |
 | Partition cells, the specification's estimate | about 16,000 | 15,714, buffers and ties aside (16,664 synthesized) | partition sign-off, `size` | met |
 | Partition cells, the sign-off's planned size and its 1.5x ceiling | planned 32,000, ceiling 48,000 | 15,714 | partition sign-off, `size` | met |
 | Top own cells, the specification's estimate | about 13,000 | 22,506, buffers and ties aside (23,611 synthesized) | top sign-off, `size` | over the estimate |
