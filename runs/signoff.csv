@@ -53,21 +53,21 @@ quokka_eoc,setup_slack_ns,-0.05041
 quokka_eoc,synth_cells,39539
 quokka_eoc,timed_endpoints,90111
 quokka_eoc,wire_length_um,3.66398e+06
-quokka_eoc_d4,bench_backlog_bunches,355
-quokka_eoc_d4,bench_cycles,5211
+quokka_eoc_d4,bench_backlog_bunches,356
+quokka_eoc_d4,bench_cycles,5222
 quokka_eoc_d4,bench_cycles_per_record,4
-quokka_eoc_d4,bench_hit_buffer_peak_words,223
+quokka_eoc_d4,bench_hit_buffer_peak_words,188
 quokka_eoc_d4,bench_latency_cycles,11
-quokka_eoc_d4,cell_area_um2,331527
+quokka_eoc_d4,cell_area_um2,562019
 quokka_eoc_d4,core_area_um2,6.72127e+06
 quokka_eoc_d4,die_area_um2,6.75996e+06
-quokka_eoc_d4,excepted_endpoints,3908
-quokka_eoc_d4,exceptions,12
-quokka_eoc_d4,hold_slack_ns,0.189128
-quokka_eoc_d4,max_delays_ns,10
+quokka_eoc_d4,excepted_endpoints,17220
+quokka_eoc_d4,exceptions,16
+quokka_eoc_d4,hold_slack_ns,0.096299
+quokka_eoc_d4,max_delays_ns,50
 quokka_eoc_d4,period_ns,12.475
-quokka_eoc_d4,power_mw,117.064
-quokka_eoc_d4,setup_slack_ns,0.295152
-quokka_eoc_d4,synth_cells,23605
-quokka_eoc_d4,timed_endpoints,40349
-quokka_eoc_d4,wire_length_um,2.25562e+06
+quokka_eoc_d4,power_mw,125.441
+quokka_eoc_d4,setup_slack_ns,-0.051518
+quokka_eoc_d4,synth_cells,39340
+quokka_eoc_d4,timed_endpoints,89943
+quokka_eoc_d4,wire_length_um,3.61477e+06

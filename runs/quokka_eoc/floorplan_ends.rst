@@ -170,7 +170,8 @@ the last head-engine change (commit ``386e383``), and the partition's bench
 simulates the top's RTL. The partition's ``signoff run --record`` on the
 current RTL passed again with the same recorded figures (SIGNOFF PASS, 28
 checks), and ``signoff run signoff/quokka_eoc.toml --only levels`` then
-passes on top run 47. LEVELS_D4
+passes on top run 47. The same holds at depth 4: ``colgroup_d4``'s sign-off
+passed again with unchanged figures, and ``levels`` then passes on run 19.
 
 The depth-2 path leaves head engine 2's clock leaf at 4.458 ns and reaches
 ``close_reg``, whose leaf arrives 3.374 ns after the edge, 1.084 ns earlier:

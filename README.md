@@ -112,7 +112,9 @@ PASS, 30 checks). The partition's figures below come from partition run 3 and
 the top's from top run 8, on that build, with the frozen head engines. With the
 head engines of 40 slots and the SRAMs at the ends of their row, the depth-4
 top (run 19) reaches GDS, and its `signoff run --record` fails on setup and on
-`levels`, as at depth 2 (Status above); partition run 3, rebuilt on this machine, was
+`levels`, as at depth 2 (Status above), and `levels` passes once partition
+run 3's sign-off is run again on the current RTL (SIGNOFF PASS, unchanged
+figures); partition run 3, rebuilt on this machine, was
 recorded again with the capture mode.
 
 | Target at depth 4 | Limit | Measured | Run | State |
