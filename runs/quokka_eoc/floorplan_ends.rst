@@ -193,6 +193,6 @@ Open after these runs:
   again; the first pass lost its shift and capture sessions while that run
   emptied the partition's sign-off folder): func and ring setup -0.050 ns at
   ss, hold +0.048 ns at ff; shift and capture setup +1.021 ns, hold +0.048 ns;
-  main-clock insertion 5.061 ns at most. ``make ir-total`` and ``make
-  quokka_eoc-eco-again`` were not run on these tops, nor flat timing at
-  depth 4.
+  main-clock insertion 5.061 ns at most. ``make ir-total``: VPWR 0.788%
+  (run 47) and 0.781% (run 19), within 3%. ``make quokka_eoc-eco-again`` was
+  not run on these tops, nor flat timing at depth 4.

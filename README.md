@@ -124,6 +124,7 @@ recorded again with the capture mode.
 | Scan shift through all 14 chains, current RTL | pass, spread 10% | every chain shifts; top chains 3,776 and 3,775 flops against the partitions' 2,250 to 2,252 (67.8%) | `make scan-check DEPTH=4` on run 19 | shift met, spread miss, listed in `signoff/pending` |
 | No unknown control output after reset, current RTL | pass | pass on RTL and on both netlists | `make four-state-check DEPTH=4` on run 19 | met |
 | Power, workload, tt, current RTL | | strip 125.44 mW | top sign-off run 19 | reported |
+| Supply IR, both levels, current RTL | 3% | 0.781% (VPWR: the top's 0.773% and the partition's 0.008%) | `make ir-total DEPTH=4` on run 19 | met |
 | Least closing delay, read back | 112 BX; 106 configured reads 112 | 112, and no late record at 112 with 8 BX of delivery | testbench `least_c` at depth 4 | met |
 | Throughput and latency | 4.0 cycles per record, 12 cycles | 4.000, 11 | testbench `workload`, `latency` | met |
 | Backlog of a second workload seed | 90 bunches | 66, with the window of 27 positions (84 and a late flag on the frozen RTL) | testbench `workload_seed2` | met |
@@ -278,6 +279,7 @@ estimates in that sense. The aims are the project's own margins, not limits.
 | Flat timing, eight sessions, current RTL | 0 ns | func and ring setup -0.050 ns (ss), hold +0.048 ns (ff); shift and capture setup +1.021 ns (ss), hold +0.048 ns (ff); 2 of 8 sessions fail | `make flat-timing` on run 47 | setup miss |
 | Main-clock insertion to any flop, flat, current RTL | 5.5 ns (aim 5.2 ns) | 5.061 ns at ss at a head-engine register (partitions 5.055 ns, SRAM clock pins 4.414 ns) | `make flat-timing` on run 47 | met, aim met |
 | Power, workload, tt, current RTL | aim 117 mW for the strip | 122.23 mW | top sign-off run 47 | aim missed |
+| Supply IR, both levels, current RTL | 3% | 0.788% (VPWR: the top's 0.781% and the partition's 0.007%) | `make ir-total` on run 47 | met |
 | Top layout, current RTL | routed and signed off | global routing 0 overflows at both depths; run 47 to GDS, sign-off fails on the setup path above and on `levels`, which passes once the partition's sign-off is run again on the current RTL | top runs 47 and 19 | open, listed in `signoff/pending` |
 | Partition cells, the specification's estimate | about 16,000 | 15,714, buffers and ties aside (16,664 synthesized) | partition sign-off, `size` | met |
 | Partition cells, the sign-off's planned size and its 1.5x ceiling | planned 32,000, ceiling 48,000 | 15,714 | partition sign-off, `size` | met |
