@@ -179,14 +179,22 @@ quokka_eoc-route: quokka_eoc-grt
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  && cp $(QUOKKA_RESULTS)/5_route.odb $(QUOKKA_RESULTS)/5_route_routed.odb)
 
-# Split the nets that the antenna rounds leave
-# The partition's antenna stage, on the routed top. Top run 33's five rounds
-# left hb_read_data[7], 461 against 400 on met1. The clock ECO reads the result.
+# Split the nets that keep routing markers, then those that the antenna rounds leave
+# The first session splits each net that holds markers in the routing report,
+# without its diodes (flow/quokka_eoc/drc_eco.tcl). The second is the
+# partition's antenna stage, on the routed top. Top run 33's five rounds left
+# hb_read_data[7], 461 against 400 on met1. The clock ECO reads the result.
 QUOKKA_ANTENNA = $(QUOKKA_WORK)/antenna_eco/$(QUOKKA_VARIANT)
+QUOKKA_DRC_ECO = $(QUOKKA_WORK)/drc_eco/$(QUOKKA_VARIANT)
 quokka_eoc-antenna: quokka_eoc-route
-	$(call run_stage,$(QUOKKA_STAMPS)/antenna,$(QUOKKA_STAMPS)/route flow/colgroup/antenna_eco.tcl flow/common/eco_steps.tcl flow/common/eco_session.sh flow/common/antenna_rounds.tcl,ROUTE_CORES=$(ROUTE_CORES),$(QUOKKA_RESULTS)/5_route_antenna.odb,\
-	  rm -rf $(QUOKKA_ANTENNA) && mkdir -p $(QUOKKA_ANTENNA) \
+	$(call run_stage,$(QUOKKA_STAMPS)/antenna,$(QUOKKA_STAMPS)/route flow/quokka_eoc/drc_eco.tcl flow/colgroup/antenna_eco.tcl flow/common/eco_steps.tcl flow/common/eco_session.sh flow/common/antenna_rounds.tcl,ROUTE_CORES=$(ROUTE_CORES),$(QUOKKA_RESULTS)/5_route_antenna.odb,\
+	  rm -rf $(QUOKKA_ANTENNA) $(QUOKKA_DRC_ECO) && mkdir -p $(QUOKKA_ANTENNA) $(QUOKKA_DRC_ECO) \
 	  && PROJECT_ROOT=$(CURDIR) ECO_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib ECO_IN=$(QUOKKA_RESULTS)/5_route_routed.odb \
+	    ECO_OUT=$(QUOKKA_RESULTS)/5_route_drc_eco.odb ECO_DRC_REPORT=$(QUOKKA_REPORTS)/5_route_drc.rpt ECO_REPORTS=$(QUOKKA_DRC_ECO) \
+	    ECO_THREADS=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(QUOKKA_ROUTE_ITERATIONS) FILL_CELLS="$(FILL_CELL_LIST)" \
+	    flow/common/eco_session.sh $(QUOKKA_DRC_ECO)/drc_eco.log openroad -no_init -no_splash -exit flow/quokka_eoc/drc_eco.tcl \
+	  && grep "^drc eco:" $(QUOKKA_DRC_ECO)/drc_eco.log \
+	  && PROJECT_ROOT=$(CURDIR) ECO_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib ECO_IN=$(QUOKKA_RESULTS)/5_route_drc_eco.odb \
 	    ECO_OUT=$(QUOKKA_RESULTS)/5_route_antenna.odb ECO_REPORTS=$(QUOKKA_ANTENNA) ECO_THREADS=$(ROUTE_CORES) \
 	    DETAILED_ROUTE_END_ITERATION=$(QUOKKA_ROUTE_ITERATIONS) FILL_CELLS="$(FILL_CELL_LIST)" ECO_LAYERS=met1-met5 \
 	    flow/common/eco_session.sh $(QUOKKA_ANTENNA)/antenna_eco.log openroad -no_init -no_splash -exit flow/colgroup/antenna_eco.tcl \
