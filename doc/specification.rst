@@ -349,17 +349,14 @@ committed pointer. A header read takes two cycles, because its read data
 arrives half a cycle after the edge and the next address depends on its word
 count.
 
-A record released behind a live one leaves a hole, and a released record takes
-no window position. When a closing or a copy leaves a hole, the closings stop
-until the engine has moved the live records ahead of the first hole past it.
-The engine waits until no closing, copy or header read is under way, walks the
-window from its front one slot a cycle up to the next live record after the
-hole, reads the records ahead of the hole again from the hit buffer, two cycles
-a record, and stores them in the slots just before that live record, or before
-the tail. The old slots that no moved record takes are released as the copies
-land, and the head pointer holds meanwhile. The walk then goes on from that
-point, and the closings resume when it reaches the tail. Moves are needed only
-when records leave a partition out of bunch order.
+A record released behind a live one leaves a hole, whose slot stays taken
+until the front passes it. A released record takes no window position. The
+engine counts its live slots, and a closing acts on its found range: the first
+27 live slots from the front with the holes among them. Closings and copies
+release only slots in the found range, so every hole lies in it and the live
+records beyond it are the ones that landed last. With ``n`` live slots, the
+found range is therefore the window without the ``n - 27`` slots filled last,
+or the whole window when ``n`` is 27 or less. No closing waits for a hole.
 
 A slot that keeps only the low 9 bits of a bunch number matches the next bunch
 exactly while its bunch is at most 512 bunches ahead of the close pointer. A
@@ -369,20 +366,24 @@ close pointer has come within 512 bunches of it. The close pointer falls
 that far behind only with a backlog of triggers far beyond the sustained
 fractions (Rates below).
 
-A closing acts on the first 27 slots from the first live one, which the window
-rule below covers. An engine is settled when its window holds no hole and at
-least 27 landed headers lie in it from the first slot that the closing leaves
-live, or when every record committed four cycles ago or earlier has its header
-in a slot, or while the fetch waits for a far header, or while the last header
-that it read lies more than 256 bunches ahead of the close pointer. Within the
-bounds of Window and disorder a record that follows another in its buffer is at
-most 34 bunches older, so no record behind such a header can be due. A header
-in flight is not seen by a closing, so it never counts. The 13 slots above the 27 are slack for
-the largest release that the bounds allow, the 13 records of one bunch in one
-partition. A closing that releases up to 13 records of an engine therefore
-leaves it settled while the refill runs. Two such releases in a row can make
-the next closing wait for up to 26 cycles of refill, but the partition needs 52
-cycles to bring 13 records, so the closings keep pace on average.
+An engine is settled when at least 27 live landed headers are left in its
+window after the closing, or when every record committed four cycles ago or
+earlier has its header in a slot, or while the fetch waits for a far header, or
+while the last header that it read lies more than 256 bunches ahead of the
+close pointer, or while its window is full and no closing is under way. Within
+the bounds of Window and disorder a record that follows another in its buffer
+is at most 34 bunches older, so no record behind a header more than 256
+bunches ahead can be due. A header in flight is not seen by a closing, so it
+never counts. The 13 slots above the 27 are slack for the largest release
+that the bounds allow, the 13 records of one bunch in one partition. A closing
+that releases up to 13 records of an engine without holes therefore leaves it
+settled while the refill runs. Two such releases in a row can make the next
+closing wait for up to 26 cycles of refill, but the partition needs 52 cycles
+to bring 13 records, so the closings keep pace on average. Holes take slots of
+the slack until the front passes them. A full window with more than 13 holes
+holds fewer than 27 live headers, and it counts as settled so that the
+closings go on and the front passes the holes. A record of the closing bunch
+that has not landed then is released as late when it lands.
 
 Closing. Bunch ``m`` is closed when ``bunch_number - m`` is more than ``C``,
 all four engines are settled and no copy is running. The close pointer then
@@ -465,7 +466,8 @@ most 2, where ``f`` is the fraction of triggered bunches. The sustained trigger
 fraction at saturation with full regions is therefore one bunch in ten. With
 two-word records it is one in six. The slack of the windows keeps these rates
 with every distribution of records over bunches within the bounds of Window and
-disorder (Head engine above).
+disorder (Head engine above), records out of bunch order included, because
+no closing waits for a hole.
 
 Each sustained fraction is a long-term average. While more bunches are
 triggered, the close pointer falls behind and the hit buffers hold the backlog.
@@ -481,11 +483,11 @@ close pointer catches up.
 Window and disorder. A record of bunch ``m`` is found when its bunch closes if
 fewer than 27 live records lie between the first live record of its buffer and
 it, and its last word was written at least four cycles before the closing.
-Released records do not count, because a closing never meets a hole (Head
-engine above). A record with 27 or more live records ahead of it is released
-as late when a later bunch closes, and counted. A record written less than four cycles
-before the closing is found if its header has landed, and released as late
-otherwise.
+Released records do not count, because the found range reaches past them
+(Head engine above), while an engine holds at most 13 holes. A record with 27
+or more live records ahead of it is released as late when a later bunch
+closes, and counted. A record written less than four cycles before the closing
+is found if its header has landed, and released as late otherwise.
 
 The count of 27 comes from the bounds on the matrix. Records leave a partition
 in age order of the records present (arbiter rule), so a record of a later bunch

@@ -29,7 +29,7 @@ module head_engine (
 );
 
   // Window size
-  // A closing sees the first WINDOW_FOUND slots from the first live one. The
+  // A closing sees the first WINDOW_FOUND live slots from the front. The
   // slots above them are slack, so that a closing that releases up to
   // WINDOW_SLOTS - WINDOW_FOUND records still leaves the engine settled.
   localparam int WINDOW_SLOTS = 40;
@@ -50,14 +50,13 @@ module head_engine (
   logic [WINDOW_SLOTS-1:0] older;
   logic [WINDOW_SLOTS-1:0] current;
   logic [WINDOW_SLOTS-1:0] next_match;
+  logic [WINDOW_SLOTS-1:0] older_next;
+  logic [WINDOW_SLOTS-1:0] current_next;
   logic [WINDOW_SLOTS-1:0] found_range;
-  logic [WINDOW_SLOTS-1:0] settled_range;
   logic [WINDOW_SLOTS-1:0] closing_release;
   logic [WINDOW_SLOTS-1:0] live_closing;
   logic [WINDOW_SLOTS-1:0] live_next;
   logic [WINDOW_SLOTS-1:0] held_next;
-  logic [WINDOW_SLOTS-1:0] tail_bit;
-  logic [WINDOW_SLOTS-1:0] release_bit;
   logic [5:0]  front;
   logic [5:0]  tail;
   logic        full;
@@ -66,6 +65,12 @@ module head_engine (
   logic [5:0]  tail_next;
   logic        full_next;
   logic [WINDOW_SLOTS-1:0] found_range_next;
+  logic [5:0]  live_count;
+  logic [5:0]  live_count_next;
+  logic [5:0]  closing_count;
+  logic [6:0]  landed_count;
+  logic [6:0]  release_trigger;
+  logic [6:0]  release_all;
   logic        window_full_next;
   logic        any_live_next;
   logic [5:0]  front_next;
@@ -97,42 +102,9 @@ module head_engine (
   logic [8:0]  unlanded;
   logic [8:0]  recent;
   logic [WINDOW_SLOTS-1:0] fill_bit;
-  logic [WINDOW_SLOTS-1:0] shift_bit;
-  logic [WINDOW_SLOTS-1:0] closing_release_after;
-  logic        closing_hole;
-  logic        copy_hole;
-  logic        hole_present;
-  logic        copy_held;
-  logic        settled_window;
-  logic        fetch_normal;
-  logic        fetch_move;
-  logic        move_landing;
-  logic [5:0]  fill_slot;
+  logic [WINDOW_SLOTS-1:0] release_bit;
+  logic [5:0]  beyond_count;
   logic [8:0]  front_start;
-
-  // Moves of the front records
-  // A record released behind a live one leaves a hole. The records ahead of
-  // the first hole are read again from the hit buffer and stored in the slots
-  // just before the next live record, so the window again holds consecutive
-  // live records from its front.
-  typedef enum logic [2:0] {
-    MOVE_IDLE,
-    MOVE_WAIT,
-    MOVE_SEGMENT,
-    MOVE_HOLES,
-    MOVE_READ,
-    MOVE_RESTORE
-  } move_state_t;
-
-  move_state_t move_state;
-  logic [5:0]  walk_slot;
-  logic [5:0]  walk_count;
-  logic [5:0]  segment_length;
-  logic [5:0]  move_left;
-  logic [5:0]  move_slot;
-  logic [5:0]  hole_length;
-  logic [5:0]  clear_left;
-  logic [8:0]  saved_address;
 
   // Count set bits
   // Pairs are added level by level, so the sum is a tree and not a chain.
@@ -209,38 +181,6 @@ module head_engine (
     return upper_first[6] ? upper_first[5:0] : any_first[5:0];
   endfunction
 
-  // Mark the slots within WINDOW_FOUND of a front, around the window
-  // Each slot compares the front with constants, so the mask follows the
-  // front without index arithmetic.
-  function automatic logic [WINDOW_SLOTS-1:0] found_from(input logic [5:0] start);
-    logic [WINDOW_SLOTS-1:0] range;
-    for (int i = 0; i < WINDOW_SLOTS; i++) begin
-      if (i >= WINDOW_FOUND - 1) begin
-        range[i] = (start >= 6'(i - WINDOW_FOUND + 1)) && (start <= 6'(i));
-      end else begin
-        range[i] = (start <= 6'(i)) || (start >= 6'(i - WINDOW_FOUND + 1 + WINDOW_SLOTS));
-      end
-    end
-    return range;
-  endfunction
-
-  // Mark the WINDOW_FOUND - 1 slots that were filled last before a tail
-  function automatic logic [WINDOW_SLOTS-1:0] recent_before(input logic [5:0] last);
-    logic [WINDOW_SLOTS-1:0] range;
-    int first;
-    int final_slot;
-    for (int i = 0; i < WINDOW_SLOTS; i++) begin
-      first = (i + 1) % WINDOW_SLOTS;
-      final_slot = (i + WINDOW_FOUND - 1) % WINDOW_SLOTS;
-      if (first <= final_slot) begin
-        range[i] = (last >= 6'(first)) && (last <= 6'(final_slot));
-      end else begin
-        range[i] = (last >= 6'(first)) || (last <= 6'(final_slot));
-      end
-    end
-    return range;
-  endfunction
-
   // Compute the next header address
   // The word count of a returning header gives the next address in the
   // same cycle, so one header is fetched every two cycles.
@@ -249,9 +189,7 @@ module head_engine (
   // Issue a header fetch
   // Copies own the read port in the cycles they use it.
   assign room = ({1'b0, occupied} + {6'd0, fetch_ready} + {6'd0, landing}) < 7'(WINDOW_SLOTS);
-  assign fetch_normal = (move_state == MOVE_IDLE) && !hole_present && !far_wait && room && (next_address != commit_pointer);
-  assign fetch_move = (move_state == MOVE_READ) && (move_left != 6'd0);
-  assign fetch_issue = !fetch_wait && !copy_read && (fetch_normal || fetch_move);
+  assign fetch_issue = !fetch_wait && !copy_read && !far_wait && room && (next_address != commit_pointer);
   assign read_enable = copy_read || fetch_issue;
   assign read_address = copy_read ? copy_address : next_address;
 
@@ -267,12 +205,6 @@ module head_engine (
       fetch_ready <= fetch_wait;
       landing <= fetch_ready;
       scan_address <= next_address;
-      if ((move_state == MOVE_HOLES) && ((walk_count == occupied) || live[walk_slot])) begin
-        scan_address <= front_start;
-      end
-      if (move_state == MOVE_RESTORE) begin
-        scan_address <= saved_address;
-      end
 
       // Read a far header again later
       // The fetch behind it is dropped and the scan goes back to the header.
@@ -319,46 +251,39 @@ module head_engine (
   // equal in an empty and in a full window.
   assign occupied_span = {1'b0, tail} - {1'b0, front};
   assign occupied = full ? 6'(WINDOW_SLOTS) : (occupied_span[6] ? occupied_span[5:0] + 6'(WINDOW_SLOTS) : occupied_span[5:0]);
-  assign move_landing = landing_take && (move_state == MOVE_READ);
-  assign fill_slot = move_landing ? move_slot : tail;
-  assign tail_next = wrap_add(tail, {5'd0, landing_take && !move_landing});
+  assign tail_next = wrap_add(tail, {5'd0, landing_take});
 
-  // Limit a closing to the first slots from the front
-  // Only the records that the window rule covers take part, so the outcome
-  // never depends on how far the fetch has run ahead into the slack. The
-  // mask is registered with the front that it belongs to.
+  // Limit a closing to the first live records
+  // The found range holds the first WINDOW_FOUND live slots from the front,
+  // together with the released slots among them. Only the records that the
+  // window rule covers take part, so the outcome never depends on how far the
+  // fetch has run ahead into the slack.
   assign closing_release = close ? found_range & (older | (current & {WINDOW_SLOTS{!triggered}})) : '0;
   assign live_closing = live & ~closing_release;
+
+  // Count the records that leave
+  assign closing_count = close ? {1'b0, older_count} + (triggered ? 6'd0 : {1'b0, current_count}) : 6'd0;
+  assign live_count_next = live_count + {5'd0, landing_take} - closing_count - {5'd0, copy_release};
 
   // Report a settled window for the next cycle
   // The closing decision is registered, so it sees the window as this edge
   // leaves it. Only landed headers count, because a closing cannot see a
-  // header in flight. The count runs from the first slot left live, so the
-  // window holds WINDOW_FOUND landed headers from there when a live slot
-  // lies outside the WINDOW_FOUND - 1 slots filled last, the landing one
-  // included. Copy releases are left out, because no closing follows a
-  // cycle in which a copy runs.
-  // Step the tail for this test without the move state, because the test is
-  // forced low in every move state. The move state's select lay on the
-  // slowest path into the closing decision (depth-4 top run 22).
-  assign settled_range = ~recent_before(wrap_add(tail, {5'd0, landing_take}));
-  assign window_full_next = (live_closing & settled_range) != '0;
-
-  // Find the holes that a closing or a copy leaves
-  // A closing leaves a hole where it releases a slot other than the front
-  // that follows one left live. A copy leaves one where it releases any slot
-  // but the front. Either stops the closings until the front records have
-  // moved, so that the first WINDOW_FOUND slots are the first WINDOW_FOUND
-  // live records.
+  // header in flight. Copy releases are left out, because no closing follows
+  // a cycle in which a copy runs. The counts are registered and the three
+  // cases compared side by side, so that the test stays short on the way to
+  // the closing decision.
+  assign landed_count = {1'b0, live_count} + {6'd0, landing_take};
+  assign release_trigger = 7'(WINDOW_FOUND) + {2'd0, older_count};
+  assign release_all = 7'(WINDOW_FOUND) + {2'd0, older_count} + {2'd0, current_count};
   always_comb begin
-    for (int i = 0; i < WINDOW_SLOTS; i++) begin
-      closing_release_after[i] = closing_release[(i + 1) % WINDOW_SLOTS] && live[(i + 1) % WINDOW_SLOTS]
-                                 && (6'((i + 1) % WINDOW_SLOTS) != front);
+    if (!close) begin
+      window_full_next = landed_count >= 7'(WINDOW_FOUND);
+    end else if (triggered) begin
+      window_full_next = landed_count >= release_trigger;
+    end else begin
+      window_full_next = landed_count >= release_all;
     end
   end
-
-  assign closing_hole = (live_closing & closing_release_after) != '0;
-  assign copy_hole = copy_release && (release_slot != front);
 
   // Track what has landed and what was committed four cycles ago
   // A header takes three cycles from its fetch to its slot, so every record
@@ -383,7 +308,7 @@ module head_engine (
   // Check the next cycle against the commit four cycles before it
   // The present commit pointer is the reference in place of the next one,
   // because both compared addresses lie behind it.
-  assign landed_next = (landing_take && !move_landing) ? scan_address : landed_address;
+  assign landed_next = landing_take ? scan_address : landed_address;
   assign unlanded = commit_pointer - landed_next;
   assign recent = commit_pointer - commit_delay[2];
   assign far_wait_next = landing_far && (landing || far_wait);
@@ -395,8 +320,12 @@ module head_engine (
   // stopped the closings for the read of each far header once it came near,
   // and the close pointer kept falling behind.
   assign newest_ahead = landing_age[16] && (landing_age[15:8] != '1);
-  assign settled_window = window_full_next || (unlanded <= recent) || far_wait_next || newest_ahead;
-  assign settled_next = settled_window && (move_state == MOVE_IDLE) && !hole_present && !closing_hole;
+
+  // Count as settled in a window full of released slots
+  // Released slots free their positions only when the front passes them. A
+  // window that holds more of them than its slack can take no more headers,
+  // and waiting for them would stop the closings for good.
+  assign settled_next = window_full_next || (unlanded <= recent) || far_wait_next || newest_ahead || (full && !close);
 
   // Compare the landing header with the close pointer
   assign landing_age = close_pointer - landing_bunch;
@@ -417,39 +346,44 @@ module head_engine (
   // up to the first live record with them.
   always_comb begin
     for (int i = 0; i < WINDOW_SLOTS; i++) begin
-      fill_bit[i] = landing_take && (6'(i) == fill_slot);
-      shift_bit[i] = move_landing && (clear_left != 6'd0) && (6'(i) == front);
+      fill_bit[i] = landing_take && (6'(i) == tail);
       release_bit[i] = copy_release && (6'(i) == release_slot);
     end
   end
 
-  assign live_next = (live_closing & ~release_bit & ~shift_bit) | fill_bit;
+  assign live_next = (live_closing & ~release_bit) | fill_bit;
 
   // Leave a copy's release to the next cycle's search
   // The release comes late from the copy's word logic. A slot that it frees
   // can only hold the front one cycle longer, and the closing that follows a
   // copy comes at least two cycles after its last release.
-  assign held_next = (live_closing & ~shift_bit) | fill_bit;
+  assign held_next = live_closing | fill_bit;
   assign any_live_next = held_next != '0;
   assign front_next = any_live_next ? first_from(held_next, front) : tail_next;
   assign full_next = any_live_next && (front_next == tail_next);
-  assign found_range_next = found_from(front_next);
+
+  // Find the range for the next closing
+  // Every slot released behind a live one lies in the range, because closings
+  // and copies release only there. The live records beyond the first
+  // WINDOW_FOUND are therefore the ones that landed last, just before the tail.
+  assign beyond_count = (live_count_next > 6'(WINDOW_FOUND)) ? live_count_next - 6'(WINDOW_FOUND) : 6'd0;
+  assign found_range_next = ~wrap_range(wrap_add(tail_next, 6'(WINDOW_SLOTS) - beyond_count), tail_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front <= '0;
       tail <= '0;
       full <= 1'b0;
-      found_range <= found_from(6'd0);
+      live_count <= '0;
+      found_range <= '1;
       head_pointer <= '0;
     end else begin
       front <= front_next;
       tail <= tail_next;
       full <= full_next;
+      live_count <= live_count_next;
       found_range <= found_range_next;
-      if (move_state != MOVE_READ) begin
-        head_pointer <= (occupied != '0) ? front_start : landed_address;
-      end
+      head_pointer <= (occupied != '0) ? front_start : landed_address;
     end
   end
 
@@ -458,28 +392,27 @@ module head_engine (
   // Store landing headers
   always_ff @(posedge clk) begin
     if (landing_take) begin
-      slot_bunch[fill_slot] <= landing_bunch[SLOT_BUNCH_BITS-1:0];
-      slot_start[fill_slot] <= landing_start;
-      slot_length[fill_slot] <= landing_length;
+      slot_bunch[tail] <= landing_bunch[SLOT_BUNCH_BITS-1:0];
+      slot_start[tail] <= landing_start;
+      slot_length[tail] <= landing_length;
     end
   end
 
   // Keep slot flags relative to the close pointer
   // A header that lands at a closing takes its flags against the next
   // close pointer.
+  always_comb begin
+    older_next = close ? (older | current) : older;
+    current_next = close ? next_match : current;
+    if (landing_take) begin
+      older_next[tail] = close ? (landing_older || landing_current) : landing_older;
+      current_next[tail] = close ? landing_next : landing_current;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (close) begin
-      older <= older | current;
-      current <= next_match;
-    end
-    if (landing_take && close) begin
-      older[fill_slot] <= landing_older || landing_current;
-      current[fill_slot] <= landing_next;
-    end
-    if (landing_take && !close) begin
-      older[fill_slot] <= landing_older;
-      current[fill_slot] <= landing_current;
-    end
+    older <= older_next;
+    current <= current_next;
   end
 
   // Release, mark and fill slots
@@ -496,117 +429,30 @@ module head_engine (
         marked[pick_slot] <= 1'b0;
       end
       if (landing_take) begin
-        marked[fill_slot] <= 1'b0;
+        marked[tail] <= 1'b0;
       end
     end
   end
 
-  // Clear only the old slots that no moved record takes
-  // With fewer holes than records ahead of them, the moved records land in
-  // the old slots of later ones, which then stay live.
-  assign hole_length = walk_count - segment_length;
-
-  // Track holes and a copy's record between its pick and its release
+  // Track a far header
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hole_present <= 1'b0;
-      copy_held <= 1'b0;
       far_wait <= 1'b0;
     end else begin
       far_wait <= far_wait_next;
-      copy_held <= (copy_held || copy_pick) && !copy_release;
-      if ((close && closing_hole) || copy_hole) begin
-        hole_present <= 1'b1;
-      end else if ((move_state == MOVE_SEGMENT) && (walk_count == occupied)) begin
-        hole_present <= 1'b0;
-      end
-    end
-  end
-
-  // Move the front records past the holes
-  // The engine first waits until no closing, copy or fetch is under way,
-  // then walks the window from its front: the live records up to the first
-  // hole, then the holes up to the next live record or the tail. The records
-  // ahead of the hole are read again in buffer order and stored in the slots
-  // just before that point. Each old slot that no moved record takes is
-  // released as a copy lands, so the front moves with them. The head pointer
-  // holds while they move. The walk then goes on from that point to the tail.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      move_state <= MOVE_IDLE;
-      walk_slot <= '0;
-      walk_count <= '0;
-      segment_length <= '0;
-      move_left <= '0;
-      move_slot <= '0;
-      clear_left <= '0;
-      saved_address <= '0;
-    end else begin
-      case (move_state)
-        MOVE_IDLE: begin
-          if (hole_present) begin
-            move_state <= MOVE_WAIT;
-          end
-        end
-        MOVE_WAIT: begin
-          if (!close && !fetch_wait && !fetch_ready && !landing && (marked == '0) && !copy_held && !copy_read) begin
-            move_state <= MOVE_SEGMENT;
-            walk_slot <= front;
-            walk_count <= '0;
-            segment_length <= '0;
-          end
-        end
-        MOVE_SEGMENT: begin
-          if (walk_count == occupied) begin
-            move_state <= MOVE_IDLE;
-          end else if (live[walk_slot]) begin
-            walk_slot <= wrap_add(walk_slot, 6'd1);
-            walk_count <= walk_count + 6'd1;
-            segment_length <= segment_length + 6'd1;
-          end else begin
-            move_state <= MOVE_HOLES;
-          end
-        end
-        MOVE_HOLES: begin
-          if ((walk_count == occupied) || live[walk_slot]) begin
-            move_state <= MOVE_READ;
-            move_left <= segment_length;
-            move_slot <= wrap_add(walk_slot, 6'(WINDOW_SLOTS) - segment_length);
-            clear_left <= (hole_length < segment_length) ? hole_length : segment_length;
-            saved_address <= scan_address;
-          end else begin
-            walk_slot <= wrap_add(walk_slot, 6'd1);
-            walk_count <= walk_count + 6'd1;
-          end
-        end
-        MOVE_READ: begin
-          if (fetch_issue) begin
-            move_left <= move_left - 6'd1;
-          end
-          if (move_landing) begin
-            move_slot <= wrap_add(move_slot, 6'd1);
-            if (clear_left != 6'd0) begin
-              clear_left <= clear_left - 6'd1;
-            end
-          end
-          if ((move_left == 6'd0) && !fetch_wait && !fetch_ready && !landing) begin
-            move_state <= MOVE_RESTORE;
-          end
-        end
-        MOVE_RESTORE: begin
-          move_state <= MOVE_SEGMENT;
-          walk_count <= segment_length;
-        end
-        default: begin
-          move_state <= MOVE_IDLE;
-        end
-      endcase
     end
   end
 
   // Count slots for the closing
-  assign current_count = 5'(count_ones(found_range & live & current));
-  assign older_count = 5'(count_ones(found_range & live & older));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_count <= '0;
+      older_count <= '0;
+    end else begin
+      current_count <= 5'(count_ones(found_range_next & live_next & current_next));
+      older_count <= 5'(count_ones(found_range_next & live_next & older_next));
+    end
+  end
 
   // Find the first marked slot in buffer order
   assign marked_any = marked != '0;

@@ -214,11 +214,13 @@ Open at depth 4:
   fan-out assertions in the script and a written argument
   (`checks/README.rst`, `runs/mutants.rst`). The sign-off's own mutant proof
   did not finish, so its figure still counts the mutant as a survivor.
-- A hole in a head engine's window stops the closings while the engine walks
-  the window and reads the records ahead of the hole again, one cycle a slot
-  and two a record. Holes come only from records out of bunch order, and the
-  runs measure the pace only for records in order (`close_pace`) and for the
-  workload, which needed no move.
+- A record released behind a live one keeps its slot until the front passes
+  it, and the found range reaches past such holes. An engine with more than 13
+  holes cannot hold 27 live headers. Its full window then counts as settled,
+  and a due record beyond the window is released as late. That needs more
+  than 13 records of older bunches granted behind one live record of a later
+  bunch, which the bounds of Window and disorder do not rule out and which no
+  testbench run reaches.
 - `window_bound` case E at depth 2: the full queues of columns 0 and 1 take
   their last bunch-20 records 26 and 28 BX after the first bunch-21 record,
   so the case keeps the 26-BX delivery bound only if delivery is counted at
