@@ -911,3 +911,14 @@ current flag is loaded at each closing from its compare with the next bunch, in
 place of a separate flag one bunch ahead. The top's synthesis grows from 23,611
 to 39,349 cells at depth 2 (37,516 logic cells against the sign-off's ceiling of
 39,000), and its starting utilization from 0.45 to 0.485.
+
+One change has been made for records out of bunch order, because the
+testbench runs ``disorder_pairs`` and ``disorder_random`` failed. With records
+that leave a partition behind a record of a later bunch, within every bound of
+Window and disorder, the partitions took one record every 25 cycles in place of
+8 in ``disorder_pairs``, and 49 of 58 triggers were lost. Each record released
+behind a live one had stopped the closings while the head engine read the
+records ahead of it again. A closing now acts on the first 27 live slots of a
+window with the released slots among them, and the engine never moves a record
+(Merge unit, Head engine). No port or word changes, and the other runs keep
+their cycle counts.

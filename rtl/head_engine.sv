@@ -269,9 +269,8 @@ module head_engine (
   // The closing decision is registered, so it sees the window as this edge
   // leaves it. Only landed headers count, because a closing cannot see a
   // header in flight. Copy releases are left out, because no closing follows
-  // a cycle in which a copy runs. The counts are registered and the three
-  // cases compared side by side, so that the test stays short on the way to
-  // the closing decision.
+  // a cycle in which a copy runs. The three cases are compared side by side,
+  // so that the closing and trigger registers select the result late.
   assign landed_count = {1'b0, live_count} + {6'd0, landing_take};
   assign release_trigger = 7'(WINDOW_FOUND) + {2'd0, older_count};
   assign release_all = 7'(WINDOW_FOUND) + {2'd0, older_count} + {2'd0, current_count};
@@ -444,15 +443,8 @@ module head_engine (
   end
 
   // Count slots for the closing
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      current_count <= '0;
-      older_count <= '0;
-    end else begin
-      current_count <= 5'(count_ones(found_range_next & live_next & current_next));
-      older_count <= 5'(count_ones(found_range_next & live_next & older_next));
-    end
-  end
+  assign current_count = 5'(count_ones(found_range & live & current));
+  assign older_count = 5'(count_ones(found_range & live & older));
 
   // Find the first marked slot in buffer order
   assign marked_any = marked != '0;
