@@ -68,6 +68,11 @@ module head_engine (
   logic [5:0]  live_count;
   logic [5:0]  live_count_next;
   logic [5:0]  closing_count;
+  logic [5:0]  release_count;
+  logic [5:0]  range_end;
+  logic [5:0]  range_end_next;
+  logic [WINDOW_SLOTS-1:0] range_join;
+  logic [5:0]  closed_count;
   logic [6:0]  landed_count;
   logic [6:0]  release_trigger;
   logic [6:0]  release_all;
@@ -103,7 +108,6 @@ module head_engine (
   logic [8:0]  recent;
   logic [WINDOW_SLOTS-1:0] fill_bit;
   logic [WINDOW_SLOTS-1:0] release_bit;
-  logic [5:0]  beyond_count;
   logic [8:0]  front_start;
 
   // Count set bits
@@ -262,7 +266,7 @@ module head_engine (
   assign live_closing = live & ~closing_release;
 
   // Count the records that leave
-  assign closing_count = close ? {1'b0, older_count} + (triggered ? 6'd0 : {1'b0, current_count}) : 6'd0;
+  assign closing_count = close ? (triggered ? {1'b0, older_count} : closed_count) : 6'd0;
   assign live_count_next = live_count + {5'd0, landing_take} - closing_count - {5'd0, copy_release};
 
   // Report a settled window for the next cycle
@@ -273,7 +277,7 @@ module head_engine (
   // so that the closing and trigger registers select the result late.
   assign landed_count = {1'b0, live_count} + {6'd0, landing_take};
   assign release_trigger = 7'(WINDOW_FOUND) + {2'd0, older_count};
-  assign release_all = 7'(WINDOW_FOUND) + {2'd0, older_count} + {2'd0, current_count};
+  assign release_all = 7'(WINDOW_FOUND) + {1'b0, closed_count};
   always_comb begin
     if (!close) begin
       window_full_next = landed_count >= 7'(WINDOW_FOUND);
@@ -361,12 +365,22 @@ module head_engine (
   assign front_next = any_live_next ? first_from(held_next, front) : tail_next;
   assign full_next = any_live_next && (front_next == tail_next);
 
-  // Find the range for the next closing
+  // Extend the range past the records that leave
   // Every slot released behind a live one lies in the range, because closings
   // and copies release only there. The live records beyond the first
-  // WINDOW_FOUND are therefore the ones that landed last, just before the tail.
-  assign beyond_count = (live_count_next > 6'(WINDOW_FOUND)) ? live_count_next - 6'(WINDOW_FOUND) : 6'd0;
-  assign found_range_next = ~wrap_range(wrap_add(tail_next, 6'(WINDOW_SLOTS) - beyond_count), tail_next);
+  // WINDOW_FOUND are therefore the ones that landed last, from the range end
+  // up to the tail, and each record that leaves brings the oldest of them into
+  // the range. A closing never falls in a cycle with a copy's release.
+  assign release_count = close ? closing_count : {5'd0, copy_release};
+  assign range_end_next = (live_count_next > 6'(WINDOW_FOUND)) ? wrap_add(range_end, release_count) : tail_next;
+  assign range_join = wrap_range(range_end, wrap_add(range_end, release_count));
+
+  always_comb begin
+    found_range_next = found_range | range_join;
+    if (landing_take) begin
+      found_range_next[tail] = live_count_next <= 6'(WINDOW_FOUND);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -374,6 +388,7 @@ module head_engine (
       tail <= '0;
       full <= 1'b0;
       live_count <= '0;
+      range_end <= '0;
       found_range <= '1;
       head_pointer <= '0;
     end else begin
@@ -381,6 +396,7 @@ module head_engine (
       tail <= tail_next;
       full <= full_next;
       live_count <= live_count_next;
+      range_end <= range_end_next;
       found_range <= found_range_next;
       head_pointer <= (occupied != '0) ? front_start : landed_address;
     end
@@ -445,6 +461,7 @@ module head_engine (
   // Count slots for the closing
   assign current_count = 5'(count_ones(found_range & live & current));
   assign older_count = 5'(count_ones(found_range & live & older));
+  assign closed_count = count_ones(found_range & live & (older | current));
 
   // Find the first marked slot in buffer order
   assign marked_any = marked != '0;
