@@ -311,3 +311,106 @@ Not covered by any run:
   pointer, and the run's largest backlog fell from 1,248 to 1,150 bunches.
 - The cost of moves at the full partition rate with records out of bunch
   order was not measured beyond the runs above.
+
+Records out of bunch order
+--------------------------
+
+Two testbench runs send records that leave a partition behind a record of a
+later bunch, within every bound of Window and disorder. ``disorder_pairs``
+gives each partition a record of bunch ``b + 1`` at the start of that bunch
+and one of bunch ``b`` eight cycles later, at half the partition rate.
+``disorder_random`` offers one record every four cycles with beat 0 at a
+random cycle up to 14 cycles into its bunch, on four seeds, without and with
+4% of the bunches triggered (``tb/README.rst``). Both failed at both depths on
+the engine above (depth 2 shown):
+
+.. code-block:: text
+
+   FIGURE disorder_pairs_cycles_per_record 26.087
+   FIGURE disorder_pairs_wait_bx 495
+   FIGURE disorder_pairs_first_event_late 2005
+   FIGURE disorder_pairs_lost_triggers 49
+   ERROR [cycle 4625] disorder_pairs pairs: col_ready holds the record of bunch 770 on column 45 beyond 8 BX
+
+Every record of bunch ``b`` lay behind a live record of bunch ``b + 1``, so
+its closing left a hole, and each hole stopped the closings for a walk over
+the occupied slots and the reads of the records ahead of it. Four engines
+took turns, so the close pointer fell behind, the hit buffers filled and
+``word_hold`` held the partitions to one record in about 25 cycles.
+
+The engine now never moves a record. A closing acts on the first 27 live slots
+from the front together with the holes among them, which closings and copies
+leave only inside that range. The engine counts its live slots and keeps the
+range end, the first live slot beyond the range, and each released record moves
+the range end on by one slot. It is settled when at least 27 live landed
+headers are left after the closing (Specification, Head engine).
+
+Two forms were laid out before this one and dropped at placement (setup at
+ss, estimated wires, worst endpoint):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Depth 2
+     - Depth 4
+   * - Older and current counts registered from the next state
+     - not read
+     - -6.54 ns, ``current_count[2]_reg`` of engine 0 (copy release, live
+       count, next range end, 40-bit count)
+   * - Range registered from the next live count
+     - -3.48 ns, ``found_range[16]_reg`` of engine 0
+     - -3.04 ns, ``found_range[11]_reg`` of engine 2 (40-bit count, 6.5 ns,
+       then live count, subtraction from the tail and range compare)
+   * - Range end moved on by the release count (this change)
+     - see ``runs/quokka_eoc/released_records.rst``
+     - see ``runs/quokka_eoc_d4`` records
+
+.. list-table:: ``tb/run_bench.sh``, before and after
+   :header-rows: 1
+
+   * - Run
+     - Engine with moves
+     - This change
+   * - ``disorder_pairs``, depth 2
+     - 25.3 to 26.1 cycles per record, 49 of 58 triggers lost
+     - 8.011 cycles per record, 5 BX longest wait, pass
+   * - ``disorder_pairs``, depth 4
+     - 23.4 to 23.6 cycles per record, 48 of 57 triggers lost
+     - 8.011, 5 BX, pass
+   * - ``disorder_random``, depth 2
+     - 7 of 8 passes fail, up to 9.9 cycles per record
+     - 4.010 cycles per record, 7 BX, no lost trigger or late record; the 4
+       triggered passes fail with one to three events 1 to 3 cycles beyond
+       the isolated delay
+   * - ``disorder_random``, depth 4
+     - 8 of 8 passes fail, up to 10.5 cycles per record
+     - as at depth 2; 3 triggered passes fail the same way
+   * - Every other run, both depths
+     - pass
+     - pass, same figures (backlog 355 and 356 bunches, ``close_pace``
+       isolated delay 14 cycles)
+
+A scratch copy of the engine checked in simulation, in every cycle, the live
+count against the live bits, 27 (or every) live slot inside the range, every
+hole inside it, and the range end against the live slots beyond the range. Ten
+runs at depth 2 showed no mismatch and no full window with fewer than 27 live
+records. A probe of the merge's closing decision in that copy found no cycle of
+``disorder_random`` in which a bunch was due, no copy ran and an engine was not
+settled, so the late events of its triggered passes wait for the copies of
+earlier events, not for the engines.
+
+Standalone synthesis of one engine (Yosys with the ss Liberty, no clock
+gating) went from 5,569 cells and 61,219 um2 (moves) to 5,074 cells and
+56,332 um2 for the form with counts taken from the registers; the final form
+was not synthesized on its own.
+
+Not covered:
+
+- An engine with more than 13 holes holds fewer than 27 live headers when its
+  window is full. It then counts as settled so that the closings go on, and a
+  due record beyond its window is released late. No run reaches that state
+  (the scratch checks saw none), and the bounds of Window and disorder do not
+  rule it out.
+- ``disorder_random``'s triggered passes still fail on the events after a
+  copy. Its check takes the isolated delay for every event.
