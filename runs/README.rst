@@ -972,3 +972,53 @@ last column gives the tool's lines, the cause and the fix.
      - 28
      -
      - ``quokka_eoc/released_records.rst``
+   * - quokka_eoc
+     - 56 (``34a6efa``)
+     - placement, stopped by hand
+     - -3.48
+     -
+     -
+     -
+     -
+     -
+     - ``quokka_eoc/released_records.rst``
+   * - quokka_eoc_d4
+     - 24 (``0ed4810``)
+     - placement, stopped by hand
+     - -6.54
+     -
+     -
+     -
+     -
+     -
+     - ``quokka_eoc/released_records.rst``
+   * - quokka_eoc_d4
+     - 25 (``34a6efa``)
+     - placement, stopped by hand
+     - -3.04
+     -
+     -
+     -
+     -
+     -
+     - ``quokka_eoc/released_records.rst``
+   * - quokka_eoc
+     - 57 (``5e1d8de``)
+     - global route's setup repair, running
+     - -0.222 (placement), -0.260 (clock tree)
+     - -7.50 (placement), -2.07 (clock tree)
+     - +0.050 (clock tree)
+     - 0
+     -
+     -
+     - ``quokka_eoc/released_records.rst``
+   * - quokka_eoc_d4
+     - 26 (``5e1d8de``)
+     - global route's setup repair, running
+     - -0.308 (placement), -0.409 (clock tree)
+     - -8.26 (placement), -13.08 (clock tree)
+     - +0.050 (clock tree)
+     - 0
+     -
+     -
+     - ``quokka_eoc/released_records.rst``

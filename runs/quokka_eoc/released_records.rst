@@ -118,3 +118,83 @@ Open after these runs:
   select is now left out of its tail (commit ``9ca5bac``), which no run has
   laid out yet. The
   closing register's leaf lies 1.6 ns early.
+
+Runs on the engine that closes across holes
+-------------------------------------------
+
+Top runs 54 (depth 2) and 23 (depth 4) laid out the RTL of ``9ca5bac`` with
+the flow of ``17da0b5``. They were lost with their machine before any of
+their reports was committed, and no figure of theirs is used here.
+
+The next runs lay out the head engine that no longer moves records
+(``runs/merge_window.rst``, Records out of bunch order), on partition views
+rebuilt on this machine from unchanged partition sources, with the flow of
+``d2ab243`` (the top's antenna stage now first splits the nets that keep
+routing markers). Both partitions' ``signoff run --record`` on RTL
+``5e1d8de`` passed with their recorded figures (SIGNOFF PASS, 28 checks at
+each depth; depth 2: setup +0.400 ns, hold +0.033 ns, 9.495 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (depth)
+     - RTL
+     - Result
+   * - 55 (2), 24 (4)
+     - ``0ed4810``
+     - stopped by hand at placement: depth 4's repair left -6.54 ns at ss on
+       the engines' count registers, fed from the next state
+   * - 56 (2), 25 (4)
+     - ``34a6efa``
+     - stopped by hand at placement: -3.48 ns (depth 2) and -3.04 ns (depth 4)
+       on the found-range registers, fed from the next live count
+   * - 57 (2), 26 (4)
+     - ``5e1d8de``
+     - RUN_STATE
+
+Figures of runs 57 and 26 (setup at ss, worst slack as the flow's reports
+print it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run 57 (depth 2)
+     - Run 26 (depth 4)
+   * - Synthesis, ``signoff run --only size``
+     - 37,551 logic cells, 39,161 synthesized
+     - 37,529 and 39,142
+   * - Floorplan check on the placement
+     - starting utilization 0.478, chains 3,164 and 3,163 flops, spare reach
+       140.8 um, every other item passes
+     - 0.477, 3,164 and 3,163, 137.0 um
+   * - Placement, ideal clocks
+     - -0.222 ns (``found_range[25]_reg`` of engine 3, and ``close_reg``)
+     - -0.308 ns
+   * - After clock tree and its repair
+     - -0.260 ns, hold +0.050 ns
+     - -0.409 ns, hold +0.050 ns
+   * - Global routing
+     - 0 overflows, 4,262,916 um
+     - 0 overflows, 4,154,841 um
+   * - Setup repair on global-route parasitics, worst slack column with the
+       0.2 ns margin
+     - from -1.334 ns (378 endpoints), REPAIR_D2
+     - from -1.599 ns (305 endpoints), REPAIR_D4
+
+The worst endpoints are the engines' ``found_range`` registers and the merge
+unit's ``close_reg``. The found range's next state runs through the 40-bit
+count of the range's older and current slots (about 6.5 ns at ss on run 25's
+placement), the release count's addition to the range end and the range
+compare. The settled test runs through the same counts into the merge unit's
+four-engine decision. ``placed_run57.png`` beside this record shows run 57's
+placement.
+
+Open after these runs:
+
+- Neither top of the current RTL has been routed. Both global routes are
+  clean, but setup on global-route parasitics is short by the figures above,
+  and the next step is a shorter found-range update and settled test, or a
+  later clock for ``close_reg``.
+- No top of the current RTL has been signed off, so flat timing, the scan
+  and four-state checks, the IR total and the clock ECO have not run on it.

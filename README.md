@@ -11,42 +11,41 @@ and the serializer macro, and four copies of the hardened partition `colgroup`.
 ![Routed top run 47, on the head engines of `1668b9e`: four partitions along the top edge, the SRAMs at both ends of the row below them, the merge unit, its head engines and the framer in the middle round the serializer](runs/quokka_eoc/routed_run47.png)
 
 **Status: not signed off.** The merge's head engines keep pace with bursts
-of up to 13 records of one bunch in a partition and find every record within
-the window bound of 27 live positions (Specification, Merge unit). A record
-released behind a live one no longer takes a window position: the engine moves
-the live records ahead of such a hole before the next closing, so records of
-older bunches granted behind a later record cannot push a record of the
-closing bunch out of its event (`runs/merge_window.rst`, Released records).
-The testbench run `window_bound` case E, which fails on the engine of
-`1668b9e`, passes at both depths, and so does every other run of
-`tb/run_bench.sh`, among them the new `far_header` (`tb/README.rst`). A slot
-keeps 9 bits of its bunch, which with the smaller walk brings one engine from
-61,400 to about 57,000 um2 in synthesis. The top now has 37,888 logic cells
-(37,842 at depth 4) against the sign-off's ceiling of 39,000, and a starting
-utilization of 0.480 (0.479) against 0.45, down from 0.485, so that row is
-still a miss. The partitions are unchanged, and their `signoff run --record`
-on the current RTL passed at both depths with their recorded figures (SIGNOFF
-PASS, 28 checks each).
+of up to 13 records of one bunch in a partition, find every record within the
+window bound of 27 live positions, and no longer stop the closings for records
+that leave a partition out of bunch order (Specification, Merge unit). A
+record released behind a live one keeps its slot until the front passes it,
+and a closing acts on the first 27 live slots with such holes among them, so
+no record is read again. The testbench runs `disorder_pairs` and
+`disorder_random`, which throttled the partitions to one record in about 25
+cycles and lost most triggers on the engine that moved records, now take every
+record at the offered rate at both depths. `disorder_random` still fails in its
+triggered passes, on one to three events a pass that reach the link one to
+three cycles after the isolated delay because they wait for the copy of an
+earlier event (`tb/README.rst`, Known misses). Every other run of
+`tb/run_bench.sh` passes at both depths with unchanged figures
+(`runs/merge_window.rst`, Records out of bunch order). The top now has 37,551
+logic cells (37,529 at depth 4) against the sign-off's ceiling of 39,000, and a
+starting utilization of 0.478 (0.477) against 0.45, so that row is still a
+miss. The partitions are unchanged.
 
-The tops are being laid out again on the current RTL
-(`runs/quokka_eoc/released_records.rst`), and neither has reached sign-off
-yet. A column port's whole buffer chain now goes into the band above the
-partitions after global placement, which took depth-4 global routing from
-45,885 overflows back to none. Depth-4 run 22 passed detailed routing and
-its antenna rounds, but one SRAM pin net of event queue 1 kept 12 routing
-markers under 23 stacked antenna diodes, and the clock ECO was in the last
-of its three reroute rounds with 28 markers before it. Depth-2 runs 48 to 52 stopped in global
-routing or its repairs, and run 53, with met2 at 0.1, was in global routing
-when this was written. The clock ECO now also repairs setup by delaying the
-capture register's clock where hold allows: on run 22 it took
-`marked_start_held` from -0.174 ns, but left `close_reg` at -0.060 ns, whose
-launched paths hold the same small slack. Runs 53 and 22 were synthesized
-from the RTL of `202d530`. Commit `9ca5bac` then took the move state out of
-the settled test's tail step, on the slowest path into `close_reg` of run
-22, without changing any cycle; no run has laid it out yet. Top rows that
-name run 47 or depth-4 run 19 come from the engine of `1668b9e`, and the other
-top rows from the frozen head engines (run 35 at depth 2, depth-4 run 8). The
-open items are in `signoff/pending`.
+No top of the current RTL has been routed or signed off. Top runs 57 (depth
+2) and 26 (depth 4) on commit `5e1d8de` passed global routing with no
+overflow, but their setup repair on global-route parasitics started at -1.33
+and -1.60 ns (with its 0.2 ns margin) on the engines' found-range registers
+and the merge unit's `close_reg`, and was still running when this was written
+(`runs/quokka_eoc/released_records.rst`, Runs on the engine that closes across
+holes). The partitions' `signoff run --record` on that commit passed at both
+depths with their recorded figures (SIGNOFF PASS, 28 checks each). The last
+tops that were signed off are those of release 1.3 (commit `e402ca7`, top run
+35) and the depth-4 run 8 (commit `ee626a0`), on the frozen head engines that
+have neither the window bound, the burst pace nor this change. The last tops
+that reached GDS are runs 47 and 19 (engine of `1668b9e`), which failed
+sign-off on setup by 0.050 and 0.052 ns. The capture mode is therefore met on
+no signed-off top. Top rows that name run 47 or depth-4 run 19 come from the
+engine of `1668b9e`, rows that name runs 57 and 26 from the current RTL, and
+the other top rows from the frozen head engines (run 35 at depth 2, depth-4
+run 8). The open items are in `signoff/pending`.
 
 The figures of release 1.3 below describe commit
 `e402ca7`, whose clean `make signoff` in a fresh clone ended with `make
@@ -158,8 +157,9 @@ recorded again with the capture mode.
 
 Open at depth 4:
 
-- The top of the current RTL (run 19) misses setup by 0.052 ns at two
-  endpoints inside the merge unit (`signoff/pending`).
+- The last depth-4 top that reached GDS (run 19, engine of `1668b9e`) misses
+  setup by 0.052 ns at two endpoints inside the merge unit, and run 26 of the
+  current RTL has not been routed (`signoff/pending`).
 - Release 1.4 has not been made: no clean `make signoff DEPTH=4` or `make
   signoff` of a release commit, no `signoff run --release`, and no release
   table in `runs/release.rst`.
@@ -221,6 +221,11 @@ Open at depth 4:
   than 13 records of older bunches granted behind one live record of a later
   bunch, which the bounds of Window and disorder do not rule out and which no
   testbench run reaches.
+- The top's mutant draw at commit `5e1d8de` left a survivor that no run
+  catches yet: the load of head engine 0's `landing_bunch` stuck enabled, so
+  that the register also takes read data between headers, which the
+  far-header test (`newest_ahead`) reads (`tb/README.rst`, Mutant survivors).
+  The sign-off's `mutants` check passes with it.
 - `window_bound` case E at depth 2: the full queues of columns 0 and 1 take
   their last bunch-20 records 26 and 28 BX after the first bunch-21 record,
   so the case keeps the 26-BX delivery bound only if delivery is counted at
@@ -257,10 +262,12 @@ Open at depth 4:
 
 ## Targets
 
-The current RTL's figures come from the testbench, the top's synthesis, top
-run 47 (its placement, its final netlist and its `signoff run --record` of
-2026-12-27, which fails on one setup path), and the partition's from its
-`signoff run --record` of 2026-12-27 (SIGNOFF PASS) on run 10 rebuilt. The other top figures come from
+The current RTL's figures come from the testbench, the synthesis and placement
+of top runs 57 and 26, and the partitions' `signoff run --record` of
+2026-12-29 on commit `5e1d8de` (SIGNOFF PASS at both depths, with partition
+views rebuilt from unchanged sources). Rows that name top run 47 come from its
+placement, final netlist and `signoff run --record` of 2026-12-27, on the
+engine of `1668b9e`, which fails on one setup path. The other top figures come from
 release 1.3: the partition's `signoff run --record` of 2026-12-26 on run 10,
 and the top's of the same day (SIGNOFF PASS) on run 35 built on that
 partition's views, both in the
@@ -280,15 +287,15 @@ estimates in that sense. The aims are the project's own margins, not limits.
 | Record to hit buffer, no contention | 12 cycles | 11 | testbench `latency` | met |
 | Closings keep pace with bursts of one bunch | every event at the isolated delay, no trigger lost, no record late | every event 14 cycles after its closing; 4.000 cycles a record with 13 records of a bunch at the full rate (8.5 to 9.2 on the frozen RTL) | testbench `close_pace` at both depths | met |
 | Records within the window bound found | 27 live positions | cases A, B and C: 13 of 13, 13 of 13, position 26 found and 27 late (12, 4 and 0 found on the frozen RTL); case E, 13 behind 2 live and 13 released records: 13 of 13 (12 on the engine of `1668b9e`) | testbench `window_bound` at both depths | met |
-| Top own cells, current RTL, the sign-off's ceiling | 39,000 | 37,888 logic cells (39,594 synthesized), 37,842 at depth 4 | `signoff run --only size` on the synthesis of top runs 49 and 22 | met |
-| Top starting utilization, current RTL | 45% | 48.0% (47.9% at depth 4), outline held at its rows; 50.5% placed | floorplan check on runs 49 and 22's placements | miss, listed in `signoff/pending` |
-| Spare cells, current RTL | within 150 um of every register | 81 clusters, 972 cells (2.10%), farthest register 141.8 um (75 clusters and 125.3 um at depth 4) | floorplan check on runs 49 and 22's placements | met |
-| Scan chain lengths, current RTL | spread 10% | top chains 3,246 and 3,245 flops against the partitions' 2,177 (49.1%; 44.3% against 2,250 at depth 4); `make scan-check` not yet run on these tops | floorplan check on runs 49 and 22's placements | spread miss, listed in `signoff/pending` |
+| Top own cells, current RTL, the sign-off's ceiling | 39,000 | 37,551 logic cells (39,161 synthesized), 37,529 at depth 4 (39,142) | `signoff run --only size` on the synthesis of top runs 57 and 26 | met |
+| Top starting utilization, current RTL | 45% | 47.8% (47.7% at depth 4), outline held at its rows; 50.7% placed (50.8%) | floorplan check on runs 57 and 26's placements | miss, listed in `signoff/pending` |
+| Spare cells, current RTL | within 150 um of every register | 80 clusters, 960 cells (2.02%), farthest register 140.8 um (79 clusters and 137.0 um at depth 4) | floorplan check on runs 57 and 26's placements | met |
+| Scan chain lengths, current RTL | spread 10% | top chains 3,164 and 3,163 flops against the partitions' 2,177 (45.3%; 40.6% against 2,250 at depth 4); `make scan-check` not yet run on these tops | floorplan check on runs 57 and 26's placements | spread miss, listed in `signoff/pending` |
 | Top starting utilization, engine of `1668b9e` | 45% | 48.5% (48.4% at depth 4), outline held at its rows; 50.9% placed | floorplan generator, `make quokka_eoc-checks` on run 47 | miss, listed in `signoff/pending` |
 | Spare cells, engine of `1668b9e` | within 150 um of every register | 79 clusters, 948 cells (2.11%); `u_hit_buffer_1/read_pending_reg` 158.6 um from the nearest | `make quokka_eoc-checks` on run 47 | miss, listed in `signoff/pending` |
 | Scan shift through all ten chains, engine of `1668b9e` | pass, spread 10% | every chain shifts; top chains 3,776 and 3,775 flops against the partitions' 2,177 (73.4%) | `make scan-check` on run 47 | shift met, spread miss, listed in `signoff/pending` |
 | No unknown control output after reset, engine of `1668b9e` | pass | pass on RTL and on both netlists | `make four-state-check` on run 47 | met |
-| Mutants, all / control, current RTL | 85% / 70% | top 90% / 100% (27 of 30: `late_pending`, proved equivalent, and two `found_from` survivors that `window_bound` case D catches in `tb/run_bench.sh`, a run outside the sign-off's twelve) | `signoff run --only lock,design,bench,mutants,coverage` on `202d530` (bench, coverage and mutants pass) | met |
+| Mutants, all / control, current RTL | 85% / 70% | top 93.3% / 100% (28 of 30; survivors `late_pending`, proved equivalent, and `landing_bunch`'s load stuck enabled in head engine 0, which no run catches yet) | `signoff run --only lock,design,bench,mutants,coverage` on `5e1d8de` (bench, coverage and mutants pass) | met, survivor open |
 | Capture mode, partition, extracted | 0 ns | setup +17.792 ns (ss), hold +0.045 ns (ff); depth 4 +8.295 ns and +0.075 ns | partition sign-off runs of 2026-12-27 | met |
 | Setup and hold, func and ring, extracted, engine of `1668b9e` | 0 ns | setup -0.050 ns at ss (one endpoint: head engine 2's `landing` to the merge unit's `close`), +3.015 ns at tt; hold +0.173 ns (ff) | top sign-off run 47 | setup miss, listed in `signoff/pending` |
 | Shift and capture modes, top, extracted, engine of `1668b9e` | 0 ns | setup +1.346 ns (ss), hold +0.126 ns (ff), in both modes | top sign-off run 47 | met |
