@@ -1004,7 +1004,7 @@ last column gives the tool's lines, the cause and the fix.
      - ``quokka_eoc/released_records.rst``
    * - quokka_eoc
      - 57 (``5e1d8de``)
-     - global route's setup repair, running
+     - global route's hold repair, running (setup repair ended at -0.743 with its 0.2 ns margin)
      - -0.222 (placement), -0.260 (clock tree)
      - -7.50 (placement), -2.07 (clock tree)
      - +0.050 (clock tree)
@@ -1014,7 +1014,7 @@ last column gives the tool's lines, the cause and the fix.
      - ``quokka_eoc/released_records.rst``
    * - quokka_eoc_d4
      - 26 (``5e1d8de``)
-     - global route's setup repair, running
+     - global route's hold repair, running (setup repair ended at -0.758 with its 0.2 ns margin)
      - -0.308 (placement), -0.409 (clock tree)
      - -8.26 (placement), -13.08 (clock tree)
      - +0.050 (clock tree)

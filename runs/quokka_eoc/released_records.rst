@@ -150,7 +150,9 @@ each depth; depth 2: setup +0.400 ns, hold +0.033 ns, 9.495 mW).
        on the found-range registers, fed from the next live count
    * - 57 (2), 26 (4)
      - ``5e1d8de``
-     - RUN_STATE
+     - global routing 0 overflows; the global route's setup repair ended
+       short of its margin (table below), and the hold repair (4,057 and
+       4,241 endpoints) was running when this record was written
 
 Figures of runs 57 and 26 (setup at ss, worst slack as the flow's reports
 print it):
@@ -179,8 +181,9 @@ print it):
      - 0 overflows, 4,154,841 um
    * - Setup repair on global-route parasitics, worst slack column with the
        0.2 ns margin
-     - from -1.334 ns (378 endpoints), REPAIR_D2
-     - from -1.599 ns (305 endpoints), REPAIR_D4
+     - from -1.334 ns (378 endpoints) to -0.743 ns (373), ``[WARNING RSZ-0062]
+       Unable to repair all setup violations``
+     - from -1.599 ns (305) to -0.758 ns (296), the same warning
 
 The worst endpoints are the engines' ``found_range`` registers and the merge
 unit's ``close_reg``. The found range's next state runs through the 40-bit

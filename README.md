@@ -33,7 +33,8 @@ No top of the current RTL has been routed or signed off. Top runs 57 (depth
 2) and 26 (depth 4) on commit `5e1d8de` passed global routing with no
 overflow, but their setup repair on global-route parasitics started at -1.33
 and -1.60 ns (with its 0.2 ns margin) on the engines' found-range registers
-and the merge unit's `close_reg`, and was still running when this was written
+and the merge unit's `close_reg` and ended at -0.74 and -0.76 ns, unable to
+repair them, and the hold repair was running when this was written
 (`runs/quokka_eoc/released_records.rst`, Runs on the engine that closes across
 holes). The partitions' `signoff run --record` on that commit passed at both
 depths with their recorded figures (SIGNOFF PASS, 28 checks each). The last
