@@ -226,8 +226,8 @@ Open at depth 4:
   engine 0's `landing_bunch` stuck enabled, so that the register also takes
   read data between headers, which the far-header test (`newest_ahead`)
   reads. The new run `copy_refill` fails on a copy of the engine with that
-  change in all four engines and passes on the current RTL, both at depth 2
-  only. It is outside the sign-off's twelve runs, so the sign-off's draw still
+  change in all four engines at depth 2, and passes on the current RTL at
+  depths 2 and 4. It is outside the sign-off's twelve runs, so the sign-off's draw still
   counts the survivor (`tb/README.rst`, Mutant survivors).
 - `window_bound` case E at depth 2: the full queues of columns 0 and 1 take
   their last bunch-20 records 26 and 28 BX after the first bunch-21 record,
@@ -298,7 +298,7 @@ estimates in that sense. The aims are the project's own margins, not limits.
 | Spare cells, engine of `1668b9e` | within 150 um of every register | 79 clusters, 948 cells (2.11%); `u_hit_buffer_1/read_pending_reg` 158.6 um from the nearest | `make quokka_eoc-checks` on run 47 | miss, listed in `signoff/pending` |
 | Scan shift through all ten chains, engine of `1668b9e` | pass, spread 10% | every chain shifts; top chains 3,776 and 3,775 flops against the partitions' 2,177 (73.4%) | `make scan-check` on run 47 | shift met, spread miss, listed in `signoff/pending` |
 | No unknown control output after reset, engine of `1668b9e` | pass | pass on RTL and on both netlists | `make four-state-check` on run 47 | met |
-| Mutants, all / control, current RTL | 85% / 70% | top 93.3% / 100% (28 of 30; survivors `late_pending`, proved equivalent, and `landing_bunch`'s load stuck enabled in head engine 0, which `copy_refill` in `tb/run_bench.sh` catches at depth 2, a run outside the sign-off's twelve) | `signoff run --only lock,design,bench,mutants,coverage` on `5e1d8de` (bench, coverage and mutants pass) | met |
+| Mutants, all / control, current RTL | 85% / 70% | top 93.3% / 100% (28 of 30; survivors `late_pending`, proved equivalent, and `landing_bunch`'s load stuck enabled in head engine 0, which `copy_refill` in `tb/run_bench.sh` catches on a scratch copy at depth 2, a run outside the sign-off's twelve) | `signoff run --only lock,design,bench,mutants,coverage` on `5e1d8de` (bench, coverage and mutants pass) | met |
 | Capture mode, partition, extracted | 0 ns | setup +17.792 ns (ss), hold +0.045 ns (ff); depth 4 +8.295 ns and +0.075 ns | partition sign-off runs of 2026-12-27 | met |
 | Setup and hold, func and ring, extracted, engine of `1668b9e` | 0 ns | setup -0.050 ns at ss (one endpoint: head engine 2's `landing` to the merge unit's `close`), +3.015 ns at tt; hold +0.173 ns (ff) | top sign-off run 47 | setup miss, listed in `signoff/pending` |
 | Shift and capture modes, top, extracted, engine of `1668b9e` | 0 ns | setup +1.346 ns (ss), hold +0.126 ns (ff), in both modes | top sign-off run 47 | met |
