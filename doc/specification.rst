@@ -338,25 +338,27 @@ All bunch comparisons in the merge use 17-bit extended bunch numbers modulo
 
 Head engine. It keeps a window of 40 slots, each with the header of one record
 (the low 9 bits of its extended bunch number, start address, word count) and a
-live bit. The window covers consecutive records from the buffer's first live
-record. Slots released at its front by a closing are free in the same cycle,
-and those that a copy releases there in the next cycle. The head pointer,
-registered, is the start address of the window's first record, or the address
-after the last landed header when the window is empty. The hit buffer's space
-up to the head pointer is free again. The engine fetches the next header from
-its scan address while it has a free slot and the scan address is not the
-committed pointer. A header read takes two cycles, because its read data
-arrives half a cycle after the edge and the next address depends on its word
-count.
+live bit. The window holds the buffer's records in buffer order from its first
+live record, the newest in slot 0. A landing header goes into slot 0, and each
+slot up to the lowest one without a live record moves up by one, so that slot
+is taken over. Each landing thus takes over one empty or released slot, and
+the window holds up to 40 live records with any number of released ones among
+them. The head pointer, registered, is the start address
+of the oldest live record, or the address after the last landed header when no
+record is live. The hit buffer's space up to the head pointer is free again.
+Records that a closing releases at the front are left behind by the head
+pointer at the next edge, and one that a copy releases there a cycle later. The
+engine fetches the next header from its scan address while fewer than 40
+records are live or in flight and the scan address is not the committed
+pointer. A header read takes two cycles, because its read data arrives half a
+cycle after the edge and the next address depends on its word count.
 
-A record released behind a live one leaves a hole, whose slot stays taken
-until the front passes it. A released record takes no window position. The
-engine counts its live slots, and a closing acts on its found range: the first
-27 live slots from the front with the holes among them. Closings and copies
-release only slots in the found range, so every hole lies in it and the live
-records beyond it are the ones that landed last. With ``n`` live slots, the
-found range is therefore the window without the ``n - 27`` slots filled last,
-or the whole window when ``n`` is 27 or less. No closing waits for a hole.
+A released record takes no window position. The engine counts its live slots,
+and a closing acts on its found range: the 27 oldest live slots with the
+released slots among them. Closings and copies release only slots in the found
+range, so the live records outside it are the ones that landed last. With
+``n`` live slots, the found range is therefore the window without the
+``n - 27`` slots filled last, or the whole window when ``n`` is 27 or less.
 
 A slot that keeps only the low 9 bits of a bunch number matches the next bunch
 exactly while its bunch is at most 512 bunches ahead of the close pointer. A
@@ -370,24 +372,19 @@ An engine is settled when at least 27 live landed headers are left in its
 window after the closing, or when every record committed four cycles ago or
 earlier has its header in a slot, or while the fetch waits for a far header, or
 while the last header that it read lies more than 256 bunches ahead of the
-close pointer, or while its window is full and no closing is under way. Within
-the bounds of Window and disorder a record that follows another in its buffer
-is at most 34 bunches older, so no record behind a header more than 256
-bunches ahead can be due. A header in flight is not seen by a closing, so it
-never counts. The 13 slots above the 27 are slack for the largest release
-that the bounds allow, the 13 records of one bunch in one partition. A closing
-that releases up to 13 records of an engine without holes therefore leaves it
-settled while the refill runs. Two such releases in a row can make the next
-closing wait for up to 26 cycles of refill, but the partition needs 52 cycles
-to bring 13 records, so the closings keep pace on average. Holes take slots of
-the slack until the front passes them. A full window with more than 13 holes
-holds fewer than 27 live headers, and it counts as settled so that the
-closings go on and the front passes the holes. A record of the closing bunch
-that has not landed then is released as late when it lands.
+close pointer. Within the bounds of Window and disorder a record that follows
+another in its buffer is at most 34 bunches older, so no record behind a header
+more than 256 bunches ahead can be due. A header in flight is not seen by a
+closing, so it never counts. The 13 live records beyond the 27 are slack for
+the largest release that the bounds allow, the 13 records of one bunch in one
+partition. A closing that releases up to 13 records of an engine therefore
+leaves it settled while the refill runs. Two such releases in a row can make the next closing wait for
+up to 26 cycles of refill, but the partition needs 52 cycles to bring 13
+records, so the closings keep pace on average.
 
 Closing. Bunch ``m`` is closed when ``bunch_number - m`` is more than ``C``,
 all four engines are settled and no copy is running. The close pointer then
-moves on by one. At closing, in the first 27 slots of every window:
+moves on by one. At closing, in the found range of every window:
 
 * a live slot of bunch ``m`` is copied if ``m`` was triggered and released if
   not;
@@ -467,7 +464,7 @@ fraction at saturation with full regions is therefore one bunch in ten. With
 two-word records it is one in six. The slack of the windows keeps these rates
 with every distribution of records over bunches within the bounds of Window and
 disorder (Head engine above), records out of bunch order included, because
-no closing waits for a hole.
+released records take no room in the window.
 
 Each sustained fraction is a long-term average. While more bunches are
 triggered, the close pointer falls behind and the hit buffers hold the backlog.
@@ -483,8 +480,8 @@ close pointer catches up.
 Window and disorder. A record of bunch ``m`` is found when its bunch closes if
 fewer than 27 live records lie between the first live record of its buffer and
 it, and its last word was written at least four cycles before the closing.
-Released records do not count, because the found range reaches past them
-(Head engine above), while an engine holds at most 13 holes. A record with 27
+Released records do not count, because they take no room in the window and
+the found range reaches past them (Head engine above). A record with 27
 or more live records ahead of it is released as late when a later bunch
 closes, and counted. A record written less than four cycles before the closing
 is found if its header has landed, and released as late otherwise.
@@ -922,3 +919,16 @@ records ahead of it again. A closing now acts on the first 27 live slots of a
 window with the released slots among them, and the engine never moves a record
 (Merge unit, Head engine). No port or word changes, and the other runs keep
 their cycle counts.
+
+One change has been made for records of older bunches behind a live record,
+because the testbench run ``older_flood`` failed. A partition granted the first
+record of bunch 30 and then, within every bound of Window and disorder, 28
+records of bunches 27 to 29 and the other 12 records of bunch 30. Released
+records kept their slots until the window's front passed them, so the 40 slots
+held only 12 live records, the last bunch-30 header could not be fetched, and
+that record was released as late at both depths. A landing header now goes
+into slot 0 and takes over the lowest empty or released slot, so the window
+holds up to 40 live records however many are released among them (Merge unit,
+Head engine). The copy follows its record's slot inside the engine, and the
+merge unit no longer passes slot numbers to the engines. No port or word
+changes, and the other runs keep their cycle counts.

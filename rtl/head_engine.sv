@@ -16,21 +16,18 @@ module head_engine (
   input  logic        copy_read,
   input  logic [8:0]  copy_address,
   input  logic        copy_pick,
-  input  logic [5:0]  pick_slot,
   input  logic        copy_release,
-  input  logic [5:0]  release_slot,
   output logic        settled_next,
   output logic [4:0]  current_count,
   output logic [4:0]  older_count,
   output logic        marked_any,
-  output logic [5:0]  marked_slot,
   output logic [8:0]  marked_start,
   output logic [1:0]  marked_length
 );
 
   // Window size
-  // A closing sees the first WINDOW_FOUND live slots from the front. The
-  // slots above them are slack, so that a closing that releases up to
+  // A closing sees the WINDOW_FOUND oldest live records. The live records
+  // beyond them are slack, so that a closing that releases up to
   // WINDOW_SLOTS - WINDOW_FOUND records still leaves the engine settled.
   localparam int WINDOW_SLOTS = 40;
   localparam int WINDOW_FOUND = 27;
@@ -49,36 +46,43 @@ module head_engine (
   logic [WINDOW_SLOTS-1:0] marked;
   logic [WINDOW_SLOTS-1:0] older;
   logic [WINDOW_SLOTS-1:0] current;
+  logic [WINDOW_SLOTS-1:0] found_range;
   logic [WINDOW_SLOTS-1:0] next_match;
+  logic [WINDOW_SLOTS-1:0] shift;
+  logic [WINDOW_SLOTS-1:0] pick_bit;
+  logic [WINDOW_SLOTS-1:0] release_bit;
+  logic [WINDOW_SLOTS-1:0] closing_release;
+  logic [WINDOW_SLOTS-1:0] live_kept;
+  logic [WINDOW_SLOTS-1:0] marked_kept;
+  logic [WINDOW_SLOTS-1:0] older_kept;
+  logic [WINDOW_SLOTS-1:0] current_kept;
+  logic [WINDOW_SLOTS-1:0] live_next;
+  logic [WINDOW_SLOTS-1:0] marked_next;
   logic [WINDOW_SLOTS-1:0] older_next;
   logic [WINDOW_SLOTS-1:0] current_next;
-  logic [WINDOW_SLOTS-1:0] found_range;
-  logic [WINDOW_SLOTS-1:0] closing_release;
-  logic [WINDOW_SLOTS-1:0] live_closing;
-  logic [WINDOW_SLOTS-1:0] live_next;
-  logic [WINDOW_SLOTS-1:0] held_next;
-  logic [5:0]  front;
-  logic [5:0]  tail;
-  logic        full;
-  logic [5:0]  occupied;
-  logic [6:0]  occupied_span;
-  logic [5:0]  tail_next;
-  logic        full_next;
   logic [WINDOW_SLOTS-1:0] found_range_next;
+  logic [WINDOW_SLOTS-1:0] released_last;
+  logic [6:0]  free_search;
+  logic [5:0]  free_slot;
+  logic [6:0]  marked_search;
+  logic [6:0]  front_search;
+  logic [5:0]  marked_slot;
+  logic [5:0]  picked_slot;
+  logic [5:0]  release_slot;
+  logic [5:0]  release_held_slot;
+  logic        release_held;
+  logic [5:0]  found_start;
+  logic [5:0]  found_start_next;
+  logic [6:0]  found_excess;
+  logic        found_all;
   logic [5:0]  live_count;
   logic [5:0]  live_count_next;
   logic [5:0]  closing_count;
   logic [5:0]  release_count;
-  logic [5:0]  range_end;
-  logic [5:0]  range_end_next;
-  logic [WINDOW_SLOTS-1:0] range_join;
   logic [5:0]  closed_count;
   logic [6:0]  landed_count;
-  logic [6:0]  release_trigger;
-  logic [6:0]  release_all;
+  logic [6:0]  landed_spare;
   logic        window_full_next;
-  logic        any_live_next;
-  logic [5:0]  front_next;
   logic [8:0]  scan_address;
   logic [8:0]  next_address;
   logic        fetch_wait;
@@ -106,23 +110,24 @@ module head_engine (
   logic [8:0]  commit_delay [3];
   logic [8:0]  unlanded;
   logic [8:0]  recent;
-  logic [WINDOW_SLOTS-1:0] fill_bit;
-  logic [WINDOW_SLOTS-1:0] release_bit;
-  logic [8:0]  front_start;
 
   // Count set bits
-  // Pairs are added level by level, so the sum is a tree and not a chain.
+  // Each level adds pairs one bit wider than the level before, so the sum
+  // is a tree of narrow adders.
   function automatic logic [5:0] count_ones(input logic [WINDOW_SLOTS-1:0] bits);
-    logic [5:0] sums [7][64];
-    for (int i = 0; i < 64; i++) begin
-      sums[0][i] = (i < WINDOW_SLOTS) ? {5'd0, bits[i]} : 6'd0;
+    logic [1:0] pairs [20];
+    logic [2:0] quads [10];
+    logic [3:0] octets [5];
+    for (int i = 0; i < 20; i++) begin
+      pairs[i] = {1'b0, bits[2 * i]} + {1'b0, bits[2 * i + 1]};
     end
-    for (int level = 1; level < 7; level++) begin
-      for (int i = 0; i < 64; i++) begin
-        sums[level][i] = (i < (64 >> level)) ? sums[level - 1][2 * i] + sums[level - 1][2 * i + 1] : 6'd0;
-      end
+    for (int i = 0; i < 10; i++) begin
+      quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
     end
-    return sums[6][0];
+    for (int i = 0; i < 5; i++) begin
+      octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
+    end
+    return ({2'd0, octets[0]} + {2'd0, octets[1]}) + ({2'd0, octets[2]} + {2'd0, octets[3]}) + {2'd0, octets[4]};
   endfunction
 
   // Find the lowest set bit
@@ -150,39 +155,44 @@ module head_engine (
     return {found[6][0], index[6][0]};
   endfunction
 
-  // Add two slot indices around the window
-  function automatic logic [5:0] wrap_add(input logic [5:0] index, input logic [5:0] step);
-    logic [6:0] sum;
-    sum = {1'b0, index} + {1'b0, step};
-    if (sum >= 7'(WINDOW_SLOTS)) begin
-      sum = sum - 7'(WINDOW_SLOTS);
+  // Find the highest set bit
+  function automatic logic [6:0] highest_set(input logic [WINDOW_SLOTS-1:0] bits);
+    logic [WINDOW_SLOTS-1:0] reversed;
+    logic [6:0] search;
+    for (int i = 0; i < WINDOW_SLOTS; i++) begin
+      reversed[i] = bits[WINDOW_SLOTS - 1 - i];
     end
-    return sum[5:0];
+    search = lowest_set(reversed);
+    return {search[6], 6'(WINDOW_SLOTS - 1) - search[5:0]};
   endfunction
 
-  // Mark the slots from one index up to the one before another, around the window
-  // Equal indices give no slot.
-  function automatic logic [WINDOW_SLOTS-1:0] wrap_range(input logic [5:0] first, input logic [5:0] last);
-    logic [WINDOW_SLOTS-1:0] from_first;
-    logic [WINDOW_SLOTS-1:0] below_last;
+  // Mark the slots from an index up
+  function automatic logic [WINDOW_SLOTS-1:0] from_slot(input logic [5:0] first);
+    logic [WINDOW_SLOTS-1:0] bits;
     for (int i = 0; i < WINDOW_SLOTS; i++) begin
-      from_first[i] = 6'(i) >= first;
-      below_last[i] = 6'(i) < last;
+      bits[i] = 6'(i) >= first;
     end
-    return (first <= last) ? (from_first & below_last) : (from_first | below_last);
+    return bits;
   endfunction
 
-  // Find the first set bit from one index on, around the window
-  function automatic logic [5:0] first_from(input logic [WINDOW_SLOTS-1:0] bits, input logic [5:0] start);
-    logic [WINDOW_SLOTS-1:0] upper;
-    logic [6:0] upper_first;
-    logic [6:0] any_first;
+  // Mark one slot
+  function automatic logic [WINDOW_SLOTS-1:0] one_slot(input logic enable, input logic [5:0] index);
+    logic [WINDOW_SLOTS-1:0] bits;
     for (int i = 0; i < WINDOW_SLOTS; i++) begin
-      upper[i] = bits[i] && (6'(i) >= start);
+      bits[i] = enable && (6'(i) == index);
     end
-    upper_first = lowest_set(upper);
-    any_first = lowest_set(bits);
-    return upper_first[6] ? upper_first[5:0] : any_first[5:0];
+    return bits;
+  endfunction
+
+  // Move a slot vector up by one below the free slot
+  function automatic logic [WINDOW_SLOTS-1:0] push(input logic [WINDOW_SLOTS-1:0] bits,
+                                                   input logic [WINDOW_SLOTS-1:0] moves,
+                                                   input logic entry);
+    logic [WINDOW_SLOTS:0] lower;
+    lower = {bits, entry};
+    for (int i = 0; i < WINDOW_SLOTS; i++) begin
+      push[i] = moves[i] ? lower[i] : bits[i];
+    end
   endfunction
 
   // Compute the next header address
@@ -192,7 +202,7 @@ module head_engine (
 
   // Issue a header fetch
   // Copies own the read port in the cycles they use it.
-  assign room = ({1'b0, occupied} + {6'd0, fetch_ready} + {6'd0, landing}) < 7'(WINDOW_SLOTS);
+  assign room = ({1'b0, live_count} + {6'd0, fetch_ready} + {6'd0, landing}) < 7'(WINDOW_SLOTS);
   assign fetch_issue = !fetch_wait && !copy_read && !far_wait && room && (next_address != commit_pointer);
   assign read_enable = copy_read || fetch_issue;
   assign read_address = copy_read ? copy_address : next_address;
@@ -249,13 +259,20 @@ module head_engine (
     end
   end
 
-  // Locate the window ends
-  // The front is the first live slot, or the tail when none is live, except
-  // for a slot that a copy released in the cycle before. Front and tail are
-  // equal in an empty and in a full window.
-  assign occupied_span = {1'b0, tail} - {1'b0, front};
-  assign occupied = full ? 6'(WINDOW_SLOTS) : (occupied_span[6] ? occupied_span[5:0] + 6'(WINDOW_SLOTS) : occupied_span[5:0]);
-  assign tail_next = wrap_add(tail, {5'd0, landing_take});
+  // Land headers at slot 0
+  // Slot 0 takes the newest header, and every slot up to the lowest one
+  // without a live record moves up by one. That slot, empty or released,
+  // is taken over, so released records never cost room, and the window holds
+  // up to WINDOW_SLOTS live records. The order of the records is kept, with
+  // the oldest in the highest slot.
+  assign free_search = lowest_set(~live);
+  assign free_slot = free_search[5:0];
+
+  always_comb begin
+    for (int i = 0; i < WINDOW_SLOTS; i++) begin
+      shift[i] = landing_take && (6'(i) <= free_slot);
+    end
+  end
 
   // Limit a closing to the first live records
   // The found range holds the first WINDOW_FOUND live slots from the front,
@@ -263,7 +280,6 @@ module head_engine (
   // window rule covers take part, so the outcome never depends on how far the
   // fetch has run ahead into the slack.
   assign closing_release = close ? found_range & (older | (current & {WINDOW_SLOTS{!triggered}})) : '0;
-  assign live_closing = live & ~closing_release;
 
   // Count the records that leave
   assign closing_count = close ? (triggered ? {1'b0, older_count} : closed_count) : 6'd0;
@@ -273,18 +289,17 @@ module head_engine (
   // The closing decision is registered, so it sees the window as this edge
   // leaves it. Only landed headers count, because a closing cannot see a
   // header in flight. Copy releases are left out, because no closing follows
-  // a cycle in which a copy runs. The three cases are compared side by side,
-  // so that the closing and trigger registers select the result late.
+  // a cycle in which a copy runs. The spare count is taken before the slot
+  // counts arrive, so that only one compare follows them.
   assign landed_count = {1'b0, live_count} + {6'd0, landing_take};
-  assign release_trigger = 7'(WINDOW_FOUND) + {2'd0, older_count};
-  assign release_all = 7'(WINDOW_FOUND) + {1'b0, closed_count};
+  assign landed_spare = landed_count - 7'(WINDOW_FOUND);
   always_comb begin
     if (!close) begin
-      window_full_next = landed_count >= 7'(WINDOW_FOUND);
+      window_full_next = !landed_spare[6];
     end else if (triggered) begin
-      window_full_next = landed_count >= release_trigger;
+      window_full_next = !landed_spare[6] && (landed_spare >= {2'd0, older_count});
     end else begin
-      window_full_next = landed_count >= release_all;
+      window_full_next = !landed_spare[6] && (landed_spare >= {1'b0, closed_count});
     end
   end
 
@@ -324,11 +339,7 @@ module head_engine (
   // and the close pointer kept falling behind.
   assign newest_ahead = landing_age[16] && (landing_age[15:8] != '1);
 
-  // Count as settled in a window full of released slots
-  // Released slots free their positions only when the front passes them. A
-  // window that holds more of them than its slack can take no more headers,
-  // and waiting for them would stop the closings for good.
-  assign settled_next = window_full_next || (unlanded <= recent) || far_wait_next || newest_ahead || (full && !close);
+  assign settled_next = window_full_next || (unlanded <= recent) || far_wait_next || newest_ahead;
 
   // Compare the landing header with the close pointer
   assign landing_age = close_pointer - landing_bunch;
@@ -344,84 +355,77 @@ module head_engine (
     end
   end
 
-  // Move the front to the first live slot
-  // Released slots ahead of it are free at once, and the hit buffer's space
-  // up to the first live record with them.
-  always_comb begin
-    for (int i = 0; i < WINDOW_SLOTS; i++) begin
-      fill_bit[i] = landing_take && (6'(i) == tail);
-      release_bit[i] = copy_release && (6'(i) == release_slot);
-    end
-  end
+  // Follow the record that a copy reads
+  // A pick takes the first marked record as it stands in this cycle, and a
+  // record of one word is released in the cycle of its pick. The slot number
+  // moves up with the slot.
+  assign marked_search = highest_set(marked);
+  assign marked_any = marked_search[6];
+  assign marked_slot = marked_search[5:0];
+  assign release_slot = copy_pick ? marked_slot : picked_slot;
+  assign pick_bit = one_slot(copy_pick, marked_slot);
+  assign release_bit = one_slot(copy_release, release_slot);
 
-  assign live_next = (live_closing & ~release_bit) | fill_bit;
-
-  // Leave a copy's release to the next cycle's search
-  // The release comes late from the copy's word logic. A slot that it frees
-  // can only hold the front one cycle longer, and the closing that follows a
-  // copy comes at least two cycles after its last release.
-  assign held_next = live_closing | fill_bit;
-  assign any_live_next = held_next != '0;
-  assign front_next = any_live_next ? first_from(held_next, front) : tail_next;
-  assign full_next = any_live_next && (front_next == tail_next);
-
-  // Extend the range past the records that leave
-  // Every slot released behind a live one lies in the range, because closings
-  // and copies release only there. The live records beyond the first
-  // WINDOW_FOUND are therefore the ones that landed last, from the range end
-  // up to the tail, and each record that leaves brings the oldest of them into
-  // the range. A closing never falls in a cycle with a copy's release.
-  assign release_count = close ? closing_count : {5'd0, copy_release};
-  assign range_end_next = (live_count_next > 6'(WINDOW_FOUND)) ? wrap_add(range_end, release_count) : tail_next;
-  assign range_join = wrap_range(range_end, wrap_add(range_end, release_count));
-
-  always_comb begin
-    found_range_next = found_range | range_join;
-    if (landing_take) begin
-      found_range_next[tail] = live_count_next <= 6'(WINDOW_FOUND);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      front <= '0;
-      tail <= '0;
-      full <= 1'b0;
-      live_count <= '0;
-      range_end <= '0;
-      found_range <= '1;
-      head_pointer <= '0;
-    end else begin
-      front <= front_next;
-      tail <= tail_next;
-      full <= full_next;
-      live_count <= live_count_next;
-      range_end <= range_end_next;
-      found_range <= found_range_next;
-      head_pointer <= (occupied != '0) ? front_start : landed_address;
-    end
-  end
-
-  assign front_start = slot_start[front];
-
-  // Store landing headers
   always_ff @(posedge clk) begin
-    if (landing_take) begin
-      slot_bunch[tail] <= landing_bunch[SLOT_BUNCH_BITS-1:0];
-      slot_start[tail] <= landing_start;
-      slot_length[tail] <= landing_length;
-    end
+    picked_slot <= release_slot + {5'd0, shift[release_slot]};
   end
 
-  // Keep slot flags relative to the close pointer
+  // Release, mark and fill slots
   // A header that lands at a closing takes its flags against the next
   // close pointer.
   always_comb begin
-    older_next = close ? (older | current) : older;
-    current_next = close ? next_match : current;
-    if (landing_take) begin
-      older_next[tail] = close ? (landing_older || landing_current) : landing_older;
-      current_next[tail] = close ? landing_next : landing_current;
+    live_kept = live & ~closing_release & ~release_bit;
+    marked_kept = marked & ~pick_bit;
+    if (close) begin
+      marked_kept = marked_kept | (found_range & live & current & {WINDOW_SLOTS{triggered}});
+    end
+    older_kept = close ? (older | current) : older;
+    current_kept = close ? next_match : current;
+  end
+
+  assign live_next = push(live_kept, shift, 1'b1);
+  assign marked_next = push(marked_kept, shift, 1'b0);
+  assign older_next = push(older_kept, shift, close ? (landing_older || landing_current) : landing_older);
+  assign current_next = push(current_kept, shift, close ? landing_next : landing_current);
+
+  // Extend the found range past the records that leave
+  // Every released slot lies in the found range, because closings and copies
+  // release only there. The live records below it are therefore the ones
+  // that landed last, and each record that leaves brings the highest of them
+  // into the range. A landing moves the range up by one slot, because the
+  // free slot that it takes over lies in the range or above it. The
+  // comparison with the live count is taken before the slot counts arrive.
+  assign release_count = close ? closing_count : {5'd0, copy_release};
+  assign found_excess = {1'b0, live_count} + {6'd0, landing_take} - {6'd0, copy_release} - 7'(WINDOW_FOUND);
+  assign found_all = found_excess[6] || (found_excess <= {1'b0, closing_count});
+  assign found_start_next = found_all ? 6'd0 : found_start + {5'd0, landing_take} - release_count;
+  assign found_range_next = from_slot(found_start_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_count <= '0;
+      found_start <= '0;
+      found_range <= '1;
+    end else begin
+      live_count <= live_count_next;
+      found_start <= found_start_next;
+      found_range <= found_range_next;
+    end
+  end
+
+  // Store and move headers
+  always_ff @(posedge clk) begin
+    if (shift[0]) begin
+      slot_bunch[0] <= landing_bunch[SLOT_BUNCH_BITS-1:0];
+      slot_start[0] <= landing_start;
+      slot_length[0] <= landing_length;
+    end
+    for (int i = 1; i < WINDOW_SLOTS; i++) begin
+      if (shift[i]) begin
+        slot_bunch[i] <= slot_bunch[i - 1];
+        slot_start[i] <= slot_start[i - 1];
+        slot_length[i] <= slot_length[i - 1];
+      end
     end
   end
 
@@ -430,22 +434,42 @@ module head_engine (
     current <= current_next;
   end
 
-  // Release, mark and fill slots
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live <= '0;
       marked <= '0;
     end else begin
       live <= live_next;
-      if (close) begin
-        marked <= marked | (found_range & live & current & {WINDOW_SLOTS{triggered}});
-      end
-      if (copy_pick) begin
-        marked[pick_slot] <= 1'b0;
-      end
-      if (landing_take) begin
-        marked[tail] <= 1'b0;
-      end
+      marked <= marked_next;
+    end
+  end
+
+  // Hold a copy's release for one cycle
+  // The last word of a record is read in the cycle after its release, so
+  // its space is given back to the writer one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_held <= 1'b0;
+    end else begin
+      release_held <= copy_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_held_slot <= release_slot + {5'd0, shift[release_slot]};
+  end
+
+  // Point the head at the oldest live record
+  // The buffer is free up to it, or up to the address after the last landed
+  // header when no record is live.
+  assign released_last = one_slot(release_held, release_held_slot);
+  assign front_search = highest_set(live | released_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_pointer <= '0;
+    end else begin
+      head_pointer <= front_search[6] ? slot_start[front_search[5:0]] : landed_address;
     end
   end
 
@@ -463,9 +487,7 @@ module head_engine (
   assign older_count = 5'(count_ones(found_range & live & older));
   assign closed_count = count_ones(found_range & live & (older | current));
 
-  // Find the first marked slot in buffer order
-  assign marked_any = marked != '0;
-  assign marked_slot = first_from(marked, front);
+  // Read the first marked record
   assign marked_start = slot_start[marked_slot];
   assign marked_length = slot_length[marked_slot];
 

@@ -56,7 +56,6 @@ module merge_unit (
 
   logic [3:0]  settled_next;
   logic [3:0]  marked_any;
-  logic [5:0]  marked_slot [4];
   logic [8:0]  marked_start [4];
   logic [1:0]  marked_length [4];
   logic [4:0]  current_count [4];
@@ -65,7 +64,6 @@ module merge_unit (
   logic [3:0]  copy_pick;
   logic [3:0]  copy_release;
   logic [3:0]  marked_any_held;
-  logic [5:0]  marked_slot_held [4];
   logic [8:0]  marked_start_held [4];
   logic [1:0]  marked_length_held [4];
 
@@ -86,7 +84,6 @@ module merge_unit (
   copy_state_t copy_state_next;
   logic [1:0]  record_left;
   logic [1:0]  record_engine;
-  logic [5:0]  record_slot;
   logic [8:0]  record_address;
   logic        pick_any;
   logic [1:0]  pick_engine;
@@ -105,7 +102,6 @@ module merge_unit (
   logic [31:0] emit_value;
   logic        release_record;
   logic [1:0]  release_engine;
-  logic [5:0]  release_slot;
 
   logic        stage1_valid;
   logic        stage1_record;
@@ -235,14 +231,11 @@ module merge_unit (
       .copy_read(copy_read[engine]),
       .copy_address(stage1_address),
       .copy_pick(copy_pick[engine]),
-      .pick_slot(marked_slot_held[engine]),
       .copy_release(copy_release[engine]),
-      .release_slot(release_slot),
       .settled_next(settled_next[engine]),
       .current_count(current_count[engine]),
       .older_count(older_count[engine]),
       .marked_any(marked_any[engine]),
-      .marked_slot(marked_slot[engine]),
       .marked_start(marked_start[engine]),
       .marked_length(marked_length[engine])
     );
@@ -326,7 +319,6 @@ module merge_unit (
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < 4; engine++) begin
-      marked_slot_held[engine] <= marked_slot[engine];
       marked_start_held[engine] <= marked_start[engine];
       marked_length_held[engine] <= marked_length[engine];
     end
@@ -359,7 +351,6 @@ module merge_unit (
     emit_value = '0;
     release_record = 1'b0;
     release_engine = record_engine;
-    release_slot = record_slot;
     pick = 1'b0;
     case (copy_state)
       COPY_HEADER: begin
@@ -382,7 +373,6 @@ module merge_unit (
           emit_address = marked_start_held[pick_engine];
           release_record = marked_length_held[pick_engine] == 2'd0;
           release_engine = pick_engine;
-          release_slot = marked_slot_held[pick_engine];
         end else if (space && !picked) begin
           emit = 1'b1;
           emit_trailer = 1'b1;
@@ -414,7 +404,6 @@ module merge_unit (
       event_words <= '0;
       record_left <= '0;
       record_engine <= '0;
-      record_slot <= '0;
       record_address <= '0;
       emit_pair <= '0;
       emit_select <= 1'b0;
@@ -443,7 +432,6 @@ module merge_unit (
         record_left <= marked_length_held[pick_engine];
         record_address <= marked_start_held[pick_engine] + 9'd1;
         record_engine <= pick_engine;
-        record_slot <= marked_slot_held[pick_engine];
       end
     end
   end
