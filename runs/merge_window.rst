@@ -414,3 +414,80 @@ Not covered:
   rule it out.
 - ``disorder_random``'s triggered passes still fail on the events after a
   copy. Its check takes the isolated delay for every event.
+
+Records of older bunches behind one live record
+-----------------------------------------------
+
+``older_flood`` sends partition 0 a record of bunch 30 in the first cycle of
+that bunch and, within the next seven cycles, 2 records of bunch 27, 13 each of
+bunches 28 and 29 and the other 12 of bunch 30, inside every bound of Window
+and disorder (``tb/README.rst``). On the engine above it failed at both depths:
+
+.. code-block:: text
+
+   FIGURE older_flood_event_records 12 FIGURE older_flood_late_records 1
+   ERROR [cycle 3114] event 30 has 12 records, expected 13
+   ERROR [cycle 3114] event 30 misses the record of column 4 row 3, written to its hit buffer at cycle 2964
+   ERROR [cycle 3117] event 40 late flag 1, expected 0
+
+The 28 older records lay behind the live first record of bunch 30, and each
+kept its slot after its closing until the front passed it. The window was full
+with 12 live records, the last bunch-30 header could not be fetched, and the
+full window counted as settled, so bunch 30 closed without it.
+
+A landing header now goes into slot 0, and every slot up to the lowest one
+without a live record moves up by one. That slot, empty or released, is taken
+over, so a released record costs no room and the window holds up to 40 live
+records. The slots keep buffer order with the oldest record highest. The found
+range is every slot from a registered start upwards: a landing moves the start
+up by one, each released record moves it down by one, and it is 0 while 27 or
+fewer records are live. The settled test lost its full-window term, and the
+copy's slot is tracked inside the engine.
+
+.. list-table:: ``tb/run_bench.sh`` on the engine of commit ``5e1d8de`` and on this change
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - This change
+   * - ``older_flood``, depths 2 and 4
+     - 12 of 13 records in event 30, one late record
+     - 13 of 13, no late record, pass
+   * - ``disorder_random``, depth 2
+     - 4 triggered passes fail, events 15 and 17 cycles after their closing
+       against 14
+     - the same events and cycles
+   * - ``disorder_random``, depth 4
+     - 3 triggered passes fail
+     - the same
+   * - Every other run, both depths
+     - pass
+     - pass, same figures (``disorder_pairs`` 8.011 cycles per record,
+       backlog 355 bunches, ``close_pace`` isolated delay 14 cycles)
+
+One engine was synthesized on its own with Yosys (flattened, the ss Liberty,
+no clock gating) and timed in OpenROAD at ss after ``repair_design`` and
+``repair_timing``, with met2 wire resistance and no placement and 2 ns on its
+ports. This is a comparison of the two forms, not a figure of the top.
+
+.. list-table:: One engine alone
+   :header-rows: 1
+
+   * - Engine
+     - Cells
+     - Worst setup slack
+     - Worst path
+   * - Commit ``5e1d8de``
+     - 5,130
+     - -1.91 ns
+     - live count, range end, range compare
+   * - This change
+     - 4,655
+     - -0.67 ns
+     - ``found_range`` to the 40-bit count (5.7 ns), the start compare and
+       ``found_range``
+
+Not covered: no formal check of the slot moves was run. The testbench's
+reference model compares every event word, and ``older_flood``,
+``window_bound``, ``copy_refill``, ``disorder_pairs`` and ``disorder_random``
+exercise the landings next to released slots.

@@ -215,13 +215,6 @@ Open at depth 4:
   fan-out assertions in the script and a written argument
   (`checks/README.rst`, `runs/mutants.rst`). The sign-off's own mutant proof
   did not finish, so its figure still counts the mutant as a survivor.
-- A record released behind a live one keeps its slot until the front passes
-  it, and the found range reaches past such holes. An engine with more than 13
-  holes cannot hold 27 live headers. Its full window then counts as settled,
-  and a due record beyond the window is released as late. That needs more
-  than 13 records of older bunches granted behind one live record of a later
-  bunch, which the bounds of Window and disorder do not rule out and which no
-  testbench run reaches.
 - The top's mutant draw at commit `5e1d8de` left a survivor: the load of head
   engine 0's `landing_bunch` stuck enabled, so that the register also takes
   read data between headers, which the far-header test (`newest_ahead`)
