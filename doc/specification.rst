@@ -931,4 +931,6 @@ into slot 0 and takes over the lowest empty or released slot, so the window
 holds up to 40 live records however many are released among them (Merge unit,
 Head engine). The copy follows its record's slot inside the engine, and the
 merge unit no longer passes slot numbers to the engines. No port or word
-changes, and the other runs keep their cycle counts.
+changes, and the other runs keep their cycle counts. The top's logic cells, as
+the sign-off counts them, fall from 37,551 to 34,697 at depth 2 (37,529 to
+34,772 at depth 4).
