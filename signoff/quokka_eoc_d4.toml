@@ -9,6 +9,17 @@ synth = "build/quokka_eoc_d4/synth/quokka_eoc.v"
 odb = "build/quokka_eoc_d4/final/quokka_eoc.odb"
 gds = "build/quokka_eoc_d4/final/quokka_eoc.gds"
 
+# Runs outside the bench's twelve
+# The bench takes twelve runs at most. These runs catch mutants of the head
+# engines' slot moves and landing register that the twelve leave alive, so the
+# mutant draw counts them too.
+[[extra_bench]]
+top = "quokka_eoc_tb"
+files = ["tb/bench_probe_pkg.sv", "tb/quokka_bench_pkg.sv", "tb/quokka_eoc_tb.sv"]
+defines = { QUEUE_DEPTH = "4" }
+timescale = "1ns/1ps"
+plusargs = ["+test=older_flood", "+test=released_middle", "+test=copy_refill", "+test=window_bound"]
+
 # Modes
 [[mode]]
 name = "func"
