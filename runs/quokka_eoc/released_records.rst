@@ -201,3 +201,56 @@ Open after these runs:
   later clock for ``close_reg``.
 - No top of the current RTL has been signed off, so flat timing, the scan
   and four-state checks, the IR total and the clock ECO have not run on it.
+
+Runs on the engine whose landings take over released slots
+-----------------------------------------------------------
+
+Top runs 58 (depth 2) and 27 (depth 4) lay out the head engine in which a
+landing header takes over the lowest empty or released slot
+(``runs/merge_window.rst``, Records of older bunches behind one live record),
+RTL ``ad9cf87``, with the flow of runs 57 and 26 unchanged. The partition
+views were rebuilt on this machine from unchanged partition sources with
+``make colgroup-views`` at both depths, and both partitions' ``signoff run
+--record`` passed (SIGNOFF PASS, 28 checks each) with every recorded figure
+equal to the last record (``runs/signoff.csv`` unchanged). Both tops ran side
+by side with 4 threads, 8 in detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run 58 (depth 2)
+     - Run 27 (depth 4)
+   * - Synthesis, ``signoff run --only size``
+     - 34,697 logic cells, 36,157 synthesized (37,551 and 39,161 on run 57)
+     - 34,772 and 36,238 (37,529 and 39,142 on run 26)
+   * - Floorplan check on the placement
+     - starting utilization 0.474 (0.478), chains 3,137 and 3,136 flops,
+       72 spare clusters, farthest register 139.0 um, every other item passes
+     - 0.473 (0.477), 3,137 and 3,136, 72 clusters, 125.1 um
+   * - Placement, ideal clocks, worst slack with the flow's margin
+     - -0.131 ns (-0.222 ns)
+     - +0.005 ns (-0.308 ns)
+   * - After clock tree and its repair
+     - +0.124 ns, hold +0.050 ns (-0.260 ns)
+     - +0.009 ns, hold +0.050 ns (-0.409 ns)
+   * - Global routing
+     - 0 overflows, 4,006,650 um
+     - 0 overflows, 3,812,174 um
+   * - Setup repair on global-route parasitics, worst slack column with the
+       0.2 ns margin
+     - from -1.210 ns (380 endpoints) to +0.053 ns (-0.743 ns on run 57)
+     - from -1.645 ns (221) to -0.035 ns (-0.758 ns on run 26)
+   * - After the hold repair and the shift-hold delays
+     - setup +0.152 ns, hold +0.120 ns
+     - setup +0.160 ns, hold +0.250 ns
+   * - Detailed routing
+     - see below
+     - 0 violations after the first pass, then 400 nets over the antenna
+       ratio and a first antenna round that inserted 2,563 diodes
+
+The worst endpoints at global routing are still the merge unit's
+``close_reg`` and the engines' ``found_range`` registers, but their repair now
+reaches its margin. The found range's next state runs from the range register
+through the 40-bit count and one compare with the registered start, in place
+of the count, the range end's addition and the range compare.

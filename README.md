@@ -11,42 +11,44 @@ and the serializer macro, and four copies of the hardened partition `colgroup`.
 ![Routed top run 47, on the head engines of `1668b9e`: four partitions along the top edge, the SRAMs at both ends of the row below them, the merge unit, its head engines and the framer in the middle round the serializer](runs/quokka_eoc/routed_run47.png)
 
 **Status: not signed off.** The merge's head engines keep pace with bursts
-of up to 13 records of one bunch in a partition, find every record within the
-window bound of 27 live positions, and no longer stop the closings for records
-that leave a partition out of bunch order (Specification, Merge unit). A
-record released behind a live one keeps its slot until the front passes it,
-and a closing acts on the first 27 live slots with such holes among them, so
-no record is read again. The testbench runs `disorder_pairs` and
-`disorder_random`, which throttled the partitions to one record in about 25
-cycles and lost most triggers on the engine that moved records, now take every
-record at the offered rate at both depths. `disorder_random` still fails in its
-triggered passes, on one to three events a pass that reach the link one to
-three cycles after the isolated delay because they wait for the copy of an
-earlier event (`tb/README.rst`, Known misses). Every other run of
+of up to 13 records of one bunch in a partition, keep pace with records that
+leave a partition out of bunch order, and find every record within the window
+bound of 27 live positions however many released records lie among them
+(Specification, Merge unit). A landing header takes over the lowest empty or
+released slot of its window, so released records take no room. The testbench
+run `older_flood`, 28 records of older bunches granted behind one live record
+of bunch 30, lost the last bunch-30 record on the engine of `5e1d8de` and
+passes on the current RTL at both depths, and `released_middle` sends
+landings into released slots below live records. `disorder_random` still
+fails in its triggered passes, on one to three events a pass that reach the
+link one to three cycles after the isolated delay because they wait for the
+copy of an earlier event (`tb/README.rst`, Known misses). Every other run of
 `tb/run_bench.sh` passes at both depths with unchanged figures
-(`runs/merge_window.rst`, Records out of bunch order). The top now has 37,551
-logic cells (37,529 at depth 4) against the sign-off's ceiling of 39,000, and a
-starting utilization of 0.478 (0.477) against 0.45, so that row is still a
-miss. The partitions are unchanged.
+(`runs/merge_window.rst`, Records of older bunches behind one live record).
+The top now has 34,697 logic cells (34,772 at depth 4) against the sign-off's
+ceiling of 39,000, and a starting utilization of 0.474 (0.473) against 0.45,
+so that row is still a miss. The partitions are unchanged.
 
-No top of the current RTL has been routed or signed off. Top runs 57 (depth
-2) and 26 (depth 4) on commit `5e1d8de` passed global routing with no
-overflow, but their setup repair on global-route parasitics started at -1.33
-and -1.60 ns (with its 0.2 ns margin) on the engines' found-range registers
-and the merge unit's `close_reg` and ended at -0.74 and -0.76 ns, unable to
-repair them, and the hold repair was running when this was written
-(`runs/quokka_eoc/released_records.rst`, Runs on the engine that closes across
-holes). The partitions' `signoff run --record` on that commit passed at both
-depths with their recorded figures (SIGNOFF PASS, 28 checks each). The last
-tops that were signed off are those of release 1.3 (commit `e402ca7`, top run
-35) and the depth-4 run 8 (commit `ee626a0`), on the frozen head engines that
-have neither the window bound, the burst pace nor this change. The last tops
-that reached GDS are runs 47 and 19 (engine of `1668b9e`), which failed
-sign-off on setup by 0.050 and 0.052 ns. The capture mode is therefore met on
-no signed-off top. Top rows that name run 47 or depth-4 run 19 come from the
-engine of `1668b9e`, rows that name runs 57 and 26 from the current RTL, and
-the other top rows from the frozen head engines (run 35 at depth 2, depth-4
-run 8). The open items are in `signoff/pending`.
+No top of the current RTL has finished its layout. Top runs 58 (depth 2) and
+27 (depth 4) on commit `ad9cf87` passed global routing with no overflow, and
+their setup repair on global-route parasitics reached its 0.2 ns margin
+(+0.152 and +0.160 ns after the hold repair), where runs 57 and 26 of the
+engine before had stopped at -0.74 and -0.76 ns. Both were in detailed
+routing and its antenna rounds when this was written
+(`runs/quokka_eoc/released_records.rst`, Runs on the engine whose landings
+take over released slots). The partitions' `signoff run --record` on the
+current RTL passed at both depths with their recorded figures (SIGNOFF PASS,
+28 checks each). The last tops that were signed off are those of release 1.3
+(commit `e402ca7`, top run 35) and the depth-4 run 8 (commit `ee626a0`), on
+the frozen head engines, which lack the window bound of 27 live positions, the
+burst pace, the closings across records out of bunch order and the landings
+into released slots. The last tops that reached GDS are runs 47 and 19
+(engine of `1668b9e`), which failed sign-off on setup by 0.050 and 0.052 ns.
+The capture mode is therefore met on no signed-off top. Top rows that name run
+47 or depth-4 run 19 come from the engine of `1668b9e`, rows that name runs 58
+and 27 from the current RTL, and the other top rows from the frozen head
+engines (run 35 at depth 2, depth-4 run 8). The open items are in
+`signoff/pending`.
 
 The figures of release 1.3 below describe commit
 `e402ca7`, whose clean `make signoff` in a fresh clone ended with `make
@@ -159,8 +161,8 @@ recorded again with the capture mode.
 Open at depth 4:
 
 - The last depth-4 top that reached GDS (run 19, engine of `1668b9e`) misses
-  setup by 0.052 ns at two endpoints inside the merge unit, and run 26 of the
-  current RTL has not been routed (`signoff/pending`).
+  setup by 0.052 ns at two endpoints inside the merge unit, and run 27 of the
+  current RTL has not finished its layout (`signoff/pending`).
 - Release 1.4 has not been made: no clean `make signoff DEPTH=4` or `make
   signoff` of a release commit, no `signoff run --release`, and no release
   table in `runs/release.rst`.
@@ -215,13 +217,15 @@ Open at depth 4:
   fan-out assertions in the script and a written argument
   (`checks/README.rst`, `runs/mutants.rst`). The sign-off's own mutant proof
   did not finish, so its figure still counts the mutant as a survivor.
-- The top's mutant draw at commit `5e1d8de` left a survivor: the load of head
-  engine 0's `landing_bunch` stuck enabled, so that the register also takes
-  read data between headers, which the far-header test (`newest_ahead`)
-  reads. The new run `copy_refill` fails on a copy of the engine with that
-  change in all four engines at depth 2, and passes on the current RTL at
-  depths 2 and 4. It is outside the sign-off's twelve runs, so the sign-off's draw still
-  counts the survivor (`tb/README.rst`, Mutant survivors).
+- The top's mutant draw at commit `ad9cf87` left three survivors in head
+  engine 0's slot moves (`shift[28]` stuck at 1, `shift[39]` stuck at 0, and
+  one node of the free-slot search stuck), and the draw at `5e1d8de` the load
+  of its `landing_bunch` stuck enabled. `released_middle`, `older_flood` and
+  `copy_refill` fail on scratch copies with these changes in all four engines
+  and pass on the current RTL at both depths (`tb/README.rst`, Mutant
+  survivors). The sign-off's bench is full at twelve runs, so the top's
+  configurations list these runs and `window_bound` as an extra bench, which
+  the coverage and mutant checks use but a release does not.
 - `window_bound` case E at depth 2: the full queues of columns 0 and 1 take
   their last bunch-20 records 26 and 28 BX after the first bunch-21 record,
   so the case keeps the 26-BX delivery bound only if delivery is counted at
@@ -230,8 +234,9 @@ Open at depth 4:
   is copied, its engine's header fetch stops, and the closings after it can
   wait for that engine's refill, so its events leave later than an isolated
   bunch's.
-- `close_pace` and `window_bound` are in `tb/run_bench.sh` but not in the
-  sign-off's bench, which takes twelve runs at most.
+- `workload_seed2`, `far_header`, `close_pace`, `disorder_pairs` and
+  `disorder_random` are in `tb/run_bench.sh` but not in the sign-off's bench
+  or its extra bench.
 - `make quokka_eoc-supply-eco` (`flow/quokka_eoc/supply_eco.tcl`) connected
   the supplies of top run 21's shift-hold delay cells at commit `baa0259`.
   The routing setup now connects them itself, so no current layout needs the
@@ -259,8 +264,8 @@ Open at depth 4:
 ## Targets
 
 The current RTL's figures come from the testbench, the synthesis and placement
-of top runs 57 and 26, and the partitions' `signoff run --record` of
-2026-12-29 on commit `5e1d8de` (SIGNOFF PASS at both depths, with partition
+of top runs 58 and 27, and the partitions' `signoff run --record` of
+2027-01-01 on commit `ad9cf87` (SIGNOFF PASS at both depths, with partition
 views rebuilt from unchanged sources). Rows that name top run 47 come from its
 placement, final netlist and `signoff run --record` of 2026-12-27, on the
 engine of `1668b9e`, which fails on one setup path. The other top figures come from
@@ -283,15 +288,15 @@ estimates in that sense. The aims are the project's own margins, not limits.
 | Record to hit buffer, no contention | 12 cycles | 11 | testbench `latency` | met |
 | Closings keep pace with bursts of one bunch | every event at the isolated delay, no trigger lost, no record late | every event 14 cycles after its closing; 4.000 cycles a record with 13 records of a bunch at the full rate (8.5 to 9.2 on the frozen RTL) | testbench `close_pace` at both depths | met |
 | Records within the window bound found | 27 live positions | cases A, B and C: 13 of 13, 13 of 13, position 26 found and 27 late (12, 4 and 0 found on the frozen RTL); case E, 13 behind 2 live and 13 released records: 13 of 13 (12 on the engine of `1668b9e`) | testbench `window_bound` at both depths | met |
-| Top own cells, current RTL, the sign-off's ceiling | 39,000 | 37,551 logic cells (39,161 synthesized), 37,529 at depth 4 (39,142) | `signoff run --only size` on the synthesis of top runs 57 and 26 | met |
-| Top starting utilization, current RTL | 45% | 47.8% (47.7% at depth 4), outline held at its rows; 50.7% placed (50.8%) | floorplan check on runs 57 and 26's placements | miss, listed in `signoff/pending` |
-| Spare cells, current RTL | within 150 um of every register | 80 clusters, 960 cells (2.02%), farthest register 140.8 um (79 clusters and 137.0 um at depth 4) | floorplan check on runs 57 and 26's placements | met |
-| Scan chain lengths, current RTL | spread 10% | top chains 3,164 and 3,163 flops against the partitions' 2,177 (45.3%; 40.6% against 2,250 at depth 4); `make scan-check` not yet run on these tops | floorplan check on runs 57 and 26's placements | spread miss, listed in `signoff/pending` |
+| Top own cells, current RTL, the sign-off's ceiling | 39,000 | 34,697 logic cells (36,157 synthesized), 34,772 at depth 4 (36,238) | `signoff run --only size` on the synthesis of top runs 58 and 27 | met |
+| Top starting utilization, current RTL | 45% | 47.4% (47.3% at depth 4), outline held at its rows; 49.9% placed (49.9%) | `make quokka_eoc-checks` on runs 58 and 27's placements | miss, listed in `signoff/pending` |
+| Spare cells, current RTL | within 150 um of every register | 72 clusters, 864 cells (2.03%), farthest register 139.0 um (72 clusters and 125.1 um at depth 4) | `make quokka_eoc-checks` on runs 58 and 27's placements | met |
+| Scan chain lengths, current RTL | spread 10% | top chains 3,137 and 3,136 flops against the partitions' 2,177 (44.1%; 39.4% against 2,250 at depth 4); `make scan-check` not yet run on these tops | `make quokka_eoc-checks` on runs 58 and 27's placements | spread miss, listed in `signoff/pending` |
 | Top starting utilization, engine of `1668b9e` | 45% | 48.5% (48.4% at depth 4), outline held at its rows; 50.9% placed | floorplan generator, `make quokka_eoc-checks` on run 47 | miss, listed in `signoff/pending` |
 | Spare cells, engine of `1668b9e` | within 150 um of every register | 79 clusters, 948 cells (2.11%); `u_hit_buffer_1/read_pending_reg` 158.6 um from the nearest | `make quokka_eoc-checks` on run 47 | miss, listed in `signoff/pending` |
 | Scan shift through all ten chains, engine of `1668b9e` | pass, spread 10% | every chain shifts; top chains 3,776 and 3,775 flops against the partitions' 2,177 (73.4%) | `make scan-check` on run 47 | shift met, spread miss, listed in `signoff/pending` |
 | No unknown control output after reset, engine of `1668b9e` | pass | pass on RTL and on both netlists | `make four-state-check` on run 47 | met |
-| Mutants, all / control, current RTL | 85% / 70% | top 93.3% / 100% (28 of 30; survivors `late_pending`, proved equivalent, and `landing_bunch`'s load stuck enabled in head engine 0, which `copy_refill` in `tb/run_bench.sh` catches on a scratch copy at depth 2, a run outside the sign-off's twelve) | `signoff run --only lock,design,bench,mutants,coverage` on `5e1d8de` (bench, coverage and mutants pass) | met |
+| Mutants, all / control, current RTL | 85% / 70% | top 93.3% / 90% (28 of 30 and 18 of 20; survivors `late_pending`, proved equivalent by `make late-pending-equivalence`, and three slot-move mutants in head engine 0, which `released_middle` and `older_flood` catch on scratch copies; the top's configurations now run those as an extra bench, which no draw has used yet) | `signoff run --only lock,design,bench,mutants,coverage` on `ad9cf87` (bench, coverage and mutants pass; lines 99.3%, branches 98.1%) | met |
 | Capture mode, partition, extracted | 0 ns | setup +17.792 ns (ss), hold +0.045 ns (ff); depth 4 +8.295 ns and +0.075 ns | partition sign-off runs of 2026-12-27 | met |
 | Setup and hold, func and ring, extracted, engine of `1668b9e` | 0 ns | setup -0.050 ns at ss (one endpoint: head engine 2's `landing` to the merge unit's `close`), +3.015 ns at tt; hold +0.173 ns (ff) | top sign-off run 47 | setup miss, listed in `signoff/pending` |
 | Shift and capture modes, top, extracted, engine of `1668b9e` | 0 ns | setup +1.346 ns (ss), hold +0.126 ns (ff), in both modes | top sign-off run 47 | met |
