@@ -6,12 +6,13 @@ work as the Specification states. The ports themselves are listed in the
 Interface document.
 
 The timing figures below come from the layouts named beside them, all of
-release 1.3 or earlier. The current RTL, whose head engines hold 40 slots, is
-routed in top run 47 (depth 2) and depth-4 run 19, with the SRAMs moved to the
-ends of their row (Floorplan document), but neither is signed off: both miss
-setup by about 0.05 ns inside the merge unit. None of the figures below was
-measured on these layouts. The ports, pins, clocks and cycle counts are those
-of release 1.3.
+release 1.3 or earlier. The current RTL, whose head engines hold 40 slots,
+has no signed-off top layout. Its tops (run 58 at depth 2 and run 27 at depth
+4, with the SRAMs at the ends of their row as in the Floorplan document) had
+not finished routing when these notes were written. An earlier engine was
+routed in top run 47 and depth-4 run 19, which missed setup by about 0.05 ns
+inside the merge unit. None of the figures below was measured on these
+layouts. The ports, pins, clocks and cycle counts are those of release 1.3.
 
 The strip is a hard block of 6340 x 957.44 um. Its column ports lie on the top
 edge under the pixel matrix, and its command, ring, scan, clock and supply pins
