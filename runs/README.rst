@@ -1024,12 +1024,12 @@ last column gives the tool's lines, the cause and the fix.
      - ``quokka_eoc/released_records.rst``
    * - quokka_eoc
      - 58 (``ad9cf87``)
-     - detailed routing, running
+     - antenna rounds after detailed routing, running
      - -0.131 (placement), +0.124 (clock tree), +0.152 (global route, after its repairs)
      -
      - +0.050 (clock tree), +0.120 (global route)
      - 0
-     -
+     - 0 after the first detailed route
      -
      - ``quokka_eoc/released_records.rst``
    * - quokka_eoc_d4

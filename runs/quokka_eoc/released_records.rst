@@ -245,12 +245,37 @@ by side with 4 threads, 8 in detailed routing.
      - setup +0.152 ns, hold +0.120 ns
      - setup +0.160 ns, hold +0.250 ns
    * - Detailed routing
-     - see below
+     - 0 violations after the first pass, then 490 nets over the antenna
+       ratio, and the first antenna round inserted 2,946 diodes
      - 0 violations after the first pass, then 400 nets over the antenna
-       ratio and a first antenna round that inserted 2,563 diodes
+       ratio, and the first antenna round inserted 2,563 diodes
+   * - Reroute of the first antenna round
+     - running
+     - 23,941 violations after its first iteration, 859 after its tenth,
+       about 8 minutes an iteration
 
 The worst endpoints at global routing are still the merge unit's
 ``close_reg`` and the engines' ``found_range`` registers, but their repair now
 reaches its margin. The found range's next state runs from the range register
 through the 40-bit count and one compare with the registered start, in place
 of the count, the range end's addition and the range compare.
+
+The antenna rounds now take most of the routing time. Global routing's
+jumper repair left 321 violations at depth 4 (1,203 jumpers on 1,023 nets),
+and detailed routing left 400 nets over the ratio, against 538 violations and
+a first round of 126 nets on depth-4 run 22. Each round places a diode at
+every violating pin with a ratio margin of 20, legalizes round them and
+routes again. At depth 4 the first round's legalization moved 463 cells, and
+its reroute started from about 24,000 violations. Which nets broke the ratio
+was not read. Neither top
+had finished its rounds when this record was written. The layouts go on from
+the global-route database of each run, whose stage stamps are kept.
+
+Open after these runs:
+
+- Neither top of the current RTL has reached GDS or sign-off, so the clock
+  ECO, flat timing, the scan, four-state and IR checks and the capture mode
+  have not run on it.
+- The antenna rounds need a cheaper repair
+  (fewer diodes a net, or jumpers in the rounds as in global routing) before
+  the next layout, if these rounds do not converge.

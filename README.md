@@ -33,8 +33,10 @@ No top of the current RTL has finished its layout. Top runs 58 (depth 2) and
 27 (depth 4) on commit `ad9cf87` passed global routing with no overflow, and
 their setup repair on global-route parasitics reached its 0.2 ns margin
 (+0.152 and +0.160 ns after the hold repair), where runs 57 and 26 of the
-engine before had stopped at -0.74 and -0.76 ns. Both were in detailed
-routing and its antenna rounds when this was written
+engine before had stopped at -0.74 and -0.76 ns. Both routed with no
+violation in their first detailed route, but left 490 and 400 nets over the
+antenna ratio, and the reroutes of their antenna rounds, after 2,946 and 2,563
+diodes, were still running when this was written
 (`runs/quokka_eoc/released_records.rst`, Runs on the engine whose landings
 take over released slots). The partitions' `signoff run --record` on the
 current RTL passed at both depths with their recorded figures (SIGNOFF PASS,
