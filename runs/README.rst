@@ -1024,7 +1024,7 @@ last column gives the tool's lines, the cause and the fix.
      - ``quokka_eoc/released_records.rst``
    * - quokka_eoc
      - 58 (``ad9cf87``)
-     - antenna rounds after detailed routing, running
+     - first antenna round's reroute, stopped by hand
      - -0.131 (placement), +0.124 (clock tree), +0.152 (global route, after its repairs)
      -
      - +0.050 (clock tree), +0.120 (global route)

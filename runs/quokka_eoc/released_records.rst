@@ -250,7 +250,8 @@ by side with 4 threads, 8 in detailed routing.
      - 0 violations after the first pass, then 400 nets over the antenna
        ratio, and the first antenna round inserted 2,563 diodes
    * - Reroute of the first antenna round
-     - running
+     - 37,593 violations after its first iteration; stopped by hand at 12:13
+       to give run 27 the cores, because it could not finish in the session
      - 23,941 violations after its first iteration, 859 after its tenth,
        about 8 minutes an iteration
 
@@ -268,8 +269,9 @@ every violating pin with a ratio margin of 20, legalizes round them and
 routes again. At depth 4 the first round's legalization moved 463 cells, and
 its reroute started from about 24,000 violations. Which nets broke the ratio
 was not read. Neither top
-had finished its rounds when this record was written. The layouts go on from
-the global-route database of each run, whose stage stamps are kept.
+had finished its rounds when this record was written, and run 58 was
+stopped. The layouts go on from the global-route database of each run, whose
+stage stamps are kept.
 
 Open after these runs:
 
