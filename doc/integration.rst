@@ -9,8 +9,7 @@ The timing figures below come from the layouts named beside them, all of
 release 1.3 or earlier. The current RTL, whose head engines hold 40 slots,
 has no signed-off top layout. Its tops (run 58 at depth 2 and run 27 at depth
 4, with the SRAMs at the ends of their row as in the Floorplan document) had
-not finished routing when these notes were written, and run 58 was stopped
-in its antenna rounds. An earlier engine was
+not finished routing when both were stopped in their antenna rounds. An earlier engine was
 routed in top run 47 and depth-4 run 19, which missed setup by about 0.05 ns
 inside the merge unit. None of the figures below was measured on these
 layouts. The ports, pins, clocks and cycle counts are those of release 1.3.

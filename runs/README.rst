@@ -1034,7 +1034,7 @@ last column gives the tool's lines, the cause and the fix.
      - ``quokka_eoc/released_records.rst``
    * - quokka_eoc_d4
      - 27 (``ad9cf87``)
-     - antenna rounds after detailed routing, running
+     - first antenna round's reroute, stopped by hand (363 violations)
      - +0.005 (placement), +0.009 (clock tree), +0.160 (global route, after its repairs)
      -
      - +0.050 (clock tree), +0.250 (global route)

@@ -250,10 +250,12 @@ by side with 4 threads, 8 in detailed routing.
      - 0 violations after the first pass, then 400 nets over the antenna
        ratio, and the first antenna round inserted 2,563 diodes
    * - Reroute of the first antenna round
-     - 37,593 violations after its first iteration; stopped by hand at 12:13
-       to give run 27 the cores, because it could not finish in the session
-     - 23,941 violations after its first iteration, 859 after its tenth,
-       about 8 minutes an iteration
+     - 37,593 violations after its first iteration; stopped by hand to give
+       run 27 the cores
+     - 23,941 violations after its first iteration, 859 after its tenth and
+       426 after its thirteenth, the later iterations taking 10 to 20
+       minutes; stopped by hand with 363 left, because at that pace the four
+       rounds left could take hours more
 
 The worst endpoints at global routing are still the merge unit's
 ``close_reg`` and the engines' ``found_range`` registers, but their repair now
@@ -269,8 +271,7 @@ every violating pin with a ratio margin of 20, legalizes round them and
 routes again. At depth 4 the first round's legalization moved 463 cells, and
 its reroute started from about 24,000 violations. Which nets broke the ratio
 was not read. Neither top
-had finished its rounds when this record was written, and run 58 was
-stopped. The layouts go on from the global-route database of each run, whose
+finished its first round, and both runs were stopped by hand. The layouts go on from the global-route database of each run, whose
 stage stamps are kept.
 
 Open after these runs:

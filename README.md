@@ -36,9 +36,8 @@ their setup repair on global-route parasitics reached its 0.2 ns margin
 engine before had stopped at -0.74 and -0.76 ns. Both routed with no
 violation in their first detailed route, but left 490 and 400 nets over the
 antenna ratio, and the reroutes of their antenna rounds, after 2,946 and 2,563
-diodes, were slow: run 58 was stopped in its first round to give run 27
-the cores, and run 27's was still running when this was written
-(`runs/quokka_eoc/released_records.rst`, Runs on the engine whose landings
+diodes, converged slowly. Both runs were stopped by hand in their first
+antenna round, run 27 with 363 violations left after 13 iterations (`runs/quokka_eoc/released_records.rst`, Runs on the engine whose landings
 take over released slots). The partitions' `signoff run --record` on the
 current RTL passed at both depths with their recorded figures (SIGNOFF PASS,
 28 checks each). The last tops that were signed off are those of release 1.3
