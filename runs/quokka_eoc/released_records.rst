@@ -270,15 +270,16 @@ a first round of 126 nets on depth-4 run 22. Each round places a diode at
 every violating pin with a ratio margin of 20, legalizes round them and
 routes again. At depth 4 the first round's legalization moved 463 cells, and
 its reroute started from about 24,000 violations. Which nets broke the ratio
-was not read. Neither top
-finished its first round, and both runs were stopped by hand. The layouts go on from the global-route database of each run, whose
-stage stamps are kept.
+was not read. Neither top finished its first round, and both runs were
+stopped by hand. Where the build folder is kept, the next layout can go on
+from each run's global-route database, whose stage stamp depends only on its
+inputs.
 
 Open after these runs:
 
 - Neither top of the current RTL has reached GDS or sign-off, so the clock
   ECO, flat timing, the scan, four-state and IR checks and the capture mode
   have not run on it.
-- The antenna rounds need a cheaper repair
-  (fewer diodes a net, or jumpers in the rounds as in global routing) before
-  the next layout, if these rounds do not converge.
+- The antenna rounds need a cheaper repair (fewer diodes a net, or jumpers in
+  the rounds as in global routing) before the next layout, because these
+  rounds converged too slowly.
