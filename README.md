@@ -298,7 +298,7 @@ estimates in that sense. The aims are the project's own margins, not limits.
 | Spare cells, engine of `1668b9e` | within 150 um of every register | 79 clusters, 948 cells (2.11%); `u_hit_buffer_1/read_pending_reg` 158.6 um from the nearest | `make quokka_eoc-checks` on run 47 | miss, listed in `signoff/pending` |
 | Scan shift through all ten chains, engine of `1668b9e` | pass, spread 10% | every chain shifts; top chains 3,776 and 3,775 flops against the partitions' 2,177 (73.4%) | `make scan-check` on run 47 | shift met, spread miss, listed in `signoff/pending` |
 | No unknown control output after reset, engine of `1668b9e` | pass | pass on RTL and on both netlists | `make four-state-check` on run 47 | met |
-| Mutants, all / control, current RTL | 85% / 70% | top 96.7% / 100% with the extra bench (29 of 30 and 20 of 20; survivor `late_pending`, proved equivalent by `make late-pending-equivalence`), 93.3% / 90% by the twelve runs alone, which binds at a release (three slot-move mutants in head engine 0 survive those) | `signoff run --only lock,design,bench,mutants,coverage` on `1705c45` (bench, coverage and mutants pass; lines 99.3%, branches 98.1%) | met |
+| Mutants, all / control, current RTL | 85% / 70% | top 96.7% / 100% with the extra bench (29 of 30 and 20 of 20; survivor `late_pending`, proved equivalent by `make late-pending-equivalence`), 93.3% / 90% by the twelve runs alone, which binds at a release (three slot-move mutants in head engine 0 survive those) | `signoff run --only lock,design,bench,mutants,coverage` on `1705c45` at both depths, the same figures at depth 4 (bench, coverage and mutants pass; lines 99.3%, branches 98.1%) | met |
 | Capture mode, partition, extracted | 0 ns | setup +17.792 ns (ss), hold +0.045 ns (ff); depth 4 +8.295 ns and +0.075 ns | partition sign-off runs of 2026-12-27 | met |
 | Setup and hold, func and ring, extracted, engine of `1668b9e` | 0 ns | setup -0.050 ns at ss (one endpoint: head engine 2's `landing` to the merge unit's `close`), +3.015 ns at tt; hold +0.173 ns (ff) | top sign-off run 47 | setup miss, listed in `signoff/pending` |
 | Shift and capture modes, top, extracted, engine of `1668b9e` | 0 ns | setup +1.346 ns (ss), hold +0.126 ns (ff), in both modes | top sign-off run 47 | met |
